@@ -1,0 +1,400 @@
+.. ===========================================================================
+.. interface.rst : ports, packets, registers and ordering rules
+.. ===========================================================================
+
+=====================================
+Macoma-IXE Interface Specification
+=====================================
+
+1. Design
+=========
+
+Macoma-IXE is the sparse-index intersection cluster of the HBM
+processing-in-memory base die. The cluster (``macoma_ixe``) contains eight
+engine partitions (``ixe_engine``, instances ``u_engine0`` to ``u_engine7``),
+one for each pseudo-channel, and the shared top logic. A host sends
+descriptors on the command stream. Each descriptor names two strictly
+ascending lists of 32-bit indices in one engine's banks and a result region
+in the same banks. The engine reads both lists, writes every index that
+occurs in both lists to the result region, and the cluster returns a
+completion with the match count.
+
+Everything that can be seen at the ports is specified here. The plan
+(Macoma-IXE Design Specification) gives the pipeline, floorplan and clocking.
+
+2. Clocks and Reset
+===================
+
+The cluster has one clock domain. Every port is sampled and driven on the
+rising edge of ``clk``.
+
+The following table lists the clocks by mode.
+
+=========  ==========  ========  ============  =====================================
+Mode       Clock       Port      Period        ``scan_en``
+=========  ==========  ========  ============  =====================================
+func       core_clk    ``clk``   1.176 ns      0
+shift      scan_clk    ``clk``   10.0 ns       1
+=========  ==========  ========  ============  =====================================
+
+``rst_n`` is active low and may be asserted and released at any time. It is
+synchronized by two flops at the top and then registered once more, so it
+acts on the top logic three cycles after the pin. One further register for
+each engine and the partition's own boundary register bring it to the
+engines five cycles after the pin. It must be held
+low for at least 16 ``core_clk`` cycles. The length covers the synchronizer,
+the two registered stages to the engines, and the eight-cycle clear of the
+engine pipelines with margin. No register has an asynchronous reset.
+
+From the cycle in which the synchronized reset reaches the logic behind a
+port until that logic leaves reset, every valid and ready output of the port
+is low. A valid output is withdrawn at once, even if its transfer has not been
+accepted. The logic is out of reset in the cycle after the synchronized reset
+falls, and a port may accept a transfer in that cycle, subject to the rules
+of sections 5.4 and 6.3.
+
+The outside agents (channel controller and banks) are not reset with the
+cluster. Their obligations across a reset are given in sections 5.4 and 6.3.
+
+3. Cluster Ports
+================
+
+Engine ``e`` owns bit ``e`` of each handshake vector and bits
+``[W*e+W-1:W*e]`` of each packed bus of width ``W`` per engine.
+
+The cluster ports are listed below.
+
+======================  =====  ===========  ==================================================
+Port                    Dir    Width        Function
+======================  =====  ===========  ==================================================
+``clk``                 in     1            core_clk or scan_clk
+``rst_n``               in     1            reset, active low
+``cmd_valid``           in     1            command beat valid
+``cmd_ready``           out    1            command beat accepted
+``cmd_data``            in     64           command beat (section 5)
+``cpl_valid``           out    1            completion valid
+``cpl_ready``           in     1            completion accepted
+``cpl_data``            out    64           completion (section 5.3)
+``bank_rd_req_valid``   out    8            read request valid
+``bank_rd_req_ready``   in     8            read request accepted
+``bank_rd_req_addr``    out    8 x 28       beat address of the read
+``bank_rd_rsp_valid``   in     8            read data valid
+``bank_rd_rsp_ready``   out    8            read data accepted
+``bank_rd_rsp_data``    in     8 x 256      eight indices, index 0 in bits 31:0
+``bank_wr_valid``       out    8            write valid
+``bank_wr_ready``       in     8            write accepted
+``bank_wr_addr``        out    8 x 28       beat address of the write
+``bank_wr_data``        out    8 x 256      four match records, record 0 in bits 63:0
+``scan_en``             in     1            1 in mode shift
+``scan_in``             in     32           scan chain inputs
+``scan_out``            out    32           scan chain outputs
+======================  =====  ===========  ==================================================
+
+An address counts 32-byte beats. Beat ``a`` holds bytes ``32a`` to
+``32a+31`` of the pseudo-channel's address space.
+
+4. Partition Ports
+==================
+
+The partition carries the bank ports of one engine on its south edge and the
+dispatch, completion, configuration and test ports on its north edge.
+
+The partition ports are listed below.
+
+======================  =====  =====  ==================================================
+Port                    Dir    Width  Function
+======================  =====  =====  ==================================================
+``clk``                 in     1      core_clk or scan_clk
+``rst_n``               in     1      synchronized reset from the top, active low
+``disp_valid``          in     1      descriptor beat valid
+``disp_ready``          out    1      descriptor beat accepted
+``disp_data``           in     64     descriptor beat, as on ``cmd_data``
+``done_valid``          out    1      thread completion valid
+``done_ready``          in     1      thread completion accepted
+``done_data``           out    64     thread completion (section 4.1)
+``done_compare``        out    1      high for one cycle for each block compare
+``cfg_thread_limit``    in     4      thread contexts in use (register THREAD_LIMIT)
+``bank_rd_req_*``       ...    ...    as the cluster's, for one engine
+``bank_rd_rsp_*``       ...    ...    as the cluster's, for one engine
+``bank_wr_*``           ...    ...    as the cluster's, for one engine
+``scan_en``             in     1      1 in mode shift
+``scan_in``             in     4      scan chain inputs
+``scan_out``            out    4      scan chain outputs
+======================  =====  =====  ==================================================
+
+The south edge carries 574 pins and the north edge 148.
+
+4.1 Dispatch and completion
+---------------------------
+
+A descriptor crosses ``disp_data`` as the same three beats that arrived on
+``cmd_data`` (section 5.2), in order, with no other beat between them. The
+engine ignores the engine field. ``disp_ready`` depends only on the free space
+of the engine's two-entry boundary buffer.
+
+The thread completion on ``done_data`` has this format.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+63:60      status: 0 done, 1 result overflow
+59:56      0
+55:40      tag of the descriptor
+39:32      0
+31:0       match count
+=========  ======================================================
+
+The top forwards it as the completion of section 5.3 with the engine number
+added in bits 59:57.
+
+4.2 Registering at the boundary
+-------------------------------
+
+Every valid and data input of the partition is registered next to its pin,
+and every output is driven from a register next to its pin. Three inputs are
+exceptions: ``bank_rd_req_ready``, ``bank_wr_ready`` and ``done_ready`` act in
+the cycle in which they arrive on the output register of their own port. The
+output register holds its beat while valid is high and ready is low, and
+takes the next beat, or clears valid, in the cycle after valid and ready are
+both high. This keeps each handshake exact: a beat is transferred once in
+every cycle in which valid and ready are both high at the pins, and never
+twice. The budget of these three paths is given in the plan's budget table.
+
+The cluster's ``cpl_ready`` acts in the same way on the completion output
+register at the top.
+
+5. Command Stream
+=================
+
+5.1 Packets
+-----------
+
+The command stream carries packets of one or more 64-bit beats. Every
+packet's first beat has three fixed fields.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+63:60      opcode
+59:56      length: the number of beats that follow the first
+55:40      tag, returned in the completion
+=========  ======================================================
+
+The opcodes are listed below.
+
+=======  ============  ======  =================================================
+Code     Packet        Length  Action
+=======  ============  ======  =================================================
+0x1      DESCRIPTOR    2       start a thread on an engine (section 5.2)
+0x2      CFG_WRITE     0       write a register (section 5.5)
+0x3      CFG_READ      0       read a register (section 5.5)
+0xF      SYNC          \-      one beat, no completion (section 5.4)
+others   unknown       any     rejected
+=======  ============  ======  =================================================
+
+A packet with an unknown opcode, or a known opcode with another length, is
+consumed over its stated length (one beat plus the length field) and answered
+with a rejected completion that carries its tag. Every packet but SYNC
+receives exactly one completion. Beats after the first are taken by position
+whatever their value. The host must keep bits 63:60 of every such beat below
+0xF, so that a SYNC beat can never be confused with a packet beat.
+
+5.2 Descriptor
+--------------
+
+The three beats of a descriptor have this format. Bits not listed are
+reserved, sent as 0 and ignored.
+
+======  =======  ====================================================
+Beat    Bits     Field
+======  =======  ====================================================
+0       63:60    opcode 0x1
+0       59:56    length 2
+0       55:40    tag
+0       34:32    engine
+0       27:0     result region, beat address
+1       59:32    list A, beat address
+1       31:16    list A, length in indices (0 to 65,535)
+1       15:0     result capacity in rows (0 to 65,535)
+2       59:32    list B, beat address
+2       31:16    list B, length in indices (0 to 65,535)
+======  =======  ====================================================
+
+A list starts on a beat boundary and occupies ``ceil(length/8)`` beats.
+Entries of its last beat past its length are ignored. Both lists must be
+strictly ascending. For lists that are not, the thread still completes, but
+the records and count are not specified.
+
+A descriptor for an engine whose ENGINE_ENABLE bit is 0 is consumed and
+answered with a rejected completion. Otherwise it enters that engine's
+descriptor queue (four entries for each engine). If that queue is full once
+the third beat is accepted, ``cmd_ready`` stays low until the engine takes a
+descriptor, so every later packet waits behind it.
+
+5.3 Completion
+--------------
+
+A completion is one beat on ``cpl_data``.
+
+=========  =======================================================
+Bits       Field
+=========  =======================================================
+63:60      status: 0 done, 1 result overflow, 2 rejected, 3 read data
+59:57      engine (descriptor completions, else 0)
+56         0
+55:40      tag of the packet
+39:32      register address (CFG_WRITE and CFG_READ, else 0)
+31:0       match count, register data, or 0
+=========  =======================================================
+
+A CFG_WRITE that is carried out completes with status 0 and data 0. A
+CFG_READ completes with status 3 and the register's value. A rejected packet
+completes with status 2, the engine and register fields taken from its first
+beat where it has them, and data 0.
+
+Completions of different engines, and of threads of one engine, come in any
+order. The top arbitrates round-robin between the eight engines and the
+decoder's own completions.
+
+5.4 Reset and SYNC
+------------------
+
+After every reset the decoder accepts and discards command beats until it has
+accepted a SYNC beat (bits 63:60 equal to 0xF). The channel controller must
+send a SYNC beat after each reset before its next packet, because a packet
+that it was sending when the reset came may have been cut at any beat. A
+SYNC beat outside a packet at any other time is accepted with no effect and
+no completion.
+
+5.5 Registers
+-------------
+
+The registers are 32 bits wide, addressed by bits 39:32 of the first beat.
+CFG_WRITE takes its data from bits 31:0 of the first beat.
+
+=========  ================  ======  ============  ================================================
+Address    Name              Access  Reset         Function
+=========  ================  ======  ============  ================================================
+0x00       ID                RO      0x4958_0001   identification
+0x01       ENGINE_ENABLE     RW      0x0000_00FF   bit ``e`` enables engine ``e``; bits 31:8 read 0
+0x02       THREAD_LIMIT      RW      0x8888_8888   bits ``4e+3:4e``: thread contexts of engine ``e``
+0x03       QUEUE_LEVEL       RO      0x0000_0000   bits ``4e+3:4e``: descriptors queued for engine ``e``
+0x10+e     COMPARE_COUNT     RO      0x0000_0000   block compares of engine ``e`` since reset, wrapping
+=========  ================  ======  ============  ================================================
+
+COMPARE_COUNT counts the pulses on the engine's ``done_compare`` output,
+which the engine raises in the cycle after each compare's advance decision.
+Reading the eight counters at the start and end of a window gives the
+compare rate of section 9.
+
+A THREAD_LIMIT field of 1 to 8 lets the engine use that many contexts at
+once. The values 0 and 9 to 15 are read by the engine as 8. A change affects
+only threads that start after it. A CFG_WRITE to a read-only or unassigned
+address, and a CFG_READ of an unassigned address, are rejected.
+
+6. Bank Ports
+=============
+
+6.1 Reads
+---------
+
+An engine reads each list beat by beat, from its beat address upward, with
+one request for each beat of the list. It reads only the beats that the list
+occupies and reads none twice. Requests of different threads and streams are
+interleaved in an order that is not specified. The bank returns one response
+beat for each accepted request, in request order. The latency is not bounded
+by this interface, but while ``bank_rd_rsp_ready`` is high and requests are
+outstanding, the next response must appear within 64 cycles. At most 64
+requests are outstanding for each engine.
+
+6.2 Writes
+----------
+
+The engine writes the result rows of a thread to consecutive beats from the
+result region's address, row ``r`` at ``result + r``. Each row holds four
+match records, record ``k`` in bits ``64k+63:64k``.
+
+=========  ====================================================
+Bits       Record field
+=========  ====================================================
+63:32      index
+31:16      position in list A (entry number from 0)
+15:0       position in list B
+=========  ====================================================
+
+Records appear in ascending index order, which is also ascending position
+order in both lists. The last row of a thread is padded with records of
+value 0. A row is written only while its number is below the result capacity.
+The rows past the capacity are not written, the match count stays exact, and
+the completion has status 1. A thread with no match writes nothing.
+
+6.3 Reads across a reset
+------------------------
+
+Responses to requests accepted before a reset may still arrive after it,
+because the banks are not reset. After leaving reset, each engine holds
+``bank_rd_rsp_ready`` high and discards every response beat until 64
+consecutive cycles have passed without one, and only then issues its first
+request. ``bank_wr_valid`` and ``bank_rd_req_valid`` are low during this
+drain. A descriptor that arrives during the drain waits in the engine's
+boundary buffer or in the top queue.
+
+7. Threads
+==========
+
+A descriptor starts a thread in the lowest free context of its engine whose
+number is below the engine's thread limit. A context is freed when its
+completion has been accepted by the top and no read of it is still
+outstanding.
+
+The thread compares an eight-entry block of each list at a time. Block ``k``
+of a list is its beat ``k``. Each compare checks all 64 pairs of the two
+blocks for equality among the entries within the lists' lengths, and emits a
+record for each equal pair. It then advances the list whose block ends with
+the lower last valid entry, or both on a tie. The thread ends when a list is
+exhausted. A thread whose list A or list B is empty completes at once with
+count 0 and reads nothing. For strictly ascending lists the records are
+exactly the common indices, each once.
+
+The completion is sent only after the bank write port has accepted the
+thread's last written row.
+
+8. Where Requests Meet
+======================
+
+The outcome of each case in which two requests meet on one address or
+resource is given below.
+
+=================================================  =================================================================
+Case                                               Outcome
+=================================================  =================================================================
+Two threads with overlapping result regions        Each writes its rows as in section 6.2. The order of their writes
+                                                   to a shared beat is not specified, so its final content is one of
+                                                   the two rows. Counts and completions are exact.
+A result region that overlaps a list being read    The read returns the beat before or after the write; the records
+                                                   of that thread are not specified.
+Lists of different threads that overlap            No conflict. Reads are independent.
+CFG_WRITE to ENGINE_ENABLE that disables an        Descriptors already queued for the engine, and its running threads,
+engine with queued descriptors                     complete normally. A descriptor whose first beat is accepted after
+                                                   the write's beat is rejected.
+CFG_WRITE to THREAD_LIMIT while threads run        Running threads continue. New threads start only while the number
+                                                   of running threads is below the new limit.
+Full descriptor queue and a stalled completion     ``cmd_ready`` stays low until the engine takes a descriptor. The
+stream                                             engine frees a context only when its completion is accepted, so
+                                                   no command beat is accepted until ``cpl_ready`` rises. Nothing
+                                                   is lost or reordered.
+Decoder completion and engine completions in the   Round-robin; the order between them is free.
+same cycle
+Two threads of one engine that need the same       One access a macro a cycle, reads first (plan section 4.3). The
+window macro                                       order is free and does not change any result.
+=================================================  =================================================================
+
+9. Latency and Throughput
+=========================
+
+An engine starts at most one block compare a cycle. A thread issues its next
+compare at the earliest four cycles after the previous one, so four ready
+threads keep the compare busy. The sustained rate is at most one compare a
+cycle, since every compare consumes at least one beat of a list and the bank
+read port delivers at most one beat a cycle. The figure that the cluster is
+held to is the plan's throughput budget.
