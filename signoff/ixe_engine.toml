@@ -1,0 +1,82 @@
+# ============================================================================
+# ixe_engine.toml : sign-off configuration of the engine partition
+# ============================================================================
+
+include = "signoff/ixe_engine.limits.toml"
+design  = "designs/ixe_engine.json"
+
+[files]
+synth = "build/ixe_engine/synth/ixe_engine.v"
+def   = "build/ixe_engine/final/ixe_engine.def"
+gds   = "build/ixe_engine/final/ixe_engine.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ixe_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ixe_engine.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets inside the cluster
+# ----------------------------------------------------------------------------
+# Bank ports: the cluster's 470 ps plus the south strip's buffer and wire
+[[timing.port]]
+name      = "bank_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Dispatch slice side: 30% of the period outside the partition
+[[timing.port]]
+name      = "disp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "done_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.353]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into four chains after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power workload: the full-load window that the bench prints
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

@@ -1,0 +1,55 @@
+# ============================================================================
+# macoma_ixe.toml : sign-off configuration of the cluster top
+# ============================================================================
+
+include = "signoff/macoma_ixe.limits.toml"
+design  = "designs/macoma_ixe.json"
+
+[files]
+synth = "build/macoma_ixe/synth/macoma_ixe.v"
+def   = "build/macoma_ixe/final/macoma_ixe.def"
+gds   = "build/macoma_ixe/final/macoma_ixe.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/macoma_ixe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/macoma_ixe.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asserted asynchronously by the die and synchronized by two flops at the top"
+
+# ----------------------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops and stitched into 32 chains after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Power workload: the full-load window that the bench prints
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
