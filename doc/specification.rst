@@ -1,0 +1,587 @@
+.. ===========================================================================
+.. specification.rst : pipeline, floorplan, clocking, power and budgets
+.. ===========================================================================
+
+===================================
+Macoma-IXE Design Specification
+===================================
+
+1. Design
+=========
+
+Macoma-IXE is the sparse-index intersection cluster of the HBM
+processing-in-memory base die. It is built in ASAP7 and runs at 850 MHz
+(``core_clk``, 1.176 ns). The die carries four clusters. Each cluster
+contains eight identical engine partitions (``ixe_engine``, instances
+``u_engine0`` to ``u_engine7``), one for each pseudo-channel, and the shared
+top logic of ``macoma_ixe``. An engine runs eight thread contexts. A thread
+intersects two strictly ascending lists of 32-bit indices held in its engine's
+banks and writes the common indices to a result region in the same banks.
+
+Ports, packet and record formats, registers and ordering rules are those of
+the Macoma-IXE Interface Specification and are not repeated here.
+
+The planned size is 25,000 cells for each engine and 14,000 cells for the
+top, about 214,000 cells in all, with 40 SRAM macros (``fakeram7_64x256``,
+five in each engine). The compare block width ``BLOCK_WIDTH`` is the sizing
+parameter. Its legal values are 4 and 8 (default 8), because a block must lie
+inside one 256-bit window row, and throughput scales with it. It is set after
+the first synthesis to the value whose cell count is nearest the planned
+size.
+
+The names below are used by the specification's sign-off limits and must not
+change.
+
+=========================  =====================================================
+Item                       Name
+=========================  =====================================================
+Cluster level              ``macoma_ixe``
+Partition level            ``ixe_engine``
+Functional clock           ``core_clk`` on port ``clk``, 1.176 ns, mode ``func``
+Scan shift clock           ``scan_clk`` on port ``clk``, 10.0 ns, mode ``shift``
+Reset                      ``rst_n``, active low
+Port prefixes              ``bank_rd_ bank_wr_ cmd_ cpl_ disp_ done_ cfg_ scan_``
+=========================  =====================================================
+
+The two clocks are exclusive because they are applied to the same port in
+different modes. Capture uses ``core_clk`` in mode ``func`` with ``scan_en``
+at 0.
+
+2. Engine
+=========
+
+2.1 Units
+---------
+
+The engine is built from the units listed below.
+
+======================  ===========================================================
+Unit                    Function
+======================  ===========================================================
+``ixe_thread_ctl``      eight thread contexts, descriptor intake, round-robin pick
+``ixe_fetch``           read requests for each thread and stream, in-order tag FIFO,
+                        response buffer, window writes
+``ixe_window`` (x2)     stream A and stream B windows, two macros each
+``ixe_compare``         all-pairs equality and the advance decision
+``ixe_compact``         match records and the partial rows of each thread
+``ixe_outq``            output queue, one macro, row tags, bypass
+``ixe_scatter``         result addresses, bank write port, completions
+``ixe_engine_clocks``   engine and unit clock gates
+======================  ===========================================================
+
+The wrappers ``ixe_sram_64x256``, ``ixe_clock_gate`` and ``ixe_sync`` hold the
+only instances of the macro, the ICG cell and the synchronizer flops.
+
+2.2 Compare pipeline
+--------------------
+
+A compare passes through six stages. The work of each stage and the state
+registered at its end are listed below.
+
+=====  ==================================================  ==========================================
+Stage  Work                                                Registered at the end
+=====  ==================================================  ==========================================
+C0     pick a ready thread, form both window addresses     addresses, macro selects, thread, masks
+       and block masks
+C1     address flops drive the four macros                 (macro input capture)
+C2     macro read (218 ps), two-to-one select for each     both blocks (2 x 256 bits), both last
+       stream, last valid entry of each block              indices
+C3     64 equality compares, magnitude compare of the      match vector, advance result, thread
+       last indices, pointer and slot updates              pointers, copy of block A with its
+                                                           positions and thread
+C4     match records from the block A copy, packing by     up to eight packed records
+       prefix count
+C5     append to the thread's partial row, emit full rows  rows into the output staging FIFO
+=====  ==================================================  ==========================================
+
+The advance decision is the requirement's single-cycle path. It compares the
+two last indices registered at the end of C2, selects the next pointers and
+writes them at the end of C3. The 64 equality compares sit beside it and do
+not feed it. The stream whose block ends lower advances, or both on a tie.
+Because every compare advances at least one stream, a thread ends within the
+sum of its two lists' block counts whatever their contents.
+
+C4 works from its own copy of block A because the C2 block registers are
+loaded with the next compare, possibly of another thread, on the same edge
+that ends C3.
+
+A thread is ready in C0 when both of its current blocks are in the windows,
+the output path has credit for three entries for every compare in flight, and
+it has no compare in C0 to C3. Three entries cover the worst last compare of
+a thread. Three records in the partial row and eight matches give two full
+rows and a padded row that carries the end flag, and an empty partial row with
+eight matches gives two full rows and a separate end marker.
+
+2.3 Thread loop
+---------------
+
+A thread's loop runs from the window address in C0 through the read in C1 and
+C2 and the compare in C3 to the pointer update at the end of C3. The thread
+can issue again four cycles after it issued. The requirement allows six
+cycles, which leaves two for a register inserted later. Four ready threads
+keep the compare busy in every cycle, and each engine has eight contexts.
+
+2.4 Memories
+------------
+
+Each engine contains five macros of 64 rows by 256 bits. A stream window is a
+circular buffer of 16 slots (one beat of eight indices each) for every thread,
+128 indices per thread and stream. Slot ``s`` of thread ``t`` is row
+``8t + s/2`` of macro ``s mod 2`` of its stream. The macros are listed below.
+
+======================  ===========  ========================================
+Macro                   Unit         Rows
+======================  ===========  ========================================
+Window A, even slots    ixe_window   even slots of stream A, every thread
+Window A, odd slots     ixe_window   odd slots of stream A, every thread
+Window B, even slots    ixe_window   even slots of stream B, every thread
+Window B, odd slots     ixe_window   odd slots of stream B, every thread
+Output queue            ixe_outq     64 result rows
+======================  ===========  ========================================
+
+Every macro allows one access a cycle. The rules that keep each macro to one
+access are listed below.
+
+==========================  ====================================================
+Case                        Rule
+==========================  ====================================================
+Window read and write       Reads have priority. A compare reads one macro of
+                            each stream, which leaves two of the four free for
+                            writes in every cycle.
+Held response beat          Written into a macro that no read uses in that cycle,
+                            chosen from a four-beat response buffer.
+Beat held two cycles        Blocks the pick of any thread whose read needs that
+                            macro until the beat is written.
+Response buffer full        The only case in which ``bank_rd_rsp_ready`` is low
+                            outside reset.
+Output queue empty          The entry bypasses the macro to the scatter writer.
+Output queue backlog        Writes and reads alternate. The write takes the cycle
+                            whenever the staging FIFO is full. The queue drains
+                            half a row a cycle.
+Idle cycle and shift        Chip enable low in every cycle without an access,
+                            and forced low while ``scan_en`` is 1.
+==========================  ====================================================
+
+Fetch requests a beat only when a slot is free for it, counting beats in
+flight. At the full-load latency of 32 cycles an engine needs 32 reads in
+flight to receive one beat a cycle. The tag FIFO holds 64, which keeps the
+read port busy up to a latency of 64 cycles.
+
+Fetch keeps a count of reads in flight for each thread. A context is freed
+only when its completion has been accepted and its count is zero. Each tag
+carries a generation bit of its context, and a late beat of a finished thread
+is accepted and discarded. After reset, fetch holds ``bank_rd_rsp_ready`` high
+and discards response beats until 64 consecutive cycles have passed without
+one, then issues its first request. The count restarts at every discarded
+beat, which lets the bank deliver old responses with gaps (Macoma-IXE
+Interface Specification, section 6.3).
+
+Partial rows are held in flops, three records for each thread, and the last
+row of a thread is padded. Each output queue entry carries a thread tag and an
+end flag in flops beside the macro. The compare that ends a thread always
+sends an end marker behind the thread's last row, through the staging FIFO and
+the queue. When the partial row is empty the marker is an entry with the end
+flag and no records. The scatter writer never writes a marker to the bank and
+never drops it for overflow, and it raises the completion when the marker
+reaches it. The count is therefore exact for any number of matches, zero
+included.
+
+2.5 Throughput
+--------------
+
+An engine starts at most one compare a cycle. The sustained rate is lower
+because every compare consumes at least one window beat and the bank read port
+delivers at most one beat a cycle. The bench prints the figure below over the
+measurement window of the full-load run (section 7.1).
+
+::
+
+    FIGURE compares_per_kcycle = 1000 x (compares of all engines) / (8 x window cycles)
+
+The goal is at least 900 (sign-off goal ``bench_compares_per_kcycle``). The
+rate of the whole run is printed for information only.
+
+3. Top
+======
+
+The top logic is built from the units listed below.
+
+============================  =====================================================
+Unit                          Function
+============================  =====================================================
+``ixe_cmd_decode``            packet parsing, configuration registers, error
+                              completions
+``ixe_desc_queue``            four descriptors for each engine, 32 in all
+``ixe_dispatch_slice`` (x8)   three-beat transfer to an engine, registered next to
+                              its partition
+``ixe_completion_arbiter``    round-robin over eight engines and register reads
+``ixe_reset_ctl``             reset synchronizer and registered reset distribution
+============================  =====================================================
+
+A full queue for one engine holds ``cmd_ready`` low until that engine takes a
+descriptor. The host is expected to track credits from completions. The
+configuration path (decoder and registers) stays clocked in every state.
+
+4. Floorplan
+============
+
+4.1 Partition size
+------------------
+
+The partition is a rectangle twice as wide as it is high. Its core area is
+set so that the standard cells after synthesis and the five macros fill 53% of
+it, which is the definition of sign-off's utilization figure. The derivation
+from the planned cell count is given below. The size is set from the first
+synthesis.
+
+==========================  ==========================  ===============
+Item                        Derivation                  Value
+==========================  ==========================  ===============
+Standard cells              planned                     25,000
+Cell area                   0.15 um2 a cell             3,750 um2
+Macro                       33.25 um x 46.8 um          1,556 um2
+Macro area                  5 macros                    7,780 um2
+Core area                   (3,750 + 7,780) / 0.53      21,760 um2
+Height                      sqrt(21,760 / 2)            104 um
+Width                       2 x height                  209 um
+==========================  ==========================  ===============
+
+A column of two macros is 93.6 um high, which leaves 10.4 um of the 104 um for
+keep-outs and rows above and below it. At 53% and 2:1 the height stays above
+98 um as long as synthesis gives at least about 16,000 cells (2,400 um2). For
+a smaller result the height is set by the column instead, and the utilization
+falls below 53%.
+
+4.2 Placement in the partition
+------------------------------
+
+The stream A macros stand in a column against the west edge and the stream B
+macros in a column against the east edge. The macro's pins are on its west
+side, so the stream A macros are mirrored about the vertical axis (``MY``) and
+the stream B macros are placed unmirrored (``R0``), with both pin edges facing
+the centre. The read registers and the compare array sit between the columns,
+in the 142.5 um that the columns leave free.
+
+Thread control and compaction sit in the north half, next to the dispatch and
+completion pins. Fetch sits in the south-west quarter next to the
+``bank_rd_`` pins and the scatter writer in the south-east quarter next to the
+``bank_wr_`` pins. The output queue macro sits in the south half between
+compaction and the scatter writer, with its pin edge toward the scatter
+writer.
+
+The bank ports (574 pins) are placed on the south edge, about 0.36 um apart on
+average. The dispatch, completion, configuration, reset and scan ports (148
+pins) are placed on the north edge, with ``clk`` at its middle.
+
+4.3 Layers and the M6 bands
+---------------------------
+
+The partition routes on M1 to M6. A third of its M6 tracks are kept free for
+the top by routing blockages in three horizontal bands. At the 64 nm M6 pitch
+the 104 um height holds 1,625 tracks, and the bands take about 542 of them
+(34.7 um, three bands of about 11.6 um). The 256-bit buses inside the
+partition run on M4 and M5, and on M6 only outside the bands. Congestion is
+judged at global routing, before detailed routing.
+
+The bands carry the top's routes from the central logic to the dispatch
+slices. Each engine's bundle is about 140 wires (dispatch and completion beats
+with their handshakes, the compare pulse, the thread limit and the engine's
+reset). The widest cut, beside the centre, crosses the bundles of four
+engines, about 560 wires. Over a partition the top has the bands and its own
+30 um strip (about 470 M6 and 620 M4 tracks), about 1,630 horizontal tracks,
+of which the bundles take about a third.
+
+4.4 Cluster row and strips
+--------------------------
+
+The cluster places the eight partitions in one row, west to east, with plain
+channels of 8 um (10 um at most) and no cells in the channels. Each
+partition's south edge lies against a strip of about 6 um for the bank port
+buffers, so that each cluster bank pin sits straight below its partition pin.
+A north strip of about 30 um holds the top logic. The command decoder, queues
+and completion arbiter sit in its middle, next to the ``cmd_`` and ``cpl_``
+pins, and each dispatch slice and top scan segment sits above its partition.
+
+The cluster's size follows from the partition, as shown below. It is a first
+estimate.
+
+==========================  ==========================  ===============
+Item                        Derivation                  Value
+==========================  ==========================  ===============
+Partitions                  8 x 209 um                  1,672 um
+Channels                    7 x 8 um                    56 um
+Width                                                   1,728 um
+Partition                                               104 um
+South strip                                             6 um
+North strip                                             30 um
+Height                                                  140 um
+Area                        1,730 um x 140 um           0.24 mm2
+==========================  ==========================  ===============
+
+The south strip gives each partition 1,254 um2 (about 22 rows) for its 574
+port buffers. Its buffer and wire are budgeted at 50 ps (section 8.2). The
+top's 14,000 cells need about 2,100 um2, a small part of the north strip's
+52,000 um2. The strip's height is set by the horizontal routes to the slices
+rather than by the cells.
+
+The cluster routes signals on M1 to M7. M8 and M9 carry its power grid
+(section 7.3).
+
+5. Clocks and Reset
+===================
+
+5.1 Clock distribution
+----------------------
+
+The cluster has one clock domain. The clock enters at the middle of the
+cluster's north edge and runs along the north strip to the ``clk`` pin of each
+partition, placed at the middle of its north edge, and to the top's
+registers. With the root at 864 um, the partition pins lie 108.5 um,
+325.5 um, 542.5 um and 759.5 um away on either side. A symmetric trunk of
+434 um, 217 um and 108.5 um segments gives every partition pin the same
+759.5 um of wire. The eight pins are then balanced with no delay beyond what
+the farthest pin needs.
+
+Inside a partition the root feeds an ungated branch and the engine clock gate.
+The ungated branch clocks the port registers, the thread-active flags, the
+gate enable flops, the reset stage and the two-entry dispatch boundary buffer.
+The engine gate feeds one unit gate for each of fetch, compare, compaction
+with the output queue, and scatter. Synthesis infers register-level gates for
+enabled registers of eight bits or more. Every gate is an ICG whose test
+enable is ``scan_en``, so all gates are open in shift.
+
+5.2 Gate enables
+----------------
+
+The engine gate's enable is a flop on the ungated branch, placed beside the
+gate, with no logic between them. The enable therefore arrives early in the
+cycle.
+The flop is set one cycle ahead from the thread-active flags, ``disp_valid``
+at the pin, reads in flight or held in the response buffer, pending output
+entries or completions, the post-reset drain, and reset. The fetch unit gate
+uses the same read terms. The boundary buffer's ``disp_ready`` depends only on
+its own free space, so no beat is lost while the engine wakes.
+
+5.3 Reset
+---------
+
+``rst_n`` may be asserted and released at any time relative to ``clk``. It is
+synchronized by two flops in ``ixe_reset_ctl`` and registered once more, which
+brings it to the top logic three cycles after the pin. One register for each
+engine and the partition's boundary register bring it to the engines after
+five cycles. Every register uses synchronous reset, because the ASAP7 scan
+flops have no asynchronous reset, and every clock gate is open while reset is
+asserted.
+
+The minimum assertion is 16 ``core_clk`` cycles. The derivation is given
+below.
+
+=================================================  ==========
+Item                                               Cycles
+=================================================  ==========
+Pin to engine (synchronizer and three stages)      5
+Engine pipelines cleared                           8
+Margin, including the synchronizer's phase         3
+Minimum assertion                                  16
+=================================================  ==========
+
+The behaviour of the ports in and after reset, and the duties of the channel
+controller and the banks across a reset, are given in the Macoma-IXE
+Interface Specification, sections 2, 5.4 and 6.3.
+
+6. Test
+=======
+
+All flops are scan flops, stitched after the floorplan. Each partition has
+four chains, balanced within 5%. Cluster chain ``i`` (``scan_in[i]`` to
+``scan_out[i]``) passes through a top segment in the north strip and then
+through chain ``i mod 4`` of partition ``i/4``. The top's flops, the central
+decoder and queues included, are spread evenly over the 32 top segments. A
+cluster chain then holds F_top/32 + F_engine/4 flops, and since both parts are
+balanced within 5% the 32 chains are too. The counts are taken from the first
+synthesis. A chain of N flops shifts in N x 10 ns.
+
+The synchronizer's first flop does not end a chain. Every SRAM chip enable is
+held low while ``scan_en`` is 1. A shift simulation through every chain on the
+final netlist is a project script.
+
+7. Power
+========
+
+7.1 Runs
+--------
+
+Power is measured at SS, 0.63 V, 100 C on the final netlist with extracted
+parasitics, because the requirements state every target at that corner. Each
+SRAM adds 3 mW in every cycle in which its chip enable is high. The three runs
+of the testbench are listed below.
+
+=====================  ============================================================
+Run                    Activity
+=====================  ============================================================
+test=workload          all eight engines with all eight threads busy, descriptors
+                       queued ahead to the end of the run, lists of 256 to 2,048
+                       indices, 10 to 30% matches, bank read latency 32 cycles,
+                       no back-pressure
+test=partial           engine 0 loaded as in the full run, seven engines idle
+test=idle              no thread running, one configuration packet every 64 cycles
+=====================  ============================================================
+
+The full-load run is sign-off's power workload and sets the IR current. Its
+measurement window starts once every engine has eight threads running and
+ends with the run while every queue still holds descriptors, so ramp-up and
+drain count neither in power nor in throughput. The window is at least 8,000
+cycles. The bench prints its start and end as ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns``.
+
+7.2 Ratios
+----------
+
+The idle figure must be at most 15% and the partial figure at most 30% of the
+full-load figure. The partial run has one engine at full load and seven as in
+the idle run, and the top serves one engine, about an eighth of its full-load
+traffic.
+The partial figure is therefore about 7/8 of the idle figure plus 1/8 of the
+full-load figure. With idle at its limit of 15% this gives 25.6%. The partial
+budget holds as long as the idle figure stays below 20%, which makes the idle
+budget the one that binds.
+
+The SRAMs are a large part of the difference. At full load a compare reads
+one window macro of each stream and about one beat a cycle is written. At the
+steady rate of about 0.95 compares a cycle an engine enables about three
+macros a cycle, close to 9 mW, and the cluster about 70 mW. In idle every chip enable is low. These
+figures rest on the macro's typical-only model and are estimates.
+
+7.3 Power grid
+--------------
+
+The partition grid uses M1 and M2 rails, M5 straps that cross the macros' M4
+supply pins, and M6 straps outside the free bands. The M6 straps are the
+partition's supply pins. The cluster grid has M8 and M9 straps fed from bumps,
+with stacked vias down to the partitions' M6 pins. The bumps lie on a 50 um
+pitch with VDD and VSS alternating in a checkerboard, so each rail's nearest
+bumps are 71 um apart and no point inside the bump field is more than 50 um
+from a bump of each rail. Sign-off's feed points model each bump as several
+points on the M9 straps under its pad.
+
+7.4 IR drop
+-----------
+
+The static drop of the two levels adds, so the requirement's 3% at 1.25 times
+full load is shared between them. Since the drop scales with the load, the
+shares at full load are 1/1.25 of those at 1.25 times. Sign-off measures at
+full load. The shares are listed below, in mV at 0.63 V.
+
+=============  ===========  ===========  ==================
+Level          Full load    1.25 x load  Full load at 0.63 V
+=============  ===========  ===========  ==================
+Partition      0.8%         1.0%         5.0 mV
+Cluster        1.6%         2.0%         10.1 mV
+Together       2.4%         3.0%         15.1 mV
+=============  ===========  ===========  ==================
+
+If the cluster drop exceeds its share, the grid is strengthened and the share
+is not moved.
+
+8. Timing Budgets
+=================
+
+8.1 Budgets
+-----------
+
+All budgets hold at SS, 0.63 V, 100 C with 5% OCV derate early and late, and
+hold is checked at FF as well. They are listed below.
+
+==============================  ========================================================
+Item                            Budget
+==============================  ========================================================
+Register to register            1,176 ps less 35 ps setup uncertainty, 1,141 ps, of which
+                                about 1,087 ps is path delay after the 5% derate
+Hold                            8 ps uncertainty
+Placed timing, first milestone  worst slack no worse than -59 ps (5% of the period),
+                                with scan, gates, OCV and uncertainty
+Cluster bank ports              470 ps outside delay, register beside the pin inside
+                                the partition
+Cluster command and completion  590 ps outside delay, register beside the pin in the
+                                north strip, 551 ps inside after uncertainty
+Central logic to slice          one cycle, up to 760 um of wire
+Cells                           25,000 an engine and 14,000 at the top, with ceilings of
+                                50,000 and 28,000
+SLVT cells                      at most 32% of all cells, LVT unrestricted
+==============================  ========================================================
+
+The C2 and C3 stages are the tightest register paths. The macro read of
+218 ps comes from a typical-only model, which sign-off derates by 10%
+(about 240 ps).
+
+8.2 Partition port budgets
+--------------------------
+
+The partition is timed alone with the outside delays below, against the mean
+clock arrival at its port registers.
+
+==============================================  =======  =======  ===========
+Ports                                           Input    Output   Inside
+==============================================  =======  =======  ===========
+``bank_rd_*``, ``bank_wr_*``                    520 ps   520 ps   621 ps
+``disp_*``, ``done_*``, ``cfg_*``, ``rst_n``    353 ps   353 ps   788 ps
+==============================================  =======  =======  ===========
+
+The bank budget is the cluster's 470 ps plus 50 ps for the south strip's
+buffer and wire. The north budget is 30% of the period, for the dispatch
+slice's register and the short wire down to the pin. The inside figure is what
+remains after the setup uncertainty, before the derate.
+
+8.3 Ready inputs
+----------------
+
+Every partition input is registered next to its pin except
+``bank_rd_req_ready``, ``bank_wr_ready`` and ``done_ready``. These act, in the
+cycle in which they arrive, on the output register of their own port
+(Macoma-IXE Interface Specification, section 4.2). A registered ready would
+let one request be accepted twice. Their paths start at the pin's arrival in
+the table above. ``bank_wr_ready`` is the hardest, with about 290 loads (the
+valid, 28 address and 256 data bits of the output register and the pop of the
+stage behind it) in 621 ps less the derate. ``bank_rd_req_ready`` has about 30
+loads and ``done_ready`` about 65.
+
+9. Known Risks
+==============
+
+The known risks and the plan for each are listed below.
+
+====================================  ===========================================================
+Risk                                  Plan
+====================================  ===========================================================
+Window read data fans out from four   Macro pin edges face the array, read registers sit between
+macros into the compare array         the columns, and only the last-index compare and pointer
+                                      select are in the C3 decision path.
+Thread loop of six cycles or less     Four-stage loop, with two cycles for a later register.
+Gate enables must reach gates near    Enable flop on the ungated branch beside the gate, no logic
+the clock root early                  after it, computed one cycle ahead.
+256-bit buses lose a third of M6      Buses on M4 and M5 inside the partition, M6 only outside
+                                      the bands, congestion judged at global routing.
+Single-port SRAMs                     One access a macro a cycle with the rules of section 2.4.
+Ready inputs act unregistered         Buffer tree from the pin, budgeted from the pin's arrival,
+                                      checked in the partition's timing run.
+Macro timing and power rest on a      Figures through the macros are marked as estimates.
+typical-only model
+Partition height against the          A synthesis result under about 16,000 cells sets the
+macro column                          height from the column, not from the 53% rule.
+Cluster IR share with bumps 71 um     The cluster's IR run. The grid is strengthened if needed.
+apart on each rail
+====================================  ===========================================================
+
+10. Sign-off
+============
+
+Each level has its own configuration in ``signoff/`` that includes the
+specification's limits of the same name. Sign-off's power and IR use the
+full-load run at SS. The project's own scripts measure what the sign-off
+command does not: utilization, skew and insertion delay across the levels,
+flat timing of the cluster, the idle and partial power ratios, the SLVT share,
+clock-tree slew, scan shifting through every chain, and a four-state
+simulation in which no control output is unknown after reset. The floorplan
+and scan check script holds the placed design to the utilization, keep-outs,
+pin sides, macro orientations, chain balance and routing layers of section 4
+and section 6.
