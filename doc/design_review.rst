@@ -1,0 +1,191 @@
+.. ===========================================================================
+.. design_review.rst : failing cases found in the plan and their fixes
+.. ===========================================================================
+
+============================
+Macoma-IXE Design Review
+============================
+
+1. Method
+=========
+
+Before design work began, the plan was reviewed in independent passes that
+had only the requirements and the plan. Each pass worked concrete cases
+through the plan to find where it fails, in ordinary operation, at limits and
+mode changes, and in its budgets. A finding was kept only with a failing case
+that shows it. The plan was then fixed, and the Macoma-IXE Design
+Specification and the Macoma-IXE Interface Specification carry the fixes.
+This document keeps the result. Later changes to the architecture are
+reviewed in the same way.
+
+Each bench run is named by its ``test`` argument (bench run test=reset). Their
+results are kept in the run records.
+
+2. Findings
+===========
+
+The findings of the plan review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A thread whose match count is a multiple of four never completes,
+       because no row carries the last-row flag. Lists A = [5] and B = [6]
+       give one compare and no row. Twelve matches found early and none in
+       the last compare fail the same way.
+     - serious
+     - The compare that ends a thread always sends an end marker through the
+       staging FIFO and the output queue. The scatter writer never writes or
+       drops it, and raises the completion when it arrives.
+     - bench run test=edges (0, 4, 8 and 12 matches, one-entry lists,
+       overflow exactly at a row boundary)
+   * - R2
+     - A one-beat list A against a 2,048-entry list B ends after one compare
+       with 15 reads of B in flight. The late beats land in the next thread of
+       the context, or are lost with their tags left in the FIFO when the
+       engine gate closes.
+     - serious
+     - A count of reads in flight for each thread, a context freed only at
+       zero, a context generation bit in each tag, and reads in flight and a
+       non-empty response buffer in the engine and fetch gate enables.
+     - bench run test=reuse (short list against a long one at 64-cycle
+       latency, a new descriptor at once on the same context, and the same
+       case as the engine's only thread)
+   * - R3
+     - With 64 reads outstanding, a 16-cycle reset leaves the bank holding
+       responses. It presents them in the first cycle after reset, where they
+       pair with new tags.
+     - serious
+     - After reset, fetch accepts and discards responses before its first
+       request. S1 gives the final rule.
+     - bench run test=reset (reset in mid-traffic with reads outstanding, a
+       descriptor in the first cycle after reset, checked against the model)
+   * - R4
+     - Three records in the partial row and eight matches in the last compare
+       flush rows of 4, 4 and 3 records against a credit of two rows a
+       compare. With ``bank_wr_ready`` held low the third row is lost.
+     - serious
+     - Credit for three entries for every compare in flight.
+     - bench run test=backpressure (dense last blocks, ``bank_wr_ready`` low
+       until the queue is full), with the output queue's assertion that no
+       entry is written to a full queue
+   * - R5
+     - The first dispatch beat to a sleeping engine is lost. The wake term was
+       taken from a beat already in the boundary register, and the second
+       beat overwrote it before the first gated edge.
+     - serious (as first worded)
+     - The wake term uses ``disp_valid`` at the pin. The boundary stage is a
+       two-entry buffer whose ready depends only on its own free space.
+     - bench runs test=wake (back-to-back dispatch to a sleeping engine),
+       test=idle and test=partial
+   * - R6
+     - Counting each engine from first dispatch to last completion gave 864
+       compares per 1,000 cycles for a steady rate of 950, and lowered the
+       full-load power that sets IR and the power ratios.
+     - serious
+     - Every queue is fed to the end of the full-load run. The window starts
+       once every engine has eight threads running and lasts at least 8,000
+       cycles.
+     - bench run test=workload (its FIGURE lines) and the sign-off goal
+       ``bench_compares_per_kcycle``
+   * - R7
+     - C4 had no copy of the indices it packs. A back-to-back compare of
+       another thread overwrote the block registers before C4 used them.
+     - minor
+     - Block A, its positions and its thread are registered at the end of C3.
+     - every bench run with several threads, checked against the model
+   * - R8
+     - After a backlog, a write from compaction and a read for the scatter
+       writer fall on the output queue macro in the same cycle.
+     - minor
+     - Writes and reads alternate while the queue holds a backlog. The write
+       takes the cycle when the staging FIFO is full.
+     - the output queue's assertion that the macro never sees a write and a
+       read in one cycle, in every bench run
+   * - R9
+     - The central flops placed only in the chains above partitions 3 and 4
+       made eight cluster scan chains about 600 flops longer than the rest.
+     - minor
+     - The top's flops are spread evenly over all 32 top segments.
+     - the floorplan and scan check script (chains within 5%)
+   * - R10
+     - An unknown opcode consumed one beat, and the rest of a three-beat
+       packet was parsed as packets.
+     - minor
+     - Every first beat has fixed opcode, length and tag fields. An unknown
+       opcode consumes its stated length and returns a rejected completion
+       with its tag.
+     - bench run test=errors (unknown opcodes of each length between valid
+       packets)
+   * - R11
+     - With the VDD and VSS bumps in a checkerboard, each rail's bumps are
+       71 um apart, and the cluster's 1.6% share at full load is not shown to
+       hold.
+     - note
+     - None. The share stays, and the grid is strengthened if the drop
+       exceeds it.
+     - the cluster's IR run with each bump modelled as several feed points
+       under its pad. Not yet run.
+
+3. Second Review
+================
+
+A second review found the three cases below. Their fixes are in the
+Macoma-IXE Interface Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A fixed 64-cycle drain after reset can end with old read data still
+       waiting. With 64 reads outstanding and the bank delivering them with
+       gaps, the drain discards only some, and the rest take new tags.
+     - serious
+     - The drain count restarts at every discarded beat. While ready is high,
+       the bank must deliver the next outstanding response within 64 cycles
+       (Interface Specification, section 6.3).
+     - bench run test=reset (responses delivered with gaps after reset)
+   * - S2
+     - A reset in the middle of a command packet loses the packet boundaries,
+       because the controller is not reset and goes on sending the cut
+       packet.
+     - serious
+     - After every reset the decoder discards beats until a SYNC beat. No
+       packet beat may carry the SYNC opcode 0xF in bits 63:60
+       (Interface Specification, section 5.4).
+     - bench run test=reset, with a command driver that is not reset
+   * - S3
+     - A ready input registered at the partition pin lets one request be
+       accepted twice.
+     - serious
+     - ``bank_rd_req_ready``, ``bank_wr_ready`` and ``done_ready`` act
+       unregistered, in the same cycle, on their port's output register
+       (Interface Specification, section 4.2). Their paths are budgeted from
+       the pin's arrival in the partition's port budgets.
+     - the bench's port checks (no transfer counted twice) in bench runs
+       test=backpressure and test=random (seeds 1 and 2), and the
+       partition's timing run
+
+4. Checked and Sound
+====================
+
+The passes also worked through the following and found them sound: the
+four-cycle thread loop against the six-cycle limit, the window slot mapping,
+the advance rule for strictly ascending lists, fetch depth against a 32-cycle
+latency, pin counts on both partition edges, the partition size at 53%, the
+die size, the C2 and C3 paths, the central-to-slice wire of about 760 um, the
+port budgets, the M6 bands against the bus count, and leakage at SS against
+the idle budget.
