@@ -13,8 +13,8 @@ Macoma-IXE is the sparse-index intersection cluster of the HBM
 processing-in-memory base die. It is built in ASAP7 and runs at 850 MHz
 (``core_clk``, 1.176 ns). The die carries four clusters. Each cluster
 contains eight identical engine partitions (``ixe_engine``, instances
-``u_engine0`` to ``u_engine7``), one for each pseudo-channel, and the shared
-top logic of ``macoma_ixe``. An engine runs eight thread contexts. A thread
+``u_engine0`` to ``u_engine7``), one for each pseudo-channel, and the top
+logic of ``macoma_ixe`` that serves them all. An engine runs eight thread contexts. A thread
 intersects two strictly ascending lists of 32-bit indices held in its engine's
 banks and writes the common indices to a result region in the same banks.
 
@@ -468,7 +468,7 @@ points on the M9 straps under its pad.
 -----------
 
 The static drop of the two levels adds, so the requirement's 3% at 1.25 times
-full load is shared between them. Since the drop scales with the load, the
+full load is divided between them. Since the drop scales with the load, the
 shares at full load are 1/1.25 of those at 1.25 times. Sign-off measures at
 full load. The shares are listed below, in mV at 0.63 V.
 
@@ -550,27 +550,31 @@ loads and ``done_ready`` about 65.
 
 The known risks and the plan for each are listed below.
 
-====================================  ===========================================================
-Risk                                  Plan
-====================================  ===========================================================
-Window read data fans out from four   Macro pin edges face the array, read registers sit between
-macros into the compare array         the columns, and only the last-index compare and pointer
-                                      select are in the C3 decision path.
-Thread loop of six cycles or less     Four-stage loop, with two cycles for a later register.
-Gate enables must reach gates near    Enable flop on the ungated branch beside the gate, no logic
-the clock root early                  after it, computed one cycle ahead.
-256-bit buses lose a third of M6      Buses on M4 and M5 inside the partition, M6 only outside
-                                      the bands, congestion judged at global routing.
-Single-port SRAMs                     One access a macro a cycle with the rules of section 2.4.
-Ready inputs act unregistered         Buffer tree from the pin, budgeted from the pin's arrival,
-                                      checked in the partition's timing run.
-Macro timing and power rest on a      Figures through the macros are marked as estimates.
-typical-only model
-Partition height against the          A synthesis result under about 16,000 cells sets the
-macro column                          height from the column, not from the 53% rule.
-Cluster IR share with bumps 71 um     The cluster's IR run. The grid is strengthened if needed.
-apart on each rail
-====================================  ===========================================================
+=========================================  ==================================================
+Risk                                       Plan
+=========================================  ==================================================
+Window data fans out from four macros      Macro pin edges face the compare array and the
+                                           read registers sit between the columns. Only the
+                                           last-index compare and pointer select are in the
+                                           C3 decision path.
+Thread loop of six cycles or less          Four-stage loop, with two cycles for a later
+                                           register.
+Gate enables must reach the root early     Enable flop on the ungated branch beside the gate,
+                                           no logic after it, computed one cycle ahead.
+256-bit buses lose a third of M6           Buses on M4 and M5 inside the partition and on M6
+                                           only outside the bands. Congestion is judged at
+                                           global routing.
+Single-port SRAMs                          One access a macro a cycle, with the rules of
+                                           section 2.4.
+Ready inputs act unregistered              Buffer tree from the pin, budgeted from the pin's
+                                           arrival and checked in the partition's timing run.
+Typical-only macro model                   Figures through the macros are marked as
+                                           estimates.
+Partition height against macro column      Below about 16,000 cells the height is set by the
+                                           column, not by the 53% rule.
+Cluster IR share, bumps 71 um apart        The cluster's IR run. The grid is strengthened if
+                                           needed.
+=========================================  ==================================================
 
 10. Sign-off
 ============
