@@ -230,7 +230,8 @@ configuration path (decoder and registers) stays clocked in every state.
 
 The partition is a rectangle twice as wide as it is high. Its core area is
 set so that the standard cells after synthesis and the five macros fill 53% of
-it, which is the definition of sign-off's utilization figure. The derivation
+it. Sign-off's utilization figure also counts the tap cells, which add a
+fraction of a percent. The derivation
 from the planned cell count is given below. The size is set from the first
 synthesis.
 
