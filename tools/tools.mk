@@ -1,0 +1,48 @@
+# ============================================================================
+# tools.mk : command lines of the synthesis, layout and check tools
+# ============================================================================
+
+TOOL_THREADS    ?= 8
+CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
+
+SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,top,sdc,folder,parameters,sources)
+synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) \
+    $(addprefix param ,$(4)) $(addprefix file ,$(5)) > $(3)/synth.log 2>&1
+
+# $(call synthesis_reference,top,file,removed ports,parameters,sources)
+synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) \
+    $(addprefix --remove-port ,$(3)) $(addprefix -G ,$(4)) --threads $(TOOL_THREADS) \
+    --findings $(2).findings -o $(2) $(5)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,script,log)
+layout = FLOW_HOOKS=tools/hooks laypnr -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence_job,job,golden,candidate,top,hints,constants)
+equivalence_job = tclsh tools/equivalence_job.tcl $(1) $(2) $(3) $(4) $(5) '$(6)' $(SLOW_LIBERTY)
+
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real path of the job's folder with the inputs one level below.
+# $(call equivalence,folder)
+equivalence = (cd $(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+simulate = poppy sim
