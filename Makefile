@@ -1,0 +1,121 @@
+# ============================================================================
+# Makefile : Macoma-IXE build, flow and check targets
+# ============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_HOME           ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD               := build
+
+include tools/tools.mk
+
+# A stage's key holds the hashes of its inputs and settings. It is rewritten
+# only when that content changes, so a stage reruns on new content alone and
+# never for a newer date.
+# $(call content_key,files,settings)
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+.PHONY: FORCE
+
+# ============================================================================
+# Engine partition: synthesis, floorplan and placement
+# ============================================================================
+
+ENGINE            := $(BUILD)/ixe_engine
+ENGINE_RTL        := $(call design_files,ixe_engine)
+ENGINE_SDC        := constraints/ixe_engine.func.sdc constraints/ixe_engine.shift.sdc constraints/ixe_engine.common.sdc
+ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
+BLOCK_WIDTH       ?= 8
+ENGINE_PARAMETERS := BLOCK_WIDTH=$(BLOCK_WIDTH)
+
+.PHONY: synth floorplan place equivalence check_floorplan early picture block_widths
+
+synth:     $(ENGINE)/synth/ixe_engine.v
+floorplan: $(ENGINE)/floorplan/ixe_engine.odb
+place:     $(ENGINE)/place/ixe_engine.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(ENGINE)/synth/key: FORCE
+	$(call content_key,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
+
+$(ENGINE)/synth/ixe_engine.v: $(ENGINE)/synth/key
+	@echo "synthesis of ixe_engine at $(ENGINE_PARAMETERS)"
+	@time $(call synthesize,ixe_engine,constraints/ixe_engine.func.sdc,$(@D),$(ENGINE_PARAMETERS),$(ENGINE_RTL))
+	@cat $(@D)/vt_share.txt
+
+# Both legal compare widths, for the cell count of each
+block_widths:
+	@for width in 4 8; do \
+	    mkdir -p $(ENGINE)/width$$width; \
+	    $(call synthesize,ixe_engine,constraints/ixe_engine.func.sdc,$(ENGINE)/width$$width,BLOCK_WIDTH=$$width,$(ENGINE_RTL)); \
+	    echo "BLOCK_WIDTH $$width: $$(head -3 $(ENGINE)/width$$width/results.txt | tail -2 | tr '\n' ' ')"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan swap
+# ----------------------------------------------------------------------------
+$(ENGINE)/floorplan/key: $(ENGINE)/synth/ixe_engine.v FORCE
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/floorplan.tcl flow/ixe_engine/pdn.tcl tools/tools.mk)
+
+$(ENGINE)/floorplan/ixe_engine.odb: $(ENGINE)/floorplan/key
+	@echo "floorplan of ixe_engine"
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/floorplan.tcl,$(@D)/floorplan.log)
+	@cat $(@D)/start.txt
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(ENGINE)/place/key: $(ENGINE)/floorplan/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/place.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(ENGINE)/place/ixe_engine.odb: $(ENGINE)/place/key
+	@echo "placement of ixe_engine"
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/place.tcl,$(@D)/place.log)
+	@cat $(@D)/report.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist, scan held off
+# ----------------------------------------------------------------------------
+EQUIVALENCE := $(ENGINE)/equivalence
+
+equivalence: $(EQUIVALENCE)/pass
+
+$(EQUIVALENCE)/key: $(ENGINE)/place/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_RTL) flow/ixe_engine/unscanned.tcl tools/equivalence_job.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
+
+$(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
+	@rm -rf $(@D)/inputs $@ && mkdir -p $(@D)/inputs
+	@cp -r $(ENGINE)/synth/hints $(@D)/inputs/hints
+	$(call synthesis_reference,ixe_engine,$(@D)/inputs/reference.v,scan_out,$(ENGINE_PARAMETERS),$(ENGINE_RTL))
+	BUILD_DIR=$(ENGINE) UNSCANNED=$(@D)/inputs/place.v $(call layout,flow/ixe_engine/unscanned.tcl,$(@D)/unscanned.log)
+	$(call equivalence_job,$(@D)/job.yaml,inputs/reference.v,inputs/place.v,ixe_engine,inputs/hints,scan_en=0)
+	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/eqcheck.log; exit 1; }
+	@tail -3 $(@D)/eqcheck.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, early sign-off, picture
+# ----------------------------------------------------------------------------
+check_floorplan: $(ENGINE)/place/ixe_engine.odb
+	BUILD_DIR=$(ENGINE) CHECK_DEF=$(ENGINE)/place/ixe_engine.def $(call layout,flow/check_floorplan.tcl,$(ENGINE)/place/check_floorplan.log) \
+	    || { cat $(ENGINE)/place/check_floorplan.log | grep -E "^(FAIL|PASS|check)"; exit 1; }
+	@grep -E "^(FAIL|PASS|check)" $(ENGINE)/place/check_floorplan.log
+
+early: $(ENGINE)/place/ixe_engine.odb
+	signoff run signoff/ixe_engine.toml --early $(ENGINE)/place/ixe_engine.def --out $(BUILD)/signoff-early/ixe_engine
+
+picture: runs/ixe_engine_place.png
+
+runs/ixe_engine_place.png: $(ENGINE)/place/ixe_engine.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/place/ixe_engine.def PICTURE=$@ \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ENGINE)/place/picture.log 2>&1

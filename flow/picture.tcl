@@ -1,0 +1,19 @@
+# ============================================================================
+# picture.tcl : placed layout as a small PNG
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_def $::env(PICTURE_DEF)
+
+# The supply wires would hide the cells, and the display controls are not
+# available without a window, so they are dropped from this session's copy.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+}
+save_image -resolution 0.25 $::env(PICTURE)
