@@ -1,0 +1,1156 @@
+// ============================================================================
+// tb_macoma_ixe.sv : self-checking testbench of the cluster
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module tb_macoma_ixe;
+
+  import ixe_model_pkg::*;
+  import ixe_agent_pkg::*;
+
+  // ==========================================================================
+  // Ports of the cluster
+  // ==========================================================================
+
+  logic           clk               = 1'b0;
+  logic           rst_n             = 1'b0;
+  logic           cmd_valid         = 1'b0;
+  logic           cmd_ready;
+  logic [63:0]    cmd_data          = 64'd0;
+  logic           cpl_valid;
+  logic           cpl_ready         = 1'b0;
+  logic [63:0]    cpl_data;
+  logic [7:0]     bank_rd_req_valid;
+  logic [7:0]     bank_rd_req_ready = 8'd0;
+  logic [8*28-1:0]  bank_rd_req_addr;
+  logic [7:0]     bank_rd_rsp_valid = 8'd0;
+  logic [7:0]     bank_rd_rsp_ready;
+  logic [8*256-1:0] bank_rd_rsp_data = '0;
+  logic [7:0]     bank_wr_valid;
+  logic [7:0]     bank_wr_ready     = 8'd0;
+  logic [8*28-1:0]  bank_wr_addr;
+  logic [8*256-1:0] bank_wr_data;
+  logic           scan_en           = 1'b0;
+  logic [31:0]    scan_in           = 32'd0;
+  logic [31:0]    scan_out;
+
+  macoma_ixe dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cmd_valid         (cmd_valid),
+    .cmd_ready         (cmd_ready),
+    .cmd_data          (cmd_data),
+    .cpl_valid         (cpl_valid),
+    .cpl_ready         (cpl_ready),
+    .cpl_data          (cpl_data),
+    .bank_rd_req_valid (bank_rd_req_valid),
+    .bank_rd_req_ready (bank_rd_req_ready),
+    .bank_rd_req_addr  (bank_rd_req_addr),
+    .bank_rd_rsp_valid (bank_rd_rsp_valid),
+    .bank_rd_rsp_ready (bank_rd_rsp_ready),
+    .bank_rd_rsp_data  (bank_rd_rsp_data),
+    .bank_wr_valid     (bank_wr_valid),
+    .bank_wr_ready     (bank_wr_ready),
+    .bank_wr_addr      (bank_wr_addr),
+    .bank_wr_data      (bank_wr_data),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  real           period_ns       = 1.176;
+  int            seed            = 1;
+  string         test_name       = "workload";
+  longint        watchdog_cycles = 30000;
+
+  ixe_scoreboard scoreboard;
+  ixe_random     rng;
+  ixe_host       host;
+  ixe_bank_agent bank[ENGINES];
+
+  longint cycle         = 0;
+  bit     armed         = 1'b0;
+  bit     reset_prev    = 1'b1;
+  longint fall_cycle    = 0;
+  longint rise_cycle    = NEVER;
+  int     resets_seen   = 0;
+  bit     cpl_hold      = 1'b0;
+  int     cpl_ready_percent = 100;
+  bit     finishing     = 1'b0;
+
+  // previous edge, for the handshake checks
+  bit          last_cpl_valid = 1'b0;
+  bit          last_cpl_ready = 1'b0;
+  bit [63:0]   last_cpl_data  = 64'd0;
+  bit [7:0]    last_req_valid = 8'd0;
+  bit [7:0]    last_req_ready = 8'd0;
+  bit [27:0]   last_req_addr[ENGINES];
+  bit [7:0]    last_wr_valid  = 8'd0;
+  bit [7:0]    last_wr_ready  = 8'd0;
+  bit [27:0]   last_wr_addr[ENGINES];
+  bit [255:0]  last_wr_data[ENGINES];
+
+  // read drain after each reset
+  int          response_idle[ENGINES];
+  bit [7:0]    drain_open = 8'd0;
+
+  // descriptors handed to the host and not yet completed, by engine
+  int          issued[ENGINES];
+
+  // scratch lists for the descriptor builders
+  bit [31:0]   list_a[$];
+  bit [31:0]   list_b[$];
+
+  initial begin
+    for (int e = 0; e < ENGINES; e++) begin
+      last_req_addr[e] = 28'd0;
+      last_wr_addr[e]  = 28'd0;
+      last_wr_data[e]  = '0;
+      response_idle[e] = 0;
+      issued[e]        = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Clock
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ==========================================================================
+  // Monitors and agents
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    bit [7:0]         next_req_ready;
+    bit [7:0]         next_rsp_valid;
+    bit [8*256-1:0]   next_rsp_data;
+    bit [7:0]         next_wr_ready;
+    bit               steady;
+    bit               in_reset;
+    bit [27:0]        address;
+
+    cycle            = cycle + 1;
+    scoreboard.cycle = cycle;
+
+    // reset edges as the cluster samples them
+    if (!rst_n && reset_prev) begin
+      fall_cycle  = cycle;
+      rise_cycle  = NEVER;
+      resets_seen = resets_seen + 1;
+      scoreboard.reset_fall();
+      host.reset_seen();
+    end
+    if (rst_n && !reset_prev) begin
+      rise_cycle = cycle;
+      drain_open = 8'hFF;
+    end
+    reset_prev = rst_n;
+    if (cycle == fall_cycle + 6) begin
+      scoreboard.reset_reached();
+      armed = 1'b1;
+      for (int e = 0; e < ENGINES; e++)
+        issued[e] = 0;
+    end
+
+    // Top ports leave reset three cycles after the pin and engine ports five,
+    // so every valid and ready output is low in this window.
+    in_reset = cycle >= fall_cycle + 6 && cycle <= rise_cycle + 3;
+    steady   = rise_cycle != NEVER && cycle > rise_cycle + 6;
+
+    if (armed && in_reset) begin
+      if (cmd_ready || cpl_valid || bank_rd_req_valid != 8'd0 || bank_rd_rsp_ready != 8'd0 || bank_wr_valid != 8'd0)
+        scoreboard.fail($sformatf("output valid or ready high in reset: cmd_ready %b cpl_valid %b rd_req_valid %b rd_rsp_ready %b wr_valid %b",
+                                  cmd_ready, cpl_valid, bank_rd_req_valid, bank_rd_rsp_ready, bank_wr_valid));
+    end
+
+    // held transfers
+    if (armed && steady) begin
+      if (last_cpl_valid && !last_cpl_ready && (!cpl_valid || cpl_data != last_cpl_data))
+        scoreboard.fail($sformatf("completion %h changed before it was taken", last_cpl_data));
+      for (int e = 0; e < ENGINES; e++) begin
+        if (last_req_valid[e] && !last_req_ready[e]
+            && (!bank_rd_req_valid[e] || bank_rd_req_addr[28*e +: 28] != last_req_addr[e]))
+          scoreboard.fail($sformatf("engine %0d read request %h changed before it was taken", e, last_req_addr[e]));
+        if (last_wr_valid[e] && !last_wr_ready[e]
+            && (!bank_wr_valid[e] || bank_wr_addr[28*e +: 28] != last_wr_addr[e] || bank_wr_data[256*e +: 256] != last_wr_data[e]))
+          scoreboard.fail($sformatf("engine %0d write to %h changed before it was taken", e, last_wr_addr[e]));
+      end
+    end
+
+    // transfers, bank ports before completions so that rows count first
+    if (armed) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (bank_rd_rsp_valid[e]) begin
+          response_idle[e] = 0;
+          if (bank_rd_rsp_ready[e])
+            bank[e].response_taken();
+        end else begin
+          response_idle[e] = response_idle[e] + 1;
+        end
+
+        if (drain_open[e] && cycle >= rise_cycle + 8 && !bank_rd_req_valid[e] && !bank_rd_rsp_ready[e])
+          scoreboard.fail($sformatf("engine %0d holds bank_rd_rsp_ready low during the read drain", e));
+        if (bank_rd_req_valid[e] && drain_open[e] && cycle > rise_cycle) begin
+          if (response_idle[e] < DRAIN_IDLE)
+            scoreboard.fail($sformatf("engine %0d requests a read %0d cycles after the last response, before the drain ended",
+                                      e, response_idle[e]));
+          drain_open[e] = 1'b0;
+        end
+
+        if (bank_rd_req_valid[e] && bank_rd_req_ready[e]) begin
+          address = bank_rd_req_addr[28*e +: 28];
+          scoreboard.read_request(e, address);
+          bank[e].request(address, cycle);
+          if (bank[e].outstanding() > READ_LIMIT)
+            scoreboard.fail($sformatf("engine %0d has %0d reads outstanding", e, bank[e].outstanding()));
+        end
+
+        if (bank_wr_valid[e] && bank_wr_ready[e]) begin
+          scoreboard.write_request(e, bank_wr_addr[28*e +: 28], bank_wr_data[256*e +: 256]);
+          bank[e].writes_taken++;
+        end
+      end
+
+      if (cpl_valid && cpl_ready)
+        scoreboard.completion(cpl_data);
+
+      if (cmd_valid && cmd_ready)
+        host.accepted(cycle, $realtime);
+    end
+
+    last_cpl_valid = cpl_valid;
+    last_cpl_ready = cpl_ready;
+    last_cpl_data  = cpl_data;
+    last_req_valid = bank_rd_req_valid;
+    last_req_ready = bank_rd_req_ready;
+    last_wr_valid  = bank_wr_valid;
+    last_wr_ready  = bank_wr_ready;
+    for (int e = 0; e < ENGINES; e++) begin
+      last_req_addr[e] = bank_rd_req_addr[28*e +: 28];
+      last_wr_addr[e]  = bank_wr_addr[28*e +: 28];
+      last_wr_data[e]  = bank_wr_data[256*e +: 256];
+    end
+
+    // drive the next edge
+    host.plan();
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].plan(cycle, armed);
+      next_req_ready[e]          = bank[e].request_ready;
+      next_rsp_valid[e]          = bank[e].response_valid;
+      next_rsp_data[256*e +: 256] = bank[e].response_data;
+      next_wr_ready[e]           = bank[e].write_ready;
+    end
+    cmd_valid         <= host.valid;
+    cmd_data          <= host.data;
+    cpl_ready         <= armed && !cpl_hold && rng.chance(cpl_ready_percent);
+    bank_rd_req_ready <= next_req_ready;
+    bank_rd_rsp_valid <= next_rsp_valid;
+    bank_rd_rsp_data  <= next_rsp_data;
+    bank_wr_ready     <= next_wr_ready;
+
+    if (cycle >= watchdog_cycles && !finishing) begin
+      scoreboard.fail($sformatf("watchdog: test %s still running", test_name));
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+
+  task automatic tick(int count = 1);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    rst_n <= 1'b0;
+    repeat (length) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic wait_out_of_reset();
+    while (!(armed && steady_now()))
+      @(posedge clk);
+  endtask
+
+  function automatic bit steady_now();
+    return rise_cycle != NEVER && cycle > rise_cycle + 6;
+  endfunction
+
+  function automatic bit quiet_now();
+    if (!host.idle() || scoreboard.pending.size() != 0)
+      return 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (bank[e].outstanding() != 0 || bank_wr_valid[e])
+        return 1'b0;
+    end
+    return !cpl_valid;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    longint start;
+    start = cycle;
+    while (!quiet_now()) begin
+      if (cycle - start > limit) begin
+        scoreboard.fail($sformatf("traffic did not finish within %0d cycles: %0d packets outstanding, host %s",
+                                  limit, scoreboard.pending.size(), host.idle() ? "idle" : "busy"));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_packet(ixe_packet packet, int limit);
+    longint start;
+    start = cycle;
+    while (!packet.completed) begin
+      if (packet.cut)
+        return;
+      if (cycle - start > limit) begin
+        scoreboard.fail($sformatf("packet with tag %h not completed within %0d cycles", packet.tag, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic void send(ixe_packet packet);
+    host.send(packet);
+  endfunction
+
+  function automatic ixe_packet send_descriptor(int engine, int spare = 1, int fixed = -1);
+    ixe_packet packet;
+    packet = scoreboard.build_descriptor(engine, list_a, list_b, spare, fixed);
+    issued[engine]++;
+    send(packet);
+    return packet;
+  endfunction
+
+  function automatic ixe_packet send_cfg_write(bit [7:0] address, bit [31:0] value);
+    ixe_packet packet;
+    packet = scoreboard.build_cfg_write(address, value);
+    send(packet);
+    return packet;
+  endfunction
+
+  function automatic ixe_packet send_cfg_read(bit [7:0] address);
+    ixe_packet packet;
+    packet = scoreboard.build_cfg_read(address);
+    send(packet);
+    return packet;
+  endfunction
+
+  task automatic cfg_read(bit [7:0] address, output ixe_packet packet);
+    packet = send_cfg_read(address);
+    wait_packet(packet, 4000);
+  endtask
+
+  task automatic cfg_write(bit [7:0] address, bit [31:0] value);
+    ixe_packet packet;
+    packet = send_cfg_write(address, value);
+    wait_packet(packet, 4000);
+  endtask
+
+  // Every register, so that a quiet cluster must show exact counts
+  task automatic read_all_registers();
+    ixe_packet packet;
+    void'(send_cfg_read(REG_ID));
+    void'(send_cfg_read(REG_ENGINE_ENABLE));
+    void'(send_cfg_read(REG_THREAD_LIMIT));
+    void'(send_cfg_read(REG_QUEUE_LEVEL));
+    for (int e = 0; e < ENGINES; e++)
+      packet = send_cfg_read(REG_COMPARE_COUNT + 8'(e));
+    wait_packet(packet, 4000);
+  endtask
+
+  function automatic int outstanding_of(int engine);
+    return issued[engine] - scoreboard.completed_total[engine];
+  endfunction
+
+  // ==========================================================================
+  // List generators
+  // ==========================================================================
+
+  // Both lists are drawn from one ascending sequence, with the shared
+  // entries spread evenly through it.
+  function automatic void make_lists(int length_a, int length_b, int shared_count, int step_max = 6,
+                                     bit [31:0] start = 32'hFFFF_FFFF);
+    int        total;
+    int        labels[];
+    int        swap;
+    int        other;
+    bit [31:0] value;
+
+    if (shared_count > length_a)
+      shared_count = length_a;
+    if (shared_count > length_b)
+      shared_count = length_b;
+    total  = length_a + length_b - shared_count;
+    labels = new[total];
+    for (int i = 0; i < total; i++)
+      labels[i] = (i < shared_count) ? 2 : (i < length_a) ? 0 : 1;
+    for (int i = total - 1; i > 0; i--) begin
+      other         = rng.range(0, i);
+      swap          = labels[i];
+      labels[i]     = labels[other];
+      labels[other] = swap;
+    end
+
+    list_a.delete();
+    list_b.delete();
+    value = (start == 32'hFFFF_FFFF) ? 32'(rng.range(0, 1 << 24)) : start;
+    for (int i = 0; i < total; i++) begin
+      if (i != 0 || start == 32'hFFFF_FFFF)
+        value = value + 32'(rng.range(1, step_max));
+      if (labels[i] != 1)
+        list_a.push_back(value);
+      if (labels[i] != 0)
+        list_b.push_back(value);
+    end
+  endfunction
+
+  function automatic void make_workload_lists();
+    int length_a;
+    int length_b;
+    int shorter;
+    length_a = rng.range(256, 2048);
+    length_b = rng.range(256, 2048);
+    shorter  = (length_a < length_b) ? length_a : length_b;
+    make_lists(length_a, length_b, shorter * rng.range(10, 30) / 100);
+  endfunction
+
+  function automatic void push_run(ref bit [31:0] list[$], input bit [31:0] first, input int count);
+    for (int i = 0; i < count; i++)
+      list.push_back(first + 32'(i));
+  endfunction
+
+  // ==========================================================================
+  // Measurement window
+  // ==========================================================================
+
+  bit       feeding       = 1'b0;
+  int       feed_mask     = 0;
+  int       feed_credit   = 11;
+  longint   window_start  = 0;
+  longint   window_end    = 0;
+  realtime  window_start_time = 0.0;
+  realtime  window_end_time   = 0.0;
+  bit [31:0] counts_start[ENGINES];
+  bit [31:0] counts_end[ENGINES];
+  longint   first_dispatch = 0;
+  longint   last_completion = 0;
+
+  task automatic feeder();
+    while (feeding) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (feed_mask[e] && outstanding_of(e) < feed_credit) begin
+          make_workload_lists();
+          void'(send_descriptor(e));
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Eight back-to-back reads, so the engines are sampled within a few cycles
+  task automatic read_compare_counts(output longint start_cycle, output realtime start_time,
+                                     output bit [31:0] counts[ENGINES]);
+    ixe_packet packets[ENGINES];
+    for (int e = 0; e < ENGINES; e++)
+      packets[e] = send_cfg_read(REG_COMPARE_COUNT + 8'(e));
+    for (int e = 0; e < ENGINES; e++) begin
+      wait_packet(packets[e], 4000);
+      counts[e] = packets[e].data();
+    end
+    start_cycle = packets[0].first_cycle;
+    start_time  = packets[0].first_time;
+  endtask
+
+  task automatic check_queues_hold(int mask, output bit all_held);
+    ixe_packet packet;
+    cfg_read(REG_QUEUE_LEVEL, packet);
+    all_held = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (mask[e] && packet.data()[4*e +: 4] == 4'd0)
+        all_held = 1'b0;
+    end
+  endtask
+
+  task automatic print_window();
+    longint compares;
+    longint window;
+    real    rate;
+    compares = 0;
+    for (int e = 0; e < ENGINES; e++)
+      compares += longint'(counts_end[e] - counts_start[e]);
+    window = window_end - window_start;
+    rate   = (window > 0) ? 1000.0 * real'(compares) / (8.0 * real'(window)) : 0.0;
+    $display("FIGURE compares_per_kcycle %0.1f", rate);
+    $display("FIGURE window_start_ns %0.3f", window_start_time);
+    $display("FIGURE window_end_ns %0.3f", window_end_time);
+    $display("INFO window of %0d cycles, %0d compares", window, compares);
+    for (int e = 0; e < ENGINES; e++)
+      $display("INFO engine %0d: %0d compares in the window", e, counts_end[e] - counts_start[e]);
+  endtask
+
+  // Full and partial load: queues are kept fed from the first dispatch to
+  // the end of the window, then the threads drain and are checked.
+  task automatic run_load(int mask);
+    bit     held;
+    longint total;
+    real    rate;
+
+    feed_mask = mask;
+    feeding   = 1'b1;
+    first_dispatch = cycle;
+    fork
+      feeder();
+    join_none
+
+    tick(300);
+    held = 1'b0;
+    while (!held) begin
+      check_queues_hold(mask, held);
+      if (!held)
+        tick(16);
+    end
+    read_compare_counts(window_start, window_start_time, counts_start);
+
+    while (cycle < window_start + 8100)
+      tick(1);
+    read_compare_counts(window_end, window_end_time, counts_end);
+    check_queues_hold(mask, held);
+    if (!held)
+      $display("NOTE a descriptor queue was empty at the end of the window");
+    feeding = 1'b0;
+
+    print_window();
+    wait_quiet(20000);
+    last_completion = cycle;
+    total = scoreboard.compares_total();
+    rate  = 1000.0 * real'(total) / (8.0 * real'(last_completion - first_dispatch));
+    $display("INFO whole run: %0d compares in %0d cycles, %0.1f compares per 1,000 cycles per engine",
+             total, last_completion - first_dispatch, rate);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic test_workload();
+    run_load(8'hFF);
+  endtask
+
+  task automatic test_partial();
+    run_load(8'h01);
+  endtask
+
+  // One configuration packet every 64 cycles and no thread
+  task automatic test_idle();
+    ixe_packet packet;
+    int        step;
+    tick(64);
+    read_compare_counts(window_start, window_start_time, counts_start);
+    step = 0;
+    while (cycle < window_start + 8100) begin
+      case (step % 4)
+        0: packet = send_cfg_read(REG_ID);
+        1: packet = send_cfg_write(REG_THREAD_LIMIT, LIMIT_RESET);
+        2: packet = send_cfg_read(REG_QUEUE_LEVEL);
+        default: packet = send_cfg_read(REG_COMPARE_COUNT + 8'(step % ENGINES));
+      endcase
+      step++;
+      tick(64);
+    end
+    read_compare_counts(window_end, window_end_time, counts_end);
+    print_window();
+  endtask
+
+  task automatic test_edges();
+    int        engine;
+    bit [31:0] base;
+    int        odd_lengths[]      = '{3, 7, 9, 13, 15, 17, 23, 31, 33, 47, 63, 65};
+    int        capacity_matches[] = '{8, 9, 4, 5, 12, 3, 0};
+    int        capacity_rows[]    = '{2, 2, 1, 1, 2, 0, 0};
+    engine = 0;
+
+    // empty lists complete at once with no read
+    make_lists(0, 10, 0);
+    void'(send_descriptor(engine++ % ENGINES));
+    make_lists(10, 0, 0);
+    void'(send_descriptor(engine++ % ENGINES));
+    make_lists(0, 0, 0);
+    void'(send_descriptor(engine++ % ENGINES));
+
+    // one-entry lists, matching and not
+    list_a = {32'd5};
+    list_b = {32'd6};
+    void'(send_descriptor(engine++ % ENGINES));
+    list_a = {32'd6};
+    list_b = {32'd5};
+    void'(send_descriptor(engine++ % ENGINES));
+    list_a = {32'd5};
+    list_b = {32'd5};
+    void'(send_descriptor(engine++ % ENGINES));
+    list_a = {32'd0};
+    list_b = {32'd0};
+    void'(send_descriptor(engine++ % ENGINES));
+    list_a = {32'hFFFF_FFFF};
+    list_b = {32'hFFFF_FFFF};
+    void'(send_descriptor(engine++ % ENGINES));
+
+    // one entry against a longer list: below, inside, at the end, past it
+    make_lists(0, 100, 0, 4, 32'd1000);
+    list_a = {32'd3};
+    void'(send_descriptor(engine++ % ENGINES));
+    make_lists(0, 100, 0, 4, 32'd1000);
+    list_a = {list_b[57] + 32'd1};
+    void'(send_descriptor(engine++ % ENGINES));
+    make_lists(0, 100, 0, 4, 32'd1000);
+    list_a = {list_b[99]};
+    void'(send_descriptor(engine++ % ENGINES));
+    make_lists(0, 100, 0, 4, 32'd1000);
+    list_a = list_b;
+    list_b = {list_a[40]};
+    void'(send_descriptor(engine++ % ENGINES));
+    make_lists(0, 100, 0, 4, 32'd1000);
+    list_a = {list_b[99] + 32'd7};
+    void'(send_descriptor(engine++ % ENGINES));
+
+    // lengths off the block size
+    foreach (odd_lengths[i]) begin
+      make_lists(odd_lengths[i], rng.range(1, 70), rng.range(0, 10), 3);
+      void'(send_descriptor(engine++ % ENGINES));
+    end
+
+    // 0, 4, 8 and 12 shared_count, the last compare finding none
+    for (int shared_count = 0; shared_count <= 12; shared_count += 4) begin
+      list_a.delete();
+      list_b.delete();
+      base = 32'd100;
+      push_run(list_a, base, shared_count);
+      push_run(list_b, base, shared_count);
+      push_run(list_a, base + 32'd50, 8);
+      push_run(list_b, base + 32'd70, 8);
+      void'(send_descriptor(engine++ % ENGINES));
+      make_lists(37, 29, shared_count, 5);
+      void'(send_descriptor(engine++ % ENGINES));
+    end
+
+    // twelve shared_count found early: 8 on a tie, then 4, then an empty compare
+    list_a.delete();
+    list_b.delete();
+    push_run(list_a, 32'd1, 12);
+    push_run(list_b, 32'd1, 12);
+    push_run(list_a, 32'd20, 4);
+    push_run(list_b, 32'd30, 4);
+    push_run(list_a, 32'd40, 8);
+    void'(send_descriptor(engine++ % ENGINES));
+
+    // capacity at and around a row boundary, and capacity 0
+    foreach (capacity_matches[i]) begin
+      make_lists(40, 40, capacity_matches[i], 4);
+      void'(send_descriptor(engine++ % ENGINES, 0, capacity_rows[i]));
+    end
+    make_lists(60, 60, 60, 4);
+    void'(send_descriptor(engine++ % ENGINES, 0, 65535));
+    make_lists(60, 60, 60, 4);
+    void'(send_descriptor(engine++ % ENGINES, 0, 7));
+
+    // a one-entry list against the longest list
+    make_lists(0, 65535, 0, 2, 32'd500);
+    list_a = {32'd10};
+    void'(send_descriptor(2));
+
+    // dense and identical lists on every engine
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(rng.range(1, 90), rng.range(1, 90), 90, 3);
+      void'(send_descriptor(e));
+    end
+
+    wait_quiet(8000);
+  endtask
+
+  // Short list against a long one with slow reads: the thread ends with
+  // beats of list B still in flight.
+  task automatic test_reuse();
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].latency = 64;
+
+    // engine 1 with one context, so the next thread must reuse it
+    cfg_write(REG_THREAD_LIMIT, 32'h8888_8818);
+    for (int i = 0; i < 4; i++) begin
+      make_lists(0, 2048, 0, 3, 32'd5000);
+      list_a.delete();
+      push_run(list_a, 32'd10, 8);
+      void'(send_descriptor(1));
+      make_lists(120, 140, 40, 3);
+      void'(send_descriptor(1));
+    end
+
+    // engine 2 with eight contexts, pairs back to back
+    for (int i = 0; i < 10; i++) begin
+      make_lists(0, 2048, 0, 3, 32'd5000);
+      list_a = {32'd7};
+      void'(send_descriptor(2));
+      make_lists(60, 300, 30, 3);
+      void'(send_descriptor(2));
+    end
+
+    // list B the short one
+    make_lists(1500, 0, 0, 3, 32'd9000);
+    list_b.delete();
+    push_run(list_b, 32'd20, 5);
+    void'(send_descriptor(3));
+    make_lists(70, 70, 35, 3);
+    void'(send_descriptor(3));
+    wait_quiet(12000);
+
+    // the only thread of engine 4, which then goes idle with reads in flight
+    make_lists(0, 2048, 0, 3, 32'd5000);
+    list_a = {32'd3};
+    void'(send_descriptor(4));
+    wait_quiet(4000);
+    tick(300);
+    make_lists(100, 100, 30, 3);
+    void'(send_descriptor(4));
+    make_lists(0, 2048, 0, 3, 32'd5000);
+    list_a = {32'd3};
+    void'(send_descriptor(5));
+    tick(3);
+    make_lists(100, 100, 30, 3);
+    void'(send_descriptor(5));
+    wait_quiet(8000);
+  endtask
+
+  // Resets in mid-traffic at the minimum length, with the host and the
+  // banks carrying on across them
+  task automatic test_reset();
+    ixe_packet packet;
+    int        waited;
+
+    // traffic with many reads outstanding
+    cfg_write(REG_THREAD_LIMIT, 32'h1234_5678);
+    cfg_write(REG_ENGINE_ENABLE, 32'h0000_007F);
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].response_gap_percent = 10;
+      for (int i = 0; i < 5; i++) begin
+        make_lists(rng.range(200, 900), rng.range(200, 900), 60);
+        void'(send_descriptor(e));
+      end
+    end
+    tick(250);
+
+    // cut a descriptor after its first beat
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].response_gap_percent = 0;
+      bank[e].burst_length         = 4;
+    end
+    make_lists(40, 40, 10);
+    void'(send_descriptor(0));
+    waited = 0;
+    while (!(host.current != null && host.current.kind == KIND_DESCRIPTOR && host.beat_index == 1) && waited < 2000) begin
+      tick(1);
+      waited++;
+    end
+    if (waited == 2000)
+      scoreboard.fail("bench could not place the reset inside a descriptor");
+    $display("INFO reset 1 at cycle %0d, %0d reads outstanding on engine 0", cycle + 1, bank[0].outstanding());
+    make_lists(30, 30, 12);
+    void'(send_descriptor(3));
+    apply_reset(16);
+    wait_out_of_reset();
+    read_all_registers();
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(rng.range(30, 300), rng.range(30, 300), 25);
+      void'(send_descriptor(e));
+    end
+    wait_quiet(6000);
+
+    // completions and writes held when the reset comes
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(rng.range(100, 300), rng.range(100, 300), 80);
+      void'(send_descriptor(e));
+    end
+    tick(150);
+    cpl_hold = 1'b1;
+    for (int e = 0; e < 4; e++)
+      bank[e].write_hold = 1'b1;
+    tick(200);
+    $display("INFO reset 2 at cycle %0d, completion valid %b, write valid %b", cycle + 1, cpl_valid, bank_wr_valid);
+    apply_reset(16);
+    cpl_hold = 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].write_hold = 1'b0;
+
+    // a descriptor and a read right behind the SYNC beat
+    make_lists(50, 50, 20);
+    void'(send_descriptor(5));
+    void'(send_cfg_read(REG_ENGINE_ENABLE));
+    wait_out_of_reset();
+    wait_quiet(6000);
+
+    // a quiet reset, then an access in the first cycle after it
+    tick(20);
+    $display("INFO reset 3 at cycle %0d", cycle + 1);
+    apply_reset(16);
+    make_lists(20, 20, 20);
+    void'(send_descriptor(6));
+    cfg_read(REG_THREAD_LIMIT, packet);
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(rng.range(10, 100), rng.range(10, 100), 10);
+      void'(send_descriptor(e));
+    end
+    wait_quiet(6000);
+  endtask
+
+  task automatic test_backpressure();
+    longint   taken_before;
+    bit [7:0] saw_ready;
+
+    // dense final blocks with writes held until the output queue is full
+    for (int e = 0; e < 2; e++)
+      bank[e].write_hold = 1'b1;
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < 8; i++) begin
+        list_a.delete();
+        list_b.delete();
+        push_run(list_a, 32'd1, 7);
+        list_a.push_back(32'd50);
+        list_b.push_back(32'd1);
+        list_b.push_back(32'd2);
+        push_run(list_b, 32'd10, 5);
+        list_b.push_back(32'd50);
+        push_run(list_a, 32'd100 + 32'(i), 8 * (i % 3) + 8);
+        push_run(list_b, 32'd100 + 32'(i), 8 * (i % 3) + 8);
+        void'(send_descriptor(e));
+      end
+      make_lists(200, 200, 200, 2);
+      void'(send_descriptor(e));
+    end
+    tick(1500);
+    for (int e = 0; e < 2; e++)
+      bank[e].write_hold = 1'b0;
+    wait_quiet(6000);
+
+    // every port pushing back at once
+    host.gap_percent  = 30;
+    cpl_ready_percent = 40;
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].request_ready_percent = 60;
+      bank[e].response_gap_percent  = 30;
+      bank[e].write_ready_percent   = 50;
+    end
+    for (int i = 0; i < 40; i++) begin
+      make_lists(rng.range(8, 300), rng.range(8, 300), rng.range(0, 120), 4);
+      void'(send_descriptor(i % ENGINES));
+    end
+    wait_quiet(12000);
+    host.gap_percent  = 0;
+    cpl_ready_percent = 100;
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
+
+    // full descriptor queue while completions are stalled
+    cpl_hold = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      make_lists(rng.range(8, 40), rng.range(8, 40), 6);
+      void'(send_descriptor(5));
+    end
+    make_lists(30, 30, 5);
+    void'(send_descriptor(6));
+    tick(500);
+    taken_before = scoreboard.accepted_total[5];
+    saw_ready    = 8'd0;
+    for (int i = 0; i < 200; i++) begin
+      tick(1);
+      saw_ready[0] = saw_ready[0] | cmd_ready;
+    end
+    if (scoreboard.accepted_total[5] != taken_before || saw_ready[0])
+      scoreboard.fail("command beats accepted while the queue of engine 5 was full and completions stalled");
+    $display("INFO %0d descriptors of engine 5 taken while completions were stalled", taken_before);
+    cpl_hold = 1'b0;
+    wait_quiet(6000);
+  endtask
+
+  // Sleeping engines woken by back-to-back descriptors
+  task automatic test_wake();
+    int gaps[] = '{1, 2, 3, 5, 9, 40, 150};
+    tick(400);
+    foreach (gaps[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        make_lists(rng.range(1, 60), rng.range(1, 60), 8, 4);
+        void'(send_descriptor(6));
+      end
+      wait_quiet(3000);
+      tick(gaps[i]);
+    end
+    tick(300);
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        make_lists(rng.range(1, 80), rng.range(1, 80), 10, 4);
+        void'(send_descriptor(e));
+      end
+    end
+    wait_quiet(4000);
+    tick(200);
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      make_lists(rng.range(1, 30), rng.range(1, 30), 5, 4);
+      void'(send_descriptor(e));
+    end
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_errors();
+    ixe_packet packet;
+    bit [3:0]  unknown[$];
+    bit [7:0]  read_addresses[]      = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h0F, 8'h10, 8'h13, 8'h17,
+                                         8'h18, 8'h1F, 8'h20, 8'h80, 8'hFF};
+    bit [7:0]  protected_addresses[] = '{8'h00, 8'h03, 8'h10, 8'h17, 8'h04, 8'h18, 8'hFF};
+    int        descriptor_lengths[]  = '{0, 1, 3, 4, 15};
+    int        write_lengths[]       = '{1, 2, 7};
+    int        read_lengths[]        = '{1, 5, 15};
+
+    // every register, assigned or not
+    foreach (read_addresses[i])
+      void'(send_cfg_read(read_addresses[i]));
+    for (int e = 1; e < ENGINES - 1; e++)
+      void'(send_cfg_read(REG_COMPARE_COUNT + 8'(e)));
+
+    // writes to read-only and unassigned addresses
+    foreach (protected_addresses[i])
+      void'(send_cfg_write(protected_addresses[i], 32'h0000_0000));
+    void'(send_cfg_write(REG_ENGINE_ENABLE, 32'hFFFF_FF5A));
+    void'(send_cfg_read(REG_ENGINE_ENABLE));
+    void'(send_cfg_write(REG_ENGINE_ENABLE, 32'h0000_00FF));
+    read_all_registers();
+
+    // unknown opcodes of every length between valid packets
+    unknown = '{4'h0, 4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE};
+    for (int length = 0; length < 16; length++) begin
+      send(scoreboard.build_malformed(unknown[length % unknown.size()], 4'(length)));
+      if (length % 2 == 0) begin
+        void'(send_cfg_read(REG_ID));
+      end else begin
+        make_lists(rng.range(1, 40), rng.range(1, 40), 5);
+        void'(send_descriptor(length % ENGINES));
+      end
+    end
+
+    // known opcodes with another length, the CFG_WRITE ones disabling all
+    foreach (descriptor_lengths[i]) begin
+      packet = scoreboard.build_malformed(OPCODE_DESCRIPTOR, 4'(descriptor_lengths[i]));
+      packet.beats[0][34:32] = 3'(i);
+      send(packet);
+      void'(send_cfg_read(REG_ID));
+    end
+    foreach (write_lengths[i]) begin
+      packet = scoreboard.build_malformed(OPCODE_CFG_WRITE, 4'(write_lengths[i]));
+      packet.beats[0][39:0] = {REG_ENGINE_ENABLE, 32'd0};
+      send(packet);
+      make_lists(20, 20, 5);
+      void'(send_descriptor(i));
+    end
+    foreach (read_lengths[i]) begin
+      packet = scoreboard.build_malformed(OPCODE_CFG_READ, 4'(read_lengths[i]));
+      packet.beats[0][39:0] = {REG_ID, 32'd0};
+      send(packet);
+    end
+    void'(send_cfg_read(REG_ENGINE_ENABLE));
+    wait_quiet(6000);
+
+    // descriptors to disabled engines
+    cfg_write(REG_ENGINE_ENABLE, 32'h0000_00F5);
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(30, 30, 6);
+      void'(send_descriptor(e));
+    end
+    wait_quiet(3000);
+    cfg_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
+
+    // disable an engine with descriptors queued behind a single context
+    cfg_write(REG_THREAD_LIMIT, 32'h8888_8188);
+    for (int i = 0; i < 4; i++) begin
+      make_lists(300, 300, 40);
+      void'(send_descriptor(2));
+    end
+    void'(send_cfg_read(REG_QUEUE_LEVEL));
+    void'(send_cfg_write(REG_ENGINE_ENABLE, 32'h0000_00FB));
+    for (int i = 0; i < 2; i++) begin
+      make_lists(30, 30, 6);
+      void'(send_descriptor(2));
+    end
+    void'(send_cfg_read(REG_QUEUE_LEVEL));
+    wait_quiet(8000);
+    cfg_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
+
+    // one context with several queued, and limits read as eight
+    cfg_write(REG_THREAD_LIMIT, 32'h8F90_1888);
+    for (int i = 0; i < 6; i++) begin
+      make_lists(rng.range(20, 200), rng.range(20, 200), 30);
+      void'(send_descriptor(3));
+      make_lists(rng.range(20, 200), rng.range(20, 200), 30);
+      void'(send_descriptor(4 + i % 3));
+    end
+    tick(30);
+    cfg_write(REG_THREAD_LIMIT, 32'h8888_8282);
+    for (int i = 0; i < 4; i++) begin
+      make_lists(rng.range(20, 120), rng.range(20, 120), 20);
+      void'(send_descriptor(i % 2));
+    end
+    wait_quiet(8000);
+  endtask
+
+  // Random mix with random back-pressure, in phases
+  task automatic test_random();
+    int phases;
+    int reset_phase;
+    int choice;
+    int engine;
+    int length_a;
+    int length_b;
+    ixe_packet packet;
+
+    phases      = 6;
+    reset_phase = rng.range(1, phases - 1);
+    for (int phase = 0; phase < phases; phase++) begin
+      host.gap_percent  = rng.chance(50) ? 0 : rng.range(0, 40);
+      cpl_ready_percent = rng.chance(50) ? 100 : rng.range(30, 100);
+      for (int e = 0; e < ENGINES; e++) begin
+        bank[e].latency               = rng.range(1, 64);
+        bank[e].request_ready_percent = rng.chance(50) ? 100 : rng.range(30, 100);
+        bank[e].response_gap_percent  = rng.chance(50) ? 0 : rng.range(0, 40);
+        bank[e].write_ready_percent   = rng.chance(50) ? 100 : rng.range(20, 100);
+        bank[e].burst_length          = rng.chance(80) ? 0 : rng.range(1, 6);
+      end
+
+      for (int step = 0; step < 30; step++) begin
+        while (host.queue.size() > 6)
+          tick(1);
+        choice = rng.range(0, 99);
+        engine = rng.range(0, ENGINES - 1);
+        if (choice < 60) begin
+          length_a = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
+          length_b = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
+          make_lists(length_a, length_b, rng.range(0, 60), rng.range(1, 6));
+          if (rng.chance(15))
+            void'(send_descriptor(engine, 0, rng.range(0, 3)));
+          else
+            void'(send_descriptor(engine, rng.range(0, 2)));
+        end else if (choice < 70) begin
+          void'(send_cfg_read(8'(rng.chance(70) ? rng.range(0, 3) : rng.chance(70) ? 16 + rng.range(0, 7) : rng.range(0, 255))));
+        end else if (choice < 78) begin
+          void'(send_cfg_write(REG_THREAD_LIMIT, rng.next()));
+        end else if (choice < 83) begin
+          void'(send_cfg_write(REG_ENGINE_ENABLE, rng.chance(50) ? 32'hFF : rng.next()));
+        end else if (choice < 88) begin
+          void'(send_cfg_write(8'(rng.range(0, 255)), rng.next()));
+        end else if (choice < 94) begin
+          send(scoreboard.build_malformed(4'(rng.range(0, 14)), 4'(rng.range(0, 15))));
+        end else begin
+          tick(rng.range(1, 60));
+        end
+        if (rng.chance(10))
+          tick(rng.range(1, 30));
+      end
+
+      if (phase == reset_phase) begin
+        tick(rng.range(20, 300));
+        $display("INFO reset at cycle %0d", cycle + 1);
+        apply_reset(rng.range(16, 24));
+        wait_out_of_reset();
+      end else begin
+        tick(rng.range(0, 200));
+      end
+    end
+    void'(send_cfg_write(REG_ENGINE_ENABLE, 32'hFF));
+    wait_quiet(15000);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
+    host.gap_percent  = 0;
+    cpl_ready_percent = 100;
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  function automatic void finish_run();
+    finishing = 1'b1;
+    scoreboard.final_check();
+    $display("INFO %0d threads, %0d rows and %0d reads checked, %0d completions, %0d resets",
+             scoreboard.threads_checked, scoreboard.rows_checked, scoreboard.reads_checked,
+             scoreboard.completions_seen, resets_seen);
+    for (int e = 0; e < ENGINES; e++)
+      $display("INFO engine %0d: %0d reads, %0d writes, at most %0d reads outstanding",
+               e, bank[e].requests_taken, bank[e].writes_taken, bank[e].peak_outstanding);
+    $display("FIGURE cycles %0d", cycle);
+    if (scoreboard.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", scoreboard.errors);
+    $finish;
+  endfunction
+
+  initial begin
+    ixe_packet packet;
+    ixe_random host_rng;
+    ixe_random bank_rng;
+    int        reset_length;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    scoreboard = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    rng        = new(64'(seed) * 64'd7919 + 64'd17);
+    host_rng   = new(64'(seed) + 64'd101);
+    host       = new(scoreboard, host_rng);
+    for (int e = 0; e < ENGINES; e++) begin
+      bank_rng = new(64'(seed) * 64'd31 + 64'(e));
+      bank[e]  = new(e, scoreboard.image[e], bank_rng);
+    end
+
+    case (test_name)
+      "workload", "partial": watchdog_cycles = 40000;
+      "idle":                watchdog_cycles = 12000;
+      default:               watchdog_cycles = 30000;
+    endcase
+    $display("INFO test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    reset_length = (test_name == "reset") ? 16 : 20;
+    apply_reset(reset_length);
+    wait_out_of_reset();
+    cfg_read(REG_ID, packet);
+
+    case (test_name)
+      "workload":     test_workload();
+      "partial":      test_partial();
+      "idle":         test_idle();
+      "edges":        test_edges();
+      "reuse":        test_reuse();
+      "reset":        test_reset();
+      "backpressure": test_backpressure();
+      "wake":         test_wake();
+      "errors":       test_errors();
+      "random":       test_random();
+      default:        scoreboard.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_quiet(20000);
+    read_all_registers();
+    wait_quiet(4000);
+    finish_run();
+  end
+
+endmodule
