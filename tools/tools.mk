@@ -28,8 +28,15 @@ synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY))
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# Under --no-guess a constraint that matches nothing stops the run, and the
+# record fails the run when a check of the stage's hook fails.
 # $(call layout,script,log)
-layout = FLOW_HOOKS=tools/hooks laypnr -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --run-record $(basename $(2)).json \
+    -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
+
+# A session that reads a finished stage, for checks and netlists.
+# $(call layout_session,script,log)
+layout_session = FLOW_HOOKS=tools/hooks laypnr -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
 # ----------------------------------------------------------------------------
 # Equivalence
