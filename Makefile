@@ -69,7 +69,7 @@ $(ENGINE)/floorplan/key: $(ENGINE)/synth/ixe_engine.v FORCE
 
 $(ENGINE)/floorplan/ixe_engine.odb: $(ENGINE)/floorplan/key
 	@echo "floorplan of ixe_engine"
-	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/floorplan.tcl,$(@D)/floorplan.log)
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/floorplan.tcl,$(@D)/floorplan.log) || { tail -5 $(@D)/floorplan.log; exit 1; }
 	@cat $(@D)/start.txt
 
 # ----------------------------------------------------------------------------
@@ -80,7 +80,7 @@ $(ENGINE)/place/key: $(ENGINE)/floorplan/ixe_engine.odb FORCE
 
 $(ENGINE)/place/ixe_engine.odb: $(ENGINE)/place/key
 	@echo "placement of ixe_engine"
-	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/place.tcl,$(@D)/place.log)
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/place.tcl,$(@D)/place.log) || { tail -5 $(@D)/place.log; exit 1; }
 	@cat $(@D)/report.txt
 
 # ----------------------------------------------------------------------------
@@ -97,7 +97,7 @@ $(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
 	@rm -rf $(@D)/inputs $@ && mkdir -p $(@D)/inputs
 	@cp -r $(ENGINE)/synth/hints $(@D)/inputs/hints
 	$(call synthesis_reference,ixe_engine,$(@D)/inputs/reference.v,scan_out,$(ENGINE_PARAMETERS),$(ENGINE_RTL))
-	BUILD_DIR=$(ENGINE) UNSCANNED=$(@D)/inputs/place.v $(call layout,flow/ixe_engine/unscanned.tcl,$(@D)/unscanned.log)
+	BUILD_DIR=$(ENGINE) UNSCANNED=$(@D)/inputs/place.v $(call layout_session,flow/ixe_engine/unscanned.tcl,$(@D)/unscanned.log)
 	$(call equivalence_job,$(@D)/job.yaml,inputs/reference.v,inputs/place.v,ixe_engine,inputs/hints,scan_en=0)
 	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/eqcheck.log; exit 1; }
 	@tail -3 $(@D)/eqcheck.log
@@ -107,7 +107,7 @@ $(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
 # Floorplan and scan targets, early sign-off, picture
 # ----------------------------------------------------------------------------
 check_floorplan: $(ENGINE)/place/ixe_engine.odb
-	BUILD_DIR=$(ENGINE) CHECK_DEF=$(ENGINE)/place/ixe_engine.def $(call layout,flow/check_floorplan.tcl,$(ENGINE)/place/check_floorplan.log) \
+	BUILD_DIR=$(ENGINE) CHECK_DEF=$(ENGINE)/place/ixe_engine.def $(call layout_session,flow/check_floorplan.tcl,$(ENGINE)/place/check_floorplan.log) \
 	    || { cat $(ENGINE)/place/check_floorplan.log | grep -E "^(FAIL|PASS|check)"; exit 1; }
 	@grep -E "^(FAIL|PASS|check)" $(ENGINE)/place/check_floorplan.log
 

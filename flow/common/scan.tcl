@@ -13,7 +13,9 @@ proc scan_enable_net {block port} {
 # ----------------------------------------------------------------------------
 # DFFHQNx<n> and SDFHx<n> both drive QN only, so the stored value keeps its
 # polarity. swapMaster needs equal pin lists, so each flop is made anew under
-# its own name, which keeps register names for equivalence checking.
+# its own name, which keeps register names for equivalence checking. SI takes
+# the flop's own QN until the chains are stitched, so that no pin is left
+# open and untimed.
 proc scan_swap_flops {scan_enable} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -34,6 +36,7 @@ proc scan_swap_flops {scan_enable} {
         set scan_flop [odb::dbInst_create $block $scan_master $name]
         dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
         [$scan_flop findITerm SE] connect $enable_net
+        [$scan_flop findITerm SI] connect [scan_output_net $block $scan_flop]
         incr swapped
     }
 
@@ -122,6 +125,7 @@ proc scan_stitch {chain_count scan_in scan_out buffer_master record {avoid_end {
         set previous [[$block findBTerm "$scan_in\[$chain\]"] getNet]
         set position 0
         foreach inst $order {
+            [$inst findITerm SI] disconnect
             [$inst findITerm SI] connect $previous
             set previous [scan_output_net $block $inst]
             puts $file "$chain\t$position\t[$inst getName]"

@@ -114,6 +114,7 @@ source [file join $flow_dir pdn.tcl]
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+flow_hook floorplan_checks
 stage_report floorplan $out/report.txt
 write_db $out/$design.odb
 write_def $out/$design.def

@@ -34,6 +34,9 @@ detailed_placement
 improve_placement
 check_placement
 
+# Buffers added since the floorplan need their supply pins joined.
+global_connect
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -48,6 +51,7 @@ flow_hook place_reports
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+flow_hook place_checks
 write_db $out/$design.odb
 write_def $out/$design.def
 write_verilog $out/$design.v

@@ -39,8 +39,8 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 # section: standard cells after synthesis plus the five macros fill 53%.
 set site          asap7sc7p5t
 set core_margin   1.08
-set core_width    211.140
-set core_height   104.490
+set core_width    220.320
+set core_height   109.080
 set die_width     [expr {$core_width  + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_margin}]
 
