@@ -2,14 +2,17 @@
 # synth.tcl : block synthesis at the slow corner
 # ============================================================================
 
-# The words are pairs of key and value. The keys param and file may repeat.
+# The words are pairs of key and value. The keys param, file and blackbox
+# may repeat.
 set parameters {}
 set sources {}
+set boxes {}
 foreach {key value} $argv {
     switch -- $key {
-        param   { lappend parameters $value }
-        file    { lappend sources $value }
-        default { set option($key) $value }
+        param    { lappend parameters $value }
+        file     { lappend sources $value }
+        blackbox { lappend boxes $value }
+        default  { set option($key) $value }
     }
 }
 set top $option(top)
@@ -51,6 +54,7 @@ set_clock_gating -cells $option(clock_gate) -min_bits 8
 # ----------------------------------------------------------------------------
 set read_options [list -top $top]
 foreach parameter $parameters { lappend read_options -parameter $parameter }
+foreach box $boxes { lappend read_options -blackbox $box }
 read_rtl {*}$read_options {*}$sources
 read_sdc -read_dir /opt/signoff $option(sdc)
 
