@@ -103,6 +103,30 @@ $(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
 	@tail -3 $(@D)/eqcheck.log
 	@touch $@
 
+# ============================================================================
+# Cluster top: synthesis with the engine partition as a black box
+# ============================================================================
+
+CLUSTER     := $(BUILD)/macoma_ixe
+CLUSTER_RTL := $(call design_files,macoma_ixe)
+CLUSTER_SDC := constraints/macoma_ixe.func.sdc constraints/macoma_ixe.shift.sdc constraints/macoma_ixe.common.sdc
+
+.PHONY: synth_top
+
+synth_top: $(CLUSTER)/synth/macoma_ixe.v
+
+$(CLUSTER)/synth/key: FORCE
+	$(call content_key,$(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl tools/tools.mk)
+
+$(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
+	@echo "synthesis of macoma_ixe, ixe_engine as a black box"
+	@time $(call synthesize,macoma_ixe,constraints/macoma_ixe.func.sdc,$(@D),,$(CLUSTER_RTL),ixe_engine)
+	@cat $(@D)/vt_share.txt
+
+# ============================================================================
+# Engine partition: checks and picture
+# ============================================================================
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, early sign-off, picture
 # ----------------------------------------------------------------------------
