@@ -18,8 +18,6 @@ package ixe_agent_pkg;
     ixe_packet     queue[$];
     ixe_packet     current;
     int            beat_index;
-    int            reset_count;
-    int            packet_reset_count;
     bit            sync_needed;
     int            gap_percent;
     bit            valid;
@@ -30,8 +28,6 @@ package ixe_agent_pkg;
       rng                = rng_handle;
       current            = null;
       beat_index         = 0;
-      reset_count        = 0;
-      packet_reset_count = 0;
       sync_needed        = 1'b1;
       gap_percent        = 0;
       valid              = 1'b0;
@@ -47,12 +43,12 @@ package ixe_agent_pkg;
     endfunction
 
     function void reset_seen();
-      reset_count++;
       sync_needed = 1'b1;
     endfunction
 
-    // Beat taken at this edge. A SYNC beat only counts once the reset has
-    // reached the decoder, three cycles after the pin.
+    // Beat taken at this edge. The decoder may answer a packet before its
+    // last beat, so the model takes it at the first. A SYNC beat only counts
+    // once the reset has reached the decoder, three cycles after the pin.
     function void accepted(longint cycle, realtime now);
       valid = 1'b0;
       if (current == null) begin
@@ -62,19 +58,18 @@ package ixe_agent_pkg;
       if (beat_index == 0) begin
         current.first_cycle = cycle;
         current.first_time  = now;
-        packet_reset_count  = reset_count;
-      end
-      beat_index++;
-      if (beat_index == current.beats.size()) begin
-        current.last_cycle = cycle;
         if (current.kind == KIND_SYNC) begin
-          if (cycle > scoreboard.reset_fall_cycle + 5)
+          if (cycle > scoreboard.reset_fall_cycle + 3)
             sync_needed = 1'b0;
-        end else if (reset_count != packet_reset_count || sync_needed) begin
+        end else if (sync_needed) begin
           scoreboard.packet_cut(current);
         end else begin
           scoreboard.packet_accepted(current);
         end
+      end
+      beat_index++;
+      if (beat_index == current.beats.size()) begin
+        current.last_cycle = cycle;
         current    = null;
         beat_index = 0;
       end

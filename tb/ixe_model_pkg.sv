@@ -131,7 +131,7 @@ package ixe_model_pkg;
       rows_seen     = 0;
     endfunction
 
-    // Block walk of the interface specification, section 7
+    // Block walk of one thread
     function void evaluate();
       bit [63:0] records[$];
       int        length_a;

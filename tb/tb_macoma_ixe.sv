@@ -138,7 +138,8 @@ module tb_macoma_ixe;
     bit [8*256-1:0]   next_rsp_data;
     bit [7:0]         next_wr_ready;
     bit               steady;
-    bit               in_reset;
+    bit               top_in_reset;
+    bit               engine_in_reset;
     bit [27:0]        address;
 
     cycle            = cycle + 1;
@@ -164,16 +165,19 @@ module tb_macoma_ixe;
         issued[e] = 0;
     end
 
-    // Top ports leave reset three cycles after the pin and engine ports five,
-    // so every valid and ready output is low in this window.
-    in_reset = cycle >= fall_cycle + 6 && cycle <= rise_cycle + 3;
-    steady   = rise_cycle != NEVER && cycle > rise_cycle + 6;
+    // The reset reaches the top three cycles after the pin and the engines
+    // five. A port may take a transfer in the cycle after its synchronized
+    // reset falls, so the windows end at the pin's rise plus two and four.
+    // Each window starts one cycle after the reset reaches the logic.
+    top_in_reset    = cycle >= fall_cycle + 4 && cycle <= rise_cycle + 2;
+    engine_in_reset = cycle >= fall_cycle + 6 && cycle <= rise_cycle + 4;
+    steady          = rise_cycle != NEVER && cycle > rise_cycle + 6;
 
-    if (armed && in_reset) begin
-      if (cmd_ready || cpl_valid || bank_rd_req_valid != 8'd0 || bank_rd_rsp_ready != 8'd0 || bank_wr_valid != 8'd0)
-        scoreboard.fail($sformatf("output valid or ready high in reset: cmd_ready %b cpl_valid %b rd_req_valid %b rd_rsp_ready %b wr_valid %b",
-                                  cmd_ready, cpl_valid, bank_rd_req_valid, bank_rd_rsp_ready, bank_wr_valid));
-    end
+    if (armed && top_in_reset && (cmd_ready || cpl_valid))
+      scoreboard.fail($sformatf("top output high in reset: cmd_ready %b cpl_valid %b", cmd_ready, cpl_valid));
+    if (armed && engine_in_reset && (bank_rd_req_valid != 8'd0 || bank_rd_rsp_ready != 8'd0 || bank_wr_valid != 8'd0))
+      scoreboard.fail($sformatf("bank output high in reset: rd_req_valid %b rd_rsp_ready %b wr_valid %b",
+                                bank_rd_req_valid, bank_rd_rsp_ready, bank_wr_valid));
 
     // held transfers
     if (armed && steady) begin
@@ -274,10 +278,13 @@ module tb_macoma_ixe;
     repeat (count) @(posedge clk);
   endtask
 
+  // Change rst_n on the falling edge. A change made on the rising edge from
+  // a resumed task was seen by the cluster in the same edge.
   task automatic apply_reset(int length);
-    rst_n <= 1'b0;
-    repeat (length) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
   endtask
 
   task automatic wait_out_of_reset();
@@ -373,6 +380,23 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++)
       packet = send_cfg_read(REG_COMPARE_COUNT + 8'(e));
     wait_packet(packet, 4000);
+  endtask
+
+  // Reset at the minimum length while the host has sent only the first
+  // beat of a packet of this kind
+  task automatic reset_inside(int kind);
+    int waited;
+    waited = 0;
+    while (!(host.current != null && host.current.kind == kind && host.beat_index == 1) && waited < 3000) begin
+      tick(1);
+      waited++;
+    end
+    if (waited == 3000)
+      scoreboard.fail("bench could not place the reset inside a packet");
+    $display("INFO reset at cycle %0d, reads outstanding %0d %0d %0d %0d %0d %0d %0d %0d", cycle + 1,
+             bank[0].outstanding(), bank[1].outstanding(), bank[2].outstanding(), bank[3].outstanding(),
+             bank[4].outstanding(), bank[5].outstanding(), bank[6].outstanding(), bank[7].outstanding());
+    apply_reset(16);
   endtask
 
   function automatic int outstanding_of(int engine);
@@ -739,12 +763,12 @@ module tb_macoma_ixe;
   // banks carrying on across them
   task automatic test_reset();
     ixe_packet packet;
-    int        waited;
 
     // traffic with many reads outstanding
     cfg_write(REG_THREAD_LIMIT, 32'h1234_5678);
     cfg_write(REG_ENGINE_ENABLE, 32'h0000_007F);
     for (int e = 0; e < ENGINES; e++) begin
+      bank[e].latency              = 60;
       bank[e].response_gap_percent = 10;
       for (int i = 0; i < 5; i++) begin
         make_lists(rng.range(200, 900), rng.range(200, 900), 60);
@@ -753,26 +777,30 @@ module tb_macoma_ixe;
     end
     tick(250);
 
-    // cut a descriptor after its first beat
+    // cut a long packet after its first beat, so that its tail arrives
+    // after the reset and must be discarded up to the SYNC beat
     for (int e = 0; e < ENGINES; e++) begin
+      bank[e].latency              = 32;
       bank[e].response_gap_percent = 0;
       bank[e].burst_length         = 4;
     end
-    make_lists(40, 40, 10);
-    void'(send_descriptor(0));
-    waited = 0;
-    while (!(host.current != null && host.current.kind == KIND_DESCRIPTOR && host.beat_index == 1) && waited < 2000) begin
-      tick(1);
-      waited++;
-    end
-    if (waited == 2000)
-      scoreboard.fail("bench could not place the reset inside a descriptor");
-    $display("INFO reset 1 at cycle %0d, %0d reads outstanding on engine 0", cycle + 1, bank[0].outstanding());
+    send(scoreboard.build_malformed(4'h9, 4'd15));
+    reset_inside(KIND_MALFORMED);
     make_lists(30, 30, 12);
     void'(send_descriptor(3));
-    apply_reset(16);
     wait_out_of_reset();
     read_all_registers();
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(rng.range(200, 900), rng.range(200, 900), 60);
+      void'(send_descriptor(e));
+    end
+    tick(120);
+
+    // cut a descriptor in mid-traffic
+    make_lists(40, 40, 10);
+    void'(send_descriptor(0));
+    reset_inside(KIND_DESCRIPTOR);
+    wait_out_of_reset();
     for (int e = 0; e < ENGINES; e++) begin
       make_lists(rng.range(30, 300), rng.range(30, 300), 25);
       void'(send_descriptor(e));
@@ -789,7 +817,7 @@ module tb_macoma_ixe;
     for (int e = 0; e < 4; e++)
       bank[e].write_hold = 1'b1;
     tick(200);
-    $display("INFO reset 2 at cycle %0d, completion valid %b, write valid %b", cycle + 1, cpl_valid, bank_wr_valid);
+    $display("INFO reset at cycle %0d, completion valid %b, write valid %b", cycle + 1, cpl_valid, bank_wr_valid);
     apply_reset(16);
     cpl_hold = 1'b0;
     for (int e = 0; e < ENGINES; e++)
@@ -804,7 +832,7 @@ module tb_macoma_ixe;
 
     // a quiet reset, then an access in the first cycle after it
     tick(20);
-    $display("INFO reset 3 at cycle %0d", cycle + 1);
+    $display("INFO quiet reset at cycle %0d", cycle + 1);
     apply_reset(16);
     make_lists(20, 20, 20);
     void'(send_descriptor(6));
@@ -922,6 +950,7 @@ module tb_macoma_ixe;
     int        descriptor_lengths[]  = '{0, 1, 3, 4, 15};
     int        write_lengths[]       = '{1, 2, 7};
     int        read_lengths[]        = '{1, 5, 15};
+    ixe_packet single[6];
 
     // every register, assigned or not
     foreach (read_addresses[i])
@@ -996,21 +1025,28 @@ module tb_macoma_ixe;
     wait_quiet(8000);
     cfg_write(REG_ENGINE_ENABLE, 32'h0000_00FF);
 
-    // one context with several queued, and limits read as eight
+    // One context with several queued, and limits read as eight. With one
+    // context a thread starts only after the one before it has completed,
+    // so a long thread ahead of short ones still completes first.
     cfg_write(REG_THREAD_LIMIT, 32'h8F90_1888);
     for (int i = 0; i < 6; i++) begin
-      make_lists(rng.range(20, 200), rng.range(20, 200), 30);
-      void'(send_descriptor(3));
+      make_lists(i == 0 ? 600 : rng.range(5, 60), i == 0 ? 600 : rng.range(5, 60), 30);
+      single[i] = send_descriptor(3);
       make_lists(rng.range(20, 200), rng.range(20, 200), 30);
       void'(send_descriptor(4 + i % 3));
     end
     tick(30);
-    cfg_write(REG_THREAD_LIMIT, 32'h8888_8282);
+    cfg_write(REG_THREAD_LIMIT, 32'h8888_1282);
     for (int i = 0; i < 4; i++) begin
       make_lists(rng.range(20, 120), rng.range(20, 120), 20);
       void'(send_descriptor(i % 2));
     end
     wait_quiet(8000);
+    for (int i = 1; i < 6; i++) begin
+      if (single[i].completion_cycle <= single[i - 1].completion_cycle)
+        scoreboard.fail($sformatf("engine 3 with THREAD_LIMIT 1 completed tag %h before tag %h",
+                                  single[i].tag, single[i - 1].tag));
+    end
   endtask
 
   // Random mix with random back-pressure, in phases
@@ -1023,7 +1059,7 @@ module tb_macoma_ixe;
     int length_b;
     ixe_packet packet;
 
-    phases      = 6;
+    phases      = 8;
     reset_phase = rng.range(1, phases - 1);
     for (int phase = 0; phase < phases; phase++) begin
       host.gap_percent  = rng.chance(50) ? 0 : rng.range(0, 40);
@@ -1036,12 +1072,12 @@ module tb_macoma_ixe;
         bank[e].burst_length          = rng.chance(80) ? 0 : rng.range(1, 6);
       end
 
-      for (int step = 0; step < 30; step++) begin
+      for (int step = 0; step < 40; step++) begin
         while (host.queue.size() > 6)
           tick(1);
         choice = rng.range(0, 99);
         engine = rng.range(0, ENGINES - 1);
-        if (choice < 60) begin
+        if (choice < 50) begin
           length_a = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
           length_b = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
           make_lists(length_a, length_b, rng.range(0, 60), rng.range(1, 6));
@@ -1049,16 +1085,28 @@ module tb_macoma_ixe;
             void'(send_descriptor(engine, 0, rng.range(0, 3)));
           else
             void'(send_descriptor(engine, rng.range(0, 2)));
-        end else if (choice < 70) begin
+        end else if (choice < 56) begin
+          length_a = rng.range(1, 120);
+          make_lists(length_a, rng.chance(50) ? length_a : rng.range(1, 120), 120, rng.range(1, 3));
+          void'(send_descriptor(engine, rng.range(0, 1)));
+        end else if (choice < 64) begin
           void'(send_cfg_read(8'(rng.chance(70) ? rng.range(0, 3) : rng.chance(70) ? 16 + rng.range(0, 7) : rng.range(0, 255))));
-        end else if (choice < 78) begin
+        end else if (choice < 71) begin
           void'(send_cfg_write(REG_THREAD_LIMIT, rng.next()));
-        end else if (choice < 83) begin
+        end else if (choice < 75) begin
           void'(send_cfg_write(REG_ENGINE_ENABLE, rng.chance(50) ? 32'hFF : rng.next()));
-        end else if (choice < 88) begin
+        end else if (choice < 79) begin
           void'(send_cfg_write(8'(rng.range(0, 255)), rng.next()));
-        end else if (choice < 94) begin
+        end else if (choice < 85) begin
           send(scoreboard.build_malformed(4'(rng.range(0, 14)), 4'(rng.range(0, 15))));
+        end else if (choice < 88) begin
+          if (rng.chance(50))
+            cpl_hold = 1'b1;
+          else
+            bank[engine].write_hold = 1'b1;
+          tick(rng.range(20, 300));
+          cpl_hold                = 1'b0;
+          bank[engine].write_hold = 1'b0;
         end else begin
           tick(rng.range(1, 60));
         end
