@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] ixe_engine setup.tcl]
 read_def $::env(CHECK_DEF)
+
+# CHECK_CASE names a script that alters the design first, such as a fault
+# case from tests/cases.
 if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
 
 set block    [ord::get_db_block]
