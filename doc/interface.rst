@@ -128,8 +128,9 @@ The south edge carries 574 pins and the north edge 148.
 ---------------------------
 
 A descriptor crosses ``disp_data`` as the same three beats that arrived on
-``cmd_data`` (section 5.2), in order, with no other beat between them. The
-engine ignores the engine field. ``disp_ready`` depends only on the free space
+``cmd_data`` (section 5.2), in order. Idle cycles may fall between them, but
+no beat of another descriptor. Reserved bits are driven as 0. The engine
+ignores the engine field. ``disp_ready`` depends only on the free space
 of the engine's two-entry boundary buffer.
 
 The thread completion on ``done_data`` has this format.
@@ -228,8 +229,11 @@ the records and count are not specified.
 A descriptor for an engine whose ENGINE_ENABLE bit is 0 is consumed and
 answered with a rejected completion. Otherwise it enters that engine's
 descriptor queue (four entries for each engine). If that queue is full once
-the third beat is accepted, ``cmd_ready`` stays low until the engine takes a
-descriptor, so every later packet waits behind it.
+the third beat is accepted, the decoder takes no further packet until the
+engine takes a descriptor, so every later packet waits behind it.
+``cmd_ready`` is driven from a register behind registered inputs, so it falls
+within three cycles, and the beats accepted before it falls are held in order
+and processed once the queue has room. No beat is lost or reordered.
 
 5.3 Completion
 --------------
@@ -249,12 +253,15 @@ Bits       Field
 
 A CFG_WRITE that is carried out completes with status 0 and data 0. A
 CFG_READ completes with status 3 and the register's value. A rejected packet
-completes with status 2, the engine and register fields taken from its first
-beat where it has them, and data 0.
+completes with status 2 and data 0. A DESCRIPTOR carries its engine field
+(bits 34:32 of its first beat), a CFG_WRITE or CFG_READ its register address
+(bits 39:32), even with a wrong length, and an unknown opcode 0 in both.
 
 Completions of different engines, and of threads of one engine, come in any
 order. The top arbitrates round-robin between the eight engines and the
-decoder's own completions.
+decoder's own completions, in the order engine 0 to 7 and then the decoder,
+starting after the last grant. From one engine the top passes at most one
+completion every two cycles.
 
 5.4 Reset and SYNC
 ------------------
@@ -264,7 +271,7 @@ accepted a SYNC beat (bits 63:60 equal to 0xF). The channel controller must
 send a SYNC beat after each reset before its next packet, because a packet
 that it was sending when the reset came may have been cut at any beat. A
 SYNC beat outside a packet at any other time is accepted with no effect and
-no completion.
+no completion. The length field of a SYNC beat is ignored.
 
 5.5 Registers
 -------------
@@ -288,7 +295,10 @@ Reading the eight counters at the start and end of a window gives the
 compare rate of section 9.
 
 A THREAD_LIMIT field of 1 to 8 lets the engine use that many contexts at
-once. The values 0 and 9 to 15 are read by the engine as 8. A change affects
+once. The values 0 and 9 to 15 are read by the engine as 8, and read back as
+written. ENGINE_ENABLE ignores written bits 31:8. A descriptor counts in
+QUEUE_LEVEL from when it enters the queue until its third beat leaves for the
+engine. COMPARE_COUNT lags the ``done_compare`` pulses by two cycles. A change affects
 only threads that start after it. A CFG_WRITE to a read-only or unassigned
 address, and a CFG_READ of an unassigned address, are rejected.
 
