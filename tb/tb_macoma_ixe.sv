@@ -13,27 +13,27 @@ module tb_macoma_ixe;
   // Ports of the cluster
   // ==========================================================================
 
-  logic           clk               = 1'b0;
-  logic           rst_n             = 1'b0;
-  logic           cmd_valid         = 1'b0;
-  logic           cmd_ready;
-  logic [63:0]    cmd_data          = 64'd0;
-  logic           cpl_valid;
-  logic           cpl_ready         = 1'b0;
-  logic [63:0]    cpl_data;
-  logic [7:0]     bank_rd_req_valid;
-  logic [7:0]     bank_rd_req_ready = 8'd0;
+  logic             clk               = 1'b0;
+  logic             rst_n             = 1'b0;
+  logic             cmd_valid         = 1'b0;
+  logic             cmd_ready;
+  logic [63:0]      cmd_data          = 64'd0;
+  logic             cpl_valid;
+  logic             cpl_ready         = 1'b0;
+  logic [63:0]      cpl_data;
+  logic [7:0]       bank_rd_req_valid;
+  logic [7:0]       bank_rd_req_ready = 8'd0;
   logic [8*28-1:0]  bank_rd_req_addr;
-  logic [7:0]     bank_rd_rsp_valid = 8'd0;
-  logic [7:0]     bank_rd_rsp_ready;
-  logic [8*256-1:0] bank_rd_rsp_data = '0;
-  logic [7:0]     bank_wr_valid;
-  logic [7:0]     bank_wr_ready     = 8'd0;
+  logic [7:0]       bank_rd_rsp_valid = 8'd0;
+  logic [7:0]       bank_rd_rsp_ready;
+  logic [8*256-1:0] bank_rd_rsp_data  = '0;
+  logic [7:0]       bank_wr_valid;
+  logic [7:0]       bank_wr_ready     = 8'd0;
   logic [8*28-1:0]  bank_wr_addr;
   logic [8*256-1:0] bank_wr_data;
-  logic           scan_en           = 1'b0;
-  logic [31:0]    scan_in           = 32'd0;
-  logic [31:0]    scan_out;
+  logic             scan_en           = 1'b0;
+  logic [31:0]      scan_in           = 32'd0;
+  logic [31:0]      scan_out;
 
   macoma_ixe dut (
     .clk               (clk),
@@ -75,15 +75,15 @@ module tb_macoma_ixe;
   ixe_host       host;
   ixe_bank_agent bank[ENGINES];
 
-  longint cycle         = 0;
-  bit     armed         = 1'b0;
-  bit     reset_prev    = 1'b1;
-  longint fall_cycle    = 0;
-  longint rise_cycle    = NEVER;
-  int     resets_seen   = 0;
-  bit     cpl_hold      = 1'b0;
+  longint cycle             = 0;
+  bit     armed             = 1'b0;
+  bit     reset_prev        = 1'b1;
+  longint fall_cycle        = 0;
+  longint rise_cycle        = NEVER;
+  int     resets_seen       = 0;
+  bit     cpl_hold          = 1'b0;
   int     cpl_ready_percent = 100;
-  bit     finishing     = 1'b0;
+  bit     finishing         = 1'b0;
 
   // previous edge, for the handshake checks
   bit          last_cpl_valid = 1'b0;
@@ -101,7 +101,7 @@ module tb_macoma_ixe;
   int          response_idle[ENGINES];
   bit [7:0]    drain_open = 8'd0;
 
-  // descriptors handed to the host and not yet completed, by engine
+  // descriptors handed to the host since the last reset, by engine
   int          issued[ENGINES];
 
   // scratch lists for the descriptor builders
@@ -251,10 +251,10 @@ module tb_macoma_ixe;
     host.plan();
     for (int e = 0; e < ENGINES; e++) begin
       bank[e].plan(cycle, armed);
-      next_req_ready[e]          = bank[e].request_ready;
-      next_rsp_valid[e]          = bank[e].response_valid;
+      next_req_ready[e]           = bank[e].request_ready;
+      next_rsp_valid[e]           = bank[e].response_valid;
       next_rsp_data[256*e +: 256] = bank[e].response_data;
-      next_wr_ready[e]           = bank[e].write_ready;
+      next_wr_ready[e]            = bank[e].write_ready;
     end
     cmd_valid         <= host.valid;
     cmd_data          <= host.data;
@@ -464,17 +464,20 @@ module tb_macoma_ixe;
   // Measurement window
   // ==========================================================================
 
-  bit       feeding       = 1'b0;
-  int       feed_mask     = 0;
-  int       feed_credit   = 11;
-  longint   window_start  = 0;
-  longint   window_end    = 0;
-  realtime  window_start_time = 0.0;
-  realtime  window_end_time   = 0.0;
+  // Eight running and three queued for each engine. A fourth queued
+  // descriptor would fill the queue and stall the command stream, which
+  // would delay the counter reads that bound the window.
+  int        feed_credit       = 11;
+  bit        feeding           = 1'b0;
+  int        feed_mask         = 0;
+  longint    window_start      = 0;
+  longint    window_end        = 0;
+  realtime   window_start_time = 0.0;
+  realtime   window_end_time   = 0.0;
   bit [31:0] counts_start[ENGINES];
   bit [31:0] counts_end[ENGINES];
-  longint   first_dispatch = 0;
-  longint   last_completion = 0;
+  longint    first_dispatch    = 0;
+  longint    last_completion   = 0;
 
   task automatic feeder();
     while (feeding) begin
@@ -583,17 +586,16 @@ module tb_macoma_ixe;
 
   // One configuration packet every 64 cycles and no thread
   task automatic test_idle();
-    ixe_packet packet;
-    int        step;
+    int step;
     tick(64);
     read_compare_counts(window_start, window_start_time, counts_start);
     step = 0;
     while (cycle < window_start + 8100) begin
       case (step % 4)
-        0: packet = send_cfg_read(REG_ID);
-        1: packet = send_cfg_write(REG_THREAD_LIMIT, LIMIT_RESET);
-        2: packet = send_cfg_read(REG_QUEUE_LEVEL);
-        default: packet = send_cfg_read(REG_COMPARE_COUNT + 8'(step % ENGINES));
+        0:       void'(send_cfg_read(REG_ID));
+        1:       void'(send_cfg_write(REG_THREAD_LIMIT, LIMIT_RESET));
+        2:       void'(send_cfg_read(REG_QUEUE_LEVEL));
+        default: void'(send_cfg_read(REG_COMPARE_COUNT + 8'(step % ENGINES)));
       endcase
       step++;
       tick(64);
@@ -659,21 +661,21 @@ module tb_macoma_ixe;
       void'(send_descriptor(engine++ % ENGINES));
     end
 
-    // 0, 4, 8 and 12 shared_count, the last compare finding none
-    for (int shared_count = 0; shared_count <= 12; shared_count += 4) begin
+    // 0, 4, 8 and 12 matches, the last compare finding none
+    for (int count = 0; count <= 12; count += 4) begin
       list_a.delete();
       list_b.delete();
       base = 32'd100;
-      push_run(list_a, base, shared_count);
-      push_run(list_b, base, shared_count);
+      push_run(list_a, base, count);
+      push_run(list_b, base, count);
       push_run(list_a, base + 32'd50, 8);
       push_run(list_b, base + 32'd70, 8);
       void'(send_descriptor(engine++ % ENGINES));
-      make_lists(37, 29, shared_count, 5);
+      make_lists(37, 29, count, 5);
       void'(send_descriptor(engine++ % ENGINES));
     end
 
-    // twelve shared_count found early: 8 on a tie, then 4, then an empty compare
+    // twelve matches found early: 8 on a tie, then 4, then an empty compare
     list_a.delete();
     list_b.delete();
     push_run(list_a, 32'd1, 12);
@@ -845,8 +847,8 @@ module tb_macoma_ixe;
   endtask
 
   task automatic test_backpressure();
-    longint   taken_before;
-    bit [7:0] saw_ready;
+    longint taken_before;
+    bit     saw_ready;
 
     // dense final blocks with writes held until the output queue is full
     for (int e = 0; e < 2; e++)
@@ -901,12 +903,12 @@ module tb_macoma_ixe;
     void'(send_descriptor(6));
     tick(500);
     taken_before = scoreboard.accepted_total[5];
-    saw_ready    = 8'd0;
+    saw_ready    = 1'b0;
     for (int i = 0; i < 200; i++) begin
       tick(1);
-      saw_ready[0] = saw_ready[0] | cmd_ready;
+      saw_ready = saw_ready | cmd_ready;
     end
-    if (scoreboard.accepted_total[5] != taken_before || saw_ready[0])
+    if (scoreboard.accepted_total[5] != taken_before || saw_ready)
       scoreboard.fail("command beats accepted while the queue of engine 5 was full and completions stalled");
     $display("INFO %0d descriptors of engine 5 taken while completions were stalled", taken_before);
     cpl_hold = 1'b0;
@@ -1057,7 +1059,6 @@ module tb_macoma_ixe;
     int engine;
     int length_a;
     int length_b;
-    ixe_packet packet;
 
     phases      = 8;
     reset_phase = rng.range(1, phases - 1);
