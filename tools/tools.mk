@@ -47,7 +47,7 @@ equivalence_job = tclsh tools/equivalence_job.tcl $(1) $(2) $(3) $(4) $(5) '$(6)
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real path of the job's folder with the inputs one level below.
 # $(call equivalence,folder)
-equivalence = (cd $(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1)
+equivalence = (cd $(realpath $(1)) && eqcheck --config job.yaml > equivalence.log 2>&1)
 
 # ----------------------------------------------------------------------------
 # Simulation
