@@ -58,7 +58,7 @@ block_widths:
 	@for width in 4 8; do \
 	    mkdir -p $(ENGINE)/width$$width; \
 	    $(call synthesize,ixe_engine,constraints/ixe_engine.func.sdc,$(ENGINE)/width$$width,BLOCK_WIDTH=$$width,$(ENGINE_RTL)); \
-	    echo "BLOCK_WIDTH $$width: $$(head -3 $(ENGINE)/width$$width/results.txt | tail -2 | tr '\n' ' ')"; \
+	    echo "BLOCK_WIDTH $$width: $$(tail -1 $(ENGINE)/width$$width/vt_share.txt)"; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -99,9 +99,26 @@ $(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
 	$(call synthesis_reference,ixe_engine,$(@D)/inputs/reference.v,scan_out,$(ENGINE_PARAMETERS),$(ENGINE_RTL))
 	BUILD_DIR=$(ENGINE) UNSCANNED=$(@D)/inputs/place.v $(call layout_session,flow/ixe_engine/unscanned.tcl,$(@D)/unscanned.log)
 	$(call equivalence_job,$(@D)/job.yaml,inputs/reference.v,inputs/place.v,ixe_engine,inputs/hints,scan_en=0)
-	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/eqcheck.log; exit 1; }
-	@tail -3 $(@D)/eqcheck.log
+	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/equivalence.log; exit 1; }
+	@tail -1 $(@D)/equivalence.log
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets, early sign-off, picture
+# ----------------------------------------------------------------------------
+check_floorplan: $(ENGINE)/place/ixe_engine.odb
+	BUILD_DIR=$(ENGINE) CHECK_DEF=$(ENGINE)/place/ixe_engine.def $(call layout_session,flow/check_floorplan.tcl,$(ENGINE)/place/check_floorplan.log) \
+	    || { grep -E "^(FAIL|PASS|check)" $(ENGINE)/place/check_floorplan.log; exit 1; }
+	@grep -E "^(FAIL|PASS|check)" $(ENGINE)/place/check_floorplan.log
+
+early: $(ENGINE)/place/ixe_engine.odb
+	signoff run signoff/ixe_engine.toml --early $(ENGINE)/place/ixe_engine.def --out $(BUILD)/signoff-early/ixe_engine
+
+picture: runs/ixe_engine_place.png
+
+runs/ixe_engine_place.png: $(ENGINE)/place/ixe_engine.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/place/ixe_engine.def PICTURE=$@ \
+	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/place/picture.log 2>&1
 
 # ============================================================================
 # Cluster top: synthesis with the engine partition as a black box
@@ -122,24 +139,3 @@ $(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
 	@echo "synthesis of macoma_ixe, ixe_engine as a black box"
 	@time $(call synthesize,macoma_ixe,constraints/macoma_ixe.func.sdc,$(@D),,$(CLUSTER_RTL),ixe_engine)
 	@cat $(@D)/vt_share.txt
-
-# ============================================================================
-# Engine partition: checks and picture
-# ============================================================================
-
-# ----------------------------------------------------------------------------
-# Floorplan and scan targets, early sign-off, picture
-# ----------------------------------------------------------------------------
-check_floorplan: $(ENGINE)/place/ixe_engine.odb
-	BUILD_DIR=$(ENGINE) CHECK_DEF=$(ENGINE)/place/ixe_engine.def $(call layout_session,flow/check_floorplan.tcl,$(ENGINE)/place/check_floorplan.log) \
-	    || { cat $(ENGINE)/place/check_floorplan.log | grep -E "^(FAIL|PASS|check)"; exit 1; }
-	@grep -E "^(FAIL|PASS|check)" $(ENGINE)/place/check_floorplan.log
-
-early: $(ENGINE)/place/ixe_engine.odb
-	signoff run signoff/ixe_engine.toml --early $(ENGINE)/place/ixe_engine.def --out $(BUILD)/signoff-early/ixe_engine
-
-picture: runs/ixe_engine_place.png
-
-runs/ixe_engine_place.png: $(ENGINE)/place/ixe_engine.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/place/ixe_engine.def PICTURE=$@ \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(ENGINE)/place/picture.log 2>&1

@@ -35,8 +35,8 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Core and die in um. The derivation of the core is in the plan's floorplan
-# section: standard cells after synthesis plus the five macros fill 53%.
+# Core and die in um, set from the first synthesis so that its cells and the
+# five macros fill 53% of the core (Macoma-IXE Design Specification, 4.1).
 set site          asap7sc7p5t
 set core_margin   1.08
 set core_width    220.320
