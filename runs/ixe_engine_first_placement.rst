@@ -49,37 +49,37 @@ Set, 220.32 x 109.08 um     24,032 um2           52.93%
 ==========
 
 The figures of the last run of each step are listed below. The cells of the
-placed design include 1,789 taps and end caps, the scan-out buffers and the
-scan enable tree.
+placed design include the scan-out buffers and the scan enable tree, and
+leave out the 1,789 taps and end caps.
 
 ==========================  ==========  ==========================================
 Step                        Time        Result
 ==========================  ==========  ==========================================
-Synthesis, width 8          6 s         32,438 cells, 8,962 registers, 2.5% SLVT
-Synthesis, width 4          5 s         28,104 cells, 8,416 registers, 1.5% SLVT
-Floorplan and grid          1.4 s       53.74% start utilization
-Placement                   11 s        35,095 cells, 57.56% utilization
-Worst setup slack                       +82.3 ps
+Synthesis, width 8          7 s         32,408 cells, 8,966 registers, 1.3% SLVT
+Synthesis, width 4          5 s         28,020 cells, 8,420 registers, 3.5% SLVT
+Floorplan and grid          1.9 s       53.73% start utilization
+Placement                   18 s        34,930 cells, 57.56% utilization
+Worst setup slack                       +68.7 ps
 Total negative slack                    0 ps
-SLVT share after placement              3.6% of the cells
-Scan chains                             2,240, 2,241, 2,240, 2,241 flops
-Equivalence, scan held off  13 s        equivalent
+SLVT share after placement              2.7% of the cells
+Scan chains                             2,241, 2,242, 2,241, 2,242 flops
+Equivalence, scan held off  17 s        equivalent
 Floorplan and scan check    1 s         12 of 12 checks pass
 Early sign-off              125 s       fails on the port list (section 4)
 ==========================  ==========  ==========================================
 
 The five worst setup endpoints are listed below. All meet the period, but the
-output queue's head flag drives 31 gates to the scatter writer's address,
-which is the deepest path of the partition.
+output queue's read slot drives about 30 gates to the scatter writer's
+address, which is the deepest path of the partition.
 
 ========  =====  ============  ============  ==============================================
 Slack     Depth  From          To            Endpoint
 ========  =====  ============  ============  ==============================================
-82.3 ps   32     u_outq        u_scatter     ``u_scatter.bank_wr_addr[27]``
-101.4 ps  31     u_outq        u_scatter     ``u_scatter.write_skid_address[27]``
-104.8 ps  31     u_outq        u_scatter     ``u_scatter.bank_wr_addr[26]``
-113.5 ps  19     u_fetch       u_thread_ctl  ``u_thread_ctl.credits[5]``
-116.2 ps  30     u_compare     u_fetch       ``u_fetch.present[9]``
+68.7 ps   30     u_outq        u_scatter     ``u_scatter.bank_wr_addr[27]``
+72.8 ps   31     u_outq        u_scatter     ``u_scatter.bank_wr_addr[26]``
+89.2 ps   32     u_outq        u_scatter     ``u_scatter.bank_wr_addr[22]``
+95.2 ps   30     u_outq        u_scatter     ``u_scatter.write_skid_address[26]``
+96.2 ps   18     u_clocks      u_fetch       ``u_fetch.in_flight[55]``
 ========  =====  ============  ============  ==============================================
 
 4. Failures and Gaps
