@@ -79,12 +79,10 @@ module ixe_fetch (
   logic        request_skid_valid;
 
   // A slot is reserved at request time, so a window never holds more than
-  // sixteen beats counting those still in flight. A context is skipped in the
-  // cycle of its start, while its counters still hold the previous thread's.
+  // sixteen beats counting those still in flight.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      eligible[c] = requesting[c] & active[c / 2] & ~ended[c / 2] & (occupancy[c] != 5'd16)
-                  & ~(start_valid & (start_thread == 3'(c / 2)));
+      eligible[c] = requesting[c] & active[c / 2] & ~ended[c / 2] & (occupancy[c] != 5'd16);
       eligible_upper[c] = eligible[c] & (4'(c) >= rr_pointer);
     end
   end
@@ -143,14 +141,26 @@ module ixe_fetch (
   logic [63:0][4:0] tag_fifo;
   logic [5:0]       tag_write;
   logic [5:0]       tag_read;
+  logic [5:0]       tag_read_next;
+  logic [4:0]       tag_new;
   logic [4:0]       tag_head;
   logic             arrival;
 
-  assign tag_head = tag_fifo[tag_read];
+  assign tag_new       = {pick, generation[pick[3:1]]};
+  assign tag_read_next = tag_read + 6'(arrival);
 
+  // The head is read a cycle ahead into a register, which keeps the 64-way
+  // read out of the arrival path. While the FIFO is empty after this cycle's
+  // arrival, the register follows the tag being requested, since that tag
+  // is the next head if the request is made.
   always_ff @(posedge fetch_clock) begin
     if (request)
-      tag_fifo[tag_write] <= {pick, generation[pick[3:1]]};
+      tag_fifo[tag_write] <= tag_new;
+
+    if (tag_count == 7'(arrival))
+      tag_head <= tag_new;
+    else
+      tag_head <= tag_fifo[tag_read_next];
 
     if (reset) begin
       tag_write <= '0;
@@ -229,7 +239,6 @@ module ixe_fetch (
   logic [3:0][255:0] entry_data;
   logic [3:0][3:0]   entry_stream;
   logic [3:0][3:0]   entry_slot;
-  logic [3:0]        entry_generation;
   logic [3:0][1:0]   entry_wait;
   logic [3:0][3:0]   older;
   logic [3:0]        entry_dead;
@@ -248,6 +257,7 @@ module ixe_fetch (
   logic [1:0][3:0]   removal_slot;
   logic [1:0][255:0] removal_data;
   logic              arrival_behind;
+  logic [1:0]        arrival_list;
   logic              arrival_macro_busy;
   logic              arrival_direct;
   logic              arrival_push;
@@ -264,8 +274,7 @@ module ixe_fetch (
       logic macro_busy;
       logic behind;
 
-      entry_dead[i] = (entry_generation[i] != generation[entry_stream[i][3:1]])
-                    | ~active[entry_stream[i][3:1]] | ended[entry_stream[i][3:1]];
+      entry_dead[i] = ~active[entry_stream[i][3:1]] | ended[entry_stream[i][3:1]];
       macro_busy = entry_stream[i][0] ? (read_b_enable & (read_b_macro == entry_slot[i][0]))
                                       : (read_a_enable & (read_a_macro == entry_slot[i][0]));
       behind = 1'b0;
@@ -278,11 +287,11 @@ module ixe_fetch (
     end
   end
 
-  // oldest candidate of each list
+  // oldest candidate of each list whose path the new beat leaves free
   always_comb begin
     for (int list = 0; list < 2; list++) begin
       for (int i = 0; i < 4; i++) begin
-        entry_select[list][i] = entry_candidate[list][i];
+        entry_select[list][i] = entry_candidate[list][i] & ~arrival_list[list];
         for (int j = 0; j < 4; j++)
           if (j != i && entry_candidate[list][j] && older[j][i])
             entry_select[list][i] = 1'b0;
@@ -310,8 +319,9 @@ module ixe_fetch (
 
   assign entry_removed = entry_select[0] | entry_select[1];
 
-  // A new beat goes straight to its window when its list's write path is
-  // idle, its macro is not read and no older beat of its stream waits.
+  // A new beat goes straight to its window when its macro is not read and no
+  // older beat of its own stream waits. It takes its list's write path ahead
+  // of buffered beats, which belong to other streams and keep their order.
   always_comb begin
     arrival_behind = 1'b0;
     for (int j = 0; j < 4; j++)
@@ -322,7 +332,9 @@ module ixe_fetch (
   assign arrival_write_slot = arrival_slot[arrival_stream];
   assign arrival_macro_busy = arrival_stream[0] ? (read_b_enable & (read_b_macro == arrival_write_slot[0]))
                                                 : (read_a_enable & (read_a_macro == arrival_write_slot[0]));
-  assign arrival_direct     = arrival_keep & ~arrival_behind & ~arrival_macro_busy & ~removal[arrival_stream[0]];
+  assign arrival_direct     = arrival_keep & ~arrival_behind & ~arrival_macro_busy;
+  assign arrival_list[0]    = arrival_direct & ~arrival_stream[0];
+  assign arrival_list[1]    = arrival_direct & arrival_stream[0];
   assign arrival_push       = arrival_keep & ~arrival_direct;
   assign arrival_retire     = arrival_drop | arrival_direct;
 
@@ -368,7 +380,6 @@ module ixe_fetch (
         entry_data[i]       <= response_data;
         entry_stream[i]     <= arrival_stream;
         entry_slot[i]       <= arrival_write_slot;
-        entry_generation[i] <= tag_head[0];
       end
     end
 
@@ -394,16 +405,22 @@ module ixe_fetch (
     end
   end
 
-  // A beat that has waited two cycles keeps new reads off its macro
-  always_comb begin
-    blocked_a = '0;
-    blocked_b = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (entry_valid[i] && entry_wait[i] == 2'd2) begin
-        if (entry_stream[i][0])
-          blocked_b[entry_slot[i][0]] = 1'b1;
-        else
-          blocked_a[entry_slot[i][0]] = 1'b1;
+  // A beat that has waited two cycles keeps new reads off its macro. The
+  // flags are registered from the waits of the next cycle.
+  always_ff @(posedge fetch_clock) begin
+    if (reset) begin
+      blocked_a <= '0;
+      blocked_b <= '0;
+    end else begin
+      blocked_a <= '0;
+      blocked_b <= '0;
+      for (int i = 0; i < 4; i++) begin
+        if (entry_valid[i] && !entry_removed[i] && entry_wait[i] != 2'd0) begin
+          if (entry_stream[i][0])
+            blocked_b[entry_slot[i][0]] <= 1'b1;
+          else
+            blocked_a[entry_slot[i][0]] <= 1'b1;
+        end
       end
     end
   end
@@ -432,10 +449,15 @@ module ixe_fetch (
   // ==========================================================================
   // Stream counters
   // ==========================================================================
+  // Retired reads leave the in-flight count a cycle late, which only delays
+  // the release of a finished context.
+  logic [7:0][1:0] retired;
+
   always_ff @(posedge fetch_clock) begin
     if (reset) begin
       requesting <= '0;
       in_flight  <= '0;
+      retired    <= '0;
     end else begin
       for (int c = 0; c < 16; c++) begin
         logic requested;
@@ -453,6 +475,8 @@ module ixe_fetch (
           occupancy[c]    <= '0;
           present[c]      <= '0;
           arrival_slot[c] <= '0;
+        end else if (ended[c / 2]) begin
+          requesting[c] <= 1'b0;
         end else begin
           if (requested) begin
             next_address[c] <= next_address[c] + 28'd1;
@@ -467,11 +491,10 @@ module ixe_fetch (
       end
 
       for (int t = 0; t < 8; t++) begin
-        in_flight[t] <= in_flight[t]
-                      + 7'(request & (pick[3:1] == 3'(t)))
-                      - 7'(arrival_retire & (arrival_thread == 3'(t)))
-                      - 7'(removal[0] & (removal_stream[0][3:1] == 3'(t)))
-                      - 7'(removal[1] & (removal_stream[1][3:1] == 3'(t)));
+        retired[t] <= 2'(arrival_retire & (arrival_thread == 3'(t)))
+                    + 2'(removal[0] & (removal_stream[0][3:1] == 3'(t)))
+                    + 2'(removal[1] & (removal_stream[1][3:1] == 3'(t)));
+        in_flight[t] <= in_flight[t] + 7'(request & (pick[3:1] == 3'(t))) - 7'(retired[t]);
       end
     end
   end
@@ -480,7 +503,7 @@ module ixe_fetch (
     for (int t = 0; t < 8; t++) begin
       present_a[t]  = present[2 * t] != 5'd0;
       present_b[t]  = present[2 * t + 1] != 5'd0;
-      reads_idle[t] = in_flight[t] == 7'd0;
+      reads_idle[t] = (in_flight[t] == 7'd0) & (retired[t] == 2'd0);
     end
   end
 
