@@ -126,16 +126,16 @@ module ixe_thread_ctl #(
   logic [27:0] pending_address_a;
   logic [15:0] pending_length_a;
   logic [15:0] pending_capacity;
-  logic [27:0] address_b;
-  logic [15:0] length_b;
+  logic [27:0] pending_address_b;
+  logic [15:0] pending_length_b;
   logic        empty_list;
   logic [7:0]  free;
+  logic [2:0]  lowest_free;
+  logic        any_free;
   logic [2:0]  free_thread;
   logic        allocate;
 
-  assign address_b  = head[59:32];
-  assign length_b   = head[31:16];
-  assign empty_list = pending_length_a == 16'd0 || length_b == 16'd0;
+  assign empty_list = pending_length_a == 16'd0 || pending_length_b == 16'd0;
 
   always_comb begin
     for (int t = 0; t < 8; t++)
@@ -144,20 +144,29 @@ module ixe_thread_ctl #(
 
   // lowest free context
   always_comb begin
-    free_thread = '0;
+    lowest_free = '0;
     for (int t = 7; t >= 0; t--)
       if (free[t])
-        free_thread = 3'(t);
+        lowest_free = 3'(t);
   end
 
-  assign allocate   = head_valid & (beat_index == 2'd2) & (|free) & ~drain & ~reset;
-  assign buffer_pop = head_valid & ~reset & ((beat_index != 2'd2) | allocate);
+  // The choice of context is registered. Allocations are at least four
+  // cycles apart, so it never names a context that was just taken.
+  always_ff @(posedge engine_clock) begin
+    any_free    <= |free;
+    free_thread <= lowest_free;
+  end
+
+  // The three beats are taken first and the context is allocated from the
+  // registered descriptor in a fourth step.
+  assign allocate   = (beat_index == 2'd3) & any_free & ~drain & ~reset;
+  assign buffer_pop = head_valid & ~reset & (beat_index != 2'd3);
 
   always_ff @(posedge engine_clock) begin
     if (reset)
       beat_index <= '0;
-    else if (buffer_pop)
-      beat_index <= (beat_index == 2'd2) ? 2'd0 : beat_index + 2'd1;
+    else if (buffer_pop || allocate)
+      beat_index <= beat_index + 2'd1;
 
     if (buffer_pop && beat_index == 2'd0) begin
       pending_tag    <= head[55:40];
@@ -168,6 +177,11 @@ module ixe_thread_ctl #(
       pending_address_a <= head[59:32];
       pending_length_a  <= head[31:16];
       pending_capacity  <= head[15:0];
+    end
+
+    if (buffer_pop && beat_index == 2'd2) begin
+      pending_address_b <= head[59:32];
+      pending_length_b  <= head[31:16];
     end
   end
 
@@ -181,9 +195,9 @@ module ixe_thread_ctl #(
     if (allocate) begin
       start_thread    <= free_thread;
       start_address_a <= pending_address_a;
-      start_address_b <= address_b;
+      start_address_b <= pending_address_b;
       start_beats_a   <= empty_list ? 14'd0 : 14'((17'(pending_length_a) + 17'd7) >> 3);
-      start_beats_b   <= empty_list ? 14'd0 : 14'((17'(length_b) + 17'd7) >> 3);
+      start_beats_b   <= empty_list ? 14'd0 : 14'((17'(pending_length_b) + 17'd7) >> 3);
     end
   end
 
@@ -259,11 +273,11 @@ module ixe_thread_ctl #(
         pointer_a[t]   <= '0;
         pointer_b[t]   <= '0;
         remaining_a[t] <= 15'((pending_length_a - 16'd1) >> LANE_BITS);
-        remaining_b[t] <= 15'((length_b - 16'd1) >> LANE_BITS);
+        remaining_b[t] <= 15'((pending_length_b - 16'd1) >> LANE_BITS);
         last_a[t]      <= pending_length_a <= 16'(BLOCK_WIDTH);
-        last_b[t]      <= length_b <= 16'(BLOCK_WIDTH);
+        last_b[t]      <= pending_length_b <= 16'(BLOCK_WIDTH);
         tail_a[t]      <= 3'(pending_length_a & 16'(BLOCK_WIDTH - 1));
-        tail_b[t]      <= 3'(length_b & 16'(BLOCK_WIDTH - 1));
+        tail_b[t]      <= 3'(pending_length_b & 16'(BLOCK_WIDTH - 1));
       end else if (update_valid && update_thread == 3'(t)) begin
         if (advance_a) begin
           pointer_a[t]   <= pointer_a[t] + 15'd1;
