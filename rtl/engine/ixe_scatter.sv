@@ -40,6 +40,8 @@ module ixe_scatter (
   // Row placement
   // ==========================================================================
   logic [7:0][15:0] row_count;
+  logic [7:0]       in_range;
+  logic [7:0]       overflowed;
   logic             write_needed;
   logic             write_push;
   logic             write_skid_valid;
@@ -48,18 +50,25 @@ module ixe_scatter (
   logic [2:0]       pending_thread;
   logic             done_push;
 
-  // Rows at or past the capacity are counted but never written
-  assign write_needed  = ~head_empty & (row_count[head_thread] < capacity[head_thread]);
+  // Rows at or past the capacity are counted but never written. The range
+  // check is kept per thread in a flag, so the head's thread only selects it.
+  assign write_needed  = ~head_empty & in_range[head_thread];
   assign write_address = result_base[head_thread] + 28'(row_count[head_thread]);
   assign head_take     = head_valid & ~pending_valid & (~write_needed | ~write_skid_valid);
   assign write_push    = head_take & write_needed;
 
   always_ff @(posedge scatter_clock) begin
     for (int t = 0; t < 8; t++) begin
-      if (start_valid && start_thread == 3'(t))
-        row_count[t] <= '0;
-      else if (head_take && !head_empty && head_thread == 3'(t))
+      if (start_valid && start_thread == 3'(t)) begin
+        row_count[t]  <= '0;
+        in_range[t]   <= capacity[t] != 16'd0;
+        overflowed[t] <= 1'b0;
+      end else if (head_take && !head_empty && head_thread == 3'(t)) begin
         row_count[t] <= row_count[t] + 16'd1;
+        in_range[t]  <= (17'(row_count[t]) + 17'd1) < 17'(capacity[t]);
+        if (!in_range[t])
+          overflowed[t] <= 1'b1;
+      end
     end
 
     if (reset)
@@ -115,11 +124,9 @@ module ixe_scatter (
   logic [66:0] done_record;
   logic [66:0] done_skid_record;
   logic [2:0]  done_thread;
-  logic        overflow;
 
-  assign overflow    = row_count[pending_thread] > capacity[pending_thread];
   assign done_record = {pending_thread,
-                        overflow ? 4'd1 : 4'd0,
+                        overflowed[pending_thread] ? 4'd1 : 4'd0,
                         4'd0,
                         tag[pending_thread],
                         8'd0,
