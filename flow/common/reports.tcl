@@ -8,7 +8,7 @@ proc core_area_um2 {block} {
     expr {double([$core dx]) * [$core dy] / $unit / $unit}
 }
 
-# Area of instances in um2 by kind: macro, tap, flop, other standard cells.
+# Area of instances in um2, as macros, taps and other standard cells
 proc instance_areas {block} {
     set unit [$block getDbUnitsPerMicron]
     set areas [dict create macro 0.0 tap 0.0 cell 0.0]
@@ -26,7 +26,7 @@ proc instance_areas {block} {
     return $areas
 }
 
-# Cells by threshold flavour, from the ASAP7 name suffix.
+# Cells by threshold flavour, from the ASAP7 name suffix
 proc threshold_counts {block} {
     set counts [dict create L 0 R 0 SL 0]
     foreach inst [$block getInsts] {

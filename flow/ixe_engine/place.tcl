@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set out $build/place
 file mkdir $out
 
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
 read_db $build/floorplan/$design.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
