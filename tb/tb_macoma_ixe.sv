@@ -953,6 +953,8 @@ module tb_macoma_ixe;
     int        write_lengths[]       = '{1, 2, 7};
     int        read_lengths[]        = '{1, 5, 15};
     ixe_packet single[6];
+    ixe_packet wide_long[3];
+    ixe_packet wide_short[3];
 
     // every register, assigned or not
     foreach (read_addresses[i])
@@ -1029,8 +1031,15 @@ module tb_macoma_ixe;
 
     // One context with several queued, and limits read as eight. With one
     // context a thread starts only after the one before it has completed,
-    // so a long thread ahead of short ones still completes first.
+    // so a long thread ahead of short ones still completes first. With
+    // eight, a short thread behind a long one completes first.
     cfg_write(REG_THREAD_LIMIT, 32'h8F90_1888);
+    for (int e = 4; e < 7; e++) begin
+      make_lists(600, 600, 60);
+      wide_long[e - 4] = send_descriptor(e);
+      make_lists(5, 5, 2);
+      wide_short[e - 4] = send_descriptor(e);
+    end
     for (int i = 0; i < 6; i++) begin
       make_lists(i == 0 ? 600 : rng.range(5, 60), i == 0 ? 600 : rng.range(5, 60), 30);
       single[i] = send_descriptor(3);
@@ -1049,6 +1058,28 @@ module tb_macoma_ixe;
         scoreboard.fail($sformatf("engine 3 with THREAD_LIMIT 1 completed tag %h before tag %h",
                                   single[i].tag, single[i - 1].tag));
     end
+    for (int k = 0; k < 3; k++) begin
+      if (wide_short[k].completion_cycle > wide_long[k].completion_cycle)
+        scoreboard.fail($sformatf("engine %0d with THREAD_LIMIT field %h ran one thread at a time",
+                                  4 + k, k == 0 ? 4'h0 : k == 1 ? 4'h9 : 4'hF));
+    end
+
+    // Three descriptors behind the single context of a long thread. At
+    // most two can sit between the queue and the context, so the queue
+    // holds one to three while the long thread runs.
+    cfg_write(REG_THREAD_LIMIT, 32'h8188_8888);
+    make_lists(1500, 1500, 100);
+    void'(send_descriptor(6));
+    for (int i = 0; i < 3; i++) begin
+      make_lists(10, 10, 3);
+      void'(send_descriptor(6));
+    end
+    tick(100);
+    cfg_read(REG_QUEUE_LEVEL, packet);
+    if (packet.data()[27:24] < 4'd1 || packet.data()[27:24] > 4'd3)
+      scoreboard.fail($sformatf("QUEUE_LEVEL of engine 6 reads %0d with three descriptors behind a running thread",
+                                packet.data()[27:24]));
+    wait_quiet(8000);
   endtask
 
   // Random mix with random back-pressure, in phases
