@@ -33,7 +33,7 @@ ENGINE            := $(BUILD)/ixe_engine
 ENGINE_RTL        := $(call design_files,ixe_engine)
 ENGINE_SDC        := constraints/ixe_engine.func.sdc constraints/ixe_engine.shift.sdc constraints/ixe_engine.common.sdc
 ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
-BLOCK_WIDTH       ?= 8
+BLOCK_WIDTH       ?= 4
 ENGINE_PARAMETERS := BLOCK_WIDTH=$(BLOCK_WIDTH)
 
 .PHONY: synth floorplan place equivalence check_floorplan early picture block_widths

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ixe_engine #(
-  parameter int BLOCK_WIDTH = 8
+  parameter int BLOCK_WIDTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
