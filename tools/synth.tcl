@@ -43,7 +43,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set_thread_count 8
+set_thread_count $option(threads)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

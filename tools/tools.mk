@@ -2,7 +2,7 @@
 # tools.mk : command lines of the synthesis, layout and check tools
 # ============================================================================
 
-TOOL_THREADS    ?= 8
+TOOL_THREADS    ?= 6
 CLOCK_GATE_CELL ?= ICGx1_ASAP7_75t_R
 
 SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,\
@@ -17,7 +17,7 @@ SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 # Synthesis
 # ----------------------------------------------------------------------------
 # $(call synthesize,top,sdc,folder,parameters,sources,black boxes)
-synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) \
+synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) threads $(TOOL_THREADS) \
     $(addprefix param ,$(4)) $(addprefix file ,$(5)) $(addprefix blackbox ,$(6)) > $(3)/synth.log 2>&1
 
 # $(call synthesis_reference,top,file,removed ports,parameters,sources)
