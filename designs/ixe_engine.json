@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/ixe_engine/setup.tcl",
     "sdc": [
-      "constraints/ixe_engine.func.sdc",
-      "constraints/ixe_engine.shift.sdc"
+      "constraints/ixe_engine.func.sdc"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,8 +63,7 @@
   "flow": {
     "config": "flow/macoma_ixe/setup.tcl",
     "sdc": [
-      "constraints/macoma_ixe.func.sdc",
-      "constraints/macoma_ixe.shift.sdc"
+      "constraints/macoma_ixe.func.sdc"
     ]
   },
   "spec": "doc/specification.rst",

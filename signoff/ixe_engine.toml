@@ -24,36 +24,20 @@ sdc  = ["constraints/ixe_engine.shift.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets inside the cluster
 # ----------------------------------------------------------------------------
+# North edge (dispatch, completion, configuration, reset, scan): 30% of the
+# period outside the partition, the dispatch slice's share
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.353]
+output_ns = [0.0, 0.353]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 # Bank ports: the cluster's 470 ps plus the south strip's buffer and wire
 [[timing.port]]
 name      = "bank_*"
-modes     = ["func"]
 input_ns  = [0.0, 0.520]
 output_ns = [0.0, 0.520]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-# Dispatch slice side: 30% of the period outside the partition
-[[timing.port]]
-name      = "disp_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.353]
-output_ns = [0.0, 0.353]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "done_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.353]
-output_ns = [0.0, 0.353]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 10
-
-[[timing.port]]
-name      = "cfg_*"
-modes     = ["func"]
-input_ns  = [0.0, 0.353]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
