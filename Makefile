@@ -139,3 +139,10 @@ $(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
 	@echo "synthesis of macoma_ixe, ixe_engine as a black box"
 	@time $(call synthesize,macoma_ixe,constraints/macoma_ixe.func.sdc,$(@D),,$(CLUSTER_RTL),ixe_engine)
 	@cat $(@D)/vt_share.txt
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+.PHONY: ci
+ci:
+	bash .ci/checks.sh

@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ============================================================================
+# checks.sh : the checks that run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name (last lines of $out/$name.log)"
+        tail -15 "$out/$name.log"
+    fi
+}
+
+# A step that must fail: the floorplan check on a planted bad input
+step_fails() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name: the check passed a bad input"
+    else
+        passed=$((passed + 1))
+        echo "pass $name (the check failed as it must)"
+    fi
+}
+
+signoff_verdict() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log.full" 2>&1
+    local status=$?
+    cat "$log.full"
+    grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.full" && [ $status -eq 0 ]
+}
+
+# Function: specification's bench on the RTL, mutants
+step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe.toml \
+    --only lock,design,bench,mutants --out "$out/signoff/function_cluster"
+
+# Engine partition through placement, equivalence, floorplan targets
+step engine_place make place
+step engine_equivalence make equivalence
+step engine_floorplan_check make check_floorplan
+step_fails engine_floorplan_check_bad_input env CHECK_CASE=tests/cases/floorplan_faults.tcl make check_floorplan
+
+# Early sign-off of both levels
+step early_engine signoff_verdict "$out/early_engine" signoff/ixe_engine.toml \
+    --early build/ixe_engine/place/ixe_engine.def --out "$out/signoff/early_engine"
+step cluster_synth make synth_top
+step early_cluster signoff_verdict "$out/early_cluster" signoff/macoma_ixe.toml \
+    --early build/macoma_ixe/synth/macoma_ixe.v --out "$out/signoff/early_cluster"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
