@@ -15,7 +15,7 @@ source [file join $common_dir reports.tcl]
 source [file join $common_dir macros.tcl]
 
 # ----------------------------------------------------------------------------
-# Libraries at the slow corner
+# Libraries by corner
 # ----------------------------------------------------------------------------
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -23,14 +23,35 @@ foreach flavour {L R SL} {
 }
 read_lef $platform/lef/fakeram7_64x256.lef
 
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+# The layout is repaired at SS and FF together. A timing view is written in
+# a session of its own corner (CORNERS=TT), because with several corners
+# loaded every view takes the slow clock-to-output.
+set corners {SS FF}
+if {[info exists ::env(CORNERS)]} { set corners $::env(CORNERS) }
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+
+    # The macro has a typical view only, which every corner shares. A library
+    # name can be read once, so each corner reads a renamed copy.
+    set macro_lib $build/liberty/fakeram7_64x256_$corner.lib
+    if {![file exists $macro_lib]} {
+        file mkdir [file dirname $macro_lib]
+        set source [open $platform/lib/NLDM/fakeram7_64x256.lib]
+        set text [read $source]
+        close $source
+        set copy [open $macro_lib w]
+        puts -nonewline $copy [regsub {^library\(fakeram7_64x256\)} $text "library(fakeram7_64x256_$corner)"]
+        close $copy
+    }
+    read_liberty -corner $corner $macro_lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -39,8 +60,8 @@ read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 # five macros fill 53% of the core (Macoma-IXE Design Specification, 4.1).
 set site          asap7sc7p5t
 set core_margin   1.08
-set core_width    220.320
-set core_height   109.080
+set core_width    216.540
+set core_height   107.190
 set die_width     [expr {$core_width  + 2 * $core_margin}]
 set die_height    [expr {$core_height + 2 * $core_margin}]
 
