@@ -2,16 +2,20 @@
 # synth.tcl : block synthesis at the slow corner
 # ============================================================================
 
-# The words are pairs of key and value. The keys param, file and blackbox
-# may repeat.
+# The words are pairs of key and value. The keys param, file, blackbox,
+# boxlib and ungated may repeat.
 set parameters {}
 set sources {}
 set boxes {}
+set box_libraries {}
+set ungated {}
 foreach {key value} $argv {
     switch -- $key {
         param    { lappend parameters $value }
         file     { lappend sources $value }
         blackbox { lappend boxes $value }
+        boxlib   { lappend box_libraries $value }
+        ungated  { lappend ungated $value }
         default  { set option($key) $value }
     }
 }
@@ -32,6 +36,7 @@ foreach vt {LVT RVT SLVT} {
 }
 # The macro library is in ns and pF, so it must not come first.
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+foreach library $box_libraries { read_liberty $library }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/fakeram7_64x256.lef
@@ -47,7 +52,9 @@ set_thread_count $option(threads)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells $option(clock_gate) -min_bits 8
+set gating [list -cells $option(clock_gate) -min_bits 8]
+if {[llength $ungated]} { lappend gating -except $ungated }
+set_clock_gating {*}$gating
 
 # ----------------------------------------------------------------------------
 # Design and constraints

@@ -16,9 +16,10 @@ SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,top,sdc,folder,parameters,sources,black boxes)
+# $(call synthesize,top,sdc,folder,parameters,sources,black boxes,box Liberty,ungated registers)
 synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) threads $(TOOL_THREADS) \
-    $(addprefix param ,$(4)) $(addprefix file ,$(5)) $(addprefix blackbox ,$(6)) > $(3)/synth.log 2>&1
+    $(addprefix param ,$(4)) $(addprefix file ,$(5)) $(addprefix blackbox ,$(6)) \
+    $(addprefix boxlib ,$(7)) $(addprefix ungated ,$(8)) > $(3)/synth.log 2>&1
 
 # $(call synthesis_reference,top,file,removed ports,parameters,sources)
 synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY)) \
