@@ -58,3 +58,10 @@ equivalence = (cd $(realpath $(1)) && eqcheck --config job.yaml > equivalence.lo
 # Simulation
 # ----------------------------------------------------------------------------
 simulate = poppy sim
+
+# The project's own checks run the RTL and the netlists from X in four
+# states. The RTL places kit cells too, so both read the cell models without
+# their specify blocks.
+# $(call check_simulation,arguments,top,plusargs,log)
+check_simulation = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS) \
+    $(3) > $(4) 2>&1
