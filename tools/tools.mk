@@ -30,13 +30,16 @@ synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY))
 # Layout
 # ----------------------------------------------------------------------------
 # Under --no-guess a constraint that matches nothing stops the run, and the
-# record fails the run when a check of the stage's hook fails. Two messages
+# record fails the run when a check of the stage's hook fails. Four messages
 # are let through. STA-1122 says that the FF library gives XOR2x2 and XNOR2x2
 # (RVT) non-unate arcs that the SS view lacks, which the timer passes by.
 # STA-1556 says that a report without a corner takes the first, SS, which the
-# stage checks do and the flow's own reports avoid by naming one.
+# stage checks do and the flow's own reports avoid by naming one. DRT-9890
+# says that the router keeps no metal density rule of the technology LEF;
+# density is left to the DRC deck. ANT-9700 says that the ASAP7 LEF has no
+# antenna rule, so the antenna check has nothing to find.
 # $(call layout,script,log)
-layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --allow STA-1122 --allow STA-1556 --run-record $(basename $(2)).json \
+layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow ANT-9700 --run-record $(basename $(2)).json \
     -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
 # A session that reads a finished stage, for checks and netlists.
