@@ -36,11 +36,14 @@ ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
 BLOCK_WIDTH       ?= 4
 ENGINE_PARAMETERS := BLOCK_WIDTH=$(BLOCK_WIDTH)
 
-.PHONY: synth floorplan place equivalence check_floorplan early picture block_widths
+.PHONY: synth floorplan place clock route final equivalence check_floorplan early picture block_widths
 
 synth:     $(ENGINE)/synth/ixe_engine.v
 floorplan: $(ENGINE)/floorplan/ixe_engine.odb
 place:     $(ENGINE)/place/ixe_engine.odb
+clock:     $(ENGINE)/clock/ixe_engine.odb
+route:     $(ENGINE)/route/ixe_engine.odb
+final:     $(ENGINE)/final/ixe_engine.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -82,6 +85,53 @@ $(ENGINE)/place/ixe_engine.odb: $(ENGINE)/place/key
 	@echo "placement of ixe_engine"
 	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/place.tcl,$(@D)/place.log) || { tail -5 $(@D)/place.log; exit 1; }
 	@cat $(@D)/report.txt
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+$(ENGINE)/clock/key: $(ENGINE)/place/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/clock.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(ENGINE)/clock/ixe_engine.odb: $(ENGINE)/clock/key
+	@echo "clock tree of ixe_engine"
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/clock.tcl,$(@D)/clock.log) || { tail -5 $(@D)/clock.log; exit 1; }
+	@cat $(@D)/report.txt
+
+# ----------------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------------
+$(ENGINE)/route/key: $(ENGINE)/clock/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/route.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(ENGINE)/route/ixe_engine.odb: $(ENGINE)/route/key
+	@echo "routing of ixe_engine"
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/route.tcl,$(@D)/route.log) || { tail -5 $(@D)/route.log; exit 1; }
+	@cat $(@D)/report.txt
+
+# ----------------------------------------------------------------------------
+# Filler cells, final database and GDS
+# ----------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+CELL_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS   := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+# $(call stream,def,gds)
+stream = $(PYTHON_EXE) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(addprefix --lef ,$(CELL_LEF)) $(addprefix --cells ,$(CELL_GDS)) --out $(2)
+
+$(ENGINE)/final/key: $(ENGINE)/route/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/final.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(ENGINE)/final/ixe_engine.odb: $(ENGINE)/final/key
+	@echo "filler cells and final database of ixe_engine"
+	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/final.tcl,$(@D)/final.log) || { tail -5 $(@D)/final.log; exit 1; }
+	@cat $(@D)/report.txt
+
+$(ENGINE)/final/ixe_engine.gds: $(ENGINE)/final/ixe_engine.odb flow/gds.py
+	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist, scan held off

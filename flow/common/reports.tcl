@@ -8,12 +8,14 @@ proc core_area_um2 {block} {
     expr {double([$core dx]) * [$core dy] / $unit / $unit}
 }
 
-# Area of instances in um2, as macros, taps and other standard cells
+# Area of instances in um2, as macros, taps and other standard cells.
+# Filler cells count in none.
 proc instance_areas {block} {
     set unit [$block getDbUnitsPerMicron]
     set areas [dict create macro 0.0 tap 0.0 cell 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         set area [expr {double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
         if {[$master isBlock]} {
             dict set areas macro [expr {[dict get $areas macro] + $area}]
@@ -31,7 +33,7 @@ proc threshold_counts {block} {
     set counts [dict create L 0 R 0 SL 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} { dict incr counts $flavour }
     }
     return $counts

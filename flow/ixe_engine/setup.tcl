@@ -72,6 +72,7 @@ set output_queue  *u_outq*
 
 set tap_cell      TAPCELL_ASAP7_75t_R
 set tap_distance  25
+set filler_cells  {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
 set pin_layer     M5
 set m6_bands      3
@@ -80,7 +81,20 @@ set m6_free_share [expr {1.0 / 3}]
 # ----------------------------------------------------------------------------
 # Routing and estimates
 # ----------------------------------------------------------------------------
-set signal_layers M2-M6
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+set layer_adjustment 0.25
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair, times in ps
+# ----------------------------------------------------------------------------
+# The slew aim at SS keeps the clock pins under sign-off's 60 ps at TT.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_slew        50
+set clock_skew        30
+set setup_margin      10
+set hold_margin       10
 
 # ----------------------------------------------------------------------------
 # Scan
