@@ -59,5 +59,8 @@ set_output_delay {*}$outside -min 0   $channel_outputs
 # ----------------------------------------------------------------------------
 # rst_n is asserted asynchronously and meets the two-flop synchronizer in
 # ixe_reset_ctl. Its path is bounded by one period and has no hold check.
+# The input delay of 0 only ties the port to the clock, so that the
+# synchronizer's first flop is a constrained endpoint in every tool.
+set_input_delay 0 -clock $clock [get_ports rst_n]
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -8,6 +8,9 @@ foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram7_64x256.lef
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
+}
 read_def $::env(PICTURE_DEF)
 
 # The supply wires would hide the cells, and the display controls are not
@@ -16,4 +19,6 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
 }
-save_image -resolution 0.25 $::env(PICTURE)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution $::env(PICTURE)

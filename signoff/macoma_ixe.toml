@@ -28,6 +28,14 @@ sdc  = ["constraints/macoma_ixe.shift.sdc"]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# Engine partition, hardened. Until its final views exist these point at a
+# preliminary abstract and timing model of the placed partition.
+[[macro]]
+name = "ixe_engine"
+lef  = "build/macoma_ixe/partition/ixe_engine.lef"
+gds  = "build/ixe_engine/final/ixe_engine.gds"
+lib  = { slow = "build/macoma_ixe/partition/ixe_engine_ss.lib", typical = "build/macoma_ixe/partition/ixe_engine_tt.lib", fast = "build/macoma_ixe/partition/ixe_engine_ff.lib" }
+
 # ----------------------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------------------

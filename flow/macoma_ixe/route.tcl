@@ -1,0 +1,76 @@
+# ============================================================================
+# route.tcl : macoma_ixe global and detailed routing, fill
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set out $build/route
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+read_db $build/clock/$design.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Over the partitions only the M6 bands are open, which the abstract shows.
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_route -congestion_report_file $out/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $out/global_setup_paths.txt
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $out/global_hold_paths.txt
+stage_report global_route $out/global_report.txt
+write_db $out/${design}_global.odb
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+filler_placement $filler_cells
+global_connect
+check_antennas -report_file $out/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches.
+flow_hook route_checks
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $out/setup_paths.txt
+report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $out/hold_paths.txt
+worst_path_table 20 $out/worst_paths.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
+stage_report route $out/report.txt

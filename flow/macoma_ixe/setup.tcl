@@ -1,0 +1,96 @@
+# ============================================================================
+# setup.tcl : macoma_ixe libraries and layout settings
+# ============================================================================
+
+set design       macoma_ixe
+set platform     $::env(PLATFORM_DIR)
+set build        $::env(BUILD_DIR)
+set views        $::env(PARTITION_VIEWS)
+set flow_dir     [file dirname [file normalize [info script]]]
+set common_dir   [file join [file dirname $flow_dir] common]
+set sdc_func     constraints/macoma_ixe.func.sdc
+
+source [file join $common_dir hooks.tcl]
+source [file join $common_dir scan.tcl]
+source [file join $common_dir reports.tcl]
+source [file join $common_dir macros.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries at the slow and fast corners
+# ----------------------------------------------------------------------------
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $views/ixe_engine.lef
+
+define_corners slow fast
+foreach {corner kit view} {slow SS ss fast FF ff} {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $views/ixe_engine_${view}.lib
+}
+
+# The constraints derate the SRAM macro, which lies inside the partitions, so
+# its typical view is read too. A library can belong to one corner only.
+read_liberty -corner slow $platform/lib/NLDM/fakeram7_64x256.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Heights in rows of 0.27 um. The partition pitch is a whole number of sites
+# (0.054 um) and of M5 tracks (0.048 um), so that every partition's pins fall
+# on the cluster's tracks and its bank pins can sit straight below them.
+set site            asap7sc7p5t
+set partition       ixe_engine
+set partitions      *u_engine*
+set pitch_grid      0.432
+set channel_least   8.0
+set margin_x        0.864
+set margin_rows     4
+set south_rows      22
+set north_rows      111
+set partition_halo  0.0
+
+# Instances of a dispatch slice, by an expression on their names in which
+# the database may escape the brackets of the generate block.
+set slice_pattern   {^g_slice\\?\[%d\\?\]\.}
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+set pin_layer       M5
+set pin_hor_layer   M4
+
+# ----------------------------------------------------------------------------
+# Routing and estimates
+# ----------------------------------------------------------------------------
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set layer_adjustment  0.25
+set filler_cells      {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair, times in ps
+# ----------------------------------------------------------------------------
+# The trunk runs 900 um along the north strip to the outer partitions, so
+# the root and trunk get the strongest buffers.
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_slew        50
+set clock_skew        30
+set setup_margin      10
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains       32
+set partition_chains  4
+set scan_buffer       BUFx2_ASAP7_75t_R
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
