@@ -68,3 +68,10 @@ simulate = poppy sim
 # $(call check_simulation,arguments,top,plusargs,log)
 check_simulation = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS) \
     $(3) > $(4) 2>&1
+
+# Activity of one scope between two times in ps. The run is stopped at the
+# second, so the record covers the window alone. A stop by -timeout exits
+# with status 1, so the record itself is taken as the result.
+# $(call record_activity,arguments,top,plusargs,activity,scope,from,to,log)
+record_activity = { poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(TOOL_THREADS) \
+    $(3) --activity $(4) --activity-scope $(5) --activity-from $(6) -timeout $(7) > $(8) 2>&1 || test -s $(4); }
