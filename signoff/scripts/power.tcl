@@ -1,0 +1,82 @@
+# ============================================================================
+# power.tcl : cell power and SRAM enables of one run
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set out      $::env(POWER_OUT)
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Libraries at SS
+# ----------------------------------------------------------------------------
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_64x256.lef
+
+# ----------------------------------------------------------------------------
+# Netlists, constraints and parasitics
+# ----------------------------------------------------------------------------
+read_verilog $::env(POWER_ENGINE_NETLIST)
+read_verilog $::env(POWER_CLUSTER_NETLIST)
+link_design -hier macoma_ixe
+read_sdc constraints/macoma_ixe.func.sdc
+
+# The partition's parasitics serve each of its eight instances.
+foreach engine [get_cells -filter "ref_name == ixe_engine" u_engine*] {
+    read_spef -path [get_full_name $engine] $::env(POWER_ENGINE_SPEF)
+}
+if {$::env(POWER_CLUSTER_SPEF) ne ""} {
+    read_spef $::env(POWER_CLUSTER_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Activity of the measurement window
+# ----------------------------------------------------------------------------
+read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+report_activity_annotation > $out/annotation.txt
+
+# A fault case alters the activity here, after the file is read.
+if {[info exists ::env(POWER_CASE)] && $::env(POWER_CASE) ne ""} {
+    source $::env(POWER_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_power -digits 5 > $out/power.txt
+report_power -digits 5 -format json > $out/power.json
+
+# Nothing in the design drives the clock port's net, so the timer leaves out
+# its switching. It is added as C V^2 f at the SS supply, with the mean of
+# the rise and fall pin loads.
+set supply 0.63
+with_output_to_variable text { report_net -digits 4 [get_nets clk] }
+regexp {Total capacitance: ([0-9.]+)-([0-9.]+)} $text -> low high
+set period [get_property [get_clocks core_clk] period]
+set clock_net_w [expr {($low + $high) / 2 * 1e-15 * $supply * $supply / ($period * 1e-12)}]
+set file [open $out/clock_net.txt w]
+puts $file [format "clock_net_mw %.4f\ncapacitance_ff %.1f" [expr {$clock_net_w * 1000}] [expr {($low + $high) / 2}]]
+close $file
+
+# The SRAMs are counted from their enables, not from their Liberty power.
+set table [open $out/sram_enables.tsv w]
+puts $table "instance\tduty"
+foreach macro [get_cells -hier -filter "ref_name == fakeram7_64x256"] {
+    set enable [get_pins -of_objects $macro -filter "lib_pin_name == ce_in"]
+    lassign [get_property $enable activity] density duty origin
+    if {$origin ne "saif" && $origin ne "user"} {
+        error "[get_full_name $enable] has no recorded activity ($origin)"
+    }
+    puts $table "[get_full_name $macro]\t$duty"
+}
+close $table
