@@ -278,3 +278,111 @@ runs/macoma_ixe_route.png: $(CLUSTER)/route/macoma_ixe.odb flow/picture.tcl
 .PHONY: ci
 ci:
 	bash .ci/checks.sh
+
+# ============================================================================
+# Project checks: scan, reset, flat timing, SLVT share, utilization
+# ============================================================================
+
+CHECKS         := $(BUILD)/checks
+CHECK_MODELS   := $(CHECKS)/cells.v
+SRAM_MODEL     := tb/models/fakeram7_64x256.sv
+PARTITIONS     := u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_engine6 u_engine7
+
+# The specification's SLVT share and the partition's start utilization, in %
+SLVT_LIMIT     := 32
+START_TARGET   := 53
+
+# The checks judge the final layout of each level. CHECK_STAGE=place runs
+# them on the engine's placed database and the cluster's latest netlist, with
+# parasitics estimated from the placement, as a preview that binds nothing.
+CHECK_STAGE    ?= final
+ifeq ($(CHECK_STAGE),final)
+CHECK_ENGINE_NETLIST  := $(ENGINE)/final/ixe_engine.v
+CHECK_ENGINE_DEF      := $(ENGINE)/final/ixe_engine.def
+CHECK_ENGINE_SPEF     := $(ENGINE)/final/ixe_engine.spef
+CHECK_CLUSTER_NETLIST := $(CLUSTER)/final/macoma_ixe.v
+CHECK_CLUSTER_DEF     := $(CLUSTER)/final/macoma_ixe.def
+CHECK_CLUSTER_SPEF    := $(CLUSTER)/final/macoma_ixe.spef
+else
+CHECK_ENGINE_NETLIST  := $(ENGINE)/place/ixe_engine.v
+CHECK_ENGINE_DEF      := $(ENGINE)/place/ixe_engine.def
+CHECK_ENGINE_SPEF     :=
+CHECK_CLUSTER_NETLIST := $(firstword $(wildcard $(CLUSTER)/place/macoma_ixe.v) $(CLUSTER)/synth/macoma_ixe.v)
+CHECK_CLUSTER_DEF     := $(CLUSTER)/place/macoma_ixe.def
+CHECK_CLUSTER_SPEF    :=
+endif
+CHECK_ENGINE_CHAINS   := $(ENGINE)/place/scan_chains.tsv
+CHECK_CLUSTER_CHAINS  := $(CLUSTER)/place/scan_chains.tsv
+CHECK_ENGINE_LEF      := $(if $(filter final,$(CHECK_STAGE)),$(ENGINE)/final,$(CLUSTER)/partition)/ixe_engine.lef
+
+.PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist
+
+project_checks: scan_shift xcheck
+
+project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist: TOOL_THREADS = 3
+
+$(CHECK_MODELS): signoff/scripts/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh signoff/scripts/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+# SCAN_CASE names a script from tests/cases that breaks chains of the
+# engine's layout before its netlist is written.
+scan_shift: scan_shift_engine scan_shift_cluster
+
+# $(call shift_chains,level,chain count,netlists,chain table arguments)
+define shift_chains
+	@mkdir -p $(CHECKS)/scan/$(1)
+	tclsh signoff/scripts/scan_chains.tcl $(CHECKS)/scan/$(1)/chains.txt "$(3)" $(4)
+	printf '%s\n' +define+SCAN_TOP=$(1) +define+SCAN_CHAINS=$(2) $(CHECK_MODELS) $(SRAM_MODEL) $(3) \
+	    tests/scan/scan_shift_tb.sv > $(CHECKS)/scan/$(1)/sources.f
+	$(call check_simulation,$(CHECKS)/scan/$(1)/sources.f,scan_shift_tb,+chains=$(CHECKS)/scan/$(1)/chains.txt,$(CHECKS)/scan/$(1)/shift.log); \
+	    status=$$?; grep -E "^chain|passed|SCAN SHIFT" $(CHECKS)/scan/$(1)/shift.log || tail -5 $(CHECKS)/scan/$(1)/shift.log; exit $$status
+endef
+
+scan_shift_engine: $(CHECK_MODELS)
+ifdef SCAN_CASE
+	@mkdir -p $(CHECKS)/scan/case
+	CASE_DEF=$(CHECK_ENGINE_DEF) CASE_SCRIPT=$(SCAN_CASE) CASE_NETLIST=$(CHECKS)/scan/case/ixe_engine.v SCAN_RECORD=$(CHECK_ENGINE_CHAINS) \
+	    $(call layout_session,signoff/scripts/case_netlist.tcl,$(CHECKS)/scan/case/netlist.log) || { tail -5 $(CHECKS)/scan/case/netlist.log; exit 1; }
+	$(call shift_chains,ixe_engine,4,$(CHECKS)/scan/case/ixe_engine.v,ixe_engine $(CHECK_ENGINE_CHAINS))
+else
+	$(call shift_chains,ixe_engine,4,$(CHECK_ENGINE_NETLIST),ixe_engine $(CHECK_ENGINE_CHAINS))
+endif
+
+# Cluster chain i runs through top segment i and chain i mod 4 of a partition.
+scan_shift_cluster: $(CHECK_MODELS)
+	$(call shift_chains,macoma_ixe,32,$(CHECK_CLUSTER_NETLIST) $(CHECK_ENGINE_NETLIST),macoma_ixe $(CHECK_CLUSTER_CHAINS) ixe_engine $(CHECK_ENGINE_CHAINS) 4)
+
+# ----------------------------------------------------------------------------
+# Control outputs known after reset from an unknown state
+# ----------------------------------------------------------------------------
+# Four-state runs on the RTL and on the netlists of both levels. XCHECK_CASE
+# names a patch from tests/cases that is applied to a copy of the RTL.
+xcheck: xcheck_rtl xcheck_netlist
+
+XCHECK_RTL_ROOT := $(if $(XCHECK_CASE),$(CHECKS)/xcheck/case/,)
+
+# $(call known_after_reset,run,bench,sources)
+define known_after_reset
+	@mkdir -p $(CHECKS)/xcheck/$(1)
+	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(3) tests/xcheck/$(2).sv > $(CHECKS)/xcheck/$(1)/sources.f
+	$(call check_simulation,$(CHECKS)/xcheck/$(1)/sources.f,$(2),,$(CHECKS)/xcheck/$(1)/xcheck.log); \
+	    status=$$?; echo "$(1):"; grep -E "reset acts|passed|XCHECK| is [01xz]* in cycle" $(CHECKS)/xcheck/$(1)/xcheck.log \
+	    || tail -5 $(CHECKS)/xcheck/$(1)/xcheck.log; exit $$status
+endef
+
+xcheck_rtl: $(CHECK_MODELS)
+ifdef XCHECK_CASE
+	rm -rf $(CHECKS)/xcheck/case && mkdir -p $(CHECKS)/xcheck/case
+	cp -r rtl $(CHECKS)/xcheck/case/
+	patch -p1 -d $(CHECKS)/xcheck/case < $(XCHECK_CASE)
+endif
+	$(call known_after_reset,engine_rtl,xcheck_engine_tb,$(addprefix $(XCHECK_RTL_ROOT),$(ENGINE_RTL)))
+	$(call known_after_reset,cluster_rtl,xcheck_cluster_tb,$(addprefix $(XCHECK_RTL_ROOT),$(CLUSTER_RTL)))
+
+xcheck_netlist: $(CHECK_MODELS)
+	$(call known_after_reset,engine_netlist,xcheck_engine_tb,$(CHECK_ENGINE_NETLIST))
+	$(call known_after_reset,cluster_netlist,xcheck_cluster_tb,$(CHECK_CLUSTER_NETLIST) $(CHECK_ENGINE_NETLIST))
