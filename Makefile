@@ -315,11 +315,13 @@ CHECK_ENGINE_CHAINS   := $(ENGINE)/place/scan_chains.tsv
 CHECK_CLUSTER_CHAINS  := $(CLUSTER)/place/scan_chains.tsv
 CHECK_ENGINE_LEF      := $(if $(filter final,$(CHECK_STAGE)),$(ENGINE)/final,$(CLUSTER)/partition)/ixe_engine.lef
 
-.PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist
+.PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist \
+    flat_timing vt_share utilization
 
-project_checks: scan_shift xcheck
+project_checks: scan_shift xcheck flat_timing vt_share utilization
 
-project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist: TOOL_THREADS = 3
+project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist \
+    flat_timing vt_share utilization: TOOL_THREADS = 3
 
 $(CHECK_MODELS): signoff/scripts/cell_models.tcl
 	@mkdir -p $(@D)
@@ -386,3 +388,76 @@ endif
 xcheck_netlist: $(CHECK_MODELS)
 	$(call known_after_reset,engine_netlist,xcheck_engine_tb,$(CHECK_ENGINE_NETLIST))
 	$(call known_after_reset,cluster_netlist,xcheck_cluster_tb,$(CHECK_CLUSTER_NETLIST) $(CHECK_ENGINE_NETLIST))
+
+# ----------------------------------------------------------------------------
+# Flat timing of the cluster with every partition inside
+# ----------------------------------------------------------------------------
+# Each partition instance reads the partition's parasitics. In the preview
+# both levels' parasitics are estimated from their placement. FLAT_CASE names
+# a script from tests/cases that alters the timing after the constraints.
+FLAT := $(CHECKS)/flat_timing
+
+ifeq ($(CHECK_STAGE),final)
+FLAT_ENGINE_SPEF  := $(CHECK_ENGINE_SPEF)
+FLAT_CLUSTER_SPEF := $(CHECK_CLUSTER_SPEF)
+FLAT_PARASITICS   := extracted
+else
+FLAT_ENGINE_SPEF  := $(FLAT)/ixe_engine.estimate.spef
+FLAT_CLUSTER_SPEF := $(FLAT)/macoma_ixe.estimate.spef
+FLAT_PARASITICS   := estimated from placement
+endif
+
+flat_timing:
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+ifneq ($(CHECK_STAGE),final)
+	LAYOUT_DEF=$(CHECK_ENGINE_DEF) LAYOUT_LEFS= LAYOUT_SPEF=$(FLAT_ENGINE_SPEF) \
+	    $(call layout_session,signoff/scripts/layout_parasitics.tcl,$(FLAT)/ixe_engine.parasitics.log) \
+	    || { tail -5 $(FLAT)/ixe_engine.parasitics.log; exit 1; }
+	LAYOUT_DEF=$(CHECK_CLUSTER_DEF) LAYOUT_LEFS=$(CHECK_ENGINE_LEF) LAYOUT_SPEF=$(FLAT_CLUSTER_SPEF) \
+	    $(call layout_session,signoff/scripts/layout_parasitics.tcl,$(FLAT)/macoma_ixe.parasitics.log) \
+	    || { tail -5 $(FLAT)/macoma_ixe.parasitics.log; exit 1; }
+endif
+	@test -f $(FLAT_ENGINE_SPEF) && test -f $(FLAT_CLUSTER_SPEF) \
+	    || { echo "FAIL flat timing: parasitics missing ($(FLAT_ENGINE_SPEF), $(FLAT_CLUSTER_SPEF))"; exit 1; }
+	@for corner in SS FF; do for mode in func shift; do \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT) FLAT_STAGE=$(CHECK_STAGE) FLAT_CASE=$(FLAT_CASE) \
+	    FLAT_PARTITION_INSTANCES="$(PARTITIONS)" FLAT_PARASITICS="$(FLAT_PARASITICS)" \
+	    FLAT_TOP_NETLIST=$(CHECK_CLUSTER_NETLIST) FLAT_TOP_SPEF=$(FLAT_CLUSTER_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(CHECK_ENGINE_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_ENGINE_SPEF) \
+	        $(call layout_session,signoff/scripts/flat_timing.tcl,$(FLAT)/$$corner.$$mode.log) \
+	        || { tail -5 $(FLAT)/$$corner.$$mode.log; exit 1; }; \
+	done; done
+	@echo "corner mode   setup_ps   hold_ps  crossing_setup_ps  crossing_hold_ps"
+	@cat $(FLAT)/*.summary
+	@sed -n 2,4p $(FLAT)/SS.func.txt
+	@! grep -q FAIL $(FLAT)/*.summary || { echo "FAIL flat timing: negative slack, see $(FLAT)/*.txt"; exit 1; }
+	@echo "PASS flat timing"
+
+# ----------------------------------------------------------------------------
+# SLVT share over all levels, utilization of each level
+# ----------------------------------------------------------------------------
+# VT_CASE names a sed script from tests/cases that is applied to a copy of
+# the partition's netlist. UTILIZATION_CASE alters a level after its DEF is
+# read.
+VT_ENGINE_NETLIST := $(if $(VT_CASE),$(CHECKS)/vt_share/case/ixe_engine.v,$(CHECK_ENGINE_NETLIST))
+
+vt_share:
+	@mkdir -p $(CHECKS)/vt_share
+ifdef VT_CASE
+	@mkdir -p $(CHECKS)/vt_share/case
+	sed -f $(VT_CASE) $(CHECK_ENGINE_NETLIST) > $(VT_ENGINE_NETLIST)
+endif
+	tclsh signoff/scripts/vt_share.tcl $(SLVT_LIMIT) $(CHECKS)/vt_share/report.txt macoma_ixe $(CHECK_CLUSTER_NETLIST) $(VT_ENGINE_NETLIST)
+
+utilization:
+	@mkdir -p $(CHECKS)/utilization
+	UTILIZATION_DEF=$(CHECK_ENGINE_DEF) UTILIZATION_LEFS= UTILIZATION_TARGET=$(START_TARGET) \
+	UTILIZATION_REPORT=$(CHECKS)/utilization/ixe_engine.txt UTILIZATION_CASE=$(UTILIZATION_CASE) \
+	    $(call layout_session,signoff/scripts/utilization.tcl,$(CHECKS)/utilization/ixe_engine.log) \
+	    || { tail -3 $(CHECKS)/utilization/ixe_engine.log; exit 1; }
+	@cat $(CHECKS)/utilization/ixe_engine.txt
+	UTILIZATION_DEF=$(CHECK_CLUSTER_DEF) UTILIZATION_LEFS=$(CHECK_ENGINE_LEF) UTILIZATION_TARGET= \
+	UTILIZATION_REPORT=$(CHECKS)/utilization/macoma_ixe.txt UTILIZATION_CASE=$(UTILIZATION_CASE) \
+	    $(call layout_session,signoff/scripts/utilization.tcl,$(CHECKS)/utilization/macoma_ixe.log) \
+	    || { tail -3 $(CHECKS)/utilization/macoma_ixe.log; exit 1; }
+	@cat $(CHECKS)/utilization/macoma_ixe.txt
