@@ -229,29 +229,37 @@ configuration path (decoder and registers) stays clocked in every state.
 ------------------
 
 The partition is a rectangle twice as wide as it is high. Its core area is
-set so that the standard cells after synthesis and the five macros fill 53% of
-it. Sign-off's utilization figure also counts the tap cells, which add a
-fraction of a percent. The derivation
-from the planned cell count is given below. The size is set from the first
-synthesis.
+set so that the standard cells of the first synthesis and the five macros
+fill 53% of it, with the cells counted by their LEF area. Sign-off's
+utilization figure also counts the tap cells, which add a fraction of a
+percent. The plan's estimate of 25,000 cells gave a core of about 209 um by
+104 um. The synthesis at ``BLOCK_WIDTH`` 4 gave 28,015 cells, and the size
+is fixed from it as derived below.
 
-==========================  ==========================  ===============
-Item                        Derivation                  Value
-==========================  ==========================  ===============
-Standard cells              planned                     25,000
-Cell area                   0.15 um2 a cell             3,750 um2
-Macro                       33.25 um x 46.8 um          1,556 um2
-Macro area                  5 macros                    7,780 um2
-Core area                   (3,750 + 7,780) / 0.53      21,760 um2
-Height                      sqrt(21,760 / 2)            104 um
-Width                       2 x height                  209 um
-==========================  ==========================  ===============
+==========================  ================================  ==================
+Item                        Derivation                        Value
+==========================  ================================  ==================
+Standard cells              synthesis at width 4, LEF area    4,547.9 um2
+Macro                       33.25 um x 46.8 um                1,556.1 um2
+Macro area                  5 macros                          7,780.5 um2
+Core area needed            (4,547.9 + 7,780.5) / 0.53        23,261 um2
+Core height                 397 rows of 0.27 um               107.19 um
+Core width                  4,010 sites of 0.054 um           216.54 um
+Core area                   216.54 um x 107.19 um             23,210.9 um2
+Die                         core and 1.08 um on every side    218.70 x 109.35 um
+Start utilization           12,328.4 / 23,210.9               53.11%
+==========================  ================================  ==================
 
-A column of two macros is 93.6 um high, which leaves 10.4 um of the 104 um for
-keep-outs and rows above and below it. At 53% and 2:1 the height stays above
-98 um as long as synthesis gives at least about 16,000 cells (2,400 um2). For
-a smaller result the height is set by the column instead, and the utilization
-falls below 53%.
+The core width is twice the die height less the two margins, so the die is
+exactly 2:1. The row count is the one whose start utilization lies nearest
+53%. Scan flops, the clock tree and the hold buffers raise the utilization
+to about 58% in the routed partition.
+
+A column of two macros is 93.6 um high. Its macros stand against the south
+and north edges of the core and leave 13.5 um between them. At 53% and 2:1
+the height stays above 98 um as long as synthesis gives at least about
+16,000 cells (2,400 um2). For a smaller result the height is set by the
+column instead, and the utilization falls below 53%.
 
 4.2 Placement in the partition
 ------------------------------
@@ -261,7 +269,7 @@ macros in a column against the east edge. The macro's pins are on its west
 side, so the stream A macros are mirrored about the vertical axis (``MY``) and
 the stream B macros are placed unmirrored (``R0``), with both pin edges facing
 the centre. The read registers and the compare array sit between the columns,
-in the 142.5 um that the columns leave free.
+in the 150 um that the columns leave free.
 
 Thread control and compaction sit in the north half, next to the dispatch and
 completion pins. Fetch sits in the south-west quarter next to the
@@ -279,8 +287,8 @@ pins) are placed on the north edge, with ``clk`` at its middle.
 
 The partition routes on M1 to M6. A third of its M6 tracks are kept free for
 the top by routing blockages in three horizontal bands. At the 64 nm M6 pitch
-the 104 um height holds 1,625 tracks, and the bands take about 542 of them
-(34.7 um, three bands of about 11.6 um). The 256-bit buses inside the
+the 109.35 um height holds 1,708 tracks, and the bands take about 569 of them
+(36.45 um, three bands of 12.15 um). The 256-bit buses inside the
 partition run on M4 and M5, and on M6 only outside the bands. Congestion is
 judged at global routing, before detailed routing.
 

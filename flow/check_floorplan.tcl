@@ -28,6 +28,14 @@ set die_w [um [$die dx]]
 set die_h [um [$die dy]]
 check aspect [expr {abs($die_w / $die_h - 2.0) < 0.02}] [format "die %.2f x %.2f um" $die_w $die_h]
 
+# The core was fixed from the first synthesis at width 4, so a layout of
+# another size means the settings or the DEF are stale.
+set core [$block getCoreArea]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+check core_size [expr {abs($core_w - $core_width) < 0.001 && abs($core_h - $core_height) < 0.001}] \
+    [format "core %.2f x %.2f um (%.2f x %.2f um fixed)" $core_w $core_h $core_width $core_height]
+
 set start [dict create]
 foreach line [split [string trim [read [set file [open $build/floorplan/start.txt]]]] \n] {
     dict set start [lindex $line 0] [lindex $line 1]
@@ -40,7 +48,6 @@ check start_utilization [expr {abs($utilization - 53.0) <= 1.0}] "$utilization% 
 # Macros: sides, orientation and keep-outs
 # ----------------------------------------------------------------------------
 # R0 has the pins on the west edge, MY on the east edge.
-set core [$block getCoreArea]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach {group pattern orient side} [list \
         stream_a $stream_a MY west \
