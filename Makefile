@@ -36,7 +36,7 @@ ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
 BLOCK_WIDTH       ?= 4
 ENGINE_PARAMETERS := BLOCK_WIDTH=$(BLOCK_WIDTH)
 
-.PHONY: synth floorplan place clock route final equivalence check_floorplan early picture block_widths
+.PHONY: synth floorplan place clock route final clock_report equivalence check_floorplan early picture block_widths
 
 synth:     $(ENGINE)/synth/ixe_engine.v
 floorplan: $(ENGINE)/floorplan/ixe_engine.odb
@@ -132,6 +132,19 @@ $(ENGINE)/final/ixe_engine.odb: $(ENGINE)/final/key
 $(ENGINE)/final/ixe_engine.gds: $(ENGINE)/final/ixe_engine.odb flow/gds.py
 	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# Insertion delay, skew and clock slew by corner
+# ----------------------------------------------------------------------------
+CLOCK_STAGE ?= final
+
+clock_report: $(ENGINE)/$(CLOCK_STAGE)/ixe_engine.odb
+	@for corner in SS TT FF; do \
+	    CORNERS=$$corner BUILD_DIR=$(ENGINE) CLOCK_DB=$< CLOCK_REPORT=$(<D)/clock_$$corner.txt \
+	    $(if $(wildcard $(<D)/ixe_engine.spef),CLOCK_SPEF=$(<D)/ixe_engine.spef) \
+	    $(call layout_session,flow/clock_report.tcl,$(<D)/clock_$$corner.log) || { tail -3 $(<D)/clock_$$corner.log; exit 1; }; \
+	done
+	@paste $(<D)/clock_SS.txt $(<D)/clock_TT.txt $(<D)/clock_FF.txt | awk -F'\t' '{ printf "%-60s %-60s %s\n", $$1, $$2, $$3 }'
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist, scan held off
