@@ -326,7 +326,7 @@ CHECK_CLUSTER_SPEF    :=
 endif
 CHECK_ENGINE_CHAINS   := $(ENGINE)/place/scan_chains.tsv
 CHECK_CLUSTER_CHAINS  := $(CLUSTER)/place/scan_chains.tsv
-CHECK_ENGINE_LEF      := $(if $(filter final,$(CHECK_STAGE)),$(ENGINE)/final,$(CLUSTER)/partition)/ixe_engine.lef
+CHECK_ENGINE_LEF      := $(PARTITION_VIEWS)/ixe_engine.lef
 
 .PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist \
     flat_timing vt_share utilization
