@@ -38,8 +38,12 @@ synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY))
 # says that the router keeps no metal density rule of the technology LEF;
 # density is left to the DRC deck. ANT-9700 says that the ASAP7 LEF has no
 # antenna rule, so the antenna check has nothing to find.
-# $(call layout,script,log)
-layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow ANT-9700 --run-record $(basename $(2)).json \
+# A level may let more through as the third argument. The cluster lets
+# STA-3792 pass, which says that two scan inputs of a partition are driven by
+# flops whose values the timer takes to be equal; the partition's timing model
+# holds no relation between its pins, and both pins are timed on their own.
+# $(call layout,script,log,more message codes)
+layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow ANT-9700 $(addprefix --allow ,$(3)) --run-record $(basename $(2)).json \
     -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
 
 # A session that reads a finished stage, for checks and netlists.
