@@ -216,7 +216,8 @@ $(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
 # ============================================================================
 
 CLUSTER_FLOW   := $(wildcard flow/common/*.tcl) flow/macoma_ixe/setup.tcl
-CLUSTER_RUN    = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(PARTITION_VIEWS)
+CLUSTER_RUN     = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(PARTITION_VIEWS)
+CLUSTER_ALLOWED = STA-3792
 
 .PHONY: floorplan_top place_top clock_top route_top early_top picture_top
 
@@ -233,7 +234,7 @@ $(CLUSTER)/floorplan/key: $(CLUSTER)/synth/macoma_ixe.v FORCE
 
 $(CLUSTER)/floorplan/macoma_ixe.odb: $(CLUSTER)/floorplan/key
 	@echo "floorplan of macoma_ixe"
-	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/floorplan.tcl,$(@D)/floorplan.log) || { tail -5 $(@D)/floorplan.log; exit 1; }
+	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/floorplan.tcl,$(@D)/floorplan.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/floorplan.log; exit 1; }
 	@cat $(@D)/start.txt
 
 # ----------------------------------------------------------------------------
@@ -244,7 +245,7 @@ $(CLUSTER)/place/key: $(CLUSTER)/floorplan/macoma_ixe.odb FORCE
 
 $(CLUSTER)/place/macoma_ixe.odb: $(CLUSTER)/place/key
 	@echo "placement of macoma_ixe"
-	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/place.tcl,$(@D)/place.log) || { tail -5 $(@D)/place.log; exit 1; }
+	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/place.tcl,$(@D)/place.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/place.log; exit 1; }
 	@cat $(@D)/report.txt
 
 # ----------------------------------------------------------------------------
@@ -255,7 +256,7 @@ $(CLUSTER)/clock/key: $(CLUSTER)/place/macoma_ixe.odb FORCE
 
 $(CLUSTER)/clock/macoma_ixe.odb: $(CLUSTER)/clock/key
 	@echo "clock tree of macoma_ixe"
-	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/clock.tcl,$(@D)/clock.log) || { tail -5 $(@D)/clock.log; exit 1; }
+	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/clock.tcl,$(@D)/clock.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/clock.log; exit 1; }
 	@cat $(@D)/report.txt
 
 # ----------------------------------------------------------------------------
@@ -266,7 +267,7 @@ $(CLUSTER)/route/key: $(CLUSTER)/clock/macoma_ixe.odb FORCE
 
 $(CLUSTER)/route/macoma_ixe.odb: $(CLUSTER)/route/key
 	@echo "routing of macoma_ixe"
-	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/route.tcl,$(@D)/route.log) || { tail -5 $(@D)/route.log; exit 1; }
+	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/route.tcl,$(@D)/route.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/route.log; exit 1; }
 	@cat $(@D)/report.txt
 
 # ----------------------------------------------------------------------------
