@@ -102,9 +102,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 if {$taken != [llength $central]} { error "scan: $taken of [llength $central] central flops dealt out" }
 
-# A segment must not end on a flop whose value also reaches a pin of the
-# partition, directly or through one buffer or inverter, because the
-# partition's timing model cannot hold two of its pins to one value.
+# A segment must not end on a flop whose value may equal that of another
+# pin of the same partition, because the partition's timing model cannot
+# hold two of its pins to one value. The last flop therefore reaches no
+# partition pin, directly or through one buffer or inverter, has no constant
+# input and shares its input with no other segment's last flop.
 proc reaches_partition {inst master} {
     foreach load [[[$inst findITerm QN] getNet] getITerms] {
         if {![$load isInputSignal]} continue
@@ -121,6 +123,7 @@ proc reaches_partition {inst master} {
     return 0
 }
 
+set ending {}
 set record [open $out/scan_chains.tsv w]
 puts $record "chain\tposition\tinstance"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -134,8 +137,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $order] && [lindex $order 0 0] > $engine_x} { set order [lreverse $order] }
     set order [concat $order $segment($chain)]
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-        if {![reaches_partition [lindex $order $last 1] $master]} break
+        set candidate [lindex $order $last 1]
+        set input [[$candidate findITerm D] getNet]
+        set constant 0
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} { set constant 1 }
+        }
+        if {$constant || [dict exists $ending [$input getName]]} continue
+        if {![reaches_partition $candidate $master]} break
     }
+    dict set ending [[[[lindex $order $last 1] findITerm D] getNet] getName] $chain
     if {$last < 0} { error "scan: every flop of segment $chain reaches the partition" }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
