@@ -107,7 +107,8 @@ foreach source $sources { puts $report "  $source" }
 puts $report [format "\nworst setup slack   %8.1f ps\ntotal negative      %8.1f ps\nworst hold slack    %8.1f ps" \
     $setup $setup_tns $hold]
 puts $report "\nworst setup endpoints"
-report_checks -path_delay max -group_path_count 5 -format end >> $report
+with_output_to_variable endpoints { report_checks -path_delay max -group_path_count 5 -format end }
+puts $report [string trim $endpoints]
 puts $report "\nsetup paths across a partition edge"
 set crossing_setup [crossing_paths max 10 $report]
 puts $report "\nhold paths across a partition edge"
