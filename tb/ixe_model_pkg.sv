@@ -13,6 +13,10 @@ package ixe_model_pkg;
   localparam int QUEUE_DEPTH = 4;
   localparam int DRAIN_IDLE  = 64;
 
+  // Entries in a compare block. The interface specification defines blocks
+  // of eight, one bank beat each. Only the compare count depends on it.
+  localparam int BLOCK_WIDTH = 8;
+
   localparam bit [3:0] OPCODE_DESCRIPTOR = 4'h1;
   localparam bit [3:0] OPCODE_CFG_WRITE  = 4'h2;
   localparam bit [3:0] OPCODE_CFG_READ   = 4'h3;
@@ -43,7 +47,7 @@ package ixe_model_pkg;
   // Completion checks
   localparam int CHECK_EXACT         = 0;
   localparam int CHECK_THREAD        = 1;
-  localparam int CHECK_LOOSE_REJECT  = 2;
+  localparam int CHECK_REJECT        = 2;
   localparam int CHECK_QUEUE_LEVEL   = 3;
   localparam int CHECK_COMPARE_COUNT = 4;
 
@@ -148,8 +152,8 @@ package ixe_model_pkg;
 
       length_a      = list_a.size();
       length_b      = list_b.size();
-      blocks_a      = (length_a + 7) / 8;
-      blocks_b      = (length_b + 7) / 8;
+      blocks_a      = (length_a + BLOCK_WIDTH - 1) / BLOCK_WIDTH;
+      blocks_b      = (length_b + BLOCK_WIDTH - 1) / BLOCK_WIDTH;
       block_a       = 0;
       block_b       = 0;
       compare_count = 0;
@@ -157,16 +161,16 @@ package ixe_model_pkg;
       if (length_a != 0 && length_b != 0) begin
         while (block_a < blocks_a && block_b < blocks_b) begin
           compare_count++;
-          valid_a = (length_a - 8 * block_a < 8) ? length_a - 8 * block_a : 8;
-          valid_b = (length_b - 8 * block_b < 8) ? length_b - 8 * block_b : 8;
+          valid_a = (length_a - BLOCK_WIDTH * block_a < BLOCK_WIDTH) ? length_a - BLOCK_WIDTH * block_a : BLOCK_WIDTH;
+          valid_b = (length_b - BLOCK_WIDTH * block_b < BLOCK_WIDTH) ? length_b - BLOCK_WIDTH * block_b : BLOCK_WIDTH;
           for (int i = 0; i < valid_a; i++) begin
             for (int j = 0; j < valid_b; j++) begin
-              if (list_a[8 * block_a + i] == list_b[8 * block_b + j])
-                records.push_back({list_a[8 * block_a + i], 16'(8 * block_a + i), 16'(8 * block_b + j)});
+              if (list_a[BLOCK_WIDTH * block_a + i] == list_b[BLOCK_WIDTH * block_b + j])
+                records.push_back({list_a[BLOCK_WIDTH * block_a + i], 16'(BLOCK_WIDTH * block_a + i), 16'(BLOCK_WIDTH * block_b + j)});
             end
           end
-          last_a = list_a[8 * block_a + valid_a - 1];
-          last_b = list_b[8 * block_b + valid_b - 1];
+          last_a = list_a[BLOCK_WIDTH * block_a + valid_a - 1];
+          last_b = list_b[BLOCK_WIDTH * block_b + valid_b - 1];
           if (last_a < last_b) begin
             block_a++;
           end else if (last_b < last_a) begin
@@ -566,8 +570,13 @@ package ixe_model_pkg;
           packet.expected = {STATUS_REJECTED, 3'd0, 1'b0, packet.tag, address, 32'd0};
         end
       end else begin
-        packet.check    = CHECK_LOOSE_REJECT;
-        packet.expected = {STATUS_REJECTED, 3'd0, 1'b0, packet.tag, 8'd0, 32'd0};
+        packet.check = CHECK_REJECT;
+        if (opcode == OPCODE_DESCRIPTOR)
+          packet.expected = {STATUS_REJECTED, 3'(engine), 1'b0, packet.tag, 8'd0, 32'd0};
+        else if (opcode == OPCODE_CFG_WRITE || opcode == OPCODE_CFG_READ)
+          packet.expected = {STATUS_REJECTED, 3'd0, 1'b0, packet.tag, address, 32'd0};
+        else
+          packet.expected = {STATUS_REJECTED, 3'd0, 1'b0, packet.tag, 8'd0, 32'd0};
       end
     endfunction
 
@@ -589,8 +598,6 @@ package ixe_model_pkg;
       int        engine;
       int        limit;
       bit [3:0]  level;
-      bit [3:0]  field_engine;
-      bit [7:0]  field_address;
 
       tag = value[55:40];
       completions_seen++;
@@ -629,14 +636,10 @@ package ixe_model_pkg;
           threads_checked++;
         end
 
-        CHECK_LOOSE_REJECT: begin
-          field_engine  = value[59:57];
-          field_address = value[39:32];
-          if (value[63:60] != STATUS_REJECTED || value[56] != 1'b0 || value[31:0] != 32'd0
-              || (field_engine != 3'd0 && field_engine != packet.beats[0][34:32])
-              || (field_address != 8'd0 && field_address != packet.beats[0][39:32]))
-            fail($sformatf("malformed packet %h: completion %h, expected a rejection with tag %h",
-                           packet.beats[0], value, tag));
+        CHECK_REJECT: begin
+          if (value != packet.expected)
+            fail($sformatf("malformed packet %h: completion %h, expected %h",
+                           packet.beats[0], value, packet.expected));
         end
 
         CHECK_QUEUE_LEVEL: begin

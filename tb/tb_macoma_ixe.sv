@@ -851,9 +851,9 @@ module tb_macoma_ixe;
     bit     saw_ready;
 
     // dense final blocks with writes held until the output queue is full
-    for (int e = 0; e < 2; e++)
+    for (int e = 0; e < ENGINES; e++)
       bank[e].write_hold = 1'b1;
-    for (int e = 0; e < 2; e++) begin
+    for (int e = 0; e < ENGINES; e++) begin
       for (int i = 0; i < 8; i++) begin
         list_a.delete();
         list_b.delete();
@@ -871,7 +871,7 @@ module tb_macoma_ixe;
       void'(send_descriptor(e));
     end
     tick(1500);
-    for (int e = 0; e < 2; e++)
+    for (int e = 0; e < ENGINES; e++)
       bank[e].write_hold = 1'b0;
     wait_quiet(6000);
 
@@ -1080,6 +1080,61 @@ module tb_macoma_ixe;
       scoreboard.fail($sformatf("QUEUE_LEVEL of engine 6 reads %0d with three descriptors behind a running thread",
                                 packet.data()[27:24]));
     wait_quiet(8000);
+
+    check_thread_limits();
+  endtask
+
+  // Every engine runs limits of 1, 2, 4 and 7, which between them set and
+  // clear each bit of its THREAD_LIMIT field. Read requests are held, so a
+  // thread with two lists keeps its context, while a thread with an empty
+  // list completes without a read. Behind as many held threads as the
+  // limit, the empty thread must wait. Behind one fewer, it must complete.
+  task automatic check_thread_limits();
+    int        limits[] = '{1, 2, 4, 7};
+    int        limit[ENGINES];
+    bit [31:0] field;
+    ixe_packet held_threads[ENGINES][$];
+    ixe_packet free_thread[ENGINES];
+
+    for (int round = 0; round < 4; round++) begin
+      for (int fewer = 0; fewer < 2; fewer++) begin
+        field = 32'd0;
+        for (int e = 0; e < ENGINES; e++) begin
+          limit[e]        = limits[(e + round) % 4];
+          field[4*e +: 4] = 4'(limit[e]);
+        end
+        cfg_write(REG_THREAD_LIMIT, field);
+
+        for (int e = 0; e < ENGINES; e++) begin
+          bank[e].request_ready_percent = 0;
+          held_threads[e].delete();
+          for (int i = 0; i < limit[e] - fewer; i++) begin
+            make_lists(16, 16, 2);
+            held_threads[e].push_back(send_descriptor(e));
+          end
+          make_lists(0, 8, 0);
+          free_thread[e] = send_descriptor(e);
+        end
+        while (!host.idle())
+          tick(1);
+        tick(150);
+
+        for (int e = 0; e < ENGINES; e++) begin
+          foreach (held_threads[e][i]) begin
+            if (held_threads[e][i].completed)
+              scoreboard.fail($sformatf("engine %0d completed tag %h with its reads held",
+                                        e, held_threads[e][i].tag));
+          end
+          if (!fewer && free_thread[e].completed)
+            scoreboard.fail($sformatf("engine %0d ran more than %0d threads at once", e, limit[e]));
+          if (fewer && !free_thread[e].completed)
+            scoreboard.fail($sformatf("engine %0d ran fewer than %0d threads at once", e, limit[e]));
+          bank[e].request_ready_percent = 100;
+        end
+        wait_quiet(4000);
+      end
+    end
+    cfg_write(REG_THREAD_LIMIT, LIMIT_RESET);
   endtask
 
   // Random mix with random back-pressure, in phases
