@@ -40,6 +40,7 @@
       "rtl/top/ixe_completion_arbiter.sv",
       "rtl/top/macoma_ixe.sv",
       "tb/ixe_model_pkg.sv",
+      "tb/ixe_agent_pkg.sv",
       "tb/tb_macoma_ixe.sv"
     ],
     "inc": [],

@@ -40,6 +40,7 @@
     "top": "tb_macoma_ixe",
     "files": [
       "tb/ixe_model_pkg.sv",
+      "tb/ixe_agent_pkg.sv",
       "tb/tb_macoma_ixe.sv"
     ],
     "inc": [],

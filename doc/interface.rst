@@ -357,10 +357,12 @@ number is below the engine's thread limit. A context is freed when its
 completion has been accepted by the top and no read of it is still
 outstanding.
 
-The thread compares an eight-entry block of each list at a time. Block ``k``
-of a list is its beat ``k``. Each compare checks all 64 pairs of the two
-blocks for equality among the entries within the lists' lengths, and emits a
-record for each equal pair. It then advances the list whose block ends with
+The thread compares a block of four entries of each list at a time (the
+block width, fixed at 4 by the first synthesis, see the Macoma-IXE Design
+Specification). Block ``k`` of a list holds its entries ``4k`` to ``4k+3``,
+which are the low or high half of beat ``k/2``. Each compare checks all 16
+pairs of the two blocks for equality among the entries within the lists'
+lengths, and emits a record for each equal pair. It then advances the list whose block ends with
 the lower last valid entry, or both on a tie. The thread ends when a list is
 exhausted. A thread whose list A or list B is empty completes at once with
 count 0 and reads nothing. For strictly ascending lists the records are
@@ -404,7 +406,6 @@ window macro                                       order is free and does not ch
 
 An engine starts at most one block compare a cycle. A thread issues its next
 compare at the earliest four cycles after the previous one, so four ready
-threads keep the compare busy. The sustained rate is at most one compare a
-cycle, since every compare consumes at least one beat of a list and the bank
-read port delivers at most one beat a cycle. The figure that the cluster is
+threads keep the compare busy. Every compare consumes at least one block of a
+list, and the bank read port delivers at most one beat (two blocks) a cycle. The figure that the cluster is
 held to is the plan's throughput budget.

@@ -13,9 +13,9 @@ package ixe_model_pkg;
   localparam int QUEUE_DEPTH = 4;
   localparam int DRAIN_IDLE  = 64;
 
-  // Entries in a compare block. The interface specification defines blocks
-  // of eight, one bank beat each. Only the compare count depends on it.
-  localparam int BLOCK_WIDTH = 8;
+  // Entries in a compare block, half a bank beat. Of all the model's outputs,
+  // only the compare count depends on it.
+  localparam int BLOCK_WIDTH = 4;
 
   localparam bit [3:0] OPCODE_DESCRIPTOR = 4'h1;
   localparam bit [3:0] OPCODE_CFG_WRITE  = 4'h2;
@@ -494,7 +494,7 @@ package ixe_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Command accepted in full
+    // First beat of a packet taken
     // ------------------------------------------------------------------------
 
     function void packet_accepted(ixe_packet packet);
@@ -580,7 +580,7 @@ package ixe_model_pkg;
       end
     endfunction
 
-    // Packet cut by a reset before its last beat was taken
+    // Packet that the decoder discards while it waits for SYNC
     function void packet_cut(ixe_packet packet);
       packet.cut = 1'b1;
       if (packet.beats[0][63:60] != OPCODE_SYNC)
