@@ -36,7 +36,7 @@ ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
 BLOCK_WIDTH       ?= 4
 ENGINE_PARAMETERS := BLOCK_WIDTH=$(BLOCK_WIDTH)
 
-.PHONY: synth floorplan place clock route final clock_report equivalence check_floorplan early picture block_widths
+.PHONY: synth floorplan place clock route final eco clock_report equivalence check_floorplan early picture block_widths
 
 synth:     $(ENGINE)/synth/ixe_engine.v
 floorplan: $(ENGINE)/floorplan/ixe_engine.odb
@@ -44,6 +44,7 @@ place:     $(ENGINE)/place/ixe_engine.odb
 clock:     $(ENGINE)/clock/ixe_engine.odb
 route:     $(ENGINE)/route/ixe_engine.odb
 final:     $(ENGINE)/final/ixe_engine.gds
+eco:       $(ENGINE)/eco/ixe_engine.gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -130,6 +131,28 @@ $(ENGINE)/final/ixe_engine.odb: $(ENGINE)/final/key
 	@cat $(@D)/report.txt
 
 $(ENGINE)/final/ixe_engine.gds: $(ENGINE)/final/ixe_engine.odb flow/gds.py
+	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# ECO round on the routed database
+# ----------------------------------------------------------------------------
+# ECO_PARASITICS may name the parasitics folder of a sign-off run on the
+# final layout (SS.spef and FF.spef), else the round extracts its own.
+ECO_PARASITICS ?=
+
+$(ENGINE)/eco/key: $(ENGINE)/final/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) \
+	    $(wildcard $(addprefix $(ECO_PARASITICS)/,SS.spef FF.spef)))
+
+$(ENGINE)/eco/ixe_engine.odb: $(ENGINE)/eco/key
+	@echo "ECO round of ixe_engine"
+	@time BUILD_DIR=$(ENGINE) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) \
+	    $(call layout,flow/ixe_engine/eco.tcl,$(@D)/eco.log) || { tail -5 $(@D)/eco.log; exit 1; }
+	@grep "^eco:" $(@D)/eco.log
+	@cat $(@D)/report.txt
+
+$(ENGINE)/eco/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.odb flow/gds.py
 	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 

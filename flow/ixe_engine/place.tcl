@@ -28,6 +28,14 @@ global_placement -density $density
 scan_stitch $scan_chains scan_in scan_out $scan_buffer $out/scan_chains.tsv
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+# Sign-off wants a buffer between every switching input and the logic. The
+# ready, valid and reset inputs reach gates straight from their pins, so
+# every input but the clock gets one here, next to its pin.
+buffer_ports -inputs
+
+# ----------------------------------------------------------------------------
 # Timing-driven placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $density
