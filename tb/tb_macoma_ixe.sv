@@ -675,7 +675,7 @@ module tb_macoma_ixe;
       void'(send_descriptor(engine++ % ENGINES));
     end
 
-    // twelve matches found early: 8 on a tie, then 4, then an empty compare
+    // twelve matches found early, then an empty compare
     list_a.delete();
     list_b.delete();
     push_run(list_a, 32'd1, 12);
