@@ -34,7 +34,8 @@
     "sync": false
   },
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ixe_engine"
   ],
   "bench": {
     "top": "tb_macoma_ixe",
