@@ -36,7 +36,7 @@ ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
 BLOCK_WIDTH       ?= 4
 ENGINE_PARAMETERS := BLOCK_WIDTH=$(BLOCK_WIDTH)
 
-.PHONY: synth floorplan place clock route final eco clock_report equivalence check_floorplan early picture block_widths
+.PHONY: synth floorplan place clock route final eco handoff clock_report equivalence check_floorplan early picture block_widths
 
 synth:     $(ENGINE)/synth/ixe_engine.v
 floorplan: $(ENGINE)/floorplan/ixe_engine.odb
@@ -155,6 +155,26 @@ $(ENGINE)/eco/ixe_engine.odb: $(ENGINE)/eco/key
 $(ENGINE)/eco/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.odb flow/gds.py
 	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the signed-off layout
+# ----------------------------------------------------------------------------
+# Each timing view is written in a session of its own corner. ASAP7 has one
+# set of extraction rules, so the three SPEF files are one extraction.
+HANDOFF := $(ENGINE)/handoff
+
+handoff: $(HANDOFF)/ixe_engine.gds
+
+$(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc $(ENGINE_SDC)
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	    CORNERS=$$corner VIEW_STAGE=eco BUILD_DIR=$(ENGINE) \
+	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(<D)/ixe_engine.v $(ENGINE_SDC) $(@D)/
+	@for corner in ss tt ff; do cp $(<D)/ixe_engine.spef $(@D)/ixe_engine_$$corner.spef; done
+	@cp $< $@
+	@ls $(@D) | grep -v log
 
 # ----------------------------------------------------------------------------
 # Insertion delay, skew and clock slew by corner

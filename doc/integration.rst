@@ -25,24 +25,38 @@ views give the built figures.
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views below from the final layout of each level
-(``build/macoma_ixe/final`` and ``build/ixe_engine/final``) and collects them
-in ``build/handoff/``.
+``make handoff`` builds the views of the engine partition from its
+signed-off layout (``build/ixe_engine/eco``) and collects them in
+``build/ixe_engine/handoff/``. They are listed below. The cluster's own
+views are not built yet.
 
-==================  ========================================  ===================================
-View                Files                                     Contents
-==================  ========================================  ===================================
-GDS                 ``macoma_ixe.gds``                        cluster layout with the partitions
-                                                              and macros merged
-LEF abstract        ``macoma_ixe.lef``, ``ixe_engine.lef``    size, pins and obstructions
-Liberty             ``macoma_ixe_{ss,tt,ff}.lib``,            timing models at SS (0.63 V,
-                    ``ixe_engine_{ss,tt,ff}.lib``             100 C), TT (0.7 V, 25 C) and FF
-                                                              (0.77 V, 0 C)
-Netlist             ``macoma_ixe.v``, ``ixe_engine.v``        final netlists, scan included
-SPEF                ``macoma_ixe.spef``, ``ixe_engine.spef``  extracted parasitics
-SDC                 ``macoma_ixe.func.sdc``,                  constraints of both modes
-                    ``macoma_ixe.shift.sdc``
-==================  ========================================  ===================================
+==================  ==========================================  ===================================
+View                Files                                       Contents
+==================  ==========================================  ===================================
+GDS                 ``ixe_engine.gds``                          partition layout with the cell
+                                                                layouts merged, macros as empty
+                                                                cells
+LEF abstract        ``ixe_engine.lef``                          size, pins, M6 supply pins and
+                                                                obstructions, with the three M6
+                                                                bands free
+Liberty             ``ixe_engine_{ss,tt,ff}.lib``               timing models at SS (0.63 V,
+                                                                100 C), TT (0.7 V, 25 C) and FF
+                                                                (0.77 V, 0 C)
+Netlist             ``ixe_engine.v``                            final netlist, scan included,
+                                                                without taps and fillers
+SPEF                ``ixe_engine_{ss,tt,ff}.spef``              extracted parasitics, one file a
+                                                                corner
+SDC                 ``ixe_engine.func.sdc``,                    constraints of both modes and the
+                    ``ixe_engine.shift.sdc``,                   file that both source
+                    ``ixe_engine.common.sdc``
+==================  ==========================================  ===================================
+
+Each Liberty view is written in a session that loads only its own corner,
+from constraints without a driving cell on the inputs, so the clock-to-output
+arcs of the fast view are the fast corner's own. ASAP7 has one set of
+extraction rules, so the three SPEF files hold the same extraction. The
+constraints source the sign-off tools' helper for port budgets and must be
+read with it in place.
 
 The SRAM macro has only a typical timing and power model. Figures through the
 macros in the Liberty views are therefore estimates. The full-load, partial
