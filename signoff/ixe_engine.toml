@@ -7,8 +7,8 @@ design  = "designs/ixe_engine.json"
 
 [files]
 synth = "build/ixe_engine/synth/ixe_engine.v"
-def   = "build/ixe_engine/final/ixe_engine.def"
-gds   = "build/ixe_engine/final/ixe_engine.gds"
+def   = "build/ixe_engine/eco/ixe_engine.def"
+gds   = "build/ixe_engine/eco/ixe_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
