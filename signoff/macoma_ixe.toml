@@ -28,13 +28,14 @@ sdc  = ["constraints/macoma_ixe.shift.sdc"]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Engine partition, hardened. Until its final views exist these point at a
-# preliminary abstract and timing model of the placed partition.
+# Engine partition, hardened. The abstract is the cluster's copy of the
+# hand-off abstract, the one the layout is made with, which leaves only the
+# M6 bands open over the partition.
 [[macro]]
 name = "ixe_engine"
-lef  = "build/macoma_ixe/partition/ixe_engine.lef"
-gds  = "build/ixe_engine/final/ixe_engine.gds"
-lib  = { slow = "build/macoma_ixe/partition/ixe_engine_ss.lib", typical = "build/macoma_ixe/partition/ixe_engine_tt.lib", fast = "build/macoma_ixe/partition/ixe_engine_ff.lib" }
+lef  = "build/macoma_ixe/views/ixe_engine.lef"
+gds  = "build/ixe_engine/handoff/ixe_engine.gds"
+lib  = { slow = "build/ixe_engine/handoff/ixe_engine_ss.lib", typical = "build/ixe_engine/handoff/ixe_engine_tt.lib", fast = "build/ixe_engine/handoff/ixe_engine_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Reset
