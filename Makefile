@@ -220,15 +220,11 @@ check_floorplan: $(ENGINE)/place/ixe_engine.odb
 early: $(ENGINE)/place/ixe_engine.odb
 	signoff run signoff/ixe_engine.toml --early $(ENGINE)/place/ixe_engine.def --out $(BUILD)/signoff-early/ixe_engine
 
-picture: runs/ixe_engine_place.png runs/ixe_engine_route.png
+picture: runs/ixe_engine_place.png
 
 runs/ixe_engine_place.png: $(ENGINE)/place/ixe_engine.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/place/ixe_engine.def PICTURE=$@ \
 	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/place/picture.log 2>&1
-
-runs/ixe_engine_route.png: $(ENGINE)/eco/ixe_engine.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/eco/ixe_engine.def PICTURE=$@ PICTURE_RESOLUTION=0.45 \
-	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/eco/picture.log 2>&1
 
 # ============================================================================
 # Cluster top: synthesis with the engine partition as a hardened block
@@ -238,10 +234,21 @@ CLUSTER     := $(BUILD)/macoma_ixe
 CLUSTER_RTL := $(call design_files,macoma_ixe)
 CLUSTER_SDC := constraints/macoma_ixe.func.sdc constraints/macoma_ixe.shift.sdc constraints/macoma_ixe.common.sdc
 
-# The partition's abstract and timing views. PARTITION_VIEWS may name another
-# folder with the same files, such as views written from an earlier stage.
+# The partition's hand-off views. PARTITION_VIEWS may name another folder
+# with the same files, such as views written from an earlier stage. The
+# cluster works on its own copy, whose abstract leaves only the M6 bands open
+# over the partition.
 PARTITION_VIEWS ?= $(ENGINE)/handoff
-CLUSTER_VIEWS   := $(PARTITION_VIEWS)/ixe_engine.lef $(foreach corner,ss ff,$(PARTITION_VIEWS)/ixe_engine_$(corner).lib)
+CLUSTER_PARTITION := $(CLUSTER)/views
+CLUSTER_VIEWS     := $(CLUSTER_PARTITION)/ixe_engine.lef $(foreach corner,ss tt ff,$(CLUSTER_PARTITION)/ixe_engine_$(corner).lib)
+
+$(CLUSTER_PARTITION)/ixe_engine.lef: $(PARTITION_VIEWS)/ixe_engine.lef flow/macoma_ixe/partition_view.tcl
+	@mkdir -p $(@D)
+	tclsh flow/macoma_ixe/partition_view.tcl $< $@
+
+$(CLUSTER_PARTITION)/ixe_engine_%.lib: $(PARTITION_VIEWS)/ixe_engine_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The decoder and its registers stay clocked in every state.
 CLUSTER_UNGATED := 'u_cmd_decode.*' 'u_reset_ctl.*'
@@ -250,12 +257,12 @@ CLUSTER_UNGATED := 'u_cmd_decode.*' 'u_reset_ctl.*'
 
 synth_top: $(CLUSTER)/synth/macoma_ixe.v
 
-$(CLUSTER)/synth/key: FORCE
-	$(call content_key,$(CLUSTER_RTL) $(CLUSTER_SDC) $(PARTITION_VIEWS)/ixe_engine_ss.lib tools/synth.tcl tools/tools.mk,$(CLUSTER_UNGATED))
+$(CLUSTER)/synth/key: $(CLUSTER_VIEWS) FORCE
+	$(call content_key,$(CLUSTER_RTL) $(CLUSTER_SDC) $(CLUSTER_PARTITION)/ixe_engine_ss.lib tools/synth.tcl tools/tools.mk,$(CLUSTER_UNGATED))
 
 $(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
 	@echo "synthesis of macoma_ixe, ixe_engine as a hardened block"
-	@time $(call synthesize,macoma_ixe,constraints/macoma_ixe.func.sdc,$(@D),,$(CLUSTER_RTL),ixe_engine,$(PARTITION_VIEWS)/ixe_engine_ss.lib,$(CLUSTER_UNGATED))
+	@time $(call synthesize,macoma_ixe,constraints/macoma_ixe.func.sdc,$(@D),,$(CLUSTER_RTL),ixe_engine,$(CLUSTER_PARTITION)/ixe_engine_ss.lib,$(CLUSTER_UNGATED))
 	@cat $(@D)/vt_share.txt
 
 # ============================================================================
@@ -263,7 +270,7 @@ $(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
 # ============================================================================
 
 CLUSTER_FLOW   := $(wildcard flow/common/*.tcl) flow/macoma_ixe/setup.tcl
-CLUSTER_RUN     = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(PARTITION_VIEWS)
+CLUSTER_RUN     = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(CLUSTER_PARTITION)
 CLUSTER_ALLOWED = STA-3792
 
 .PHONY: floorplan_top place_top clock_top route_top early_top picture_top
@@ -318,6 +325,16 @@ $(CLUSTER)/route/macoma_ixe.odb: $(CLUSTER)/route/key
 	@cat $(@D)/report.txt
 
 # ----------------------------------------------------------------------------
+# Bump feed points of the sign-off configuration
+# ----------------------------------------------------------------------------
+# Rewrites the [power] sources of signoff/macoma_ixe.toml from the bump plan
+# and the M9 straps of the routed layout.
+.PHONY: bumps_top
+
+bumps_top: $(CLUSTER)/route/macoma_ixe.odb
+	tclsh flow/macoma_ixe/bumps.tcl $(CLUSTER)/route/macoma_ixe.def signoff/macoma_ixe.toml
+
+# ----------------------------------------------------------------------------
 # Early sign-off and pictures
 # ----------------------------------------------------------------------------
 early_top: $(CLUSTER)/place/macoma_ixe.odb
@@ -326,11 +343,11 @@ early_top: $(CLUSTER)/place/macoma_ixe.odb
 picture_top: runs/macoma_ixe_floorplan.png runs/macoma_ixe_route.png
 
 runs/macoma_ixe_floorplan.png: $(CLUSTER)/floorplan/macoma_ixe.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/floorplan/macoma_ixe.def PICTURE_LEFS=$(PARTITION_VIEWS)/ixe_engine.lef PICTURE_RESOLUTION=1.2 PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/floorplan/macoma_ixe.def PICTURE_LEFS=$(CLUSTER_PARTITION)/ixe_engine.lef PICTURE_RESOLUTION=1.2 PICTURE=$@ \
 	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(CLUSTER)/floorplan/picture.log 2>&1
 
 runs/macoma_ixe_route.png: $(CLUSTER)/route/macoma_ixe.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/route/macoma_ixe.def PICTURE_LEFS=$(PARTITION_VIEWS)/ixe_engine.lef PICTURE_RESOLUTION=1.2 PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/route/macoma_ixe.def PICTURE_LEFS=$(CLUSTER_PARTITION)/ixe_engine.lef PICTURE_RESOLUTION=1.2 PICTURE=$@ \
 	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(CLUSTER)/route/picture.log 2>&1
 
 # ============================================================================
