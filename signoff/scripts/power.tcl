@@ -38,6 +38,7 @@ foreach engine [get_cells -filter "ref_name == ixe_engine" u_engine*] {
 if {$::env(POWER_CLUSTER_SPEF) ne ""} {
     read_spef $::env(POWER_CLUSTER_SPEF)
 }
+report_parasitic_annotation > $out/parasitics.txt
 
 # ----------------------------------------------------------------------------
 # Activity of the measurement window
