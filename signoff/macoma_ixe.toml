@@ -7,8 +7,8 @@ design  = "designs/macoma_ixe.json"
 
 [files]
 synth = "build/macoma_ixe/synth/macoma_ixe.v"
-def   = "build/macoma_ixe/final/macoma_ixe.def"
-gds   = "build/macoma_ixe/final/macoma_ixe.gds"
+def   = "build/macoma_ixe/route/macoma_ixe.def"
+gds   = "build/macoma_ixe/route/macoma_ixe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

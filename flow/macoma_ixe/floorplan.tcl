@@ -59,12 +59,16 @@ foreach inst $engines {
 }
 
 # The band between the strips holds partitions and plain channels only, so
-# its rows go and the channels are blocked for placement. The row on either
-# side of the band goes too, or its outer rail would lie on the partitions'
-# M1 and M2 obstructions.
+# its rows go and the channels are blocked for placement. Two rows on either
+# side of the band go too. The outer rail would otherwise lie on the
+# partitions' M1 and M2 obstructions, and the router needs the room to turn
+# from a partition pin on M5 to M4 outside the partition.
+set edge_rows 2
 foreach site_row [$block getRows] {
     set y [expr {double([lindex [$site_row getOrigin] 1]) / $unit}]
-    if {$y >= $band_bottom - $row - 0.001 && $y < $band_top + $row - 0.001} { odb::dbRow_destroy $site_row }
+    if {$y >= $band_bottom - $edge_rows * $row - 0.001 && $y < $band_top + $edge_rows * $row - 0.001} {
+        odb::dbRow_destroy $site_row
+    }
 }
 for {set index 1} {$index < $count} {incr index} {
     set x1 [expr {$margin_x + $index * $partition_pitch}]

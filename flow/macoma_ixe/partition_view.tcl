@@ -5,12 +5,16 @@
 # Words: the partition's abstract and the file to write. The copy blocks M1
 # to M5 and the M6 strips over the whole partition, so that the cluster's
 # routes cross it only in the three free M6 bands. Within edge_clearance of
-# the north and south edges the partition's own shapes are kept, so that its
-# pins stay open to the strips.
+# the north and south edges the partition's own M5 and M6 shapes are kept,
+# so that its M5 pins stay open to the strips and a via up from a pin stays
+# legal. M1 to M4 stay blocked up to the edge, which keeps the router from
+# dropping into a pin from below, where the partition's own M4 wires run
+# close under it.
 lassign $argv source_file view_file
 
 set edge_clearance 1.08
 set blocked_layers {M1 M2 M3 M4 M5}
+set pin_layers     {M5 M6}
 set band_layer     M6
 set bands          3
 set free_share     [expr {1.0 / 3}]
@@ -55,8 +59,8 @@ set layer {}
 foreach line [split [string range $text $start $stop] \n] {
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
     if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x0 y0 x1 y1]} continue
-    if {$layer eq $band_layer} continue
-    if {$layer in $blocked_layers} {
+    if {$layer in $blocked_layers || $layer eq $band_layer} {
+        if {$layer ni $pin_layers} continue
         if {$y0 >= $edge_clearance && $y1 <= $height - $edge_clearance} continue
         set y1 [expr {$y0 < $edge_clearance ? min($y1, $edge_clearance) : $y1}]
         set y0 [expr {$y1 > $height - $edge_clearance ? max($y0, $height - $edge_clearance) : $y0}]
@@ -64,14 +68,18 @@ foreach line [split [string range $text $start $stop] \n] {
     dict lappend kept $layer [format "      RECT %s %s %s %s ;" $x0 $y0 $x1 $y1]
 }
 foreach name $blocked_layers {
-    dict lappend kept $name [format "      RECT 0 %.3f %s %.3f ;" $edge_clearance $width [expr {$height - $edge_clearance}]]
+    if {$name in $pin_layers} {
+        dict lappend kept $name [format "      RECT 0 %.3f %s %.3f ;" $edge_clearance $width [expr {$height - $edge_clearance}]]
+    } else {
+        dict lappend kept $name [format "      RECT 0 0 %s %s ;" $width $height]
+    }
 }
-set y 0.0
+set y $edge_clearance
 foreach band $free {
     dict lappend kept $band_layer [format "      RECT 0 %.3f %s %.3f ;" $y $width [lindex $band 0]]
     set y [lindex $band 1]
 }
-dict lappend kept $band_layer [format "      RECT 0 %.3f %s %s ;" $y $width $height]
+dict lappend kept $band_layer [format "      RECT 0 %.3f %s %.3f ;" $y $width [expr {$height - $edge_clearance}]]
 
 set obstructions "\n  OBS"
 dict for {name rects} $kept {

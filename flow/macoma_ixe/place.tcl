@@ -33,7 +33,7 @@ set block     [ord::get_db_block]
 set unit      [$block getDbUnitsPerMicron]
 set row       [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $unit}]
 set strip_y0  [expr {$margin_rows * $row}]
-set strip_y1  [expr {$strip_y0 + ($south_rows - 1) * $row}]
+set strip_y1  [expr {$strip_y0 + $south_rows * $row}]
 set strip_mid [expr {round(($strip_y0 + $strip_y1) / 2 / $row) * $row}]
 set port_buffers {}
 foreach bterm [$block getBTerms] {

@@ -49,7 +49,13 @@ write_db $out/${design}_global.odb
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
+# Plain fillers in every threshold flavour fill the rows. Decap cells placed
+# after routing could break spacing to the wires.
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# The router leaves markers where it drops into a partition pin from below
+# the partition's edge. Mending them is a pass of its own.
+finish_route -verbose
 filler_placement $filler_cells
 global_connect
 check_antennas -report_file $out/antenna.rpt
@@ -61,12 +67,12 @@ check_antennas -report_file $out/antenna.rpt
 flow_hook route_checks
 write_db $out/$design.odb
 write_def $out/$design.def
-write_verilog $out/$design.v
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$design.v
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_checks -corner slow -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 1 > $out/setup_paths.txt
 report_checks -corner fast -path_delay min -group_path_count 10 -format full_clock_expanded \

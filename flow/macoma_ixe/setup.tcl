@@ -73,7 +73,7 @@ set pin_hor_layer   M4
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set layer_adjustment  0.25
-set filler_cells      {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set filler_cells      {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair, times in ps
