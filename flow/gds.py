@@ -40,8 +40,12 @@ layout = pya.Layout()
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
 
+# A cell that an earlier file already gave a layout, such as a standard cell
+# inside a partition's GDS, keeps it, so no shape is read twice.
+cells_options = pya.LoadLayoutOptions()
+cells_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in arguments.cells:
-    layout.read(path)
+    layout.read(path, cells_options)
 
 # ----------------------------------------------------------------------------
 # Checks
