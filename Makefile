@@ -273,7 +273,7 @@ CLUSTER_FLOW   := $(wildcard flow/common/*.tcl) flow/macoma_ixe/setup.tcl
 CLUSTER_RUN     = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(CLUSTER_PARTITION)
 CLUSTER_ALLOWED = STA-3792
 
-.PHONY: floorplan_top place_top clock_top route_top early_top picture_top
+.PHONY: floorplan_top place_top clock_top route_top gds_top early_top picture_top
 
 floorplan_top: $(CLUSTER)/floorplan/macoma_ixe.odb
 place_top:     $(CLUSTER)/place/macoma_ixe.odb
@@ -323,6 +323,18 @@ $(CLUSTER)/route/macoma_ixe.odb: $(CLUSTER)/route/key
 	@echo "routing of macoma_ixe"
 	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/route.tcl,$(@D)/route.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/route.log; exit 1; }
 	@cat $(@D)/report.txt
+
+# ----------------------------------------------------------------------------
+# GDS with the partitions merged
+# ----------------------------------------------------------------------------
+gds_top: $(CLUSTER)/route/macoma_ixe.gds
+
+$(CLUSTER)/route/macoma_ixe.gds: $(CLUSTER)/route/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(<D)/macoma_ixe.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(CELL_LEF) $(CLUSTER_PARTITION)/ixe_engine.lef) \
+	    $(addprefix --cells ,$(PARTITION_VIEWS)/ixe_engine.gds $(CELL_GDS)) --out $@ > $(@D)/gds.log 2>&1 \
+	    || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
 # Bump feed points of the sign-off configuration
