@@ -766,9 +766,9 @@ module tb_macoma_ixe;
   task automatic test_reset();
     ixe_packet packet;
 
-    // traffic with many reads outstanding
+    // traffic with many reads outstanding, and registers away from their
+    // reset values
     cfg_write(REG_THREAD_LIMIT, 32'h1234_5678);
-    cfg_write(REG_ENGINE_ENABLE, 32'h0000_007F);
     for (int e = 0; e < ENGINES; e++) begin
       bank[e].latency              = 60;
       bank[e].response_gap_percent = 10;
@@ -777,6 +777,7 @@ module tb_macoma_ixe;
         void'(send_descriptor(e));
       end
     end
+    void'(send_cfg_write(REG_ENGINE_ENABLE, 32'h0000_007F));
     tick(250);
 
     // cut a long packet after its first beat, so that its tail arrives
@@ -786,27 +787,27 @@ module tb_macoma_ixe;
       bank[e].response_gap_percent = 0;
       bank[e].burst_length         = 4;
     end
+    // Every engine gets a descriptor right behind the SYNC beat, so that its
+    // first read follows the read drain at once.
     send(scoreboard.build_malformed(4'h9, 4'd15));
     reset_inside(KIND_MALFORMED);
-    make_lists(30, 30, 12);
-    void'(send_descriptor(3));
-    wait_out_of_reset();
-    read_all_registers();
     for (int e = 0; e < ENGINES; e++) begin
       make_lists(rng.range(200, 900), rng.range(200, 900), 60);
       void'(send_descriptor(e));
     end
+    wait_out_of_reset();
+    read_all_registers();
     tick(120);
 
     // cut a descriptor in mid-traffic
     make_lists(40, 40, 10);
     void'(send_descriptor(0));
     reset_inside(KIND_DESCRIPTOR);
-    wait_out_of_reset();
     for (int e = 0; e < ENGINES; e++) begin
       make_lists(rng.range(30, 300), rng.range(30, 300), 25);
       void'(send_descriptor(e));
     end
+    wait_out_of_reset();
     wait_quiet(6000);
 
     // completions and writes held when the reset comes
@@ -825,10 +826,12 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++)
       bank[e].write_hold = 1'b0;
 
-    // a descriptor and a read right behind the SYNC beat
-    make_lists(50, 50, 20);
-    void'(send_descriptor(5));
+    // a read and descriptors right behind the SYNC beat
     void'(send_cfg_read(REG_ENGINE_ENABLE));
+    for (int e = 0; e < ENGINES; e++) begin
+      make_lists(50, 50, 20);
+      void'(send_descriptor(e));
+    end
     wait_out_of_reset();
     wait_quiet(6000);
 
