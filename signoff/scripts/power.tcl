@@ -17,11 +17,9 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_64x256.lef
+
+# No LEF is read. With a layout database behind the netlist, read_spef -path
+# annotated none of the partition's nets, which the parasitics report shows.
 
 # ----------------------------------------------------------------------------
 # Netlists, constraints and parasitics

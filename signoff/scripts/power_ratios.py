@@ -47,6 +47,7 @@ def measure(folder, macro_mw):
     cells = {kind: 1000 * (groups["Total"][kind] - groups["Macro"][kind])
              for kind in ("internal", "switching", "leakage")}
 
+    unannotated = re.search(r"Found (\d+) unannotated drivers", (folder / "parasitics.txt").read_text())
     clock_net = float(re.search(r"clock_net_mw (\S+)", (folder / "clock_net.txt").read_text()).group(1))
     cells["switching"] += clock_net
 
@@ -61,6 +62,7 @@ def measure(folder, macro_mw):
         "cells": cells,
         "cell_total": sum(cells.values()),
         "clock_net": clock_net,
+        "no_wires": int(unannotated.group(1)) if unannotated else 0,
         "sram": sram,
         "sram_cycles": sum(duty for _, duty in duties) * window_cycles,
         "macros": len(duties),
@@ -110,7 +112,8 @@ def main():
     lines.append("")
     for run in RUNS:
         result = results[run]
-        lines.append(f"{run:9} clock port net {result['clock_net']:.3f} mW in switching, "
+        lines.append(f"{run:9} {result['no_wires']} drivers without wires, "
+                     f"clock port net {result['clock_net']:.3f} mW in switching, "
                      f"{result['macros']} SRAMs enabled {result['sram_cycles']:.0f} macro-cycles "
                      f"of {result['macros'] * result['window'][2]:.0f}, "
                      f"their Liberty power {result['liberty_macro']:.3f} mW (not counted)")
