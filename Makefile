@@ -560,10 +560,12 @@ POWER      := $(BUILD)/power
 POWER_RUNS := workload partial idle
 POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv
 
-# The latest netlist of each level, with the parasitics of its final layout
-# or else estimated from the placement of the same stage
-ENGINE_STAGE   := $(firstword $(foreach stage,final route clock place synth,$(if $(wildcard $(ENGINE)/$(stage)/ixe_engine.v),$(stage))))
-CLUSTER_STAGE  := $(firstword $(foreach stage,final route clock place synth,$(if $(wildcard $(CLUSTER)/$(stage)/macoma_ixe.v),$(stage))))
+# The netlist of each level's latest finished stage, whose netlist and layout
+# both exist, with the parasitics of its final layout or else estimated from
+# the layout of the same stage
+power_stage = $(firstword $(foreach stage,final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
+ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
+CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
 ENGINE_SPEF    := $(wildcard $(ENGINE)/final/ixe_engine.spef)
 CLUSTER_SPEF   := $(wildcard $(CLUSTER)/final/macoma_ixe.spef)
 ENGINE_LAYOUT  := $(wildcard $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
