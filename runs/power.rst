@@ -1,0 +1,123 @@
+.. ===========================================================================
+.. power.rst : full, partial and idle power and the two ratios
+.. ===========================================================================
+
+=====================================
+Macoma-IXE Power Runs
+=====================================
+
+1. Runs
+=======
+
+The three power runs of ``make power`` come from the cluster testbench
+(``+test=workload``, ``+test=partial`` and ``+test=idle``). Each is simulated
+twice on the netlists of both levels. The first run goes to the end and gives
+the bench's verdict and its ``FIGURE window_start_ns`` and
+``FIGURE window_end_ns`` lines. The second records the activity of the
+cluster from the window's start and stops at its end. The activity is copied
+from the nets onto the cell pins, and the timer reports cell power at SS
+(0.63 V, 100 C). Each SRAM counts 3 mW in every cycle in which its ``ce_in``
+is high, taken from the enable's duty over the window. The macro's own
+Liberty power is left out.
+
+The inputs of the run recorded here are listed below.
+
+=====================  ==============================================================
+Input                  Source
+=====================  ==============================================================
+Partition netlist      ``build/ixe_engine/final/ixe_engine.v``, routed, with its
+                       clock tree (``BLOCK_WIDTH`` 4)
+Partition wires        ``build/ixe_engine/final/ixe_engine.spef``, extracted, read
+                       under each of the eight engine instances
+Cluster netlist        ``build/macoma_ixe/place/macoma_ixe.v``, placed, no clock tree
+Cluster wires          estimated from the cluster placement
+Clock port net         added as C V\ :sup:`2` f, 1,750.7 fF at 0.63 V and 850 MHz
+=====================  ==============================================================
+
+All 1,248,634 pins took their activity from the file (the report gives
+``unannotated 0``), and 1,259 drivers had no wires after both SPEF files were
+read. The bench passed all three runs on the netlists.
+
+2. Results
+==========
+
+The figures of the three runs are listed below, in mW.
+
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+Run         Window (ns)          Cycles  Internal  Switching  Leakage  Cells   SRAMs   Total
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+workload    400.4 to 9,930.7     8,104   34.628    29.414     2.220    66.262  59.097  125.359
+partial     400.4 to 9,928.4     8,102   6.437     5.425      2.663    14.526  7.407   21.933
+idle        117.0 to 9,689.7     8,140   2.343     2.025      2.727    7.095   0.000   7.095
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+
+Both budgets are met, as the table below shows.
+
+==============  ========  =======  =======
+Ratio           Measured  Limit    Result
+==============  ========  =======  =======
+idle / full     5.66%     15%      pass
+partial / full  17.50%    30%      pass
+==============  ========  =======  =======
+
+At full load the 40 macros were enabled in 159,641 of 324,160 macro-cycles,
+about 2.5 macros an engine in each cycle, against the plan's estimate of
+three. In the partial run only engine 0's macros were enabled, and in the
+idle run none. Leakage is the largest part of the idle figure.
+
+3. Partition Wires
+==================
+
+The first sessions read the technology and cell LEF files before the
+netlists. With a layout database behind the linked netlist, ``read_spef
+-path`` annotated none of the partition's nets, and the parasitic report
+showed 295,064 drivers without wires where it now shows 1,259. The power
+session now links from Liberty alone. The figures before and after the fix
+are compared below, on the same partition netlist and windows.
+
+================  ===================  ===================
+Figure            Partition unwired    Partition wired
+================  ===================  ===================
+Full load         114.111 mW           125.359 mW
+Partial load      21.553 mW (18.89%)   21.933 mW (17.50%)
+Idle              6.716 mW (5.89%)     7.095 mW (5.66%)
+================  ===================  ===================
+
+The wires add about 11 mW of switching at full load, so both ratios fell.
+
+4. Fault Case
+=============
+
+``make power_fault`` repeats the idle power session with
+``tests/cases/power_enables_stuck.tcl``, which holds every clock gate enable
+and every SRAM chip enable high after the activity is read. The target passes
+only when the idle budget then fails. The lines of its summary are given
+below.
+
+::
+
+    run                 window ns  cycles  internal switching  leakage    cells     SRAM    total   mW
+    idle          117.0-   9689.7    8140    47.741    17.355    2.581   67.676  120.000  187.676
+
+    FAIL idle/full 149.71% (at most 15%)
+    PASS the idle budget fails with every enable stuck high
+
+The open clock gates alone raise the idle cell power from 7.1 mW to 67.7 mW,
+54% of the full-load figure, so the budget fails without the SRAMs as well.
+
+5. Estimates and Gaps
+=====================
+
+The figures are estimates in these ways:
+
+- The cluster netlist is the placed one. Its clock tree and routed wires are
+  missing, and its wires are estimated from the placement. The cluster's
+  route stage was still running and was not used.
+- The macro has a typical view only, so its pin loads are not those of SS.
+- The simulation has no delays, so glitches are not counted.
+
+The earlier runs of the target failed on the bench's ``COMPARE_COUNT``
+checks, because the model still counted blocks of eight after the compare
+width was set to 4. They passed once the model followed the design, and the
+figures above come from passing runs. The sign-off command's own power check
+was not run, and its figure is not compared here.
