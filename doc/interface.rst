@@ -353,7 +353,8 @@ boundary buffer or in the top queue.
 ==========
 
 A descriptor starts a thread in the lowest free context of its engine whose
-number is below the engine's thread limit. A context is freed when its
+number is below the engine's thread limit. A descriptor with an empty list
+takes a context too, until its completion is accepted. A context is freed when its
 completion has been accepted by the top and no read of it is still
 outstanding.
 
@@ -391,10 +392,11 @@ engine with queued descriptors                     complete normally. A descript
                                                    the write's beat is rejected.
 CFG_WRITE to THREAD_LIMIT while threads run        Running threads continue. New threads start only while the number
                                                    of running threads is below the new limit.
-Full descriptor queue and a stalled completion     ``cmd_ready`` stays low until the engine takes a descriptor. The
-stream                                             engine frees a context only when its completion is accepted, so
-                                                   no command beat is accepted until ``cpl_ready`` rises. Nothing
-                                                   is lost or reordered.
+Full descriptor queue and a stalled completion     The engine frees a context only when its completion is accepted.
+stream                                             The top holds a few completions of each engine, so descriptors are
+                                                   still taken while contexts and queues have room. Once the queue
+                                                   is full, ``cmd_ready`` stays low until ``cpl_ready`` rises and the
+                                                   engine takes a descriptor. Nothing is lost or reordered.
 Decoder completion and engine completions in the   Round-robin; the order between them is free.
 same cycle
 Two threads of one engine that need the same       One access a macro a cycle, reads first (plan section 4.3). The
