@@ -262,8 +262,14 @@ module ixe_compact #(
         partial[t] <= carry;
   end
 
+  // The checks start at the first reset, because the state before it is
+  // random in simulation and the reset stage may still read low.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge compact_clock) begin
-    if (!reset)
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (hold || !row_valid || finish)
         else $error("compaction entry overwritten before it finished");
   end

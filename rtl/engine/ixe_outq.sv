@@ -133,8 +133,14 @@ module ixe_outq (
     end
   end
 
+  // The checks start at the first reset, because the state before it is
+  // random in simulation and the reset stage may still read low.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge compact_clock) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(do_write && do_read))
         else $error("output queue macro written and read in one cycle");
       assert (!do_write || queue_count != 7'd64)

@@ -46,9 +46,15 @@ module ixe_window (
 
   assign read_data = macro_data[read_select];
 
-  // Fetch only writes a macro that no read uses in the same cycle
+  // Fetch only writes a macro that no read uses in the same cycle. The check
+  // starts at the first reset, because the state before it is random in
+  // simulation and the reset stage may still read low.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clock) begin
-    if (!reset)
+    if (reset)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (!(macro_read[0] && macro_write[0]) && !(macro_read[1] && macro_write[1]))
         else $error("window macro read and written in one cycle");
   end
