@@ -15,6 +15,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
+unset_dont_use $hold_cells
 
 # The layout is timed with scan_en free, so that shift paths are repaired
 # too. Sign-off holds it in each mode.
