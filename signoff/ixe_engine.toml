@@ -49,6 +49,18 @@ name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+# Bits 63:60 of a dispatch beat hold the first beat's opcode, which the top
+# has already decoded, and reserved bits of the other two beats (Macoma-IXE
+# Interface Specification, 5.2). The engine reads no field there, so
+# synthesis drops the boundary buffer's four bits behind these pins.
+[[allow]]
+what   = "unread_input"
+names  = ["disp_data[60]", "disp_data[61]", "disp_data[62]", "disp_data[63]"]
+reason = "bits 63:60 of a dispatch beat carry the decoded opcode or reserved bits, which the engine never reads"
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]
