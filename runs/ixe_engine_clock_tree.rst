@@ -28,8 +28,15 @@ macros' pins ended up on 40 to 80 um of leaf wire.
 ::
 
     clock: u_window_b.g_macro\[1\].u_sram.u_macro on clknet_leaf_24__09701_, 79.8 um from the leaf driver
-    Clock core_clk  219.7   424.9 latency  (u_window_b.g_macro[1].u_sram.u_macro/clk)
-    [INFO RSZ-0032] Inserted 4473 hold buffers.
+
+    Clock core_clk
+    rise -> rise
+        min     max
+      219.7         network latency u_thread_ctl.tag[64]$_DFFE_PP_/CLK
+              424.9 network latency u_window_b.g_macro[1].u_sram.u_macro/clk
+
+A late macro clock asks more hold of the macro's inputs, and hold repair
+added 4,473 buffers.
 
 A run with the pins left on their nets showed that this router's tree
 builder does not build a separate macro tree. Each macro got a leaf buffer
