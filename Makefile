@@ -179,7 +179,7 @@ $(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tc
 # ----------------------------------------------------------------------------
 # Insertion delay, skew and clock slew by corner
 # ----------------------------------------------------------------------------
-CLOCK_STAGE ?= final
+CLOCK_STAGE ?= eco
 
 clock_report: $(ENGINE)/$(CLOCK_STAGE)/ixe_engine.odb
 	@for corner in SS TT FF; do \
@@ -220,11 +220,15 @@ check_floorplan: $(ENGINE)/place/ixe_engine.odb
 early: $(ENGINE)/place/ixe_engine.odb
 	signoff run signoff/ixe_engine.toml --early $(ENGINE)/place/ixe_engine.def --out $(BUILD)/signoff-early/ixe_engine
 
-picture: runs/ixe_engine_place.png
+picture: runs/ixe_engine_place.png runs/ixe_engine_route.png
 
 runs/ixe_engine_place.png: $(ENGINE)/place/ixe_engine.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/place/ixe_engine.def PICTURE=$@ \
 	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/place/picture.log 2>&1
+
+runs/ixe_engine_route.png: $(ENGINE)/eco/ixe_engine.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/eco/ixe_engine.def PICTURE=$@ PICTURE_RESOLUTION=0.45 \
+	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/eco/picture.log 2>&1
 
 # ============================================================================
 # Cluster top: synthesis with the engine partition as a hardened block
