@@ -1,0 +1,223 @@
+.. ===========================================================================
+.. macoma_ixe_first_layout.rst : first cluster layout, synthesis to routing
+.. ===========================================================================
+
+=====================================
+macoma_ixe First Layout
+=====================================
+
+1. Run
+======
+
+The cluster top was taken from synthesis through floorplan, power grid,
+placement, clock tree and routing (``make route_top``), first against a
+preliminary abstract and timing model of the placed engine partition and then
+against the partition's hand-off views (``build/ixe_engine/handoff``). The
+engine is a hardened block with its Liberty at SS and FF. Synthesis keeps
+every register and infers no clock gate in the decoder and reset control,
+whose 785 flops stay on the free clock. The other units have 794 inferred
+gates over 6,128 bits.
+
+Timing in the stage reports is at SS with the 5% derates and 35 ps of setup
+uncertainty, and hold is repaired at FF as well. The layout is timed with
+``scan_en`` free, so the worst stage figures include shift paths. The
+sign-off figures in section 7 come from ``signoff run --only
+slack,electrical`` on the routed layout of section 6.
+
+Figures that rest on the partition's Liberty are estimates for paths through
+the SRAM macros, whose model is typical only.
+
+2. Floorplan
+============
+
+The die follows from the partition abstract. The table below gives the
+derivation for both partition views.
+
+==========================  ==========================  ==========================
+Item                        Preliminary abstract        Hand-off abstract
+==========================  ==========================  ==========================
+Partition                   222.480 x 111.240 um        218.700 x 109.350 um
+Partition pitch             534 x 0.432 um              525 x 0.432 um
+Channel                     8.208 um                    8.100 um
+South strip                 22 rows, 5.94 um            22 rows, 5.94 um
+North strip                 111 rows, 29.97 um          111 rows, 29.97 um
+Die                         1,839.024 x 149.310 um      1,808.028 x 147.420 um
+==========================  ==========================  ==========================
+
+The pitch is a whole number of sites (0.054 um) and M5 tracks (0.048 um), so
+every bank pin sits on the track straight below its partition pin. The 4,592
+bank pins were placed by query from the partition pin of their net. The two
+rows next to each partition edge carry no cells (section 5). The bump
+plan places 108 bumps (3 rows of 36) on the 50 um checkerboard, which give
+411 VDD and 402 VSS feed points on the M9 straps under their 16 um pads. They
+are written into the sign-off configuration by ``make bumps_top``.
+
+3. Top Logic in the South Strip
+===============================
+
+The first placement put the top logic in inclusive placement regions (the
+decoder, queues and arbiter in the middle of the north strip, each slice
+above its partition). The placer does not keep members of inclusive regions
+inside them, and the completion arbiter spread over the whole die, part of it
+into the south strip.
+
+::
+
+    u_completion_arbiter.entry_valid[0]$_DFF_P_     724.9  130.7
+    u_completion_arbiter.cpl_data_q[40]$_DFFE_PP_   947.2    6.5
+    -1295.1  23  u_completion_arbiter  entry_valid[0] -> cpl_data_q[40]/D
+
+The regions were dropped. The bank port buffers are now placed straight
+below their pins and locked while the south strip is blocked for global
+placement, after which the strip is opened for legalization and repair.
+The slices and the central units then settle above their partitions and in
+the middle by their connections alone.
+
+===============================  ====================  ====================
+Figure (preliminary abstract)    Regions               South strip blocked
+===============================  ====================  ====================
+Worst setup slack after place    -1,295.1 ps           -24.2 ps
+Total negative slack             -1,386.9 ns           -36.8 ps
+Worst functional path            -1,295.1 ps           +53.0 ps
+Cells                            34,450                30,355
+===============================  ====================  ====================
+
+The -24.2 ps is on ``scan_en`` to the SE pins of the descriptor queue, a
+path that is free in the flow and held at 0 or 1 by each sign-off mode.
+
+4. Scan Segments
+================
+
+The 7,034 top flops were stitched into 32 top segments of 219 or 220 flops
+after a first global placement, each slice's flops by x into the four
+segments of its partition and the central flops dealt out in x order. A
+segment that ended on a flop whose value also drives a pin of the same
+partition stopped the clock stage, because the partition's timing model
+cannot hold two of its pins to one value. Each segment now ends on a flop
+that reaches no partition pin and has an input of its own. The timer still
+takes two scan inputs of one partition as equal in some layouts, and that
+notice is let through for the cluster's stages.
+
+5. Markers at the Partition Pins
+================================
+
+Every routing marker lies within 0.1 um of a partition's north or south
+edge, at the same places in each partition, where the router turns from a
+partition's M5 pin to M4 or M6 inside the partition.
+
+The first routing with the hand-off views left 100 markers: 56 shorts and
+spacing faults on M4, 19 shorts on M6, 15 end-of-line faults on M4 and 10 on
+M5, in groups of four to six at x = 142.4, 369.2, 596.0, 822.8 um and so on,
+one place for every partition pitch. The router's own lines are kept with
+the tool layer. The routed DEF shows the turn of one such net.
+
+::
+
+    - _07039_ ( u_engine0 done_data[2] ) ( rebuffer5062 A ) + USE SIGNAL
+      + ROUTED M4 ( 142389 116316 ) RECT ( 8 -12 52 12 )
+      NEW M4 ( 142380 116316 ) VIA45
+
+The pins there (``done_data[0]`` to ``[2]`` at 141.5 to 141.8 um, for
+example) are 0.024 by 0.084 um, two tracks apart, with the partition's own
+M4 and M5 shapes within 0.08 um below them. The hand-off abstract also
+obstructs only the partition's shapes, which left most of M5 and M6 open
+over the partitions. The cluster therefore works on its own copy of the
+abstract (``flow/macoma_ixe/partition_view.tcl``) that blocks M1 to M5 and
+the M6 strips, keeps the partition's M5 and M6 shapes within 1.08 um of the
+pin edges, and blocks M1 to M4 up to the edge. Two empty rows against each
+edge leave room for the turn outside the partition.
+
+================================================  ==========
+Partition view and edge rows                      Markers
+================================================  ==========
+Preliminary abstract, all of M1 to M5 blocked     18 (not closed after 5 min)
+Hand-off shapes near the edges, one row           100
+M1 to M4 blocked to the edge, two rows            112
+As above, M5 and M6 shapes kept near the edges    69
+Same, finer abstract (bloat factor 1)             100
+================================================  ==========
+
+The markers need room at the pins inside the partition, such as longer pins
+or a keep-out under them, which is a change to the partition's pin layout.
+They are not closed.
+
+6. Repair on Global Routes
+==========================
+
+Design-rule repair on the global routes found 2 slew violations and added
+11,183 buffers on nets into and over the partitions, which the router marks
+as needing sharper edges against switching neighbours. Sign-off times by the
+Liberty tables without crosstalk, so the route stage now repairs timing only.
+Hold at FF is the larger cost. The shift paths from QN to SI under a clock
+tree of 420 to 660 ps take most of the hold buffers, and freeing the HB delay
+cells saved about 1,100 of them. The table below compares the three routed
+versions of the hand-off layout.
+
+================================  ============  ============  ============
+Figure (routed, hand-off views)   All repairs   Timing only   Timing only,
+                                                              HB cells
+================================  ============  ============  ============
+Cells (no taps or fillers)        51,844        41,730        40,453
+Hold buffers, clock and route     13,372        11,669        10,344
+Global route overflow (adjusted)  1,442         947           266
+Routing markers                   69            73            70
+Worst setup slack, extracted      +27.6 ps      +28.6 ps      +30.7 ps
+Worst hold slack, FF              +6.9 ps       +7.7 ps       +8.5 ps
+================================  ============  ============  ============
+
+The overflow is counted against the capacity reduced by the 0.25 layer
+adjustment, and every edge still has free tracks. The tightest place is the
+north strip at the middle partitions, near (1,017, 116) um.
+
+7. Sign-off Figures
+===================
+
+Sign-off's slack and electrical checks ran on the routed layout of the first
+column above (1.99 million components, of which 1.93 million fillers in the
+nearly empty strips). The worst slacks are listed below.
+
+=======  ============  ============  ============
+Mode     Corner        Setup         Hold
+=======  ============  ============  ============
+func     SS            +18.0 ps      +27.1 ps
+func     TT            +186.4 ps     +16.3 ps
+func     FF            +271.1 ps     +9.6 ps
+shift    SS            +8.842 ns     +27.1 ps
+shift    TT            +9.010 ns     +16.3 ps
+shift    FF            +9.095 ns     +9.6 ps
+=======  ============  ============  ============
+
+Both checks passed, with these lines in the report.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1451 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        36 of 36 items passed, 1451 s
+            note: timed by the project's Liberty views as given, not flat: ixe_engine
+    figures: period_ns=1.176 setup_slack_ns=0.018009 hold_slack_ns=0.009553
+
+The slack is that of the top alone, with each partition timed by its
+Liberty view. Flat timing of the cluster was not run.
+
+8. Failures and Gaps
+====================
+
+The layout that the flow builds now is that of the last column of
+section 6. The route stage fails on its 69 to 73 markers (section 5), so
+``make route_top`` removes its database and the later targets do not run
+from it. The DEF is kept, and the GDS with the partitions merged was
+streamed from it by hand with the command of ``make gds_top``. The first
+stream doubled the shapes of every standard cell, because the partition's
+GDS and the cell libraries both held them. A cell that an earlier file has
+laid out is now skipped.
+
+The cluster has 40,453 to 51,844 cells against the specification's ceiling
+of 28,000. Synthesis alone gives 19,614 top cells (planned 14,000), the bank
+port buffers add 4,789, and hold repair adds 10,000 and more.
+
+Not run or not judged: the full sign-off (the machine is kept for one whole
+run at a time), IR drop, DRC and LVS of the merged GDS, equivalence of the
+cluster netlist, a cluster scan check through all 32 chains, the use of the
+M6 bands by the top's routes, and an ECO round. M7 over the partitions is not
+blocked, and the top uses 0.4% of it.
