@@ -200,6 +200,12 @@ Both checks passed, with these lines in the report.
 The slack is that of the top alone, with each partition timed by its
 Liberty view. Flat timing of the cluster was not run.
 
+The early run on the placed DEF first failed its sdc check on the scan ports,
+the clock's driver and every port in mode ``shift``, which the specification's
+port budgets do not name. With entries for them in the sign-off
+configuration, at the budgets that the constraints give, it passes lock,
+placement, exceptions, constrained and sdc.
+
 8. Failures and Gaps
 ====================
 
@@ -218,6 +224,8 @@ port buffers add 4,789, and hold repair adds 10,000 and more.
 
 Not run or not judged: the full sign-off (the machine is kept for one whole
 run at a time), IR drop, DRC and LVS of the merged GDS, equivalence of the
-cluster netlist, a cluster scan check through all 32 chains, the use of the
-M6 bands by the top's routes, and an ECO round. M7 over the partitions is not
-blocked, and the top uses 0.4% of it.
+cluster netlist, a cluster scan check through all 32 chains, and an ECO
+round. The top's routes barely use the M6 bands: the routed DEF has 38 M6
+segments (553 um) over the partitions and none on M2 to M5, while the north
+strip carries the congestion. M7 over the partitions is not blocked, and the
+top uses 0.4% of it.

@@ -22,6 +22,28 @@ name = "shift"
 sdc  = ["constraints/macoma_ixe.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+# The constraints give every port the same budget in both modes, and the
+# specification names the functional mode only. The scan ports and the
+# clock take the channel controller's budget, since they enter on the
+# north edge beside the command ports.
+[[timing.port]]
+name      = "bank_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
