@@ -96,7 +96,9 @@ partition stopped the clock stage, because the partition's timing model
 cannot hold two of its pins to one value. Each segment now ends on a flop
 that reaches no partition pin and has an input of its own. The timer still
 takes two scan inputs of one partition as equal in some layouts, and that
-notice is let through for the cluster's stages.
+notice is let through for the cluster's stages. In 8 of the 32 segments no
+slice flop qualified, and a central flop ends the segment. The
+synchronizer's first flop stands at position 63 of segment 20.
 
 5. Markers at the Partition Pins
 ================================
@@ -168,6 +170,26 @@ Worst hold slack, FF              +6.9 ps       +7.7 ps       +8.5 ps
 The overflow is counted against the capacity reduced by the 0.25 layer
 adjustment, and every edge still has free tracks. The tightest place is the
 north strip at the middle partitions, near (1,017, 116) um.
+
+The runs of this record are listed below. Timing is the stage report's at
+SS, hold the worst at FF after routing in ps, overflow the global router's
+against the adjusted capacity after repair, and area the standard cells'
+without taps and fillers. A blank field was not read.
+
+===  ==========================  =========  =========  =========  ======  ========  =======  =========
+Run  Change                      Stage      WNS        TNS        Hold    Overflow  Markers  Cell area
+===  ==========================  =========  =========  =========  ======  ========  =======  =========
+1    preliminary, regions        place      -1,295 ps  -1,387 ns                             4,965 um2
+2    preliminary, strip blocked  clock      +5.0 ps    0                  492       18       5,427 um2
+3    hand-off views              route      +28.7 ps   0                  596       100      6,467 um2
+4    M1 to M4 blocked, two rows  route                                              112
+5    M5 and M6 kept at edges     route      +27.6 ps   0          +6.9    1,442     69       6,571 um2
+6    timing-only repair          route      +28.6 ps   0          +7.7    947       73       6,005 um2
+7    HB delay cells              route      +30.7 ps   0          +8.5    266       70       5,737 um2
+===  ==========================  =========  =========  =========  ======  ========  =======  =========
+
+Run 2 is given at its clock stage, since its detailed route was stopped after
+5 minutes with 18 markers left.
 
 7. Sign-off Figures
 ===================
