@@ -269,7 +269,7 @@ module ixe_compact #(
   always_ff @(posedge compact_clock) begin
     if (reset)
       reset_seen <= 1'b1;
-    else if (reset_seen)
+    if (reset_seen && !reset)
       assert (hold || !row_valid || finish)
         else $error("compaction entry overwritten before it finished");
   end

@@ -138,9 +138,9 @@ module ixe_outq (
   logic reset_seen = 1'b0;
 
   always_ff @(posedge compact_clock) begin
-    if (reset) begin
+    if (reset)
       reset_seen <= 1'b1;
-    end else if (reset_seen) begin
+    if (reset_seen && !reset) begin
       assert (!(do_write && do_read))
         else $error("output queue macro written and read in one cycle");
       assert (!do_write || queue_count != 7'd64)

@@ -54,7 +54,7 @@ module ixe_window (
   always_ff @(posedge clock) begin
     if (reset)
       reset_seen <= 1'b1;
-    else if (reset_seen)
+    if (reset_seen && !reset)
       assert (!(macro_read[0] && macro_write[0]) && !(macro_read[1] && macro_write[1]))
         else $error("window macro read and written in one cycle");
   end
