@@ -174,7 +174,7 @@ package ixe_agent_pkg;
       request_ready = armed && rng.chance(request_ready_percent);
       write_ready   = armed && !write_hold && rng.chance(write_ready_percent);
       if (!response_valid && pending_address.size() != 0 && pending_due[0] <= cycle + 1) begin
-        if (burst_length != 0 && burst_count == burst_length) begin
+        if (burst_length != 0 && burst_count >= burst_length) begin
           burst_count = 0;
         end else if (!rng.chance(response_gap_percent)) begin
           response_valid = 1'b1;

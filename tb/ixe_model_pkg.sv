@@ -13,6 +13,9 @@ package ixe_model_pkg;
   localparam int QUEUE_DEPTH = 4;
   localparam int DRAIN_IDLE  = 64;
 
+  // Sustained compares per 1,000 cycles of each loaded engine
+  localparam int RATE_MIN    = 900;
+
   // Entries in a compare block, half a bank beat. Of all the model's outputs,
   // only the compare count depends on it.
   localparam int BLOCK_WIDTH = 4;

@@ -532,6 +532,19 @@ module tb_macoma_ixe;
       $display("INFO engine %0d: %0d compares in the window", e, counts_end[e] - counts_start[e]);
   endtask
 
+  // Every loaded engine must hold the sustained rate on its own
+  function automatic void check_rates(int mask);
+    longint window;
+    real    rate;
+    window = window_end - window_start;
+    for (int e = 0; e < ENGINES; e++) begin
+      rate = 1000.0 * real'(counts_end[e] - counts_start[e]) / real'(window);
+      if (mask[e] && rate < real'(RATE_MIN))
+        scoreboard.fail($sformatf("engine %0d ran %0.1f compares per 1,000 cycles in the window, below %0d",
+                                  e, rate, RATE_MIN));
+    end
+  endfunction
+
   // Full and partial load: queues are kept fed from the first dispatch to
   // the end of the window, then the threads drain and are checked.
   task automatic run_load(int mask);
@@ -564,6 +577,7 @@ module tb_macoma_ixe;
     feeding = 1'b0;
 
     print_window();
+    check_rates(mask);
     wait_quiet(20000);
     last_completion = cycle;
     total = scoreboard.compares_total();
@@ -765,6 +779,7 @@ module tb_macoma_ixe;
   // banks carrying on across them
   task automatic test_reset();
     ixe_packet packet;
+    bit [7:0]  woken;
 
     // traffic with many reads outstanding, and registers away from their
     // reset values
@@ -834,6 +849,42 @@ module tb_macoma_ixe;
     end
     wait_out_of_reset();
     wait_quiet(6000);
+
+    // Reads still owed to engines that stay idle after the reset. The banks
+    // return them one beat every other cycle, and each engine gets its next
+    // descriptor as soon as its last old beat has been taken, so its read
+    // drain must still run 64 cycles from that beat.
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].latency = 40 + 3 * e;
+      for (int i = 0; i < 3; i++) begin
+        make_lists(rng.range(400, 900), rng.range(400, 900), 60);
+        void'(send_descriptor(e));
+      end
+    end
+    tick(200);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].burst_length = 1;
+    $display("INFO reset with idle engines at cycle %0d, reads outstanding %0d %0d %0d %0d %0d %0d %0d %0d", cycle + 1,
+             bank[0].outstanding(), bank[1].outstanding(), bank[2].outstanding(), bank[3].outstanding(),
+             bank[4].outstanding(), bank[5].outstanding(), bank[6].outstanding(), bank[7].outstanding());
+    apply_reset(16);
+    wait_out_of_reset();
+    woken = 8'd0;
+    for (int waited = 0; waited < 400 && woken != 8'hFF; waited++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!woken[e] && bank[e].outstanding() == 0) begin
+          make_lists(rng.range(20, 80), rng.range(20, 80), 10);
+          void'(send_descriptor(e));
+          woken[e] = 1'b1;
+        end
+      end
+      tick(1);
+    end
+    if (woken != 8'hFF)
+      scoreboard.fail("banks still hold reads from before the reset");
+    wait_quiet(6000);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
 
     // a quiet reset, then an access in the first cycle after it
     tick(20);
