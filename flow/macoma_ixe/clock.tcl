@@ -15,8 +15,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -37,6 +37,7 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -44,7 +45,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

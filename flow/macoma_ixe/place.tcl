@@ -14,18 +14,19 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 
-# The layout is timed with scan_en free, so that shift paths are repaired
-# too. Sign-off holds it in each mode.
+# The layout is timed with scan_en free, so that the shift paths from QN to
+# SI get hold repair. Sign-off holds scan_en at 0 or 1 in each mode, so its
+# own paths to SE across the die are left out of setup.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 # The bank ports pass straight through the cluster. Their buffers land in the
 # south strip between the die edge and the partition pins.
-buffer_ports
+buffer_ports -buffer_cell $port_buffer
 
 # Each bank port buffer starts straight below its partition pin, and the
 # south strip is closed to every other cell while the placer spreads the

@@ -16,8 +16,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -34,7 +34,9 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # own margin against switching neighbours, which sign-off does not time.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect

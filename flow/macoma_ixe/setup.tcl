@@ -95,7 +95,10 @@ set partition_chains  4
 set scan_buffer       BUFx2_ASAP7_75t_R
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
 
-# The hold delay cells are freed from the bar on small cells. The shift
-# paths from QN to SI under the deep cluster tree need some 11,000 plain
-# buffers for hold at FF otherwise.
+set port_buffer       BUFx3_ASAP7_75t_R
+
+# The hold delay cells are freed from the bar on small cells for hold repair
+# alone. The shift paths from QN to SI under the deep cluster tree take some
+# 11,000 plain buffers otherwise, and any other step would take them for
+# buffers.
 set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
