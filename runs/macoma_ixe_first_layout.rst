@@ -150,26 +150,42 @@ Design-rule repair on the global routes found 2 slew violations and added
 11,183 buffers on nets into and over the partitions, which the router marks
 as needing sharper edges against switching neighbours. Sign-off times by the
 Liberty tables without crosstalk, so the route stage now repairs timing only.
+
 Hold at FF is the larger cost. The shift paths from QN to SI under a clock
-tree of 420 to 660 ps take most of the hold buffers, and freeing the HB delay
-cells saved about 1,100 of them. The table below compares the three routed
-versions of the hand-off layout.
+tree of 420 to 660 ps take most of the hold buffers. The HB delay cells,
+freed for every step, were taken for the port buffers as well, which were
+then neither real buffers nor placed below their pins (run 7). They are now
+freed for hold repair alone. With the layout timed with ``scan_en`` free,
+its paths to the SE pins across the die were also held to the core clock,
+which neither sign-off mode does, so the flow now leaves them out of setup.
+The table below compares the routed versions of the hand-off layout.
 
 ================================  ============  ============  ============
 Figure (routed, hand-off views)   All repairs   Timing only   Timing only,
-                                                              HB cells
+                                  (run 5)       (run 6)       HB for hold
+                                                              (run 9)
 ================================  ============  ============  ============
-Cells (no taps or fillers)        51,844        41,730        40,453
-Hold buffers, clock and route     13,372        11,669        10,344
-Global route overflow (adjusted)  1,442         947           266
-Routing markers                   69            73            70
-Worst setup slack, extracted      +27.6 ps      +28.6 ps      +30.7 ps
-Worst hold slack, FF              +6.9 ps       +7.7 ps       +8.5 ps
+Cells (no taps or fillers)        51,844        41,730        39,900
+Hold buffers, clock and route     13,372        11,669        9,620
+Global route overflow (adjusted)  1,442         947           673
+Routing markers                   69            73            72
+Worst setup slack, extracted      +27.6 ps      +28.6 ps      +51.3 ps
+Worst hold slack, FF              +6.9 ps       +7.7 ps       +10.1 ps
 ================================  ============  ============  ============
 
 The overflow is counted against the capacity reduced by the 0.25 layer
 adjustment, and every edge still has free tracks. The tightest place is the
 north strip at the middle partitions, near (1,017, 116) um.
+
+The dispatch slices settle in the middle of the die with the central logic
+(slice 0 at x = 584 to 791 um, slice 7 at 1,002 to 1,172 um). Pinning each
+slice's flops above its partition pins during global placement (run 8)
+cost 480 ps at placement and 429 ps after the clock tree, on the slices'
+outputs to the partitions, and global routing then failed at the west end,
+where 1,711 nets had to cross the line x = 164.7 um on 1,544 tracks. The
+slices' logic, which carries no instance names after synthesis, stayed
+in the middle, so every slice net crossed the die. The pinning was taken out
+again.
 
 The runs of this record are listed below. Timing is the stage report's at
 SS, hold the worst at FF after routing in ps, overflow the global router's
@@ -185,17 +201,19 @@ Run  Change                      Stage      WNS        TNS        Hold    Overfl
 4    M1 to M4 blocked, two rows  route                                              112
 5    M5 and M6 kept at edges     route      +27.6 ps   0          +6.9    1,442     69       6,571 um2
 6    timing-only repair          route      +28.6 ps   0          +7.7    947       73       6,005 um2
-7    HB delay cells              route      +30.7 ps   0          +8.5    266       70       5,737 um2
+7    HB cells in every step      route      +30.7 ps   0          +8.5    266       70       5,737 um2
+8    slices pinned               global     -429 ps    -113 ns            failed
+9    HB for hold, scan_en free   route      +51.3 ps   0          +10.1   673       72       5,652 um2
 ===  ==========================  =========  =========  =========  ======  ========  =======  =========
 
 Run 2 is given at its clock stage, since its detailed route was stopped after
-5 minutes with 18 markers left.
+5 minutes with 18 markers left, and run 8 at its clock stage, since its
+global route failed.
 
 7. Sign-off Figures
 ===================
 
-Sign-off's slack and electrical checks ran on the routed layout of the first
-column above (1.99 million components, of which 1.93 million fillers in the
+Sign-off's slack and electrical checks ran on the routed layout of run 5 (1.99 million components, of which 1.93 million fillers in the
 nearly empty strips). The worst slacks are listed below.
 
 =======  ============  ============  ============
@@ -231,8 +249,7 @@ placement, exceptions, constrained and sdc.
 8. Failures and Gaps
 ====================
 
-The layout that the flow builds now is that of the last column of
-section 6. The route stage fails on its 69 to 73 markers (section 5), so
+The layout that the flow builds now is that of run 9. The route stage fails on its 69 to 73 markers (section 5), so
 ``make route_top`` removes its database and the later targets do not run
 from it. The DEF is kept, and the GDS with the partitions merged was
 streamed from it by hand with the command of ``make gds_top``. The first
@@ -240,9 +257,10 @@ stream doubled the shapes of every standard cell, because the partition's
 GDS and the cell libraries both held them. A cell that an earlier file has
 laid out is now skipped.
 
-The cluster has 40,453 to 51,844 cells against the specification's ceiling
-of 28,000. Synthesis alone gives 19,614 top cells (planned 14,000), the bank
-port buffers add 4,789, and hold repair adds 10,000 and more.
+The cluster has 39,900 cells against the specification's ceiling of 28,000.
+Synthesis alone gives 19,614 top cells (planned 14,000), the port buffers
+add 4,789, and hold repair adds 9,620. The dispatch slices are not above
+their partitions (section 6).
 
 Not run or not judged: the full sign-off (the machine is kept for one whole
 run at a time), IR drop, DRC and LVS of the merged GDS, equivalence of the
