@@ -98,7 +98,10 @@ that reaches no partition pin and has an input of its own. The timer still
 takes two scan inputs of one partition as equal in some layouts, and that
 notice is let through for the cluster's stages. In 8 of the 32 segments no
 slice flop qualified, and a central flop ends the segment. The
-synchronizer's first flop stands at position 63 of segment 20.
+synchronizer's first flop stands at position 63 of segment 20. In the
+routed layout ``scan_en`` reaches its 7,836 loads (the SE pins of the flops
+and clock gates, and the partition pins) through a tree of 425 buffers, at
+most 19 deep.
 
 5. Markers at the Partition Pins
 ================================

@@ -92,9 +92,11 @@ set hold_margin       10
 # ----------------------------------------------------------------------------
 set scan_chains       32
 set partition_chains  4
-set scan_buffer       BUFx2_ASAP7_75t_R
-set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
 
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
 set port_buffer       BUFx3_ASAP7_75t_R
 
 # The hold delay cells are freed from the bar on small cells for hold repair
