@@ -176,6 +176,10 @@ Worst setup slack, extracted      +27.6 ps      +28.6 ps      +51.3 ps
 Worst hold slack, FF              +6.9 ps       +7.7 ps       +10.1 ps
 ================================  ============  ============  ============
 
+A hold margin of 4 ps in place of 10 left the count where it was (9,556
+hold buffers, 40,726 cells, +8.8 ps at FF), so the buffers go to ends that
+miss hold on the global routes, not to the margin.
+
 The overflow is counted against the capacity reduced by the 0.25 layer
 adjustment, and every edge still has free tracks. The tightest place is the
 north strip at the middle partitions, near (1,017, 116) um.
