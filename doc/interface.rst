@@ -310,12 +310,20 @@ address, and a CFG_READ of an unassigned address, are rejected.
 
 An engine reads each list beat by beat, from its beat address upward, with
 one request for each beat of the list. It reads only the beats that the list
-occupies and reads none twice. Requests of different threads and streams are
-interleaved in an order that is not specified. The bank returns one response
-beat for each accepted request, in request order. The latency is not bounded
-by this interface, but while ``bank_rd_rsp_ready`` is high and requests are
+occupies and reads none twice. The bank returns one response beat for each
+accepted request, in request order. The latency is not bounded by this
+interface, but while ``bank_rd_rsp_ready`` is high and requests are
 outstanding, the next response must appear within 64 cycles. At most 64
 requests are outstanding for each engine.
+
+An engine has 16 read streams, list A and list B of each thread context, and
+serves them round robin. While both lists of a thread still have beats to
+read, a list of that thread that has had fewer than 16 of its beats read
+gets its next request within 15 requests of other streams. The order of
+requests is otherwise not specified.
+
+Outside reset, an engine never holds ``bank_rd_rsp_ready`` low for more than
+two consecutive cycles.
 
 6.2 Writes
 ----------

@@ -13,6 +13,14 @@ package ixe_model_pkg;
   localparam int QUEUE_DEPTH = 4;
   localparam int DRAIN_IDLE  = 64;
 
+  // Longest run of cycles with bank_rd_rsp_ready low outside reset
+  localparam int RESPONSE_STALL_MAX = 2;
+
+  // Read streams of an engine (two lists of eight contexts) and window
+  // beats of each stream
+  localparam int STREAMS      = 16;
+  localparam int WINDOW_BEATS = 16;
+
   // Sustained compares per 1,000 cycles of each loaded engine
   localparam int RATE_MIN    = 900;
 
@@ -117,6 +125,7 @@ package ixe_model_pkg;
     bit finished;
     bit cut;
     int reads_seen[2];
+    longint last_read[2];
     int rows_seen;
     bit row_seen[$];
 
@@ -135,6 +144,8 @@ package ixe_model_pkg;
       cut           = 1'b0;
       reads_seen[0] = 0;
       reads_seen[1] = 0;
+      last_read[0]  = 0;
+      last_read[1]  = 0;
       rows_seen     = 0;
     endfunction
 
@@ -361,6 +372,8 @@ package ixe_model_pkg;
     longint compares_dispatched[ENGINES];
     longint compares_completed[ENGINES];
     longint compares_run[ENGINES];
+    longint requests_seen[ENGINES];
+    ixe_thread reading[ENGINES][$];
 
     // whole run
     int        next_serial;
@@ -413,6 +426,8 @@ package ixe_model_pkg;
         completed_total[e]     = 0;
         compares_dispatched[e] = 0;
         compares_completed[e]  = 0;
+        requests_seen[e]       = 0;
+        reading[e].delete();
       end
     endfunction
 
@@ -703,6 +718,43 @@ package ixe_model_pkg;
                        engine, beat, stream ? "B" : "A", thread.serial, thread.reads_seen[stream]));
       if (beat >= thread.reads_seen[stream])
         thread.reads_seen[stream] = beat + 1;
+      read_order(engine, thread, stream);
+    endfunction
+
+    // Streams are served round robin. While both lists of a thread have
+    // beats left to read, neither can have ended, and a list with fewer
+    // than WINDOW_BEATS read has window space, so its next read must come
+    // within STREAMS - 1 reads of other streams.
+    function void read_order(int engine, ixe_thread thread, int stream);
+      ixe_thread waiting;
+      int        beats[2];
+      longint    index;
+
+      requests_seen[engine]++;
+      index = requests_seen[engine];
+      if (thread.last_read[0] == 0 && thread.last_read[1] == 0) begin
+        thread.last_read[0] = index;
+        thread.last_read[1] = index;
+        reading[engine].push_back(thread);
+      end
+      thread.last_read[stream] = index;
+
+      foreach (reading[engine][i]) begin
+        waiting = reading[engine][i];
+        for (int s = 0; s < 2; s++) begin
+          if (waiting.reads_seen[s] < WINDOW_BEATS && index - waiting.last_read[s] > longint'(STREAMS))
+            fail($sformatf("engine %0d made %0d reads of other streams while list %s of thread %0d waited",
+                           engine, index - waiting.last_read[s] - 1, s ? "B" : "A", waiting.serial));
+        end
+      end
+
+      for (int i = reading[engine].size() - 1; i >= 0; i--) begin
+        waiting  = reading[engine][i];
+        beats[0] = (waiting.list_a.size() + 7) / 8;
+        beats[1] = (waiting.list_b.size() + 7) / 8;
+        if (waiting.reads_seen[0] >= beats[0] || waiting.reads_seen[1] >= beats[1])
+          reading[engine].delete(i);
+      end
     endfunction
 
     function void write_request(int engine, bit [27:0] address, bit [255:0] data);

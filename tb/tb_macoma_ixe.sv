@@ -99,6 +99,7 @@ module tb_macoma_ixe;
 
   // read drain after each reset
   int          response_idle[ENGINES];
+  int          response_stall[ENGINES];
   bit [7:0]    drain_open = 8'd0;
 
   // descriptors handed to the host since the last reset, by engine
@@ -110,11 +111,12 @@ module tb_macoma_ixe;
 
   initial begin
     for (int e = 0; e < ENGINES; e++) begin
-      last_req_addr[e] = 28'd0;
-      last_wr_addr[e]  = 28'd0;
-      last_wr_data[e]  = '0;
-      response_idle[e] = 0;
-      issued[e]        = 0;
+      last_req_addr[e]  = 28'd0;
+      last_wr_addr[e]   = 28'd0;
+      last_wr_data[e]   = '0;
+      response_idle[e]  = 0;
+      response_stall[e] = 0;
+      issued[e]         = 0;
     end
   end
 
@@ -203,6 +205,13 @@ module tb_macoma_ixe;
         end else begin
           response_idle[e] = response_idle[e] + 1;
         end
+
+        if (steady && !bank_rd_rsp_ready[e])
+          response_stall[e] = response_stall[e] + 1;
+        else
+          response_stall[e] = 0;
+        if (response_stall[e] > RESPONSE_STALL_MAX)
+          scoreboard.fail($sformatf("engine %0d holds bank_rd_rsp_ready low for %0d cycles", e, response_stall[e]));
 
         if (drain_open[e] && cycle >= rise_cycle + 8 && !bank_rd_req_valid[e] && !bank_rd_rsp_ready[e])
           scoreboard.fail($sformatf("engine %0d holds bank_rd_rsp_ready low during the read drain", e));
@@ -901,8 +910,10 @@ module tb_macoma_ixe;
   endtask
 
   task automatic test_backpressure();
-    longint taken_before;
-    bit     saw_ready;
+    longint    taken_before;
+    bit        saw_ready;
+    bit [31:0] near[$];
+    bit [31:0] far[$];
 
     // dense final blocks with writes held until the output queue is full
     for (int e = 0; e < ENGINES; e++)
@@ -944,6 +955,39 @@ module tb_macoma_ixe;
     wait_quiet(12000);
     host.gap_percent  = 0;
     cpl_ready_percent = 100;
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
+
+    // Window macro contention. Six long threads of every engine keep one
+    // list on its first beat while the other advances, so nearly every
+    // compare reads the same macro of that window. Short threads started
+    // behind them need beats in that macro, which must wait in the response
+    // buffer until the reads give way. First list B stays, then list A.
+    for (int side = 1; side >= 0; side--) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        bank[e].latency = 8;
+        for (int i = 0; i < 6; i++) begin
+          near.delete();
+          far.delete();
+          push_run(near, 32'd10 + 32'(i), 1196);
+          near.push_back(32'd100000);
+          near.push_back(32'd100001);
+          near.push_back(32'd100002);
+          near.push_back(32'd100005);
+          push_run(far, 32'd100000, 160);
+          list_a = side ? near : far;
+          list_b = side ? far : near;
+          void'(send_descriptor(e));
+        end
+      end
+      for (int k = 0; k < 24; k++) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          make_lists(side ? 40 : 120, side ? 120 : 40, 10, 3);
+          void'(send_descriptor(e));
+        end
+      end
+      wait_quiet(8000);
+    end
     for (int e = 0; e < ENGINES; e++)
       bank[e].quiet();
 
@@ -1034,6 +1078,16 @@ module tb_macoma_ixe;
         make_lists(rng.range(1, 40), rng.range(1, 40), 5);
         void'(send_descriptor(length % ENGINES));
       end
+    end
+
+    // SYNC beats between packets pass with no effect, whatever their length
+    for (int i = 0; i < 4; i++) begin
+      send(scoreboard.build_sync());
+      void'(send_cfg_read(REG_THREAD_LIMIT));
+      send(scoreboard.build_sync());
+      send(scoreboard.build_sync());
+      make_lists(rng.range(1, 40), rng.range(1, 40), 5);
+      void'(send_descriptor(i));
     end
 
     // known opcodes with another length, the CFG_WRITE ones disabling all
