@@ -85,8 +85,17 @@ pins. The pins stay, because the partition carries the whole command beat
 as the interface specification defines it. The configuration now lists them
 under ``[[allow]]`` with that reason, and no check was loosened.
 
-The figures of the first run, which ``runs/signoff.csv`` records, are listed
-below.
+The second whole run, on the same layout with the ``[[allow]]`` entry,
+passed every check that applies (36 minutes on 4 cores), and its figures
+agree with those that the first run recorded in ``runs/signoff.csv``.
+
+::
+
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ixe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The main figures of the signed-off layout are listed below.
 
 ===============================  ==========================================
 Figure                           Value
@@ -103,9 +112,20 @@ Power, full-load window          34.9 mW (estimate, typical-only SRAM model)
 Throughput, full-load window     977.7 compares per 1,000 cycles
 DRC                              no marker in a judged rule, on 49 of the
                                  die's 242 windows
+Router violations                0
+Static IR drop                   0.50% (3.1 mV) against 0.8%, fed at the
+                                 partition's M6 supply pins
+Clock                            230 ps mean latency at SS, 22.1 ps skew,
+                                 32.5 ps worst clock-pin slew at TT, 7.9 ps
+                                 port skew
 ===============================  ==========================================
 
 The DRC deck found 21,272 markers in 12 rules that stock ASAP7 blocks break
 too, which sign-off does not judge. The SRAM macros are black boxes in DRC
 and LVS, since the kit ships no layout for them. Figures through the macros
 rest on their typical-only model and are estimates.
+
+The antenna check does not apply, because the ASAP7 LEF has no antenna
+rule. The IR figure covers the partition's own grid, from its M6 pins down.
+The cluster's share above them is judged at the cluster. The ECO round had
+no violation to mend on this layout.
