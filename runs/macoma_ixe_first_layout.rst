@@ -220,32 +220,34 @@ global route failed.
 7. Sign-off Figures
 ===================
 
-Sign-off's slack and electrical checks ran on the routed layout of run 5 (1.99 million components, of which 1.93 million fillers in the
-nearly empty strips). The worst slacks are listed below.
+Sign-off's slack and electrical checks ran on the routed layout of run 9
+(1.99 million components, most of them fillers in the nearly empty strips),
+and earlier on that of run 5. The worst slacks of run 9 are listed below.
 
 =======  ============  ============  ============
 Mode     Corner        Setup         Hold
 =======  ============  ============  ============
-func     SS            +18.0 ps      +27.1 ps
-func     TT            +186.4 ps     +16.3 ps
-func     FF            +271.1 ps     +9.6 ps
-shift    SS            +8.842 ns     +27.1 ps
-shift    TT            +9.010 ns     +16.3 ps
-shift    FF            +9.095 ns     +9.6 ps
+func     SS            +70.4 ps      +27.5 ps
+func     TT            +218.8 ps     +18.0 ps
+func     FF            +290.6 ps     +10.2 ps
+shift    SS            +8.894 ns     +27.5 ps
+shift    TT            +9.043 ns     +18.0 ps
+shift    FF            +9.115 ns     +10.2 ps
 =======  ============  ============  ============
 
 Both checks passed, with these lines in the report.
 
 ::
 
-    PASS  electrical   13 of 13 items passed, 1451 s
+    PASS  electrical   13 of 13 items passed, 978 s
             note: neither Liberty nor the SDC limits fanout
-    PASS  slack        36 of 36 items passed, 1451 s
+    PASS  slack        36 of 36 items passed, 978 s
             note: timed by the project's Liberty views as given, not flat: ixe_engine
-    figures: period_ns=1.176 setup_slack_ns=0.018009 hold_slack_ns=0.009553
+    figures: period_ns=1.176 setup_slack_ns=0.070368 hold_slack_ns=0.010179
 
-The slack is that of the top alone, with each partition timed by its
-Liberty view. Flat timing of the cluster was not run.
+Run 5 had passed the same checks at +18.0 ps setup and +9.6 ps hold. The
+slack is that of the top alone, with each partition timed by its Liberty
+view. Flat timing of the cluster was not run.
 
 The early run on the placed DEF first failed its sdc check on the scan ports,
 the clock's driver and every port in mode ``shift``, which the specification's
@@ -256,13 +258,14 @@ placement, exceptions, constrained and sdc.
 8. Failures and Gaps
 ====================
 
-The layout that the flow builds now is that of run 9. The route stage fails on its 69 to 73 markers (section 5), so
-``make route_top`` removes its database and the later targets do not run
-from it. The DEF is kept, and the GDS with the partitions merged was
-streamed from it by hand with the command of ``make gds_top``. The first
-stream doubled the shapes of every standard cell, because the partition's
-GDS and the cell libraries both held them. A cell that an earlier file has
-laid out is now skipped.
+The layout that the flow builds now is that of run 9. Its route stage
+fails on the 72 markers at the partition pins (section 5), so ``make
+route_top`` removes its database and the later targets do not run from it.
+The DEF is kept, and the GDS with the partitions merged (278 MB, 210 cells)
+was streamed from it by hand with the command of ``make gds_top``. The
+first stream doubled the shapes of every standard cell, because the
+partition's GDS and the cell libraries both held them. A cell that an
+earlier file has laid out is now skipped.
 
 The cluster has 39,900 cells against the specification's ceiling of 28,000.
 Synthesis alone gives 19,614 top cells (planned 14,000), the port buffers
@@ -272,7 +275,7 @@ their partitions (section 6).
 Not run or not judged: the full sign-off (the machine is kept for one whole
 run at a time), IR drop, DRC and LVS of the merged GDS, equivalence of the
 cluster netlist, a cluster scan check through all 32 chains, and an ECO
-round. The top's routes barely use the M6 bands: the routed DEF has 38 M6
-segments (553 um) over the partitions and none on M2 to M5, while the north
-strip carries the congestion. M7 over the partitions is not blocked, and the
-top uses 0.4% of it.
+round. The top's routes barely use the M6 bands: the routed DEF of run 9
+has 82 M6 segments (1,082 um) over the partitions and none on M2 to M5,
+while the north strip carries the congestion. M7 over the partitions is not
+blocked, and the top routes 12,244 um on M7 of 621,260 um in all.
