@@ -70,6 +70,14 @@ stage  = "layout"
 reason = "flops are swapped to scan flops and stitched into four chains after the floorplan"
 
 # ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ixe_compact"
+text   = ["end else if (finish) begin"]
+reason = "hold is raised only for a C5 entry that cannot finish in the next cycle, so a held entry never finishes"
+
+# ----------------------------------------------------------------------------
 # Power workload: the full-load window that the bench prints
 # ----------------------------------------------------------------------------
 [power]
