@@ -102,6 +102,40 @@ place_pin -pin_name clk -layer $pin_layer -location [list $center_x $die_height]
 place_pins -hor_layers M4 -ver_layers $pin_layer
 
 # ----------------------------------------------------------------------------
+# Pin access for the cluster
+# ----------------------------------------------------------------------------
+# The cluster's router turns from each M5 pin to M4 or M6 inside the
+# partition. Every pin is drawn pin_length deep, and a band of pin_keepout
+# along the pins of each edge holds no M4 or M6 of the partition, so that
+# those turns never meet the partition's own wires. The partition reaches
+# each pin on M5 from its inner end.
+set spans {}
+foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    if {[$box yMin] == 0} {
+        set edge south
+        set y [expr {$pin_length / 2}]
+    } else {
+        set edge north
+        set y [expr {$die_height - $pin_length / 2}]
+    }
+    place_pin -pin_name [$bterm getName] -layer $pin_layer -location [list $x $y] -pin_size [list $pin_width $pin_length]
+    dict lappend spans $edge $x
+}
+
+set keepout [expr {round($pin_keepout * $unit)}]
+set height  [expr {round($die_height * $unit)}]
+dict for {edge xs} $spans {
+    set x0 [expr {round(([tcl::mathfunc::min {*}$xs] - $pin_keepout) * $unit)}]
+    set x1 [expr {round(([tcl::mathfunc::max {*}$xs] + $pin_keepout) * $unit)}]
+    set y0 [expr {$edge eq "south" ? 0 : $height - $keepout}]
+    foreach layer {M4 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 [expr {$y0 + $keepout}]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 scan_swap_flops scan_en

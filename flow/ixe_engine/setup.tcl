@@ -75,6 +75,9 @@ set tap_distance  25
 set filler_cells  {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
 set pin_layer     M5
+set pin_width     0.024
+set pin_length    0.5
+set pin_keepout   0.75
 set m6_bands      3
 set m6_free_share [expr {1.0 / 3}]
 
