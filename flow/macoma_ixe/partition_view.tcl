@@ -1,23 +1,16 @@
 # ============================================================================
-# partition_view.tcl : partition abstract as the cluster routes over it
+# partition_view.tcl : check and copy of the partition abstract
 # ============================================================================
 
-# Words: the partition's abstract and the file to write. The copy blocks M1
-# to M5 and the M6 strips over the whole partition, so that the cluster's
-# routes cross it only in the three free M6 bands. Within edge_clearance of
-# the north and south edges the partition's own M5 and M6 shapes are kept,
-# so that its M5 pins stay open to the strips and a via up from a pin stays
-# legal. M1 to M4 stay blocked up to the edge, which keeps the router from
-# dropping into a pin from below, where the partition's own M4 wires run
-# close under it.
+# Words: the partition's abstract and the file to write. The abstract is
+# taken as it is. It must close M1 to M3 over the whole partition, M4 and M5
+# outside the pin access bands along the north and south edges, and M6
+# outside the three free bands, with no supply pin in a free band.
 lassign $argv source_file view_file
 
-set edge_clearance 1.08
-set blocked_layers {M1 M2 M3 M4 M5}
-set pin_layers     {M5 M6}
-set band_layer     M6
-set bands          3
-set free_share     [expr {1.0 / 3}]
+set band_layer M6
+set bands      3
+set free_share [expr {1.0 / 3}]
 
 set file [open $source_file]
 set text [read $file]
@@ -26,10 +19,10 @@ close $file
 if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} { error "partition_view: no SIZE in $source_file" }
 
 # ----------------------------------------------------------------------------
-# M6 bands
+# Free M6 bands
 # ----------------------------------------------------------------------------
 # Three bands of a ninth of the height each, between four equal strips, as
-# the partition's floorplan lays them. No supply pin may lie in a band.
+# the partition's floorplan lays them.
 set band_height  [expr {$height * $free_share / $bands}]
 set strip_height [expr {($height - $bands * $band_height) / ($bands + 1)}]
 set free {}
@@ -39,9 +32,11 @@ for {set band 0} {$band < $bands} {incr band} {
 }
 
 set start [string first "\n  OBS" $text]
-set stop  [string first "\n  END\nEND " $text $start]
-if {$start < 0 || $stop < 0} { error "partition_view: no OBS section in $source_file" }
+if {$start < 0} { error "partition_view: no OBS section in $source_file" }
 
+# ----------------------------------------------------------------------------
+# Supply pins and obstructions
+# ----------------------------------------------------------------------------
 set layer {}
 foreach line [split [string range $text 0 $start] \n] {
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
@@ -51,42 +46,41 @@ foreach line [split [string range $text 0 $start] \n] {
     }
 }
 
-# ----------------------------------------------------------------------------
-# New obstructions
-# ----------------------------------------------------------------------------
-set kept {}
+set closed {}
 set layer {}
-foreach line [split [string range $text $start $stop] \n] {
+foreach line [split [string range $text $start end] \n] {
     if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} continue
-    if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x0 y0 x1 y1]} continue
-    if {$layer in $blocked_layers || $layer eq $band_layer} {
-        if {$layer ni $pin_layers} continue
-        if {$y0 >= $edge_clearance && $y1 <= $height - $edge_clearance} continue
-        set y1 [expr {$y0 < $edge_clearance ? min($y1, $edge_clearance) : $y1}]
-        set y0 [expr {$y1 > $height - $edge_clearance ? max($y0, $height - $edge_clearance) : $y0}]
-    }
-    dict lappend kept $layer [format "      RECT %s %s %s %s ;" $x0 $y0 $x1 $y1]
-}
-foreach name $blocked_layers {
-    if {$name in $pin_layers} {
-        dict lappend kept $name [format "      RECT 0 %.3f %s %.3f ;" $edge_clearance $width [expr {$height - $edge_clearance}]]
-    } else {
-        dict lappend kept $name [format "      RECT 0 0 %s %s ;" $width $height]
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+) ;} $line -> x0 y0 x1 y1]} {
+        dict lappend closed $layer [list $x0 $y0 $x1 $y1]
     }
 }
-set y $edge_clearance
+
+# M1 to M5 closed across the whole width at mid-height
+foreach name {M1 M2 M3 M4 M5} {
+    set whole 0
+    foreach rect [expr {[dict exists $closed $name] ? [dict get $closed $name] : {}}] {
+        lassign $rect x0 y0 x1 y1
+        if {$x0 <= 0 && $x1 >= $width && $y0 <= $height / 2 && $y1 >= $height / 2} { set whole 1 }
+    }
+    if {!$whole} { error "partition_view: $name is open over the partition" }
+}
+
+# M6 open in the free bands and closed at the middle of every strip
 foreach band $free {
-    dict lappend kept $band_layer [format "      RECT 0 %.3f %s %.3f ;" $y $width [lindex $band 0]]
-    set y [lindex $band 1]
+    foreach rect [dict get $closed $band_layer] {
+        lassign $rect x0 y0 x1 y1
+        if {$y1 > [lindex $band 0] + 0.001 && $y0 < [lindex $band 1] - 0.001} { error "partition_view: M6 is closed in the band $band" }
+    }
 }
-dict lappend kept $band_layer [format "      RECT 0 %.3f %s %.3f ;" $y $width [expr {$height - $edge_clearance}]]
-
-set obstructions "\n  OBS"
-dict for {name rects} $kept {
-    append obstructions "\n    LAYER $name ;\n[join $rects \n]"
+for {set strip 0} {$strip <= $bands} {incr strip} {
+    set y [expr {$strip * ($strip_height + $band_height) + $strip_height / 2}]
+    set whole 0
+    foreach rect [dict get $closed $band_layer] {
+        lassign $rect x0 y0 x1 y1
+        if {$x0 <= 0 && $x1 >= $width && $y0 <= $y && $y1 >= $y} { set whole 1 }
+    }
+    if {!$whole} { error "partition_view: M6 is open at y = $y" }
 }
 
-set file [open $view_file w]
-puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstructions[string range $text $stop end]"
-close $file
+file copy -force $source_file $view_file
 puts "partition_view: $view_file, M6 free in [llength $free] bands of [format %.2f $band_height] um"
