@@ -37,7 +37,8 @@ GDS                 ``ixe_engine.gds``                          partition layout
                                                                 layouts merged, macros as empty
                                                                 cells
 LEF abstract        ``ixe_engine.lef``                          size, pins, M6 supply pins and
-                                                                obstructions, with the three M6
+                                                                obstructions of M1 to M6, with the
+                                                                three M6 bands and the pin access
                                                                 bands free
 Liberty             ``ixe_engine_{ss,tt,ff}.lib``               timing models at SS (0.63 V,
                                                                 100 C), TT (0.7 V, 25 C) and FF
@@ -50,6 +51,17 @@ SDC                 ``ixe_engine.func.sdc``,                    constraints of b
                     ``ixe_engine.shift.sdc``,                   file that both source
                     ``ixe_engine.common.sdc``
 ==================  ==========================================  ===================================
+
+The partition's signal pins are M5 shapes 0.024 um wide and 0.5 um deep on
+M5 tracks, with the bank ports on its south edge and the rest on its north
+edge (``clk`` at the middle). Along the pins of each edge the partition
+keeps a pin access band free of its own M4 and M6. The band is 0.75 um deep
+and reaches 0.75 um past the outermost pins, so that the cluster can turn
+from a pin to M4 or M6 inside the partition. The abstract closes M1 to M3 over the whole
+partition, M4 and M5 outside the access bands, and M6 outside the access
+bands and the three free bands. On the track of each pin, M5 is also closed
+from 0.048 um past the pin's inner end, where the partition's own wire to
+the pin runs. The cluster can therefore use the abstract as it is.
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without a driving cell on the inputs, so the clock-to-output
