@@ -21,13 +21,17 @@ banks and writes the common indices to a result region in the same banks.
 Ports, packet and record formats, registers and ordering rules are those of
 the Macoma-IXE Interface Specification and are not repeated here.
 
-The planned size is 25,000 cells for each engine and 14,000 cells for the
+The plan estimated 25,000 cells for each engine and 14,000 cells for the
 top, about 214,000 cells in all, with 40 SRAM macros (``fakeram7_64x256``,
 five in each engine). The compare block width ``BLOCK_WIDTH`` is the sizing
-parameter. Its legal values are 4 and 8 (default 8), because a block must lie
-inside one 256-bit window row, and throughput scales with it. It is set after
+parameter. Its legal values are 4 and 8, because a block must lie inside one
+256-bit window row, and the work of a compare scales with it. It was set after
 the first synthesis to the value whose cell count is nearest the planned
-size.
+size. At SS the engine came to 28,020 cells at width 4 and 32,408 at width 8,
+so the width is 4. The planned size is corrected to the measured one, about
+28,000 cells for each engine and 19,600 for the top (synthesis with the
+engine as a hardened block), or about 244,000 in all. Both stay below the
+specification's ceilings of 50,000 and 28,000 cells.
 
 The names below are used by the specification's sign-off limits and must not
 change.
@@ -84,19 +88,19 @@ Stage  Work                                                Registered at the end
 C0     pick a ready thread, form both window addresses     addresses, macro selects, thread, masks
        and block masks
 C1     address flops drive the four macros                 (macro input capture)
-C2     macro read (218 ps), two-to-one select for each     both blocks (2 x 256 bits), both last
+C2     macro read (218 ps), two-to-one select for each     both blocks (2 x 128 bits), both last
        stream, last valid entry of each block              indices
-C3     64 equality compares, magnitude compare of the      match vector, advance result, thread
+C3     16 equality compares, magnitude compare of the      match vector, advance result, thread
        last indices, pointer and slot updates              pointers, copy of block A with its
                                                            positions and thread
-C4     match records from the block A copy, packing by     up to eight packed records
+C4     match records from the block A copy, packing by     up to four packed records
        prefix count
 C5     append to the thread's partial row, emit full rows  rows into the output staging FIFO
 =====  ==================================================  ==========================================
 
 The advance decision is the requirement's single-cycle path. It compares the
 two last indices registered at the end of C2, selects the next pointers and
-writes them at the end of C3. The 64 equality compares sit beside it and do
+writes them at the end of C3. The 16 equality compares sit beside it and do
 not feed it. The stream whose block ends lower advances, or both on a tie.
 Because every compare advances at least one stream, a thread ends within the
 sum of its two lists' block counts whatever their contents.
@@ -107,10 +111,12 @@ that ends C3.
 
 A thread is ready in C0 when both of its current blocks are in the windows,
 the output path has credit for three entries for every compare in flight, and
-it has no compare in C0 to C3. Three entries cover the worst last compare of
-a thread. Three records in the partial row and eight matches give two full
-rows and a padded row that carries the end flag, and an empty partial row with
-eight matches gives two full rows and a separate end marker.
+it has no compare in C0 to C3. Each entry of block A matches at most one
+entry of block B, so a compare at width 4 gives at most four records. The
+worst last compare of a thread (three records in the partial row and four
+matches) gives one full row and a padded row that carries the end flag. The
+credit of three entries was sized for width 8, where three records and eight
+matches give two full rows and a padded row, and it is kept.
 
 2.3 Thread loop
 ---------------
@@ -514,8 +520,8 @@ Cluster bank ports              470 ps outside delay, register beside the pin in
 Cluster command and completion  590 ps outside delay, register beside the pin in the
                                 north strip, 551 ps inside after uncertainty
 Central logic to slice          one cycle, up to 760 um of wire
-Cells                           25,000 an engine and 14,000 at the top, with ceilings of
-                                50,000 and 28,000
+Cells                           about 28,000 an engine and 19,600 at the top after
+                                synthesis, with ceilings of 50,000 and 28,000
 SLVT cells                      at most 32% of all cells, LVT unrestricted
 ==============================  ========================================================
 
