@@ -53,7 +53,7 @@ signoff_verdict() {
 
 # Function: specification's bench on the RTL, mutants
 step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe.toml \
-    --only lock,design,bench,mutants --out "$out/signoff/function_cluster"
+    --only lock,design,bench,coverage,mutants --out "$out/signoff/function_cluster"
 
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place
