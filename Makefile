@@ -655,3 +655,25 @@ power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases
 	@grep -q "^FAIL idle/full" $(POWER)/fault/summary.txt \
 	    && echo "PASS the idle budget fails with every enable stuck high" \
 	    || { echo "FAIL the idle budget passed with every enable stuck high"; exit 1; }
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+# Each level is built to its GDS and judged whole; the partition first, since
+# the cluster's levels check needs its verdict on the same GDS. Every step
+# runs even after a failure, and the target fails unless each sign-off run
+# ends in SIGNOFF PASS and every project check passes.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) eco handoff || status=1; \
+	$(MAKE) gds_top || status=1; \
+	for level in ixe_engine macoma_ixe; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
+	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) project_checks || status=1; \
+	$(MAKE) power || status=1; \
+	exit $$status
