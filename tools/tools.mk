@@ -42,6 +42,7 @@ synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY))
 # STA-3792 pass, which says that two scan inputs of a partition are driven by
 # flops whose values the timer takes to be equal; the partition's timing model
 # holds no relation between its pins, and both pins are timed on their own.
+CLUSTER_ALLOWED = STA-3792
 # $(call layout,script,log,more message codes)
 layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow ANT-9700 $(addprefix --allow ,$(3)) --run-record $(basename $(2)).json \
     -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
