@@ -275,14 +275,16 @@ $(CLUSTER)/synth/macoma_ixe.v: $(CLUSTER)/synth/key
 
 CLUSTER_FLOW   := $(wildcard flow/common/*.tcl) flow/macoma_ixe/setup.tcl
 CLUSTER_RUN     = BUILD_DIR=$(CLUSTER) PARTITION_VIEWS=$(CLUSTER_PARTITION)
-CLUSTER_ALLOWED = STA-3792
 
-.PHONY: floorplan_top place_top clock_top route_top gds_top early_top picture_top
+.PHONY: floorplan_top place_top clock_top route_top final_top eco_top gds_top early_top picture_top
 
 floorplan_top: $(CLUSTER)/floorplan/macoma_ixe.odb
 place_top:     $(CLUSTER)/place/macoma_ixe.odb
 clock_top:     $(CLUSTER)/clock/macoma_ixe.odb
 route_top:     $(CLUSTER)/route/macoma_ixe.odb
+final_top:     $(CLUSTER)/final/macoma_ixe.gds
+eco_top:       $(CLUSTER)/eco/macoma_ixe.gds
+gds_top:       $(CLUSTER)/eco/macoma_ixe.gds
 
 # ----------------------------------------------------------------------------
 # Floorplan, power grid and scan swap
@@ -329,15 +331,43 @@ $(CLUSTER)/route/macoma_ixe.odb: $(CLUSTER)/route/key
 	@cat $(@D)/report.txt
 
 # ----------------------------------------------------------------------------
-# GDS with the partitions merged
+# Filler cells, final database and GDS with the partitions merged
 # ----------------------------------------------------------------------------
-gds_top: $(CLUSTER)/route/macoma_ixe.gds
+# $(call stream_top,def,gds)
+stream_top = $(PYTHON_EXE) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    $(addprefix --lef ,$(CELL_LEF) $(CLUSTER_PARTITION)/ixe_engine.lef) \
+    $(addprefix --cells ,$(PARTITION_VIEWS)/ixe_engine.gds $(CELL_GDS)) --out $(2)
 
-$(CLUSTER)/route/macoma_ixe.gds: $(CLUSTER)/route/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(<D)/macoma_ixe.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(CELL_LEF) $(CLUSTER_PARTITION)/ixe_engine.lef) \
-	    $(addprefix --cells ,$(PARTITION_VIEWS)/ixe_engine.gds $(CELL_GDS)) --out $@ > $(@D)/gds.log 2>&1 \
-	    || { tail -5 $(@D)/gds.log; exit 1; }
+$(CLUSTER)/final/key: $(CLUSTER)/route/macoma_ixe.odb FORCE
+	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/final.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(CLUSTER)/final/macoma_ixe.odb: $(CLUSTER)/final/key
+	@echo "filler cells and final database of macoma_ixe"
+	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/final.tcl,$(@D)/final.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/final.log; exit 1; }
+	@cat $(@D)/report.txt
+
+$(CLUSTER)/final/macoma_ixe.gds: $(CLUSTER)/final/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
+	$(call stream_top,$(<D)/macoma_ixe.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# ECO round on the final database
+# ----------------------------------------------------------------------------
+# ECO_PARASITICS may name the parasitics folder of a sign-off run on the
+# final layout (SS.spef and FF.spef), else the round extracts its own.
+$(CLUSTER)/eco/key: $(CLUSTER)/final/macoma_ixe.odb FORCE
+	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) \
+	    $(wildcard $(addprefix $(ECO_PARASITICS)/,SS.spef FF.spef)))
+
+$(CLUSTER)/eco/macoma_ixe.odb: $(CLUSTER)/eco/key
+	@echo "ECO round of macoma_ixe"
+	@time $(CLUSTER_RUN) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) \
+	    $(call layout,flow/macoma_ixe/eco.tcl,$(@D)/eco.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
+	@grep "^eco:" $(@D)/eco.log
+	@cat $(@D)/report.txt
+
+$(CLUSTER)/eco/macoma_ixe.gds: $(CLUSTER)/eco/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
+	$(call stream_top,$(<D)/macoma_ixe.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
@@ -347,8 +377,8 @@ $(CLUSTER)/route/macoma_ixe.gds: $(CLUSTER)/route/macoma_ixe.odb $(PARTITION_VIE
 # and the M9 straps of the routed layout.
 .PHONY: bumps_top
 
-bumps_top: $(CLUSTER)/route/macoma_ixe.odb
-	tclsh flow/macoma_ixe/bumps.tcl $(CLUSTER)/route/macoma_ixe.def signoff/macoma_ixe.toml
+bumps_top: $(CLUSTER)/final/macoma_ixe.odb
+	tclsh flow/macoma_ixe/bumps.tcl $(CLUSTER)/final/macoma_ixe.def signoff/macoma_ixe.toml
 
 # ----------------------------------------------------------------------------
 # Early sign-off and pictures

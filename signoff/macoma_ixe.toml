@@ -7,8 +7,8 @@ design  = "designs/macoma_ixe.json"
 
 [files]
 synth = "build/macoma_ixe/synth/macoma_ixe.v"
-def   = "build/macoma_ixe/route/macoma_ixe.def"
-gds   = "build/macoma_ixe/route/macoma_ixe.gds"
+def   = "build/macoma_ixe/eco/macoma_ixe.def"
+gds   = "build/macoma_ixe/eco/macoma_ixe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -50,9 +50,8 @@ load_ff   = 10
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# Engine partition, hardened. The abstract is the cluster's copy of the
-# hand-off abstract, the one the layout is made with, which leaves only the
-# M6 bands open over the partition.
+# Engine partition, hardened. The abstract is the cluster's checked copy of
+# the hand-off abstract, which the layout is made with.
 [[macro]]
 name = "ixe_engine"
 lef  = "build/macoma_ixe/views/ixe_engine.lef"

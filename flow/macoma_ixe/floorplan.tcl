@@ -63,7 +63,6 @@ foreach inst $engines {
 # side of the band go too. The outer rail would otherwise lie on the
 # partitions' M1 and M2 obstructions, and the router needs the room to turn
 # from a partition pin on M5 to M4 outside the partition.
-set edge_rows 2
 foreach site_row [$block getRows] {
     set y [expr {double([lindex [$site_row getOrigin] 1]) / $unit}]
     if {$y >= $band_bottom - $edge_rows * $row - 0.001 && $y < $band_top + $edge_rows * $row - 0.001} {

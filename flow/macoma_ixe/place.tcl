@@ -37,6 +37,8 @@ set row       [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) /
 set strip_y0  [expr {$margin_rows * $row}]
 set strip_y1  [expr {$strip_y0 + $south_rows * $row}]
 set strip_mid [expr {round(($strip_y0 + $strip_y1) / 2 / $row) * $row}]
+set master    [[lindex [macros_matching $partitions] 0] getMaster]
+set bank_cell [[ord::get_db] findMaster $bank_port_buffer]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     if {![string match bank_* [$bterm getName]]} continue
@@ -44,7 +46,8 @@ foreach bterm [$block getBTerms] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[$inst getMaster] eq $master} continue
+        $inst swapMaster $bank_cell
         $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {round($strip_mid * $unit)}]
         $inst setPlacementStatus LOCKED
         lappend port_buffers $inst
@@ -64,8 +67,81 @@ set strip [create_blockage -region [list $margin_x $strip_y0 $core_x1 $strip_y1]
 set density 0.6
 global_placement -density $density
 
-set engines [macros_matching $partitions]
-set master  [[lindex $engines 0] getMaster]
+# ----------------------------------------------------------------------------
+# Dispatch slices above their partitions
+# ----------------------------------------------------------------------------
+# Synthesis keeps the names of registers alone, so a slice is taken as its
+# registers, the clock gates that clock nothing else, and every gate whose
+# loads all lie in the slice. Each slice is held in the lowest rows of the
+# north strip above its partition while the rest is placed, so that the long
+# wire from the central logic ends on the slice's own registers.
+proc slice_members {seed} {
+    set members [dict create]
+    foreach inst $seed { dict set members [$inst getName] $inst }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [dict values $members] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set cell [$driver getInst]
+                    if {[dict exists $members [$cell getName]]} continue
+                    if {[[$cell getMaster] isBlock] || [string match SDFH* [[$cell getMaster] getName]]} continue
+                    set inside 1
+                    foreach output [$cell getITerms] {
+                        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                        if {[llength [[$output getNet] getBTerms]]} { set inside 0 }
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} { set inside 0 }
+                        }
+                    }
+                    if {$inside} {
+                        dict set members [$cell getName] $cell
+                        set grown 1
+                    }
+                }
+            }
+        }
+    }
+    dict values $members
+}
+
+set engines     [macros_matching $partitions]
+set slice_cells {}
+for {set index 0} {$index < [llength $engines]} {incr index} {
+    set engine [lindex $engines $index]
+    set box    [$engine getBBox]
+    set y      [expr {[$box yMax] + round(($edge_rows + 1) * $row * $unit)}]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+
+    set seed {}
+    foreach inst [scan_flops $block] {
+        if {[regexp [format $slice_pattern $index] [$inst getName]]} { lappend seed $inst }
+    }
+
+    # A cell with a partition pin on one of its nets goes straight above it,
+    # the others above the middle of the partition.
+    set members [slice_members $seed]
+    foreach inst $members {
+        set x $middle
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other getInst] eq $engine} {
+                    set pin [$other getBBox]
+                    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                }
+            }
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus LOCKED
+        lappend slice_cells $inst
+    }
+    puts "place: slice $index has [llength $members] cells, [llength $seed] of them registers"
+}
+
 set flops   [scan_flops $block]
 set total   [llength $flops]
 
@@ -173,7 +249,7 @@ close $record
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $density
 odb::dbBlockage_destroy $strip
-foreach inst $port_buffers { $inst setPlacementStatus PLACED }
+foreach inst [concat $port_buffers $slice_cells] { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : macoma_ixe global and detailed routing, fill
+# route.tcl : macoma_ixe global and detailed routing
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -35,7 +35,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement
@@ -52,17 +52,13 @@ stage_report global_route $out/global_report.txt
 write_db $out/${design}_global.odb
 
 # ----------------------------------------------------------------------------
-# Detailed route and fill
+# Detailed route
 # ----------------------------------------------------------------------------
-# Plain fillers in every threshold flavour fill the rows. Decap cells placed
-# after routing could break spacing to the wires.
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 
 # The router leaves markers where it drops into a partition pin from below
 # the partition's edge. Mending them is a pass of its own.
-finish_route -verbose
-filler_placement $filler_cells
-global_connect
+flow_hook route_finish
 check_antennas -report_file $out/antenna.rpt
 
 # ----------------------------------------------------------------------------

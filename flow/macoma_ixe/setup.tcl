@@ -57,6 +57,7 @@ set margin_rows     4
 set south_rows      22
 set north_rows      111
 set partition_halo  0.0
+set edge_rows       2
 
 # Instances of a dispatch slice, by an expression on their names in which
 # the database may escape the brackets of the generate block.
@@ -87,6 +88,11 @@ set clock_skew        30
 set setup_margin      10
 set hold_margin       10
 
+# Hold repair mends the ends under the margin and pads no other. A hook may
+# give the router's own options for that.
+set hold_repair_options {}
+flow_hook repair_options
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -99,8 +105,11 @@ set partition_chains  4
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx*DC*}
 set port_buffer       BUFx3_ASAP7_75t_R
 
+# A bank path runs from a port to a partition pin, or back, with a minimum
+# delay of 0 at the port against the top's registers. At FF it needs about
+# 10 ps more than a plain buffer gives, so its port buffer is a delay cell.
+set bank_port_buffer  HB2xp67_ASAP7_75t_R
+
 # The hold delay cells are freed from the bar on small cells for hold repair
-# alone. The shift paths from QN to SI under the deep cluster tree take some
-# 11,000 plain buffers otherwise, and any other step would take them for
-# buffers.
+# alone, because any other step would take them for buffers.
 set hold_cells        {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl : macoma_ixe repair round on the final database
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+set out $build/eco
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ----------------------------------------------------------------------------
+read_db $build/final/$design.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+
+# Sign-off's own extraction (SS.spef and FF.spef) when a sign-off run gives
+# it, else the round's own.
+if {[info exists ::env(ECO_PARASITICS)]} {
+    foreach {corner file} {slow SS fast FF} { read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef }
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/before.spef
+    read_spef $out/before.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules_before.txt
+stage_report before $out/before.txt
+
+# ----------------------------------------------------------------------------
+# Repairs
+# ----------------------------------------------------------------------------
+# Unchanged cells are held in place and only new and resized ones are
+# legalized, so the routes of untouched nets stay as they are. The round
+# mends only ends that fail, with no margin, because the earlier stages have
+# left theirs.
+set block [ord::get_db_block]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup
+unset_dont_use $hold_cells
+repair_timing -hold {*}$hold_repair_options
+set_dont_use $hold_cells
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Nets on a new, resized or moved cell lose their wires and are routed anew.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "eco: [llength $changed] new or changed cells, $rerouted nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+flow_hook route_finish
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# Written before extraction, which drops the router's patches.
+flow_hook final_checks
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$design.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and reports
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $out/setup_$corner.txt
+    report_checks -corner $corner -path_delay min -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 1 > $out/hold_$corner.txt
+}
+worst_path_table 20 $out/worst_paths.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
+stage_report eco $out/report.txt
