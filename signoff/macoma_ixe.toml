@@ -44,6 +44,16 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+# Bit 56 of a completion is 0 in every format (Macoma-IXE Interface
+# Specification, 5.3), so synthesis ties the pin.
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[56]"]
+reason = "bit 56 of every completion is defined as 0"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
