@@ -1,0 +1,63 @@
+.. ===========================================================================
+.. index.rst : table of the layout and sign-off runs
+.. ===========================================================================
+
+=====================
+Macoma-IXE Runs
+=====================
+
+1. Run Table
+============
+
+Every layout run that decided something is listed below, in order, with the
+record that describes it. Setup is the worst slack at SS (func mode) from the
+stage's own report, or from sign-off where the stage column says so. Hold is
+the worst at FF. Overflow is the global router's against its adjusted
+capacity. DRC counts the router's markers, or sign-off's judged DRC markers
+for a sign-off row. Area is the standard cells' area without taps and
+fillers. A dash marks a figure that the run did not read.
+
+1.1 Engine partition
+--------------------
+
+The runs of ``ixe_engine`` are listed below.
+
+===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
+Run  Change                                  Stage reached       Setup      TNS    Hold       Overflow  DRC    Area        Record
+===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
+E1   first synthesis, width 8, core sized    placement           +68.7 ps   0      \-         \-        \-     4,939 um2   ixe_engine_first_placement
+E2   width 4, core sized again               placement           +130.4 ps  0      \-         \-        \-     4,548 um2   ixe_engine_core_width4
+E3   SRAM clock pins hung on the tree        clock tree          +3.8 ps    \-     \-         \-        \-     \-          ixe_engine_clock_tree
+E4   SRAM clock pins left on their nets      clock tree          +93.1 ps   \-     \-         \-        \-     \-          ixe_engine_clock_tree
+E5   first route, no input buffers           route               +103.2 ps  0      +10.0 ps   \-        0      \-          ixe_engine_route
+E6   input buffers at placement              sign-off, FAIL      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
+E7   unread dispatch bits allowed            sign-off, PASS      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
+E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0      +9.9 ps    1         0      5,651 um2   ixe_engine_pin_access
+===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
+
+1.2 Cluster top
+---------------
+
+The runs of ``macoma_ixe`` are listed below.
+
+===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
+Run  Change                                  Stage reached       Setup      TNS         Hold       Overflow  DRC    Area        Record
+===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
+C1   preliminary views, placement regions    placement           -1,295 ps  -1,387 ns   \-         \-        \-     4,965 um2   macoma_ixe_first_layout
+C2   south strip blocked for placement       clock tree          +5.0 ps    0           \-         492       18     5,427 um2   macoma_ixe_first_layout
+C3   hand-off views                          route               +28.7 ps   0           \-         596       100    6,467 um2   macoma_ixe_first_layout
+C4   M1 to M4 blocked, two rows              route               \-         \-          \-         \-        112    \-          macoma_ixe_first_layout
+C5   M5 and M6 kept at the edges             route               +27.6 ps   0           +6.9 ps    1,442     69     6,571 um2   macoma_ixe_first_layout
+C6   timing-only repair on global routes     route               +28.6 ps   0           +7.7 ps    947       73     6,005 um2   macoma_ixe_first_layout
+C7   hold cells in every step                route               +30.7 ps   0           +8.5 ps    266       70     5,737 um2   macoma_ixe_first_layout
+C8   slices pinned above their partitions    global route        -429 ps    -113 ns     \-         failed    \-     \-          macoma_ixe_first_layout
+C9   hold cells for hold repair alone        route               +51.3 ps   0           +10.1 ps   673       72     5,652 um2   macoma_ixe_first_layout
+===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
+
+2. RTL Freeze
+=============
+
+The RTL was frozen at commit ``5fd0d60``, once coverage reached 100% of lines
+and 99.8% of branches at the cluster and the engine had signed off on it.
+Later RTL changes need a reason from a report, a review or a failing test,
+written in the commit message.
