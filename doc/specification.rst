@@ -317,26 +317,30 @@ A north strip of about 30 um holds the top logic. The command decoder, queues
 and completion arbiter sit in its middle, next to the ``cmd_`` and ``cpl_``
 pins, and each dispatch slice and top scan segment sits above its partition.
 
-The cluster's size follows from the partition, as shown below. It is a first
-estimate.
+The cluster's size follows from the partition, as shown below. The pitch of
+the partitions is a whole number of sites (0.054 um) and M5 tracks
+(0.048 um), so every bank pin lies on the track straight below its partition
+pin. The figures are those of the layout (run record macoma_ixe_first_layout).
 
 ==========================  ==========================  ===============
 Item                        Derivation                  Value
 ==========================  ==========================  ===============
-Partitions                  8 x 209 um                  1,672 um
-Channels                    7 x 8 um                    56 um
-Width                                                   1,728 um
-Partition                                               104 um
-South strip                                             6 um
-North strip                                             30 um
-Height                                                  140 um
-Area                        1,730 um x 140 um           0.24 mm2
+Partition                   die of the partition        218.70 um
+Partition pitch             525 x 0.432 um              226.80 um
+Channels                    pitch less partition        8.10 um
+Core width                  7 pitches and a partition   1,806.30 um
+Die width                   core and 0.864 um a side    1,808.03 um
+Partition height            405 rows of 0.27 um         109.35 um
+South strip                 22 rows of 0.27 um          5.94 um
+North strip                 111 rows of 0.27 um         29.97 um
+Die height                  core and 4 rows a side      147.42 um
+Area                        1,808.03 um x 147.42 um     0.27 mm2
 ==========================  ==========================  ===============
 
 The south strip gives each partition 1,254 um2 (about 22 rows) for its 574
 port buffers. Its buffer and wire are budgeted at 50 ps (section 8.2). The
-top's 14,000 cells need about 2,100 um2, a small part of the north strip's
-52,000 um2. The strip's height is set by the horizontal routes to the slices
+top's 19,600 cells of synthesis need about 3,000 um2, a small part of the
+north strip's 54,000 um2. The strip's height is set by the horizontal routes to the slices
 rather than by the cells.
 
 The cluster routes signals on M1 to M7. M8 and M9 carry its power grid
