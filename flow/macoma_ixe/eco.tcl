@@ -10,14 +10,10 @@ file mkdir $out
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
 read_db $build/final/$design.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 
 # Sign-off's own extraction (SS.spef and FF.spef) when a sign-off run gives
 # it, else the round's own.
@@ -28,6 +24,14 @@ if {[info exists ::env(ECO_PARASITICS)]} {
     write_spef $out/before.spef
     read_spef $out/before.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked when the constraints are read. They are read on the
+# extracted layout, so that the round picks the same register as sign-off.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules_before.txt
 stage_report before $out/before.txt
 
