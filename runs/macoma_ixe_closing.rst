@@ -171,10 +171,12 @@ Check                                   Result    Cause of a failure
 lock, size, design, bench, coverage     pass
 crossings, gatesim, placement, lvs      pass
 grid, macros                            pass
+parasitics, electrical, corners         pass
 structure                               fail      ``cpl_data[56]`` is tied to 0
 equiv, rtl                              fail      32 partition ``scan_in`` pins
 mutants                                 fail      a pending row under which
                                                   nothing failed
+slack                                   fail      hold at FF and TT, section 6.1
 ======================================  ========  ==================================
 
 Bit 56 of a completion is 0 in every format of the interface
@@ -188,6 +190,29 @@ pins with ``scan_en`` at 0, where the partitions do not read them. A
 and both misses stand in ``signoff/pending`` until then. The mutants row
 belongs to the bench, whose mutants all met in this run.
 
+6.1 Hold in sign-off
+--------------------
+
+Setup passed at every corner and mode. Hold failed at FF and TT in both
+modes, as the report gives it.
+
+::
+
+    fail hold/func/TT: -0.00239 ns (at least 0), scan_in[15] to u_cmd_decode.compare_count[5][6]$_DFFE_PP_/SI; 1 of 17501 endpoints miss
+    fail hold/func/FF: -0.007485 ns (at least 0), scan_in[15] to u_cmd_decode.compare_count[5][6]$_DFFE_PP_/SI; 49 of 17501 endpoints miss, by 0.04764 ns in all
+
+The worst ends are scan inputs into the first flop of a top segment, whose
+budget counts from the register nearest the mean clock arrival. Sign-off
+picked ``u_desc_queue.g_engine[3].entry[3][58]`` at 369.7 ps at FF, and the
+capturing flop stood at 423.3 ps. The flow's stages read the constraints
+before the layout's parasitics and so picked another register, and the
+final stage read +7.2 ps where sign-off read -7.5 ps. The ECO stage now
+reads the constraints after the parasitics. Given sign-off's SPEF
+(``ECO_PARASITICS``) it found 27 ends under 0, added 33 hold buffers and
+routed them with no marker, and its own extraction then read +15.7 ps of
+setup. Sign-off has not yet run on that layout, and the miss stands in
+``signoff/pending``.
+
 7. Figures
 ==========
 
@@ -198,7 +223,8 @@ Figure                           Value
 ===============================  ==========================================
 Stage reached                    ECO, GDS streamed (205 cells)
 Worst setup slack, SS            +0.5 ps (TNS 0), router's extraction
-Worst hold slack, FF             +7.2 ps, router's extraction
+Worst hold slack, FF             +7.2 ps, router's extraction, and
+                                 -7.5 ps in sign-off (section 6.1)
 Global route overflow            1,796 tracks over the adjusted capacity,
                                  none over the raw capacity
 Router markers                   0
@@ -211,7 +237,10 @@ SLVT share                       7.0% of the top's cells
 8. Failures and Gaps
 ====================
 
-The top's setup slack of +0.5 ps leaves no room at the router's extraction.
+The top's setup slack of +0.5 ps leaves no room at the router's extraction,
+and sign-off's setup figure was not read before this record. The DRC, IR,
+power and levels checks of the whole run had not ended when this record was
+written.
 The hold buffers that remain come from the spread of the top's clock after
 routing, which the tree does not see on placement estimates.
 
