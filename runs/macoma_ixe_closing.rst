@@ -193,8 +193,8 @@ belongs to the bench, whose mutants all met in this run.
 6.1 Hold in sign-off
 --------------------
 
-Setup passed at every corner and mode. Hold failed at FF and TT in both
-modes, as the report gives it.
+Setup passed at every corner and mode, by +26.6 ps at SS in mode func.
+Hold failed at FF and TT in both modes, as the report gives it.
 
 ::
 
@@ -222,7 +222,8 @@ The figures of the final layout are listed below.
 Figure                           Value
 ===============================  ==========================================
 Stage reached                    ECO, GDS streamed (205 cells)
-Worst setup slack, SS            +0.5 ps (TNS 0), router's extraction
+Worst setup slack, SS            +0.5 ps (TNS 0), router's extraction,
+                                 and +26.6 ps in sign-off
 Worst hold slack, FF             +7.2 ps, router's extraction, and
                                  -7.5 ps in sign-off (section 6.1)
 Global route overflow            1,796 tracks over the adjusted capacity,
@@ -237,10 +238,9 @@ SLVT share                       7.0% of the top's cells
 8. Failures and Gaps
 ====================
 
-The top's setup slack of +0.5 ps leaves no room at the router's extraction,
-and sign-off's setup figure was not read before this record. The DRC, IR,
-power and levels checks of the whole run had not ended when this record was
-written.
+The top's setup slack of +0.5 ps leaves no room at the router's
+extraction, though sign-off read +26.6 ps. The DRC, IR, power and levels
+checks of the whole run had not ended when this record was written.
 The hold buffers that remain come from the spread of the top's clock after
 routing, which the tree does not see on placement estimates.
 
