@@ -404,6 +404,106 @@ ci:
 	bash .ci/checks.sh
 
 # ============================================================================
+# Power: full-load, partial and idle runs on the netlists
+# ============================================================================
+
+POWER      := $(BUILD)/power
+POWER_RUNS := workload partial idle
+POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv
+
+# The netlist of each level's latest finished stage, whose netlist and layout
+# both exist, with the parasitics of its final layout or else estimated from
+# the layout of the same stage
+power_stage = $(firstword $(foreach stage,final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
+ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
+CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
+ENGINE_SPEF    := $(wildcard $(ENGINE)/final/ixe_engine.spef)
+CLUSTER_SPEF   := $(wildcard $(CLUSTER)/final/macoma_ixe.spef)
+ENGINE_LAYOUT  := $(wildcard $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
+CLUSTER_LAYOUT := $(wildcard $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
+
+.PHONY: power power_fault
+
+power power_fault: TOOL_THREADS = 4
+
+power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json)
+	python3 signoff/scripts/power_ratios.py --limits signoff/ixe_engine.limits.toml --out $(POWER)/summary.txt $(POWER)
+
+# ----------------------------------------------------------------------------
+# Netlists, parasitics and cell models, copied once for all three runs
+# ----------------------------------------------------------------------------
+# $(call power_wires,level,extracted,placed)
+power_wires = $(if $(2),cp $(2) $(POWER)/inputs/$(1).spef,$(if $(3),\
+    POWER_LAYOUT=$(3) POWER_SDC=constraints/$(1).func.sdc POWER_SPEF=$(POWER)/inputs/$(1).spef \
+    $(call layout_session,signoff/scripts/power_parasitics.tcl,$(POWER)/inputs/$(1).parasitics.log),true))
+power_wires_source = $(or $(2),$(if $(3),estimated from $(3),none (pin loads only)))
+
+$(POWER)/inputs/key: FORCE
+	$(call content_key,$(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v \
+	    $(ENGINE_SPEF) $(CLUSTER_SPEF) $(ENGINE_LAYOUT) $(CLUSTER_LAYOUT))
+
+$(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.tcl
+	rm -f $(@D)/*.spef
+	cp $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v $(@D)/
+	$(call power_wires,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))
+	$(call power_wires,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))
+	tclsh signoff/scripts/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)/cells.v
+	{ echo "partition netlist   $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v"; \
+	  echo "cluster netlist     $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
+	  echo "partition wires     $(call power_wires_source,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))"; \
+	  echo "cluster wires       $(call power_wires_source,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))"; } > $(@D)/sources.txt
+	$(if $(filter final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
+	@cat $(@D)/sources.txt
+	echo "$(@D)/macoma_ixe.v $(@D)/ixe_engine.v $(POWER_BENCH) -v $(@D)/cells.v" > $@
+
+# ----------------------------------------------------------------------------
+# Each run: bench on the netlists, window activity, cell power
+# ----------------------------------------------------------------------------
+# The first simulation gives the bench's verdict and its window. The second
+# records activity over that window alone and stops at its end.
+$(POWER)/%/bench.log: $(POWER)/inputs/sources.f $(POWER_BENCH)
+	@mkdir -p $(@D)
+	@time $(call check_simulation,$<,tb_macoma_ixe,+test=$*,$@) || true
+	@grep -E "^(FIGURE|BENCH)" $@
+
+$(POWER)/%/activity.saif: $(POWER)/%/bench.log
+	start=$$(awk '/^FIGURE window_start_ns/ {printf "%d", $$3 * 1000 + 0.5}' $<); \
+	end=$$(awk '/^FIGURE window_end_ns/ {printf "%d", $$3 * 1000 + 0.5}' $<); \
+	time $(call record_activity,$(POWER)/inputs/sources.f,tb_macoma_ixe,+test=$*,$@,tb_macoma_ixe.dut,$$start,$$end,$(@D)/activity.log)
+
+$(POWER)/%/pins.saif: $(POWER)/%/activity.saif signoff/scripts/saif_pins.py
+	python3 signoff/scripts/saif_pins.py --netlist $(POWER)/inputs/ixe_engine.v --netlist $(POWER)/inputs/macoma_ixe.v \
+	    --top macoma_ixe --scope tb_macoma_ixe/dut $< $@
+
+# $(call power_session,folder,activity,fault case)
+power_session = POWER_OUT=$(1) POWER_SAIF=$(2) POWER_CASE=$(3) POWER_SCOPE=tb_macoma_ixe/dut \
+    POWER_ENGINE_NETLIST=$(POWER)/inputs/ixe_engine.v POWER_CLUSTER_NETLIST=$(POWER)/inputs/macoma_ixe.v \
+    POWER_ENGINE_SPEF=$(wildcard $(POWER)/inputs/ixe_engine.spef) POWER_CLUSTER_SPEF=$(wildcard $(POWER)/inputs/macoma_ixe.spef) \
+    $(call layout_session,signoff/scripts/power.tcl,$(1)/power.log) || { tail -5 $(1)/power.log; exit 1; }
+
+$(POWER)/%/power.json: $(POWER)/%/pins.saif signoff/scripts/power.tcl
+	$(call power_session,$(@D),$<,)
+	@cat $(@D)/annotation.txt
+
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/bench.log $(POWER)/$(run)/activity.saif $(POWER)/$(run)/pins.saif)
+
+# ----------------------------------------------------------------------------
+# Fault case: idle activity with every enable stuck high must fail
+# ----------------------------------------------------------------------------
+power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases/power_enables_stuck.tcl
+	mkdir -p $(POWER)/fault/idle
+	ln -sfn ../workload $(POWER)/fault/workload
+	ln -sfn ../partial $(POWER)/fault/partial
+	cp $(POWER)/idle/bench.log $(POWER)/fault/idle/
+	ln -sfn ../../idle/activity.saif $(POWER)/fault/idle/activity.saif
+	$(call power_session,$(POWER)/fault/idle,$(POWER)/idle/pins.saif,tests/cases/power_enables_stuck.tcl)
+	python3 signoff/scripts/power_ratios.py --limits signoff/ixe_engine.limits.toml --out $(POWER)/fault/summary.txt $(POWER)/fault || true
+	@grep -q "^FAIL idle/full" $(POWER)/fault/summary.txt \
+	    && echo "PASS the idle budget fails with every enable stuck high" \
+	    || { echo "FAIL the idle budget passed with every enable stuck high"; exit 1; }
+
+# ============================================================================
 # Project checks: scan, reset, flat timing, SLVT share, utilization
 # ============================================================================
 
@@ -585,106 +685,6 @@ utilization:
 	    $(call layout_session,signoff/scripts/utilization.tcl,$(CHECKS)/utilization/macoma_ixe.log) \
 	    || { tail -3 $(CHECKS)/utilization/macoma_ixe.log; exit 1; }
 	@cat $(CHECKS)/utilization/macoma_ixe.txt
-
-# ============================================================================
-# Power: full-load, partial and idle runs on the netlists
-# ============================================================================
-
-POWER      := $(BUILD)/power
-POWER_RUNS := workload partial idle
-POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv
-
-# The netlist of each level's latest finished stage, whose netlist and layout
-# both exist, with the parasitics of its final layout or else estimated from
-# the layout of the same stage
-power_stage = $(firstword $(foreach stage,final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
-ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
-CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
-ENGINE_SPEF    := $(wildcard $(ENGINE)/final/ixe_engine.spef)
-CLUSTER_SPEF   := $(wildcard $(CLUSTER)/final/macoma_ixe.spef)
-ENGINE_LAYOUT  := $(wildcard $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
-CLUSTER_LAYOUT := $(wildcard $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
-
-.PHONY: power power_fault
-
-power power_fault: TOOL_THREADS = 4
-
-power: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json)
-	python3 signoff/scripts/power_ratios.py --limits signoff/ixe_engine.limits.toml --out $(POWER)/summary.txt $(POWER)
-
-# ----------------------------------------------------------------------------
-# Netlists, parasitics and cell models, copied once for all three runs
-# ----------------------------------------------------------------------------
-# $(call power_wires,level,extracted,placed)
-power_wires = $(if $(2),cp $(2) $(POWER)/inputs/$(1).spef,$(if $(3),\
-    POWER_LAYOUT=$(3) POWER_SDC=constraints/$(1).func.sdc POWER_SPEF=$(POWER)/inputs/$(1).spef \
-    $(call layout_session,signoff/scripts/power_parasitics.tcl,$(POWER)/inputs/$(1).parasitics.log),true))
-power_wires_source = $(or $(2),$(if $(3),estimated from $(3),none (pin loads only)))
-
-$(POWER)/inputs/key: FORCE
-	$(call content_key,$(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v \
-	    $(ENGINE_SPEF) $(CLUSTER_SPEF) $(ENGINE_LAYOUT) $(CLUSTER_LAYOUT))
-
-$(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.tcl
-	rm -f $(@D)/*.spef
-	cp $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v $(@D)/
-	$(call power_wires,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))
-	$(call power_wires,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))
-	tclsh signoff/scripts/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)/cells.v
-	{ echo "partition netlist   $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v"; \
-	  echo "cluster netlist     $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
-	  echo "partition wires     $(call power_wires_source,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))"; \
-	  echo "cluster wires       $(call power_wires_source,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))"; } > $(@D)/sources.txt
-	$(if $(filter final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
-	$(if $(filter final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
-	@cat $(@D)/sources.txt
-	echo "$(@D)/macoma_ixe.v $(@D)/ixe_engine.v $(POWER_BENCH) -v $(@D)/cells.v" > $@
-
-# ----------------------------------------------------------------------------
-# Each run: bench on the netlists, window activity, cell power
-# ----------------------------------------------------------------------------
-# The first simulation gives the bench's verdict and its window. The second
-# records activity over that window alone and stops at its end.
-$(POWER)/%/bench.log: $(POWER)/inputs/sources.f $(POWER_BENCH)
-	@mkdir -p $(@D)
-	@time $(call check_simulation,$<,tb_macoma_ixe,+test=$*,$@) || true
-	@grep -E "^(FIGURE|BENCH)" $@
-
-$(POWER)/%/activity.saif: $(POWER)/%/bench.log
-	start=$$(awk '/^FIGURE window_start_ns/ {printf "%d", $$3 * 1000 + 0.5}' $<); \
-	end=$$(awk '/^FIGURE window_end_ns/ {printf "%d", $$3 * 1000 + 0.5}' $<); \
-	time $(call record_activity,$(POWER)/inputs/sources.f,tb_macoma_ixe,+test=$*,$@,tb_macoma_ixe.dut,$$start,$$end,$(@D)/activity.log)
-
-$(POWER)/%/pins.saif: $(POWER)/%/activity.saif signoff/scripts/saif_pins.py
-	python3 signoff/scripts/saif_pins.py --netlist $(POWER)/inputs/ixe_engine.v --netlist $(POWER)/inputs/macoma_ixe.v \
-	    --top macoma_ixe --scope tb_macoma_ixe/dut $< $@
-
-# $(call power_session,folder,activity,fault case)
-power_session = POWER_OUT=$(1) POWER_SAIF=$(2) POWER_CASE=$(3) POWER_SCOPE=tb_macoma_ixe/dut \
-    POWER_ENGINE_NETLIST=$(POWER)/inputs/ixe_engine.v POWER_CLUSTER_NETLIST=$(POWER)/inputs/macoma_ixe.v \
-    POWER_ENGINE_SPEF=$(wildcard $(POWER)/inputs/ixe_engine.spef) POWER_CLUSTER_SPEF=$(wildcard $(POWER)/inputs/macoma_ixe.spef) \
-    $(call layout_session,signoff/scripts/power.tcl,$(1)/power.log) || { tail -5 $(1)/power.log; exit 1; }
-
-$(POWER)/%/power.json: $(POWER)/%/pins.saif signoff/scripts/power.tcl
-	$(call power_session,$(@D),$<,)
-	@cat $(@D)/annotation.txt
-
-.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/bench.log $(POWER)/$(run)/activity.saif $(POWER)/$(run)/pins.saif)
-
-# ----------------------------------------------------------------------------
-# Fault case: idle activity with every enable stuck high must fail
-# ----------------------------------------------------------------------------
-power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases/power_enables_stuck.tcl
-	mkdir -p $(POWER)/fault/idle
-	ln -sfn ../workload $(POWER)/fault/workload
-	ln -sfn ../partial $(POWER)/fault/partial
-	cp $(POWER)/idle/bench.log $(POWER)/fault/idle/
-	ln -sfn ../../idle/activity.saif $(POWER)/fault/idle/activity.saif
-	$(call power_session,$(POWER)/fault/idle,$(POWER)/idle/pins.saif,tests/cases/power_enables_stuck.tcl)
-	python3 signoff/scripts/power_ratios.py --limits signoff/ixe_engine.limits.toml --out $(POWER)/fault/summary.txt $(POWER)/fault || true
-	@grep -q "^FAIL idle/full" $(POWER)/fault/summary.txt \
-	    && echo "PASS the idle budget fails with every enable stuck high" \
-	    || { echo "FAIL the idle budget passed with every enable stuck high"; exit 1; }
 
 # ============================================================================
 # Sign-off of every level
