@@ -81,10 +81,10 @@ reason = "rst_n is asserted asynchronously by the die and synchronized by two fl
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_engine*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flops are swapped to scan flops and stitched into 32 chains after the floorplan"
+reason = "flops are swapped to scan flops and stitched into 32 chains after the floorplan; each partition's scan_in pins, which the RTL joins to the cluster's scan_in ports, are fed from the top's scan segments in the layout and are read by the partition only in shift"
 
 # ----------------------------------------------------------------------------
 # Coverage
