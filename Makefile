@@ -176,6 +176,9 @@ $(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tc
 	@cp $< $@
 	@ls $(@D) | grep -v log
 
+# The abstract, timing views and netlist come with the GDS
+$(addprefix $(HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(HANDOFF)/ixe_engine.gds ;
+
 # ----------------------------------------------------------------------------
 # Insertion delay, skew and clock slew by corner
 # ----------------------------------------------------------------------------
