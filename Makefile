@@ -692,8 +692,10 @@ utilization:
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# Each level is built to its GDS and judged whole; the partition first, since
-# the cluster's levels check needs its verdict on the same GDS. Every step
+# Each level is built to its GDS and judged whole, the partition first, since
+# the cluster's levels check needs its verdict on the same GDS. The cluster's
+# ECO round reads sign-off's own extraction of the final layout, because the
+# port budgets count from the register that sign-off picks on it. Every step
 # runs even after a failure, and the target fails unless each sign-off run
 # ends in SIGNOFF PASS and every project check passes.
 SIGNOFF_JOBS ?= 4
@@ -702,7 +704,9 @@ SIGNOFF_JOBS ?= 4
 signoff:
 	@status=0; \
 	$(MAKE) eco handoff || status=1; \
-	$(MAKE) gds_top || status=1; \
+	$(MAKE) final_top || status=1; \
+	signoff run signoff/macoma_ixe.toml -D stage=final --only parasitics --out $(BUILD)/signoff-extraction/macoma_ixe > /dev/null || status=1; \
+	$(MAKE) gds_top ECO_PARASITICS=$(BUILD)/signoff-extraction/macoma_ixe/parasitics || status=1; \
 	for level in ixe_engine macoma_ixe; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \

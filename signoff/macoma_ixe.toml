@@ -5,10 +5,15 @@
 include = "signoff/macoma_ixe.limits.toml"
 design  = "designs/macoma_ixe.json"
 
+# The ECO stage is signed off; its round reads the extraction of the final
+# stage (-D stage=final)
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/macoma_ixe/synth/macoma_ixe.v"
-def   = "build/macoma_ixe/eco/macoma_ixe.def"
-gds   = "build/macoma_ixe/eco/macoma_ixe.gds"
+def   = "build/macoma_ixe/$stage/macoma_ixe.def"
+gds   = "build/macoma_ixe/$stage/macoma_ixe.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
