@@ -356,15 +356,15 @@ $(CLUSTER)/final/macoma_ixe.gds: $(CLUSTER)/final/macoma_ixe.odb $(PARTITION_VIE
 # ----------------------------------------------------------------------------
 # ECO round on the final database
 # ----------------------------------------------------------------------------
-# ECO_PARASITICS may name the parasitics folder of a sign-off run on the
-# final layout (SS.spef and FF.spef), else the round extracts its own.
+# CLUSTER_ECO_PARASITICS may name the parasitics folder of a sign-off run on
+# the final layout (SS.spef and FF.spef), else the round extracts its own.
 $(CLUSTER)/eco/key: $(CLUSTER)/final/macoma_ixe.odb FORCE
 	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) \
-	    $(wildcard $(addprefix $(ECO_PARASITICS)/,SS.spef FF.spef)))
+	    $(wildcard $(addprefix $(CLUSTER_ECO_PARASITICS)/,SS.spef FF.spef)))
 
 $(CLUSTER)/eco/macoma_ixe.odb: $(CLUSTER)/eco/key
 	@echo "ECO round of macoma_ixe"
-	@time $(CLUSTER_RUN) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) \
+	@time $(CLUSTER_RUN) $(if $(CLUSTER_ECO_PARASITICS),ECO_PARASITICS=$(CLUSTER_ECO_PARASITICS)) \
 	    $(call layout,flow/macoma_ixe/eco.tcl,$(@D)/eco.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
 	@grep "^eco:" $(@D)/eco.log
 	@cat $(@D)/report.txt
@@ -706,7 +706,7 @@ signoff:
 	$(MAKE) eco handoff || status=1; \
 	$(MAKE) final_top || status=1; \
 	signoff run signoff/macoma_ixe.toml -D stage=final --only parasitics --out $(BUILD)/signoff-extraction/macoma_ixe > /dev/null || status=1; \
-	$(MAKE) gds_top ECO_PARASITICS=$(BUILD)/signoff-extraction/macoma_ixe/parasitics || status=1; \
+	$(MAKE) gds_top CLUSTER_ECO_PARASITICS=$(BUILD)/signoff-extraction/macoma_ixe/parasitics || status=1; \
 	for level in ixe_engine macoma_ixe; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
