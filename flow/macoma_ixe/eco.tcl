@@ -39,9 +39,10 @@ stage_report before $out/before.txt
 # Repairs
 # ----------------------------------------------------------------------------
 # Unchanged cells are held in place and only new and resized ones are
-# legalized, so the routes of untouched nets stay as they are. The round
-# mends only ends that fail, with no margin, because the earlier stages have
-# left theirs.
+# legalized, so the routes of untouched nets stay as they are. Setup is
+# mended with no margin, because the earlier stages have left theirs. Hold
+# keeps 3 ps, because a round with none on sign-off's extraction left 12 bank
+# input ends 0.4 ps short once its own edits were extracted again.
 set block [ord::get_db_block]
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -52,7 +53,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold {*}$hold_repair_options
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
 set changed {}
