@@ -52,6 +52,10 @@ C6   timing-only repair on global routes     route               +28.6 ps   0   
 C7   hold cells in every step                route               +30.7 ps   0           +8.5 ps    266       70     5,737 um2   macoma_ixe_first_layout
 C8   slices pinned above their partitions    global route        -429 ps    -113 ns     \-         failed    \-     \-          macoma_ixe_first_layout
 C9   hold cells for hold repair alone        route               +51.3 ps   0           +10.1 ps   673       72     5,652 um2   macoma_ixe_first_layout
+C10  hold repair pads only misses            route               +21.7 ps   0           \-         \-        64     \-          macoma_ixe_closing
+C11  delay cells as bank port buffers        global route        +8.5 ps    0           \-         \-        \-     \-          macoma_ixe_closing
+C12  new partition views, slices placed      sign-off, FAIL      +26.6 ps   0           -7.5 ps    1,796     0      5,521 um2   macoma_ixe_signoff
+C13  ECO round, 3 ps hold margin             sign-off, slack     +26.6 ps   0           +2.5 ps    \-        0      5,523 um2   macoma_ixe_signoff
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 2. RTL Freeze
