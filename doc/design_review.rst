@@ -132,7 +132,9 @@ The findings of the plan review are listed below.
      - None. The share stays, and the grid is strengthened if the drop
        exceeds it.
      - the cluster's IR run with each bump modelled as several feed points
-       under its pad. Not yet run.
+       under its pad. It reads 2.58% on VDD and 3.28% on VSS, so the case
+       holds and the grid is to be strengthened (run record macoma_ixe
+       Sign-off Runs, section 4).
 
 3. Second Review
 ================
