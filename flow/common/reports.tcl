@@ -95,3 +95,24 @@ proc worst_path_table {count file} {
     }
     close $report
 }
+
+# Written before extraction, which drops the router's patches.
+proc write_stage_results {out design removed_cells} {
+    write_db $out/$design.odb
+    write_def $out/$design.def
+    write_verilog -remove_cells $removed_cells $out/$design.v
+}
+
+# ASAP7 has one set of extraction rules, so every corner reads the same file.
+proc extract_and_report {out design rules corners} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $out/$design.spef
+    read_spef $out/$design.spef
+    foreach corner $corners {
+        report_checks -corner $corner -path_delay max -format full_clock_expanded \
+            -fields {fanout cap slew} -digits 1 > $out/setup_$corner.txt
+        report_checks -corner $corner -path_delay min -format full_clock_expanded \
+            -fields {fanout cap slew} -digits 1 > $out/hold_$corner.txt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
+}

@@ -87,23 +87,11 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-# Written before extraction, which drops the router's patches.
 flow_hook final_checks
-write_db $out/$design.odb
-write_def $out/$design.def
-write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $out/$design.v
+write_stage_results $out $design [list $tap_cell {*}$filler_cells]
 
 # ----------------------------------------------------------------------------
 # Parasitics and reports
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
-foreach corner $corners {
-    report_checks -corner $corner -path_delay max -format full_clock_expanded \
-        -fields {fanout cap slew} -digits 1 > $out/setup_$corner.txt
-    report_checks -corner $corner -path_delay min -format full_clock_expanded \
-        -fields {fanout cap slew} -digits 1 > $out/hold_$corner.txt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules.txt
+extract_and_report $out $design $platform/rcx_patterns.rules $corners
 stage_report eco $out/report.txt
