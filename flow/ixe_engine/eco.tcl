@@ -36,10 +36,7 @@ stage_report before $out/before.txt
 # Cells are held in place and only new and resized ones are legalized, so
 # the routes of untouched nets stay as they are.
 set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [eco_cell_snapshot $block]
 
 # The round mends only what fails. With the margins of the earlier stages it
 # would pad a thousand hold ends that already meet.
@@ -49,34 +46,8 @@ repair_design
 repair_timing -setup
 repair_timing -hold
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# Nets on a new, resized or moved cell lose their wires and are routed anew.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
-puts "eco: [llength $changed] new or changed cells, $rerouted nets to route again"
+lassign [eco_legalize_and_unwire $block $cells_before] changed_count rerouted
+puts "eco: $changed_count new or changed cells, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # ----------------------------------------------------------------------------

@@ -13,6 +13,7 @@ source [file join $common_dir hooks.tcl]
 source [file join $common_dir scan.tcl]
 source [file join $common_dir reports.tcl]
 source [file join $common_dir macros.tcl]
+source [file join $common_dir eco.tcl]
 
 # ----------------------------------------------------------------------------
 # Libraries by corner

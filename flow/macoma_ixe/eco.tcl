@@ -44,10 +44,7 @@ stage_report before $out/before.txt
 # keeps 3 ps, because a round with none on sign-off's extraction left 12 bank
 # input ends 0.4 ps short once its own edits were extracted again.
 set block [ord::get_db_block]
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set cells_before [eco_cell_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
@@ -56,34 +53,8 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        $inst setPlacementStatus LOCKED
-    } else {
-        lappend changed $inst
-    }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-
-# Nets on a new, resized or moved cell lose their wires and are routed anew.
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
-puts "eco: [llength $changed] new or changed cells, $rerouted nets to route again"
+lassign [eco_legalize_and_unwire $block $cells_before] changed_count rerouted
+puts "eco: $changed_count new or changed cells, $rerouted nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
