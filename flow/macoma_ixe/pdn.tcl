@@ -8,23 +8,48 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Strap phase
+# ----------------------------------------------------------------------------
+# Sign-off draws each partition's current at the middle of every M6 supply
+# pin, so the M7 straps of both nets stand next to each partition's centre
+# line. VDD lies 0.69 um west of it and VSS 0.21 um east, which balances the
+# two rails' drops. The partition pitch is a whole number of M7 pitches, so
+# one phase serves all partitions.
+set block      [ord::get_db_block]
+set unit       [$block getDbUnitsPerMicron]
+set core_x0    [expr {double([[$block getCoreArea] xMin]) / $unit}]
+set placed     {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend placed [list [lindex [$inst getOrigin] 0] $inst] }
+}
+set first      [lindex [lsort -integer -index 0 $placed] 0 1]
+set first_x0   [expr {double([lindex [$first getOrigin] 0]) / $unit}]
+set centre_x   [expr {$first_x0 + double([[$first getMaster] getWidth]) / $unit / 2}]
+set vdd_offset 0.69
+
+set m7_width          0.544
+set m7_spacing        0.356
+set m7_pitch          10.8
+set m7_partition_pitch 1.8
+set m7_target         [expr {$centre_x - $vdd_offset}]
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Rails exist only in the two strips. M7 straps run over the whole die and
-# take the partitions' M6 pins and the strips' rails, and M8 and M9 form the
-# mesh under the bumps.
+# Rails exist only in the two strips. The strips and channels keep M7 straps
+# at 10.8 um for their signals, and M8 and M9 form the mesh under the bumps.
+# The deck wants 1.0 um between long M8 or M9 straps, and 2.0 um is their
+# widest, so the mesh is as dense as the rules allow.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-set m7_width    0.544
-set m7_spacing  0.352
-set m7_pitch    10.8
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+set m7_offset [expr {fmod($m7_target - $core_x0, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
-set mesh_width    1.6
-set mesh_spacing  1.6
-set mesh_pitch    6.4
+set mesh_width    2.0
+set mesh_spacing  1.0
+set mesh_pitch    6.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.0
 
@@ -38,8 +63,42 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# The partitions' supply pins are their M6 straps, outside the free bands.
+# Over the partitions M7 carries no signal, so its straps stand at 1.8 um,
+# in phase with the core straps, which they continue. A macro grid counts
+# its pattern from half a pitch inside the instance.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo $partition_halo
+set m7_partition_offset [expr {fmod($m7_target - $first_x0 - $m7_partition_pitch / 2 + 10 * $m7_partition_pitch, $m7_partition_pitch)}]
+add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing \
+    -pitch $m7_partition_pitch -offset $m7_partition_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Phase check
+# ----------------------------------------------------------------------------
+# Every partition must have its VDD and VSS straps at the offsets above.
+foreach net {VDD VSS} {
+    set straps($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            lappend straps($net) [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        }
+    }
+}
+foreach entry $placed {
+    set inst   [lindex $entry 1]
+    set centre [expr {[lindex $entry 0] + [[$inst getMaster] getWidth] / 2}]
+    set middle [expr {[lindex [$inst getOrigin] 1] + [[$inst getMaster] getHeight] / 2}]
+    set vdd_x  [expr {$centre - round($vdd_offset * $unit)}]
+    foreach net {VDD VSS} want [list $vdd_x [expr {$vdd_x + round(($m7_width + $m7_spacing) * $unit)}]] {
+        set found 0
+        foreach strap $straps($net) {
+            lassign $strap x y0 y1
+            if {abs($x - $want) <= 1 && $y0 < $middle && $y1 > $middle} { set found 1; break }
+        }
+        if {!$found} { error "pdn: no $net M7 strap at [format %.3f [expr {double($want) / $unit}]] over [$inst getName]" }
+    }
+}
