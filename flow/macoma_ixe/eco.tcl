@@ -39,8 +39,9 @@ stage_report before $out/before.txt
 # Repairs
 # ----------------------------------------------------------------------------
 # Unchanged cells are held in place and only new and resized ones are
-# legalized, so the routes of untouched nets stay as they are. Setup is
-# mended with no margin, because the earlier stages have left theirs. Hold
+# legalized, so the routes of untouched nets stay as they are. Setup keeps
+# 8 ps, because sign-off's extraction of the layout with the dense partition
+# grid read 13 ps less than the router's on the command port paths. Hold
 # keeps 3 ps, because a round with none on sign-off's extraction left 12 bank
 # input ends 0.4 ps short once its own edits were extracted again.
 set block [ord::get_db_block]
@@ -48,7 +49,7 @@ set cells_before [eco_cell_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
