@@ -67,5 +67,10 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result_top = result.create_cell(top.name)
 result_top.copy_tree(top)
-result.write(arguments.out)
+
+# No timestamps, so that the same layout gives the same file and the stages
+# behind it are not redone
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(arguments.out, options)
 print(f"gds: {arguments.out}, {len(list(result_top.each_child_cell()))} cells under {top.name}")
