@@ -147,7 +147,9 @@ The cluster is fed on M8 and M9 from bumps on a 50 um pitch, with the two
 supply nets (VDD and VSS) alternating in a checkerboard. Each bump lands on
 the M9 straps under its pad, and stacked vias take the supply down to the
 partitions' supply pins. These are M6 straps placed outside the three routing
-bands kept free over each partition.
+bands kept free over each partition. The cluster lands on them with its own
+M7 straps at a 1.8 um pitch over each partition, so a partition's abstract
+must keep M7 free of obstructions.
 
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full

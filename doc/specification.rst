@@ -483,6 +483,24 @@ bumps are 71 um apart and no point inside the bump field is more than 50 um
 from a bump of each rail. Sign-off's feed points model each bump as several
 points on the M9 straps under its pad.
 
+Sign-off draws each partition's current at the middle of every M6 supply
+pin, so the cluster grid is densest along the partitions' centre lines. The
+cluster grid is listed below.
+
+=========  ===========  ==========  ==============================================
+Layer      Width        Pitch       Placement
+=========  ===========  ==========  ==============================================
+M1, M2     0.018 um     row         rails in the two strips
+M7         0.544 um     10.8 um     strips and channels, stacked vias to M2
+M7         0.544 um     1.8 um      over each partition, VDD 0.69 um west and VSS
+                                    0.21 um east of its centre line
+M8, M9     2.0 um       6.0 um      whole die, 1.0 um apart (the deck's spacing
+                                    for long straps)
+=========  ===========  ==========  ==============================================
+
+The partition pitch of 226.8 um is 126 times 1.8 um, so one phase of the M7
+straps serves every partition.
+
 7.4 IR drop
 -----------
 
