@@ -415,13 +415,13 @@ POWER_RUNS := workload partial idle
 POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv
 
 # The netlist of each level's latest finished stage, whose netlist and layout
-# both exist, with the parasitics of its final layout or else estimated from
-# the layout of the same stage
-power_stage = $(firstword $(foreach stage,final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
+# both exist, with the parasitics of its routed layout (the ECO stage's, or
+# else the final stage's) or else estimated from the layout of the same stage
+power_stage = $(firstword $(foreach stage,eco final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
 ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
 CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
-ENGINE_SPEF    := $(wildcard $(ENGINE)/final/ixe_engine.spef)
-CLUSTER_SPEF   := $(wildcard $(CLUSTER)/final/macoma_ixe.spef)
+ENGINE_SPEF    := $(firstword $(wildcard $(ENGINE)/eco/ixe_engine.spef $(ENGINE)/final/ixe_engine.spef))
+CLUSTER_SPEF   := $(firstword $(wildcard $(CLUSTER)/eco/macoma_ixe.spef $(CLUSTER)/final/macoma_ixe.spef))
 ENGINE_LAYOUT  := $(wildcard $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
 CLUSTER_LAYOUT := $(wildcard $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
 
@@ -455,8 +455,8 @@ $(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.
 	  echo "cluster netlist     $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
 	  echo "partition wires     $(call power_wires_source,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))"; \
 	  echo "cluster wires       $(call power_wires_source,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))"; } > $(@D)/sources.txt
-	$(if $(filter final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
-	$(if $(filter final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
 	@cat $(@D)/sources.txt
 	echo "$(@D)/macoma_ixe.v $(@D)/ixe_engine.v $(POWER_BENCH) -v $(@D)/cells.v" > $@
 
@@ -519,17 +519,18 @@ PARTITIONS     := u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_
 SLVT_LIMIT     := 32
 START_TARGET   := 53
 
-# The checks judge the final layout of each level. CHECK_STAGE=place runs
-# them on the engine's placed database and the cluster's latest netlist, with
-# parasitics estimated from the placement, as a preview that binds nothing.
+# The checks judge the signed-off layout of each level, the ECO stage's.
+# CHECK_STAGE=place runs them on the engine's placed database and the
+# cluster's latest netlist, with parasitics estimated from the placement, as
+# a preview that binds nothing.
 CHECK_STAGE    ?= final
 ifeq ($(CHECK_STAGE),final)
-CHECK_ENGINE_NETLIST  := $(ENGINE)/final/ixe_engine.v
-CHECK_ENGINE_DEF      := $(ENGINE)/final/ixe_engine.def
-CHECK_ENGINE_SPEF     := $(ENGINE)/final/ixe_engine.spef
-CHECK_CLUSTER_NETLIST := $(CLUSTER)/final/macoma_ixe.v
-CHECK_CLUSTER_DEF     := $(CLUSTER)/final/macoma_ixe.def
-CHECK_CLUSTER_SPEF    := $(CLUSTER)/final/macoma_ixe.spef
+CHECK_ENGINE_NETLIST  := $(ENGINE)/eco/ixe_engine.v
+CHECK_ENGINE_DEF      := $(ENGINE)/eco/ixe_engine.def
+CHECK_ENGINE_SPEF     := $(ENGINE)/eco/ixe_engine.spef
+CHECK_CLUSTER_NETLIST := $(CLUSTER)/eco/macoma_ixe.v
+CHECK_CLUSTER_DEF     := $(CLUSTER)/eco/macoma_ixe.def
+CHECK_CLUSTER_SPEF    := $(CLUSTER)/eco/macoma_ixe.spef
 else
 CHECK_ENGINE_NETLIST  := $(ENGINE)/place/ixe_engine.v
 CHECK_ENGINE_DEF      := $(ENGINE)/place/ixe_engine.def
