@@ -132,9 +132,11 @@ The findings of the plan review are listed below.
      - None. The share stays, and the grid is strengthened if the drop
        exceeds it.
      - the cluster's IR run with each bump modelled as several feed points
-       under its pad. It reads 2.58% on VDD and 3.28% on VSS, so the case
-       holds and the grid is to be strengthened (run record macoma_ixe
-       Sign-off Runs, section 4).
+       under its pad. It read 2.58% on VDD and 3.28% on VSS, so the case
+       held (run record macoma_ixe Sign-off Runs, section 4). The
+       grid over the partitions was strengthened, and the drop now reads
+       1.53% on VDD and 1.52% on VSS (run C14, run record macoma_ixe
+       Power Grid, section 5).
 
 3. Second Review
 ================

@@ -56,6 +56,7 @@ C10  hold repair pads only misses            route               +21.7 ps   0   
 C11  delay cells as bank port buffers        global route        +8.5 ps    0           \-         \-        \-     \-          macoma_ixe_closing
 C12  new partition views, slices placed      sign-off, FAIL      +26.6 ps   0           -7.5 ps    1,796     0      5,521 um2   macoma_ixe_signoff
 C13  ECO round, 3 ps hold margin             sign-off, slack     +26.6 ps   0           +2.5 ps    \-        0      5,523 um2   macoma_ixe_signoff
+C14  dense M7 over partitions, 2 um mesh     sign-off, FAIL      +5.9 ps    0           +6.0 ps    2,393     0      6,574 um2   macoma_ixe_grid
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 2. RTL Freeze
