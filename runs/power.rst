@@ -121,3 +121,25 @@ checks, because the model still counted blocks of eight after the compare
 width was set to 4. They passed once the model followed the design, and the
 figures above come from passing runs. The sign-off command's own power check
 was not run, and its figure is not compared here.
+
+6. Run on the Signed-off Layouts
+================================
+
+``make power`` was run again on the ECO stages of run C14 (cluster) and of
+the partition's signed-off layout, with the netlists and the router's own
+extraction of both levels, so the first estimate of section 5 does not
+apply to it. The figures are listed below, in mW.
+
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+Run         Window (ns)          Cycles  Internal  Switching  Leakage  Cells   SRAMs   Total
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+workload    400.4 to 9,930.7     8,104   35.366    30.270     2.423    68.059  59.097  127.156
+partial     400.4 to 9,928.4     8,102   7.330     6.177      2.784    16.291  7.407   23.698
+idle        117.0 to 9,689.7     8,140   3.255     2.764      2.904    8.922   0.000   8.922
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+
+The idle run reads 7.02% of full load and the partial run 18.64%, both
+within their limits (15% and 30%). The SRAMs were enabled in 159,641 of
+324,160 macro-cycles of the workload window. Their Liberty power over the
+same window, which the requirement leaves out, would have been 97.5 mW.
+
