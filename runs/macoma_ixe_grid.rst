@@ -124,7 +124,9 @@ The drop items themselves passed, as listed below.
     pass drop/VSS: 1.5251 % (at most 1.6), 9.61 mV at u_engine0 (110.214, 59.636)
 
 The IR check failed only on the pending row written for run C12, which no
-longer covered a miss, and the row was removed. The mutant check stays
+longer covered a miss, and the row was removed. An IR run alone on the same
+layout then passed both items with the same figures
+(``PASS  ir  2 of 2 items passed, 1605 s``). The mutant check stays
 open under its own pending row (25 of 30, 26 needed). The run was made with
 ``--record``, which wrote the cluster's figures to ``runs/signoff.csv``, so
 its record check was not applicable in this run.
@@ -147,6 +149,15 @@ Power (sign-off)                 284.06 mW, of which 279.13 mW partitions
 
 6. Failures and Gaps
 ====================
+
+The cluster is not signed off, because its mutant draw catches 25 of 30
+where 26 are needed (``signoff/pending``). ``make signoff`` was not run as
+one command for this layout. Its steps were run by hand in its order (the
+partition's stages and hand-off, the cluster's final stage, sign-off's
+extraction, the ECO round and GDS, both whole sign-off runs, the project's
+checks and the power runs), with ``--record`` added to the cluster's run.
+A rebuild of both levels from the same commit in a separate folder at
+another thread count gave byte-identical DEF, netlists, SPEF and GDS.
 
 Sign-off takes each partition's power from the partition's own run
 (34.89 mW), in which every SRAM counts 3 mW in every cycle on top of its
