@@ -81,7 +81,10 @@ The cluster grid that the flow now builds is described below.
   times 1.8 um, so one phase serves all eight. M7 carries no signal over
   the partitions.
 - M8 and M9 straps are 2.0 um wide at 1.0 um spacing (6.0 um pitch).
-- The floorplan stops if a partition's straps are out of phase.
+- The floorplan stops if a partition's straps are out of phase. The check
+  was seen to fail once, on a copy of the grid script whose macro-grid
+  offset had lost its half-pitch term (``pdn: no VDD M7 strap at 109.524
+  over u_engine0``).
 
 The grid changed the routed layout more than expected. Repair on global
 routes inserted 14,395 buffers (the router's message says 7.2% more area
