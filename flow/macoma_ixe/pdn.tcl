@@ -14,24 +14,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pin, so the M7 straps of both nets stand next to each partition's centre
 # line. VDD lies 0.69 um west of it and VSS 0.21 um east, which balances the
 # two rails' drops. The partition pitch is a whole number of M7 pitches, so
-# one phase serves all partitions.
-set block      [ord::get_db_block]
-set unit       [$block getDbUnitsPerMicron]
-set core_x0    [expr {double([[$block getCoreArea] xMin]) / $unit}]
-set placed     {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend placed [list [lindex [$inst getOrigin] 0] $inst] }
-}
-set first      [lindex [lsort -integer -index 0 $placed] 0 1]
-set first_x0   [expr {double([lindex [$first getOrigin] 0]) / $unit}]
-set centre_x   [expr {$first_x0 + double([[$first getMaster] getWidth]) / $unit / 2}]
+# one phase serves all partitions. The floorplan lists the partitions from
+# the west, and a spacing of 0.356 um makes a VDD and VSS pair fill 1.8 um.
 set vdd_offset 0.69
 
-set m7_width          0.544
-set m7_spacing        0.356
-set m7_pitch          10.8
+set m7_width           0.544
+set m7_spacing         0.356
+set m7_pitch           10.8
 set m7_partition_pitch 1.8
-set m7_target         [expr {$centre_x - $vdd_offset}]
+set first_x0           [expr {double([lindex [[lindex $engines 0] getOrigin] 0]) / $unit}]
+set m7_target          [expr {$first_x0 + $partition_width / 2 - $vdd_offset}]
+
+set turns [expr {$partition_pitch / $m7_partition_pitch}]
+if {abs($turns - round($turns)) > 1e-6} {
+    error "pdn: the partition pitch $partition_pitch is not a whole number of M7 pitches"
+}
+proc strap_phase {distance pitch} { expr {$distance - $pitch * floor($distance / $pitch)} }
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -44,7 +42,8 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-set m7_offset [expr {fmod($m7_target - $core_x0, $m7_pitch)}]
+set core_x0   [expr {double([[$block getCoreArea] xMin]) / $unit}]
+set m7_offset [strap_phase [expr {$m7_target - $core_x0}] $m7_pitch]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 
 set mesh_width    2.0
@@ -67,7 +66,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # in phase with the core straps, which they continue. A macro grid counts
 # its pattern from half a pitch inside the instance.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo $partition_halo
-set m7_partition_offset [expr {fmod($m7_target - $first_x0 - $m7_partition_pitch / 2 + 10 * $m7_partition_pitch, $m7_partition_pitch)}]
+set m7_partition_offset [strap_phase [expr {$m7_target - $first_x0 - $m7_partition_pitch / 2}] $m7_partition_pitch]
 add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch $m7_partition_pitch -offset $m7_partition_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -88,9 +87,8 @@ foreach net {VDD VSS} {
         }
     }
 }
-foreach entry $placed {
-    set inst   [lindex $entry 1]
-    set centre [expr {[lindex $entry 0] + [[$inst getMaster] getWidth] / 2}]
+foreach inst $engines {
+    set centre [expr {[lindex [$inst getOrigin] 0] + [[$inst getMaster] getWidth] / 2}]
     set middle [expr {[lindex [$inst getOrigin] 1] + [[$inst getMaster] getHeight] / 2}]
     set vdd_x  [expr {$centre - round($vdd_offset * $unit)}]
     foreach net {VDD VSS} want [list $vdd_x [expr {$vdd_x + round(($m7_width + $m7_spacing) * $unit)}]] {
