@@ -30,7 +30,15 @@ ir_drop_pct = 0.8
 top_layer        = "M6"
 top_supply_layer = "M6"
 
-# Power and IR at the target corner, each SRAM at 3 mW while enabled
+# Power and IR at the target corner. Each SRAM adds 3 mW in every cycle on top
+# of its model's own power: sign-off has no figure weighted by the enable, so
+# this bounds the requirement's 3 mW while enabled from above.
 [power]
 corner   = "SS"
 macro_mw = { fakeram7_64x256 = 3.0 }
+
+# Outline at RTL freeze: the 2:1 rectangle at 53% starting utilization
+# (cells after synthesis and the five SRAMs over the core), 218.70 x 109.35 um
+[[goal]]
+figure = "die_area_um2"
+max    = 24000

@@ -64,3 +64,9 @@ corner = "SS"
 [[goal]]
 figure = "bench_compares_per_kcycle"
 min    = 900
+
+# Outline at RTL freeze: eight partitions in a row, channels of at most 10 um,
+# the south port-buffer strip and the north strip, 1,808.03 x 147.42 um
+[[goal]]
+figure = "die_area_um2"
+max    = 270000
