@@ -122,12 +122,20 @@ CELL_GDS   := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flav
 stream = $(PYTHON_EXE) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
     $(addprefix --lef ,$(CELL_LEF)) $(addprefix --cells ,$(CELL_GDS)) --out $(2)
 
+# The parasitics that later steps read are extracted from the DEF by the open
+# extractor with sign-off's rules and via values. The router's own extraction
+# reads about 10% more wire capacitance and is kept for the stage reports.
+# $(call extract,def,spef,partition abstract,log)
+extract = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS="$(3)" \
+    openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(4) 2>&1 || { tail -5 $(4); exit 1; }
+
 $(ENGINE)/final/key: $(ENGINE)/route/ixe_engine.odb FORCE
-	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/final.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/final.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(ENGINE)/final/ixe_engine.odb: $(ENGINE)/final/key
 	@echo "filler cells and final database of ixe_engine"
 	@time BUILD_DIR=$(ENGINE) $(call layout,flow/ixe_engine/final.tcl,$(@D)/final.log) || { tail -5 $(@D)/final.log; exit 1; }
+	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
 	@cat $(@D)/report.txt
 
 $(ENGINE)/final/ixe_engine.gds: $(ENGINE)/final/ixe_engine.odb flow/gds.py
@@ -137,18 +145,15 @@ $(ENGINE)/final/ixe_engine.gds: $(ENGINE)/final/ixe_engine.odb flow/gds.py
 # ----------------------------------------------------------------------------
 # ECO round on the routed database
 # ----------------------------------------------------------------------------
-# ECO_PARASITICS may name the parasitics folder of a sign-off run on the
-# final layout (SS.spef and FF.spef), else the round extracts its own.
-ECO_PARASITICS ?=
-
+# The round times the final layout by its extracted parasitics.
 $(ENGINE)/eco/key: $(ENGINE)/final/ixe_engine.odb FORCE
-	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) \
-	    $(wildcard $(addprefix $(ECO_PARASITICS)/,SS.spef FF.spef)))
+	$(call content_key,$< $(<D)/ixe_engine.spef $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(ENGINE)/eco/ixe_engine.odb: $(ENGINE)/eco/key
 	@echo "ECO round of ixe_engine"
-	@time BUILD_DIR=$(ENGINE) $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)) \
+	@time BUILD_DIR=$(ENGINE) ECO_SPEF=$(ENGINE)/final/ixe_engine.spef \
 	    $(call layout,flow/ixe_engine/eco.tcl,$(@D)/eco.log) || { tail -5 $(@D)/eco.log; exit 1; }
+	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
 	@grep "^eco:" $(@D)/eco.log
 	@cat $(@D)/report.txt
 
@@ -342,11 +347,12 @@ stream_top = $(PYTHON_EXE) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout
     $(addprefix --cells ,$(PARTITION_VIEWS)/ixe_engine.gds $(CELL_GDS)) --out $(2)
 
 $(CLUSTER)/final/key: $(CLUSTER)/route/macoma_ixe.odb FORCE
-	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/final.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/final.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(CLUSTER)/final/macoma_ixe.odb: $(CLUSTER)/final/key
 	@echo "filler cells and final database of macoma_ixe"
 	@time $(CLUSTER_RUN) $(call layout,flow/macoma_ixe/final.tcl,$(@D)/final.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/final.log; exit 1; }
+	@$(call extract,$(@D)/macoma_ixe.def,$(@D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine.lef,$(@D)/extract.log)
 	@cat $(@D)/report.txt
 
 $(CLUSTER)/final/macoma_ixe.gds: $(CLUSTER)/final/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
@@ -356,16 +362,15 @@ $(CLUSTER)/final/macoma_ixe.gds: $(CLUSTER)/final/macoma_ixe.odb $(PARTITION_VIE
 # ----------------------------------------------------------------------------
 # ECO round on the final database
 # ----------------------------------------------------------------------------
-# CLUSTER_ECO_PARASITICS may name the parasitics folder of a sign-off run on
-# the final layout (SS.spef and FF.spef), else the round extracts its own.
+# The round times the final layout by its extracted parasitics.
 $(CLUSTER)/eco/key: $(CLUSTER)/final/macoma_ixe.odb FORCE
-	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl) \
-	    $(wildcard $(addprefix $(CLUSTER_ECO_PARASITICS)/,SS.spef FF.spef)))
+	$(call content_key,$< $(<D)/macoma_ixe.spef $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(CLUSTER)/eco/macoma_ixe.odb: $(CLUSTER)/eco/key
 	@echo "ECO round of macoma_ixe"
-	@time $(CLUSTER_RUN) $(if $(CLUSTER_ECO_PARASITICS),ECO_PARASITICS=$(CLUSTER_ECO_PARASITICS)) \
+	@time $(CLUSTER_RUN) ECO_SPEF=$(CLUSTER)/final/macoma_ixe.spef \
 	    $(call layout,flow/macoma_ixe/eco.tcl,$(@D)/eco.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
+	@$(call extract,$(@D)/macoma_ixe.def,$(@D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine.lef,$(@D)/extract.log)
 	@grep "^eco:" $(@D)/eco.log
 	@cat $(@D)/report.txt
 
@@ -694,22 +699,19 @@ utilization:
 # Sign-off of every level
 # ============================================================================
 # Each level is built to its GDS and judged whole, the partition first, since
-# the cluster's levels check needs its verdict on the same GDS. The cluster's
-# ECO round reads sign-off's own extraction of the final layout, because the
-# port budgets count from the register that sign-off picks on it. Every step
-# runs even after a failure, and the target fails unless each sign-off run
-# ends in SIGNOFF PASS and every project check passes.
+# the cluster's levels check needs its verdict on the same GDS. Each run is
+# recorded in the run table's figures. Every step runs even after a failure,
+# and the target fails unless each sign-off run ends in SIGNOFF PASS and every
+# project check passes.
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) eco handoff || status=1; \
-	$(MAKE) final_top || status=1; \
-	signoff run signoff/macoma_ixe.toml -D stage=final --only parasitics --out $(BUILD)/signoff-extraction/macoma_ixe > /dev/null || status=1; \
-	$(MAKE) gds_top CLUSTER_ECO_PARASITICS=$(BUILD)/signoff-extraction/macoma_ixe/parasitics || status=1; \
+	$(MAKE) gds_top || status=1; \
 	for level in ixe_engine macoma_ixe; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) project_checks || status=1; \

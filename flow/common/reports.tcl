@@ -103,11 +103,14 @@ proc write_stage_results {out design removed_cells} {
     write_verilog -remove_cells $removed_cells $out/$design.v
 }
 
-# ASAP7 has one set of extraction rules, so every corner reads the same file.
+# The stage's own reports read the router's extraction. The parasitics that
+# the views, the ECO round and the checks read are extracted from the DEF
+# afterwards, as sign-off extracts them. ASAP7 has one set of extraction
+# rules, so every corner reads the same file.
 proc extract_and_report {out design rules corners} {
     extract_parasitics -ext_model_file $rules
-    write_spef $out/$design.spef
-    read_spef $out/$design.spef
+    write_spef $out/$design.router.spef
+    read_spef $out/$design.router.spef
     foreach corner $corners {
         report_checks -corner $corner -path_delay max -format full_clock_expanded \
             -fields {fanout cap slew} -digits 1 > $out/setup_$corner.txt

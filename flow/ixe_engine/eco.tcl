@@ -18,15 +18,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 unset_case_analysis [get_ports scan_en]
 
-# Sign-off's own extraction, one file a corner, when a sign-off run gives it.
-# Without one the round times the layout by its own extraction.
-if {[info exists ::env(ECO_PARASITICS)]} {
-    foreach corner $corners { read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef }
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/before.spef
-    read_spef $out/before.spef
-}
+# The final layout's parasitics, extracted as sign-off extracts them
+foreach corner $corners { read_spef -corner $corner $::env(ECO_SPEF) }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules_before.txt
 stage_report before $out/before.txt
 

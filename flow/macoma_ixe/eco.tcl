@@ -15,15 +15,8 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
-# Sign-off's own extraction (SS.spef and FF.spef) when a sign-off run gives
-# it, else the round's own.
-if {[info exists ::env(ECO_PARASITICS)]} {
-    foreach {corner file} {slow SS fast FF} { read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef }
-} else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/before.spef
-    read_spef $out/before.spef
-}
+# The final layout's parasitics, extracted as sign-off extracts them
+foreach corner {slow fast} { read_spef -corner $corner $::env(ECO_SPEF) }
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which is picked when the constraints are read. They are read on the
