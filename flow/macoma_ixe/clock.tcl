@@ -33,12 +33,16 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
-# Port budgets count from the mean arrival at the registers.
+# Port budgets count from the register nearest the mean clock arrival,
+# which is picked when the constraints are read, so the wires are estimated
+# first. Picked on a tree without wires, the register was once clocked 78 ps
+# after the mean at FF, and hold repair padded the bank outputs with 5,451
+# hold cells.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -13,6 +13,7 @@ read_db $build/floorplan/$design.odb
 read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers
+dict for {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
 set_dont_use $dont_use
 
 # The layout is timed with scan_en free, so that the shift paths from QN to

@@ -10,30 +10,42 @@ file mkdir $out
 # Design and constraints
 # ----------------------------------------------------------------------------
 read_db $build/clock/$design.odb
-set ::clock_tree_built 1
-read_sdc $sdc_func
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
+
+# The port budgets' register is picked on estimated wires, and again on the
+# global routes (see the clock tree step).
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::sdc_func
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+estimate_parasitics -placement
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # Over the partitions only the M6 bands are open, which the abstract shows.
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+dict for {layer share} $layer_adjustments { set_global_routing_layer_adjustment $layer $share }
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
-# Timing only. A repair of the design rules here found 2 slew violations but
-# put 11,183 buffers on nets into and over the partitions, for the router's
-# own margin against switching neighbours, which sign-off does not time.
+# Timing only, and only on the paths that fail. A repair of the design rules
+# here found 2 slew violations but put 11,183 buffers on nets into and over
+# the partitions, for the router's own margin against switching neighbours,
+# which sign-off does not time. A full setup repair resizes every cell
+# together and then closes a near miss at any price: in run C14 it kept
+# 14,395 buffers (7.2% more area) for 0.06% of the period, most of them to
+# sharpen edges against that same margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+read_constraints
+repair_timing -setup -setup_margin $setup_margin -few_cells -skip_last_gasp
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
