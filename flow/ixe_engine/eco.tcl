@@ -31,13 +31,13 @@ stage_report before $out/before.txt
 set block [ord::get_db_block]
 set cells_before [eco_cell_snapshot $block]
 
-# The round mends only what fails. With the margins of the earlier stages it
-# would pad a thousand hold ends that already meet.
+# The round mends only what fails, and pads hold ends under 12 ps, so that
+# its own edits leave 10 ps once routed and extracted again.
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold
+repair_timing -hold -hold_margin $eco_hold_margin
 
 lassign [eco_legalize_and_unwire $block $cells_before] changed_count rerouted
 puts "eco: $changed_count new or changed cells, $rerouted nets to route again"

@@ -99,6 +99,7 @@ set clock_slew        50
 set clock_skew        30
 set setup_margin      10
 set hold_margin       10
+set eco_hold_margin   12
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -32,11 +32,9 @@ stage_report before $out/before.txt
 # Repairs
 # ----------------------------------------------------------------------------
 # Unchanged cells are held in place and only new and resized ones are
-# legalized, so the routes of untouched nets stay as they are. Setup keeps
-# 8 ps, because sign-off's extraction of the layout with the dense partition
-# grid read 13 ps less than the router's on the command port paths. Hold
-# keeps 3 ps, because a round with none on sign-off's extraction left 12 bank
-# input ends 0.4 ps short once its own edits were extracted again.
+# legalized, so the routes of untouched nets stay as they are. The round
+# keeps 12 ps of setup and hold on the final layout's extraction, so that
+# its own edits, once routed and extracted again, leave 10 ps.
 set block [ord::get_db_block]
 set cells_before [eco_cell_snapshot $block]
 

@@ -94,8 +94,8 @@ set clock_slew        50
 set clock_skew        30
 set setup_margin      10
 set hold_margin       10
-set eco_hold_margin   3
-set eco_setup_margin  8
+set eco_hold_margin   12
+set eco_setup_margin  12
 
 # Hold repair mends the ends under the margin and pads no other. A hook may
 # give the router's own options for that.
