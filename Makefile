@@ -404,6 +404,41 @@ runs/macoma_ixe_route.png: $(CLUSTER)/route/macoma_ixe.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CLUSTER)/route/macoma_ixe.def PICTURE_LEFS=$(CLUSTER_PARTITION)/ixe_engine.lef PICTURE_RESOLUTION=1.2 PICTURE=$@ \
 	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(CLUSTER)/route/picture.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Layout studies: cells by kind, congestion by region, extraction agreement
+# ----------------------------------------------------------------------------
+.PHONY: cell_census congestion_map parasitics_agreement
+
+# Cells of the cluster top at each stage, by the step that added them
+cell_census: $(CLUSTER)/eco/macoma_ixe.odb flow/cell_census.py
+	python3 flow/cell_census.py $(addprefix --lef ,$(filter %_1x_220121a.lef,$(CELL_LEF))) --skip ixe_engine --skip 'FILL.*' \
+	    $(foreach stage,place clock route eco,$(stage)=$(CLUSTER)/$(stage)/macoma_ixe.def) | tee $(CLUSTER)/eco/cell_census.txt
+
+# Global-route overflow by region, before and after the repair on global
+# routes, and the picture of the first
+congestion_map: runs/macoma_ixe_congestion.png
+
+runs/macoma_ixe_congestion.png: $(CLUSTER)/route/macoma_ixe.odb flow/congestion_map.py
+	python3 flow/congestion_map.py --def $(CLUSTER)/route/macoma_ixe.def --lef $(CLUSTER_PARTITION)/ixe_engine.lef \
+	    --png $@ $(CLUSTER)/route/congestion.rpt | tee $(CLUSTER)/route/congestion_regions.txt
+	python3 flow/congestion_map.py --def $(CLUSTER)/route/macoma_ixe.def --lef $(CLUSTER_PARTITION)/ixe_engine.lef \
+	    $(CLUSTER)/route/congestion_repaired.rpt | tee $(CLUSTER)/route/congestion_repaired_regions.txt
+
+# The 100 worst setup and hold ends of each level's ECO layout on the
+# router's extraction and again on the extraction that later steps read
+AGREE_COUNT ?= 100
+
+parasitics_agreement: $(ENGINE)/eco/ixe_engine.odb $(CLUSTER)/eco/macoma_ixe.odb flow/parasitics_agreement.tcl
+	AGREE_LEVEL=ixe_engine AGREE_DB=$(ENGINE)/eco/ixe_engine.odb AGREE_COUNT=$(AGREE_COUNT) \
+	AGREE_FIRST=$(ENGINE)/eco/ixe_engine.router.spef AGREE_SECOND=$(ENGINE)/eco/ixe_engine.spef \
+	AGREE_OUT=$(ENGINE)/eco/agreement.tsv BUILD_DIR=$(ENGINE) \
+	    $(call layout_session,flow/parasitics_agreement.tcl,$(ENGINE)/eco/agreement.log) || { tail -5 $(ENGINE)/eco/agreement.log; exit 1; }
+	AGREE_LEVEL=macoma_ixe AGREE_DB=$(CLUSTER)/eco/macoma_ixe.odb AGREE_COUNT=$(AGREE_COUNT) \
+	AGREE_FIRST=$(CLUSTER)/eco/macoma_ixe.router.spef AGREE_SECOND=$(CLUSTER)/eco/macoma_ixe.spef \
+	AGREE_OUT=$(CLUSTER)/eco/agreement.tsv $(CLUSTER_RUN) \
+	    $(call layout_session,flow/parasitics_agreement.tcl,$(CLUSTER)/eco/agreement.log) || { tail -5 $(CLUSTER)/eco/agreement.log; exit 1; }
+	@grep -h "^agreement" $(ENGINE)/eco/agreement.log $(CLUSTER)/eco/agreement.log
+
 # ============================================================================
 # Continuous integration
 # ============================================================================

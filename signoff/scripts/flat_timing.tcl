@@ -109,6 +109,9 @@ puts $report [format "\nworst setup slack   %8.1f ps\ntotal negative      %8.1f 
 puts $report "\nworst setup endpoints"
 with_output_to_variable endpoints { report_checks -path_delay max -group_path_count 5 -format end }
 puts $report [string trim $endpoints]
+puts $report "\nworst hold endpoints"
+with_output_to_variable endpoints { report_checks -path_delay min -group_path_count 5 -format end }
+puts $report [string trim $endpoints]
 puts $report "\nsetup paths across a partition edge"
 set crossing_setup [crossing_paths max 10 $report]
 puts $report "\nhold paths across a partition edge"
