@@ -157,27 +157,76 @@ $(ENGINE)/eco/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.odb flow/gds.py
 	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the signed-off layout
+# Hand-off views of the signed-off layouts
 # ----------------------------------------------------------------------------
 # Each timing view is written in a session of its own corner. ASAP7 has one
-# set of extraction rules, so the three SPEF files are one extraction.
-HANDOFF := $(ENGINE)/handoff
+# set of extraction rules, so the three SPEF files of a level are one
+# extraction. The SDC of each mode is written by the timer from the layout
+# flow's constraints, with the port budgets as numbers. The cluster's paths
+# are spelled out here because its variables are set further down. Give
+# CLUSTER_ECO_PARASITICS as for gds_top, or the cluster's ECO round is redone
+# on the router's own extraction.
+HANDOFF         := $(ENGINE)/handoff
+CLUSTER_HANDOFF := $(BUILD)/macoma_ixe/handoff
+HANDOFF_MODES   := func shift
+ENGINE_VIEWS    := $(HANDOFF)/ixe_engine.gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ixe_engine.$(mode).sdc)
+CLUSTER_HANDOFF_VIEWS := $(CLUSTER_HANDOFF)/macoma_ixe.gds $(foreach mode,$(HANDOFF_MODES),$(CLUSTER_HANDOFF)/macoma_ixe.$(mode).sdc)
 
-handoff: $(HANDOFF)/ixe_engine.gds
+.PHONY: handoff_engine handoff_cluster
 
-$(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc $(ENGINE_SDC)
+handoff: handoff_engine handoff_cluster
+handoff_engine: $(ENGINE_VIEWS)
+handoff_cluster: $(CLUSTER_HANDOFF_VIEWS)
+
+$(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
 	    CORNERS=$$corner VIEW_STAGE=eco BUILD_DIR=$(ENGINE) \
 	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-	@cp $(<D)/ixe_engine.v $(ENGINE_SDC) $(@D)/
+	@rm -f $(@D)/ixe_engine.common.sdc
+	@cp $(<D)/ixe_engine.v $(@D)/
 	@for corner in ss tt ff; do cp $(<D)/ixe_engine.spef $(@D)/ixe_engine_$$corner.spef; done
 	@cp $< $@
 	@ls $(@D) | grep -v log
 
 # The abstract, timing views and netlist come with the GDS
 $(addprefix $(HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(HANDOFF)/ixe_engine.gds ;
+
+# $(call constraints_view,design,mode,netlist,parasitics,partition timing views)
+constraints_view = VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_NETLIST=$(3) VIEW_SPEF=$(4) VIEW_PARTITION_VIEW=$(5) VIEW_SDC=$@ \
+    $(call layout_session,flow/constraints_view.tcl,$(@D)/constraints_$(2).log) || { tail -3 $(@D)/constraints_$(2).log; exit 1; }
+
+$(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
+	@mkdir -p $(@D)
+	@$(call constraints_view,ixe_engine,$*,$(<D)/ixe_engine.v,$(<D)/ixe_engine.spef,)
+	@tail -1 $(@D)/constraints_$*.log
+
+# ----------------------------------------------------------------------------
+# Cluster views, the partitions' netlist and parasitics beside its own
+# ----------------------------------------------------------------------------
+$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_STAGE=eco $(CLUSTER_RUN) \
+	    $(call layout_session,flow/macoma_ixe/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@tail -1 $(@D)/views_SS.log
+	@cp $(<D)/macoma_ixe.v $(HANDOFF)/ixe_engine.v $(@D)/
+	@for corner in ss tt ff; do \
+	    cp $(<D)/macoma_ixe.spef $(@D)/macoma_ixe_$$corner.spef; \
+	    cp $(HANDOFF)/ixe_engine_$$corner.spef $(@D)/; \
+	done
+	@cp $< $@
+	@ls $(@D) | grep -v log
+
+$(addprefix $(CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
+    $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(CLUSTER_HANDOFF)/macoma_ixe.gds ;
+
+$(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow/constraints_view.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
+	@mkdir -p $(@D)
+	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine)
+	@tail -1 $(@D)/constraints_$*.log
 
 # ----------------------------------------------------------------------------
 # Insertion delay, skew and clock slew by corner

@@ -1,0 +1,166 @@
+# ============================================================================
+# views.tcl : macoma_ixe abstract and timing view of one corner
+# ============================================================================
+
+set design   macoma_ixe
+set platform $::env(PLATFORM_DIR)
+set build    $::env(BUILD_DIR)
+set views    $::env(PARTITION_VIEWS)
+set stage    $::env(VIEW_STAGE)
+set corner   $::env(VIEW_CORNER)
+set out      $build/handoff
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Layout and libraries of the corner
+# ----------------------------------------------------------------------------
+# One corner a session, because with several loaded every view takes the
+# slow clock-to-output. The partitions are timed by their own views.
+read_db $build/$stage/$design.odb
+
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $views/ixe_engine_[string tolower $corner].lib
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+
+read_sdc constraints/macoma_ixe.views.sdc
+read_spef $build/$stage/$design.spef
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+set name ${design}_[string tolower $corner]
+write_timing_model -library_name $name $out/$name.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Written once, from the slow session. M1 to M7 are closed over the whole
+# cluster but for the signal pins, which keep one spacing of M5 free round
+# them, so that the chip can reach each pin from the edge. The supply pins
+# are the M8 and M9 straps, where the bumps land.
+if {$corner eq "SS"} {
+
+    set block    [ord::get_db_block]
+    set unit     [$block getDbUnitsPerMicron]
+    set die      [$block getDieArea]
+    set width    [expr {double([$die xMax] - [$die xMin]) / $unit}]
+    set height   [expr {double([$die yMax] - [$die yMin]) / $unit}]
+    set gap      0.024
+    set closed   {M1 M2 M3 M4 M5 M6 M7}
+    set supply   {M8 M9}
+
+    proc microns {box} {
+        lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            format %.3f [expr {double($value) / $::unit}]
+        }
+    }
+
+    # Signal pins, and the pins of each edge on their layer
+    set pins {}
+    set edge_pins {}
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set rect  [microns $box]
+                lappend shapes [list $layer $rect]
+                lassign $rect x0 y0 x1 y1
+                if {$y0 <= 0} {
+                    dict lappend edge_pins $layer,south $rect
+                } elseif {$y1 >= $height} {
+                    dict lappend edge_pins $layer,north $rect
+                } else {
+                    error "views: [$bterm getName] is not on the north or south edge"
+                }
+            }
+        }
+        if {![llength $shapes]} { error "views: [$bterm getName] has no pin shape" }
+        lappend pins [list [$bterm getName] [$bterm getIoType] $shapes]
+    }
+
+    # Supply straps on M8 and M9
+    set straps {}
+    foreach net {VDD VSS} {
+        set found 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni $supply} continue
+                dict lappend straps $net [list $layer [microns $box]]
+                incr found
+            }
+        }
+        if {!$found} { error "views: $net has no strap on $supply" }
+    }
+
+    # Obstructions: whole layers, on a pin layer less the pin rows
+    set obstructions {}
+    foreach layer $closed {
+        set depth(south) 0
+        set depth(north) 0
+        foreach side {south north} {
+            if {![dict exists $edge_pins $layer,$side]} continue
+            foreach rect [dict get $edge_pins $layer,$side] {
+                lassign $rect x0 y0 x1 y1
+                set depth($side) [expr {max($depth($side), $y1 - $y0 + $gap)}]
+            }
+        }
+        lappend obstructions [list $layer 0 $depth(south) $width [expr {$height - $depth(north)}]]
+        foreach side {south north} {
+            if {$depth($side) == 0} continue
+            set y0 [expr {$side eq "south" ? 0 : $height - $depth($side)}]
+            set y1 [expr {$side eq "south" ? $depth(south) : $height}]
+            set x 0
+            foreach rect [lsort -real -index 0 [dict get $edge_pins $layer,$side]] {
+                lassign $rect px0 py0 px1 py1
+                if {$px0 - $gap > $x} { lappend obstructions [list $layer $x $y0 [expr {$px0 - $gap}] $y1] }
+                set x [expr {$px1 + $gap}]
+            }
+            if {$x < $width} { lappend obstructions [list $layer $x $y0 $width $y1] }
+        }
+    }
+
+    # LEF text
+    set file [open $out/$design.lef w]
+    puts $file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+    puts $file "MACRO $design\n  CLASS BLOCK ;\n  FOREIGN $design 0 0 ;\n  ORIGIN 0 0 ;"
+    puts $file [format "  SIZE %.3f BY %.3f ;" $width $height]
+    foreach pin $pins {
+        lassign $pin name direction shapes
+        puts $file "  PIN $name\n    DIRECTION $direction ;\n    USE SIGNAL ;\n    PORT"
+        foreach shape $shapes {
+            lassign $shape layer rect
+            puts $file "      LAYER $layer ;\n        RECT [join $rect] ;"
+        }
+        puts $file "    END\n  END $name"
+    }
+    foreach {net use} {VDD POWER VSS GROUND} {
+        puts $file "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT"
+        foreach layer $supply {
+            puts $file "      LAYER $layer ;"
+            foreach strap [dict get $straps $net] {
+                if {[lindex $strap 0] eq $layer} { puts $file "        RECT [join [lindex $strap 1]] ;" }
+            }
+        }
+        puts $file "    END\n  END $net"
+    }
+    puts $file "  OBS"
+    foreach layer $closed {
+        puts $file "    LAYER $layer ;"
+        foreach rect $obstructions {
+            if {[lindex $rect 0] eq $layer} { puts $file [format "      RECT %.3f %.3f %.3f %.3f ;" {*}[lrange $rect 1 end]] }
+        }
+    }
+    puts $file "  END\nEND $design\n\nEND LIBRARY"
+    close $file
+    puts "views: $out/$design.lef, [llength $pins] signal pins, [llength [dict get $straps VDD]] VDD and [llength [dict get $straps VSS]] VSS straps"
+}
