@@ -172,9 +172,9 @@ HANDOFF_MODES   := func shift
 ENGINE_VIEWS    := $(HANDOFF)/ixe_engine.gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ixe_engine.$(mode).sdc)
 CLUSTER_HANDOFF_VIEWS := $(CLUSTER_HANDOFF)/macoma_ixe.gds $(foreach mode,$(HANDOFF_MODES),$(CLUSTER_HANDOFF)/macoma_ixe.$(mode).sdc)
 
-.PHONY: handoff_engine handoff_cluster
+.PHONY: handoff_engine handoff_cluster handoff_fault
 
-handoff: handoff_engine handoff_cluster
+handoff: $(HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/port_timing.txt
 handoff_engine: $(ENGINE_VIEWS)
 handoff_cluster: $(CLUSTER_HANDOFF_VIEWS)
 
@@ -227,6 +227,74 @@ $(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow
 	@mkdir -p $(@D)
 	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine)
 	@tail -1 $(@D)/constraints_$*.log
+
+# ----------------------------------------------------------------------------
+# Views read back by the tools that use them
+# ----------------------------------------------------------------------------
+# The netlist, parasitics and each mode's SDC are read by the timer, the
+# abstract by the layout tool and the timing models by the timer again.
+# Every port must have a pin in the abstract and in each model, with setup
+# and hold checks on an input and a clock-to-output arc on an output, unless
+# no path of the functional mode runs through it in the netlist either
+# (scan_en held at 0, an unused input, an output tied to a constant).
+# $(call read_back,design,views,out,partition,instances,supply layers)
+define read_back
+	@rm -rf $(3) && mkdir -p $(3); \
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    CHECK_STEP=netlist CHECK_MODE=$$mode CHECK_DESIGN=$(1) CHECK_VIEWS=$(2) CHECK_PARTITION=$(4) \
+	    CHECK_PARTITION_INSTANCES="$(5)" CHECK_PORTS=$(3)/ports.tsv CHECK_REPORT=$(3)/netlist_$$mode.txt \
+	        $(call layout_session,flow/check_views.tcl,$(3)/netlist_$$mode.log) || status=1; \
+	done; \
+	CHECK_STEP=models CHECK_DESIGN=$(1) CHECK_VIEWS=$(2) CHECK_PARTITION=$(4) CHECK_PARTITION_INSTANCES= \
+	CHECK_SUPPLY_LAYERS="$(6)" CHECK_PORTS=$(3)/ports.tsv CHECK_REPORT=$(3)/models.txt \
+	    $(call layout_session,flow/check_views.tcl,$(3)/models.log) || status=1; \
+	cat $(addprefix $(3)/,$(foreach mode,$(HANDOFF_MODES),netlist_$(mode).txt) models.txt) > $(3)/read_back.txt 2>/dev/null; \
+	grep -h "^Error" $(3)/*.log; \
+	cut -c1-240 $(3)/read_back.txt; \
+	test $$status = 0 && ! grep -q "^FAIL" $(3)/read_back.txt
+endef
+
+$(HANDOFF)/read_back.txt: $(ENGINE_VIEWS) flow/check_views.tcl
+	$(call read_back,ixe_engine,$(HANDOFF),$(HANDOFF)/read_back,,,M6)
+	@cp $(HANDOFF)/read_back/read_back.txt $@
+
+$(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl
+	$(call read_back,macoma_ixe,$(CLUSTER_HANDOFF),$(CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9)
+	@cp $(CLUSTER_HANDOFF)/read_back/read_back.txt $@
+
+# Views with a pin or the clock removed must fail the read-back.
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+
+handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views
+	@for file in $(CLUSTER_HANDOFF)/*.{v,lef,lib,spef,sdc,gds}; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/views/; done
+	@for file in macoma_ixe.lef macoma_ixe_ss.lib macoma_ixe.shift.sdc; do \
+	    rm $(HANDOFF_FAULT)/views/$$file; sed -f tests/cases/views_pin_removed.sed $(CLUSTER_HANDOFF)/$$file > $(HANDOFF_FAULT)/views/$$file; \
+	done
+	-$(call read_back,macoma_ixe,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/read_back,ixe_engine,$(PARTITIONS),M8 M9)
+	@grep -q "^FAIL abstract macoma_ixe.lef" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && grep -q "^FAIL model macoma_ixe_ss.lib" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && grep -q "^FAIL constraints macoma_ixe.shift.sdc" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && echo "PASS the read-back fails on the abstract, the SS model and the shift SDC" \
+	    || { echo "FAIL the read-back passed a broken view"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Port timing of the cluster model against flat timing
+# ----------------------------------------------------------------------------
+# Both sides are timed with the views' constraints, ideal input slews and
+# 10 fF on every output: the flat cluster with each partition's netlist and
+# parasitics, and one instance of the model's cell.
+$(CLUSTER_HANDOFF)/port_timing.txt: $(CLUSTER_HANDOFF_VIEWS) flow/macoma_ixe/port_timing.tcl
+	@mkdir -p $(@D)/port_timing
+	@for corner in SS FF; do for side in flat model; do \
+	    PORT_SIDE=$$side PORT_CORNER=$$corner PORT_VIEWS=$(CLUSTER_HANDOFF) PORT_OUT=$(@D)/port_timing \
+	    PORT_PARTITION_INSTANCES="$(PARTITIONS)" \
+	        $(call layout_session,flow/macoma_ixe/port_timing.tcl,$(@D)/port_timing/$$side.$$corner.log) \
+	        || { tail -3 $(@D)/port_timing/$$side.$$corner.log; exit 1; }; \
+	done; done
+	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Insertion delay, skew and clock slew by corner
