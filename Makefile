@@ -609,8 +609,11 @@ $(POWER)/%/power.json: $(POWER)/%/pins.saif signoff/scripts/power.tcl
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/bench.log $(POWER)/$(run)/activity.saif $(POWER)/$(run)/pins.saif)
 
 # ----------------------------------------------------------------------------
-# Fault case: idle activity with every enable stuck high must fail
+# Fault cases: enables stuck high, a partition left out of the split
 # ----------------------------------------------------------------------------
+# Idle activity with every enable stuck high must fail the idle budget, and
+# a split by level without one partition's logic must fail against the
+# timer's own groups.
 power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases/power_enables_stuck.tcl
 	mkdir -p $(POWER)/fault/idle
 	ln -sfn ../workload $(POWER)/fault/workload
@@ -622,6 +625,17 @@ power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases
 	@grep -q "^FAIL idle/full" $(POWER)/fault/summary.txt \
 	    && echo "PASS the idle budget fails with every enable stuck high" \
 	    || { echo "FAIL the idle budget passed with every enable stuck high"; exit 1; }
+	mkdir -p $(POWER)/fault_split/idle
+	ln -sfn ../workload $(POWER)/fault_split/workload
+	ln -sfn ../partial $(POWER)/fault_split/partial
+	for file in bench.log activity.saif parasitics.txt clock_net.txt power.json sram_enables.tsv; do \
+	    ln -sfn ../../idle/$$file $(POWER)/fault_split/idle/$$file; \
+	done
+	grep -v "^u_engine3	logic" $(POWER)/idle/split.tsv > $(POWER)/fault_split/idle/split.tsv
+	python3 signoff/scripts/power_ratios.py --limits signoff/ixe_engine.limits.toml --out $(POWER)/fault_split/summary.txt $(POWER)/fault_split > /dev/null || true
+	@grep -q "^FAIL idle: logic adds up" $(POWER)/fault_split/summary.txt \
+	    && echo "PASS the split by level fails with one partition's logic left out" \
+	    || { echo "FAIL the split by level passed with one partition's logic left out"; exit 1; }
 
 # ============================================================================
 # Project checks: scan, reset, flat timing, SLVT share, utilization

@@ -143,3 +143,80 @@ within their limits (15% and 30%). The SRAMs were enabled in 159,641 of
 324,160 macro-cycles of the workload window. Their Liberty power over the
 same window, which the requirement leaves out, would have been 97.5 mW.
 
+
+7. Split by Level and Group
+===========================
+
+Each run also splits the cell power by level (the top and each partition
+instance ``u_engine0`` to ``u_engine7``) and by group. A cell whose every
+output carries the clock counts to the clock tree (clock buffers and clock
+gates), any other sequential cell to the registers, and the rest to the
+logic. The timer groups its own report in the same way, and the summary
+fails when the three sums differ from the timer's groups by more than 0.1%.
+The clock port's net is counted to the top's clock tree. Each SRAM counts
+3 mW in the cycles in which its ``ce_in`` is high and is counted to its
+partition. The summary also gives the mean enable duty of each of the five
+SRAM kinds over the eight engines, with the highest engine's duty.
+
+``make power`` was run on copies of the ECO stages of both levels at commit
+``55d068b``, with both netlists and the router's extraction of both levels.
+Its three totals equal those of section 6 to the last digit. The split of
+the full-load run is listed below, in mW.
+
+==========  ==========  =========  ======  ======  =======
+Level       Clock tree  Registers  Logic   SRAMs   Total
+==========  ==========  =========  ======  ======  =======
+top         2.610       0.884      1.269   0.000   4.763
+u_engine0   2.852       2.718      2.297   7.374   15.240
+u_engine1   2.857       2.743      2.306   7.404   15.310
+u_engine2   2.856       2.754      2.382   7.386   15.377
+u_engine3   2.851       2.717      2.339   7.425   15.333
+u_engine4   2.860       2.790      2.371   7.371   15.392
+u_engine5   2.852       2.719      2.267   7.389   15.226
+u_engine6   2.848       2.707      2.269   7.347   15.172
+u_engine7   2.861       2.751      2.329   7.401   15.342
+all         25.447      22.783     19.829  59.097  127.156
+==========  ==========  =========  ======  ======  =======
+
+The partial and idle runs are summed by level below, in mW. Each of the
+seven idle engines draws the same 0.553 mW in both runs, and the top draws
+about 4.5 mW in both, of which 2.6 mW is its clock tree.
+
+==========  ==========  =========  ======  ======  =======
+Run, level  Clock tree  Registers  Logic   SRAMs   Total
+==========  ==========  =========  ======  ======  =======
+partial,    2.605       0.888      1.013   0.000   4.507
+top
+partial,    2.861       2.764      2.286   7.407   15.318
+u_engine0
+partial,    0.342       0.094      0.117   0.000   0.553
+each other
+engine
+idle, top   2.606       0.842      1.048   0.000   4.496
+idle, each  0.342       0.094      0.117   0.000   0.553
+engine
+==========  ==========  =========  ======  ======  =======
+
+The enable duties of the SRAM kinds are listed below, as the mean of the
+eight engines with the highest engine in parentheses.
+
+====================  ===============  ===============  =======
+SRAM kind             workload         partial          idle
+====================  ===============  ===============  =======
+Window A, even slots  0.614 (0.630)    0.078 (0.622)    0.000
+Window A, odd slots   0.612 (0.637)    0.076 (0.608)    0.000
+Window B, even slots  0.619 (0.643)    0.077 (0.620)    0.000
+Window B, odd slots   0.618 (0.637)    0.077 (0.619)    0.000
+Output queue          0.000            0.000            0.000
+====================  ===============  ===============  =======
+
+Both ratios are unchanged, 7.02% idle and 18.64% partial. The four window
+macros of an engine are enabled in about 62% of the full-load cycles each,
+about 2.5 macros a cycle. The output queue's macro was not enabled in any
+window. An entry bypasses the macro while the queue is empty (Macoma-IXE
+Design Specification, section 2.4), and whether the full-load run ever backs
+the queue up was not checked. The figures through the SRAMs rest on its
+typical-only model and are estimates. ``make power_fault`` now also drops
+``u_engine3``'s logic from a copy of the idle split and passes only when the
+summary then fails, which it did with ``FAIL idle: logic adds up to 1.8658
+mW by level, the timer reports 1.9827 mW``.

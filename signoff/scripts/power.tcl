@@ -79,3 +79,60 @@ foreach macro [get_cells -hier -filter "ref_name == fakeram7_64x256"] {
     puts $table "[get_full_name $macro]\t$duty"
 }
 close $table
+
+# ----------------------------------------------------------------------------
+# Cell power by level and group
+# ----------------------------------------------------------------------------
+# A cell whose every output carries a clock is part of the clock tree (the
+# buffers and the clock gates), any other sequential cell is a register, and
+# the rest is logic. The timer groups its report in the same way, so the
+# sums are checked against it. The SRAMs are left to their enables.
+set scene [sta::cmd_scene]
+set split {}
+foreach cell [get_cells -hier *] {
+    if {![$cell is_leaf]} continue
+    set library_cell [$cell liberty_cell]
+    if {$library_cell eq "NULL" || [get_property $library_cell is_macro] || [get_property $library_cell is_memory]} continue
+
+    set path  [split [get_full_name $cell] /]
+    set level [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
+
+    set clock_tree 1
+    set outputs 0
+    set pins [$cell pin_iterator]
+    while {[$pins has_next]} {
+        set pin [$pins next]
+        if {![$pin is_driver]} continue
+        incr outputs
+        if {![sta::is_clock $pin]} { set clock_tree 0 }
+    }
+    $pins finish
+    if {$outputs && $clock_tree} {
+        set group clock_tree
+    } elseif {[get_property $library_cell is_sequential]} {
+        set group registers
+    } else {
+        set group logic
+    }
+
+    lassign [sta::instance_power $cell $scene] internal switching leakage total
+    foreach kind {internal switching leakage} value [list $internal $switching $leakage] {
+        dict set split $level $group $kind [expr {[dict exists $split $level $group $kind] ? [dict get $split $level $group $kind] + $value : $value}]
+    }
+}
+
+# The clock port's net belongs to the top's clock tree.
+dict set split top clock_tree switching [expr {[dict get $split top clock_tree switching] + $clock_net_w}]
+
+set table [open $out/split.tsv w]
+puts $table "level\tgroup\tinternal_w\tswitching_w\tleakage_w"
+foreach level [lsort -dictionary [dict keys $split]] {
+    foreach group {clock_tree registers logic} {
+        if {![dict exists $split $level $group]} continue
+        set values [lmap kind {internal switching leakage} {
+            expr {[dict exists $split $level $group $kind] ? [dict get $split $level $group $kind] : 0.0}
+        }]
+        puts $table [join [concat $level $group [lmap value $values { format %.6e $value }]] \t]
+    }
+}
+close $table

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -14,6 +15,16 @@ IDLE_SHARE_MAX = 0.15
 PARTIAL_SHARE_MAX = 0.30
 WINDOW_CYCLES_MIN = 8000
 RUNS = ("workload", "partial", "idle")
+GROUPS = ("clock_tree", "registers", "logic")
+TIMER_GROUPS = {"clock_tree": ("Clock",), "registers": ("Sequential",), "logic": ("Combinational", "Pad")}
+SPLIT_TOLERANCE = 0.001
+SRAM_KINDS = (
+    ("window A, even slots", r"u_window_a\.g_macro\[0\]\."),
+    ("window A, odd slots", r"u_window_a\.g_macro\[1\]\."),
+    ("window B, even slots", r"u_window_b\.g_macro\[0\]\."),
+    ("window B, odd slots", r"u_window_b\.g_macro\[1\]\."),
+    ("output queue", r"u_outq\."),
+)
 
 
 def figure(log, name):
@@ -21,6 +32,39 @@ def figure(log, name):
     if not found:
         raise ValueError(f"no FIGURE {name}")
     return float(found[-1])
+
+
+def level_of(instance):
+    path = instance.split("/")
+    return path[0] if len(path) > 1 else "top"
+
+
+def kind_of(instance):
+    for kind, pattern in SRAM_KINDS:
+        if re.search(pattern, instance):
+            return kind
+    raise ValueError(f"SRAM {instance} is of no known kind")
+
+
+def split_by_level(folder, groups, clock_net, duties, macro_mw, problems):
+    """Cell power by level and group and SRAM power by level, in mW."""
+    levels = {}
+    with open(folder / "split.tsv") as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            watts = sum(float(row[kind]) for kind in ("internal_w", "switching_w", "leakage_w"))
+            levels.setdefault(row["level"], dict.fromkeys(GROUPS + ("sram",), 0.0))[row["group"]] += 1000 * watts
+    for instance, duty in duties:
+        levels.setdefault(level_of(instance), dict.fromkeys(GROUPS + ("sram",), 0.0))["sram"] += macro_mw * duty
+
+    # The split must add up to the timer's own groups.
+    for group in GROUPS:
+        split = sum(level[group] for level in levels.values())
+        timer = 1000 * sum(groups[name]["total"] for name in TIMER_GROUPS[group])
+        if group == "clock_tree":
+            split -= clock_net
+        if abs(split - timer) > SPLIT_TOLERANCE * max(abs(timer), 1e-3):
+            problems.append(f"{group} adds up to {split:.4f} mW by level, the timer reports {timer:.4f} mW")
+    return levels
 
 
 def measure(folder, macro_mw):
@@ -56,8 +100,15 @@ def measure(folder, macro_mw):
         instance, duty = line.split("\t")
         duties.append((instance, float(duty)))
     sram = macro_mw * sum(duty for _, duty in duties)
+    levels = split_by_level(folder, groups, clock_net, duties, macro_mw, problems)
+    kinds = {}
+    for instance, duty in duties:
+        kinds.setdefault(kind_of(instance), []).append(duty)
+    problems += [f"no SRAM of kind {kind}" for kind, _ in SRAM_KINDS if kind not in kinds]
 
     return {
+        "levels": levels,
+        "kinds": kinds,
         "window": (start_ns, end_ns, window_cycles),
         "cells": cells,
         "cell_total": sum(cells.values()),
@@ -117,6 +168,30 @@ def main():
                      f"{result['macros']} SRAMs enabled {result['sram_cycles']:.0f} macro-cycles "
                      f"of {result['macros'] * result['window'][2]:.0f}, "
                      f"their Liberty power {result['liberty_macro']:.3f} mW (not counted)")
+    lines.append("")
+
+    lines.append("Power by level and group in mW, each SRAM at the limits' figure while enabled")
+    for run in RUNS:
+        levels = results[run]["levels"]
+        names = sorted(levels, key=lambda name: (name != "top", [int(text) if text.isdigit() else text
+                                                                  for text in re.split(r"(\d+)", name)]))
+        lines.append(f"{run:11} {'clock tree':>10} {'registers':>10} {'logic':>10} {'SRAM':>10} {'total':>10}")
+        for name in names + ["all"]:
+            values = levels[name] if name != "all" else {
+                key: sum(level[key] for level in levels.values()) for key in GROUPS + ("sram",)}
+            total = sum(values.values())
+            lines.append(f"  {name:9} " + " ".join(f"{values[key]:10.3f}" for key in GROUPS + ("sram",))
+                         + f" {total:10.3f}")
+        lines.append("")
+
+    lines.append("SRAM enable duty by kind, mean of the engines and the highest engine")
+    lines.append(f"{'kind':22}" + "".join(f" {run:>15}" for run in RUNS))
+    for kind, _ in SRAM_KINDS:
+        cells = []
+        for run in RUNS:
+            duties = results[run]["kinds"].get(kind, [])
+            cells.append(f"{sum(duties) / len(duties):.3f} ({max(duties):.3f})" if duties else "none")
+        lines.append(f"{kind:22}" + "".join(f" {cell:>15}" for cell in cells))
     lines.append("")
 
     full = results["workload"]["total"]
