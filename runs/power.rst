@@ -182,20 +182,15 @@ The partial and idle runs are summed by level below, in mW. Each of the
 seven idle engines draws the same 0.553 mW in both runs, and the top draws
 about 4.5 mW in both, of which 2.6 mW is its clock tree.
 
-==========  ==========  =========  ======  ======  =======
-Run, level  Clock tree  Registers  Logic   SRAMs   Total
-==========  ==========  =========  ======  ======  =======
-partial,    2.605       0.888      1.013   0.000   4.507
-top
-partial,    2.861       2.764      2.286   7.407   15.318
-u_engine0
-partial,    0.342       0.094      0.117   0.000   0.553
-each other
-engine
-idle, top   2.606       0.842      1.048   0.000   4.496
-idle, each  0.342       0.094      0.117   0.000   0.553
-engine
-==========  ==========  =========  ======  ======  =======
+=======  ==============  ==========  =========  ======  ======  ======
+Run      Level           Clock tree  Registers  Logic   SRAMs   Total
+=======  ==============  ==========  =========  ======  ======  ======
+partial  top             2.605       0.888      1.013   0.000   4.507
+partial  u_engine0       2.861       2.764      2.286   7.407   15.318
+partial  u_engine1 to 7  0.342       0.094      0.117   0.000   0.553
+idle     top             2.606       0.842      1.048   0.000   4.496
+idle     each engine     0.342       0.094      0.117   0.000   0.553
+=======  ==============  ==========  =========  ======  ======  ======
 
 The enable duties of the SRAM kinds are listed below, as the mean of the
 eight engines with the highest engine in parentheses.
