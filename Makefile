@@ -174,9 +174,11 @@ CLUSTER_HANDOFF_VIEWS := $(CLUSTER_HANDOFF)/macoma_ixe.gds $(foreach mode,$(HAND
 
 .PHONY: handoff_engine handoff_cluster handoff_fault
 
-handoff: $(HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/port_timing.txt
-handoff_engine: $(ENGINE_VIEWS)
-handoff_cluster: $(CLUSTER_HANDOFF_VIEWS)
+# handoff_engine needs the partition's layout alone, which is what the
+# cluster's flow reads.
+handoff: handoff_engine handoff_cluster
+handoff_engine: $(HANDOFF)/read_back.txt
+handoff_cluster: $(CLUSTER_HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/port_timing.txt
 
 $(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
 	@mkdir -p $(@D)
