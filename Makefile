@@ -234,12 +234,13 @@ $(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow
 # Views read back by the tools that use them
 # ----------------------------------------------------------------------------
 # The netlist, parasitics and each mode's SDC are read by the timer, the
-# abstract by the layout tool and the timing models by the timer again.
+# abstract by the layout tool, the timing models by the timer again and the
+# GDS by the layout viewer that merges it.
 # Every port must have a pin in the abstract and in each model, with setup
 # and hold checks on an input and a clock-to-output arc on an output, unless
 # no path of the functional mode runs through it in the netlist either
 # (scan_en held at 0, an unused input, an output tied to a constant).
-# $(call read_back,design,views,out,partition,instances,supply layers)
+# $(call read_back,design,views,out,partition,instances,supply layers,blocks in the GDS)
 define read_back
 	@rm -rf $(3) && mkdir -p $(3); \
 	status=0; \
@@ -251,21 +252,24 @@ define read_back
 	CHECK_STEP=models CHECK_DESIGN=$(1) CHECK_VIEWS=$(2) CHECK_PARTITION=$(4) CHECK_PARTITION_INSTANCES= \
 	CHECK_SUPPLY_LAYERS="$(6)" CHECK_PORTS=$(3)/ports.tsv CHECK_REPORT=$(3)/models.txt \
 	    $(call layout_session,flow/check_views.tcl,$(3)/models.log) || status=1; \
-	cat $(addprefix $(3)/,$(foreach mode,$(HANDOFF_MODES),netlist_$(mode).txt) models.txt) > $(3)/read_back.txt 2>/dev/null; \
+	$(PYTHON_EXE) flow/check_gds.py --gds $(2)/$(1).gds --lef $(2)/$(1).lef --top $(1) $(addprefix --child ,$(7)) \
+	    --report $(3)/layout.txt > $(3)/layout.log 2>&1 || status=1; \
+	cat $(addprefix $(3)/,$(foreach mode,$(HANDOFF_MODES),netlist_$(mode).txt) models.txt layout.txt) > $(3)/read_back.txt 2>/dev/null; \
 	grep -h "^Error" $(3)/*.log; \
 	cut -c1-240 $(3)/read_back.txt; \
 	test $$status = 0 && ! grep -q "^FAIL" $(3)/read_back.txt
 endef
 
-$(HANDOFF)/read_back.txt: $(ENGINE_VIEWS) flow/check_views.tcl
-	$(call read_back,ixe_engine,$(HANDOFF),$(HANDOFF)/read_back,,,M6)
+$(HANDOFF)/read_back.txt: $(ENGINE_VIEWS) flow/check_views.tcl flow/check_gds.py
+	$(call read_back,ixe_engine,$(HANDOFF),$(HANDOFF)/read_back,,,M6,fakeram7_64x256=5)
 	@cp $(HANDOFF)/read_back/read_back.txt $@
 
-$(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl
-	$(call read_back,macoma_ixe,$(CLUSTER_HANDOFF),$(CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9)
+$(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl flow/check_gds.py
+	$(call read_back,macoma_ixe,$(CLUSTER_HANDOFF),$(CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
 	@cp $(CLUSTER_HANDOFF)/read_back/read_back.txt $@
 
-# Views with a pin or the clock removed must fail the read-back.
+# Views with a pin or the clock removed, and the partition's GDS in place of
+# the cluster's, must fail the read-back.
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 
 handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
@@ -274,11 +278,13 @@ handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
 	@for file in macoma_ixe.lef macoma_ixe_ss.lib macoma_ixe.shift.sdc; do \
 	    rm $(HANDOFF_FAULT)/views/$$file; sed -f tests/cases/views_pin_removed.sed $(CLUSTER_HANDOFF)/$$file > $(HANDOFF_FAULT)/views/$$file; \
 	done
-	-$(call read_back,macoma_ixe,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/read_back,ixe_engine,$(PARTITIONS),M8 M9)
+	ln -sfn $$(realpath $(HANDOFF)/ixe_engine.gds) $(HANDOFF_FAULT)/views/macoma_ixe.gds
+	-$(call read_back,macoma_ixe,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
 	@grep -q "^FAIL abstract macoma_ixe.lef" $(HANDOFF_FAULT)/read_back/read_back.txt \
 	    && grep -q "^FAIL model macoma_ixe_ss.lib" $(HANDOFF_FAULT)/read_back/read_back.txt \
 	    && grep -q "^FAIL constraints macoma_ixe.shift.sdc" $(HANDOFF_FAULT)/read_back/read_back.txt \
-	    && echo "PASS the read-back fails on the abstract, the SS model and the shift SDC" \
+	    && grep -q "^FAIL layout macoma_ixe.gds" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && echo "PASS the read-back fails on the abstract, the SS model, the shift SDC and the GDS" \
 	    || { echo "FAIL the read-back passed a broken view"; exit 1; }
 
 # ----------------------------------------------------------------------------
