@@ -19,24 +19,21 @@ proc verdict {pass text} {
     if {!$pass} { set ::failed 1 }
 }
 
-proc kit_liberty {corner} {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        read_liberty $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    }
-    read_liberty $::platform/lib/NLDM/fakeram7_64x256.lib
-}
-
 # ============================================================================
 # Netlist, parasitics and the constraints of one mode, by the timer
 # ============================================================================
 if {$step eq "netlist"} {
     set mode  $::env(CHECK_MODE)
     set ports [file rootname $ports].$mode.tsv
-    kit_liberty SS
+
+    foreach vt {LVT RVT SLVT} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
     # Netlists, every leaf bound to a library cell
     read_verilog $views/$design.v

@@ -184,6 +184,8 @@ def main():
                          + f" {total:10.3f}")
         lines.append("")
 
+    lines.append("NOTE figures through the SRAMs rest on the macro's typical-only model and are estimates")
+    lines.append("")
     lines.append("SRAM enable duty by kind, mean of the engines and the highest engine")
     lines.append(f"{'kind':22}" + "".join(f" {run:>15}" for run in RUNS))
     for kind, _ in SRAM_KINDS:
