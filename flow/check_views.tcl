@@ -134,7 +134,7 @@ if {$step eq "models"} {
         foreach mterm [$master getMTerms] {
             if {[$mterm getName] ni $names && [$mterm getSigType] ni {POWER GROUND}} { incr extra }
         }
-        verdict [expr {[$master getType] eq "BLOCK" && ![llength $missing] && ![dict exists $sides "M5 inside"]}] \
+        verdict [expr {[$master getType] eq "BLOCK" && ![llength $missing] && ![llength [lsearch -all [dict keys $sides] "* inside"]]}] \
             "abstract $design.lef: [$master getType] [expr {double($width) / $unit}] x [expr {double($height) / $unit}] um, [llength $port_list] ports, [llength $missing] without a pin [lrange $missing 0 4], $extra pins beyond the ports, pins by layer and side: $sides"
         foreach {supply use} {VDD POWER VSS GROUND} {
             set mterm [$master findMTerm $supply]

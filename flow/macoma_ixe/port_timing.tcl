@@ -7,7 +7,6 @@ set side      $::env(PORT_SIDE)
 set corner    $::env(PORT_CORNER)
 set views     $::env(PORT_VIEWS)
 set out       $::env(PORT_OUT)
-set period    1176
 file mkdir $out
 
 # ----------------------------------------------------------------------------
@@ -33,7 +32,6 @@ if {$side eq "flat"} {
     foreach instance $::env(PORT_PARTITION_INSTANCES) {
         read_spef -path $instance $views/ixe_engine_[string tolower $corner].spef
     }
-    read_sdc constraints/macoma_ixe.views.sdc
 } else {
     # The shell has the cluster's ports, taken from its netlist, and the
     # model's cell inside.
@@ -57,16 +55,13 @@ if {$side eq "flat"} {
     close $shell
     read_verilog $out/shell.v
     link_design macoma_ixe_shell
-
-    create_clock -name core_clk -period $period [get_ports clk]
-    set_propagated_clock [get_clocks core_clk]
-    set_case_analysis 0 [get_ports scan_en]
-
-    # The model's checks hold the derates already, and its arcs are written
-    # without them. The chip derates the arcs as sign-off derates any cell.
-    set_timing_derate -early -cell_delay 0.95
-    set_timing_derate -late  -cell_delay 1.05
 }
+
+# Both sides read the views' constraints. The model's checks hold the
+# derates already and its arcs are written without them, so the derates
+# apply to the arcs as to any cell, as in the chip's own timing.
+read_sdc constraints/macoma_ixe.views.sdc
+set period [get_property [get_clocks core_clk] period]
 
 # ----------------------------------------------------------------------------
 # Ports timed against the clock edge

@@ -41,8 +41,8 @@ write_timing_model -library_name $name $out/$name.lib
 # Abstract
 # ----------------------------------------------------------------------------
 # Written once, from the slow session. M1 to M7 are closed over the whole
-# cluster but for the signal pins, which keep one spacing of M5 free round
-# them, so that the chip can reach each pin from the edge. The supply pins
+# cluster but for the signal pins, which keep one spacing of their layer
+# free round them, so that the chip can reach each pin from the edge. The supply pins
 # are the M8 and M9 straps, where the bumps land.
 if {$corner eq "SS"} {
 
@@ -77,8 +77,12 @@ if {$corner eq "SS"} {
                     dict lappend edge_pins $layer,south $rect
                 } elseif {$y1 >= $height} {
                     dict lappend edge_pins $layer,north $rect
+                } elseif {$x0 <= 0} {
+                    dict lappend edge_pins $layer,west $rect
+                } elseif {$x1 >= $width} {
+                    dict lappend edge_pins $layer,east $rect
                 } else {
-                    error "views: [$bterm getName] is not on the north or south edge"
+                    error "views: [$bterm getName] is not on an edge"
                 }
             }
         }
@@ -102,31 +106,48 @@ if {$corner eq "SS"} {
         if {!$found} { error "views: $net has no strap on $supply" }
     }
 
-    # Obstructions: whole layers, on a pin layer less the pin rows
+    # Obstructions: whole layers, on a pin layer less a band along each edge
+    # that has pins, which is closed again between the pins. A band runs
+    # from start to end along its edge, between low and high across it.
+    proc band {layer low high start end pins along} {
+        set rects {}
+        set at $start
+        foreach pin [lsort -real -index 0 $pins] {
+            lassign $pin pin_start pin_end
+            if {$pin_start - $::gap > $at} { lappend rects [list $at [expr {$pin_start - $::gap}]] }
+            set at [expr {$pin_end + $::gap}]
+        }
+        if {$at < $end} { lappend rects [list $at $end] }
+        lmap rect $rects {
+            lassign $rect from to
+            expr {$along eq "x" ? [list $layer $from $low $to $high] : [list $layer $low $from $high $to]}
+        }
+    }
+
     set obstructions {}
     foreach layer $closed {
-        set depth(south) 0
-        set depth(north) 0
-        foreach side {south north} {
+        array set depth {south 0 north 0 west 0 east 0}
+        array set spans {south {} north {} west {} east {}}
+        foreach side {south north west east} {
             if {![dict exists $edge_pins $layer,$side]} continue
             foreach rect [dict get $edge_pins $layer,$side] {
                 lassign $rect x0 y0 x1 y1
-                set depth($side) [expr {max($depth($side), $y1 - $y0 + $gap)}]
+                if {$side in {south north}} {
+                    set depth($side) [expr {max($depth($side), $y1 - $y0 + $gap)}]
+                    lappend spans($side) [list $x0 $x1]
+                } else {
+                    set depth($side) [expr {max($depth($side), $x1 - $x0 + $gap)}]
+                    lappend spans($side) [list $y0 $y1]
+                }
             }
         }
-        lappend obstructions [list $layer 0 $depth(south) $width [expr {$height - $depth(north)}]]
-        foreach side {south north} {
-            if {$depth($side) == 0} continue
-            set y0 [expr {$side eq "south" ? 0 : $height - $depth($side)}]
-            set y1 [expr {$side eq "south" ? $depth(south) : $height}]
-            set x 0
-            foreach rect [lsort -real -index 0 [dict get $edge_pins $layer,$side]] {
-                lassign $rect px0 py0 px1 py1
-                if {$px0 - $gap > $x} { lappend obstructions [list $layer $x $y0 [expr {$px0 - $gap}] $y1] }
-                set x [expr {$px1 + $gap}]
-            }
-            if {$x < $width} { lappend obstructions [list $layer $x $y0 $width $y1] }
-        }
+        set top    [expr {$height - $depth(north)}]
+        set right  [expr {$width - $depth(east)}]
+        lappend obstructions [list $layer $depth(west) $depth(south) $right $top]
+        if {$depth(south)} { lappend obstructions {*}[band $layer 0 $depth(south) 0 $width $spans(south) x] }
+        if {$depth(north)} { lappend obstructions {*}[band $layer $top $height 0 $width $spans(north) x] }
+        if {$depth(west)}  { lappend obstructions {*}[band $layer 0 $depth(west) $depth(south) $top $spans(west) y] }
+        if {$depth(east)}  { lappend obstructions {*}[band $layer $right $width $depth(south) $top $spans(east) y] }
     }
 
     # LEF text
