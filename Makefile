@@ -269,7 +269,8 @@ $(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl 
 	@cp $(CLUSTER_HANDOFF)/read_back/read_back.txt $@
 
 # Views with a pin or the clock removed, and the partition's GDS in place of
-# the cluster's, must fail the read-back.
+# the cluster's, must fail the read-back, and the model without the pin must
+# fail the port timing.
 HANDOFF_FAULT := $(BUILD)/handoff_fault
 
 handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
@@ -286,6 +287,10 @@ handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
 	    && grep -q "^FAIL layout macoma_ixe.gds" $(HANDOFF_FAULT)/read_back/read_back.txt \
 	    && echo "PASS the read-back fails on the abstract, the SS model, the shift SDC and the GDS" \
 	    || { echo "FAIL the read-back passed a broken view"; exit 1; }
+	-$(call port_timing,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/port_timing,SS)
+	@grep -q "timed on one side only cmd_valid" $(HANDOFF_FAULT)/port_timing/SS.summary \
+	    && echo "PASS the port timing fails on the SS model without cmd_valid" \
+	    || { echo "FAIL the port timing passed the SS model without cmd_valid"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Port timing of the cluster model against flat timing
@@ -293,14 +298,18 @@ handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
 # Both sides are timed with the views' constraints, ideal input slews and
 # 10 fF on every output: the flat cluster with each partition's netlist and
 # parasitics, and one instance of the model's cell.
-$(CLUSTER_HANDOFF)/port_timing.txt: $(CLUSTER_HANDOFF_VIEWS) flow/macoma_ixe/port_timing.tcl
-	@mkdir -p $(@D)/port_timing
-	@for corner in SS FF; do for side in flat model; do \
-	    PORT_SIDE=$$side PORT_CORNER=$$corner PORT_VIEWS=$(CLUSTER_HANDOFF) PORT_OUT=$(@D)/port_timing \
-	    PORT_PARTITION_INSTANCES="$(PARTITIONS)" \
-	        $(call layout_session,flow/macoma_ixe/port_timing.tcl,$(@D)/port_timing/$$side.$$corner.log) \
-	        || { tail -3 $(@D)/port_timing/$$side.$$corner.log; exit 1; }; \
+# $(call port_timing,views,out,corners)
+define port_timing
+	@mkdir -p $(2)
+	@for corner in $(3); do for side in flat model; do \
+	    PORT_SIDE=$$side PORT_CORNER=$$corner PORT_VIEWS=$(1) PORT_OUT=$(2) PORT_PARTITION_INSTANCES="$(PARTITIONS)" \
+	        $(call layout_session,flow/macoma_ixe/port_timing.tcl,$(2)/$$side.$$corner.log) \
+	        || { tail -3 $(2)/$$side.$$corner.log; exit 1; }; \
 	done; done
+endef
+
+$(CLUSTER_HANDOFF)/port_timing.txt: $(CLUSTER_HANDOFF_VIEWS) flow/macoma_ixe/port_timing.tcl
+	$(call port_timing,$(CLUSTER_HANDOFF),$(@D)/port_timing,SS FF)
 	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
 	@cat $@
 
