@@ -162,27 +162,161 @@ $(ENGINE)/eco/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.odb flow/gds.py
 	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
-# Hand-off views of the signed-off layout
+# Hand-off views of the signed-off layouts
 # ----------------------------------------------------------------------------
 # Each timing view is written in a session of its own corner. ASAP7 has one
-# set of extraction rules, so the three SPEF files are one extraction.
-HANDOFF := $(ENGINE)/handoff
+# set of extraction rules, so the three SPEF files of a level are one
+# extraction. The SDC of each mode is written by the timer from the layout
+# flow's constraints, with the port budgets as numbers. The cluster's paths
+# are spelled out here because its variables are set further down. Give
+# CLUSTER_ECO_PARASITICS as for gds_top, or the cluster's ECO round is redone
+# on the router's own extraction.
+HANDOFF         := $(ENGINE)/handoff
+CLUSTER_HANDOFF := $(BUILD)/macoma_ixe/handoff
+HANDOFF_MODES   := func shift
+ENGINE_VIEWS    := $(HANDOFF)/ixe_engine.gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ixe_engine.$(mode).sdc)
+CLUSTER_HANDOFF_VIEWS := $(CLUSTER_HANDOFF)/macoma_ixe.gds $(foreach mode,$(HANDOFF_MODES),$(CLUSTER_HANDOFF)/macoma_ixe.$(mode).sdc)
 
-handoff: $(HANDOFF)/ixe_engine.gds
+.PHONY: handoff_engine handoff_cluster handoff_fault
 
-$(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc $(ENGINE_SDC)
+# handoff_engine needs the partition's layout alone, which is what the
+# cluster's flow reads.
+handoff: handoff_engine handoff_cluster
+handoff_engine: $(HANDOFF)/read_back.txt
+handoff_cluster: $(CLUSTER_HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/port_timing.txt
+
+$(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
 	    CORNERS=$$corner VIEW_STAGE=eco BUILD_DIR=$(ENGINE) \
 	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
 	done
-	@cp $(<D)/ixe_engine.v $(ENGINE_SDC) $(@D)/
+	@rm -f $(@D)/ixe_engine.common.sdc
+	@cp $(<D)/ixe_engine.v $(@D)/
 	@for corner in ss tt ff; do cp $(<D)/ixe_engine.spef $(@D)/ixe_engine_$$corner.spef; done
 	@cp $< $@
 	@ls $(@D) | grep -v log
 
 # The abstract, timing views and netlist come with the GDS
 $(addprefix $(HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(HANDOFF)/ixe_engine.gds ;
+
+# $(call constraints_view,design,mode,netlist,parasitics,partition timing views)
+constraints_view = VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_NETLIST=$(3) VIEW_SPEF=$(4) VIEW_PARTITION_VIEW=$(5) VIEW_SDC=$@ \
+    $(call layout_session,flow/constraints_view.tcl,$(@D)/constraints_$(2).log) || { tail -3 $(@D)/constraints_$(2).log; exit 1; }
+
+$(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
+	@mkdir -p $(@D)
+	@$(call constraints_view,ixe_engine,$*,$(<D)/ixe_engine.v,$(<D)/ixe_engine.spef,)
+	@tail -1 $(@D)/constraints_$*.log
+
+# ----------------------------------------------------------------------------
+# Cluster views, the partitions' netlist and parasitics beside its own
+# ----------------------------------------------------------------------------
+$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_STAGE=eco $(CLUSTER_RUN) \
+	    $(call layout_session,flow/macoma_ixe/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@tail -1 $(@D)/views_SS.log
+	@cp $(<D)/macoma_ixe.v $(HANDOFF)/ixe_engine.v $(@D)/
+	@for corner in ss tt ff; do \
+	    cp $(<D)/macoma_ixe.spef $(@D)/macoma_ixe_$$corner.spef; \
+	    cp $(HANDOFF)/ixe_engine_$$corner.spef $(@D)/; \
+	done
+	@cp $< $@
+	@ls $(@D) | grep -v log
+
+$(addprefix $(CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
+    $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(CLUSTER_HANDOFF)/macoma_ixe.gds ;
+
+$(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow/constraints_view.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
+	@mkdir -p $(@D)
+	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine)
+	@tail -1 $(@D)/constraints_$*.log
+
+# ----------------------------------------------------------------------------
+# Views read back by the tools that use them
+# ----------------------------------------------------------------------------
+# The netlist, parasitics and each mode's SDC are read by the timer, the
+# abstract by the layout tool, the timing models by the timer again and the
+# GDS by the layout viewer that merges it.
+# Every port must have a pin in the abstract and in each model, with setup
+# and hold checks on an input and a clock-to-output arc on an output, unless
+# no path of the functional mode runs through it in the netlist either
+# (scan_en held at 0, an unused input, an output tied to a constant).
+# $(call read_back,design,views,out,partition,instances,supply layers,blocks in the GDS)
+define read_back
+	@rm -rf $(3) && mkdir -p $(3); \
+	status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	    CHECK_STEP=netlist CHECK_MODE=$$mode CHECK_DESIGN=$(1) CHECK_VIEWS=$(2) CHECK_PARTITION=$(4) \
+	    CHECK_PARTITION_INSTANCES="$(5)" CHECK_PORTS=$(3)/ports.tsv CHECK_REPORT=$(3)/netlist_$$mode.txt \
+	        $(call layout_session,flow/check_views.tcl,$(3)/netlist_$$mode.log) || status=1; \
+	done; \
+	CHECK_STEP=models CHECK_DESIGN=$(1) CHECK_VIEWS=$(2) CHECK_PARTITION=$(4) CHECK_PARTITION_INSTANCES= \
+	CHECK_SUPPLY_LAYERS="$(6)" CHECK_PORTS=$(3)/ports.tsv CHECK_REPORT=$(3)/models.txt \
+	    $(call layout_session,flow/check_views.tcl,$(3)/models.log) || status=1; \
+	$(PYTHON_EXE) flow/check_gds.py --gds $(2)/$(1).gds --lef $(2)/$(1).lef --top $(1) $(addprefix --child ,$(7)) \
+	    --report $(3)/layout.txt > $(3)/layout.log 2>&1 || status=1; \
+	cat $(addprefix $(3)/,$(foreach mode,$(HANDOFF_MODES),netlist_$(mode).txt) models.txt layout.txt) > $(3)/read_back.txt 2>/dev/null; \
+	grep -h "^Error" $(3)/*.log; \
+	cut -c1-240 $(3)/read_back.txt; \
+	test $$status = 0 && ! grep -q "^FAIL" $(3)/read_back.txt
+endef
+
+$(HANDOFF)/read_back.txt: $(ENGINE_VIEWS) flow/check_views.tcl flow/check_gds.py
+	$(call read_back,ixe_engine,$(HANDOFF),$(HANDOFF)/read_back,,,M6,fakeram7_64x256=5)
+	@cp $(HANDOFF)/read_back/read_back.txt $@
+
+$(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl flow/check_gds.py
+	$(call read_back,macoma_ixe,$(CLUSTER_HANDOFF),$(CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
+	@cp $(CLUSTER_HANDOFF)/read_back/read_back.txt $@
+
+# Views with a pin or the clock removed, and the partition's GDS in place of
+# the cluster's, must fail the read-back, and the model without the pin must
+# fail the port timing.
+HANDOFF_FAULT := $(BUILD)/handoff_fault
+
+handoff_fault: $(CLUSTER_HANDOFF_VIEWS) tests/cases/views_pin_removed.sed
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views
+	@for file in $(CLUSTER_HANDOFF)/*.{v,lef,lib,spef,sdc,gds}; do ln -s $$(realpath $$file) $(HANDOFF_FAULT)/views/; done
+	@for file in macoma_ixe.lef macoma_ixe_ss.lib macoma_ixe.shift.sdc; do \
+	    rm $(HANDOFF_FAULT)/views/$$file; sed -f tests/cases/views_pin_removed.sed $(CLUSTER_HANDOFF)/$$file > $(HANDOFF_FAULT)/views/$$file; \
+	done
+	ln -sfn $$(realpath $(HANDOFF)/ixe_engine.gds) $(HANDOFF_FAULT)/views/macoma_ixe.gds
+	-$(call read_back,macoma_ixe,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
+	@grep -q "^FAIL abstract macoma_ixe.lef" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && grep -q "^FAIL model macoma_ixe_ss.lib" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && grep -q "^FAIL constraints macoma_ixe.shift.sdc" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && grep -q "^FAIL layout macoma_ixe.gds" $(HANDOFF_FAULT)/read_back/read_back.txt \
+	    && echo "PASS the read-back fails on the abstract, the SS model, the shift SDC and the GDS" \
+	    || { echo "FAIL the read-back passed a broken view"; exit 1; }
+	-$(call port_timing,$(HANDOFF_FAULT)/views,$(HANDOFF_FAULT)/port_timing,SS)
+	@grep -q "timed on one side only cmd_valid" $(HANDOFF_FAULT)/port_timing/SS.summary \
+	    && echo "PASS the port timing fails on the SS model without cmd_valid" \
+	    || { echo "FAIL the port timing passed the SS model without cmd_valid"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Port timing of the cluster model against flat timing
+# ----------------------------------------------------------------------------
+# Both sides are timed with the views' constraints, ideal input slews and
+# 10 fF on every output: the flat cluster with each partition's netlist and
+# parasitics, and one instance of the model's cell.
+# $(call port_timing,views,out,corners)
+define port_timing
+	@mkdir -p $(2)
+	@for corner in $(3); do for side in flat model; do \
+	    PORT_SIDE=$$side PORT_CORNER=$$corner PORT_VIEWS=$(1) PORT_OUT=$(2) PORT_PARTITION_INSTANCES="$(PARTITIONS)" \
+	        $(call layout_session,flow/macoma_ixe/port_timing.tcl,$(2)/$$side.$$corner.log) \
+	        || { tail -3 $(2)/$$side.$$corner.log; exit 1; }; \
+	done; done
+endef
+
+$(CLUSTER_HANDOFF)/port_timing.txt: $(CLUSTER_HANDOFF_VIEWS) flow/macoma_ixe/port_timing.tcl
+	$(call port_timing,$(CLUSTER_HANDOFF),$(@D)/port_timing,SS FF)
+	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
+	@cat $@
 
 # ----------------------------------------------------------------------------
 # Insertion delay, skew and clock slew by corner
@@ -532,8 +666,11 @@ $(POWER)/%/power.json: $(POWER)/%/pins.saif signoff/scripts/power.tcl
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/bench.log $(POWER)/$(run)/activity.saif $(POWER)/$(run)/pins.saif)
 
 # ----------------------------------------------------------------------------
-# Fault case: idle activity with every enable stuck high must fail
+# Fault cases: enables stuck high, a partition left out of the split
 # ----------------------------------------------------------------------------
+# Idle activity with every enable stuck high must fail the idle budget, and
+# a split by level without one partition's logic must fail against the
+# timer's own groups.
 power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases/power_enables_stuck.tcl
 	mkdir -p $(POWER)/fault/idle
 	ln -sfn ../workload $(POWER)/fault/workload
@@ -545,6 +682,17 @@ power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases
 	@grep -q "^FAIL idle/full" $(POWER)/fault/summary.txt \
 	    && echo "PASS the idle budget fails with every enable stuck high" \
 	    || { echo "FAIL the idle budget passed with every enable stuck high"; exit 1; }
+	mkdir -p $(POWER)/fault_split/idle
+	ln -sfn ../workload $(POWER)/fault_split/workload
+	ln -sfn ../partial $(POWER)/fault_split/partial
+	for file in bench.log activity.saif parasitics.txt clock_net.txt power.json sram_enables.tsv; do \
+	    ln -sfn ../../idle/$$file $(POWER)/fault_split/idle/$$file; \
+	done
+	grep -v "^u_engine3	logic" $(POWER)/idle/split.tsv > $(POWER)/fault_split/idle/split.tsv
+	python3 signoff/scripts/power_ratios.py --limits signoff/ixe_engine.limits.toml --out $(POWER)/fault_split/summary.txt $(POWER)/fault_split > /dev/null || true
+	@grep -q "^FAIL idle: logic adds up" $(POWER)/fault_split/summary.txt \
+	    && echo "PASS the split by level fails with one partition's logic left out" \
+	    || { echo "FAIL the split by level passed with one partition's logic left out"; exit 1; }
 
 # ============================================================================
 # Project checks: scan, reset, flat timing, SLVT share, utilization
