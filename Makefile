@@ -168,9 +168,7 @@ $(ENGINE)/eco/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.odb flow/gds.py
 # set of extraction rules, so the three SPEF files of a level are one
 # extraction. The SDC of each mode is written by the timer from the layout
 # flow's constraints, with the port budgets as numbers. The cluster's paths
-# are spelled out here because its variables are set further down. Give
-# CLUSTER_ECO_PARASITICS as for gds_top, or the cluster's ECO round is redone
-# on the router's own extraction.
+# are spelled out here because its variables are set further down.
 HANDOFF         := $(ENGINE)/handoff
 CLUSTER_HANDOFF := $(BUILD)/macoma_ixe/handoff
 HANDOFF_MODES   := func shift
@@ -891,8 +889,8 @@ SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) eco handoff || status=1; \
-	$(MAKE) gds_top || status=1; \
+	$(MAKE) eco handoff_engine || status=1; \
+	$(MAKE) gds_top handoff_cluster || status=1; \
 	for level in ixe_engine macoma_ixe; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \

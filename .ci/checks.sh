@@ -65,7 +65,7 @@ step_fails engine_floorplan_check_bad_input env CHECK_CASE=tests/cases/floorplan
 step early_engine signoff_verdict "$out/early_engine" signoff/ixe_engine.toml \
     --early build/ixe_engine/place/ixe_engine.def --out "$out/signoff/early_engine"
 # The cluster reads the partition's timing view, so the engine goes on to it
-step engine_handoff make handoff
+step engine_handoff make handoff_engine
 step cluster_synth make synth_top
 step early_cluster signoff_verdict "$out/early_cluster" signoff/macoma_ixe.toml \
     --early build/macoma_ixe/synth/macoma_ixe.v --out "$out/signoff/early_cluster"
