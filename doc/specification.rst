@@ -535,8 +535,8 @@ Item                            Budget
 Register to register            1,176 ps less 35 ps setup uncertainty, 1,141 ps, of which
                                 about 1,087 ps is path delay after the 5% derate
 Hold                            8 ps uncertainty
-Placed timing, first milestone  worst slack no worse than -59 ps (5% of the period),
-                                with scan, gates, OCV and uncertainty
+Placed design                   worst setup slack no worse than -59 ps (5% of the
+                                period), with scan, gates, OCV and uncertainty
 Cluster bank ports              470 ps outside delay, register beside the pin inside
                                 the partition
 Cluster command and completion  590 ps outside delay, register beside the pin in the
