@@ -45,7 +45,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # sharpen edges against that same margin.
 estimate_parasitics -global_routing
 read_constraints
-repair_timing -setup -setup_margin $setup_margin -few_cells -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$global_setup_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells

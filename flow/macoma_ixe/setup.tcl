@@ -97,9 +97,11 @@ set hold_margin       10
 set eco_hold_margin   12
 set eco_setup_margin  12
 
-# Hold repair mends the ends under the margin and pads no other. A hook may
-# give the router's own options for that.
-set hold_repair_options {}
+# Hold repair mends the ends under the margin and pads no other, and setup
+# repair on global routes mends failing paths only. A hook may give the
+# router's own options for that.
+set hold_repair_options  {}
+set global_setup_options {}
 flow_hook repair_options
 
 # ----------------------------------------------------------------------------
