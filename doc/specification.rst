@@ -381,6 +381,13 @@ entries or completions, the post-reset drain, and reset. The fetch unit gate
 uses the same read terms. The boundary buffer's ``disp_ready`` depends only on
 its own free space, so no beat is lost while the engine wakes.
 
+An engine that has had none of these terms for 16 cycles has its engine gate
+and all four unit gates closed, and the chip enables of its five macros low.
+The testbench checks every engine against this rule in all its runs, the
+full-load, partial-load and idle runs included. On a netlist in which
+synthesis has dissolved the clock gate cells, only the macro enables are
+checked.
+
 5.3 Reset
 ---------
 

@@ -8,6 +8,7 @@ module tb_macoma_ixe;
 
   import ixe_model_pkg::*;
   import ixe_agent_pkg::*;
+  import ixe_probe_pkg::*;
 
   // ==========================================================================
   // Ports of the cluster
@@ -105,6 +106,16 @@ module tb_macoma_ixe;
   // descriptors handed to the host since the last reset, by engine
   int          issued[ENGINES];
 
+  // Gating rules. An engine counts as idle once it has had no descriptor,
+  // read, write or completion for GATE_SETTLE cycles and its read drain is
+  // over, and every clock gate and macro of an idle engine must be off.
+  localparam int GATE_SETTLE = 16;
+  localparam int GATE_TAIL   = DRAIN_IDLE + GATE_SETTLE + 40;
+  int          idle_cycles[ENGINES];
+  bit          gate_reported[ENGINES];
+  bit          macro_reported[ENGINES];
+  longint      gating_checks = 0;
+
   // scratch lists for the descriptor builders
   bit [31:0]   list_a[$];
   bit [31:0]   list_b[$];
@@ -117,6 +128,9 @@ module tb_macoma_ixe;
       response_idle[e]  = 0;
       response_stall[e] = 0;
       issued[e]         = 0;
+      idle_cycles[e]    = 0;
+      gate_reported[e]  = 1'b0;
+      macro_reported[e] = 1'b0;
     end
   end
 
@@ -241,6 +255,16 @@ module tb_macoma_ixe;
 
       if (cmd_valid && cmd_ready)
         host.accepted(cycle, $realtime);
+    end
+
+    // idle engines
+    for (int e = 0; e < ENGINES; e++) begin
+      if (armed && without_work(e))
+        idle_cycles[e] = idle_cycles[e] + 1;
+      else
+        idle_cycles[e] = 0;
+      if (idle_cycles[e] > GATE_SETTLE)
+        check_engine_off(e);
     end
 
     last_cpl_valid = cpl_valid;
@@ -407,6 +431,45 @@ module tb_macoma_ixe;
              bank[4].outstanding(), bank[5].outstanding(), bank[6].outstanding(), bank[7].outstanding());
     apply_reset(16);
   endtask
+
+  function automatic bit descriptor_for(ixe_packet packet, int engine);
+    return packet.beats[0][63:60] == OPCODE_DESCRIPTOR && int'(packet.beats[0][34:32]) == engine;
+  endfunction
+
+  function automatic bit host_holds(int engine);
+    if (host.current != null && descriptor_for(host.current, engine))
+      return 1'b1;
+    foreach (host.queue[i])
+      if (descriptor_for(host.queue[i], engine))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit without_work(int engine);
+    if (!steady_now() || cycle <= rise_cycle + 4 + DRAIN_IDLE || response_idle[engine] <= DRAIN_IDLE)
+      return 1'b0;
+    if (scoreboard.outstanding[engine] != 0 || bank[engine].outstanding() != 0 || bank_wr_valid[engine])
+      return 1'b0;
+    return !host_holds(engine);
+  endfunction
+
+  function automatic void check_engine_off(int engine);
+    gating_checks++;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_open[engine][g] && !gate_reported[engine]) begin
+        scoreboard.fail($sformatf("engine %0d has had no work for %0d cycles and its gate %s is enabled",
+                                  engine, idle_cycles[engine], GATE_NAMES[g]));
+        gate_reported[engine] = 1'b1;
+      end
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro_enabled[engine][m] && !macro_reported[engine]) begin
+        scoreboard.fail($sformatf("engine %0d has had no work for %0d cycles and its %s macro is enabled",
+                                  engine, idle_cycles[engine], MACRO_NAMES[m]));
+        macro_reported[engine] = 1'b1;
+      end
+    end
+  endfunction
 
   function automatic int outstanding_of(int engine);
     return issued[engine] - scoreboard.completed_total[engine];
@@ -1330,6 +1393,23 @@ module tb_macoma_ixe;
   // Run
   // ==========================================================================
 
+  // A netlist that has dissolved the clock gate cells leaves no gate probe.
+  // Any other count means a probe matched the wrong instance.
+  function automatic void check_probes();
+    if (gates_seen != 0 && gates_seen != ENGINES * GATES)
+      scoreboard.fail($sformatf("%0d clock gate probes, expected %0d", gates_seen, ENGINES * GATES));
+    if (macros_seen != 0 && macros_seen != ENGINES * MACROS)
+      scoreboard.fail($sformatf("%0d macro probes, expected %0d", macros_seen, ENGINES * MACROS));
+    if ((gates_seen != 0 || macros_seen != 0) && gating_checks == 0)
+      scoreboard.fail("no cycle with an idle engine, so the gating rules were never applied");
+    $display("INFO gating rules: %0d clock gates and %0d macros probed, %0d idle engine cycles checked",
+             gates_seen, macros_seen, gating_checks);
+    if (gates_seen == 0)
+      $display("NOTE clock gate enables not checked: this build has no clock gate cell instance");
+    if (macros_seen == 0)
+      $display("NOTE macro enables not checked: this build has no macro instance");
+  endfunction
+
   function automatic void finish_run();
     finishing = 1'b1;
     scoreboard.final_check();
@@ -1339,6 +1419,7 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++)
       $display("INFO engine %0d: %0d reads, %0d writes, at most %0d reads outstanding",
                e, bank[e].requests_taken, bank[e].writes_taken, bank[e].peak_outstanding);
+    check_probes();
     $display("FIGURE cycles %0d", cycle);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
@@ -1393,6 +1474,7 @@ module tb_macoma_ixe;
     wait_quiet(20000);
     read_all_registers();
     wait_quiet(4000);
+    tick(GATE_TAIL);
     finish_run();
   end
 
