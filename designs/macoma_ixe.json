@@ -56,6 +56,7 @@
       "+test=reuse",
       "+test=reset",
       "+test=backpressure",
+      "+test=stall",
       "+test=wake",
       "+test=errors",
       "+test=random +seed=1",

@@ -192,6 +192,22 @@ never drops it for overflow, and it raises the completion when the marker
 reaches it. The count is therefore exact for any number of matches, zero
 included.
 
+The output path holds 66 entries, 64 in the queue and two in the staging
+FIFO. Behind it the scatter writer holds two rows, one in the output register
+of the bank write port and one in a skid register. A compare reserves three
+entries when it starts (section 2.2) and returns those that its rows and
+marker do not fill when it reaches C5. An entry returns to the credit when
+the scatter writer takes it. The queue macro is written only while it holds
+an entry or the staging FIFO is full, so up to three entries waiting behind a
+stalled write port never enable it.
+
+While ``bank_wr_ready`` is low, compares start only while three entries are
+free. The path therefore fills to 64 to 66 entries, and no compare starts
+again until a write is accepted. For two identical lists every compare gives
+one full row, so an engine whose write port is stalled from its first row
+completes 66 to 68 compares of them, counted by ``done_compare``. The
+testbench checks this figure and the idle macro in its run ``test=stall``.
+
 2.5 Throughput
 --------------
 

@@ -1076,6 +1076,98 @@ module tb_macoma_ixe;
     wait_quiet(6000);
   endtask
 
+  // Write port stalled under dense matches. The output path holds 66 entries
+  // and the scatter writer two rows, and a compare starts only while three
+  // entries are free.
+  localparam int STALL_COMPARES_MIN = 66;
+  localparam int STALL_COMPARES_MAX = 68;
+
+  task automatic test_stall();
+    longint    accesses_before[ENGINES];
+    int        writes_before[ENGINES];
+    bit [31:0] counts_before[ENGINES];
+    bit [31:0] counts_after[ENGINES];
+    longint    hold_end[ENGINES];
+    longint    start_cycle;
+    realtime   start_time;
+    longint    compares;
+    bit        holding;
+
+    // three entries of one thread wait in the writer and the staging FIFO
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].write_hold = 1'b1;
+      accesses_before[e] = macro_accesses[e][4];
+      list_a.delete();
+      list_b.delete();
+      push_run(list_a, 32'd100, 10);
+      push_run(list_b, 32'd100, 10);
+      void'(send_descriptor(e));
+    end
+    tick(300);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (!bank_wr_valid[e])
+        scoreboard.fail($sformatf("engine %0d presents no write with three entries held", e));
+      if (macros_seen != 0 && macro_accesses[e][4] != accesses_before[e])
+        scoreboard.fail($sformatf("engine %0d enabled its output queue macro %0d times for three entries held behind a stalled write port",
+                                  e, macro_accesses[e][4] - accesses_before[e]));
+      bank[e].write_hold = 1'b0;
+    end
+    wait_quiet(3000);
+
+    // One row for every compare of identical lists, so the compares that
+    // complete while the port is stalled count the entries held
+    read_compare_counts(start_cycle, start_time, counts_before);
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].write_hold = 1'b1;
+      writes_before[e]   = bank[e].writes_taken;
+      for (int i = 0; i < 2; i++) begin
+        list_a.delete();
+        push_run(list_a, 32'd1000 + 32'(5000 * i), 400);
+        list_b = list_a;
+        void'(send_descriptor(e));
+      end
+    end
+    tick(500);
+    read_compare_counts(start_cycle, start_time, counts_after);
+    for (int e = 0; e < ENGINES; e++) begin
+      compares = longint'(counts_after[e] - counts_before[e]);
+      $display("INFO engine %0d: %0d compares with the write port stalled", e, compares);
+      if (bank[e].writes_taken != writes_before[e])
+        scoreboard.fail($sformatf("engine %0d had a write accepted while bank_wr_ready was low", e));
+      if (compares < STALL_COMPARES_MIN || compares > STALL_COMPARES_MAX)
+        scoreboard.fail($sformatf("engine %0d completed %0d compares of one row each with the write port stalled, expected %0d to %0d",
+                                  e, compares, STALL_COMPARES_MIN, STALL_COMPARES_MAX));
+      bank[e].write_hold = 1'b0;
+    end
+    wait_quiet(6000);
+
+    // dense random lists, each engine stalled for 200 to 600 cycles
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int i = 0; i < 3; i++) begin
+          make_lists(rng.range(60, 400), rng.range(60, 400), 400, rng.range(1, 3));
+          void'(send_descriptor(e, rng.range(0, 1)));
+        end
+      end
+      tick(rng.range(20, 120));
+      for (int e = 0; e < ENGINES; e++) begin
+        bank[e].write_hold = 1'b1;
+        hold_end[e]        = cycle + longint'(rng.range(200, 600));
+      end
+      holding = 1'b1;
+      while (holding) begin
+        tick(1);
+        holding = 1'b0;
+        for (int e = 0; e < ENGINES; e++) begin
+          if (cycle >= hold_end[e])
+            bank[e].write_hold = 1'b0;
+          holding = holding | bank[e].write_hold;
+        end
+      end
+      wait_quiet(8000);
+    end
+  endtask
+
   // Sleeping engines woken by back-to-back descriptors
   task automatic test_wake();
     int gaps[] = '{1, 2, 3, 5, 9, 40, 150};
@@ -1465,6 +1557,7 @@ module tb_macoma_ixe;
       "reuse":        test_reuse();
       "reset":        test_reset();
       "backpressure": test_backpressure();
+      "stall":        test_stall();
       "wake":         test_wake();
       "errors":       test_errors();
       "random":       test_random();
