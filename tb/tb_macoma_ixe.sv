@@ -257,16 +257,6 @@ module tb_macoma_ixe;
         host.accepted(cycle, $realtime);
     end
 
-    // idle engines
-    for (int e = 0; e < ENGINES; e++) begin
-      if (armed && without_work(e))
-        idle_cycles[e] = idle_cycles[e] + 1;
-      else
-        idle_cycles[e] = 0;
-      if (idle_cycles[e] > GATE_SETTLE)
-        check_engine_off(e);
-    end
-
     last_cpl_valid = cpl_valid;
     last_cpl_ready = cpl_ready;
     last_cpl_data  = cpl_data;
@@ -300,6 +290,20 @@ module tb_macoma_ixe;
     if (cycle >= watchdog_cycles && !finishing) begin
       scoreboard.fail($sformatf("watchdog: test %s still running", test_name));
       finish_run();
+    end
+  end
+
+  // Idle engines are judged on the falling edge. Judged in the monitor of the
+  // rising edge, the check changed the order in which the simulator ran that
+  // edge's processes, and the workload's stimulus moved.
+  always @(negedge clk) begin
+    for (int e = 0; e < ENGINES; e++) begin
+      if (armed && without_work(e))
+        idle_cycles[e] = idle_cycles[e] + 1;
+      else
+        idle_cycles[e] = 0;
+      if (idle_cycles[e] > GATE_SETTLE)
+        check_engine_off(e);
     end
   end
 
