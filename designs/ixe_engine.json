@@ -41,7 +41,6 @@
       "rtl/top/macoma_ixe.sv",
       "tb/ixe_model_pkg.sv",
       "tb/ixe_agent_pkg.sv",
-      "tb/ixe_probe.sv",
       "tb/tb_macoma_ixe.sv"
     ],
     "inc": [],

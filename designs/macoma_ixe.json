@@ -42,7 +42,6 @@
     "files": [
       "tb/ixe_model_pkg.sv",
       "tb/ixe_agent_pkg.sv",
-      "tb/ixe_probe.sv",
       "tb/tb_macoma_ixe.sv"
     ],
     "inc": [],

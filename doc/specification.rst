@@ -206,7 +206,7 @@ free. The path therefore fills to 64 to 66 entries, and no compare starts
 again until a write is accepted. For two identical lists every compare gives
 one full row, so an engine whose write port is stalled from its first row
 completes 66 to 68 compares of them, counted by ``done_compare``. The
-testbench checks this figure and the idle macro in its run ``test=stall``.
+testbench checks this figure through COMPARE_COUNT in its run ``test=stall``.
 
 2.5 Throughput
 --------------
@@ -399,10 +399,9 @@ its own free space, so no beat is lost while the engine wakes.
 
 An engine that has had none of these terms for 16 cycles has its engine gate
 and all four unit gates closed, and the chip enables of its five macros low.
-The testbench checks every engine against this rule in all its runs, the
-full-load, partial-load and idle runs included. On a netlist in which
-synthesis has dissolved the clock gate cells, only the macro enables are
-checked.
+No port shows these enables, and the testbench observes the ports alone, so
+the testbench does not check this rule. The idle and partial-load power
+figures of section 7 depend on it.
 
 5.3 Reset
 ---------

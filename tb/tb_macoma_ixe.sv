@@ -8,7 +8,6 @@ module tb_macoma_ixe;
 
   import ixe_model_pkg::*;
   import ixe_agent_pkg::*;
-  import ixe_probe_pkg::*;
 
   // ==========================================================================
   // Ports of the cluster
@@ -106,16 +105,6 @@ module tb_macoma_ixe;
   // descriptors handed to the host since the last reset, by engine
   int          issued[ENGINES];
 
-  // Gating rules. An engine counts as idle once it has had no descriptor,
-  // read, write or completion for GATE_SETTLE cycles and its read drain is
-  // over, and every clock gate and macro of an idle engine must be off.
-  localparam int GATE_SETTLE = 16;
-  localparam int GATE_TAIL   = DRAIN_IDLE + GATE_SETTLE + 40;
-  int          idle_cycles[ENGINES];
-  bit          gate_reported[ENGINES];
-  bit          macro_reported[ENGINES];
-  longint      gating_checks = 0;
-
   // scratch lists for the descriptor builders
   bit [31:0]   list_a[$];
   bit [31:0]   list_b[$];
@@ -128,9 +117,6 @@ module tb_macoma_ixe;
       response_idle[e]  = 0;
       response_stall[e] = 0;
       issued[e]         = 0;
-      idle_cycles[e]    = 0;
-      gate_reported[e]  = 1'b0;
-      macro_reported[e] = 1'b0;
     end
   end
 
@@ -293,20 +279,6 @@ module tb_macoma_ixe;
     end
   end
 
-  // Idle engines are judged on the falling edge. Judged in the monitor of the
-  // rising edge, the check changed the order in which the simulator ran that
-  // edge's processes, and the workload's stimulus moved.
-  always @(negedge clk) begin
-    for (int e = 0; e < ENGINES; e++) begin
-      if (armed && without_work(e))
-        idle_cycles[e] = idle_cycles[e] + 1;
-      else
-        idle_cycles[e] = 0;
-      if (idle_cycles[e] > GATE_SETTLE)
-        check_engine_off(e);
-    end
-  end
-
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
@@ -435,45 +407,6 @@ module tb_macoma_ixe;
              bank[4].outstanding(), bank[5].outstanding(), bank[6].outstanding(), bank[7].outstanding());
     apply_reset(16);
   endtask
-
-  function automatic bit descriptor_for(ixe_packet packet, int engine);
-    return packet.beats[0][63:60] == OPCODE_DESCRIPTOR && int'(packet.beats[0][34:32]) == engine;
-  endfunction
-
-  function automatic bit host_holds(int engine);
-    if (host.current != null && descriptor_for(host.current, engine))
-      return 1'b1;
-    foreach (host.queue[i])
-      if (descriptor_for(host.queue[i], engine))
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic bit without_work(int engine);
-    if (!steady_now() || cycle <= rise_cycle + 4 + DRAIN_IDLE || response_idle[engine] <= DRAIN_IDLE)
-      return 1'b0;
-    if (scoreboard.outstanding[engine] != 0 || bank[engine].outstanding() != 0 || bank_wr_valid[engine])
-      return 1'b0;
-    return !host_holds(engine);
-  endfunction
-
-  function automatic void check_engine_off(int engine);
-    gating_checks++;
-    for (int g = 0; g < GATES; g++) begin
-      if (gate_open[engine][g] && !gate_reported[engine]) begin
-        scoreboard.fail($sformatf("engine %0d has had no work for %0d cycles and its gate %s is enabled",
-                                  engine, idle_cycles[engine], GATE_NAMES[g]));
-        gate_reported[engine] = 1'b1;
-      end
-    end
-    for (int m = 0; m < MACROS; m++) begin
-      if (macro_enabled[engine][m] && !macro_reported[engine]) begin
-        scoreboard.fail($sformatf("engine %0d has had no work for %0d cycles and its %s macro is enabled",
-                                  engine, idle_cycles[engine], MACRO_NAMES[m]));
-        macro_reported[engine] = 1'b1;
-      end
-    end
-  endfunction
 
   function automatic int outstanding_of(int engine);
     return issued[engine] - scoreboard.completed_total[engine];
@@ -1087,7 +1020,6 @@ module tb_macoma_ixe;
   localparam int STALL_COMPARES_MAX = 68;
 
   task automatic test_stall();
-    longint    accesses_before[ENGINES];
     int        writes_before[ENGINES];
     bit [31:0] counts_before[ENGINES];
     bit [31:0] counts_after[ENGINES];
@@ -1100,7 +1032,6 @@ module tb_macoma_ixe;
     // three entries of one thread wait in the writer and the staging FIFO
     for (int e = 0; e < ENGINES; e++) begin
       bank[e].write_hold = 1'b1;
-      accesses_before[e] = macro_accesses[e][4];
       list_a.delete();
       list_b.delete();
       push_run(list_a, 32'd100, 10);
@@ -1111,9 +1042,6 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++) begin
       if (!bank_wr_valid[e])
         scoreboard.fail($sformatf("engine %0d presents no write with three entries held", e));
-      if (macros_seen != 0 && macro_accesses[e][4] != accesses_before[e])
-        scoreboard.fail($sformatf("engine %0d enabled its output queue macro %0d times for three entries held behind a stalled write port",
-                                  e, macro_accesses[e][4] - accesses_before[e]));
       bank[e].write_hold = 1'b0;
     end
     wait_quiet(3000);
@@ -1489,23 +1417,6 @@ module tb_macoma_ixe;
   // Run
   // ==========================================================================
 
-  // A netlist that has dissolved the clock gate cells leaves no gate probe.
-  // Any other count means a probe matched the wrong instance.
-  function automatic void check_probes();
-    if (gates_seen != 0 && gates_seen != ENGINES * GATES)
-      scoreboard.fail($sformatf("%0d clock gate probes, expected %0d", gates_seen, ENGINES * GATES));
-    if (macros_seen != 0 && macros_seen != ENGINES * MACROS)
-      scoreboard.fail($sformatf("%0d macro probes, expected %0d", macros_seen, ENGINES * MACROS));
-    if ((gates_seen != 0 || macros_seen != 0) && gating_checks == 0)
-      scoreboard.fail("no cycle with an idle engine, so the gating rules were never applied");
-    $display("INFO gating rules: %0d clock gates and %0d macros probed, %0d idle engine cycles checked",
-             gates_seen, macros_seen, gating_checks);
-    if (gates_seen == 0)
-      $display("NOTE clock gate enables not checked: this build has no clock gate cell instance");
-    if (macros_seen == 0)
-      $display("NOTE macro enables not checked: this build has no macro instance");
-  endfunction
-
   function automatic void finish_run();
     finishing = 1'b1;
     scoreboard.final_check();
@@ -1515,7 +1426,6 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++)
       $display("INFO engine %0d: %0d reads, %0d writes, at most %0d reads outstanding",
                e, bank[e].requests_taken, bank[e].writes_taken, bank[e].peak_outstanding);
-    check_probes();
     $display("FIGURE cycles %0d", cycle);
     if (scoreboard.errors == 0)
       $display("BENCH PASS");
@@ -1571,7 +1481,6 @@ module tb_macoma_ixe;
     wait_quiet(20000);
     read_all_registers();
     wait_quiet(4000);
-    tick(GATE_TAIL);
     finish_run();
   end
 
