@@ -55,6 +55,7 @@
       "+test=reuse",
       "+test=reset",
       "+test=backpressure",
+      "+test=stall",
       "+test=wake",
       "+test=errors",
       "+test=random +seed=1",
