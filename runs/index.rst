@@ -33,6 +33,7 @@ E5   first route, no input buffers           route               +103.2 ps  0   
 E6   input buffers at placement              sign-off, FAIL      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
 E7   unread dispatch bits allowed            sign-off, PASS      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
 E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0      +9.9 ps    1         0      5,651 um2   ixe_engine_pin_access
+E9   sign-off's extraction, 12 ps ECO hold   sign-off PASS, S1   +101.3 ps  0      +13.2 ps   1         0      5,733 um2   macoma_ixe_closure
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -57,7 +58,30 @@ C11  delay cells as bank port buffers        global route        +8.5 ps    0   
 C12  new partition views, slices placed      sign-off, FAIL      +26.6 ps   0           -7.5 ps    1,796     0      5,521 um2   macoma_ixe_signoff
 C13  ECO round, 3 ps hold margin             sign-off, slack     +26.6 ps   0           +2.5 ps    \-        0      5,523 um2   macoma_ixe_signoff
 C14  dense M7 over partitions, 2 um mesh     sign-off, FAIL      +5.9 ps    0           +6.0 ps    2,393     0      6,574 um2   macoma_ixe_grid
+C15  port register on estimated wires,       sign-off PASS, S1   +42.3 ps   0           +11.4 ps   19        0      5,313 um2   macoma_ixe_closure
+     failing-path repair, layer shares,
+     sign-off's extraction, 12 ps ECO
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
+
+Trials T1 to T6 of the closure work were built in scratch folders and are
+listed in the record macoma_ixe Closure. C12 was built again from its commit
+for that work and matched its row.
+
+1.3 Whole sign-off runs
+-----------------------
+
+Each run below is one ``make signoff`` from a clean checkout with an empty
+build folder. It builds both levels, runs the sign-off command at each
+level with ``--record`` (``runs/signoff.csv``), and then the project's own
+checks and the power runs.
+
+===  =========  ==========================  ===============  ==================  ====================
+Run  Commit     Command                     Duration         Verdicts            Record
+===  =========  ==========================  ===============  ==================  ====================
+S1   b1903b8    ``make signoff``            153 min 49 s     both SIGNOFF PASS,  signoff_s1
+                ``TOOL_THREADS=6``                           every project
+                ``SIGNOFF_JOBS=8``                           check passed
+===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
 =============
