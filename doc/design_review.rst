@@ -136,7 +136,7 @@ The findings of the plan review are listed below.
        held (run record macoma_ixe Sign-off Runs, section 4). The
        grid over the partitions was strengthened, and the drop now reads
        1.53% on VDD and 1.52% on VSS (run C14, run record macoma_ixe
-       Power Grid, section 5).
+       Power Grid, section 5), and 1.53% on both rails in run S1.
 
 3. Second Review
 ================

@@ -25,60 +25,65 @@ views give the built figures.
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views of the engine partition from its
-signed-off layout (``build/ixe_engine/eco``) and collects them in
-``build/ixe_engine/handoff/``. They are listed below. The cluster's own
-views are not built yet.
+``make handoff`` builds the views of both levels from their signed-off
+layouts (the ECO stage of each) into ``build/ixe_engine/handoff/`` and
+``build/macoma_ixe/handoff/``. The cluster's views are listed below. The
+partition's views have the same kinds and names with ``ixe_engine`` in
+place of ``macoma_ixe``.
 
 ==================  ==========================================  ===================================
 View                Files                                       Contents
 ==================  ==========================================  ===================================
-GDS                 ``ixe_engine.gds``                          partition layout with the cell
-                                                                layouts merged, macros as empty
-                                                                cells
-LEF abstract        ``ixe_engine.lef``                          size, pins, M6 supply pins and
-                                                                obstructions of M1 to M6, with the
-                                                                three M6 bands and the pin access
-                                                                bands free
-Liberty             ``ixe_engine_{ss,tt,ff}.lib``               timing models at SS (0.63 V,
+GDS                 ``macoma_ixe.gds``                          cluster layout with the eight
+                                                                partitions and the cell layouts
+                                                                merged, SRAM macros as empty cells
+LEF abstract        ``macoma_ixe.lef``                          size, signal pins with their side
+                                                                and layer, VDD and VSS pins made of
+                                                                the M8 and M9 straps, obstructions
+                                                                of M1 to M7
+Liberty             ``macoma_ixe_{ss,tt,ff}.lib``               timing models at SS (0.63 V,
                                                                 100 C), TT (0.7 V, 25 C) and FF
                                                                 (0.77 V, 0 C)
-Netlist             ``ixe_engine.v``                            final netlist, scan included,
-                                                                without taps and fillers
-SPEF                ``ixe_engine_{ss,tt,ff}.spef``              extracted parasitics, one file a
-                                                                corner
-SDC                 ``ixe_engine.func.sdc``,                    constraints of both modes and the
-                    ``ixe_engine.shift.sdc``,                   file that both source
-                    ``ixe_engine.common.sdc``
+Netlist             ``macoma_ixe.v``, ``ixe_engine.v``          top netlist and the partition's
+                                                                netlist, scan included, without
+                                                                taps and fillers
+SPEF                ``macoma_ixe_{ss,tt,ff}.spef``,             the top's parasitics, and the
+                    ``ixe_engine_{ss,tt,ff}.spef``              partition's, to be read under each
+                                                                of the eight instances
+SDC                 ``macoma_ixe.func.sdc``,                    constraints of both modes, written
+                    ``macoma_ixe.shift.sdc``                    by the timer, port delays as numbers
 ==================  ==========================================  ===================================
 
-The partition's signal pins are M5 shapes 0.024 um wide and 0.5 um deep on
-M5 tracks, with the bank ports on its south edge and the rest on its north
-edge (``clk`` at the middle). Along the pins of each edge the partition
-keeps a pin access band free of its own M4 and M6. The band is 0.75 um deep
-and reaches 0.75 um past the outermost pins, so that the cluster can turn
-from a pin to M4 or M6 inside the partition. The abstract closes M1 to M3 over the whole
-partition, M4 and M5 outside the access bands, and M6 outside the access
-bands and the three free bands. On the track of each pin, M5 is also closed
-from 0.048 um past the pin's inner end, where the partition's own wire to
-the pin runs. The cluster can therefore use the abstract as it is.
+Each view is read back once by the tool that uses it. The timer reads the
+netlists, the SPEF files and each mode's SDC, the layout tool reads the
+abstract and the timer the three Liberty files, and KLayout reads the GDS.
+The read-back fails on a port without a pin or arc, a net with loads but no
+wires, or an unconstrained end. The cluster model's port timing is also
+compared with flat timing of the same ports at SS and FF
+(``build/macoma_ixe/handoff/port_timing.txt``).
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without a driving cell on the inputs, so the clock-to-output
-arcs of the fast view are the fast corner's own. ASAP7 has one set of
-extraction rules, so the three SPEF files hold the same extraction. The
-constraints source the sign-off tools' helper for port budgets and must be
-read with it in place.
+arcs of the fast view are the fast corner's own. The arcs leave out the 5%
+OCV derate, while the setup and hold checks include it, so the chip must
+derate the models' arcs as it derates cells. Without that derate, outputs
+read about 44 ps apart from flat timing at SS. ASAP7 has one set of
+extraction rules, so the three SPEF files of a level hold the same
+extraction. It is made from the DEF as sign-off makes its own.
 
-The SRAM macro has only a typical timing and power model. Figures through the
-macros in the Liberty views are therefore estimates. The full-load, partial
-and idle power runs and their figures are kept in the run records.
+The SDC files count the port budgets from a named register of the cluster
+(``-reference_pin``), the one nearest the mean clock arrival in the
+released layout. They source nothing.
+
+The SRAM macro has only a typical timing and power model. Figures through
+the macros in the Liberty views are therefore estimates.
 
 3. Placement
 ============
 
-The cluster is a rectangle of about 1,730 um by 140 um. Its signal pins are
-on the north and south edges, as listed below.
+The cluster is a rectangle of 1,808.028 um by 147.42 um (266,539 um2).
+Its 4,791 signal pins are M5 shapes on its north and south edges, as listed
+below.
 
 =====  =============================================  =================================================
 Edge   Pins                                           Position
@@ -87,15 +92,20 @@ North  ``clk``                                        middle of the edge
 North  ``cmd_*``, ``cpl_*``                           beside ``clk``, near the middle
 North  ``rst_n``, ``scan_en``, ``scan_in``,           along the edge, as in the LEF
        ``scan_out``
-South  ``bank_rd_*``, ``bank_wr_*`` of engine ``e``   below partition ``e``, from about 217e um to
-                                                      217e + 209 um from the west edge
+South  ``bank_rd_*``, ``bank_wr_*`` of engine ``e``   below partition ``e``, which spans 0.864 +
+                                                      226.8e um to 219.564 + 226.8e um from the
+                                                      west edge
 =====  =============================================  =================================================
 
 The south edge is meant to lie beside the TSV field, and the north edge
 faces toward the channel controller. Each bank pin lies straight below the
 partition pin that it serves, and the bank ports come in eight groups of 574
 pins, one for each engine. The cluster uses M1 to M7 for signals and M8 and M9
-for its power grid. The LEF abstract gives its obstructions.
+for its power grid. The abstract closes M1 to M7 but for a spacing round
+each pin. It leaves M8 and M9 between the supply straps and the via layers
+open, so whether the chip may route over the cluster on M8 and M9 is the
+chip's choice. The partitions keep three M6 bands free over each of them for
+the cluster's own wires.
 
 4. Clock
 ========
@@ -113,8 +123,23 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
-skew at the ``clk`` pin. The insertion delay from ``clk`` to the registers is
-in the Liberty views.
+skew at the ``clk`` pin. The clock tree's figures from sign-off on run C15
+are listed below. The mean arrival is taken midway between the early and
+late arrival at each register, and it is the point from which the port
+budgets count.
+
+=============================================  ==========
+Figure                                         Value
+=============================================  ==========
+Mean arrival at the registers, SS              592.9 ps
+Mean arrival at the registers, FF              381.1 ps
+Skew at the registers                          32.1 ps
+Port registers, largest distance from the      10.7 ps
+mean arrival
+Clock slew at the registers' pins, worst       33.6 ps
+=============================================  ==========
+
+The insertion delay of each level is also in its Liberty views.
 
 5. Reset
 ========
@@ -153,7 +178,13 @@ must keep M7 free of obstructions.
 
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
-load. The chip's drop above the bumps is not part of this budget.
+load. The chip's drop above the bumps is not part of this budget. Sign-off
+measured 0.47% on VDD and 0.46% on VSS in the partition and 1.53% on both
+rails in the cluster at full load (run S1). Static drop scales with the current, so the stacked drop
+at 1.25 times full load is derived as 1.25 times the sum of the two levels:
+2.50% on VDD and 2.48% on VSS, against 3%. Sign-off's power counts every SRAM at 3 mW in every
+cycle on top of its model's own power, about twice the load that the
+requirement counts, so these figures are pessimistic.
 
 7. Scan
 =======
@@ -162,7 +193,11 @@ The cluster has 32 scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
 balanced within 5%. Every flop is a scan flop. To shift, ``scan_en`` is held
 at 1 and ``scan_clk`` is applied to ``clk``. Every clock gate is then open and
 every SRAM chip enable is held low. Capture uses ``core_clk`` with ``scan_en``
-at 0. The chain lengths follow from the final netlist.
+at 0. Chain ``i`` runs through a segment of the top and then through chain
+``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,324
+or 2,325 flops, of which 2,105 are in the partition. Every scan flop has only
+an inverted output, so each chain inverts once per flop (``make scan_shift``
+shifts every chain and checks the bits).
 
 8. Port Budgets
 ===============
@@ -186,3 +221,27 @@ stage that the chip adds on one of these ports must therefore be a full
 valid and ready stage, because a register on ready alone would let one
 transfer be taken twice. Every other input is registered inside the cluster,
 and every valid and data output is driven from a register.
+
+9. Power
+========
+
+The cluster's power at SS (0.63 V, 100 C) over the testbench's runs is
+listed below, from the netlists and extracted parasitics of both levels.
+Each SRAM counts 3 mW in the cycles in which its chip enable is high and
+nothing otherwise. The SRAM figures rest on the macro's typical-only model
+and are estimates. The power record in ``runs/`` gives the split by level
+and by group.
+
+=========  ==================  ==========  =================
+Mode       Testbench run       Total       Share of full load
+=========  ==================  ==========  =================
+Full load  ``test=workload``   125.78 mW   100%
+Partial    ``test=partial``    22.77 mW    18.11%
+Idle       ``test=idle``       8.03 mW     6.38%
+=========  ==================  ==========  =================
+
+The figures come from ``make power`` in run S1. In the full-load run the
+SRAMs draw 59.10 mW of the total, the partitions about 15.2 mW each and the
+top 4.05 mW. Sign-off's own power check counts every SRAM at 3 mW in every
+cycle on top of the macro model's power, and reads 283.47 mW for the
+cluster.

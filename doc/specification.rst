@@ -542,6 +542,24 @@ Together       2.4%         3.0%         15.1 mV
 If the cluster drop exceeds its share, the grid is strengthened and the share
 is not moved.
 
+The drop that the requirement bounds is the stacked drop of the partition
+and the cluster at 1.25 times full load. Sign-off measures each level at
+full load, and static drop scales with the current, so the stacked figure
+is derived as 1.25 times the sum of the two levels' drops. The figures of
+run S1 are listed below. Sign-off's power counts every SRAM at 3 mW in
+every cycle on top of the SRAM model's own power, which is about twice the
+full load that the requirement counts, so the figures are pessimistic.
+
+=========================  =======  =======
+Level                      VDD      VSS
+=========================  =======  =======
+Partition, full load       0.47%    0.46%
+Cluster, full load         1.53%    1.53%
+Sum, full load             2.00%    1.98%
+Stacked, 1.25 x full load  2.50%    2.48%
+Limit                      3%       3%
+=========================  =======  =======
+
 8. Timing Budgets
 =================
 

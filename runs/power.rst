@@ -215,3 +215,44 @@ typical-only model and are estimates. ``make power_fault`` now also drops
 ``u_engine3``'s logic from a copy of the idle split and passes only when the
 summary then fails, which it did with ``FAIL idle: logic adds up to 1.8658
 mW by level, the timer reports 1.9827 mW``.
+
+8. Run S1
+=========
+
+``make power`` ran as the last step of run S1 (commit ``b1903b8``), on the
+ECO stages of both levels, with their netlists and the parasitics extracted
+the way sign-off extracts them. The figures are listed below, in mW.
+
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+Run         Window (ns)          Cycles  Internal  Switching  Leakage  Cells   SRAMs   Total
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+workload    400.4 to 9,930.7     8,104   35.401    29.431     1.850    66.682  59.097  125.779
+partial     400.4 to 9,928.4     8,102   7.271     6.003      2.093    15.367  7.407   22.774
+idle        117.0 to 9,689.7     8,140   3.187     2.685      2.156    8.028   0.000   8.028
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+
+The idle run reads 6.38% of full load and the partial run 18.11%, against
+15% and 30%. The split of the full-load run by level and group is listed
+below, in mW.
+
+==========  ==========  =========  ======  ======  =======
+Level       Clock tree  Registers  Logic   SRAMs   Total
+==========  ==========  =========  ======  ======  =======
+top         2.507       0.797      0.747   0.000   4.052
+u_engine0   2.815       2.706      2.262   7.374   15.158
+u_engine1   2.820       2.731      2.271   7.404   15.226
+u_engine2   2.819       2.742      2.346   7.386   15.293
+u_engine3   2.814       2.706      2.303   7.425   15.249
+u_engine4   2.823       2.778      2.336   7.371   15.308
+u_engine5   2.815       2.707      2.233   7.389   15.144
+u_engine6   2.812       2.696      2.236   7.347   15.090
+u_engine7   2.824       2.739      2.295   7.401   15.259
+all         25.050      22.603     19.029  59.097  125.779
+==========  ==========  =========  ======  ======  =======
+
+In the partial and idle runs each idle engine draws 0.554 mW, and the top
+3.66 mW (partial) and 3.60 mW (idle), of which 2.50 mW is its clock tree.
+The SRAM enable duties equal those of section 7. The top draws less than
+on C14's layout (4.05 against 4.76 mW at full load), since it holds 37,122
+cells after layout against 52,992. The figures through the SRAMs rest on
+its typical-only model and are estimates.
