@@ -73,7 +73,7 @@ extraction. It is made from the DEF as sign-off makes its own.
 
 The SDC files count the port budgets from a named register of the cluster
 (``-reference_pin``), the one nearest the mean clock arrival in the
-released layout. They source nothing.
+signed-off layout. They source nothing.
 
 The SRAM macro has only a typical timing and power model. Figures through
 the macros in the Liberty views are therefore estimates.
@@ -123,7 +123,7 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
-skew at the ``clk`` pin. The clock tree's figures from sign-off on run C15
+skew at the ``clk`` pin. The clock tree's figures from sign-off on run S1
 are listed below. The mean arrival is taken midway between the early and
 late arrival at each register, and it is the point from which the port
 budgets count.
