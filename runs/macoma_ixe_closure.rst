@@ -21,10 +21,11 @@ Run C15 is the layout of commit ``573471f`` (the flow commits ``97601ba``
 to ``10d5ddd``). Both levels were built again from the synthesis of the
 cluster on, because the partition's views changed with the extraction of
 section 5. The partition's run is E9. Run S1, one ``make signoff`` from a
-clean checkout of commit ``b1903b8``, rebuilt both layouts byte-identical
-and signed both levels off (record Whole Sign-off Run S1). Each cause below was found on the
-reports of C14 and of run C12, which was built again from commit
-``2ea4f84`` in a scratch folder. The rebuilt C12 matched its record, with
+clean checkout of commit ``b1903b8``, rebuilt both layouts with the same
+DEF and GDS and signed both levels off (record Whole Sign-off Run S1).
+
+Each cause below was found on the reports of C14 and of run C12, which was
+built again from commit ``2ea4f84`` in a scratch folder. The rebuilt C12 matched its record, with
 38,940 top cells after routing. Trials T1 to T6 were built in scratch
 folders from the changes that section 8 lists. They are not committed.
 
@@ -40,8 +41,9 @@ together, most of them on paths that met, and then closed a near miss at
 almost any price. By its own account it gained 0.06% of the period for
 7.19% more area (log excerpts in ``tools/``).
 
-The buffers are the router's slew buffers. The same step ran in C12 and
-ended worse in full timing, so it was taken back whole, at 24.8% more area.
+The buffers are the router's slew buffers. The same step ran in C12,
+reached 24.8% more area, ended worse in full timing and was taken back
+whole.
 After it, 16,781 pins of C12 still had edges over the 71 ps that the router
 keeps for switching neighbours among hardened blocks, and 5 pins of C14
 did. Most of the 14,395 buffers thus sharpened edges for the router's own
@@ -60,10 +62,11 @@ steps read them on a tree without wires. In trial T2 the pick fell on a
 register clocked at 475.7 ps at FF, while the mean arrival of the top's
 registers on the tree of T4 was 398.1 ps. Each bank output's hold check
 counts from that register, and hold repair on the global routes inserted
-5,983 hold cells, 5,451 of them in front of bank output buffers. The layout flow also timed every port path
-against that register, while sign-off picks on the extracted layout. The
-clock tree step now estimates the wires before it reads the constraints,
-and the route step picks again on the global routes.
+5,983 hold cells, 5,451 of them in front of bank output buffers. The layout
+flow also timed every port path against that register, while sign-off
+picks on the extracted layout. The clock tree step now estimates the wires
+before it reads the constraints, and the route step picks again on the
+global routes.
 
 2.3 Global-route capacity
 -------------------------
@@ -121,17 +124,16 @@ Each remaining class has a reason:
 - Bank port buffers: one delay cell on each of the 4,592 bank pins, which
   pass straight through the south strip (Design Specification, port
   buffers).
-- Setup repair buffers: 7,275 of the 8,527 come from timing-driven
-  placement. By the logic that drives them, 2,511 lie on nets of the
-  descriptor queues, 1,462 on the dispatch slices' nets and 912 on the
-  decoder's, most of them on the descriptor broadcast to the eight queues and
-  on the beats from each queue to its slice, which run up to 900 um along
-  the north strip. 442 lie on the ``scan_en`` tree. The rest follow
-  unnamed logic of the same paths.
-- Slew and load repair: 1,663 buffers on long nets of the same kind.
-- Hold repair: 2,499 cells, on the scan paths from QN to SI, on the top's
-  own short paths between registers with unlike clock arrivals, and on the
-  bank outputs (section 6).
+- Setup, slew and long-wire repair buffers: 10,288 together, of which
+  7,275 come from timing-driven placement. By the logic that drives them,
+  2,511 lie on nets of the descriptor queues, 1,462 on the dispatch slices'
+  nets and 912 on the decoder's. These are the descriptor broadcast to the
+  eight queues and the beats from each queue to its slice, which run up to
+  900 um along the north strip. 442 lie on the ``scan_en`` tree. The rest
+  follow unnamed logic of the same paths.
+- Hold repair: 2,499 cells. By their loads, 849 lie before register data
+  pins, 844 before scan inputs (SI), 121 before port buffers and 50 before
+  other gates. The count did not trace the other 635 to a load.
 - Clock tree: 274 buffers.
 
 The top's cell count after layout stays above the specification's ceiling
