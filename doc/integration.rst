@@ -180,11 +180,12 @@ The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. Sign-off
 measured 0.47% on VDD and 0.46% on VSS in the partition and 1.53% on both
-rails in the cluster at full load (run S1). Static drop scales with the current, so the stacked drop
-at 1.25 times full load is derived as 1.25 times the sum of the two levels:
-2.50% on VDD and 2.48% on VSS, against 3%. Sign-off's power counts every SRAM at 3 mW in every
-cycle on top of its model's own power, about twice the load that the
-requirement counts, so these figures are pessimistic.
+rails in the cluster at full load (run S1). Static drop scales with the
+current, so the stacked drop at 1.25 times full load is derived as 1.25
+times the sum of the two levels: 2.50% on VDD and 2.48% on VSS, against 3%.
+Sign-off's power counts every SRAM at 3 mW in every cycle on top of its
+model's own power, about twice the load that the requirement counts, so
+these figures are pessimistic.
 
 7. Scan
 =======
