@@ -130,7 +130,7 @@ extract = PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRAC
     openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl > $(4) 2>&1 || { tail -5 $(4); exit 1; }
 
 $(ENGINE)/final/key: $(ENGINE)/route/ixe_engine.odb FORCE
-	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/final.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+	$(call content_key,$< $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/final.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(ENGINE)/final/ixe_engine.odb: $(ENGINE)/final/key
 	@echo "filler cells and final database of ixe_engine"
@@ -147,7 +147,7 @@ $(ENGINE)/final/ixe_engine.gds: $(ENGINE)/final/ixe_engine.odb flow/gds.py
 # ----------------------------------------------------------------------------
 # The round times the final layout by its extracted parasitics.
 $(ENGINE)/eco/key: $(ENGINE)/final/ixe_engine.odb FORCE
-	$(call content_key,$< $(<D)/ixe_engine.spef $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+	$(call content_key,$< $(<D)/ixe_engine.spef $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(ENGINE)/eco/ixe_engine.odb: $(ENGINE)/eco/key
 	@echo "ECO round of ixe_engine"
@@ -202,7 +202,7 @@ $(addprefix $(HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ix
 constraints_view = VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_NETLIST=$(3) VIEW_SPEF=$(4) VIEW_PARTITION_VIEW=$(5) VIEW_SDC=$@ \
     $(call layout_session,flow/constraints_view.tcl,$(@D)/constraints_$(2).log) || { tail -3 $(@D)/constraints_$(2).log; exit 1; }
 
-$(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
+$(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.tcl flow/platform.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
 	@mkdir -p $(@D)
 	@$(call constraints_view,ixe_engine,$*,$(<D)/ixe_engine.v,$(<D)/ixe_engine.spef,)
 	@tail -1 $(@D)/constraints_$*.log
@@ -210,7 +210,7 @@ $(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.
 # ----------------------------------------------------------------------------
 # Cluster views, the partitions' netlist and parasitics beside its own
 # ----------------------------------------------------------------------------
-$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc
+$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
 	    VIEW_CORNER=$$corner VIEW_STAGE=eco $(CLUSTER_RUN) \
@@ -228,7 +228,7 @@ $(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HAND
 $(addprefix $(CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
     $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(CLUSTER_HANDOFF)/macoma_ixe.gds ;
 
-$(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow/constraints_view.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
+$(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow/constraints_view.tcl flow/platform.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
 	@mkdir -p $(@D)
 	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine)
 	@tail -1 $(@D)/constraints_$*.log
@@ -263,11 +263,11 @@ define read_back
 	test $$status = 0 && ! grep -q "^FAIL" $(3)/read_back.txt
 endef
 
-$(HANDOFF)/read_back.txt: $(ENGINE_VIEWS) flow/check_views.tcl flow/check_gds.py
+$(HANDOFF)/read_back.txt: $(ENGINE_VIEWS) flow/check_views.tcl flow/platform.tcl flow/check_gds.py
 	$(call read_back,ixe_engine,$(HANDOFF),$(HANDOFF)/read_back,,,M6,fakeram7_64x256=5)
 	@cp $(HANDOFF)/read_back/read_back.txt $@
 
-$(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl flow/check_gds.py
+$(CLUSTER_HANDOFF)/read_back.txt: $(CLUSTER_HANDOFF_VIEWS) flow/check_views.tcl flow/platform.tcl flow/check_gds.py
 	$(call read_back,macoma_ixe,$(CLUSTER_HANDOFF),$(CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
 	@cp $(CLUSTER_HANDOFF)/read_back/read_back.txt $@
 
@@ -311,7 +311,7 @@ define port_timing
 	done; done
 endef
 
-$(CLUSTER_HANDOFF)/port_timing.txt: $(CLUSTER_HANDOFF_VIEWS) flow/macoma_ixe/port_timing.tcl
+$(CLUSTER_HANDOFF)/port_timing.txt: $(CLUSTER_HANDOFF_VIEWS) flow/macoma_ixe/port_timing.tcl flow/platform.tcl
 	$(call port_timing,$(CLUSTER_HANDOFF),$(@D)/port_timing,SS FF)
 	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
 	@cat $@
@@ -479,7 +479,7 @@ stream_top = $(PYTHON_EXE) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout
     $(addprefix --cells ,$(PARTITION_VIEWS)/ixe_engine.gds $(CELL_GDS)) --out $(2)
 
 $(CLUSTER)/final/key: $(CLUSTER)/route/macoma_ixe.odb FORCE
-	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/final.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/final.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(CLUSTER)/final/macoma_ixe.odb: $(CLUSTER)/final/key
 	@echo "filler cells and final database of macoma_ixe"
@@ -496,7 +496,7 @@ $(CLUSTER)/final/macoma_ixe.gds: $(CLUSTER)/final/macoma_ixe.odb $(PARTITION_VIE
 # ----------------------------------------------------------------------------
 # The round times the final layout by its extracted parasitics.
 $(CLUSTER)/eco/key: $(CLUSTER)/final/macoma_ixe.odb FORCE
-	$(call content_key,$< $(<D)/macoma_ixe.spef $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+	$(call content_key,$< $(<D)/macoma_ixe.spef $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
 
 $(CLUSTER)/eco/macoma_ixe.odb: $(CLUSTER)/eco/key
 	@echo "ECO round of macoma_ixe"
@@ -617,7 +617,7 @@ $(POWER)/inputs/key: FORCE
 	$(call content_key,$(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v \
 	    $(ENGINE_SPEF) $(CLUSTER_SPEF) $(ENGINE_LAYOUT) $(CLUSTER_LAYOUT))
 
-$(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.tcl
+$(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.tcl flow/platform.tcl
 	rm -f $(@D)/*.spef
 	cp $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v $(@D)/
 	$(call power_wires,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))
@@ -657,7 +657,7 @@ power_session = POWER_OUT=$(1) POWER_SAIF=$(2) POWER_CASE=$(3) POWER_SCOPE=tb_ma
     POWER_ENGINE_SPEF=$(wildcard $(POWER)/inputs/ixe_engine.spef) POWER_CLUSTER_SPEF=$(wildcard $(POWER)/inputs/macoma_ixe.spef) \
     $(call layout_session,signoff/scripts/power.tcl,$(1)/power.log) || { tail -5 $(1)/power.log; exit 1; }
 
-$(POWER)/%/power.json: $(POWER)/%/pins.saif signoff/scripts/power.tcl
+$(POWER)/%/power.json: $(POWER)/%/pins.saif signoff/scripts/power.tcl flow/platform.tcl
 	$(call power_session,$(@D),$<,)
 	@cat $(@D)/annotation.txt
 

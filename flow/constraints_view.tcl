@@ -3,6 +3,7 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] platform.tcl]
 set design   $::env(VIEW_DESIGN)
 set mode     $::env(VIEW_MODE)
 set boxes    $::env(VIEW_PARTITION_VIEW)
@@ -15,13 +16,7 @@ set boxes    $::env(VIEW_PARTITION_VIEW)
 # partition is a block of its own timing views, as in the layout flow.
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    }
+    read_cell_liberty $platform $corner $corner
     if {$boxes ne ""} { read_liberty -corner $corner ${boxes}_[string tolower $corner].lib }
 }
 

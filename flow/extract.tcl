@@ -3,16 +3,12 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] platform.tcl]
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_64x256.lef
-foreach lef $::env(EXTRACT_LEFS) { read_lef $lef }
+read_platform_lefs $platform $::env(EXTRACT_LEFS)
 read_def $::env(EXTRACT_DEF)
 
 # ----------------------------------------------------------------------------

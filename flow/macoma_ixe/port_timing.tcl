@@ -3,6 +3,7 @@
 # ============================================================================
 
 set platform  $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] ../platform.tcl]
 set side      $::env(PORT_SIDE)
 set corner    $::env(PORT_CORNER)
 set views     $::env(PORT_VIEWS)
@@ -12,13 +13,7 @@ file mkdir $out
 # ----------------------------------------------------------------------------
 # Libraries of the corner
 # ----------------------------------------------------------------------------
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
+read_cell_liberty $platform $corner
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 set design   macoma_ixe
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] ../platform.tcl]
 set build    $::env(BUILD_DIR)
 set views    $::env(PARTITION_VIEWS)
 set stage    $::env(VIEW_STAGE)
@@ -18,13 +19,7 @@ file mkdir $out
 # slow clock-to-output. The partitions are timed by their own views.
 read_db $build/$stage/$design.odb
 
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-}
+read_cell_liberty $platform $corner
 read_liberty $views/ixe_engine_[string tolower $corner].lib
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 

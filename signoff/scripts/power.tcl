@@ -3,19 +3,14 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] ../../flow/platform.tcl]
 set out      $::env(POWER_OUT)
 file mkdir $out
 
 # ----------------------------------------------------------------------------
 # Libraries at SS
 # ----------------------------------------------------------------------------
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-}
+read_cell_liberty $platform SS
 read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
 
 # No LEF is read. With a layout database behind the netlist, read_spef -path

@@ -3,15 +3,11 @@
 # ============================================================================
 
 set platform $::env(PLATFORM_DIR)
+source [file join [file dirname [info script]] ../../flow/platform.tcl]
 set report   $::env(UTILIZATION_REPORT)
 set target   $::env(UTILIZATION_TARGET)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram7_64x256.lef
-foreach lef $::env(UTILIZATION_LEFS) { read_lef $lef }
+read_platform_lefs $platform $::env(UTILIZATION_LEFS)
 read_def $::env(UTILIZATION_DEF)
 
 # UTILIZATION_CASE names a script that alters the design first, such as a
