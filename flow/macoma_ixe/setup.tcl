@@ -79,7 +79,7 @@ set clock_layers      M4-M7
 # routing. M2 and M3 hold the cells' pin access and the vias down to M1. M4
 # to M6 carry the strips' long horizontal runs, M5 and M7 short vertical
 # ones. The partitions' obstructions and the M7 straps are already taken off
-# the capacity, so they need no share of their own.
+# the capacity, so M6 and M7 keep the smallest share.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
 set filler_cells      {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 
