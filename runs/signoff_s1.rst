@@ -91,3 +91,11 @@ layout, 5.49 points above its start).
 - CI (``make ci`` from a clean clone with an empty HOME) passed at commit
   ``b1903b8`` in 14 min 29 s, 9 passed and 0 failed. It does not build the
   cluster's layout.
+- Commits ``750e354`` and ``965452c`` came after S1. The first moves the
+  platform's Liberty and LEF lists of nine scripts into two shared procs,
+  the second changes a comment. ``make gds_top handoff power`` at the first
+  of them, in the folder of run C15, rebuilt both layouts with the DEF, GDS,
+  cluster Liberty, abstract and SDC of S1 byte for byte, SPEF files equal but
+  for their date line, every read-back line passing and the same power
+  figures. make signoff was not run again. CI passed at ``965452c``, 9
+  passed and 0 failed.
