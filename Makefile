@@ -884,15 +884,23 @@ utilization:
 # recorded in the run table's figures. Every step runs even after a failure,
 # and the target fails unless each sign-off run ends in SIGNOFF PASS and every
 # project check passes.
+#
+# make release is the same run at the release bars: each level is judged with
+# signoff run --release, which leaves nothing open, and its figures are
+# compared with the run table's rather than recorded.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RUN  ?= --record
 
-.PHONY: signoff
+.PHONY: signoff release
+release:
+	$(MAKE) signoff SIGNOFF_RUN=--release
+
 signoff:
 	@status=0; \
 	$(MAKE) eco handoff_engine || status=1; \
 	$(MAKE) gds_top handoff_cluster || status=1; \
 	for level in ixe_engine macoma_ixe; do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) project_checks || status=1; \
