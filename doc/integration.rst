@@ -19,8 +19,8 @@ pseudo-channels over one read port and one write port for each engine.
 
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. Sizes
-in this document are estimates until the first layout. The LEF and Liberty
-views give the built figures.
+and figures in this document are those of the released layout (release 1.0,
+built in runs S1 and R1), whose LEF and Liberty views give the same.
 
 2. Hand-off Views
 =================

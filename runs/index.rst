@@ -70,10 +70,10 @@ for that work and matched its row.
 1.3 Whole sign-off runs
 -----------------------
 
-Each run below is one ``make signoff`` from a clean checkout with an empty
-build folder. It builds both levels, runs the sign-off command at each
-level with ``--record`` (``runs/signoff.csv``), and then the project's own
-checks and the power runs.
+Each run below is one ``make signoff`` or ``make release`` from a clean
+checkout with an empty build folder. It builds both levels, runs the
+sign-off command at each level, with ``--record`` (``runs/signoff.csv``) or
+at the release bars, and then the project's own checks and the power runs.
 
 ===  =========  ==========================  ===============  ==================  ====================
 Run  Commit     Command                     Duration         Verdicts            Record
@@ -81,6 +81,11 @@ Run  Commit     Command                     Duration         Verdicts           
 S1   b1903b8    ``make signoff``            153 min 49 s     both SIGNOFF PASS,  signoff_s1
                 ``TOOL_THREADS=6``                           every project
                 ``SIGNOFF_JOBS=8``                           check passed
+R1   3dc79cc    ``make release``            124 min 58 s     both SIGNOFF PASS   release_1_0
+                ``TOOL_THREADS=6``                           at the release
+                ``SIGNOFF_JOBS=8``                           bars, figures as
+                                                             S1, every project
+                                                             check passed
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -87,7 +87,8 @@ layout, 5.49 points above its start).
 4. Not Checked
 ==============
 
-- ``signoff run --release`` was not run at either level.
+- ``signoff run --release`` was not run in S1. Run R1 ran it at both levels
+  at commit ``3dc79cc`` (record Release 1.0, Run R1).
 - CI (``make ci`` from a clean clone with an empty HOME) passed at commit
   ``b1903b8`` in 14 min 29 s, 9 passed and 0 failed. It does not build the
   cluster's layout.
