@@ -198,10 +198,14 @@ module tb_macoma_ixe;
     // transfers, bank ports before completions so that rows count first
     if (armed) begin
       for (int e = 0; e < ENGINES; e++) begin
+        // Quiet cycles count from the engine's release. Cycles before and in
+        // the reset must not shorten the drain that a quiet reset still owes.
         if (bank_rd_rsp_valid[e]) begin
           response_idle[e] = 0;
           if (bank_rd_rsp_ready[e])
             bank[e].response_taken();
+        end else if (engine_in_reset) begin
+          response_idle[e] = 0;
         end else begin
           response_idle[e] = response_idle[e] + 1;
         end
@@ -217,7 +221,7 @@ module tb_macoma_ixe;
           scoreboard.fail($sformatf("engine %0d holds bank_rd_rsp_ready low during the read drain", e));
         if (bank_rd_req_valid[e] && drain_open[e] && cycle > rise_cycle) begin
           if (response_idle[e] < DRAIN_IDLE)
-            scoreboard.fail($sformatf("engine %0d requests a read %0d cycles after the last response, before the drain ended",
+            scoreboard.fail($sformatf("engine %0d requests a read after %0d quiet cycles out of reset, before the drain ended",
                                       e, response_idle[e]));
           drain_open[e] = 1'b0;
         end
