@@ -419,3 +419,9 @@ compare at the earliest four cycles after the previous one, so four ready
 threads keep the compare busy. Every compare consumes at least one block of a
 list, and the bank read port delivers at most one beat (two blocks) a cycle. The figure that the cluster is
 held to is the plan's throughput budget.
+
+While ``bank_wr_ready`` and ``cpl_ready`` stay high and reads are answered
+without gaps, an engine whose threads each give one full row a compare writes
+one row a cycle for as long as four of its threads run. Each thread's end leaves the write port idle for at most
+four cycles, while the completion waits for the thread's last row to be
+accepted.

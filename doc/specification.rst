@@ -208,6 +208,14 @@ one full row, so an engine whose write port is stalled from its first row
 completes 66 to 68 compares of them, counted by ``done_compare``. The
 testbench checks this figure through COMPARE_COUNT in its run ``test=stall``.
 
+While the write port takes a row every cycle, each entry bypasses the queue
+macro, so rows of dense threads leave at the compare rate. A thread's end
+holds the scatter writer until its last row is accepted, and the entries
+made meanwhile wait in the staging FIFO and still bypass the macro once the
+writer takes rows again. The idle cycles that this costs the write port are
+bounded in the Macoma-IXE Interface Specification, section 9, and the
+testbench checks the bound in its run ``test=stall``.
+
 2.5 Throughput
 --------------
 
