@@ -372,6 +372,7 @@ package ixe_model_pkg;
     longint compares_dispatched[ENGINES];
     longint compares_completed[ENGINES];
     longint compares_run[ENGINES];
+    int     threads_written[ENGINES];
     longint requests_seen[ENGINES];
     ixe_thread reading[ENGINES][$];
 
@@ -402,8 +403,9 @@ package ixe_model_pkg;
       reads_checked    = 0;
       reset_fall_cycle = -1000;
       for (int e = 0; e < ENGINES; e++) begin
-        image[e]        = new(e, 28'h010_0000 + 28'(e) * 28'h001_0000 + 28'(rng.range(0, 4095)));
-        compares_run[e] = 0;
+        image[e]           = new(e, 28'h010_0000 + 28'(e) * 28'h001_0000 + 28'(rng.range(0, 4095)));
+        compares_run[e]    = 0;
+        threads_written[e] = 0;
       end
       clear_state();
     endfunction
@@ -783,6 +785,8 @@ package ixe_model_pkg;
       thread.row_seen[row] = 1'b1;
       thread.rows_seen++;
       rows_checked++;
+      if (thread.rows_seen == thread.rows_expected)
+        threads_written[engine]++;
     endfunction
 
     // ------------------------------------------------------------------------

@@ -1102,6 +1102,62 @@ module tb_macoma_ixe;
       end
       wait_quiet(8000);
     end
+
+    check_dense_writes();
+  endtask
+
+  // Eight threads of identical lists on every engine, with the write port
+  // always ready. Between the ends of an engine's first and fourth threads,
+  // four or more of its threads run and every compare gives a full row.
+  localparam int DENSE_LENGTH = 400;
+  localparam int END_IDLE_MAX = 4;
+
+  task automatic check_dense_writes();
+    int     base[ENGINES];
+    longint first_cycle[ENGINES];
+    int     first_writes[ENGINES];
+    bit     measured[ENGINES];
+    longint idle;
+    int     done;
+    int     waited;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      base[e]         = scoreboard.threads_written[e];
+      first_cycle[e]  = 0;
+      first_writes[e] = 0;
+      measured[e]     = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        list_a.delete();
+        push_run(list_a, 32'd1000 + 32'(5000 * i), DENSE_LENGTH);
+        list_b = list_a;
+        void'(send_descriptor(e));
+      end
+    end
+
+    done   = 0;
+    waited = 0;
+    while (done < ENGINES && waited < 4000) begin
+      tick(1);
+      waited++;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (scoreboard.threads_written[e] == base[e] + 1 && first_cycle[e] == 0) begin
+          first_cycle[e]  = cycle;
+          first_writes[e] = bank[e].writes_taken;
+        end
+        if (scoreboard.threads_written[e] == base[e] + 4 && !measured[e]) begin
+          measured[e] = 1'b1;
+          done++;
+          idle = (cycle - first_cycle[e]) - longint'(bank[e].writes_taken - first_writes[e]);
+          $display("INFO engine %0d: %0d idle write cycles across three thread ends", e, idle);
+          if (idle > 3 * END_IDLE_MAX)
+            scoreboard.fail($sformatf("engine %0d left its ready write port idle for %0d cycles across three thread ends, at most %0d",
+                                      e, idle, 3 * END_IDLE_MAX));
+        end
+      end
+    end
+    if (done < ENGINES)
+      scoreboard.fail("dense threads did not reach their fourth end within 4000 cycles");
+    wait_quiet(6000);
   endtask
 
   // Sleeping engines woken by back-to-back descriptors
