@@ -159,7 +159,8 @@ output register holds its beat while valid is high and ready is low, and
 takes the next beat, or clears valid, in the cycle after valid and ready are
 both high. This keeps each handshake exact: a beat is transferred once in
 every cycle in which valid and ready are both high at the pins, and never
-twice. The budget of these three paths is given in the plan's budget table.
+twice. The budget of these three paths is given in the Macoma-IXE
+Architecture Plan, section 9.
 
 The cluster's ``cpl_ready`` acts in the same way on the completion output
 register at the top.
@@ -407,8 +408,9 @@ stream                                             The top holds a few completio
                                                    engine takes a descriptor. Nothing is lost or reordered.
 Decoder completion and engine completions in the   Round-robin; the order between them is free.
 same cycle
-Two threads of one engine that need the same       One access a macro a cycle, reads first (plan section 4.3). The
-window macro                                       order is free and does not change any result.
+Two threads of one engine that need the same       One access a macro a cycle, reads first (Macoma-IXE Architecture
+window macro                                       Plan, section 4.3). The order is free and does not change any
+                                                   result.
 =================================================  =================================================================
 
 9. Latency and Throughput
@@ -417,11 +419,12 @@ window macro                                       order is free and does not ch
 An engine starts at most one block compare a cycle. A thread issues its next
 compare at the earliest four cycles after the previous one, so four ready
 threads keep the compare busy. Every compare consumes at least one block of a
-list, and the bank read port delivers at most one beat (two blocks) a cycle. The figure that the cluster is
-held to is the plan's throughput budget.
+list, and the bank read port delivers at most one beat (two blocks) a cycle.
+The figure that the cluster is held to is the throughput budget of the
+Macoma-IXE Architecture Plan, section 9.
 
 While ``bank_wr_ready`` and ``cpl_ready`` stay high and reads are answered
-without gaps, an engine whose threads each give one full row a compare writes
-one row a cycle for as long as four of its threads run. Each thread's end leaves the write port idle for at most
-four cycles, while the completion waits for the thread's last row to be
-accepted.
+without gaps, an engine whose threads each give one full row a compare
+writes one row a cycle for as long as four of its threads run. Each
+thread's end leaves the write port idle for at most four cycles, while the
+completion waits for the thread's last row to be accepted.

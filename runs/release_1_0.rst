@@ -112,3 +112,38 @@ release 1.0. None of them is a sign-off check.
 - CI passed at ``3dc79cc`` (``make ci`` from a clean clone with an empty
   HOME, 12 min 37 s, 9 passed and 0 failed). It does not build the
   cluster's layout.
+
+6. After the Release
+====================
+
+Commits ``ca2b716`` to ``446bdeb`` change the testbench and the
+specifications' text, and no file that builds the layout. The read drain
+check now counts its 64 quiet cycles from each engine's release from reset,
+since cycles before and inside a reset could end a drain that a quiet reset
+still owes. Run ``test=stall`` now also sends eight threads of identical
+lists to every engine with the write port ready and bounds its idle cycles
+across three thread ends at 12. The design showed 6 or 7 on every engine.
+
+Each check was seen to fail once on a copy of the RTL broken on purpose,
+kept as ``tests/cases/bench_drain_short.patch`` (the drain ended after 48
+quiet cycles: 9 of 12 runs fail, against 2 of 12 before) and
+``tests/cases/bench_outq_lone_entry.patch`` (the mutant's own change:
+"engine 1 left its ready write port idle for 53 cycles across three thread
+ends, at most 12"). The sign-off runs below were made on the branch of
+these commits, each with ``--only`` and its own output folder.
+
+==========================================  ===============================================
+Run                                         Result
+==========================================  ===============================================
+cluster, mutants                            27 of 30 caught (was 26), control 18 of 20
+cluster, bench, coverage, gatesim           bench 15 of 15, lines 848 of 848, branches
+                                            409 of 410, gatesim 24 of 24
+engine, bench, coverage, mutants            bench 15 of 15, lines 634 of 634, branches 305
+                                            of 306, 29 of 30 caught, control 17 of 20
+==========================================  ===============================================
+
+The gate-level runs read the netlists and views of the main build folder at
+the release's layout, copied into the branch's folder, since that folder
+had no layout of its own. The throughput figure stayed at 977.7 compares per
+1,000 cycles. No whole sign-off run has been made at these commits, so the
+release figures above stand for commit ``3dc79cc`` only.
