@@ -86,6 +86,9 @@ R1   3dc79cc    ``make release``            124 min 58 s     both SIGNOFF PASS  
                 ``SIGNOFF_JOBS=8``                           bars, figures as
                                                              S1, every project
                                                              check passed
+R2   9a44cc1    ``make release``            129 min 3 s      as R1, cluster      release_1_0
+                ``TOOL_THREADS=6``                           mutants 28 of 30
+                ``SIGNOFF_JOBS=8``
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -145,5 +145,17 @@ engine, bench, coverage, mutants            bench 15 of 15, lines 634 of 634, br
 The gate-level runs read the netlists and views of the main build folder at
 the release's layout, copied into the branch's folder, since that folder
 had no layout of its own. The throughput figure stayed at 977.7 compares per
-1,000 cycles. No whole sign-off run has been made at these commits, so the
-release figures above stand for commit ``3dc79cc`` only.
+1,000 cycles.
+
+Run R2 then repeated run R1 at commit ``9a44cc1``, which holds these
+commits and the records above: one ``make release`` from a fresh clone with
+an empty build folder, ``TOOL_THREADS=6 SIGNOFF_JOBS=8``, 129 min 3 s, exit
+status 0. Both levels ended in SIGNOFF PASS at the release bars (29 and 30
+checks passed), and every project check passed. Its figures, the GDS and
+DEF of both levels, the cluster's Liberty views and the power summary equal
+R1's. The cluster's mutant check caught 28 of 30 in the draw "all" and 18 of
+20 in "control". Its survivors were the scatter clock enable held open and
+the partial-row count at a thread's end, and in the control draw the
+scatter's busy term and the drain counter bit. The same-stream write order
+in fetch, a survivor in the branch's own run, was not among them. The
+engine's check caught 29 of 30 and 17 of 20, as before.
