@@ -90,7 +90,8 @@ The DEF and GDS of both levels, the hand-off Liberty, abstract, netlists
 and SDC of both levels, the read-back report and the port timing report
 equal those of run S1 byte for byte. The SPEF files differ in the date line
 alone, which the open extractor writes, and the power summary holds the
-same figures.
+same figures. The picture ``macoma_ixe_route.png``, drawn from S1's layout, therefore
+shows the released cluster too.
 
 5. Not Checked or Open
 ======================
