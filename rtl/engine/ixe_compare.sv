@@ -10,6 +10,7 @@ module ixe_compare #(
   input  logic                           reset,
   input  logic                           port_clear,
   input  logic                           hold,
+  output logic                           refresh,
 
   input  logic                           issue_valid,
   input  logic                           issue_flush,
@@ -57,15 +58,6 @@ module ixe_compare #(
   // ==========================================================================
   // C1: window reads
   // ==========================================================================
-  // Slot s of thread t is row 8t + s/2 of macro s mod 2, and the slot is the
-  // beat number of the block modulo sixteen.
-  assign read_a_enable = issue_valid & ~issue_flush & ~hold;
-  assign read_b_enable = issue_valid & ~issue_flush & ~hold;
-  assign read_a_macro  = issue_pointer_a[HALF_BITS];
-  assign read_b_macro  = issue_pointer_b[HALF_BITS];
-  assign read_a_row    = {issue_thread, issue_pointer_a[HALF_BITS+3:HALF_BITS+1]};
-  assign read_b_row    = {issue_thread, issue_pointer_b[HALF_BITS+3:HALF_BITS+1]};
-
   logic        read_valid;
   logic        read_flush;
   logic [2:0]  read_thread;
@@ -75,14 +67,38 @@ module ixe_compare #(
   logic [3:0]  read_count_b;
   logic        read_last_a;
   logic        read_last_b;
+  logic        held;
+
+  // Read data is valid only in the cycle after the read. A block that waited
+  // in C1 through a hold is read again in the first cycle after it, while C0
+  // and C1 stay and C2 takes a bubble.
+  always_ff @(posedge clock) begin
+    if (reset)
+      held <= 1'b0;
+    else
+      held <= hold;
+  end
+
+  assign refresh = held & ~hold & read_valid & ~read_flush;
+
+  // Slot s of thread t is row 8t + s/2 of macro s mod 2, and the slot is the
+  // beat number of the block modulo sixteen.
+  assign read_a_enable = refresh | (issue_valid & ~issue_flush & ~hold);
+  assign read_b_enable = refresh | (issue_valid & ~issue_flush & ~hold);
+  assign read_a_macro  = refresh ? read_pointer_a[HALF_BITS] : issue_pointer_a[HALF_BITS];
+  assign read_b_macro  = refresh ? read_pointer_b[HALF_BITS] : issue_pointer_b[HALF_BITS];
+  assign read_a_row    = refresh ? {read_thread, read_pointer_a[HALF_BITS+3:HALF_BITS+1]}
+                                 : {issue_thread, issue_pointer_a[HALF_BITS+3:HALF_BITS+1]};
+  assign read_b_row    = refresh ? {read_thread, read_pointer_b[HALF_BITS+3:HALF_BITS+1]}
+                                 : {issue_thread, issue_pointer_b[HALF_BITS+3:HALF_BITS+1]};
 
   always_ff @(posedge compare_clock) begin
     if (reset)
       read_valid <= 1'b0;
-    else if (!hold)
+    else if (!hold && !refresh)
       read_valid <= issue_valid;
 
-    if (!hold && issue_valid) begin
+    if (!hold && !refresh && issue_valid) begin
       read_flush     <= issue_flush;
       read_thread    <= issue_thread;
       read_pointer_a <= issue_pointer_a;
@@ -143,9 +159,9 @@ module ixe_compare #(
     if (reset)
       block_valid <= 1'b0;
     else if (!hold)
-      block_valid <= read_valid;
+      block_valid <= read_valid & ~refresh;
 
-    if (!hold && read_valid) begin
+    if (!hold && !refresh && read_valid) begin
       block_flush     <= read_flush;
       block_thread    <= read_thread;
       block_pointer_a <= read_pointer_a;

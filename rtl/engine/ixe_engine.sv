@@ -83,6 +83,8 @@ module ixe_engine #(
   logic [1:0]                   blocked_a;
   logic [1:0]                   blocked_b;
   logic                         hold;
+  logic                         refresh;
+  logic                         issue_hold;
   logic                         update_valid;
   logic [2:0]                   update_thread;
   logic                         update_end;
@@ -178,6 +180,7 @@ module ixe_engine #(
   assign engine_busy  = disp_valid | common_busy;
   assign fetch_busy   = common_busy | fetch_unit_busy;
   assign compare_busy = common_busy | compare_unit_busy;
+  assign issue_hold   = hold | refresh;
   assign compact_busy = common_busy | compare_unit_busy | compact_unit_busy | outq_busy;
   assign scatter_busy = common_busy | compact_unit_busy | outq_busy | scatter_unit_busy;
 
@@ -201,7 +204,7 @@ module ixe_engine #(
     .reads_idle        (reads_idle),
     .blocked_a         (blocked_a),
     .blocked_b         (blocked_b),
-    .hold              (hold),
+    .hold              (issue_hold),
     .update_valid      (update_valid),
     .update_thread     (update_thread),
     .update_end        (update_end),
@@ -315,6 +318,7 @@ module ixe_engine #(
     .reset           (reset),
     .port_clear      (port_clear),
     .hold            (hold),
+    .refresh         (refresh),
     .issue_valid     (issue_valid),
     .issue_flush     (issue_flush),
     .issue_thread    (issue_thread),

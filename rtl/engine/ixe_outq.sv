@@ -53,11 +53,13 @@ module ixe_outq (
   logic [6:0]        queue_count;
   logic [255:0]      queue_read_data;
   logic              macro_head_valid;
+  logic              macro_head_fresh;
   entry_tag_t        macro_head_tag;
   logic              last_was_write;
   logic              queue_idle;
   logic              bypass_take;
   logic              macro_take;
+  logic              reread;
   logic              want_read;
   logic              want_write;
   logic              do_read;
@@ -68,7 +70,10 @@ module ixe_outq (
   assign bypass_take = head_take & ~macro_head_valid;
   assign macro_take  = head_take & macro_head_valid;
 
-  assign want_read  = (queue_count != 7'd0) & (~macro_head_valid | macro_take);
+  // Read data is valid only in the cycle after the read, so a head that is
+  // not taken then is read again.
+  assign reread     = macro_head_valid & ~macro_take;
+  assign want_read  = reread | ((queue_count != 7'd0) & (~macro_head_valid | macro_take));
   assign want_write = (stage_count != 2'd0) & ~bypass_take & (~queue_idle | (stage_count == 2'd2))
                     & (queue_count != 7'd64);
 
@@ -84,7 +89,7 @@ module ixe_outq (
     .scan_en      (scan_en),
     .chip_enable  (do_write | do_read),
     .write_enable (do_write),
-    .address      (do_write ? queue_write_address : queue_read_address),
+    .address      (do_write ? queue_write_address : reread ? queue_read_address - 6'd1 : queue_read_address),
     .write_data   (stage_head_row),
     .read_data    (queue_read_data)
   );
@@ -98,7 +103,7 @@ module ixe_outq (
     if (do_write)
       queue_tag[queue_write_address] <= stage_head_tag;
 
-    if (do_read)
+    if (do_read && !reread)
       macro_head_tag <= queue_tag[queue_read_address];
 
     if (reset) begin
@@ -109,6 +114,7 @@ module ixe_outq (
       queue_read_address  <= '0;
       queue_count         <= '0;
       macro_head_valid    <= 1'b0;
+      macro_head_fresh    <= 1'b0;
       last_was_write      <= 1'b0;
     end else begin
       stage_count <= stage_count + 2'(stage_write) - 2'(stage_pop);
@@ -119,14 +125,15 @@ module ixe_outq (
 
       if (do_write)
         queue_write_address <= queue_write_address + 6'd1;
-      if (do_read)
+      if (do_read && !reread)
         queue_read_address <= queue_read_address + 6'd1;
-      queue_count <= queue_count + 7'(do_write) - 7'(do_read);
+      queue_count <= queue_count + 7'(do_write) - 7'(do_read & ~reread);
 
       if (do_read)
         macro_head_valid <= 1'b1;
       else if (macro_take)
         macro_head_valid <= 1'b0;
+      macro_head_fresh <= do_read;
 
       if (do_write || do_read)
         last_was_write <= do_write;
@@ -153,7 +160,7 @@ module ixe_outq (
   // ==========================================================================
   // Head
   // ==========================================================================
-  assign head_valid  = macro_head_valid | (queue_idle & (stage_count != 2'd0));
+  assign head_valid  = (macro_head_valid & macro_head_fresh) | (queue_idle & (stage_count != 2'd0));
   assign head_row    = macro_head_valid ? queue_read_data : stage_head_row;
   assign head_thread = macro_head_valid ? macro_head_tag.thread : stage_head_tag.thread;
   assign head_end    = macro_head_valid ? macro_head_tag.last : stage_head_tag.last;

@@ -110,12 +110,21 @@ module ixe_thread_ctl #(
   // ==========================================================================
   logic [3:0] limit_setting;
   logic [3:0] limit;
+  logic [3:0] limit_next;
+  logic [3:0] running;
 
   always_ff @(posedge clock) begin
     limit_setting <= cfg_thread_limit;
   end
 
-  assign limit = (limit_setting == 4'd0 || limit_setting > 4'd8) ? 4'd8 : limit_setting;
+  assign limit      = (limit_setting == 4'd0 || limit_setting > 4'd8) ? 4'd8 : limit_setting;
+  assign limit_next = (cfg_thread_limit == 4'd0 || cfg_thread_limit > 4'd8) ? 4'd8 : cfg_thread_limit;
+
+  always_comb begin
+    running = '0;
+    for (int t = 0; t < 8; t++)
+      running = running + 4'(active[t]);
+  end
 
   // ==========================================================================
   // Descriptor intake
@@ -151,9 +160,12 @@ module ixe_thread_ctl #(
   end
 
   // The choice of context is registered. Allocations are at least four
-  // cycles apart, so it never names a context that was just taken.
+  // cycles apart, so it never names a context that was just taken. The
+  // running threads are counted against the limit that the setting register
+  // holds in the next cycle, so that a lower limit stops the very next
+  // allocation.
   always_ff @(posedge engine_clock) begin
-    any_free    <= |free;
+    any_free    <= (|free) & (running < limit_next);
     free_thread <= lowest_free;
   end
 

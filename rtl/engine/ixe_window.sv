@@ -38,7 +38,7 @@ module ixe_window (
     );
   end
 
-  // Read data stays on the macro output until the next read of that macro
+  // Read data is valid in the cycle after the read only
   always_ff @(posedge clock) begin
     if (read_enable)
       read_select <= read_macro;
