@@ -183,7 +183,53 @@ Macoma-IXE Interface Specification.
        test=backpressure and test=random (seeds 1 and 2), and the
        partition's timing run
 
-4. Checked and Sound
+4. Release 1.1 Findings
+=======================
+
+A read of release 1.0's RTL against the Macoma-IXE Interface Specification
+found the two faults below. Release 1.1 fixes both, as a functional ECO on
+release 1.0's layouts (Macoma-IXE Design Specification, section 10).
+Release 1.0 carries both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The engine takes read data from a 64x256 macro in a later cycle than
+       the one after the read. The macro's output is valid only in the cycle
+       after an enabled read, and unknown after an idle cycle or a write.
+       Engine 0 runs a dense thread beside others, and ``bank_wr_ready``
+       drops for about ten cycles or a thread end holds the scatter writer.
+       The output queue's head, read in cycle N, is not taken in N+1 while
+       the queue writes or idles, and the row written to the bank later is
+       stale at the right address and count. A block held in C1 through a
+       hold is taken into C2 from the macro output in the same way.
+     - serious
+     - The output queue reads a head that waits again in every cycle that
+       the macro is free, and offers it only in the cycle after a read. The
+       compare reads the block held in C1 again in the first cycle after a
+       hold, with C0 and C1 held and a bubble in C2. The SRAM model follows
+       the read contract, also in two-state runs.
+     - bench runs test=queue_head and test=compare_hold, which fail on
+       release 1.0's RTL with the corrected model
+   * - R13
+     - Lowering THREAD_LIMIT while threads run limits context numbers, not
+       running threads. With the read port stalled, eight threads run on
+       engine 0, THREAD_LIMIT is written with 2, and a ninth descriptor
+       starts in context 0 as soon as the first thread completes, with six
+       still running.
+     - moderate
+     - A context is chosen only while the running threads are fewer than
+       the limit that the setting register holds in the next cycle.
+     - bench run test=limit_lower, which fails on release 1.0's RTL
+
+5. Checked and Sound
 ====================
 
 The passes also worked through the following and found them sound: the

@@ -109,6 +109,12 @@ C4 works from its own copy of block A because the C2 block registers are
 loaded with the next compare, possibly of another thread, on the same edge
 that ends C3.
 
+A hold from compaction freezes C0 to C4. A block read in C1 before the hold
+is no longer on the macro outputs when the hold ends, because read data is
+valid only in the cycle after the read (section 2.4). In the first cycle
+after a hold, the block held in C1 is therefore read again while C0 and C1
+stay, and C2 takes a bubble. The thread controller sees this cycle as a hold.
+
 A thread is ready in C0 when both of its current blocks are in the windows,
 the output path has credit for three entries for every compare in flight, and
 it has no compare in C0 to C3. Each entry of block A matches at most one
@@ -126,6 +132,12 @@ C2 and the compare in C3 to the pointer update at the end of C3. The thread
 can issue again four cycles after it issued. The requirement allows six
 cycles, which leaves two for a register inserted later. Four ready threads
 keep the compare busy in every cycle, and each engine has eight contexts.
+
+A new thread takes the lowest free context below THREAD_LIMIT, and only while
+the running threads are fewer than the limit. The count of running threads is
+compared with the limit that the setting register holds in the next cycle, so
+a lower limit stops the very next allocation, and threads that already run
+continue (Macoma-IXE Interface Specification, section 8).
 
 2.4 Memories
 ------------
@@ -145,8 +157,14 @@ Window B, odd slots     ixe_window   odd slots of stream B, every thread
 Output queue            ixe_outq     64 result rows
 ======================  ===========  ========================================
 
-Every macro allows one access a cycle. The rules that keep each macro to one
-access are listed below.
+Every macro allows one access a cycle. Read data is valid only in the cycle
+after an enabled read (chip enable high, write enable low). In every other
+cycle, after an idle cycle or a write, the output is unknown. The kit gives
+the macro as a black box, and this contract is the one of its family's
+behavioural models. The testbench's model follows it in two-state runs too:
+in the first cycle after the valid one, its output changes to the complement
+of the read data and then holds until the next read. The rules that keep each
+macro to one access are listed below.
 
 ==========================  ====================================================
 Case                        Rule
@@ -164,6 +182,12 @@ Output queue empty          The entry bypasses the macro to the scatter writer.
 Output queue backlog        Writes and reads alternate. The write takes the cycle
                             whenever the staging FIFO is full. The queue drains
                             half a row a cycle.
+Output queue head waits     A head that the scatter writer does not take in the
+                            cycle after its read is read again in the next cycle
+                            that the macro is free, and is offered only in the
+                            cycle after a read.
+Hold of the compare         The block held in C1 is read again in the first cycle
+                            after the hold (section 2.2).
 Idle cycle and shift        Chip enable low in every cycle without an access,
                             and forced low while ``scan_en`` is 1.
 ==========================  ====================================================
