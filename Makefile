@@ -11,6 +11,12 @@ BUILD               := build
 
 include tools/tools.mk
 
+# The stage of each level that the views, checks and sign-off read. Release
+# 1.1 is a functional ECO on release 1.0's layouts, whose last stage is
+# repair; the tree that rebuilds release 1.0 sets both to eco.
+ENGINE_SIGNED  ?= repair
+CLUSTER_SIGNED ?= repair
+
 # A stage's key holds the hashes of its inputs and settings. It is rewritten
 # only when that content changes, so a stage reruns on new content alone and
 # never for a newer date.
@@ -183,10 +189,10 @@ handoff: handoff_engine handoff_cluster
 handoff_engine: $(HANDOFF)/read_back.txt
 handoff_cluster: $(CLUSTER_HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/port_timing.txt
 
-$(HANDOFF)/ixe_engine.gds: $(ENGINE)/eco/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
+$(HANDOFF)/ixe_engine.gds: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
-	    CORNERS=$$corner VIEW_STAGE=eco BUILD_DIR=$(ENGINE) \
+	    CORNERS=$$corner VIEW_STAGE=$(ENGINE_SIGNED) BUILD_DIR=$(ENGINE) \
 	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@rm -f $(@D)/ixe_engine.common.sdc
@@ -202,7 +208,7 @@ $(addprefix $(HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ix
 constraints_view = VIEW_DESIGN=$(1) VIEW_MODE=$(2) VIEW_NETLIST=$(3) VIEW_SPEF=$(4) VIEW_PARTITION_VIEW=$(5) VIEW_SDC=$@ \
     $(call layout_session,flow/constraints_view.tcl,$(@D)/constraints_$(2).log) || { tail -3 $(@D)/constraints_$(2).log; exit 1; }
 
-$(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.tcl flow/platform.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
+$(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds flow/constraints_view.tcl flow/platform.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
 	@mkdir -p $(@D)
 	@$(call constraints_view,ixe_engine,$*,$(<D)/ixe_engine.v,$(<D)/ixe_engine.spef,)
 	@tail -1 $(@D)/constraints_$*.log
@@ -210,10 +216,10 @@ $(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/eco/ixe_engine.gds flow/constraints_view.
 # ----------------------------------------------------------------------------
 # Cluster views, the partitions' netlist and parasitics beside its own
 # ----------------------------------------------------------------------------
-$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
+$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_STAGE=eco $(CLUSTER_RUN) \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(CLUSTER_SIGNED) $(CLUSTER_RUN) \
 	    $(call layout_session,flow/macoma_ixe/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@tail -1 $(@D)/views_SS.log
@@ -228,7 +234,7 @@ $(CLUSTER_HANDOFF)/macoma_ixe.gds: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds $(HAND
 $(addprefix $(CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
     $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(CLUSTER_HANDOFF)/macoma_ixe.gds ;
 
-$(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(BUILD)/macoma_ixe/eco/macoma_ixe.gds flow/constraints_view.tcl flow/platform.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
+$(CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds flow/constraints_view.tcl flow/platform.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
 	@mkdir -p $(@D)
 	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine)
 	@tail -1 $(@D)/constraints_$*.log
@@ -366,9 +372,9 @@ runs/ixe_engine_place.png: $(ENGINE)/place/ixe_engine.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/place/ixe_engine.def PICTURE=$@ \
 	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/place/picture.log 2>&1
 
-runs/ixe_engine_route.png: $(ENGINE)/eco/ixe_engine.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/eco/ixe_engine.def PICTURE=$@ PICTURE_RESOLUTION=0.45 \
-	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/eco/picture.log 2>&1
+runs/ixe_engine_route.png: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.def PICTURE=$@ PICTURE_RESOLUTION=0.45 \
+	    openroad -no_init -no_splash -threads 4 -exit flow/picture.tcl > $(ENGINE)/$(ENGINE_SIGNED)/picture.log 2>&1
 
 # ============================================================================
 # Cluster top: synthesis with the engine partition as a hardened block
@@ -542,7 +548,7 @@ runs/macoma_ixe_route.png: $(CLUSTER)/route/macoma_ixe.odb flow/picture.tcl
 .PHONY: cell_census congestion_map parasitics_agreement
 
 # Cells of the cluster top at each stage, by the step that added them
-cell_census: $(CLUSTER)/eco/macoma_ixe.odb flow/cell_census.py
+cell_census: $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.odb flow/cell_census.py
 	python3 flow/cell_census.py $(addprefix --lef ,$(filter %_1x_220121a.lef,$(CELL_LEF))) --skip ixe_engine --skip 'FILL.*' \
 	    $(foreach stage,place clock route eco,$(stage)=$(CLUSTER)/$(stage)/macoma_ixe.def) | tee $(CLUSTER)/eco/cell_census.txt
 
@@ -560,16 +566,141 @@ runs/macoma_ixe_congestion.png: $(CLUSTER)/route/macoma_ixe.odb flow/congestion_
 # router's extraction and again on the extraction that later steps read
 AGREE_COUNT ?= 100
 
-parasitics_agreement: $(ENGINE)/eco/ixe_engine.odb $(CLUSTER)/eco/macoma_ixe.odb flow/parasitics_agreement.tcl
-	AGREE_LEVEL=ixe_engine AGREE_DB=$(ENGINE)/eco/ixe_engine.odb AGREE_COUNT=$(AGREE_COUNT) \
-	AGREE_FIRST=$(ENGINE)/eco/ixe_engine.router.spef AGREE_SECOND=$(ENGINE)/eco/ixe_engine.spef \
-	AGREE_OUT=$(ENGINE)/eco/agreement.tsv BUILD_DIR=$(ENGINE) \
-	    $(call layout_session,flow/parasitics_agreement.tcl,$(ENGINE)/eco/agreement.log) || { tail -5 $(ENGINE)/eco/agreement.log; exit 1; }
-	AGREE_LEVEL=macoma_ixe AGREE_DB=$(CLUSTER)/eco/macoma_ixe.odb AGREE_COUNT=$(AGREE_COUNT) \
-	AGREE_FIRST=$(CLUSTER)/eco/macoma_ixe.router.spef AGREE_SECOND=$(CLUSTER)/eco/macoma_ixe.spef \
-	AGREE_OUT=$(CLUSTER)/eco/agreement.tsv $(CLUSTER_RUN) \
-	    $(call layout_session,flow/parasitics_agreement.tcl,$(CLUSTER)/eco/agreement.log) || { tail -5 $(CLUSTER)/eco/agreement.log; exit 1; }
-	@grep -h "^agreement" $(ENGINE)/eco/agreement.log $(CLUSTER)/eco/agreement.log
+parasitics_agreement: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.odb $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.odb flow/parasitics_agreement.tcl
+	AGREE_LEVEL=ixe_engine AGREE_DB=$(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.odb AGREE_COUNT=$(AGREE_COUNT) \
+	AGREE_FIRST=$(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.router.spef AGREE_SECOND=$(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef \
+	AGREE_OUT=$(ENGINE)/$(ENGINE_SIGNED)/agreement.tsv BUILD_DIR=$(ENGINE) \
+	    $(call layout_session,flow/parasitics_agreement.tcl,$(ENGINE)/$(ENGINE_SIGNED)/agreement.log) || { tail -5 $(ENGINE)/$(ENGINE_SIGNED)/agreement.log; exit 1; }
+	AGREE_LEVEL=macoma_ixe AGREE_DB=$(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.odb AGREE_COUNT=$(AGREE_COUNT) \
+	AGREE_FIRST=$(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.router.spef AGREE_SECOND=$(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.spef \
+	AGREE_OUT=$(CLUSTER)/$(CLUSTER_SIGNED)/agreement.tsv $(CLUSTER_RUN) \
+	    $(call layout_session,flow/parasitics_agreement.tcl,$(CLUSTER)/$(CLUSTER_SIGNED)/agreement.log) || { tail -5 $(CLUSTER)/$(CLUSTER_SIGNED)/agreement.log; exit 1; }
+	@grep -h "^agreement" $(ENGINE)/$(ENGINE_SIGNED)/agreement.log $(CLUSTER)/$(CLUSTER_SIGNED)/agreement.log
+
+# ============================================================================
+# Release 1.1: functional ECO on release 1.0's layouts
+# ============================================================================
+# Release 1.0's layouts are rebuilt in a tree of their own: this checkout's
+# files with the RTL patched back to release 1.0, laid out by the same
+# stages. The engine's changed logic is carried into its routed database,
+# and the cluster takes the partition's new views on its own routed one.
+# Files are copied with their dates, so that the tree's own rules rerun only
+# for what changed.
+BASE         := $(BUILD)/base
+BASE_TREE    := $(BASE)/tree
+BASE_FILES   := Makefile tools flow constraints designs rtl
+ENGINE_BASE  := $(BASE_TREE)/build/ixe_engine
+CLUSTER_BASE := $(BASE_TREE)/build/macoma_ixe
+BASE_RUN      = $(MAKE) -C $(BASE_TREE) ENGINE_SIGNED=eco CLUSTER_SIGNED=eco BUILD=build
+
+.PHONY: base_tree base_engine base_cluster functional functional_top repair repair_top
+
+base_tree:
+	@mkdir -p $(BASE_TREE)/build
+	@cd $(BASE_TREE) && rm -rf $(BASE_FILES)
+	@cp -rp $(BASE_FILES) $(BASE_TREE)/
+	@patch -p1 -s -d $(BASE_TREE) < flow/eco/release_1_0.patch
+	@echo "release 1.0 tree in $(BASE_TREE)"
+
+base_engine: base_tree
+	$(BASE_RUN) eco handoff_engine
+
+base_cluster: base_engine
+	$(BASE_RUN) gds_top
+
+$(ENGINE_BASE)/eco/ixe_engine.odb $(ENGINE_BASE)/synth/ixe_engine.v $(ENGINE_BASE)/place/scan_chains.tsv: base_engine ;
+$(CLUSTER_BASE)/eco/macoma_ixe.odb $(CLUSTER_BASE)/place/scan_chains.tsv: base_cluster ;
+
+functional: $(ENGINE)/functional/ixe_engine.odb
+repair:     $(ENGINE)/repair/ixe_engine.gds
+functional_top: $(CLUSTER)/functional/macoma_ixe.odb
+repair_top:     $(CLUSTER)/repair/macoma_ixe.gds
+
+# ----------------------------------------------------------------------------
+# Engine: patch, functional ECO and repair rounds
+# ----------------------------------------------------------------------------
+ENGINE_CELL_LEF := $(filter-out %tech_1x_201209.lef,$(CELL_LEF))
+ENGINE_CELL_LIB := $(filter-out %fakeram7_64x256.lib,$(SLOW_LIBERTY))
+
+# $(call netlist_patch,routed netlist,more arguments)
+netlist_patch = python3 flow/eco/netlist_patch.py $(addprefix --lef ,$(ENGINE_CELL_LEF)) $(addprefix --lib ,$(ENGINE_CELL_LIB)) \
+    --inserted 'scan_out*' --new $(ENGINE)/synth/ixe_engine.v --routed $(1) $(2)
+
+$(ENGINE)/functional/patch.tcl: $(ENGINE)/synth/ixe_engine.v $(ENGINE_BASE)/eco/ixe_engine.odb flow/eco/netlist_patch.py
+	@mkdir -p $(@D)
+	$(call netlist_patch,$(ENGINE_BASE)/eco/ixe_engine.v,--tcl $@.new --report $(@D)/patch.txt)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Every endpoint of the patched layout must read what the new synthesis
+# gives it; release 1.0's layout must fail the same check.
+.PHONY: netlist_check_fault
+netlist_check_fault: $(ENGINE)/functional/patch.tcl
+	@! $(call netlist_patch,$(ENGINE_BASE)/eco/ixe_engine.v,--check --report $(ENGINE)/functional/check_release_1_0.txt) \
+	    && echo "PASS the netlist check fails on release 1.0's layout" \
+	    || { echo "FAIL the netlist check passed release 1.0's layout"; exit 1; }
+
+$(ENGINE)/functional/key: $(ENGINE)/functional/patch.tcl FORCE
+	$(call content_key,$< $(ENGINE_BASE)/eco/ixe_engine.odb $(ENGINE_BASE)/place/scan_chains.tsv $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/functional.tcl flow/eco/edits.tcl flow/eco/spares.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(ENGINE)/functional/ixe_engine.odb: $(ENGINE)/functional/key
+	@echo "functional ECO of ixe_engine on release 1.0's layout"
+	@time BUILD_DIR=$(ENGINE) ECO_BASE_DB=$(ENGINE_BASE)/eco/ixe_engine.odb ECO_BASE_CHAINS=$(ENGINE_BASE)/place/scan_chains.tsv \
+	    ECO_PATCH=$(@D)/patch.tcl $(call layout,flow/ixe_engine/functional.tcl,$(@D)/functional.log,$(ECO_ALLOWED)) || { tail -5 $(@D)/functional.log; exit 1; }
+	@$(call netlist_patch,$(@D)/ixe_engine.v,--check --report $(@D)/check.txt) || { rm -f $@; exit 1; }
+	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
+	@grep "^eco:" $(@D)/functional.log
+	@cat $(@D)/report.txt
+
+# Two repair rounds: the first mends the new logic's slew and setup, the
+# second what the first one's routing left.
+$(ENGINE)/repair/key: $(ENGINE)/functional/ixe_engine.odb FORCE
+	$(call content_key,$< $(<D)/ixe_engine.spef $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(ENGINE)/repair/ixe_engine.odb: $(ENGINE)/repair/key
+	@echo "repair rounds of ixe_engine"
+	@mkdir -p $(@D)/first
+	@time BUILD_DIR=$(ENGINE) ECO_DB=$(ENGINE)/functional/ixe_engine.odb ECO_SPEF=$(ENGINE)/functional/ixe_engine.spef ECO_OUT=$(@D)/first \
+	    $(call layout,flow/ixe_engine/eco.tcl,$(@D)/first/eco.log,$(ECO_ALLOWED)) || { tail -5 $(@D)/first/eco.log; exit 1; }
+	@$(call extract,$(@D)/first/ixe_engine.def,$(@D)/first/ixe_engine.spef,,$(@D)/first/extract.log)
+	@time BUILD_DIR=$(ENGINE) ECO_DB=$(@D)/first/ixe_engine.odb ECO_SPEF=$(@D)/first/ixe_engine.spef ECO_OUT=$(@D) \
+	    $(call layout,flow/ixe_engine/eco.tcl,$(@D)/eco.log,$(ECO_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
+	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
+	@$(call netlist_patch,$(@D)/ixe_engine.v,--check --report $(@D)/check.txt) || { rm -f $@; exit 1; }
+	@grep -h "^eco:" $(@D)/first/eco.log $(@D)/eco.log
+	@cat $(@D)/report.txt
+
+$(ENGINE)/repair/ixe_engine.gds: $(ENGINE)/repair/ixe_engine.odb flow/gds.py
+	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# Cluster: spare cells on release 1.0's layout, then a repair round on the
+# partition's new views
+# ----------------------------------------------------------------------------
+$(CLUSTER)/functional/key: $(CLUSTER_VIEWS) $(CLUSTER_BASE)/eco/macoma_ixe.odb FORCE
+	$(call content_key,$(CLUSTER_BASE)/eco/macoma_ixe.odb $(CLUSTER_VIEWS) $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/functional.tcl flow/eco/edits.tcl flow/eco/spares.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(CLUSTER)/functional/macoma_ixe.odb: $(CLUSTER)/functional/key
+	@echo "spare cells of macoma_ixe on release 1.0's layout"
+	@time $(CLUSTER_RUN) ECO_BASE_DB=$(CLUSTER_BASE)/eco/macoma_ixe.odb \
+	    $(call layout,flow/macoma_ixe/functional.tcl,$(@D)/functional.log,$(CLUSTER_ALLOWED) $(ECO_ALLOWED)) || { tail -5 $(@D)/functional.log; exit 1; }
+	@$(call extract,$(@D)/macoma_ixe.def,$(@D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine.lef,$(@D)/extract.log)
+	@cat $(@D)/report.txt
+
+$(CLUSTER)/repair/key: $(CLUSTER)/functional/macoma_ixe.odb FORCE
+	$(call content_key,$< $(<D)/macoma_ixe.spef $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+$(CLUSTER)/repair/macoma_ixe.odb: $(CLUSTER)/repair/key
+	@echo "repair round of macoma_ixe on the partition's new views"
+	@time $(CLUSTER_RUN) ECO_DB=$(CLUSTER)/functional/macoma_ixe.odb ECO_SPEF=$(CLUSTER)/functional/macoma_ixe.spef ECO_OUT=$(@D) \
+	    $(call layout,flow/macoma_ixe/eco.tcl,$(@D)/eco.log,$(CLUSTER_ALLOWED) $(ECO_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
+	@$(call extract,$(@D)/macoma_ixe.def,$(@D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine.lef,$(@D)/extract.log)
+	@grep "^eco:" $(@D)/eco.log
+	@cat $(@D)/report.txt
+
+$(CLUSTER)/repair/macoma_ixe.gds: $(CLUSTER)/repair/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
+	$(call stream_top,$(<D)/macoma_ixe.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
 # ============================================================================
 # Continuous integration
@@ -589,11 +720,11 @@ POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.
 # The netlist of each level's latest finished stage, whose netlist and layout
 # both exist, with the parasitics of its routed layout (the ECO stage's, or
 # else the final stage's) or else estimated from the layout of the same stage
-power_stage = $(firstword $(foreach stage,eco final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
+power_stage = $(firstword $(foreach stage,repair eco final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
 ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
 CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
-ENGINE_SPEF    := $(firstword $(wildcard $(ENGINE)/eco/ixe_engine.spef $(ENGINE)/final/ixe_engine.spef))
-CLUSTER_SPEF   := $(firstword $(wildcard $(CLUSTER)/eco/macoma_ixe.spef $(CLUSTER)/final/macoma_ixe.spef))
+ENGINE_SPEF    := $(firstword $(wildcard $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef $(ENGINE)/eco/ixe_engine.spef $(ENGINE)/final/ixe_engine.spef))
+CLUSTER_SPEF   := $(firstword $(wildcard $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.spef $(CLUSTER)/eco/macoma_ixe.spef $(CLUSTER)/final/macoma_ixe.spef))
 ENGINE_LAYOUT  := $(wildcard $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
 CLUSTER_LAYOUT := $(wildcard $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
 
@@ -711,12 +842,12 @@ START_TARGET   := 53
 # a preview that binds nothing.
 CHECK_STAGE    ?= final
 ifeq ($(CHECK_STAGE),final)
-CHECK_ENGINE_NETLIST  := $(ENGINE)/eco/ixe_engine.v
-CHECK_ENGINE_DEF      := $(ENGINE)/eco/ixe_engine.def
-CHECK_ENGINE_SPEF     := $(ENGINE)/eco/ixe_engine.spef
-CHECK_CLUSTER_NETLIST := $(CLUSTER)/eco/macoma_ixe.v
-CHECK_CLUSTER_DEF     := $(CLUSTER)/eco/macoma_ixe.def
-CHECK_CLUSTER_SPEF    := $(CLUSTER)/eco/macoma_ixe.spef
+CHECK_ENGINE_NETLIST  := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.v
+CHECK_ENGINE_DEF      := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.def
+CHECK_ENGINE_SPEF     := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef
+CHECK_CLUSTER_NETLIST := $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.v
+CHECK_CLUSTER_DEF     := $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.def
+CHECK_CLUSTER_SPEF    := $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.spef
 else
 CHECK_ENGINE_NETLIST  := $(ENGINE)/place/ixe_engine.v
 CHECK_ENGINE_DEF      := $(ENGINE)/place/ixe_engine.def
@@ -725,8 +856,8 @@ CHECK_CLUSTER_NETLIST := $(firstword $(wildcard $(CLUSTER)/place/macoma_ixe.v) $
 CHECK_CLUSTER_DEF     := $(CLUSTER)/place/macoma_ixe.def
 CHECK_CLUSTER_SPEF    :=
 endif
-CHECK_ENGINE_CHAINS   := $(ENGINE)/place/scan_chains.tsv
-CHECK_CLUSTER_CHAINS  := $(CLUSTER)/place/scan_chains.tsv
+CHECK_ENGINE_CHAINS   := $(if $(filter eco,$(ENGINE_SIGNED)),$(ENGINE)/place,$(ENGINE)/functional)/scan_chains.tsv
+CHECK_CLUSTER_CHAINS  := $(if $(filter eco,$(CLUSTER_SIGNED)),$(CLUSTER),$(CLUSTER_BASE))/place/scan_chains.tsv
 CHECK_ENGINE_LEF      := $(PARTITION_VIEWS)/ixe_engine.lef
 
 .PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist \
@@ -897,8 +1028,8 @@ release:
 
 signoff:
 	@status=0; \
-	$(MAKE) eco handoff_engine || status=1; \
-	$(MAKE) gds_top handoff_cluster || status=1; \
+	$(MAKE) $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine || status=1; \
+	$(MAKE) $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster || status=1; \
 	for level in ixe_engine macoma_ixe; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \

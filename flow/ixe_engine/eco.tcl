@@ -4,12 +4,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set out $build/eco
+if {[info exists ::env(ECO_OUT)]} { set out $::env(ECO_OUT) }
 file mkdir $out
 
 # ----------------------------------------------------------------------------
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
-read_db $build/final/$design.odb
+set start $build/final/$design.odb
+if {[info exists ::env(ECO_DB)]} { set start $::env(ECO_DB) }
+read_db $start
 set ::clock_tree_built 1
 read_sdc $sdc_func
 source $platform/setRC.tcl
@@ -39,7 +42,13 @@ repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# A round on an ECO's layout gives the macros and taps their fixed status
+# back after the legalization, for the round that may follow.
+set fixed [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]} }]
 lassign [eco_legalize_and_unwire $block $cells_before] changed_count rerouted
+if {[info exists ::env(ECO_DB)]} {
+    foreach inst $fixed { $inst setPlacementStatus FIRM }
+}
 puts "eco: $changed_count new or changed cells, $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 

@@ -4,12 +4,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set out $build/eco
+if {[info exists ::env(ECO_OUT)]} { set out $::env(ECO_OUT) }
 file mkdir $out
 
 # ----------------------------------------------------------------------------
 # Design, constraints and parasitics
 # ----------------------------------------------------------------------------
-read_db $build/final/$design.odb
+set start $build/final/$design.odb
+if {[info exists ::env(ECO_DB)]} { set start $::env(ECO_DB) }
+read_db $start
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -45,7 +48,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
+# A round on an ECO's layout gives the macros and taps their fixed status
+# back after the legalization, for the round that may follow.
+set fixed [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "FIRM" ? $inst : [continue]} }]
 lassign [eco_legalize_and_unwire $block $cells_before] changed_count rerouted
+if {[info exists ::env(ECO_DB)]} {
+    foreach inst $fixed { $inst setPlacementStatus FIRM }
+}
 puts "eco: $changed_count new or changed cells, $rerouted nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
