@@ -2,10 +2,10 @@ Reverts the engine's RTL from release 1.1 to release 1.0 (commit 3dc79cc):
 the functional ECO rebuilds release 1.0's layouts from it. Written with
 diff -u from the two releases' sources; applied with patch -p1.
 
-diff --git a/rtl/engine/ixe_compare.sv b/rtl/engine/ixe_compare.sv
+diff --git b/rtl/engine/ixe_compare.sv a/rtl/engine/ixe_compare.sv
 index 4238c0a..7ffcb27 100644
---- a/rtl/engine/ixe_compare.sv
-+++ b/rtl/engine/ixe_compare.sv
+--- b/rtl/engine/ixe_compare.sv
++++ a/rtl/engine/ixe_compare.sv
 @@ -10,7 +10,6 @@ module ixe_compare #(
    input  logic                           reset,
    input  logic                           port_clear,
@@ -83,10 +83,10 @@ index 4238c0a..7ffcb27 100644
        block_flush     <= read_flush;
        block_thread    <= read_thread;
        block_pointer_a <= read_pointer_a;
-diff --git a/rtl/engine/ixe_engine.sv b/rtl/engine/ixe_engine.sv
+diff --git b/rtl/engine/ixe_engine.sv a/rtl/engine/ixe_engine.sv
 index e3ca143..1c7b5e4 100644
---- a/rtl/engine/ixe_engine.sv
-+++ b/rtl/engine/ixe_engine.sv
+--- b/rtl/engine/ixe_engine.sv
++++ a/rtl/engine/ixe_engine.sv
 @@ -83,8 +83,6 @@ module ixe_engine #(
    logic [1:0]                   blocked_a;
    logic [1:0]                   blocked_b;
@@ -121,10 +121,10 @@ index e3ca143..1c7b5e4 100644
      .issue_valid     (issue_valid),
      .issue_flush     (issue_flush),
      .issue_thread    (issue_thread),
-diff --git a/rtl/engine/ixe_outq.sv b/rtl/engine/ixe_outq.sv
-index 6d79b46..d49a110 100644
---- a/rtl/engine/ixe_outq.sv
-+++ b/rtl/engine/ixe_outq.sv
+diff --git b/rtl/engine/ixe_outq.sv a/rtl/engine/ixe_outq.sv
+index f2c1103..d49a110 100644
+--- b/rtl/engine/ixe_outq.sv
++++ a/rtl/engine/ixe_outq.sv
 @@ -53,13 +53,11 @@ module ixe_outq (
    logic [6:0]        queue_count;
    logic [255:0]      queue_read_data;
@@ -139,7 +139,7 @@ index 6d79b46..d49a110 100644
    logic              want_read;
    logic              want_write;
    logic              do_read;
-@@ -70,10 +68,7 @@ module ixe_outq (
+@@ -70,13 +68,9 @@ module ixe_outq (
    assign bypass_take = head_take & ~macro_head_valid;
    assign macro_take  = head_take & macro_head_valid;
  
@@ -147,11 +147,15 @@ index 6d79b46..d49a110 100644
 -  // not taken then is read again.
 -  assign reread     = macro_head_valid & ~macro_take;
 -  assign want_read  = reread | ((queue_count != 7'd0) & (~macro_head_valid | macro_take));
+-  // A head that waits keeps its row in the macro, so it counts as an entry
 +  assign want_read  = (queue_count != 7'd0) & (~macro_head_valid | macro_take);
    assign want_write = (stage_count != 2'd0) & ~bypass_take & (~queue_idle | (stage_count == 2'd2))
-                     & (queue_count != 7'd64);
+-                    & (queue_count + 7'(macro_head_valid) != 7'd64);
++                    & (queue_count != 7'd64);
  
-@@ -89,7 +84,7 @@ module ixe_outq (
+   // Single port: reads and writes alternate under a backlog, and the write
+   // takes the cycle when the staging FIFO is full.
+@@ -90,7 +84,7 @@ module ixe_outq (
      .scan_en      (scan_en),
      .chip_enable  (do_write | do_read),
      .write_enable (do_write),
@@ -160,7 +164,7 @@ index 6d79b46..d49a110 100644
      .write_data   (stage_head_row),
      .read_data    (queue_read_data)
    );
-@@ -103,7 +98,7 @@ module ixe_outq (
+@@ -104,7 +98,7 @@ module ixe_outq (
      if (do_write)
        queue_tag[queue_write_address] <= stage_head_tag;
  
@@ -169,7 +173,7 @@ index 6d79b46..d49a110 100644
        macro_head_tag <= queue_tag[queue_read_address];
  
      if (reset) begin
-@@ -114,7 +109,6 @@ module ixe_outq (
+@@ -115,7 +109,6 @@ module ixe_outq (
        queue_read_address  <= '0;
        queue_count         <= '0;
        macro_head_valid    <= 1'b0;
@@ -177,7 +181,7 @@ index 6d79b46..d49a110 100644
        last_was_write      <= 1'b0;
      end else begin
        stage_count <= stage_count + 2'(stage_write) - 2'(stage_pop);
-@@ -125,15 +119,14 @@ module ixe_outq (
+@@ -126,15 +119,14 @@ module ixe_outq (
  
        if (do_write)
          queue_write_address <= queue_write_address + 6'd1;
@@ -195,7 +199,16 @@ index 6d79b46..d49a110 100644
  
        if (do_write || do_read)
          last_was_write <= do_write;
-@@ -160,7 +153,7 @@ module ixe_outq (
+@@ -151,7 +143,7 @@ module ixe_outq (
+     if (reset_seen && !reset) begin
+       assert (!(do_write && do_read))
+         else $error("output queue macro written and read in one cycle");
+-      assert (!do_write || queue_count + 7'(macro_head_valid) != 7'd64)
++      assert (!do_write || queue_count != 7'd64)
+         else $error("output queue written while full");
+       assert (!stage_write || stage_count != 2'd2)
+         else $error("staging FIFO written while full");
+@@ -161,7 +153,7 @@ module ixe_outq (
    // ==========================================================================
    // Head
    // ==========================================================================
@@ -204,10 +217,10 @@ index 6d79b46..d49a110 100644
    assign head_row    = macro_head_valid ? queue_read_data : stage_head_row;
    assign head_thread = macro_head_valid ? macro_head_tag.thread : stage_head_tag.thread;
    assign head_end    = macro_head_valid ? macro_head_tag.last : stage_head_tag.last;
-diff --git a/rtl/engine/ixe_thread_ctl.sv b/rtl/engine/ixe_thread_ctl.sv
+diff --git b/rtl/engine/ixe_thread_ctl.sv a/rtl/engine/ixe_thread_ctl.sv
 index 2649bc1..f2116e0 100644
---- a/rtl/engine/ixe_thread_ctl.sv
-+++ b/rtl/engine/ixe_thread_ctl.sv
+--- b/rtl/engine/ixe_thread_ctl.sv
++++ a/rtl/engine/ixe_thread_ctl.sv
 @@ -110,21 +110,12 @@ module ixe_thread_ctl #(
    // ==========================================================================
    logic [3:0] limit_setting;
@@ -246,10 +259,10 @@ index 2649bc1..f2116e0 100644
      free_thread <= lowest_free;
    end
  
-diff --git a/rtl/engine/ixe_window.sv b/rtl/engine/ixe_window.sv
+diff --git b/rtl/engine/ixe_window.sv a/rtl/engine/ixe_window.sv
 index 4548257..3f3d507 100644
---- a/rtl/engine/ixe_window.sv
-+++ b/rtl/engine/ixe_window.sv
+--- b/rtl/engine/ixe_window.sv
++++ a/rtl/engine/ixe_window.sv
 @@ -38,7 +38,7 @@ module ixe_window (
      );
    end

@@ -74,8 +74,9 @@ module ixe_outq (
   // not taken then is read again.
   assign reread     = macro_head_valid & ~macro_take;
   assign want_read  = reread | ((queue_count != 7'd0) & (~macro_head_valid | macro_take));
+  // A head that waits keeps its row in the macro, so it counts as an entry
   assign want_write = (stage_count != 2'd0) & ~bypass_take & (~queue_idle | (stage_count == 2'd2))
-                    & (queue_count != 7'd64);
+                    & (queue_count + 7'(macro_head_valid) != 7'd64);
 
   // Single port: reads and writes alternate under a backlog, and the write
   // takes the cycle when the staging FIFO is full.
@@ -150,7 +151,7 @@ module ixe_outq (
     if (reset_seen && !reset) begin
       assert (!(do_write && do_read))
         else $error("output queue macro written and read in one cycle");
-      assert (!do_write || queue_count != 7'd64)
+      assert (!do_write || queue_count + 7'(macro_head_valid) != 7'd64)
         else $error("output queue written while full");
       assert (!stage_write || stage_count != 2'd2)
         else $error("staging FIFO written while full");
