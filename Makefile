@@ -702,6 +702,31 @@ $(CLUSTER)/repair/macoma_ixe.gds: $(CLUSTER)/repair/macoma_ixe.odb $(PARTITION_V
 	$(call stream_top,$(<D)/macoma_ixe.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
+# ----------------------------------------------------------------------------
+# Frozen tables of the sign-off configurations
+# ----------------------------------------------------------------------------
+# The start cells that each level's ECO removed or moved are listed as
+# exceptions in signoff/LEVEL.frozen.toml. make frozen_tables writes them
+# from the layouts; make signoff writes them into the build folder and fails
+# if the committed ones differ.
+# $(call frozen_table,start DEF,ECO DEF,out)
+frozen_table = python3 flow/eco/frozen_exceptions.py --start $(1) --final $(2) --start-path $(1) --out $(3)
+
+.PHONY: frozen_tables frozen_tables_current
+frozen_tables: $(ENGINE)/repair/ixe_engine.odb $(CLUSTER)/repair/macoma_ixe.odb flow/eco/frozen_exceptions.py
+	$(call frozen_table,$(ENGINE_BASE)/eco/ixe_engine.def,$(ENGINE)/repair/ixe_engine.def,signoff/ixe_engine.frozen.toml)
+	$(call frozen_table,$(CLUSTER_BASE)/eco/macoma_ixe.def,$(CLUSTER)/repair/macoma_ixe.def,signoff/macoma_ixe.frozen.toml)
+
+frozen_tables_current: $(ENGINE)/repair/ixe_engine.odb $(CLUSTER)/repair/macoma_ixe.odb flow/eco/frozen_exceptions.py
+	@mkdir -p $(BUILD)/frozen
+	@$(call frozen_table,$(ENGINE_BASE)/eco/ixe_engine.def,$(ENGINE)/repair/ixe_engine.def,$(BUILD)/frozen/ixe_engine.frozen.toml)
+	@$(call frozen_table,$(CLUSTER_BASE)/eco/macoma_ixe.def,$(CLUSTER)/repair/macoma_ixe.def,$(BUILD)/frozen/macoma_ixe.frozen.toml)
+	@for level in ixe_engine macoma_ixe; do \
+	    cmp -s $(BUILD)/frozen/$$level.frozen.toml signoff/$$level.frozen.toml \
+	        && echo "PASS frozen table of $$level is current" \
+	        || { echo "FAIL frozen table of $$level differs from the layouts: run make frozen_tables"; exit 1; }; \
+	done
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -1030,6 +1055,7 @@ signoff:
 	@status=0; \
 	$(MAKE) $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine || status=1; \
 	$(MAKE) $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster || status=1; \
+	$(MAKE) frozen_tables_current || status=1; \
 	for level in ixe_engine macoma_ixe; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \

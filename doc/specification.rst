@@ -698,3 +698,64 @@ simulation in which no control output is unknown after reset. The floorplan
 and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
+
+11. Release 1.1 Functional ECO
+==============================
+
+Release 1.1 fixes two faults of release 1.0 (Macoma-IXE Design Review,
+section 4) as a functional ECO on release 1.0's routed layouts, which keep
+their pins, outlines and the places of their unchanged cells. Release 1.0's
+layouts are rebuilt from this repository by the same stages, from the RTL
+patched back to release 1.0, and come out equal to the released ones.
+
+The engine's changed RTL is synthesized with the unchanged script. The
+engine's patch is then found on the routed netlist itself, because layout
+buffers, resizes and rebuilds logic there. Each net of the routed and the
+new netlist gets a signature, its values over random states of the
+registers, ports and macro outputs, with parts of the states weighted
+towards ones and zeros so that wide terms are exercised. An endpoint
+(register data, clock gate enable, macro input or output port) whose
+signature differs is changed. Both netlists are followed down from it
+together while their cells match, and the first pins that read a wrong value
+are moved to copies of the new netlist's cones. The copies reach down to
+nets whose signature the routed netlist already has. The routed netlist with
+all moves is simulated again, and a move that changes another endpoint is
+dropped for a copy of that endpoint's own cone. Logic that then drives
+nothing is removed, new cells are placed at the centre of their pins and
+legalized while every other cell is held, and the new registers join the
+scan chain behind a register of their own clock gate.
+
+The stage repairs the new cones on global routes and routes the touched nets
+again. Two repair rounds on the extracted layout follow, as in release 1.0.
+The signatures of every endpoint of the patched and the repaired netlist are
+compared with the new synthesis, and the stage fails on any difference. The
+sign-off equivalence check then proves the final netlist against the new
+synthesis.
+
+The cluster's netlist is unchanged. Its routed layout takes the partition's
+new views, spare cells and a repair round on the new timing.
+
+The same stage places spare cells into free sites of both levels, so that a
+later fix can be made in metal only. Each group holds the cells below, and
+one tie-low cell drives every input of the group. The groups sit at the free
+sites nearest the centres of equal shares of the logic cells, so that they
+follow the logic rather than the core. Each spare flop's clock pin is joined
+to the clock leaf of the nearest register, so that a metal fix needs no
+clock route, and its scan enable is tied low. All spare instances and nets
+are named ``spare_*``.
+
+=========  ==========================  =====
+Kind       Cell                        Count
+=========  ==========================  =====
+inv        INVx1_ASAP7_75t_R           2
+buf        BUFx2_ASAP7_75t_R           1
+nand2      NAND2x1_ASAP7_75t_R         2
+nor2       NOR2x1_ASAP7_75t_R          2
+aoi21      AOI21x1_ASAP7_75t_R         1
+oai21      OAI21x1_ASAP7_75t_R         1
+flop       SDFHx1_ASAP7_75t_R          1
+=========  ==========================  =====
+
+The engine has 23 groups (253 cells, about 1% of its cells) and the cluster
+top 34 groups (374 cells), 29 of them in the north strip and 5 in the south
+strip.

@@ -229,8 +229,15 @@ class Leaves:
 
 
 def net_signatures(netlist, leaves, directions, functions, overrides=None):
-    memo = dict(overrides or {})
+    """Each net's key: its signature and the set of leaves that it reads.
+    Two nets are taken as equal only if both agree, so that a term that the
+    random states never reach still tells them apart by its inputs."""
+    values = {}
+    inputs_of = {}
     compiled = {}
+    supports = {}
+    for net, key in (overrides or {}).items():
+        values[net], supports[net] = key
 
     def evaluate(master, pin, inputs):
         key = (master, pin)
@@ -241,49 +248,47 @@ def net_signatures(netlist, leaves, directions, functions, overrides=None):
             compiled[key] = eval('lambda v: ' + text)
         return compiled[key](inputs) & MASK
 
+    def leaf(current, name, value=None):
+        values[current] = leaves.value(name) if value is None else value
+        supports[current] = frozenset() if value is not None else frozenset([name])
+
     for net in list(netlist.driver) + list(netlist.loads):
         stack = [net]
         while stack:
             current = stack[-1]
-            if current in memo:
+            if current in values:
                 stack.pop()
                 continue
             source = netlist.driver.get(current)
             if source is None:
-                memo[current] = leaves.value(('undriven', current))
-                stack.pop()
-                continue
-            if source[0] == 'port':
-                memo[current] = leaves.value(('port', source[1]))
-                stack.pop()
-                continue
-            _, cell, pin = source
-            master, connections = netlist.cells[cell]
-            function = function_of(master)
-            if is_register(function):
-                memo[current] = leaves.value(('register', register_key(cell), pin))
-                stack.pop()
-                continue
-            if is_gate(function) or function.startswith('fakeram'):
-                memo[current] = leaves.value(('state', cell, pin))
-                stack.pop()
-                continue
-            if function == 'TIEHI':
-                memo[current] = MASK
-                stack.pop()
-                continue
-            if function == 'TIELO':
-                memo[current] = 0
-                stack.pop()
-                continue
-            inputs = [p for p in connections if directions[master][p] == 'INPUT']
-            missing = [connections[p] for p in inputs if connections[p] not in memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            memo[current] = evaluate(master, pin, {p: memo[connections[p]] for p in inputs})
+                leaf(current, ('undriven', current))
+            elif source[0] == 'port':
+                leaf(current, ('port', source[1]))
+            else:
+                _, cell, pin = source
+                master, connections = netlist.cells[cell]
+                function = function_of(master)
+                if is_register(function):
+                    leaf(current, ('register', register_key(cell), pin))
+                elif is_gate(function) or function.startswith('fakeram'):
+                    leaf(current, ('state', cell, pin))
+                elif function == 'TIEHI':
+                    leaf(current, None, MASK)
+                elif function == 'TIELO':
+                    leaf(current, None, 0)
+                else:
+                    inputs = [p for p in connections if directions[master][p] == 'INPUT']
+                    missing = [connections[p] for p in inputs if connections[p] not in values]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    values[current] = evaluate(master, pin, {p: values[connections[p]] for p in inputs})
+                    support = frozenset()
+                    for p in inputs:
+                        support = support | supports[connections[p]]
+                    supports[current] = support
             stack.pop()
-    return memo
+    return {net: (values[net], supports[net]) for net in values}
 
 
 # ----------------------------------------------------------------------------
@@ -453,8 +458,10 @@ def main():
                 raise SystemExit(f'netlist_patch: {cell} is gated in the new netlist only')
 
     # Nets of the base netlist that the routed netlist still holds, by key
+    # Nets driven by a cell come before port nets, so that new logic reads an
+    # input behind its port buffer
     kept = {}
-    for net, key in sorted(base_keys.items()):
+    for net, key in sorted(base_keys.items(), key=lambda item: (routed.driver.get(item[0], ('port',))[0] == 'port', item[0])):
         if net in routed.driver and key not in kept:
             kept[key] = net
 
