@@ -12,17 +12,24 @@ module fakeram7_64x256 (
 );
 
   reg [255:0] mem [0:63];
+  reg         read_fresh = 1'b0;
 
-  // Write does not update rd_out, which holds the last read
+  // Read data is valid only in the cycle after an enabled read. At the next
+  // edge without one (idle or write) rd_out turns to its complement and then
+  // holds, so a design that reads it late fails in two-state runs as well,
+  // with one change per read at most.
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
-      else begin
-        rd_out <= mem[addr_in];
-      end
+    if (ce_in && !we_in) begin
+      rd_out     <= mem[addr_in];
+      read_fresh <= 1'b1;
     end
+    else if (read_fresh) begin
+      rd_out     <= ~rd_out;
+      read_fresh <= 1'b0;
+    end
+
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
   end
 
 endmodule
