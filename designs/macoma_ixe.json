@@ -51,13 +51,13 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=edges",
+      "+test=edges,compare_hold",
       "+test=reuse",
       "+test=reset",
       "+test=backpressure",
-      "+test=stall",
+      "+test=stall,queue_head",
       "+test=wake",
-      "+test=errors",
+      "+test=errors,limit_lower",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -1160,6 +1160,114 @@ module tb_macoma_ixe;
     wait_quiet(6000);
   endtask
 
+  // Output queue backlog on engine 0. Dense threads give about a row a
+  // cycle, the write port drops for ten cycles at a time and short threads
+  // end between them, so the queue head often waits after its macro read
+  // while the queue is written or idle.
+  task automatic test_queue_head();
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        list_a.delete();
+        push_run(list_a, 32'd1000 + 32'(5000 * i), 400);
+        list_b = list_a;
+        void'(send_descriptor(0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        make_lists(rng.range(20, 80), rng.range(20, 80), 30, 3);
+        void'(send_descriptor(0));
+      end
+      tick(80);
+
+      if (round == 0) begin
+        for (int drop = 0; drop < 12; drop++) begin
+          bank[0].write_hold = 1'b1;
+          tick(10);
+          bank[0].write_hold = 1'b0;
+          tick(rng.range(2, 16));
+        end
+      end else begin
+        bank[0].write_ready_percent = 50;
+      end
+      wait_quiet(6000);
+      bank[0].quiet();
+    end
+  endtask
+
+  // Compares held in C1 and C2. Short identical lists end a thread every
+  // few compares, and each end that carries a full row and a marker holds
+  // the compare pipeline for a cycle with another thread's block read. The
+  // write port stays ready, so the output queue does not back up.
+  task automatic test_compare_hold();
+    int length;
+    for (int round = 0; round < 4; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int i = 0; i < 8; i++) begin
+          length = 4 * rng.range(2, 10);
+          if (i % 4 == 3) begin
+            make_lists(length, length + rng.range(0, 12), length / 2, 3);
+          end else begin
+            list_a.delete();
+            push_run(list_a, 32'(rng.range(0, 1 << 24)), length);
+            list_b = list_a;
+          end
+          void'(send_descriptor(e));
+        end
+      end
+      wait_quiet(4000);
+    end
+  endtask
+
+  // THREAD_LIMIT of engine 0 lowered to 2 while its eight contexts hold
+  // threads, with the reads held so that none can end before the write. A
+  // thread queued behind them may start only while fewer than two run, so
+  // at least six of the eight must have completed when it first reads.
+  task automatic test_limit_lower();
+    ixe_packet running[8];
+    ixe_packet late;
+    ixe_packet packet;
+    int        completed;
+    int        waited;
+
+    bank[0].request_ready_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (i < 2)
+        make_lists(200, 200, 40);
+      else
+        make_lists(2000, 2000, 100);
+      running[i] = send_descriptor(0);
+    end
+    while (!host.idle())
+      tick(1);
+    tick(100);
+    cfg_read(REG_QUEUE_LEVEL, packet);
+    if (packet.data()[3:0] != 4'd0)
+      scoreboard.fail($sformatf("engine 0 still queues %0d of eight descriptors with all contexts free",
+                                packet.data()[3:0]));
+
+    cfg_write(REG_THREAD_LIMIT, 32'h8888_8882);
+    make_lists(16, 16, 6);
+    late = send_descriptor(0);
+    while (!host.idle())
+      tick(1);
+    tick(50);
+    bank[0].request_ready_percent = 100;
+
+    waited = 0;
+    while (late.thread.reads_seen[0] + late.thread.reads_seen[1] == 0 && !late.completed && waited < 12000) begin
+      tick(1);
+      waited++;
+    end
+    completed = 0;
+    foreach (running[i])
+      completed += running[i].completed;
+    $display("INFO engine 0 started its ninth thread with %0d of eight completed", completed);
+    if (completed < 6)
+      scoreboard.fail($sformatf("engine 0 started a thread with %0d threads running under THREAD_LIMIT 2",
+                                8 - completed));
+    wait_quiet(12000);
+    cfg_write(REG_THREAD_LIMIT, LIMIT_RESET);
+  endtask
+
   // Sleeping engines woken by back-to-back descriptors
   task automatic test_wake();
     int gaps[] = '{1, 2, 3, 5, 9, 40, 150};
@@ -1494,36 +1602,8 @@ module tb_macoma_ixe;
     $finish;
   endfunction
 
-  initial begin
-    ixe_packet packet;
-    ixe_random host_rng;
-    ixe_random bank_rng;
-    int        reset_length;
-
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    scoreboard = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
-    rng        = new(64'(seed) * 64'd7919 + 64'd17);
-    host_rng   = new(64'(seed) + 64'd101);
-    host       = new(scoreboard, host_rng);
-    for (int e = 0; e < ENGINES; e++) begin
-      bank_rng = new(64'(seed) * 64'd31 + 64'(e));
-      bank[e]  = new(e, scoreboard.image[e], bank_rng);
-    end
-
-    case (test_name)
-      "workload", "partial": watchdog_cycles = 40000;
-      "idle":                watchdog_cycles = 12000;
-      default:               watchdog_cycles = 30000;
-    endcase
-    $display("INFO test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
-
-    reset_length = (test_name == "reset") ? 16 : 20;
-    apply_reset(reset_length);
-    wait_out_of_reset();
-    cfg_read(REG_ID, packet);
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "partial":      test_partial();
       "idle":         test_idle();
@@ -1534,9 +1614,70 @@ module tb_macoma_ixe;
       "stall":        test_stall();
       "wake":         test_wake();
       "errors":       test_errors();
+      "queue_head":   test_queue_head();
+      "compare_hold": test_compare_hold();
+      "limit_lower":  test_limit_lower();
       "random":       test_random();
-      default:        scoreboard.fail($sformatf("unknown test %s", test_name));
+      default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test= takes one name or several with commas, run in that order
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    ixe_packet packet;
+    ixe_random host_rng;
+    ixe_random bank_rng;
+    int        reset_length;
+    string     names[$];
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_names(test_name, names);
+
+    // The first name seeds the run, so a test keeps its stimulus when
+    // others follow it.
+    scoreboard = new(64'(seed) * 64'd1000003 + 64'(names[0].len()));
+    rng        = new(64'(seed) * 64'd7919 + 64'd17);
+    host_rng   = new(64'(seed) + 64'd101);
+    host       = new(scoreboard, host_rng);
+    for (int e = 0; e < ENGINES; e++) begin
+      bank_rng = new(64'(seed) * 64'd31 + 64'(e));
+      bank[e]  = new(e, scoreboard.image[e], bank_rng);
+    end
+
+    watchdog_cycles = 0;
+    foreach (names[i]) begin
+      case (names[i])
+        "workload", "partial": watchdog_cycles += 40000;
+        "idle":                watchdog_cycles += 12000;
+        default:               watchdog_cycles += 30000;
+      endcase
+    end
+    $display("INFO test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    reset_length = (names[0] == "reset") ? 16 : 20;
+    apply_reset(reset_length);
+    wait_out_of_reset();
+    cfg_read(REG_ID, packet);
+
+    foreach (names[i]) begin
+      if (i != 0) begin
+        wait_quiet(20000);
+        $display("INFO test %s from cycle %0d", names[i], cycle);
+      end
+      run_test(names[i]);
+    end
 
     wait_quiet(20000);
     read_all_registers();
