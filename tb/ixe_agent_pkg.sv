@@ -75,21 +75,25 @@ package ixe_agent_pkg;
       end
     endfunction
 
-    // Next beat, held while valid and not taken
-    function void plan();
-      if (valid)
-        return;
-      if (current == null) begin
-        if (sync_needed)
-          current = scoreboard.build_sync();
-        else if (queue.size() != 0)
-          current = queue.pop_front();
-        beat_index = 0;
+    // Next beat, held while valid and not taken. The beat is returned as
+    // well as kept, because Verilator may move a read of the members ahead
+    // of this call.
+    function void plan(output bit valid_out, output bit [63:0] data_out);
+      if (!valid) begin
+        if (current == null) begin
+          if (sync_needed)
+            current = scoreboard.build_sync();
+          else if (queue.size() != 0)
+            current = queue.pop_front();
+          beat_index = 0;
+        end
+        if (current != null && !rng.chance(gap_percent)) begin
+          valid = 1'b1;
+          data  = current.beats[beat_index];
+        end
       end
-      if (current != null && !rng.chance(gap_percent)) begin
-        valid = 1'b1;
-        data  = current.beats[beat_index];
-      end
+      valid_out = valid;
+      data_out  = data;
     endfunction
   endclass
 
@@ -169,8 +173,9 @@ package ixe_agent_pkg;
       responses_taken++;
     endfunction
 
-    // Drive values for the next edge
-    function void plan(longint cycle, bit armed);
+    // Drive values for the next edge, returned as well as kept
+    function void plan(longint cycle, bit armed, output bit request_ready_out, output bit response_valid_out,
+                       output bit [255:0] response_data_out, output bit write_ready_out);
       request_ready = armed && rng.chance(request_ready_percent);
       write_ready   = armed && !write_hold && rng.chance(write_ready_percent);
       if (!response_valid && pending_address.size() != 0 && pending_due[0] <= cycle + 1) begin
@@ -182,6 +187,10 @@ package ixe_agent_pkg;
           burst_count++;
         end
       end
+      request_ready_out  = request_ready;
+      response_valid_out = response_valid;
+      response_data_out  = response_data;
+      write_ready_out    = write_ready;
     endfunction
   endclass
 

@@ -489,10 +489,16 @@ package ixe_model_pkg;
       return packet;
     endfunction
 
+    // Random fields are drawn one at a time, since the order in which a
+    // concatenation's operands are evaluated is not defined.
     function ixe_packet build_sync();
       ixe_packet packet;
+      bit [27:0] high;
+      bit [31:0] low;
       packet = new(KIND_SYNC, 16'd0);
-      packet.beats.push_back({OPCODE_SYNC, 28'(rng.next()), 32'(rng.next())});
+      high   = 28'(rng.next());
+      low    = rng.next();
+      packet.beats.push_back({OPCODE_SYNC, high, low});
       return packet;
     endfunction
 
@@ -501,14 +507,23 @@ package ixe_model_pkg;
     function ixe_packet build_malformed(bit [3:0] opcode, bit [3:0] length);
       ixe_packet packet;
       bit [3:0]  lookalike;
+      bit [3:0]  size;
+      bit [7:0]  field;
+      bit [23:0] middle;
+      bit [31:0] low;
       if ((opcode == OPCODE_DESCRIPTOR && length == 4'd2) || (opcode == OPCODE_CFG_WRITE && length == 4'd0)
           || (opcode == OPCODE_CFG_READ && length == 4'd0))
         length = length + 4'd1;
       packet = new(KIND_MALFORMED, take_tag());
-      packet.beats.push_back({opcode, length, packet.tag, 8'(rng.next()), 32'(rng.next())});
+      field  = 8'(rng.next());
+      low    = rng.next();
+      packet.beats.push_back({opcode, length, packet.tag, field, low});
       for (int b = 0; b < int'(length); b++) begin
         lookalike = 4'(rng.range(0, 14));
-        packet.beats.push_back({lookalike, 4'(rng.range(0, 2)), 24'(rng.next()), 32'(rng.next())});
+        size      = 4'(rng.range(0, 2));
+        middle    = 24'(rng.next());
+        low       = rng.next();
+        packet.beats.push_back({lookalike, size, middle, low});
       end
       return packet;
     endfunction

@@ -139,6 +139,8 @@ module tb_macoma_ixe;
     bit [7:0]         next_rsp_valid;
     bit [8*256-1:0]   next_rsp_data;
     bit [7:0]         next_wr_ready;
+    bit               next_cmd_valid;
+    bit [63:0]        next_cmd_data;
     bit               steady;
     bit               top_in_reset;
     bit               engine_in_reset;
@@ -261,16 +263,13 @@ module tb_macoma_ixe;
     end
 
     // drive the next edge
-    host.plan();
-    for (int e = 0; e < ENGINES; e++) begin
-      bank[e].plan(cycle, armed);
-      next_req_ready[e]           = bank[e].request_ready;
-      next_rsp_valid[e]           = bank[e].response_valid;
-      next_rsp_data[256*e +: 256] = bank[e].response_data;
-      next_wr_ready[e]            = bank[e].write_ready;
-    end
-    cmd_valid         <= host.valid;
-    cmd_data          <= host.data;
+    if (feeding)
+      feed();
+    host.plan(next_cmd_valid, next_cmd_data);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].plan(cycle, armed, next_req_ready[e], next_rsp_valid[e], next_rsp_data[256*e +: 256], next_wr_ready[e]);
+    cmd_valid         <= next_cmd_valid;
+    cmd_data          <= next_cmd_data;
     cpl_ready         <= armed && !cpl_hold && rng.chance(cpl_ready_percent);
     bank_rd_req_ready <= next_req_ready;
     bank_rd_rsp_valid <= next_rsp_valid;
@@ -288,7 +287,7 @@ module tb_macoma_ixe;
   // ==========================================================================
 
   task automatic tick(int count = 1);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   // Change rst_n on the falling edge. A change made on the rising edge from
@@ -302,21 +301,22 @@ module tb_macoma_ixe;
 
   task automatic wait_out_of_reset();
     while (!(armed && steady_now()))
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   function automatic bit steady_now();
     return rise_cycle != NEVER && cycle > rise_cycle + 6;
   endfunction
 
+  // Port values as the monitor sampled them at the last edge
   function automatic bit quiet_now();
     if (!host.idle() || scoreboard.pending.size() != 0)
       return 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (bank[e].outstanding() != 0 || bank_wr_valid[e])
+      if (bank[e].outstanding() != 0 || last_wr_valid[e])
         return 1'b0;
     end
-    return !cpl_valid;
+    return !last_cpl_valid;
   endfunction
 
   task automatic wait_quiet(int limit);
@@ -328,7 +328,7 @@ module tb_macoma_ixe;
                                   limit, scoreboard.pending.size(), host.idle() ? "idle" : "busy"));
         return;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -342,7 +342,7 @@ module tb_macoma_ixe;
         scoreboard.fail($sformatf("packet with tag %h not completed within %0d cycles", packet.tag, limit));
         return;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -458,6 +458,16 @@ module tb_macoma_ixe;
     end
   endfunction
 
+  // Function arguments are evaluated in no set order (Verilator takes them
+  // right to left), so two draws never share one call.
+  function automatic void make_random_lists(int low, int high, int shared_count, int step_max = 6);
+    int length_a;
+    int length_b;
+    length_a = rng.range(low, high);
+    length_b = rng.range(low, high);
+    make_lists(length_a, length_b, shared_count, step_max);
+  endfunction
+
   function automatic void make_workload_lists();
     int length_a;
     int length_b;
@@ -492,17 +502,15 @@ module tb_macoma_ixe;
   longint    first_dispatch    = 0;
   longint    last_completion   = 0;
 
-  task automatic feeder();
-    while (feeding) begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (feed_mask[e] && outstanding_of(e) < feed_credit) begin
-          make_workload_lists();
-          void'(send_descriptor(e));
-        end
+  // Called by the monitor at each edge, before the host plans its beat
+  function automatic void feed();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (feed_mask[e] && outstanding_of(e) < feed_credit) begin
+        make_workload_lists();
+        void'(send_descriptor(e));
       end
-      @(posedge clk);
     end
-  endtask
+  endfunction
 
   // Eight back-to-back reads, so the engines are sampled within a few cycles
   task automatic read_compare_counts(output longint start_cycle, output realtime start_time,
@@ -565,12 +573,9 @@ module tb_macoma_ixe;
     longint total;
     real    rate;
 
-    feed_mask = mask;
-    feeding   = 1'b1;
+    feed_mask      = mask;
+    feeding        = 1'b1;
     first_dispatch = cycle;
-    fork
-      feeder();
-    join_none
 
     tick(300);
     held = 1'b0;
@@ -633,6 +638,7 @@ module tb_macoma_ixe;
 
   task automatic test_edges();
     int        engine;
+    int        length_b;
     bit [31:0] base;
     int        odd_lengths[]      = '{3, 7, 9, 13, 15, 17, 23, 31, 33, 47, 63, 65};
     int        capacity_matches[] = '{8, 9, 4, 5, 12, 3, 0};
@@ -684,7 +690,8 @@ module tb_macoma_ixe;
 
     // lengths off the block size
     foreach (odd_lengths[i]) begin
-      make_lists(odd_lengths[i], rng.range(1, 70), rng.range(0, 10), 3);
+      length_b = rng.range(1, 70);
+      make_lists(odd_lengths[i], length_b, rng.range(0, 10), 3);
       void'(send_descriptor(engine++ % ENGINES));
     end
 
@@ -729,7 +736,7 @@ module tb_macoma_ixe;
 
     // dense and identical lists on every engine
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(1, 90), rng.range(1, 90), 90, 3);
+      make_random_lists(1, 90, 90, 3);
       void'(send_descriptor(e));
     end
 
@@ -801,7 +808,7 @@ module tb_macoma_ixe;
       bank[e].latency              = 60;
       bank[e].response_gap_percent = 10;
       for (int i = 0; i < 5; i++) begin
-        make_lists(rng.range(200, 900), rng.range(200, 900), 60);
+        make_random_lists(200, 900, 60);
         void'(send_descriptor(e));
       end
     end
@@ -820,7 +827,7 @@ module tb_macoma_ixe;
     send(scoreboard.build_malformed(4'h9, 4'd15));
     reset_inside(KIND_MALFORMED);
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(200, 900), rng.range(200, 900), 60);
+      make_random_lists(200, 900, 60);
       void'(send_descriptor(e));
     end
     wait_out_of_reset();
@@ -832,7 +839,7 @@ module tb_macoma_ixe;
     void'(send_descriptor(0));
     reset_inside(KIND_DESCRIPTOR);
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(30, 300), rng.range(30, 300), 25);
+      make_random_lists(30, 300, 25);
       void'(send_descriptor(e));
     end
     wait_out_of_reset();
@@ -840,7 +847,7 @@ module tb_macoma_ixe;
 
     // completions and writes held when the reset comes
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(100, 300), rng.range(100, 300), 80);
+      make_random_lists(100, 300, 80);
       void'(send_descriptor(e));
     end
     tick(150);
@@ -870,7 +877,7 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++) begin
       bank[e].latency = 40 + 3 * e;
       for (int i = 0; i < 3; i++) begin
-        make_lists(rng.range(400, 900), rng.range(400, 900), 60);
+        make_random_lists(400, 900, 60);
         void'(send_descriptor(e));
       end
     end
@@ -886,7 +893,7 @@ module tb_macoma_ixe;
     for (int waited = 0; waited < 400 && woken != 8'hFF; waited++) begin
       for (int e = 0; e < ENGINES; e++) begin
         if (!woken[e] && bank[e].outstanding() == 0) begin
-          make_lists(rng.range(20, 80), rng.range(20, 80), 10);
+          make_random_lists(20, 80, 10);
           void'(send_descriptor(e));
           woken[e] = 1'b1;
         end
@@ -907,7 +914,7 @@ module tb_macoma_ixe;
     void'(send_descriptor(6));
     cfg_read(REG_THREAD_LIMIT, packet);
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(10, 100), rng.range(10, 100), 10);
+      make_random_lists(10, 100, 10);
       void'(send_descriptor(e));
     end
     wait_quiet(6000);
@@ -953,7 +960,7 @@ module tb_macoma_ixe;
       bank[e].write_ready_percent   = 50;
     end
     for (int i = 0; i < 40; i++) begin
-      make_lists(rng.range(8, 300), rng.range(8, 300), rng.range(0, 120), 4);
+      make_random_lists(8, 300, rng.range(0, 120), 4);
       void'(send_descriptor(i % ENGINES));
     end
     wait_quiet(12000);
@@ -998,7 +1005,7 @@ module tb_macoma_ixe;
     // full descriptor queue while completions are stalled
     cpl_hold = 1'b1;
     for (int i = 0; i < 20; i++) begin
-      make_lists(rng.range(8, 40), rng.range(8, 40), 6);
+      make_random_lists(8, 40, 6);
       void'(send_descriptor(5));
     end
     make_lists(30, 30, 5);
@@ -1081,7 +1088,7 @@ module tb_macoma_ixe;
     for (int round = 0; round < 3; round++) begin
       for (int e = 0; e < ENGINES; e++) begin
         for (int i = 0; i < 3; i++) begin
-          make_lists(rng.range(60, 400), rng.range(60, 400), 400, rng.range(1, 3));
+          make_random_lists(60, 400, 400, rng.range(1, 3));
           void'(send_descriptor(e, rng.range(0, 1)));
         end
       end
@@ -1173,7 +1180,7 @@ module tb_macoma_ixe;
         void'(send_descriptor(0));
       end
       for (int i = 0; i < 4; i++) begin
-        make_lists(rng.range(20, 80), rng.range(20, 80), 30, 3);
+        make_random_lists(20, 80, 30, 3);
         void'(send_descriptor(0));
       end
       tick(80);
@@ -1274,7 +1281,7 @@ module tb_macoma_ixe;
     tick(400);
     foreach (gaps[i]) begin
       for (int k = 0; k < 4; k++) begin
-        make_lists(rng.range(1, 60), rng.range(1, 60), 8, 4);
+        make_random_lists(1, 60, 8, 4);
         void'(send_descriptor(6));
       end
       wait_quiet(3000);
@@ -1283,14 +1290,14 @@ module tb_macoma_ixe;
     tick(300);
     for (int round = 0; round < 2; round++) begin
       for (int e = 0; e < ENGINES; e++) begin
-        make_lists(rng.range(1, 80), rng.range(1, 80), 10, 4);
+        make_random_lists(1, 80, 10, 4);
         void'(send_descriptor(e));
       end
     end
     wait_quiet(4000);
     tick(200);
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      make_lists(rng.range(1, 30), rng.range(1, 30), 5, 4);
+      make_random_lists(1, 30, 5, 4);
       void'(send_descriptor(e));
     end
     wait_quiet(4000);
@@ -1330,7 +1337,7 @@ module tb_macoma_ixe;
       if (length % 2 == 0) begin
         void'(send_cfg_read(REG_ID));
       end else begin
-        make_lists(rng.range(1, 40), rng.range(1, 40), 5);
+        make_random_lists(1, 40, 5);
         void'(send_descriptor(length % ENGINES));
       end
     end
@@ -1341,7 +1348,7 @@ module tb_macoma_ixe;
       void'(send_cfg_read(REG_THREAD_LIMIT));
       send(scoreboard.build_sync());
       send(scoreboard.build_sync());
-      make_lists(rng.range(1, 40), rng.range(1, 40), 5);
+      make_random_lists(1, 40, 5);
       void'(send_descriptor(i));
     end
 
@@ -1404,15 +1411,18 @@ module tb_macoma_ixe;
       wide_short[e - 4] = send_descriptor(e);
     end
     for (int i = 0; i < 6; i++) begin
-      make_lists(i == 0 ? 600 : rng.range(5, 60), i == 0 ? 600 : rng.range(5, 60), 30);
+      if (i == 0)
+        make_lists(600, 600, 30);
+      else
+        make_random_lists(5, 60, 30);
       single[i] = send_descriptor(3);
-      make_lists(rng.range(20, 200), rng.range(20, 200), 30);
+      make_random_lists(20, 200, 30);
       void'(send_descriptor(4 + i % 3));
     end
     tick(30);
     cfg_write(REG_THREAD_LIMIT, 32'h8888_1282);
     for (int i = 0; i < 4; i++) begin
-      make_lists(rng.range(20, 120), rng.range(20, 120), 20);
+      make_random_lists(20, 120, 20);
       void'(send_descriptor(i % 2));
     end
     wait_quiet(8000);
@@ -1502,12 +1512,15 @@ module tb_macoma_ixe;
 
   // Random mix with random back-pressure, in phases
   task automatic test_random();
-    int phases;
-    int reset_phase;
-    int choice;
-    int engine;
-    int length_a;
-    int length_b;
+    int       phases;
+    int       reset_phase;
+    int       choice;
+    int       engine;
+    int       length_a;
+    int       length_b;
+    int       shared_count;
+    bit [7:0] address;
+    bit [3:0] opcode;
 
     phases      = 8;
     reset_phase = rng.range(1, phases - 1);
@@ -1530,14 +1543,16 @@ module tb_macoma_ixe;
         if (choice < 50) begin
           length_a = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
           length_b = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
-          make_lists(length_a, length_b, rng.range(0, 60), rng.range(1, 6));
+          shared_count = rng.range(0, 60);
+          make_lists(length_a, length_b, shared_count, rng.range(1, 6));
           if (rng.chance(15))
             void'(send_descriptor(engine, 0, rng.range(0, 3)));
           else
             void'(send_descriptor(engine, rng.range(0, 2)));
         end else if (choice < 56) begin
           length_a = rng.range(1, 120);
-          make_lists(length_a, rng.chance(50) ? length_a : rng.range(1, 120), 120, rng.range(1, 3));
+          length_b = rng.chance(50) ? length_a : rng.range(1, 120);
+          make_lists(length_a, length_b, 120, rng.range(1, 3));
           void'(send_descriptor(engine, rng.range(0, 1)));
         end else if (choice < 64) begin
           void'(send_cfg_read(8'(rng.chance(70) ? rng.range(0, 3) : rng.chance(70) ? 16 + rng.range(0, 7) : rng.range(0, 255))));
@@ -1546,9 +1561,11 @@ module tb_macoma_ixe;
         end else if (choice < 75) begin
           void'(send_cfg_write(REG_ENGINE_ENABLE, rng.chance(50) ? 32'hFF : rng.next()));
         end else if (choice < 79) begin
-          void'(send_cfg_write(8'(rng.range(0, 255)), rng.next()));
+          address = 8'(rng.range(0, 255));
+          void'(send_cfg_write(address, rng.next()));
         end else if (choice < 85) begin
-          send(scoreboard.build_malformed(4'(rng.range(0, 14)), 4'(rng.range(0, 15))));
+          opcode = 4'(rng.range(0, 14));
+          send(scoreboard.build_malformed(opcode, 4'(rng.range(0, 15))));
         end else if (choice < 88) begin
           if (rng.chance(50))
             cpl_hold = 1'b1;
