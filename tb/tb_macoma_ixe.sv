@@ -1198,6 +1198,22 @@ module tb_macoma_ixe;
       wait_quiet(6000);
       bank[0].quiet();
     end
+
+    // Eight threads of identical lists with the write port held. Their last
+    // compares each give a row and an end marker as the output path fills,
+    // so the queue takes all 64 entries behind a head already read from it.
+    for (int round = 0; round < 2; round++) begin
+      bank[0].write_hold = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        list_a.delete();
+        push_run(list_a, 32'd100 + 32'(10000 * i), round == 0 ? 32 : 28 + 8 * i);
+        list_b = list_a;
+        void'(send_descriptor(0));
+      end
+      tick(600);
+      bank[0].write_hold = 1'b0;
+      wait_quiet(6000);
+    end
   endtask
 
   // Compares held in C1 and C2. Short identical lists end a thread every
