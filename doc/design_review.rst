@@ -183,7 +183,56 @@ Macoma-IXE Interface Specification.
        test=backpressure and test=random (seeds 1 and 2), and the
        partition's timing run
 
-4. Checked and Sound
+4. Faults after Release 1.0
+===========================
+
+The three engine faults below were found after release 1.0. The first two
+depend on the macro's read data staying valid after the cycle that follows
+a read. The testbench's SRAM model held its last read until the next one,
+so no bench run could see them until the model kept the data valid only in
+the cycle after an enabled read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Dense threads on engine 0 with ``bank_wr_ready`` low for ten cycles
+       queue more than two rows. The output queue reads its head from the
+       macro in cycle N, the head is not taken in N+1, and the queue writes
+       or idles in that cycle. The row later written to the bank is stale
+       at the right address with the right count.
+     - serious
+     - The head is offered only in the cycle after a read of it and is read
+       again while it waits. Its copy in the macro must stay in place until
+       it is taken, also when the queue fills to 64 entries behind it.
+     - bench run test=queue_head, which the sign-off bench runs after
+       test=stall
+   * - A2
+     - A hold keeps a block in C1 for a cycle or more. C2 then registers it
+       from the window read made before the hold, after the read data has
+       become invalid.
+     - serious
+     - The block waiting in C1 is read again in the first cycle after the
+       hold.
+     - bench run test=compare_hold, which the sign-off bench runs after
+       test=edges
+   * - A3
+     - THREAD_LIMIT of engine 0 is lowered to 2 while its eight contexts run
+       threads. The engine starts a queued descriptor in context 0 as soon
+       as the thread there completes, with seven threads still running.
+     - serious
+     - New threads start only while the number of running threads is below
+       the limit (Interface Specification, section 8).
+     - bench run test=limit_lower, which the sign-off bench runs after
+       test=errors
+
+5. Checked and Sound
 ====================
 
 The passes also worked through the following and found them sound: the
