@@ -209,12 +209,17 @@ Both ratios are unchanged, 7.02% idle and 18.64% partial. The four window
 macros of an engine are enabled in about 62% of the full-load cycles each,
 about 2.5 macros a cycle. The output queue's macro was not enabled in any
 window. An entry bypasses the macro while the queue is empty (Macoma-IXE
-Design Specification, section 2.4), and whether the full-load run ever backs
-the queue up was not checked. The figures through the SRAMs rest on its
-typical-only model and are estimates. ``make power_fault`` now also drops
-``u_engine3``'s logic from a copy of the idle split and passes only when the
-summary then fails, which it did with ``FAIL idle: logic adds up to 1.8658
-mW by level, the timer reports 1.9827 mW``.
+Design Specification, section 2.4), and the full-load run never backs the
+queue up. A probe of the output queues in a scratch copy of the testbench
+counted, over the 8,102 cycles of the full-load window, no entry in any
+queue, at most one entry in a staging FIFO and no cycle with a write held by
+``bank_wr_ready``, which the run keeps high. The queue macro's enabled power
+is therefore absent from the full-load figure, and no power run exercises
+it. The figures through the SRAMs rest on its typical-only model and are
+estimates. ``make power_fault`` now also drops ``u_engine3``'s logic from a
+copy of the idle split and passes only when the summary then fails, which it
+did with ``FAIL idle: logic adds up to 1.8658 mW by level, the timer reports
+1.9827 mW``.
 
 8. Run S1
 =========
