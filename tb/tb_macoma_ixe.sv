@@ -1288,7 +1288,52 @@ module tb_macoma_ixe;
       scoreboard.fail($sformatf("engine 0 started a thread with %0d threads running under THREAD_LIMIT 2",
                                 8 - completed));
     wait_quiet(12000);
+
+    check_eight_limits();
     cfg_write(REG_THREAD_LIMIT, LIMIT_RESET);
+  endtask
+
+  // Fields of 0 and above 8 allow eight threads. With the reads held, every
+  // engine must start an empty thread behind seven held ones and must not
+  // start it behind eight.
+  task automatic check_eight_limits();
+    bit [3:0]  codes[] = '{4'h0, 4'h9, 4'hF};
+    ixe_packet held_threads[ENGINES][$];
+    ixe_packet free_thread[ENGINES];
+    int        waited;
+
+    foreach (codes[c]) begin
+      for (int fewer = 1; fewer >= 0; fewer--) begin
+        cfg_write(REG_THREAD_LIMIT, {8{codes[c]}});
+        for (int e = 0; e < ENGINES; e++) begin
+          bank[e].request_ready_percent = 0;
+          held_threads[e].delete();
+          for (int i = 0; i < 8 - fewer; i++) begin
+            make_lists(16, 16, 2);
+            held_threads[e].push_back(send_descriptor(e));
+          end
+          make_lists(0, 8, 0);
+          free_thread[e] = send_descriptor(e);
+        end
+        waited = 0;
+        while (!host.idle() && waited < 2000) begin
+          tick(1);
+          waited++;
+        end
+        tick(150);
+
+        for (int e = 0; e < ENGINES; e++) begin
+          if (fewer && !free_thread[e].completed)
+            scoreboard.fail($sformatf("engine %0d with THREAD_LIMIT field %h ran fewer than eight threads at once",
+                                      e, codes[c]));
+          if (!fewer && free_thread[e].completed)
+            scoreboard.fail($sformatf("engine %0d with THREAD_LIMIT field %h ran more than eight threads at once",
+                                      e, codes[c]));
+          bank[e].request_ready_percent = 100;
+        end
+        wait_quiet(4000);
+      end
+    end
   endtask
 
   // Sleeping engines woken by back-to-back descriptors
