@@ -188,7 +188,7 @@ Macoma-IXE Interface Specification.
 
 A read of release 1.0's RTL against the Macoma-IXE Interface Specification
 found the two faults below. Release 1.1 fixes both, as a functional ECO on
-release 1.0's layouts (Macoma-IXE Design Specification, section 10).
+release 1.0's layouts (Macoma-IXE Design Specification, section 11).
 Release 1.0 carries both.
 
 .. list-table::
@@ -213,9 +213,11 @@ Release 1.0 carries both.
      - serious
      - The output queue reads a head that waits again in every cycle that
        the macro is free, and offers it only in the cycle after a read. The
-       compare reads the block held in C1 again in the first cycle after a
-       hold, with C0 and C1 held and a bubble in C2. The SRAM model follows
-       the read contract, also in two-state runs.
+       waiting head counts as an entry, so that no row is written into its
+       slot while the queue fills behind it. The compare reads the block
+       held in C1 again in the first cycle after a hold, with C0 and C1 held
+       and a bubble in C2. The SRAM model follows the read contract, also
+       in two-state runs.
      - bench runs test=queue_head and test=compare_hold, which fail on
        release 1.0's RTL with the corrected model
    * - R13

@@ -139,6 +139,8 @@ module tb_macoma_ixe;
     bit [7:0]         next_rsp_valid;
     bit [8*256-1:0]   next_rsp_data;
     bit [7:0]         next_wr_ready;
+    bit               next_cmd_valid;
+    bit [63:0]        next_cmd_data;
     bit               steady;
     bit               top_in_reset;
     bit               engine_in_reset;
@@ -261,16 +263,13 @@ module tb_macoma_ixe;
     end
 
     // drive the next edge
-    host.plan();
-    for (int e = 0; e < ENGINES; e++) begin
-      bank[e].plan(cycle, armed);
-      next_req_ready[e]           = bank[e].request_ready;
-      next_rsp_valid[e]           = bank[e].response_valid;
-      next_rsp_data[256*e +: 256] = bank[e].response_data;
-      next_wr_ready[e]            = bank[e].write_ready;
-    end
-    cmd_valid         <= host.valid;
-    cmd_data          <= host.data;
+    if (feeding)
+      feed();
+    host.plan(next_cmd_valid, next_cmd_data);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].plan(cycle, armed, next_req_ready[e], next_rsp_valid[e], next_rsp_data[256*e +: 256], next_wr_ready[e]);
+    cmd_valid         <= next_cmd_valid;
+    cmd_data          <= next_cmd_data;
     cpl_ready         <= armed && !cpl_hold && rng.chance(cpl_ready_percent);
     bank_rd_req_ready <= next_req_ready;
     bank_rd_rsp_valid <= next_rsp_valid;
@@ -288,7 +287,7 @@ module tb_macoma_ixe;
   // ==========================================================================
 
   task automatic tick(int count = 1);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   // Change rst_n on the falling edge. A change made on the rising edge from
@@ -302,21 +301,22 @@ module tb_macoma_ixe;
 
   task automatic wait_out_of_reset();
     while (!(armed && steady_now()))
-      @(posedge clk);
+      @(negedge clk);
   endtask
 
   function automatic bit steady_now();
     return rise_cycle != NEVER && cycle > rise_cycle + 6;
   endfunction
 
+  // Port values as the monitor sampled them at the last edge
   function automatic bit quiet_now();
     if (!host.idle() || scoreboard.pending.size() != 0)
       return 1'b0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (bank[e].outstanding() != 0 || bank_wr_valid[e])
+      if (bank[e].outstanding() != 0 || last_wr_valid[e])
         return 1'b0;
     end
-    return !cpl_valid;
+    return !last_cpl_valid;
   endfunction
 
   task automatic wait_quiet(int limit);
@@ -328,7 +328,7 @@ module tb_macoma_ixe;
                                   limit, scoreboard.pending.size(), host.idle() ? "idle" : "busy"));
         return;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -342,7 +342,7 @@ module tb_macoma_ixe;
         scoreboard.fail($sformatf("packet with tag %h not completed within %0d cycles", packet.tag, limit));
         return;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -458,6 +458,16 @@ module tb_macoma_ixe;
     end
   endfunction
 
+  // Function arguments are evaluated in no set order (Verilator takes them
+  // right to left), so two draws never share one call.
+  function automatic void make_random_lists(int low, int high, int shared_count, int step_max = 6);
+    int length_a;
+    int length_b;
+    length_a = rng.range(low, high);
+    length_b = rng.range(low, high);
+    make_lists(length_a, length_b, shared_count, step_max);
+  endfunction
+
   function automatic void make_workload_lists();
     int length_a;
     int length_b;
@@ -492,17 +502,15 @@ module tb_macoma_ixe;
   longint    first_dispatch    = 0;
   longint    last_completion   = 0;
 
-  task automatic feeder();
-    while (feeding) begin
-      for (int e = 0; e < ENGINES; e++) begin
-        if (feed_mask[e] && outstanding_of(e) < feed_credit) begin
-          make_workload_lists();
-          void'(send_descriptor(e));
-        end
+  // Called by the monitor at each edge, before the host plans its beat
+  function automatic void feed();
+    for (int e = 0; e < ENGINES; e++) begin
+      if (feed_mask[e] && outstanding_of(e) < feed_credit) begin
+        make_workload_lists();
+        void'(send_descriptor(e));
       end
-      @(posedge clk);
     end
-  endtask
+  endfunction
 
   // Eight back-to-back reads, so the engines are sampled within a few cycles
   task automatic read_compare_counts(output longint start_cycle, output realtime start_time,
@@ -565,12 +573,9 @@ module tb_macoma_ixe;
     longint total;
     real    rate;
 
-    feed_mask = mask;
-    feeding   = 1'b1;
+    feed_mask      = mask;
+    feeding        = 1'b1;
     first_dispatch = cycle;
-    fork
-      feeder();
-    join_none
 
     tick(300);
     held = 1'b0;
@@ -633,6 +638,7 @@ module tb_macoma_ixe;
 
   task automatic test_edges();
     int        engine;
+    int        length_b;
     bit [31:0] base;
     int        odd_lengths[]      = '{3, 7, 9, 13, 15, 17, 23, 31, 33, 47, 63, 65};
     int        capacity_matches[] = '{8, 9, 4, 5, 12, 3, 0};
@@ -684,7 +690,8 @@ module tb_macoma_ixe;
 
     // lengths off the block size
     foreach (odd_lengths[i]) begin
-      make_lists(odd_lengths[i], rng.range(1, 70), rng.range(0, 10), 3);
+      length_b = rng.range(1, 70);
+      make_lists(odd_lengths[i], length_b, rng.range(0, 10), 3);
       void'(send_descriptor(engine++ % ENGINES));
     end
 
@@ -729,7 +736,7 @@ module tb_macoma_ixe;
 
     // dense and identical lists on every engine
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(1, 90), rng.range(1, 90), 90, 3);
+      make_random_lists(1, 90, 90, 3);
       void'(send_descriptor(e));
     end
 
@@ -801,7 +808,7 @@ module tb_macoma_ixe;
       bank[e].latency              = 60;
       bank[e].response_gap_percent = 10;
       for (int i = 0; i < 5; i++) begin
-        make_lists(rng.range(200, 900), rng.range(200, 900), 60);
+        make_random_lists(200, 900, 60);
         void'(send_descriptor(e));
       end
     end
@@ -820,7 +827,7 @@ module tb_macoma_ixe;
     send(scoreboard.build_malformed(4'h9, 4'd15));
     reset_inside(KIND_MALFORMED);
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(200, 900), rng.range(200, 900), 60);
+      make_random_lists(200, 900, 60);
       void'(send_descriptor(e));
     end
     wait_out_of_reset();
@@ -832,7 +839,7 @@ module tb_macoma_ixe;
     void'(send_descriptor(0));
     reset_inside(KIND_DESCRIPTOR);
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(30, 300), rng.range(30, 300), 25);
+      make_random_lists(30, 300, 25);
       void'(send_descriptor(e));
     end
     wait_out_of_reset();
@@ -840,7 +847,7 @@ module tb_macoma_ixe;
 
     // completions and writes held when the reset comes
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(100, 300), rng.range(100, 300), 80);
+      make_random_lists(100, 300, 80);
       void'(send_descriptor(e));
     end
     tick(150);
@@ -870,7 +877,7 @@ module tb_macoma_ixe;
     for (int e = 0; e < ENGINES; e++) begin
       bank[e].latency = 40 + 3 * e;
       for (int i = 0; i < 3; i++) begin
-        make_lists(rng.range(400, 900), rng.range(400, 900), 60);
+        make_random_lists(400, 900, 60);
         void'(send_descriptor(e));
       end
     end
@@ -886,7 +893,7 @@ module tb_macoma_ixe;
     for (int waited = 0; waited < 400 && woken != 8'hFF; waited++) begin
       for (int e = 0; e < ENGINES; e++) begin
         if (!woken[e] && bank[e].outstanding() == 0) begin
-          make_lists(rng.range(20, 80), rng.range(20, 80), 10);
+          make_random_lists(20, 80, 10);
           void'(send_descriptor(e));
           woken[e] = 1'b1;
         end
@@ -907,7 +914,7 @@ module tb_macoma_ixe;
     void'(send_descriptor(6));
     cfg_read(REG_THREAD_LIMIT, packet);
     for (int e = 0; e < ENGINES; e++) begin
-      make_lists(rng.range(10, 100), rng.range(10, 100), 10);
+      make_random_lists(10, 100, 10);
       void'(send_descriptor(e));
     end
     wait_quiet(6000);
@@ -953,7 +960,7 @@ module tb_macoma_ixe;
       bank[e].write_ready_percent   = 50;
     end
     for (int i = 0; i < 40; i++) begin
-      make_lists(rng.range(8, 300), rng.range(8, 300), rng.range(0, 120), 4);
+      make_random_lists(8, 300, rng.range(0, 120), 4);
       void'(send_descriptor(i % ENGINES));
     end
     wait_quiet(12000);
@@ -998,7 +1005,7 @@ module tb_macoma_ixe;
     // full descriptor queue while completions are stalled
     cpl_hold = 1'b1;
     for (int i = 0; i < 20; i++) begin
-      make_lists(rng.range(8, 40), rng.range(8, 40), 6);
+      make_random_lists(8, 40, 6);
       void'(send_descriptor(5));
     end
     make_lists(30, 30, 5);
@@ -1081,7 +1088,7 @@ module tb_macoma_ixe;
     for (int round = 0; round < 3; round++) begin
       for (int e = 0; e < ENGINES; e++) begin
         for (int i = 0; i < 3; i++) begin
-          make_lists(rng.range(60, 400), rng.range(60, 400), 400, rng.range(1, 3));
+          make_random_lists(60, 400, 400, rng.range(1, 3));
           void'(send_descriptor(e, rng.range(0, 1)));
         end
       end
@@ -1160,13 +1167,182 @@ module tb_macoma_ixe;
     wait_quiet(6000);
   endtask
 
+  // Output queue backlog on engine 0. Dense threads give about a row a
+  // cycle, the write port drops for ten cycles at a time and short threads
+  // end between them, so the queue head often waits after its macro read
+  // while the queue is written or idle.
+  task automatic test_queue_head();
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        list_a.delete();
+        push_run(list_a, 32'd1000 + 32'(5000 * i), 400);
+        list_b = list_a;
+        void'(send_descriptor(0));
+      end
+      for (int i = 0; i < 4; i++) begin
+        make_random_lists(20, 80, 30, 3);
+        void'(send_descriptor(0));
+      end
+      tick(80);
+
+      if (round == 0) begin
+        for (int drop = 0; drop < 12; drop++) begin
+          bank[0].write_hold = 1'b1;
+          tick(10);
+          bank[0].write_hold = 1'b0;
+          tick(rng.range(2, 16));
+        end
+      end else begin
+        bank[0].write_ready_percent = 50;
+      end
+      wait_quiet(6000);
+      bank[0].quiet();
+    end
+
+    // Eight threads of identical lists with the write port held. Their last
+    // compares each give a row and an end marker as the output path fills,
+    // so the queue takes all 64 entries behind a head already read from it.
+    for (int round = 0; round < 2; round++) begin
+      bank[0].write_hold = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        list_a.delete();
+        push_run(list_a, 32'd100 + 32'(10000 * i), round == 0 ? 32 : 28 + 8 * i);
+        list_b = list_a;
+        void'(send_descriptor(0));
+      end
+      tick(600);
+      bank[0].write_hold = 1'b0;
+      wait_quiet(6000);
+    end
+  endtask
+
+  // Compares held in C1 and C2. Short identical lists end a thread every
+  // few compares, and each end that carries a full row and a marker holds
+  // the compare pipeline for a cycle with another thread's block read. The
+  // write port stays ready, so the output queue does not back up.
+  task automatic test_compare_hold();
+    int length;
+    for (int round = 0; round < 4; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int i = 0; i < 8; i++) begin
+          length = 4 * rng.range(2, 10);
+          if (i % 4 == 3) begin
+            make_lists(length, length + rng.range(0, 12), length / 2, 3);
+          end else begin
+            list_a.delete();
+            push_run(list_a, 32'(rng.range(0, 1 << 24)), length);
+            list_b = list_a;
+          end
+          void'(send_descriptor(e));
+        end
+      end
+      wait_quiet(4000);
+    end
+  endtask
+
+  // THREAD_LIMIT of engine 0 lowered to 2 while its eight contexts hold
+  // threads, with the reads held so that none can end before the write. A
+  // thread queued behind them may start only while fewer than two run, so
+  // at least six of the eight must have completed when it first reads.
+  task automatic test_limit_lower();
+    ixe_packet running[8];
+    ixe_packet late;
+    ixe_packet packet;
+    int        completed;
+    int        waited;
+
+    bank[0].request_ready_percent = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (i < 2)
+        make_lists(200, 200, 40);
+      else
+        make_lists(2000, 2000, 100);
+      running[i] = send_descriptor(0);
+    end
+    while (!host.idle())
+      tick(1);
+    tick(100);
+    cfg_read(REG_QUEUE_LEVEL, packet);
+    if (packet.data()[3:0] != 4'd0)
+      scoreboard.fail($sformatf("engine 0 still queues %0d of eight descriptors with all contexts free",
+                                packet.data()[3:0]));
+
+    cfg_write(REG_THREAD_LIMIT, 32'h8888_8882);
+    make_lists(16, 16, 6);
+    late = send_descriptor(0);
+    while (!host.idle())
+      tick(1);
+    tick(50);
+    bank[0].request_ready_percent = 100;
+
+    waited = 0;
+    while (late.thread.reads_seen[0] + late.thread.reads_seen[1] == 0 && !late.completed && waited < 12000) begin
+      tick(1);
+      waited++;
+    end
+    completed = 0;
+    foreach (running[i])
+      completed += running[i].completed;
+    $display("INFO engine 0 started its ninth thread with %0d of eight completed", completed);
+    if (completed < 6)
+      scoreboard.fail($sformatf("engine 0 started a thread with %0d threads running under THREAD_LIMIT 2",
+                                8 - completed));
+    wait_quiet(12000);
+
+    check_eight_limits();
+    cfg_write(REG_THREAD_LIMIT, LIMIT_RESET);
+  endtask
+
+  // Fields of 0 and above 8 allow eight threads. With the reads held, every
+  // engine must start an empty thread behind seven held ones and must not
+  // start it behind eight.
+  task automatic check_eight_limits();
+    bit [3:0]  codes[] = '{4'h0, 4'h9, 4'hF};
+    ixe_packet held_threads[ENGINES][$];
+    ixe_packet free_thread[ENGINES];
+    int        waited;
+
+    foreach (codes[c]) begin
+      for (int fewer = 1; fewer >= 0; fewer--) begin
+        cfg_write(REG_THREAD_LIMIT, {8{codes[c]}});
+        for (int e = 0; e < ENGINES; e++) begin
+          bank[e].request_ready_percent = 0;
+          held_threads[e].delete();
+          for (int i = 0; i < 8 - fewer; i++) begin
+            make_lists(16, 16, 2);
+            held_threads[e].push_back(send_descriptor(e));
+          end
+          make_lists(0, 8, 0);
+          free_thread[e] = send_descriptor(e);
+        end
+        waited = 0;
+        while (!host.idle() && waited < 2000) begin
+          tick(1);
+          waited++;
+        end
+        tick(150);
+
+        for (int e = 0; e < ENGINES; e++) begin
+          if (fewer && !free_thread[e].completed)
+            scoreboard.fail($sformatf("engine %0d with THREAD_LIMIT field %h ran fewer than eight threads at once",
+                                      e, codes[c]));
+          if (!fewer && free_thread[e].completed)
+            scoreboard.fail($sformatf("engine %0d with THREAD_LIMIT field %h ran more than eight threads at once",
+                                      e, codes[c]));
+          bank[e].request_ready_percent = 100;
+        end
+        wait_quiet(4000);
+      end
+    end
+  endtask
+
   // Sleeping engines woken by back-to-back descriptors
   task automatic test_wake();
     int gaps[] = '{1, 2, 3, 5, 9, 40, 150};
     tick(400);
     foreach (gaps[i]) begin
       for (int k = 0; k < 4; k++) begin
-        make_lists(rng.range(1, 60), rng.range(1, 60), 8, 4);
+        make_random_lists(1, 60, 8, 4);
         void'(send_descriptor(6));
       end
       wait_quiet(3000);
@@ -1175,14 +1351,14 @@ module tb_macoma_ixe;
     tick(300);
     for (int round = 0; round < 2; round++) begin
       for (int e = 0; e < ENGINES; e++) begin
-        make_lists(rng.range(1, 80), rng.range(1, 80), 10, 4);
+        make_random_lists(1, 80, 10, 4);
         void'(send_descriptor(e));
       end
     end
     wait_quiet(4000);
     tick(200);
     for (int e = ENGINES - 1; e >= 0; e--) begin
-      make_lists(rng.range(1, 30), rng.range(1, 30), 5, 4);
+      make_random_lists(1, 30, 5, 4);
       void'(send_descriptor(e));
     end
     wait_quiet(4000);
@@ -1222,7 +1398,7 @@ module tb_macoma_ixe;
       if (length % 2 == 0) begin
         void'(send_cfg_read(REG_ID));
       end else begin
-        make_lists(rng.range(1, 40), rng.range(1, 40), 5);
+        make_random_lists(1, 40, 5);
         void'(send_descriptor(length % ENGINES));
       end
     end
@@ -1233,7 +1409,7 @@ module tb_macoma_ixe;
       void'(send_cfg_read(REG_THREAD_LIMIT));
       send(scoreboard.build_sync());
       send(scoreboard.build_sync());
-      make_lists(rng.range(1, 40), rng.range(1, 40), 5);
+      make_random_lists(1, 40, 5);
       void'(send_descriptor(i));
     end
 
@@ -1296,15 +1472,18 @@ module tb_macoma_ixe;
       wide_short[e - 4] = send_descriptor(e);
     end
     for (int i = 0; i < 6; i++) begin
-      make_lists(i == 0 ? 600 : rng.range(5, 60), i == 0 ? 600 : rng.range(5, 60), 30);
+      if (i == 0)
+        make_lists(600, 600, 30);
+      else
+        make_random_lists(5, 60, 30);
       single[i] = send_descriptor(3);
-      make_lists(rng.range(20, 200), rng.range(20, 200), 30);
+      make_random_lists(20, 200, 30);
       void'(send_descriptor(4 + i % 3));
     end
     tick(30);
     cfg_write(REG_THREAD_LIMIT, 32'h8888_1282);
     for (int i = 0; i < 4; i++) begin
-      make_lists(rng.range(20, 120), rng.range(20, 120), 20);
+      make_random_lists(20, 120, 20);
       void'(send_descriptor(i % 2));
     end
     wait_quiet(8000);
@@ -1394,12 +1573,15 @@ module tb_macoma_ixe;
 
   // Random mix with random back-pressure, in phases
   task automatic test_random();
-    int phases;
-    int reset_phase;
-    int choice;
-    int engine;
-    int length_a;
-    int length_b;
+    int       phases;
+    int       reset_phase;
+    int       choice;
+    int       engine;
+    int       length_a;
+    int       length_b;
+    int       shared_count;
+    bit [7:0] address;
+    bit [3:0] opcode;
 
     phases      = 8;
     reset_phase = rng.range(1, phases - 1);
@@ -1422,14 +1604,16 @@ module tb_macoma_ixe;
         if (choice < 50) begin
           length_a = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
           length_b = rng.chance(10) ? rng.range(0, 2) : rng.range(1, rng.chance(30) ? 400 : 60);
-          make_lists(length_a, length_b, rng.range(0, 60), rng.range(1, 6));
+          shared_count = rng.range(0, 60);
+          make_lists(length_a, length_b, shared_count, rng.range(1, 6));
           if (rng.chance(15))
             void'(send_descriptor(engine, 0, rng.range(0, 3)));
           else
             void'(send_descriptor(engine, rng.range(0, 2)));
         end else if (choice < 56) begin
           length_a = rng.range(1, 120);
-          make_lists(length_a, rng.chance(50) ? length_a : rng.range(1, 120), 120, rng.range(1, 3));
+          length_b = rng.chance(50) ? length_a : rng.range(1, 120);
+          make_lists(length_a, length_b, 120, rng.range(1, 3));
           void'(send_descriptor(engine, rng.range(0, 1)));
         end else if (choice < 64) begin
           void'(send_cfg_read(8'(rng.chance(70) ? rng.range(0, 3) : rng.chance(70) ? 16 + rng.range(0, 7) : rng.range(0, 255))));
@@ -1438,9 +1622,11 @@ module tb_macoma_ixe;
         end else if (choice < 75) begin
           void'(send_cfg_write(REG_ENGINE_ENABLE, rng.chance(50) ? 32'hFF : rng.next()));
         end else if (choice < 79) begin
-          void'(send_cfg_write(8'(rng.range(0, 255)), rng.next()));
+          address = 8'(rng.range(0, 255));
+          void'(send_cfg_write(address, rng.next()));
         end else if (choice < 85) begin
-          send(scoreboard.build_malformed(4'(rng.range(0, 14)), 4'(rng.range(0, 15))));
+          opcode = 4'(rng.range(0, 14));
+          send(scoreboard.build_malformed(opcode, 4'(rng.range(0, 15))));
         end else if (choice < 88) begin
           if (rng.chance(50))
             cpl_hold = 1'b1;
@@ -1494,36 +1680,8 @@ module tb_macoma_ixe;
     $finish;
   endfunction
 
-  initial begin
-    ixe_packet packet;
-    ixe_random host_rng;
-    ixe_random bank_rng;
-    int        reset_length;
-
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    scoreboard = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
-    rng        = new(64'(seed) * 64'd7919 + 64'd17);
-    host_rng   = new(64'(seed) + 64'd101);
-    host       = new(scoreboard, host_rng);
-    for (int e = 0; e < ENGINES; e++) begin
-      bank_rng = new(64'(seed) * 64'd31 + 64'(e));
-      bank[e]  = new(e, scoreboard.image[e], bank_rng);
-    end
-
-    case (test_name)
-      "workload", "partial": watchdog_cycles = 40000;
-      "idle":                watchdog_cycles = 12000;
-      default:               watchdog_cycles = 30000;
-    endcase
-    $display("INFO test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
-
-    reset_length = (test_name == "reset") ? 16 : 20;
-    apply_reset(reset_length);
-    wait_out_of_reset();
-    cfg_read(REG_ID, packet);
-
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "partial":      test_partial();
       "idle":         test_idle();
@@ -1534,9 +1692,70 @@ module tb_macoma_ixe;
       "stall":        test_stall();
       "wake":         test_wake();
       "errors":       test_errors();
+      "queue_head":   test_queue_head();
+      "compare_hold": test_compare_hold();
+      "limit_lower":  test_limit_lower();
       "random":       test_random();
-      default:        scoreboard.fail($sformatf("unknown test %s", test_name));
+      default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test= takes one name or several with commas, run in that order
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    ixe_packet packet;
+    ixe_random host_rng;
+    ixe_random bank_rng;
+    int        reset_length;
+    string     names[$];
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    split_names(test_name, names);
+
+    // The first name seeds the run, so a test keeps its stimulus when
+    // others follow it.
+    scoreboard = new(64'(seed) * 64'd1000003 + 64'(names[0].len()));
+    rng        = new(64'(seed) * 64'd7919 + 64'd17);
+    host_rng   = new(64'(seed) + 64'd101);
+    host       = new(scoreboard, host_rng);
+    for (int e = 0; e < ENGINES; e++) begin
+      bank_rng = new(64'(seed) * 64'd31 + 64'(e));
+      bank[e]  = new(e, scoreboard.image[e], bank_rng);
+    end
+
+    watchdog_cycles = 0;
+    foreach (names[i]) begin
+      case (names[i])
+        "workload", "partial": watchdog_cycles += 40000;
+        "idle":                watchdog_cycles += 12000;
+        default:               watchdog_cycles += 30000;
+      endcase
+    end
+    $display("INFO test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+
+    reset_length = (names[0] == "reset") ? 16 : 20;
+    apply_reset(reset_length);
+    wait_out_of_reset();
+    cfg_read(REG_ID, packet);
+
+    foreach (names[i]) begin
+      if (i != 0) begin
+        wait_quiet(20000);
+        $display("INFO test %s from cycle %0d", names[i], cycle);
+      end
+      run_test(names[i]);
+    end
 
     wait_quiet(20000);
     read_all_registers();
