@@ -703,6 +703,20 @@ $(CLUSTER)/repair/macoma_ixe.gds: $(CLUSTER)/repair/macoma_ixe.odb $(PARTITION_V
 	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
+# Pictures of the ECO's cells
+# ----------------------------------------------------------------------------
+.PHONY: picture_eco
+picture_eco: runs/ixe_engine_eco.png runs/macoma_ixe_eco.png
+
+runs/ixe_engine_eco.png: $(ENGINE)/repair/ixe_engine.odb flow/eco/eco_picture.py
+	python3 flow/eco/eco_picture.py --start $(ENGINE_BASE)/eco/ixe_engine.def --final $(ENGINE)/repair/ixe_engine.def \
+	    $(addprefix --lef ,$(ENGINE_CELL_LEF)) --png $@ --width 1200
+
+runs/macoma_ixe_eco.png: $(CLUSTER)/repair/macoma_ixe.odb flow/eco/eco_picture.py
+	python3 flow/eco/eco_picture.py --start $(CLUSTER_BASE)/eco/macoma_ixe.def --final $(CLUSTER)/repair/macoma_ixe.def \
+	    $(addprefix --lef ,$(ENGINE_CELL_LEF) $(CLUSTER_PARTITION)/ixe_engine.lef) --png $@ --width 1800
+
+# ----------------------------------------------------------------------------
 # Frozen tables of the sign-off configurations
 # ----------------------------------------------------------------------------
 # The start cells that each level's ECO removed or moved are listed as
