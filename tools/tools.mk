@@ -67,6 +67,11 @@ equivalence_job = tclsh tools/equivalence_job.tcl $(1) $(2) $(3) $(4) $(5) '$(6)
 # $(call equivalence,folder)
 equivalence = (cd $(realpath $(1)) && eqcheck --config job.yaml > equivalence.log 2>&1)
 
+# True where the checker found the two netlists different, as opposed to a
+# run that ended without a verdict.
+# $(call equivalence_differs,folder)
+equivalence_differs = grep -q "Verdict: NOT-EQUIVALENT" $(1)/equivalence.log
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
