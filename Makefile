@@ -355,6 +355,45 @@ $(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
 	@tail -1 $(@D)/equivalence.log
 	@touch $@
 
+# The same proof on the ECO layout of release 1.1, against its RTL. Release
+# 1.0's layout must fail it.
+EQUIVALENCE_ECO := $(ENGINE)/repair/equivalence
+
+# $(call equivalence_layout,database,folder)
+define equivalence_layout
+	@rm -rf $(2)/inputs $(2)/equivalence.log && mkdir -p $(2)/inputs
+	@cp -r $(ENGINE)/synth/hints $(2)/inputs/hints
+	$(call synthesis_reference,ixe_engine,$(2)/inputs/reference.v,scan_out,$(ENGINE_PARAMETERS),$(ENGINE_RTL))
+	BUILD_DIR=$(ENGINE) UNSCANNED_DB=$(1) UNSCANNED=$(2)/inputs/layout.v \
+	    $(call layout_session,flow/ixe_engine/unscanned.tcl,$(2)/unscanned.log)
+	$(call equivalence_job,$(2)/job.yaml,inputs/reference.v,inputs/layout.v,ixe_engine,inputs/hints,scan_en=0)
+endef
+
+.PHONY: equivalence_eco equivalence_eco_fault
+equivalence_eco: $(EQUIVALENCE_ECO)/pass
+
+$(EQUIVALENCE_ECO)/key: $(ENGINE)/repair/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_RTL) flow/ixe_engine/unscanned.tcl tools/equivalence_job.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
+
+$(EQUIVALENCE_ECO)/pass: $(EQUIVALENCE_ECO)/key
+	$(call equivalence_layout,$(ENGINE)/repair/ixe_engine.odb,$(@D))
+	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/equivalence.log; exit 1; }
+	@tail -1 $(@D)/equivalence.log
+	@touch $@
+
+# The checker runs in its job's real folder, which must exist before make
+# expands the recipe.
+$(ENGINE)/repair/equivalence_fault/folder:
+	@mkdir -p $(@D) && touch $@
+
+equivalence_eco_fault: base_engine $(ENGINE)/repair/equivalence_fault/folder
+	$(call equivalence_layout,$(ENGINE_BASE)/eco/ixe_engine.odb,$(ENGINE)/repair/equivalence_fault)
+	-$(call equivalence,$(ENGINE)/repair/equivalence_fault)
+	@tail -1 $(ENGINE)/repair/equivalence_fault/equivalence.log | cut -c1-160
+	@$(call equivalence_differs,$(ENGINE)/repair/equivalence_fault) \
+	    && echo "PASS the equivalence fails on release 1.0's layout" \
+	    || { echo "FAIL the equivalence did not find release 1.0's layout different"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, early sign-off, picture
 # ----------------------------------------------------------------------------

@@ -5,7 +5,9 @@
 # For equivalence with scan held off. The reference has no scan outputs, so
 # they are removed here too, with the buffers that drive them.
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/place/$design.odb
+set start $build/place/$design.odb
+if {[info exists ::env(UNSCANNED_DB)]} { set start $::env(UNSCANNED_DB) }
+read_db $start
 
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
@@ -17,4 +19,4 @@ foreach bterm [$block getBTerms] {
     }
     odb::dbNet_destroy $net
 }
-write_verilog -remove_cells $tap_cell $::env(UNSCANNED)
+write_verilog -remove_cells [list $tap_cell {*}$filler_cells] $::env(UNSCANNED)
