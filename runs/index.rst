@@ -34,6 +34,8 @@ E6   input buffers at placement              sign-off, FAIL      +138.8 ps  0   
 E7   unread dispatch bits allowed            sign-off, PASS      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
 E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0      +9.9 ps    1         0      5,651 um2   ixe_engine_pin_access
 E9   sign-off's extraction, 12 ps ECO hold   sign-off PASS, S1   +101.3 ps  0      +13.2 ps   1         0      5,733 um2   macoma_ixe_closure
+E10  release 1.1 functional ECO on E9,       sign-off PASS, S2   +48.6 ps   0      +14.7 ps   15        0      5,955 um2   release_1_1
+     spare cells, two repair rounds
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -61,6 +63,8 @@ C14  dense M7 over partitions, 2 um mesh     sign-off, FAIL      +5.9 ps    0   
 C15  port register on estimated wires,       sign-off PASS, S1   +42.3 ps   0           +11.4 ps   19        0      5,313 um2   macoma_ixe_closure
      failing-path repair, layer shares,
      sign-off's extraction, 12 ps ECO
+C16  release 1.1: C15 with the partition's   see S2              \-         \-          \-         \-        \-     5,353 um2   release_1_1
+     new views, spare cells, repair round
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -89,6 +93,9 @@ R1   3dc79cc    ``make release``            124 min 58 s     both SIGNOFF PASS  
 R2   9a44cc1    ``make release``            129 min 3 s      as R1, cluster      release_1_0
                 ``TOOL_THREADS=6``                           mutants 28 of 30
                 ``SIGNOFF_JOBS=8``
+S2   75d4222    ``make signoff``            see record       see record          release_1_1
+                ``TOOL_THREADS=6``
+                ``SIGNOFF_JOBS=8``
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
@@ -97,4 +104,6 @@ R2   9a44cc1    ``make release``            129 min 3 s      as R1, cluster     
 The RTL was frozen at commit ``5fd0d60``, once coverage reached 100% of lines
 and 99.8% of branches at the cluster and the engine had signed off on it.
 Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit message.
+written in the commit message. Release 1.1 changes the engine's RTL for the
+faults R12 and R13 of the design review (commits ``9e03032`` and
+``2f30d5c``).
