@@ -836,8 +836,8 @@ $(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.
 	  echo "cluster netlist     $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
 	  echo "partition wires     $(call power_wires_source,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))"; \
 	  echo "cluster wires       $(call power_wires_source,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))"; } > $(@D)/sources.txt
-	$(if $(filter eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
-	$(if $(filter eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter repair eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter repair eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
 	@cat $(@D)/sources.txt
 	echo "$(@D)/macoma_ixe.v $(@D)/ixe_engine.v $(POWER_BENCH) -v $(@D)/cells.v" > $@
 
