@@ -63,7 +63,7 @@ C14  dense M7 over partitions, 2 um mesh     sign-off, FAIL      +5.9 ps    0   
 C15  port register on estimated wires,       sign-off PASS, S1   +42.3 ps   0           +11.4 ps   19        0      5,313 um2   macoma_ixe_closure
      failing-path repair, layer shares,
      sign-off's extraction, 12 ps ECO
-C16  release 1.1: C15 with the partition's   see S2              \-         \-          \-         \-        \-     5,353 um2   release_1_1
+C16  release 1.1: C15 with the partition's   sign-off FAIL, S2   +42.6 ps   0           +11.7 ps   \-        0      5,353 um2   release_1_1
      new views, spare cells, repair round
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
@@ -93,9 +93,13 @@ R1   3dc79cc    ``make release``            124 min 58 s     both SIGNOFF PASS  
 R2   9a44cc1    ``make release``            129 min 3 s      as R1, cluster      release_1_0
                 ``TOOL_THREADS=6``                           mutants 28 of 30
                 ``SIGNOFF_JOBS=8``
-S2   75d4222    ``make signoff``            see record       see record          release_1_1
-                ``TOOL_THREADS=6``
-                ``SIGNOFF_JOBS=8``
+S2   75d4222    ``make signoff``            162 min 50 s     engine SIGNOFF      release_1_1
+                ``TOOL_THREADS=6``                           PASS; cluster
+                ``SIGNOFF_JOBS=8``                           SIGNOFF FAIL on
+                                                             clock slew at its
+                                                             spare flops; every
+                                                             project check
+                                                             passed
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -113,11 +113,91 @@ top (374 cells and 34 tie cells, 29 in the north strip) were placed into
 free sites, none of them moving a cell of release 1.0. Each group holds two
 INVx1, one BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1 and an
 SDFHx1, with every input on the group's tie-low cell. The spare flops' clock
-pins are joined to the nearest register's clock leaf: with the clock pin
-open, the layout's checks stop on a register without a clock, and sign-off's
-constrained check fails one that no mode clocks.
+pins are joined to a clock leaf: with the clock pin open, the layout's
+checks stop on a register without a clock, and sign-off's constrained check
+fails one that no mode clocks. In run S2 each took the nearest register's
+leaf, which failed the cluster's clock slew (section 6); since commit
+``874cb9e`` the top's take the nearest clock buffer's leaf (section 7).
 
 .. image:: macoma_ixe_eco.png
    :width: 100%
 
 The cluster after the ECO, same colours: the spare groups in the strips.
+
+6. Run S2
+=========
+
+Run S2 is one ``make signoff`` from a fresh clone of commit ``75d4222``,
+with an empty build folder, on this machine:
+
+.. code-block:: text
+
+    make signoff TOOL_THREADS=6 SIGNOFF_JOBS=8
+
+It rebuilt release 1.0's layouts, ran both levels' ECO stages, wrote and
+read back the views, ran sign-off with ``--record`` at each level, then the
+project's checks and the power runs. It took 162 min 50 s and exited 1,
+because the cluster's sign-off failed. The verdicts are below.
+
+.. code-block:: text
+
+    SIGNOFF PASS ixe_engine: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  clocks       8 of 10 items passed, 4895 s
+            fail slew/func/TT: 93.605 ps (at most 60), spare_g23_flop_0/CLK; 30 of 7068 pins over
+            fail slew/shift/TT: 93.605 ps (at most 60), spare_g23_flop_0/CLK; 30 of 7068 pins over
+    SIGNOFF FAIL macoma_ixe (not signed off): 29 passed; failed: clocks; not applicable: antenna, rebuilt, faults, record
+
+Every project check passed: scan shift through the engine's 4 and the
+cluster's 32 chains, the four-state checks on RTL and netlists, flat timing
+(SS +37.3 ps setup, FF +12.1 ps hold), the SLVT share (2.4%) and
+utilization (59.44% and 75.01%).
+
+==============================  ==================  ==================
+Figure (sign-off's)             ixe_engine          macoma_ixe
+==============================  ==================  ==================
+Setup at SS                     +48.6 ps            +42.6 ps
+Hold at FF                      +14.7 ps            +11.7 ps
+Static IR                       0.49%               1.55%
+Cells after synthesis           27,887              19,269
+Frozen: added, removed          4,972, 2,478        390, 0
+Frozen: resized, moved          1,470, 439          0, 0
+Nets rerouted                   14,144              209
+Mutants, all and control        30 of 30, 17 of 20  26 of 30, 18 of 20
+Throughput (test=workload)      977.1               977.1
+==============================  ==================  ==================
+
+The power runs gave 127.90 mW at full load, 6.26% idle and 17.97% partial
+load. The full-load window now starts at 400.4 ns, where the earlier
+testbench started it at 673.3 ns.
+
+The engine's release bars were tried on S2's build folder with
+``signoff run signoff/ixe_engine.toml --release`` after S2 had recorded its
+figures: SIGNOFF PASS, 30 passed, the record check 18 of 18.
+
+``make equivalence_eco`` proved the engine's repair-stage netlist, scan held
+off, equivalent to release 1.1's RTL, and ``make equivalence_eco_fault``
+found release 1.0's layout not equivalent; ``make netlist_check_fault``
+failed the ECO's own check on release 1.0's layout (1,885 endpoints
+differing, 2 missing). These ran on a build of the same layout files as
+S2's, whose engine DEF equals S2's.
+
+7. After Run S2
+===============
+
+The cluster's clock-slew failure comes from the spare flops: each was
+joined to the leaf of the nearest register, and the top's registers are
+sparse, so long wires were added to those leaves. Commit ``874cb9e`` joins
+the top's spare flops to the leaf whose clock buffer is nearest; the engine
+keeps its rule, and its layout is unchanged (its DEF equals S2's). On a
+build of that commit's files, a sign-off run of the cluster with ``--only
+clocks,frozen,equiv,electrical,slack,placement,structure`` passed
+structure, equiv, frozen, placement, electrical and slack; its clocks
+result is in section 8 if it ended before this record was written. No
+whole ``make signoff`` or ``make release`` has been run on the commit.
+
+The cluster's mutant draw caught 26 of 30, below the 28 of run R2.
+Survivors 6 (the output queue's write condition with ``~queue_idle``
+inverted), 10 (a scatter busy term held at 1, power only), 26 (a partial
+count bit at a thread's end) and 28 (fetch's same-stream order) stay. The
+first was caught in R2 by the dense write-rate bound of ``test=stall``. No
+new test has been written for them yet.
