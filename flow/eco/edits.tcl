@@ -266,14 +266,11 @@ proc eco_unwire_touched {} {
     return $count
 }
 
-# A spare flop takes a clock leaf, so that a later metal-only fix needs no
-# clock route. The run's checks refuse a register without a clock. With
-# "register" it joins the leaf of the nearest register; with "driver" the
-# leaf whose clock buffer is nearest, which keeps the added wire short where
-# registers are sparse and their leaves long.
-proc eco_clock_spare_flops {prefix {by register}} {
+# A spare flop takes the clock leaf of the nearest register, so that a later
+# metal-only fix needs no clock route. The run's checks refuse a register
+# without a clock.
+proc eco_clock_spare_flops {prefix} {
     set registers {}
-    set drivers {}
     set spares {}
     foreach inst [$::eco_block getInsts] {
         set clock [$inst findITerm CLK]
@@ -281,20 +278,13 @@ proc eco_clock_spare_flops {prefix {by register}} {
         if {[string match ${prefix}* [$inst getName]]} {
             lappend spares $inst
         } elseif {[$clock getNet] ne "NULL"} {
-            set net [$clock getNet]
-            lappend registers [concat [$inst getLocation] [list $net]]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    dict set drivers [$net getName] [concat [[$iterm getInst] getLocation] [list $net]]
-                }
-            }
+            lappend registers [concat [$inst getLocation] [list [$clock getNet]]]
         }
     }
-    set candidates [expr {$by eq "driver" ? [dict values $drivers] : $registers}]
     foreach inst $spares {
         lassign [$inst getLocation] x y
         set best ""
-        foreach entry $candidates {
+        foreach entry $registers {
             lassign $entry rx ry net
             set distance [expr {abs($rx - $x) + abs($ry - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }

@@ -39,9 +39,7 @@ remove_fillers
 global_route -start_incremental
 set spare_groups 34
 spare_cells_place $block $spare_groups spare
-# The top's registers are sparse, so a spare flop takes the leaf of the
-# nearest clock buffer
-puts "eco: [eco_clock_spare_flops spare driver] spare flops on the nearest clock leaf"
+puts "eco: [eco_clock_spare_flops spare] spare flops on the nearest clock leaf"
 global_connect
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
