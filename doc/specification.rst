@@ -740,10 +740,9 @@ later fix can be made in metal only. Each group holds the cells below, and
 one tie-low cell drives every input of the group. The groups sit at the free
 sites nearest the centres of equal shares of the logic cells, so that they
 follow the logic rather than the core. Each spare flop's clock pin is joined
-to a clock leaf, so that a metal fix needs no clock route: in the engine
-the leaf of the nearest register, and in the top, whose registers are
-sparse, the leaf of the nearest clock buffer, which keeps the added wire
-short. Its scan enable is tied low. All spare instances and nets
+to the clock leaf of the nearest register, so that a metal fix needs no
+clock route, and its scan enable is tied low. In the top this breaks the
+clock-slew limit at the spare flops, which is open. All spare instances and nets
 are named ``spare_*``.
 
 =========  ==========================  =====

@@ -116,8 +116,8 @@ SDFHx1, with every input on the group's tie-low cell. The spare flops' clock
 pins are joined to a clock leaf: with the clock pin open, the layout's
 checks stop on a register without a clock, and sign-off's constrained check
 fails one that no mode clocks. In run S2 each took the nearest register's
-leaf, which failed the cluster's clock slew (section 6); since commit
-``874cb9e`` the top's take the nearest clock buffer's leaf (section 7).
+leaf, which failed the cluster's clock slew (section 6); the nearest clock
+buffer's leaf failed it too (section 7).
 
 .. image:: macoma_ixe_eco.png
    :width: 100%
@@ -184,16 +184,26 @@ S2's, whose engine DEF equals S2's.
 7. After Run S2
 ===============
 
-The cluster's clock-slew failure comes from the spare flops: each was
-joined to the leaf of the nearest register, and the top's registers are
-sparse, so long wires were added to those leaves. Commit ``874cb9e`` joins
-the top's spare flops to the leaf whose clock buffer is nearest; the engine
-keeps its rule, and its layout is unchanged (its DEF equals S2's). On a
-build of that commit's files, a sign-off run of the cluster with ``--only
-clocks,frozen,equiv,electrical,slack,placement,structure`` passed
-structure, equiv, frozen, placement, electrical and slack; its clocks
-result is in section 8 if it ended before this record was written. No
-whole ``make signoff`` or ``make release`` has been run on the commit.
+The cluster's clock-slew failure is at its spare flops: each was joined to
+the leaf of the nearest register. Commit ``874cb9e`` joined the top's spare
+flops to the leaf whose clock buffer is nearest instead; the engine kept
+its rule and its DEF stayed equal to S2's. On a build of that commit's
+files, a sign-off run of the cluster with ``--only
+clocks,frozen,equiv,electrical,slack,placement,structure`` passed all but
+clocks, which failed again:
+
+.. code-block:: text
+
+    FAIL  clocks       8 of 10 items passed, 4095 s
+            fail slew/func/TT: 97.847 ps (at most 60), spare_g23_flop_0/CLK; 29 of 7068 pins over
+
+So the leaf's choice is not the cause, and the change was taken back; the
+flow is again the one that S2 judged. The slew at the spare flops' clock
+pins is not analysed yet. Leaving the pins open is refused by the layout's
+checks and by sign-off's constrained check (section 5), so the next step is
+to find where the slew comes from (the wire to the spare, or the pins of the
+spare groups' rows), and a buffer of its own for each spare flop is one
+option.
 
 The cluster's mutant draw caught 26 of 30, below the 28 of run R2.
 Survivors 6 (the output queue's write condition with ``~queue_idle``
