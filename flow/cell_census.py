@@ -41,8 +41,8 @@ RULES = [
 ]
 
 
-def cell_areas(lef_files):
-    areas = {}
+def cell_sizes(lef_files):
+    sizes = {}
     for path in lef_files:
         macro = None
         for line in open(path):
@@ -50,8 +50,12 @@ def cell_areas(lef_files):
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
             elif macro and len(words) >= 4 and words[0] == "SIZE":
-                areas[macro] = float(words[1]) * float(words[3])
-    return areas
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def cell_areas(lef_files):
+    return {macro: width * height for macro, (width, height) in cell_sizes(lef_files).items()}
 
 
 def kind_of(name, master, bank_port_cell):

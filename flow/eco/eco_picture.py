@@ -15,6 +15,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'))
+from cell_census import cell_sizes  # noqa: E402
 from congestion_map import write_png  # noqa: E402
 
 KEPT = (200, 200, 200)
@@ -42,19 +43,6 @@ def read_def(path):
     return units, die, cells
 
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == 'MACRO':
-                macro = words[1]
-            elif len(words) >= 4 and words[0] == 'SIZE' and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--start', required=True)
@@ -66,7 +54,7 @@ def main():
 
     units, die, start = read_def(args.start)
     _, _, final = read_def(args.final)
-    sizes = read_sizes(args.lef)
+    sizes = cell_sizes(args.lef)
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = max(1, int((die[3] - die[1]) * scale))
