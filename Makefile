@@ -340,25 +340,7 @@ clock_report: $(ENGINE)/$(CLOCK_STAGE)/ixe_engine.odb
 # ----------------------------------------------------------------------------
 EQUIVALENCE := $(ENGINE)/equivalence
 
-equivalence: $(EQUIVALENCE)/pass
-
-$(EQUIVALENCE)/key: $(ENGINE)/place/ixe_engine.odb FORCE
-	$(call content_key,$< $(ENGINE_RTL) flow/ixe_engine/unscanned.tcl tools/equivalence_job.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
-
-$(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
-	@rm -rf $(@D)/inputs $@ && mkdir -p $(@D)/inputs
-	@cp -r $(ENGINE)/synth/hints $(@D)/inputs/hints
-	$(call synthesis_reference,ixe_engine,$(@D)/inputs/reference.v,scan_out,$(ENGINE_PARAMETERS),$(ENGINE_RTL))
-	BUILD_DIR=$(ENGINE) UNSCANNED=$(@D)/inputs/place.v $(call layout_session,flow/ixe_engine/unscanned.tcl,$(@D)/unscanned.log)
-	$(call equivalence_job,$(@D)/job.yaml,inputs/reference.v,inputs/place.v,ixe_engine,inputs/hints,scan_en=0)
-	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/equivalence.log; exit 1; }
-	@tail -1 $(@D)/equivalence.log
-	@touch $@
-
-# The same proof on the ECO layout of release 1.1, against its RTL. Release
-# 1.0's layout must fail it.
-EQUIVALENCE_ECO := $(ENGINE)/repair/equivalence
-
+# The job of a layout's netlist, scan held off, against a reference of the RTL
 # $(call equivalence_layout,database,folder)
 define equivalence_layout
 	@rm -rf $(2)/inputs $(2)/equivalence.log && mkdir -p $(2)/inputs
@@ -369,6 +351,22 @@ define equivalence_layout
 	$(call equivalence_job,$(2)/job.yaml,inputs/reference.v,inputs/layout.v,ixe_engine,inputs/hints,scan_en=0)
 endef
 
+equivalence: $(EQUIVALENCE)/pass
+
+$(EQUIVALENCE)/key: $(ENGINE)/place/ixe_engine.odb FORCE
+	$(call content_key,$< $(ENGINE_RTL) flow/ixe_engine/unscanned.tcl tools/equivalence_job.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
+
+$(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
+	@rm -f $@
+	$(call equivalence_layout,$(ENGINE)/place/ixe_engine.odb,$(@D))
+	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/equivalence.log; exit 1; }
+	@tail -1 $(@D)/equivalence.log
+	@touch $@
+
+# The same proof on the ECO layout of release 1.1, against its RTL. Release
+# 1.0's layout must fail it.
+EQUIVALENCE_ECO := $(ENGINE)/repair/equivalence
+
 .PHONY: equivalence_eco equivalence_eco_fault
 equivalence_eco: $(EQUIVALENCE_ECO)/pass
 
@@ -376,6 +374,7 @@ $(EQUIVALENCE_ECO)/key: $(ENGINE)/repair/ixe_engine.odb FORCE
 	$(call content_key,$< $(ENGINE_RTL) flow/ixe_engine/unscanned.tcl tools/equivalence_job.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
 
 $(EQUIVALENCE_ECO)/pass: $(EQUIVALENCE_ECO)/key
+	@rm -f $@
 	$(call equivalence_layout,$(ENGINE)/repair/ixe_engine.odb,$(@D))
 	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/equivalence.log; exit 1; }
 	@tail -1 $(@D)/equivalence.log
