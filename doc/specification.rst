@@ -739,11 +739,12 @@ The same stage places spare cells into free sites of both levels, so that a
 later fix can be made in metal only. Each group holds the cells below, and
 one tie-low cell drives every input of the group. The groups sit at the free
 sites nearest the centres of equal shares of the logic cells, so that they
-follow the logic rather than the core. Each spare flop's clock pin is joined
-to the clock leaf of the nearest register, so that a metal fix needs no
-clock route, and its scan enable is tied low. In the top this breaks the
-clock-slew limit at the spare flops, which is open. All spare instances and nets
-are named ``spare_*``.
+follow the logic rather than the core. In the top the shares are cut from
+the registers alone, because its channels and strips also hold long
+repeater chains far from any clock leaf. Each spare flop's clock pin is
+joined to the clock leaf of the nearest register, so that a metal fix needs
+no clock route, and its scan enable is tied low. All spare instances and
+nets are named ``spare_*``.
 
 =========  ==========================  =====
 Kind       Cell                        Count

@@ -25,12 +25,18 @@ set spare_flop_cells {SDFHx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
 # The logic cells are cut into equal shares, first into vertical strips and
 # then each strip by height, so that the groups follow the logic and not the
 # core. A group's site is the logic cell nearest the centroid of its share,
-# which keeps it off macros and blockages. Returns x y pairs in DBU.
-proc spare_group_sites {block group_count} {
+# which keeps it off macros and blockages. With basis registers, only
+# clocked flops are shared out, so that every group's flop lies beside a
+# clock leaf. Returns x y pairs in DBU.
+proc spare_group_sites {block group_count {basis logic}} {
     set cells {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+        if {$basis eq "registers"} {
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+        }
         set box [$inst getBBox]
         lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
@@ -87,7 +93,7 @@ proc spare_group_sites {block group_count} {
 # all its inputs, outputs stay open and the flop's clock pin is left free
 # for the tree builder. Every other cell is locked while the spares are
 # legalized, so the round's own new cells must be legal before the call.
-proc spare_cells_place {block group_count prefix} {
+proc spare_cells_place {block group_count prefix {basis logic}} {
     set db [ord::get_db]
     set unit [$block getDbUnitsPerMicron]
 
@@ -118,7 +124,7 @@ proc spare_cells_place {block group_count prefix} {
     set names {}
     set members {}
     set group 0
-    foreach site [spare_group_sites $block $group_count] {
+    foreach site [spare_group_sites $block $group_count $basis] {
         lassign $site x y
         set tie_name ${prefix}_g${group}_tielo
         set tie [odb::dbInst_create $block [$db findMaster $::spare_tie_cell] $tie_name]

@@ -34,11 +34,14 @@ source [file join [file dirname $flow_dir] eco spares.tcl]
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# About 1% of the top's cells, in groups over the strips and channels
+# About 1% of the top's cells. The groups are shared out over the top's
+# registers, not over all its logic, because the channels hold repeaters far
+# from any clock leaf. A spare flop there put up to 180 um of wire on its
+# leaf, and the leaf's pins broke the clock slew limit.
 remove_fillers
 global_route -start_incremental
 set spare_groups 34
-spare_cells_place $block $spare_groups spare
+spare_cells_place $block $spare_groups spare registers
 puts "eco: [eco_clock_spare_flops spare] spare flops on the nearest clock leaf"
 global_connect
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
