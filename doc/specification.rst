@@ -431,9 +431,11 @@ its own free space, so no beat is lost while the engine wakes.
 
 An engine that has had none of these terms for 16 cycles has its engine gate
 and all four unit gates closed, and the chip enables of its five macros low.
-No port shows these enables, and the testbench observes the ports alone, so
-the testbench does not check this rule. The idle and partial-load power
-figures of section 7 depend on it.
+No port shows these enables, so the rule is checked by an assertion at the
+end of ``ixe_engine``, which fails any testbench run on the RTL that breaks
+it. The assertion reads the terms ahead of the per-unit sums, the five gate
+enable flops and the chip enable of each macro. The idle and partial-load
+power figures of section 7 depend on the rule.
 
 5.3 Reset
 ---------
