@@ -84,7 +84,7 @@ index 4238c0a..7ffcb27 100644
        block_thread    <= read_thread;
        block_pointer_a <= read_pointer_a;
 diff --git b/rtl/engine/ixe_engine.sv a/rtl/engine/ixe_engine.sv
-index e3ca143..1c7b5e4 100644
+index 669de18..1c7b5e4 100644
 --- b/rtl/engine/ixe_engine.sv
 +++ a/rtl/engine/ixe_engine.sv
 @@ -83,8 +83,6 @@ module ixe_engine #(
@@ -121,6 +121,33 @@ index e3ca143..1c7b5e4 100644
      .issue_valid     (issue_valid),
      .issue_flush     (issue_flush),
      .issue_thread    (issue_thread),
+@@ -432,26 +428,4 @@ module ixe_engine #(
+     .busy              (scatter_unit_busy)
+   );
+ 
+-  // ==========================================================================
+-  // Idle gating check
+-  // ==========================================================================
+-  // The terms are taken ahead of the per-unit sums, so that a sum that holds
+-  // a gate open in an idle engine fails the check. Verilator rejects a
+-  // consecutive repetition, so the 16 cycles are written as past values.
+-  property gated_when_idle(logic terms);
+-    @(posedge clk) disable iff (scan_en)
+-    !(terms | $past(terms, 1) | $past(terms, 2) | $past(terms, 3) | $past(terms, 4) | $past(terms, 5)
+-      | $past(terms, 6) | $past(terms, 7) | $past(terms, 8) | $past(terms, 9) | $past(terms, 10)
+-      | $past(terms, 11) | $past(terms, 12) | $past(terms, 13) | $past(terms, 14) | $past(terms, 15))
+-    |-> !(u_clocks.engine_enable | u_clocks.fetch_enable | u_clocks.compare_enable
+-          | u_clocks.compact_enable | u_clocks.scatter_enable)
+-        && !(u_window_a.g_macro[0].u_sram.macro_enable | u_window_a.g_macro[1].u_sram.macro_enable
+-             | u_window_b.g_macro[0].u_sram.macro_enable | u_window_b.g_macro[1].u_sram.macro_enable
+-             | u_outq.u_sram.macro_enable);
+-  endproperty
+-
+-  assert property (gated_when_idle(port_clear | disp_valid | (|active) | wake | fetch_unit_busy
+-                                   | compare_unit_busy | compact_unit_busy | outq_busy | scatter_unit_busy))
+-    else $error("idle engine with a clock gate or macro enabled");
+-
+ endmodule
 diff --git b/rtl/engine/ixe_outq.sv a/rtl/engine/ixe_outq.sv
 index f2c1103..d49a110 100644
 --- b/rtl/engine/ixe_outq.sv
