@@ -1114,10 +1114,12 @@ module tb_macoma_ixe;
   endtask
 
   // Eight threads of identical lists on every engine, with the write port
-  // always ready. Between the ends of an engine's first and fourth threads,
-  // four or more of its threads run and every compare gives a full row.
+  // always ready. Until the fifth thread ends, four or more of an engine's
+  // threads run and every compare gives a full row, so the idle cycles from
+  // the first end to the fifth are bounded by four ends.
   localparam int DENSE_LENGTH = 400;
   localparam int END_IDLE_MAX = 4;
+  localparam int DENSE_ENDS   = 4;
 
   task automatic check_dense_writes();
     int     base[ENGINES];
@@ -1151,19 +1153,19 @@ module tb_macoma_ixe;
           first_cycle[e]  = cycle;
           first_writes[e] = bank[e].writes_taken;
         end
-        if (scoreboard.threads_written[e] == base[e] + 4 && !measured[e]) begin
+        if (scoreboard.threads_written[e] == base[e] + DENSE_ENDS + 1 && !measured[e]) begin
           measured[e] = 1'b1;
           done++;
           idle = (cycle - first_cycle[e]) - longint'(bank[e].writes_taken - first_writes[e]);
-          $display("INFO engine %0d: %0d idle write cycles across three thread ends", e, idle);
-          if (idle > 3 * END_IDLE_MAX)
-            scoreboard.fail($sformatf("engine %0d left its ready write port idle for %0d cycles across three thread ends, at most %0d",
-                                      e, idle, 3 * END_IDLE_MAX));
+          $display("INFO engine %0d: %0d idle write cycles across %0d thread ends", e, idle, DENSE_ENDS);
+          if (idle > DENSE_ENDS * END_IDLE_MAX)
+            scoreboard.fail($sformatf("engine %0d left its ready write port idle for %0d cycles across %0d thread ends, at most %0d",
+                                      e, idle, DENSE_ENDS, DENSE_ENDS * END_IDLE_MAX));
         end
       end
     end
     if (done < ENGINES)
-      scoreboard.fail("dense threads did not reach their fourth end within 4000 cycles");
+      scoreboard.fail("dense threads did not reach their fifth end within 4000 cycles");
     wait_quiet(6000);
   endtask
 
