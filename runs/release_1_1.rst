@@ -211,3 +211,71 @@ inverted), 10 (a scatter busy term held at 1, power only), 26 (a partial
 count bit at a thread's end) and 28 (fetch's same-stream order) stay. The
 first was caught in R2 by the dense write-rate bound of ``test=stall``. No
 new test has been written for them yet.
+
+8. Mutant Survivors of Run S2
+=============================
+
+Survivor 6 inverts ``~queue_idle`` in the output queue's write condition. A
+row that waits in the staging FIFO while the queue is empty, as at a thread
+end, is then written into the macro and read back, and a backlog takes new
+rows only once the FIFO is full. On the output queue of release 1.0 this
+cost the write port 53 idle cycles across the three thread ends that the
+check of ``test=stall`` measures. The output queue of release 1.1 offers a
+macro head only in the cycle after its read and reads a waiting head again,
+and the mutant's cost fell to 12 cycles, equal to the bound, which passed.
+Four of the eight dense threads still run until the fifth end, so the rule
+of the Interface Specification (section 9) covers four ends. The check now
+runs to the fifth end with a bound of 16. The design shows 10 idle cycles on
+every engine and the mutant 20:
+
+.. code-block:: text
+
+    BENCH FAIL: cycle 5093: engine 1 left its ready write port idle for 20 cycles across 4 thread ends, at most 16
+
+The change is kept as ``tests/cases/bench_outq_write_idle.patch``.
+
+Survivor 26 writes 1 instead of 0 to a context's partial-row count when its
+thread ends. The count is cleared again when the next thread of that
+context starts, and no compare of the context reaches compaction in
+between, because the context is freed only after its completion, which
+follows the thread's last row. The value is never read, so no output
+changes, and every run gives the design's figures with it.
+
+Survivor 28 lets a buffered read beat pass an older beat of its own stream
+that waits for its window macro. From the older beat's second cycle in the
+buffer its macro is blocked for new compares until the beat is written, so
+no compare reads the missing beat. The results stay exact. What changes is
+the timing of ``bank_rd_rsp_ready`` and of later compares (the workload
+figure falls to 976.1), which the Interface Specification leaves free.
+
+Survivor 10 holds the scatter clock enable open and costs power only. The
+clock-gating rule (Design Specification, section 5.2) is not seen at the
+ports and is not checked by the testbench. Control
+survivor 95 inverts ``done_valid`` in the scatter's busy term, a clock
+enable again. Control survivor 103 inverts bit 5 of the drain's quiet
+counter in the cycles in which the response port was not ready. Within a
+drain these fall only just after a reset. Every run gives the design's
+figures with it, and the drain checks pass.
+
+The sign-off runs below were made with ``--only`` and their own output
+folders.
+
+==============================  ==================  ==================
+Run                             Before (S2)         After
+==============================  ==================  ==================
+Cluster mutants, all            26 of 30            27 of 30
+Cluster mutants, control        18 of 20            18 of 20
+Cluster bench                   15 of 15            15 of 15
+Engine mutants, all             30 of 30            30 of 30
+Engine mutants, control         17 of 20            17 of 20
+Engine bench                    15 of 15            15 of 15
+Throughput (test=workload)      977.1               977.1
+==============================  ==================  ==================
+
+The twelve runs also pass in the simulator outside sign-off, with the same
+figures. The draw "all" stays below its 28 of 30, because survivors 26 and
+28 change nothing that the Interface Specification constrains and survivor
+10 waits for a check of the clock-gating rule. The engine's control
+survivors 97, 100 and 102 (fetch's occupancy reset, the direct arrival
+behind an older beat, and a dead entry of an inactive thread) were not
+examined.
