@@ -197,20 +197,32 @@ clocks, which failed again:
     FAIL  clocks       8 of 10 items passed, 4095 s
             fail slew/func/TT: 97.847 ps (at most 60), spare_g23_flop_0/CLK; 29 of 7068 pins over
 
-So the leaf's choice is not the cause, and the change was taken back; the
-flow is again the one that S2 judged. The slew at the spare flops' clock
-pins is not analysed yet. Leaving the pins open is refused by the layout's
-checks and by sign-off's constrained check (section 5), so the next step is
-to find where the slew comes from (the wire to the spare, or the pins of the
-spare groups' rows), and a buffer of its own for each spare flop is one
-option.
+So the leaf's choice alone is not the cause, and the change was taken back.
+A timing session at TT on S2's own layout and parasitics, which gave the
+same slews as sign-off within 0.1 ps, showed the cause. The 30 pins over the
+limit are those of the spare flops and of the registers on the same leaves,
+and those leaves carried 120 um to 180 um of wire out to a spare flop. The
+top's groups had been shared out over all its logic, and its strips also
+hold long repeater chains, so several groups stood far from any register.
 
-The cluster's mutant draw caught 26 of 30, below the 28 of run R2.
-Survivors 6 (the output queue's write condition with ``~queue_idle``
-inverted), 10 (a scatter busy term held at 1, power only), 26 (a partial
-count bit at a thread's end) and 28 (fetch's same-stream order) stay. The
-first was caught in R2 by the dense write-rate bound of ``test=stall``. No
-new test has been written for them yet.
+Commit ``a5a7f19`` shares the top's groups out over its registers alone. The
+engine keeps its rule, and its DEFs and both frozen tables stay equal to
+S2's. The longest leaf wire that carries a spare flop is now 60 um, and the
+same TT session gave 33.6 ps for the worst register clock pin of the new
+layout, on the flow's extraction. Run S3 judges it (section 9).
+
+The spare group distances, before and after, from the routed databases:
+
+=============================  ==========  ==========
+Figure                         run S2      a5a7f19
+=============================  ==========  ==========
+Spare flop to leaf driver      170.2 um    47.6 um
+Longest leaf with a spare      179.8 um    60.4 um
+Worst register clock slew, TT  93.6 ps     33.6 ps
+=============================  ==========  ==========
+
+The cluster's mutant draw caught 26 of 30 in run S2, below the 28 of run
+R2. Section 8 follows up its survivors.
 
 8. Mutant Survivors of Run S2
 =============================
@@ -248,9 +260,12 @@ no compare reads the missing beat. The results stay exact. What changes is
 the timing of ``bank_rd_rsp_ready`` and of later compares (the workload
 figure falls to 976.1), which the Interface Specification leaves free.
 
-Survivor 10 holds the scatter clock enable open and costs power only. The
-clock-gating rule (Design Specification, section 5.2) is not seen at the
-ports and is not checked by the testbench. Control
+Survivor 10 holds the scatter clock enable open and costs power only. It
+breaks the clock-gating rule (Design Specification, section 5.2), which no
+port shows. An assertion at the end of ``ixe_engine`` now checks the rule,
+and a copy of the RTL with this very fault fails all twelve runs on it
+(``tests/cases/bench_scatter_gate_open.patch``). Sign-off builds its
+mutants without assertions, so the mutant still survives there. Control
 survivor 95 inverts ``done_valid`` in the scatter's busy term, a clock
 enable again. Control survivor 103 inverts bit 5 of the drain's quiet
 counter in the cycles in which the response port was not ready. Within a
@@ -275,7 +290,11 @@ Throughput (test=workload)      977.1               977.1
 The twelve runs also pass in the simulator outside sign-off, with the same
 figures. The draw "all" stays below its 28 of 30, because survivors 26 and
 28 change nothing that the Interface Specification constrains and survivor
-10 waits for a check of the clock-gating rule. The engine's control
+10 is seen only by the assertion, which mutant runs leave out. The
+assertion itself moved the draw by one mutant although no existing line
+moved: the draw gains a caught mutant in compaction and loses S2's mutant
+29 in the compare, also caught, and S2's survivors 26 and 28 become 27 and
+29. The engine's control
 survivors 97, 100 and 102 (fetch's occupancy reset, the direct arrival
 behind an older beat, and a dead entry of an inactive thread) were not
 examined.
