@@ -122,7 +122,9 @@ buffer's leaf failed it too (section 7).
 .. image:: macoma_ixe_eco.png
    :width: 100%
 
-The cluster after the ECO, same colours: the spare groups in the strips.
+The cluster after the ECO, same colours, from ``make picture_eco`` on the
+layout of commit ``a5a7f19``: the spare groups beside the top's registers
+in the strips.
 
 6. Run S2
 =========
