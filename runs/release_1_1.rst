@@ -297,6 +297,23 @@ assertion itself moved the draw by one mutant although no existing line
 moved: the draw gains a caught mutant in compaction and loses S2's mutant
 29 in the compare, also caught, and S2's survivors 26 and 28 become 27 and
 29. The engine's control
-survivors 97, 100 and 102 (fetch's occupancy reset, the direct arrival
-behind an older beat, and a dead entry of an inactive thread) were not
-examined.
+survivors were examined after the release run had started, each applied by
+hand to a copy of the RTL and run through all twelve runs in Verilator, with
+and without random initial values:
+
+- Survivor 97 lets fetch's occupancy count move during reset. The count is
+  read only together with a stream's request flag, which reset clears, and
+  the start that sets the flag again clears the count. A shadow copy of the
+  design's count never differed from the mutant's while the flag was set.
+- Survivor 100 sends every kept response beat through the response buffer
+  instead of straight to its window. Results stay exact. The workload figure
+  falls to 975.4, reads outstanding reach 63 of 64 and the stall run shows
+  14 idle write cycles across four thread ends (design 10, bound 16). Two
+  single ends then cost four cycles each, which section 9 of the Interface
+  Specification allows. Timing and power change, and no stated rule breaks.
+- Survivor 102 drops the inactive-thread term of a buffered beat's dead
+  flag. A buffered beat keeps its thread's reads in flight, so the thread
+  cannot go inactive while the beat waits, and no run saw such an entry.
+
+None of the three changes anything that the Interface Specification
+constrains at the ports, and none has a test.
