@@ -115,9 +115,10 @@ INVx1, one BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1 and an
 SDFHx1, with every input on the group's tie-low cell. The spare flops' clock
 pins are joined to a clock leaf: with the clock pin open, the layout's
 checks stop on a register without a clock, and sign-off's constrained check
-fails one that no mode clocks. In run S2 each took the nearest register's
-leaf, which failed the cluster's clock slew (section 6); the nearest clock
-buffer's leaf failed it too (section 7).
+fails one that no mode clocks. Each takes the nearest register's leaf. In
+run S2 this failed the cluster's clock slew (section 6), because some of the
+top's groups stood far from any register. Since commit ``a5a7f19`` the
+top's groups are shared out over its registers (section 7).
 
 .. image:: macoma_ixe_eco.png
    :width: 100%
