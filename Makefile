@@ -17,6 +17,11 @@ include tools/tools.mk
 ENGINE_SIGNED  ?= repair
 CLUSTER_SIGNED ?= repair
 
+# Each level's build folder. Rules name them in their prerequisites, which
+# make expands as it reads each rule, so they stand ahead of every rule.
+ENGINE  := $(BUILD)/ixe_engine
+CLUSTER := $(BUILD)/macoma_ixe
+
 # A stage's key holds the hashes of its inputs and settings. It is rewritten
 # only when that content changes, so a stage reruns on new content alone and
 # never for a newer date.
@@ -35,7 +40,6 @@ design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # Engine partition: synthesis, floorplan and placement
 # ============================================================================
 
-ENGINE            := $(BUILD)/ixe_engine
 ENGINE_RTL        := $(call design_files,ixe_engine)
 ENGINE_SDC        := constraints/ixe_engine.func.sdc constraints/ixe_engine.shift.sdc constraints/ixe_engine.common.sdc
 ENGINE_FLOW       := $(wildcard flow/common/*.tcl) flow/ixe_engine/setup.tcl
@@ -418,7 +422,6 @@ runs/ixe_engine_route.png: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.odb flow/pictur
 # Cluster top: synthesis with the engine partition as a hardened block
 # ============================================================================
 
-CLUSTER     := $(BUILD)/macoma_ixe
 CLUSTER_RTL := $(call design_files,macoma_ixe)
 CLUSTER_SDC := constraints/macoma_ixe.func.sdc constraints/macoma_ixe.shift.sdc constraints/macoma_ixe.common.sdc
 
