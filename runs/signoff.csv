@@ -19,16 +19,16 @@ macoma_ixe,bench_compares_per_kcycle,977.1
 macoma_ixe,bench_cycles,15722
 macoma_ixe,bench_window_end_ns,9928.38
 macoma_ixe,bench_window_start_ns,400.428
-macoma_ixe,cell_area_um2,5352.94
+macoma_ixe,cell_area_um2,5352.13
 macoma_ixe,core_area_um2,262383
 macoma_ixe,die_area_um2,266539
 macoma_ixe,excepted_endpoints,4
 macoma_ixe,exceptions,4
-macoma_ixe,hold_slack_ns,0.01171
+macoma_ixe,hold_slack_ns,0.012012
 macoma_ixe,max_delays_ns,11.176
 macoma_ixe,period_ns,1.176
-macoma_ixe,power_mw,287.597
-macoma_ixe,setup_slack_ns,0.042619
+macoma_ixe,power_mw,287.563
+macoma_ixe,setup_slack_ns,0.044584
 macoma_ixe,synth_cells,19269
 macoma_ixe,timed_endpoints,40238
-macoma_ixe,wire_length_um,824640
+macoma_ixe,wire_length_um,823736
