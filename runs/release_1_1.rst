@@ -140,7 +140,8 @@ with an empty build folder, on this machine:
 It rebuilt release 1.0's layouts, ran both levels' ECO stages, wrote and
 read back the views, ran sign-off with ``--record`` at each level, then the
 project's checks and the power runs. It took 162 min 50 s and exited 1,
-because the cluster's sign-off failed. The verdicts are below.
+because the cluster's sign-off failed and because the cluster's hand-off
+views were never built (section 9). The verdicts are below.
 
 .. code-block:: text
 
@@ -294,10 +295,10 @@ The twelve runs also pass in the simulator outside sign-off, with the same
 figures. The draw "all" stays below its 28 of 30, because survivors 26 and
 28 change nothing that the Interface Specification constrains and survivor
 10 is seen only by the assertion, which mutant runs leave out. The
-assertion itself moved the draw by one mutant although no existing line
-moved: the draw gains a caught mutant in compaction and loses S2's mutant
-29 in the compare, also caught, and S2's survivors 26 and 28 become 27 and
-29. The engine's control
+release run R3, with both changes, drew the same 30 and 20 mutants as S3
+and caught survivor 6 (section 10). A comparison of mutated netlists made
+before R3 had shown the assertion moving the draw by one mutant (the
+message of commit ``c3023de`` says so); R3's draw shows that it does not. The engine's control
 survivors were examined after the release run had started, each applied by
 hand to a copy of the RTL and run through all twelve runs in Verilator, with
 and without random initial values:
@@ -318,3 +319,65 @@ and without random initial values:
 
 None of the three changes anything that the Interface Specification
 constrains at the ports, and none has a test.
+
+9. Run S3
+=========
+
+Run S3 is one ``make signoff`` from a fresh clone of commit ``a5a7f19``,
+with an empty build folder, while other work used the rest of the machine:
+
+.. code-block:: text
+
+    make signoff TOOL_THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_RUN=--record
+
+Both levels signed off, and every project check and power run passed:
+
+.. code-block:: text
+
+    SIGNOFF PASS ixe_engine: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  clocks       10 of 10 items passed, 5637 s
+            slew/func/TT: 33.603 ps (at most 60), u_desc_queue.g_engine[2].entry[2][137]$_DFFE_PP_/CLK; 0 of 7068 pins over
+    SIGNOFF PASS macoma_ixe: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The run took 174 min 2 s and still exited with an error. The rules of the
+cluster's hand-off views named the cluster's build folder before the
+Makefile set it, and make expands a rule's prerequisites as it reads the
+rule. They asked for ``/repair/macoma_ixe.gds``, so the cluster's views
+were never built:
+
+.. code-block:: text
+
+    make[1]: *** No rule to make target '/repair/macoma_ixe.gds', needed by 'build/macoma_ixe/handoff/macoma_ixe.gds'.  Stop.
+
+Run S2's log holds the same line, unseen behind its failed sign-off. Commit
+``fde10fe`` sets both level folders at the top of the Makefile. On S3's
+build folder, ``make handoff_cluster`` at that commit then wrote the
+cluster's views and read them back (netlist, parasitics, constraints,
+abstract, the three timing models and the GDS all passed), and the model's
+port timing lay within 3.5 ps of flat timing at SS and 2.6 ps at FF.
+
+The figures below are sign-off's, beside run S2's.
+
+==============================  ==================  ==================
+Figure (sign-off's)             ixe_engine          macoma_ixe
+==============================  ==================  ==================
+Setup at SS                     +48.6 ps            +44.6 ps (S2 +42.6)
+Hold at FF                      +14.7 ps            +12.0 ps (S2 +11.7)
+Clock slew at TT                33.1 ps             33.6 ps (S2 93.6)
+Static IR                       0.49%               1.55%
+Frozen: added, removed          4,972, 2,478        377, 0
+Frozen: resized, moved          1,470, 439          0, 0
+Nets rerouted                   14,144              225
+Mutants, all and control        30 of 30, 17 of 20  26 of 30, 18 of 20
+Throughput (test=workload)      977.1               977.1
+==============================  ==================  ==================
+
+The engine's figures and layout equal S2's. The cluster's added cells are
+its 374 spare cells and three of the repair round. Flat timing gave +37.6 ps
+of setup at SS and +12.1 ps of hold at FF, the SLVT share was 2.4% of
+330,627 cells, and the power runs gave 127.86 mW at full load, 6.24% idle
+and 17.94% partial load. S3 recorded its figures in ``runs/signoff.csv``.
+
+S3's checkout holds neither the stall run's longer bound nor the gating
+assertion (section 8), so its cluster draw caught 26 of 30 as in S2.
+
