@@ -100,6 +100,19 @@ S2   75d4222    ``make signoff``            162 min 50 s     engine SIGNOFF     
                                                              spare flops; every
                                                              project check
                                                              passed
+S3   a5a7f19    ``make signoff``            174 min 2 s      both SIGNOFF PASS,  release_1_1
+                ``TOOL_THREADS=4``                           every project
+                ``SIGNOFF_JOBS=6``                           check passed;
+                ``SIGNOFF_RUN=--record``                     exit 2 from the
+                                                             cluster hand-off
+                                                             rule
+R3a  c3023de    ``make release``            stopped          engine SIGNOFF      release_1_1
+                ``TOOL_THREADS=4``                           PASS at the
+                ``SIGNOFF_JOBS=6``                           release bars;
+                                                             cluster sign-off
+                                                             killed for memory
+                                                             beside S3
+@@R3_ROW@@
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -381,3 +381,29 @@ and 17.94% partial load. S3 recorded its figures in ``runs/signoff.csv``.
 S3's checkout holds neither the stall run's longer bound nor the gating
 assertion (section 8), so its cluster draw caught 26 of 30 as in S2.
 
+
+10. Run R3
+==========
+
+The first try of the release run (R3a) was started from a fresh clone of
+commit ``c3023de``, which adds the gating assertion and the stall run's
+bound to S3's files, while S3's cluster sign-off was still running. Its
+engine passed the release bars (30 checks, the record check 18 of 18
+against S2's figures). Ten minutes into its cluster sign-off the kernel
+stopped it for memory, with its sign-off process at 22 GB beside S3's at
+15 GB:
+
+.. code-block:: text
+
+    Out of memory: Killed process 1636 (python3) total-vm:27840668kB, anon-rss:23248360kB
+
+R3 was then started again from a fresh clone of commit ``cc70855`` with an
+empty build folder. So that its cluster sign-off would not overlap S3's,
+the shell of its sign-off recipe was stopped from 23:51 to 00:11, while its
+engine sign-off ran on and ended at about 00:10.
+
+.. code-block:: text
+
+    make release TOOL_THREADS=4 SIGNOFF_JOBS=6
+
+@@R3_RESULT@@
