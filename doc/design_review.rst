@@ -188,8 +188,9 @@ Macoma-IXE Interface Specification.
 
 A read of release 1.0's RTL against the Macoma-IXE Interface Specification
 found the two faults below. Release 1.1 fixes both, as a functional ECO on
-release 1.0's layouts (Macoma-IXE Design Specification, section 11).
-Release 1.0 carries both.
+release 1.0's layouts (Macoma-IXE Design Specification, section 11), and
+both of its levels signed off with the fixes in run S3 (run record Release
+1.1, Functional ECO, section 9). Release 1.0 carries both.
 
 .. list-table::
    :header-rows: 1
