@@ -213,12 +213,14 @@ Commit ``a5a7f19`` shares the top's groups out over its registers alone. The
 engine keeps its rule, and its DEFs and both frozen tables stay equal to
 S2's. The longest leaf wire that carries a spare flop is now 60 um, and the
 same TT session gave 33.6 ps for the worst register clock pin of the new
-layout, on the flow's extraction. Run S3 judges it (section 9).
+layout, on the flow's extraction. Sign-off in run S3 measured the same
+33.6 ps (section 9).
 
-The spare group distances, before and after, from the routed databases:
+The distances below were read from the routed databases in a scratch
+session, which is not part of the repository; the slews are sign-off's.
 
 =============================  ==========  ==========
-Figure                         run S2      a5a7f19
+Figure                         run S2      run S3
 =============================  ==========  ==========
 Spare flop to leaf driver      170.2 um    47.6 um
 Longest leaf with a spare      179.8 um    60.4 um
