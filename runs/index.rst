@@ -112,7 +112,14 @@ R3a  c3023de    ``make release``            stopped          engine SIGNOFF     
                                                              cluster sign-off
                                                              killed for memory
                                                              beside S3
-@@R3_ROW@@
+R3   cc70855    ``make release``            193 min 25 s,    both SIGNOFF PASS   release_1_1
+                ``TOOL_THREADS=4``          with a pause     at the release
+                ``SIGNOFF_JOBS=6``                           bars, figures as
+                                                             S3, cluster
+                                                             mutants 27 of 30;
+                                                             exit from the
+                                                             cluster hand-off
+                                                             rule
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

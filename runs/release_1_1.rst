@@ -408,4 +408,32 @@ engine sign-off ran on and ended at about 00:10.
 
     make release TOOL_THREADS=4 SIGNOFF_JOBS=6
 
-@@R3_RESULT@@
+Both levels passed the release bars, with the figures of S3 (section 9):
+
+.. code-block:: text
+
+    SIGNOFF PASS ixe_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 1138 s
+            all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS macoma_ixe: 31 passed; not applicable: antenna, rebuilt, faults
+
+The cluster's draw caught 27 of 30, with survivors 10, 26 and 28 (section
+8), and the control draw 18 of 20. The engine's caught 30 of 30 and 17 of
+20. The record check compared each level's figures with those committed at
+``cc70855``, which are S2's, and all lay within 2%.
+
+R3 exited with the same error from the cluster's hand-off rule as S3,
+because ``cc70855`` precedes the Makefile's fix. While R3's cluster
+sign-off was finishing its IR and routing checks, on its own copies of the
+layout, ``make handoff_cluster`` at commit ``c958acd`` in a second clone
+that shares R3's build folder wrote the cluster's views and read them back,
+all passing. They equal S3's byte for byte (GDS, abstract and netlist
+compared by checksum). That make also wrote release 1.0's and the engine's
+GDS again from their unchanged DEFs, with the same content.
+Every project check and power run of R3 passed, with S3's figures: scan
+shift through 4 and 32 chains, the four-state checks, flat timing (+37.6 ps
+setup at SS, +12.1 ps hold at FF), the SLVT share (2.4%), utilization, and
+power of 127.86 mW at full load, 6.24% idle and 17.94% partial load. R3
+took 193 min 25 s from its start to its exit, the pause included, and exited
+2 from the hand-off rule alone.
