@@ -300,7 +300,8 @@ figures. The draw "all" stays below its 28 of 30, because survivors 26 and
 release run R3, with both changes, drew the same 30 and 20 mutants as S3
 and caught survivor 6 (section 10). A comparison of mutated netlists made
 before R3 had shown the assertion moving the draw by one mutant (the
-message of commit ``c3023de`` says so); R3's draw shows that it does not. The engine's control
+message of commit ``c3023de`` says so); R3's draw shows that it does not.
+The engine's control
 survivors were examined after the release run had started, each applied by
 hand to a copy of the RTL and run through all twelve runs in Verilator, with
 and without random initial values:
@@ -332,7 +333,8 @@ with an empty build folder, while other work used the rest of the machine:
 
     make signoff TOOL_THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_RUN=--record
 
-Both levels signed off, and every project check and power run passed:
+Both levels signed off, and every project check and power run passed. The
+verdicts are from the run's log and the item line from sign-off's report:
 
 .. code-block:: text
 
@@ -383,13 +385,12 @@ and 17.94% partial load. S3 recorded its figures in ``runs/signoff.csv``.
 S3's checkout holds neither the stall run's longer bound nor the gating
 assertion (section 8), so its cluster draw caught 26 of 30 as in S2.
 
-
 10. Run R3
 ==========
 
 The first try of the release run (R3a) was started from a fresh clone of
 commit ``c3023de``, which adds the gating assertion and the stall run's
-bound to S3's files, while S3's cluster sign-off was still running. Its
+bound to S3's files, while S3 was still running. Its
 engine passed the release bars (30 checks, the record check 18 of 18
 against S2's figures). Ten minutes into its cluster sign-off the kernel
 stopped it for memory, with its sign-off process at 22 GB beside S3's at
@@ -408,13 +409,15 @@ engine sign-off ran on and ended at about 00:10.
 
     make release TOOL_THREADS=4 SIGNOFF_JOBS=6
 
-Both levels passed the release bars, with the figures of S3 (section 9):
+Both levels passed the release bars, with the figures of S3 (section 9).
+The verdicts are from the run's log and the item line from sign-off's
+report:
 
 .. code-block:: text
 
     SIGNOFF PASS ixe_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
     PASS  mutants      2 of 2 items passed, 1138 s
-            all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+            all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS macoma_ixe: 31 passed; not applicable: antenna, rebuilt, faults
 
