@@ -15,8 +15,10 @@ through the plan to find where it fails, in ordinary operation, at limits and
 mode changes, and in its budgets. A finding was kept only with a failing case
 that shows it. The plan was then fixed, and the Macoma-IXE Design
 Specification and the Macoma-IXE Interface Specification carry the fixes.
-This document keeps the result. Later changes to the architecture are
-reviewed in the same way.
+This document keeps the result. Section 3 holds a second review pass of
+the plan. The faults of section 4 came from a read of release 1.0's RTL,
+and their fixes, which change the output queue and the compare pipeline,
+had no review pass of their own.
 
 Each bench run is named by its ``test`` argument (bench run test=reset). Their
 results are kept in the run records.

@@ -19,14 +19,15 @@ pseudo-channels over one read port and one write port for each engine.
 
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. Sizes
-and figures in this document are those of the released layout (release 1.0,
-built in runs S1 and R1), whose LEF and Liberty views give the same.
+and figures in this document are those of release 1.1, from run S3, whose
+LEF and Liberty views give the same. Release 1.1 keeps release 1.0's
+outline, pins and floorplan at both levels.
 
 2. Hand-off Views
 =================
 
 ``make handoff`` builds the views of both levels from their signed-off
-layouts (the ECO stage of each) into ``build/ixe_engine/handoff/`` and
+layouts (the repair stage of each) into ``build/ixe_engine/handoff/`` and
 ``build/macoma_ixe/handoff/``. The cluster's views are listed below. The
 partition's views have the same kinds and names with ``ixe_engine`` in
 place of ``macoma_ixe``.
@@ -123,7 +124,7 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
-skew at the ``clk`` pin. The clock tree's figures from sign-off on run S1
+skew at the ``clk`` pin. The clock tree's figures from sign-off on run S3
 are listed below. The mean arrival is taken midway between the early and
 late arrival at each register, and it is the point from which the port
 budgets count.
@@ -131,7 +132,7 @@ budgets count.
 =============================================  ==========
 Figure                                         Value
 =============================================  ==========
-Mean arrival at the registers, SS              592.9 ps
+Mean arrival at the registers, SS              593.0 ps
 Mean arrival at the registers, FF              381.1 ps
 Skew at the registers                          32.1 ps
 Port registers, largest distance from the      10.7 ps
@@ -179,10 +180,10 @@ must keep M7 free of obstructions.
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. Sign-off
-measured 0.47% on VDD and 0.46% on VSS in the partition and 1.53% on both
-rails in the cluster at full load (run S1). Static drop scales with the
-current, so the stacked drop at 1.25 times full load is derived as 1.25
-times the sum of the two levels: 2.50% on VDD and 2.48% on VSS, against 3%.
+measured 0.49% on both rails in the partition, and 1.55% on both rails in
+the cluster, at full load (run S3). Static drop scales with the current, so
+the stacked drop at 1.25 times full load is derived as 1.25 times the sum of
+the two levels, 2.55% on both rails against 3%.
 Sign-off's power counts every SRAM at 3 mW in every cycle on top of its
 model's own power, about twice the load that the requirement counts, so
 these figures are pessimistic.
@@ -196,7 +197,7 @@ at 1 and ``scan_clk`` is applied to ``clk``. Every clock gate is then open and
 every SRAM chip enable is held low. Capture uses ``core_clk`` with ``scan_en``
 at 0. Chain ``i`` runs through a segment of the top and then through chain
 ``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,324
-or 2,325 flops, of which 2,105 are in the partition. Every scan flop has only
+to 2,327 flops, of which 2,105 or 2,107 are in the partition. Every scan flop has only
 an inverted output, so each chain inverts once per flop (``make scan_shift``
 shifts every chain and checks the bits).
 
@@ -236,13 +237,13 @@ and by group.
 =========  ==================  ==========  =================
 Mode       Testbench run       Total       Share of full load
 =========  ==================  ==========  =================
-Full load  ``test=workload``   125.78 mW   100%
-Partial    ``test=partial``    22.77 mW    18.11%
-Idle       ``test=idle``       8.03 mW     6.38%
+Full load  ``test=workload``   127.86 mW   100%
+Partial    ``test=partial``    22.94 mW    17.94%
+Idle       ``test=idle``       7.98 mW     6.24%
 =========  ==================  ==========  =================
 
-The figures come from ``make power`` in run S1. In the full-load run the
-SRAMs draw 59.10 mW of the total, the partitions about 15.2 mW each and the
-top 4.05 mW. Sign-off's own power check counts every SRAM at 3 mW in every
-cycle on top of the macro model's power, and reads 283.47 mW for the
+The figures come from ``make power`` in run S3. In the full-load run the
+SRAMs draw 59.21 mW of the total, the partitions about 15.5 mW each and the
+top 4.06 mW. Sign-off's own power check counts every SRAM at 3 mW in every
+cycle on top of the macro model's power, and reads 287.56 mW for the
 cluster.

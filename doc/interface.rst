@@ -299,8 +299,9 @@ A THREAD_LIMIT field of 1 to 8 lets the engine use that many contexts at
 once. The values 0 and 9 to 15 are read by the engine as 8, and read back as
 written. ENGINE_ENABLE ignores written bits 31:8. A descriptor counts in
 QUEUE_LEVEL from when it enters the queue until its third beat leaves for the
-engine. COMPARE_COUNT lags the ``done_compare`` pulses by two cycles. A change affects
-only threads that start after it. A CFG_WRITE to a read-only or unassigned
+engine. A write to ENGINE_ENABLE or THREAD_LIMIT affects only threads that
+start after it (section 8). COMPARE_COUNT lags the ``done_compare`` pulses by
+two cycles. A CFG_WRITE to a read-only or unassigned
 address, and a CFG_READ of an unassigned address, are rejected.
 
 6. Bank Ports
@@ -393,7 +394,7 @@ Case                                               Outcome
 Two threads with overlapping result regions        Each writes its rows as in section 6.2. The order of their writes
                                                    to a shared beat is not specified, so its final content is one of
                                                    the two rows. Counts and completions are exact.
-A result region that overlaps a list being read    The read returns the beat before or after the write; the records
+A result region that overlaps a list being read    The read returns the beat before or after the write. The records
                                                    of that thread are not specified.
 Lists of different threads that overlap            No conflict. Reads are independent.
 CFG_WRITE to ENGINE_ENABLE that disables an        Descriptors already queued for the engine, and its running threads,
@@ -406,7 +407,7 @@ stream                                             The top holds a few completio
                                                    still taken while contexts and queues have room. Once the queue
                                                    is full, ``cmd_ready`` stays low until ``cpl_ready`` rises and the
                                                    engine takes a descriptor. Nothing is lost or reordered.
-Decoder completion and engine completions in the   Round-robin; the order between them is free.
+Decoder completion and engine completions in the   Round-robin. The order between them is free.
 same cycle
 Two threads of one engine that need the same       One access a macro a cycle, reads first (Macoma-IXE Architecture
 window macro                                       Plan, section 4.3). The order is free and does not change any

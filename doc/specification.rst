@@ -368,7 +368,7 @@ pins, and each dispatch slice and top scan segment sits above its partition.
 The cluster's size follows from the partition, as shown below. The pitch of
 the partitions is a whole number of sites (0.054 um) and M5 tracks
 (0.048 um), so every bank pin lies on the track straight below its partition
-pin. The figures are those of the layout (run record macoma_ixe_first_layout).
+pin. The figures are those of the layout (run record macoma_ixe First Layout).
 
 ==========================  ==========================  ===============
 Item                        Derivation                  Value
@@ -580,17 +580,17 @@ The drop that the requirement bounds is the stacked drop of the partition
 and the cluster at 1.25 times full load. Sign-off measures each level at
 full load, and static drop scales with the current, so the stacked figure
 is derived as 1.25 times the sum of the two levels' drops. The figures of
-run S1 are listed below. Sign-off's power counts every SRAM at 3 mW in
+run S3 (release 1.1) are listed below. Sign-off's power counts every SRAM at 3 mW in
 every cycle on top of the SRAM model's own power, which is about twice the
 full load that the requirement counts, so the figures are pessimistic.
 
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.47%    0.46%
-Cluster, full load         1.53%    1.53%
-Sum, full load             2.00%    1.98%
-Stacked, 1.25 x full load  2.50%    2.48%
+Partition, full load       0.49%    0.49%
+Cluster, full load         1.55%    1.55%
+Sum, full load             2.04%    2.04%
+Stacked, 1.25 x full load  2.55%    2.55%
 Limit                      3%       3%
 =========================  =======  =======
 
@@ -693,10 +693,11 @@ Cluster IR share, bumps 71 um apart        The cluster's IR run. The grid is str
 Each level has its own configuration in ``signoff/`` that includes the
 specification's limits of the same name. Sign-off's power and IR use the
 full-load run at SS. The project's own scripts measure what the sign-off
-command does not: utilization, skew and insertion delay across the levels,
-flat timing of the cluster, the idle and partial power ratios, the SLVT share,
-clock-tree slew, scan shifting through every chain, and a four-state
-simulation in which no control output is unknown after reset. The floorplan
+command does not: utilization, flat timing of the cluster across the
+levels, the idle and partial power ratios, the SLVT share, scan shifting
+through every chain, and a four-state simulation in which no control output
+is unknown after reset. Clock slew and skew are sign-off's clocks check at
+each level. No constraint limits the slew on clock paths by itself. The floorplan
 and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.

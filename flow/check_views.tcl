@@ -65,11 +65,11 @@ if {$step eq "netlist"} {
     set file [open $views/$design.$mode.sdc]
     set text [read $file]
     close $file
-    set helper [regexp -line {^\s*(source|proc)\s} $text]
+    set sourced [regexp -line {^\s*(source|proc)\s} $text]
     read_sdc $views/$design.$mode.sdc
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
     set text [string trim $text]
-    verdict [expr {!$helper && $text eq ""}] "constraints $design.$mode.sdc: [expr {$helper ? "sources a script, " : ""}][expr {$text eq "" ? "every endpoint constrained" : [string range [regsub -all {\s+} $text " "] 0 300]}]"
+    verdict [expr {!$sourced && $text eq ""}] "constraints $design.$mode.sdc: [expr {$sourced ? "sources a script, " : ""}][expr {$text eq "" ? "every endpoint constrained" : [string range [regsub -all {\s+} $text " "] 0 300]}]"
     puts $report [format "  worst setup slack %.1f ps, worst hold slack %.1f ps at SS" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

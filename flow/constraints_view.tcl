@@ -44,9 +44,9 @@ read_spef $::env(VIEW_SPEF)
 # Constraints of the mode, written out
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival of the routed layout,
-# which the sign-off helper finds while the SDC is read. The written file
-# holds the chosen register and the budgets as plain numbers, so that it can
-# be read without the helper.
+# which the sign-off command's SDC procedures find while the SDC is read. The
+# written file holds the chosen register and the budgets as plain numbers, so
+# that it can be read without them.
 set ::clock_tree_built 1
 read_sdc constraints/$design.$mode.sdc
 write_sdc $::env(VIEW_SDC)

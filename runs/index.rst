@@ -25,17 +25,17 @@ The runs of ``ixe_engine`` are listed below.
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 Run  Change                                  Stage reached       Setup      TNS    Hold       Overflow  DRC    Area        Record
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
-E1   first synthesis, width 8, core sized    placement           +68.7 ps   0      \-         \-        \-     4,939 um2   ixe_engine_first_placement
-E2   width 4, core sized again               placement           +130.4 ps  0      \-         \-        \-     4,548 um2   ixe_engine_core_width4
-E3   SRAM clock pins hung on the tree        clock tree          +3.8 ps    \-     \-         \-        \-     \-          ixe_engine_clock_tree
-E4   SRAM clock pins left on their nets      clock tree          +93.1 ps   \-     \-         \-        \-     \-          ixe_engine_clock_tree
-E5   first route, no input buffers           route               +103.2 ps  0      +10.0 ps   \-        0      \-          ixe_engine_route
-E6   input buffers at placement              sign-off, FAIL      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
-E7   unread dispatch bits allowed            sign-off, PASS      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine_route
-E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0      +9.9 ps    1         0      5,651 um2   ixe_engine_pin_access
-E9   sign-off's extraction, 12 ps ECO hold   sign-off PASS, S1   +101.3 ps  0      +13.2 ps   1         0      5,733 um2   macoma_ixe_closure
-E10  release 1.1 functional ECO on E9,       sign-off PASS, S2   +48.6 ps   0      +14.7 ps   15        0      5,955 um2   release_1_1
-     spare cells, two repair rounds
+E1   first synthesis, width 8, core sized    placement           +68.7 ps   0      \-         \-        \-     4,939 um2   ixe_engine First Placement
+E2   width 4, core sized again               placement           +130.4 ps  0      \-         \-        \-     4,548 um2   ixe_engine Core at Block Width 4
+E3   SRAM clock pins hung on the tree        clock tree          +3.8 ps    \-     \-         \-        \-     \-          ixe_engine Clock Tree
+E4   SRAM clock pins left on their nets      clock tree          +93.1 ps   \-     \-         \-        \-     \-          ixe_engine Clock Tree
+E5   first route, no input buffers           route               +103.2 ps  0      +10.0 ps   \-        0      \-          ixe_engine Routing and Sign-off
+E6   input buffers at placement              sign-off, FAIL      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine Routing and Sign-off
+E7   unread dispatch bits allowed            sign-off, PASS      +138.8 ps  0      +10.0 ps   4         0      5,649 um2   ixe_engine Routing and Sign-off
+E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0      +9.9 ps    1         0      5,651 um2   ixe_engine Pin Access and Closed Abstract
+E9   sign-off's extraction, 12 ps ECO hold   sign-off PASS, S1   +101.3 ps  0      +13.2 ps   1         0      5,733 um2   macoma_ixe Closure
+E10  release 1.1 functional ECO on E9,       sign-off PASS, S2,  +48.6 ps   0      +14.7 ps   15        0      5,955 um2   Release 1.1, Functional ECO
+     spare cells, two repair rounds          S3 and R3
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -46,25 +46,27 @@ The runs of ``macoma_ixe`` are listed below.
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 Run  Change                                  Stage reached       Setup      TNS         Hold       Overflow  DRC    Area        Record
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
-C1   preliminary views, placement regions    placement           -1,295 ps  -1,387 ns   \-         \-        \-     4,965 um2   macoma_ixe_first_layout
-C2   south strip blocked for placement       clock tree          +5.0 ps    0           \-         492       18     5,427 um2   macoma_ixe_first_layout
-C3   hand-off views                          route               +28.7 ps   0           \-         596       100    6,467 um2   macoma_ixe_first_layout
-C4   M1 to M4 blocked, two rows              route               \-         \-          \-         \-        112    \-          macoma_ixe_first_layout
-C5   M5 and M6 kept at the edges             route               +27.6 ps   0           +6.9 ps    1,442     69     6,571 um2   macoma_ixe_first_layout
-C6   timing-only repair on global routes     route               +28.6 ps   0           +7.7 ps    947       73     6,005 um2   macoma_ixe_first_layout
-C7   hold cells in every step                route               +30.7 ps   0           +8.5 ps    266       70     5,737 um2   macoma_ixe_first_layout
-C8   slices pinned above their partitions    global route        -429 ps    -113 ns     \-         failed    \-     \-          macoma_ixe_first_layout
-C9   hold cells for hold repair alone        route               +51.3 ps   0           +10.1 ps   673       72     5,652 um2   macoma_ixe_first_layout
-C10  hold repair pads only misses            route               +21.7 ps   0           \-         \-        64     \-          macoma_ixe_closing
-C11  delay cells as bank port buffers        global route        +8.5 ps    0           \-         \-        \-     \-          macoma_ixe_closing
-C12  new partition views, slices placed      sign-off, FAIL      +26.6 ps   0           -7.5 ps    1,796     0      5,521 um2   macoma_ixe_signoff
-C13  ECO round, 3 ps hold margin             sign-off, slack     +26.6 ps   0           +2.5 ps    \-        0      5,523 um2   macoma_ixe_signoff
-C14  dense M7 over partitions, 2 um mesh     sign-off, FAIL      +5.9 ps    0           +6.0 ps    2,393     0      6,574 um2   macoma_ixe_grid
-C15  port register on estimated wires,       sign-off PASS, S1   +42.3 ps   0           +11.4 ps   19        0      5,313 um2   macoma_ixe_closure
+C1   preliminary views, placement regions    placement           -1,295 ps  -1,387 ns   \-         \-        \-     4,965 um2   macoma_ixe First Layout
+C2   south strip blocked for placement       clock tree          +5.0 ps    0           \-         492       18     5,427 um2   macoma_ixe First Layout
+C3   hand-off views                          route               +28.7 ps   0           \-         596       100    6,467 um2   macoma_ixe First Layout
+C4   M1 to M4 blocked, two rows              route               \-         \-          \-         \-        112    \-          macoma_ixe First Layout
+C5   M5 and M6 kept at the edges             route               +27.6 ps   0           +6.9 ps    1,442     69     6,571 um2   macoma_ixe First Layout
+C6   timing-only repair on global routes     route               +28.6 ps   0           +7.7 ps    947       73     6,005 um2   macoma_ixe First Layout
+C7   hold cells in every step                route               +30.7 ps   0           +8.5 ps    266       70     5,737 um2   macoma_ixe First Layout
+C8   slices pinned above their partitions    global route        -429 ps    -113 ns     \-         failed    \-     \-          macoma_ixe First Layout
+C9   hold cells for hold repair alone        route               +51.3 ps   0           +10.1 ps   673       72     5,652 um2   macoma_ixe First Layout
+C10  hold repair pads only misses            route               +21.7 ps   0           \-         \-        64     \-          macoma_ixe Closing Runs
+C11  delay cells as bank port buffers        global route        +8.5 ps    0           \-         \-        \-     \-          macoma_ixe Closing Runs
+C12  new partition views, slices placed      sign-off, FAIL      +26.6 ps   0           -7.5 ps    1,796     0      5,521 um2   macoma_ixe Sign-off Runs
+C13  ECO round, 3 ps hold margin             sign-off, slack     +26.6 ps   0           +2.5 ps    \-        0      5,523 um2   macoma_ixe Sign-off Runs
+C14  dense M7 over partitions, 2 um mesh     sign-off, FAIL      +5.9 ps    0           +6.0 ps    2,393     0      6,574 um2   macoma_ixe Power Grid
+C15  port register on estimated wires,       sign-off PASS, S1   +42.3 ps   0           +11.4 ps   19        0      5,313 um2   macoma_ixe Closure
      failing-path repair, layer shares,
      sign-off's extraction, 12 ps ECO
-C16  release 1.1: C15 with the partition's   sign-off FAIL, S2   +42.6 ps   0           +11.7 ps   \-        0      5,353 um2   release_1_1
+C16  release 1.1: C15 with the partition's   sign-off FAIL, S2   +42.6 ps   0           +11.7 ps   \-        0      5,353 um2   Release 1.1, Functional ECO
      new views, spare cells, repair round
+C17  release 1.1: C16 with the top's spare   sign-off PASS, S3   +44.6 ps   0           +12.0 ps   \-        0      5,352 um2   Release 1.1, Functional ECO
+     groups over its registers               and R3
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -82,37 +84,37 @@ at the release bars, and then the project's own checks and the power runs.
 ===  =========  ==========================  ===============  ==================  ====================
 Run  Commit     Command                     Duration         Verdicts            Record
 ===  =========  ==========================  ===============  ==================  ====================
-S1   b1903b8    ``make signoff``            153 min 49 s     both SIGNOFF PASS,  signoff_s1
+S1   b1903b8    ``make signoff``            153 min 49 s     both SIGNOFF PASS,  Whole Sign-off Run S1
                 ``TOOL_THREADS=6``                           every project
                 ``SIGNOFF_JOBS=8``                           check passed
-R1   3dc79cc    ``make release``            124 min 58 s     both SIGNOFF PASS   release_1_0
+R1   3dc79cc    ``make release``            124 min 58 s     both SIGNOFF PASS   Release 1.0, Run R1
                 ``TOOL_THREADS=6``                           at the release
                 ``SIGNOFF_JOBS=8``                           bars, figures as
                                                              S1, every project
                                                              check passed
-R2   9a44cc1    ``make release``            129 min 3 s      as R1, cluster      release_1_0
+R2   9a44cc1    ``make release``            129 min 3 s      as R1, cluster      Release 1.0, Run R1
                 ``TOOL_THREADS=6``                           mutants 28 of 30
                 ``SIGNOFF_JOBS=8``
-S2   75d4222    ``make signoff``            162 min 50 s     engine SIGNOFF      release_1_1
+S2   75d4222    ``make signoff``            162 min 50 s     engine SIGNOFF      Release 1.1, Functional ECO
                 ``TOOL_THREADS=6``                           PASS; cluster
                 ``SIGNOFF_JOBS=8``                           SIGNOFF FAIL on
                                                              clock slew at its
                                                              spare flops; every
                                                              project check
                                                              passed
-S3   a5a7f19    ``make signoff``            174 min 2 s      both SIGNOFF PASS,  release_1_1
+S3   a5a7f19    ``make signoff``            174 min 2 s      both SIGNOFF PASS,  Release 1.1, Functional ECO
                 ``TOOL_THREADS=4``                           every project
                 ``SIGNOFF_JOBS=6``                           check passed;
                 ``SIGNOFF_RUN=--record``                     exit 2 from the
                                                              cluster hand-off
                                                              rule
-R3a  c3023de    ``make release``            stopped          engine SIGNOFF      release_1_1
+R3a  c3023de    ``make release``            stopped          engine SIGNOFF      Release 1.1, Functional ECO
                 ``TOOL_THREADS=4``                           PASS at the
                 ``SIGNOFF_JOBS=6``                           release bars;
                                                              cluster sign-off
                                                              killed for memory
                                                              beside S3
-R3   cc70855    ``make release``            193 min 25 s,    both SIGNOFF PASS   release_1_1
+R3   cc70855    ``make release``            193 min 25 s,    both SIGNOFF PASS   Release 1.1, Functional ECO
                 ``TOOL_THREADS=4``          with a pause     at the release
                 ``SIGNOFF_JOBS=6``                           bars, figures as
                                                              S3, cluster
@@ -130,4 +132,5 @@ and 99.8% of branches at the cluster and the engine had signed off on it.
 Later RTL changes need a reason from a report, a review or a failing test,
 written in the commit message. Release 1.1 changes the engine's RTL for the
 faults R12 and R13 of the design review (commits ``9e03032`` and
-``2f30d5c``).
+``2f30d5c``) and adds the assertion of the idle gating rule (``a18cc36``),
+which adds no logic.

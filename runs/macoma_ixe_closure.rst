@@ -122,8 +122,8 @@ Total                                    38,940  5,520.9  52,992  6,574.3  37,12
 Each remaining class has a reason:
 
 - Bank port buffers: one delay cell on each of the 4,592 bank pins, which
-  pass straight through the south strip (Design Specification, port
-  buffers).
+  pass straight through the south strip (Macoma-IXE
+  Design Specification, section 4.4).
 - Setup, slew and long-wire repair buffers: 10,288 together, of which
   7,275 come from timing-driven placement. By the logic that drives them,
   2,511 lie on nets of the descriptor queues, 1,462 on the dispatch slices'

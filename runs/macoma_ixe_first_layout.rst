@@ -262,7 +262,7 @@ The layout that the flow builds now is that of run 9. Its route stage
 fails on the 72 markers at the partition pins (section 5), so ``make
 route_top`` removes its database and the later targets do not run from it.
 The DEF is kept, and the GDS with the partitions merged (278 MB, 210 cells)
-was streamed from it by hand with the command of ``make gds_top``. The
+was streamed from it outside make, with the command of ``make gds_top``. The
 first stream doubled the shapes of every standard cell, because the
 partition's GDS and the cell libraries both held them. A cell that an
 earlier file has laid out is now skipped.

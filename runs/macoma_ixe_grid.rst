@@ -155,7 +155,7 @@ Power (sign-off)                 284.06 mW, of which 279.13 mW partitions
 
 The cluster is not signed off, because its mutant draw catches 25 of 30
 where 26 are needed (``signoff/pending``). ``make signoff`` was not run as
-one command for this layout. Its steps were run by hand in its order (the
+one command for this layout. Its steps were run one by one, outside make's top target, in its order (the
 partition's stages and hand-off, the cluster's final stage, sign-off's
 extraction, the ECO round and GDS, both whole sign-off runs, the project's
 checks and the power runs), with ``--record`` added to the cluster's run.

@@ -120,7 +120,7 @@ C13 differs from it by 207 cells, and has been judged only by the slack
 check. A run of the clocks, sdc, constrained and exceptions checks on it had
 not ended when this record was written, and its DRC and IR were not run
 again. The clocks check of the cluster has therefore not reported on any
-layout; sdc, constrained and exceptions pass in the early run on every
-landing. The goals check of the partial run in section 1 errs because that run
+layout. The sdc, constrained and exceptions checks pass in the early run on
+every landing. The goals check of the partial run in section 1 errs because that run
 has no bench, and the throughput goal is judged by the whole run (977.7
 against at least 900).

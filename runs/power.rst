@@ -261,3 +261,48 @@ The SRAM enable duties equal those of section 7. The top draws less than
 on C14's layout (4.05 against 4.76 mW at full load), since it holds 37,122
 cells after layout against 52,992. The figures through the SRAMs rest on
 its typical-only model and are estimates.
+
+9. Release 1.1, Run S3
+======================
+
+``make power`` ran as the last step of run S3 (commit ``a5a7f19``), on the
+repair stages of both levels after release 1.1's ECO, with their netlists
+and the parasitics extracted the way sign-off extracts them. The testbench
+of that commit waits for each SRAM read as the macro's read contract needs,
+so the run windows are those of release 1.1. The figures are listed below,
+in mW.
+
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+Run         Window (ns)          Cycles  Internal  Switching  Leakage  Cells   SRAMs   Total
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+workload    400.4 to 9,928.4     8,102   36.122    30.788     1.743    68.653  59.211  127.864
+partial     400.4 to 9,928.4     8,102   7.341     6.212      1.999    15.552  7.392   22.944
+idle        117.0 to 9,689.7     8,140   3.200     2.712      2.066    7.979   0.000   7.979
+==========  ===================  ======  ========  =========  =======  ======  ======  =======
+
+The idle run reads 6.24% of full load and the partial run 17.94%, against
+15% and 30%. The split of the full-load run by level and group is listed
+below, in mW.
+
+==========  ==========  =========  ======  ======  =======
+Level       Clock tree  Registers  Logic   SRAMs   Total
+==========  ==========  =========  ======  ======  =======
+top         2.510       0.805      0.750   0.000   4.064
+u_engine0   2.840       2.744      2.512   7.404   15.500
+u_engine1   2.839       2.721      2.479   7.413   15.453
+u_engine2   2.842       2.761      2.521   7.389   15.514
+u_engine3   2.841       2.738      2.546   7.392   15.517
+u_engine4   2.834       2.712      2.462   7.401   15.409
+u_engine5   2.833       2.728      2.523   7.380   15.465
+u_engine6   2.836       2.718      2.519   7.410   15.483
+u_engine7   2.837       2.726      2.474   7.422   15.459
+all         25.213      22.654     20.786  59.211  127.864
+==========  ==========  =========  ======  ======  =======
+
+In the partial and idle runs each idle engine draws 0.546 mW, and the top
+3.67 mW (partial) and 3.61 mW (idle), of which about 2.5 mW is its clock tree.
+The engines' logic draws about 0.25 mW more each than in run S1, from the
+ECO's new logic and its repair and hold buffers. The output queue's macro
+was again not enabled in any run, and the window macros' duties lie within
+0.01 of section 7's. The figures through the SRAMs rest on the macro's
+typical-only model and are estimates.

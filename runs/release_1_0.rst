@@ -9,7 +9,7 @@ Release 1.0, Run R1
 1. Release
 ==========
 
-Release 1.0 is commit ``3dc79cc`` (tag ``release-1.0``). It holds the RTL
+Release 1.0 is commit ``3dc79cc``. It holds the RTL
 frozen at ``5fd0d60``, the constraints, the layout flow of both levels, the
 hand-off views' scripts, the project's checks and the records up to run S1.
 Commit ``3dc79cc`` differs from S1's commit ``b1903b8`` in the flow's
@@ -105,10 +105,10 @@ release 1.0. None of them is a sign-off check.
 - The top holds 37,122 cells after layout, above the specification's
   ceiling of 28,000, which sign-off judges after synthesis (19,269).
 - The cluster's mutant check passed with 26 of 30 where 26 are needed.
-- The testbench does not check the clock-gating rule of the design
-  specification (section 5.2).
-- The hand-off Liberty arcs carry no OCV derate (integration notes,
-  section 2).
+- The testbench does not check the clock-gating rule (Macoma-IXE Design
+  Specification, section 5.2).
+- The hand-off Liberty arcs carry no OCV derate (Macoma-IXE Integration
+  Notes, section 2).
 - The cluster abstract leaves M8 and M9 between the supply straps open.
 - CI passed at ``3dc79cc`` (``make ci`` from a clean clone with an empty
   HOME, 12 min 37 s, 9 passed and 0 failed). It does not build the

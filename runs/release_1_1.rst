@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_1_1.rst : release 1.1, the functional ECO and run S2
+.. release_1_1.rst : release 1.1, the functional ECO and its runs
 .. ===========================================================================
 
 =====================================
@@ -41,8 +41,8 @@ develop the ECO, before run S2).
 ===============
 
 The patch of the engine is found on release 1.0's routed netlist against the
-new synthesis (``flow/eco/netlist_patch.py``). Its report from that build is
-below.
+new synthesis (``flow/eco/netlist_patch.py``). Its report in run S3, the
+same in S2 and R3, is below.
 
 .. code-block:: text
 
@@ -81,8 +81,8 @@ placed with every other cell held, joined the touched nets again and
 repaired the new cones on global routes (worst slack before that repair
 -1,318 ps by the estimate). The detailed route ended with no violation. Two
 repair rounds on the extracted layout followed, mostly hold buffers at scan
-inputs, as in release 1.0's own round. The stage reports below are the
-router's extraction.
+inputs, as in release 1.0's own round. The stage reports below come from run S3
+(the same in S2 and R3) and use the router's extraction.
 
 ==============================  ===========  ===========  ===========
 Figure                          release 1.0  functional   repair
@@ -94,7 +94,9 @@ Setup at SS, router's RC        +89.6 ps     +43.4 ps     +43.0 ps
 ==============================  ===========  ===========  ===========
 
 The cluster kept its netlist. Its repair round on the partition's new views
-added 16 cells and moved none, with +42.0 ps by the router's extraction.
+moved no cell. It added 16 cells in run S2 (+42.0 ps by the router's
+extraction) and 3 in runs S3 and R3 (+42.5 ps), after the spare groups had
+moved (section 7).
 
 .. image:: ixe_engine_eco.png
    :width: 100%
@@ -108,8 +110,8 @@ the thread controller (upper right).
 5. Spare Cells
 ==============
 
-23 groups in the engine (253 cells and 23 tie cells) and 34 groups in the
-top (374 cells and 34 tie cells, 29 in the north strip) were placed into
+23 groups in the engine (253 cells, 23 of them tie cells) and 34 groups in
+the top (374 cells, 34 of them tie cells, 29 groups in the north strip) were placed into
 free sites, none of them moving a cell of release 1.0. Each group holds two
 INVx1, one BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1 and an
 SDFHx1, with every input on the group's tie-low cell. The spare flops' clock
@@ -139,8 +141,8 @@ with an empty build folder, on this machine:
 
 It rebuilt release 1.0's layouts, ran both levels' ECO stages, wrote and
 read back the views, ran sign-off with ``--record`` at each level, then the
-project's checks and the power runs. It took 162 min 50 s and exited 1,
-because the cluster's sign-off failed and because the cluster's hand-off
+project's checks and the power runs. It took 162 min 50 s and ended with make's
+error status 2, because the cluster's sign-off failed and because the cluster's hand-off
 views were never built (section 9). The verdicts are below.
 
 .. code-block:: text
@@ -154,7 +156,8 @@ views were never built (section 9). The verdicts are below.
 Every project check passed: scan shift through the engine's 4 and the
 cluster's 32 chains, the four-state checks on RTL and netlists, flat timing
 (SS +37.3 ps setup, FF +12.1 ps hold), the SLVT share (2.4%) and
-utilization (59.44% and 75.01%).
+utilization (59.44% and 75.01%). Sign-off's figures of run S2 are listed
+below.
 
 ==============================  ==================  ==================
 Figure (sign-off's)             ixe_engine          macoma_ixe
@@ -180,7 +183,7 @@ figures: SIGNOFF PASS, 30 passed, the record check 18 of 18.
 
 ``make equivalence_eco`` proved the engine's repair-stage netlist, scan held
 off, equivalent to release 1.1's RTL, and ``make equivalence_eco_fault``
-found release 1.0's layout not equivalent; ``make netlist_check_fault``
+found release 1.0's layout not equivalent. ``make netlist_check_fault``
 failed the ECO's own check on release 1.0's layout (1,885 endpoints
 differing, 2 missing). These ran on a build of the same layout files as
 S2's, whose engine DEF equals S2's.
@@ -190,8 +193,8 @@ S2's, whose engine DEF equals S2's.
 
 The cluster's clock-slew failure is at its spare flops: each was joined to
 the leaf of the nearest register. Commit ``874cb9e`` joined the top's spare
-flops to the leaf whose clock buffer is nearest instead; the engine kept
-its rule and its DEF stayed equal to S2's. On a build of that commit's
+flops to the leaf whose clock buffer is nearest instead. The engine kept
+its rule, and its DEF stayed equal to S2's. On a build of that commit's
 files, a sign-off run of the cluster with ``--only
 clocks,frozen,equiv,electrical,slack,placement,structure`` passed all but
 clocks, which failed again:
@@ -216,8 +219,8 @@ same TT session gave 33.6 ps for the worst register clock pin of the new
 layout, on the flow's extraction. Sign-off in run S3 measured the same
 33.6 ps (section 9).
 
-The distances below were read from the routed databases in a scratch
-session, which is not part of the repository; the slews are sign-off's.
+The distances below were read from the routed databases by a scratch
+script, which is not part of the repository. The slews are sign-off's.
 
 =============================  ==========  ==========
 Figure                         run S2      run S3
@@ -267,8 +270,8 @@ the timing of ``bank_rd_rsp_ready`` and of later compares (the workload
 figure falls to 976.1), which the Interface Specification leaves free.
 
 Survivor 10 holds the scatter clock enable open and costs power only. It
-breaks the clock-gating rule (Design Specification, section 5.2), which no
-port shows. An assertion at the end of ``ixe_engine`` now checks the rule,
+breaks the clock-gating rule (Macoma-IXE Design Specification, section
+5.2), which no port shows. An assertion at the end of ``ixe_engine`` now checks the rule,
 and a copy of the RTL with this very fault fails all twelve runs on it
 (``tests/cases/bench_scatter_gate_open.patch``). Sign-off builds its
 mutants without assertions, so the mutant still survives there. Control
@@ -279,7 +282,8 @@ drain these fall only just after a reset. Every run gives the design's
 figures with it, and the drain checks pass.
 
 The sign-off runs below were made with ``--only`` and their own output
-folders.
+folders. The column "After" is from commit ``b3ea9bc``, which holds S2's RTL
+and the stall run's new bound.
 
 ==============================  ==================  ==================
 Run                             Before (S2)         After
@@ -293,17 +297,17 @@ Engine bench                    15 of 15            15 of 15
 Throughput (test=workload)      977.1               977.1
 ==============================  ==================  ==================
 
-The twelve runs also pass in the simulator outside sign-off, with the same
-figures. The draw "all" stays below its 28 of 30, because survivors 26 and
+At that commit the twelve runs also pass in the simulator outside
+sign-off, with the same figures. The draw "all" stays below its 28 of 30, because survivors 26 and
 28 change nothing that the Interface Specification constrains and survivor
 10 is seen only by the assertion, which mutant runs leave out. The
 release run R3, with both changes, drew the same 30 and 20 mutants as S3
 and caught survivor 6 (section 10). A comparison of mutated netlists made
 before R3 had shown the assertion moving the draw by one mutant (the
-message of commit ``c3023de`` says so); R3's draw shows that it does not.
+message of commit ``c3023de`` says so). R3's draw shows that it does not.
 The engine's control
-survivors were examined after the release run had started, each applied by
-hand to a copy of the RTL and run through all twelve runs in Verilator, with
+survivors were examined after the release run had started, each applied as an
+edit to a copy of the RTL and run through all twelve runs in Verilator, with
 and without random initial values:
 
 - Survivor 97 lets fetch's occupancy count move during reset. The count is
@@ -424,7 +428,8 @@ report:
 The cluster's draw caught 27 of 30, with survivors 10, 26 and 28 (section
 8), and the control draw 18 of 20. The engine's caught 30 of 30 and 17 of
 20. The record check compared each level's figures with those committed at
-``cc70855``, which are S2's, and all lay within 2%.
+``cc70855``, which are S2's, and all lay within the check's tolerance (2%
+of each figure, and 2% of the clock period for the slacks).
 
 R3 exited with the same error from the cluster's hand-off rule as S3,
 because ``cc70855`` precedes the Makefile's fix. While R3's cluster
