@@ -1015,6 +1015,48 @@ xcheck_netlist: $(CHECK_MODELS)
 	$(call known_after_reset,cluster_netlist,xcheck_cluster_tb,$(CHECK_CLUSTER_NETLIST) $(CHECK_ENGINE_NETLIST))
 
 # ----------------------------------------------------------------------------
+# Testbench runs on the RTL in the simulator
+# ----------------------------------------------------------------------------
+# Every run that sign-off's bench makes, with the same arguments and the
+# clock period last. A run passes when its simulation ends without an error
+# and the last of its BENCH lines is BENCH PASS. BENCH_CASE names a patch from tests/cases
+# that is applied to a copy of the RTL, and the target then passes only when
+# some run fails.
+.PHONY: bench
+
+BENCH      := $(BUILD)/bench
+BENCH_ROOT := $(if $(BENCH_CASE),$(BENCH)/case/,)
+BENCH_TOP  := $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["bench"]["top"])')
+BENCH_TB   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/macoma_ixe.json"))["bench"]["files"]))')
+BENCH_CLK  := $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["clocks"][0]["period_ns"])')
+
+bench: $(CHECK_MODELS)
+	@rm -rf $(BENCH) && mkdir -p $(BENCH)
+ifdef BENCH_CASE
+	mkdir -p $(BENCH)/case && cp -r rtl $(BENCH)/case/
+	patch -p1 -d $(BENCH)/case < $(BENCH_CASE)
+endif
+	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(addprefix $(BENCH_ROOT),$(CLUSTER_RTL)) $(BENCH_TB) > $(BENCH)/sources.f
+	python3 -c 'import json; print("\n".join(json.load(open("designs/macoma_ixe.json"))["bench"]["plusargs"]))' > $(BENCH)/runs.txt
+	@failed=0; number=0; \
+	while read -r arguments; do \
+	    number=$$((number + 1)); log=$(BENCH)/run_$$number.log; \
+	    $(call check_simulation,$(BENCH)/sources.f,$(BENCH_TOP),$$arguments +period_ns=$(BENCH_CLK),$$log) < /dev/null; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE "^(ERROR|BENCH FAIL)" $$log; then \
+	        echo "PASS $$arguments"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$arguments (status $$status)"; grep -m 3 -E "^(ERROR|BENCH FAIL)" $$log; \
+	    fi; \
+	done < $(BENCH)/runs.txt; \
+	[ $$number -gt 0 ] || { echo "FAIL no bench run listed"; exit 1; }; \
+	echo "$$((number - failed)) of $$number runs passed"; \
+	if [ -n "$(BENCH_CASE)" ]; then \
+	    [ $$failed -gt 0 ] && echo "PASS the bench fails on $(BENCH_CASE)" || { echo "FAIL the bench passed $(BENCH_CASE)"; exit 1; }; \
+	else \
+	    [ $$failed -eq 0 ]; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Flat timing of the cluster with every partition inside
 # ----------------------------------------------------------------------------
 # Each partition instance reads the partition's parasitics. In the preview

@@ -55,6 +55,10 @@ signoff_verdict() {
 step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe.toml \
     --only lock,design,bench,coverage,mutants --out "$out/signoff/function_cluster"
 
+# The same runs in the simulator, where the RTL's assertions count too
+step bench_rtl make bench
+step bench_rtl_gate_open make bench BENCH_CASE=tests/cases/bench_scatter_gate_open.patch
+
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place
 step engine_equivalence make equivalence
