@@ -1019,24 +1019,24 @@ xcheck_netlist: $(CHECK_MODELS)
 # ----------------------------------------------------------------------------
 # Every run that sign-off's bench makes, with the same arguments and the
 # clock period last. A run passes when its simulation ends without an error
-# and the last of its BENCH lines is BENCH PASS. BENCH_CASE names a patch from tests/cases
-# that is applied to a copy of the RTL, and the target then passes only when
-# some run fails.
+# and the last of its BENCH lines is BENCH PASS. BENCH_CASE names a patch from
+# tests/cases that is applied to a copy of the RTL and the testbench, and the
+# target then passes only when some run fails.
 .PHONY: bench
 
-BENCH      := $(BUILD)/bench
-BENCH_ROOT := $(if $(BENCH_CASE),$(BENCH)/case/,)
-BENCH_TOP  := $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["bench"]["top"])')
-BENCH_TB   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/macoma_ixe.json"))["bench"]["files"]))')
-BENCH_CLK  := $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["clocks"][0]["period_ns"])')
+BENCH       := $(BUILD)/bench
+BENCH_ROOT  := $(if $(BENCH_CASE),$(BENCH)/case/,)
+BENCH_TOP   = $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["bench"]["top"])')
+BENCH_TB    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/macoma_ixe.json"))["bench"]["files"]))')
+BENCH_CLK   = $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["clocks"][0]["period_ns"])')
 
 bench: $(CHECK_MODELS)
 	@rm -rf $(BENCH) && mkdir -p $(BENCH)
 ifdef BENCH_CASE
-	mkdir -p $(BENCH)/case && cp -r rtl $(BENCH)/case/
+	mkdir -p $(BENCH)/case && cp -r rtl tb $(BENCH)/case/
 	patch -p1 -d $(BENCH)/case < $(BENCH_CASE)
 endif
-	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(addprefix $(BENCH_ROOT),$(CLUSTER_RTL)) $(BENCH_TB) > $(BENCH)/sources.f
+	printf '%s\n' $(CHECK_MODELS) $(addprefix $(BENCH_ROOT),$(SRAM_MODEL) $(CLUSTER_RTL) $(BENCH_TB)) > $(BENCH)/sources.f
 	python3 -c 'import json; print("\n".join(json.load(open("designs/macoma_ixe.json"))["bench"]["plusargs"]))' > $(BENCH)/runs.txt
 	@failed=0; number=0; \
 	while read -r arguments; do \

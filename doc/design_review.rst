@@ -16,9 +16,10 @@ mode changes, and in its budgets. A finding was kept only with a failing case
 that shows it. The plan was then fixed, and the Macoma-IXE Design
 Specification and the Macoma-IXE Interface Specification carry the fixes.
 This document keeps the result. Section 3 holds a second review pass of
-the plan. The faults of section 4 came from a read of release 1.0's RTL,
-and their fixes, which change the output queue and the compare pipeline,
-had no review pass of their own.
+the plan. The faults of section 4 came from a read of release 1.0's RTL.
+Their fixes change the output queue and the compare pipeline, and section 5
+holds the review pass of those changes, which was made only after release
+1.1's sign-off runs.
 
 Each bench run is named by its ``test`` argument (bench run test=reset). Their
 results are kept in the run records.
@@ -211,15 +212,17 @@ both of its levels signed off with the fixes in run S3 (run record Release
        drops for about ten cycles or a thread end holds the scatter writer.
        The output queue's head, read in cycle N, is not taken in N+1 while
        the queue writes or idles, and the row written to the bank later is
-       stale at the right address and count. A block held in C1 through a
-       hold is taken into C2 from the macro output in the same way.
+       stale at the right address and count. The blocks of a compare
+       registered at the end of C1 and held through a hold are taken into
+       the C2 registers from the macro output in the same way.
      - serious
      - The output queue reads a head that waits again in every cycle that
        the macro is free, and offers it only in the cycle after a read. The
        waiting head counts as an entry, so that no row is written into its
-       slot while the queue fills behind it. The compare reads the block
-       held in C1 again in the first cycle after a hold, with C0 and C1 held
-       and a bubble in C2. The SRAM model follows the read contract, also
+       slot while the queue fills behind it. The compare reads the blocks of
+       the compare registered at the end of C1 again in the first cycle
+       after a hold, with C0 and C1 held and a bubble in the registers at
+       the end of C2. The SRAM model follows the read contract, also
        in two-state runs.
      - bench runs test=queue_head and test=compare_hold, which fail on
        release 1.0's RTL with the corrected model
@@ -234,10 +237,119 @@ both of its levels signed off with the fixes in run S3 (run record Release
        the limit that the setting register holds in the next cycle.
      - bench run test=limit_lower, which fails on release 1.0's RTL
 
-5. Checked and Sound
+5. Review of Release 1.1
+========================
+
+Release 1.1's changes to the two specifications were reviewed in one pass
+that had only the requirements and the specifications, after release 1.1's
+sign-off runs. Each finding was then run against the RTL in the simulator,
+with directed cases in a scratch copy of the testbench. One finding is a
+fault of the design, and it is open in release 1.1. The others were faults
+of the text, now corrected, and one was unfounded (section 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Run test=stall with lists of 402 entries instead of 400, so that the
+       last compare of each dense thread gives a padded row with the end
+       flag. No compaction hold or re-read bubble follows such an end, so
+       the two cycles in which the end blocks the scatter writer fill the
+       staging FIFO and a row is written into the output queue's macro.
+       The queue then writes and reads the macro in turn, and the write
+       port idles 69 cycles across four thread ends on every engine,
+       against at most 16 (Macoma-IXE Interface Specification, section 9).
+       Results, counts and order stay exact.
+     - moderate
+     - Open in release 1.1. A third staging entry, or a compaction hold on
+       a padded-row end as on an end marker, would keep the row out of the
+       macro. The interface specification states the fault.
+     - ``tests/cases/bench_stall_padded_end.patch`` with ``make bench``,
+       which fails on release 1.1's RTL
+   * - R15
+     - The hold rule of the compare read as re-reading the compare that
+       waits at the macro inputs, which would lose the compare whose data
+       was on the macro outputs during the hold.
+     - minor
+     - Text only. The RTL reads again the compare registered at the end of
+       C1, whose data was lost (Macoma-IXE Design Specification, sections
+       2.2 and 2.4).
+     - bench run test=compare_hold
+   * - R16
+     - The output queue's write and read order was not stated for a push
+       into a full staging FIFO in the cycle that a write empties it, nor
+       for a full FIFO in front of a full queue, where a write-first rule
+       would never read again.
+     - minor
+     - Text only. Compaction never writes a full FIFO, and a full queue
+       gives the cycle to the read. The full-plus-full state cannot arise at
+       width 4 (section 2.4 of the design specification).
+     - bench runs test=stall and test=queue_head
+   * - R17
+     - A head read from the queue but not yet taken was not stated to count
+       as an entry, so a row arriving behind it could bypass it.
+     - minor
+     - Text only. The RTL keeps the head as an entry until the scatter
+       writer takes it, and the queue is not empty meanwhile.
+     - bench run test=queue_head
+   * - R18
+     - When a THREAD_LIMIT write takes effect against a descriptor sent just
+       before it, and whether a thread that has finished comparing but
+       waits for its completion counts, were not stated.
+     - minor
+     - Text only. The RTL counts contexts in use, up to the completion's
+       acceptance, and applies a new limit to every descriptor accepted
+       after the write (Macoma-IXE Interface Specification, sections 5.5
+       and 8).
+     - bench run test=limit_lower
+   * - R19
+     - The release 1.1 ECO keeps the new RTL in ``rtl/`` and rebuilds
+       release 1.0 from a patch back to it, and each level's one sign-off
+       configuration carries the frozen table. The requirements ask for the
+       frozen design's RTL to stay, the change as a patch that make applies
+       to a copy, and a sign-off configuration of the ECO's own.
+     - moderate
+     - Not changed in release 1.1. The release 1.0 layouts rebuild
+       byte-identical from the patch, and each level's configuration judges
+       the ECO against them through its frozen table.
+     - ``make base_engine``, ``make base_cluster``, runs S3 and R3
+   * - R20
+     - The spare-cell text placed repeater chains in the channels, 5 of the
+       top's groups in the south strip, and every input of a group on its
+       tie cell, and left the spare flops' place in the scan chains unsaid.
+       The cross-references of three interface rules named sections that
+       do not hold them.
+     - minor
+     - Text only. The channels hold no cells, all 34 groups stand in the
+       north strip, the spare flop's clock is on a leaf, and spare flops are
+       on no chain. Spare cells carry no logic function until a fix uses
+       them.
+     - run S3's layout (``runs/``, Release 1.1, Functional ECO)
+
+6. Checked and Sound
 ====================
 
-The passes also worked through the following and found them sound: the
+The review of release 1.1 also worked through the following and found them
+sound: window reads used only in the cycle after the read, the queue head
+under a stalled write port, response-beat writes against reads first with
+``bank_rd_rsp_ready`` low for at most two cycles, the re-read of a held
+block against writes to its slot, the path's fill under a stalled write
+port, THREAD_LIMIT lowered and raised with threads running, ENGINE_ENABLE
+cleared mid-traffic, the gating rule against every access that release 1.1
+adds, reset mid-traffic with unknown macro outputs, and the full-load rate
+with a hold and bubble at each thread end. Its finding that the ECO would
+have to move registers to a new clock gate was unfounded. Release 1.1 moves
+no register to another gate, and its new terms change the enables of the
+existing gates of C0, C1 and C2, which sign-off's equivalence check proves
+as enables.
+
+The passes of the plan also worked through the following and found them sound: the
 four-cycle thread loop against the six-cycle limit, the window slot mapping,
 the advance rule for strictly ascending lists, fetch depth against a 32-cycle
 latency, pin counts on both partition edges, the partition size at 53%, the

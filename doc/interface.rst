@@ -160,7 +160,7 @@ takes the next beat, or clears valid, in the cycle after valid and ready are
 both high. This keeps each handshake exact: a beat is transferred once in
 every cycle in which valid and ready are both high at the pins, and never
 twice. The budget of these three paths is given in the Macoma-IXE
-Architecture Plan, section 9.
+Design Specification, section 8.3.
 
 The cluster's ``cpl_ready`` acts in the same way on the completion output
 register at the top.
@@ -299,8 +299,10 @@ A THREAD_LIMIT field of 1 to 8 lets the engine use that many contexts at
 once. The values 0 and 9 to 15 are read by the engine as 8, and read back as
 written. ENGINE_ENABLE ignores written bits 31:8. A descriptor counts in
 QUEUE_LEVEL from when it enters the queue until its third beat leaves for the
-engine. A write to ENGINE_ENABLE or THREAD_LIMIT affects only threads that
-start after it (section 8). COMPARE_COUNT lags the ``done_compare`` pulses by
+engine. A write to ENGINE_ENABLE or THREAD_LIMIT applies to every descriptor
+whose first beat is accepted after the write's beat. A descriptor accepted
+before a THREAD_LIMIT write may start under either limit. Neither write
+stops a thread that has started (section 8). COMPARE_COUNT lags the ``done_compare`` pulses by
 two cycles. A CFG_WRITE to a read-only or unassigned
 address, and a CFG_READ of an unassigned address, are rejected.
 
@@ -400,8 +402,10 @@ Lists of different threads that overlap            No conflict. Reads are indepe
 CFG_WRITE to ENGINE_ENABLE that disables an        Descriptors already queued for the engine, and its running threads,
 engine with queued descriptors                     complete normally. A descriptor whose first beat is accepted after
                                                    the write's beat is rejected.
-CFG_WRITE to THREAD_LIMIT while threads run        Running threads continue. New threads start only while the number
-                                                   of running threads is below the new limit.
+CFG_WRITE to THREAD_LIMIT while threads run        Threads that have started continue. A new thread starts only while
+                                                   fewer contexts are in use than the new limit. A context is in use
+                                                   until its completion is accepted and its reads have returned, so a
+                                                   thread that has finished comparing still counts.
 Full descriptor queue and a stalled completion     The engine frees a context only when its completion is accepted.
 stream                                             The top holds a few completions of each engine, so descriptors are
                                                    still taken while contexts and queues have room. Once the queue
@@ -409,9 +413,9 @@ stream                                             The top holds a few completio
                                                    engine takes a descriptor. Nothing is lost or reordered.
 Decoder completion and engine completions in the   Round-robin. The order between them is free.
 same cycle
-Two threads of one engine that need the same       One access a macro a cycle, reads first (Macoma-IXE Architecture
-window macro                                       Plan, section 4.3). The order is free and does not change any
-                                                   result.
+Two threads of one engine that need the same       One access a macro a cycle, reads first (Macoma-IXE Design
+window macro                                       Specification, section 2.4). The order is free and does not change
+                                                   any result.
 =================================================  =================================================================
 
 9. Latency and Throughput
@@ -421,11 +425,15 @@ An engine starts at most one block compare a cycle. A thread issues its next
 compare at the earliest four cycles after the previous one, so four ready
 threads keep the compare busy. Every compare consumes at least one block of a
 list, and the bank read port delivers at most one beat (two blocks) a cycle.
-The figure that the cluster is held to is the throughput budget of the
-Macoma-IXE Architecture Plan, section 9.
+The figure that the cluster is held to is the throughput goal of the
+Macoma-IXE Design Specification, section 2.5.
 
 While ``bank_wr_ready`` and ``cpl_ready`` stay high and reads are answered
 without gaps, an engine whose threads each give one full row a compare
 writes one row a cycle for as long as four of its threads run. Each
 thread's end leaves the write port idle for at most four cycles, while the
-completion waits for the thread's last row to be accepted.
+completion waits for the thread's last row to be accepted. A backlog in the
+output queue's macro is written at one row every two cycles. Release 1.1
+breaks the rule for threads whose last row is padded, after which the queue
+keeps a backlog while the dense threads run (Macoma-IXE Design Review,
+R14).

@@ -109,11 +109,13 @@ C4 works from its own copy of block A because the C2 block registers are
 loaded with the next compare, possibly of another thread, on the same edge
 that ends C3.
 
-A hold from compaction freezes C0 to C4. A block read in C1 before the hold
-is no longer on the macro outputs when the hold ends, because read data is
-valid only in the cycle after the read (section 2.4). In the first cycle
-after a hold, the block held in C1 is therefore read again while C0 and C1
-stay, and C2 takes a bubble. The thread controller sees this cycle as a hold.
+A hold from compaction freezes C0 to C4. The compare registered at the end
+of C1 had its blocks read before the hold, and they are no longer on the
+macro outputs when the hold ends, because read data is valid only in the
+cycle after the read (section 2.4). In the first cycle after a hold, its
+blocks are therefore read again from the addresses registered at the end of
+C1, while C0 and C1 keep their compares, and the registers at the end of C2
+take a bubble. The thread controller sees this cycle as a hold.
 
 A thread is ready in C0 when both of its current blocks are in the windows,
 the output path has credit for three entries for every compare in flight, and
@@ -134,10 +136,12 @@ cycles, which leaves two for a register inserted later. Four ready threads
 keep the compare busy in every cycle, and each engine has eight contexts.
 
 A new thread takes the lowest free context below THREAD_LIMIT, and only while
-the running threads are fewer than the limit. The count of running threads is
-compared with the limit that the setting register holds in the next cycle, so
-a lower limit stops the very next allocation, and threads that already run
-continue (Macoma-IXE Interface Specification, section 8).
+fewer contexts are in use than the limit. A context is in use from its
+allocation until it is freed (section 2.4). The count is compared with the
+limit that the setting register holds in the next cycle, so a new limit
+governs every allocation from the third cycle after the command decoder
+takes the CFG_WRITE beat. Threads that have started continue (Macoma-IXE
+Interface Specification, section 8).
 
 2.4 Memories
 ------------
@@ -179,15 +183,24 @@ Beat held two cycles        Blocks the pick of any thread whose read needs that
 Response buffer full        The only case in which ``bank_rd_rsp_ready`` is low
                             outside reset.
 Output queue empty          The entry bypasses the macro to the scatter writer.
+                            The queue is empty only when it holds no entry and
+                            no head read from it.
 Output queue backlog        Writes and reads alternate. The write takes the cycle
-                            whenever the staging FIFO is full. The queue drains
-                            half a row a cycle.
+                            whenever the staging FIFO is full and the queue has
+                            room, and otherwise the read takes it. Compaction
+                            never writes a full staging FIFO, even in a cycle in
+                            which an entry leaves it, so a read follows every
+                            write that a full FIFO forces. The queue gives the
+                            scatter writer one row every two cycles.
 Output queue head waits     A head that the scatter writer does not take in the
                             cycle after its read is read again in the next cycle
                             that the macro is free, and is offered only in the
-                            cycle after a read.
-Hold of the compare         The block held in C1 is read again in the first cycle
-                            after the hold (section 2.2).
+                            cycle after a read. The head keeps its entry, and
+                            counts toward the 64, until the scatter writer takes
+                            it.
+Hold of the compare         The blocks of the compare registered at the end of C1
+                            are read again in the first cycle after the hold
+                            (section 2.2).
 Idle cycle and shift        Chip enable low in every cycle without an access,
                             and forced low while ``scan_en`` is 1.
 ==========================  ====================================================
@@ -226,8 +239,9 @@ an entry or the staging FIFO is full, so up to three entries waiting behind a
 stalled write port never enable it.
 
 While ``bank_wr_ready`` is low, compares start only while three entries are
-free. The path therefore fills to 64 to 66 entries, and no compare starts
-again until a write is accepted. For two identical lists every compare gives
+free. The path therefore fills to 64 or 65 entries at width 4, and to 66 at
+width 8, where one compare can give three entries. No compare starts again
+until a write is accepted. For two identical lists every compare gives
 one full row, so an engine whose write port is stalled from its first row
 completes 66 to 68 compares of them, counted by ``done_compare``. The
 testbench checks this figure through COMPARE_COUNT in its run ``test=stall``.
@@ -735,18 +749,20 @@ compared with the new synthesis, and the stage fails on any difference. The
 sign-off equivalence check then proves the final netlist against the new
 synthesis.
 
-The cluster's netlist is unchanged. Its routed layout takes the partition's
-new views, spare cells and a repair round on the new timing.
+The cluster's logic is unchanged. Its routed layout takes the partition's
+new views, spare cells and a repair round on the new timing, which added
+three cells in run S3.
 
 The same stage places spare cells into free sites of both levels, so that a
-later fix can be made in metal only. Each group holds the cells below, and
-one tie-low cell drives every input of the group. The groups sit at the free
+later fix can be made in metal only. Each group holds the cells below and one
+tie-low cell. The groups sit at the free
 sites nearest the centres of equal shares of the logic cells, so that they
 follow the logic rather than the core. In the top the shares are cut from
-the registers alone, because its channels and strips also hold long
-repeater chains far from any clock leaf. Each spare flop's clock pin is
-joined to the clock leaf of the nearest register, so that a metal fix needs
-no clock route, and its scan enable is tied low. All spare instances and
+the registers alone, because its strips also hold long repeater chains far
+from any clock leaf. Each spare flop's clock pin is joined to the clock leaf
+of the nearest register, so that a metal fix needs no clock route. Every
+other input of the group, the flop's scan enable included, is on the tie-low
+cell, and the spare flops are on no scan chain until a fix uses them. All spare instances and
 nets are named ``spare_*``.
 
 =========  ==========================  =====
@@ -761,6 +777,6 @@ oai21      OAI21x1_ASAP7_75t_R         1
 flop       SDFHx1_ASAP7_75t_R          1
 =========  ==========================  =====
 
-The engine has 23 groups (253 cells, about 1% of its cells) and the cluster
-top 34 groups (374 cells), 29 of them in the north strip and 5 in the south
-strip.
+The engine has 23 groups (253 cells with their tie cells, about 1% of its
+cells) and the cluster top 34 groups (374 cells), all of them in the north
+strip, where the top's registers stand (run S3).

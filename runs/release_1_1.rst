@@ -15,8 +15,9 @@ Design Review, section 4, R12 and R13):
 - The output queue and the compare relied on a macro's read data staying on
   its output after the cycle that follows the read. The queue now reads a
   waiting head again and offers it only in the cycle after a read, and the
-  waiting head counts as an entry of the queue. The compare reads the block
-  held in C1 again in the first cycle after a hold.
+  waiting head counts as an entry of the queue. The compare reads the blocks
+  of the compare registered at the end of C1 again in the first cycle after
+  a hold.
 - A lowered THREAD_LIMIT limited context numbers, not running threads. A
   context is now chosen only while the running threads are fewer than the
   limit.
@@ -111,16 +112,18 @@ the thread controller (upper right).
 ==============
 
 23 groups in the engine (253 cells, 23 of them tie cells) and 34 groups in
-the top (374 cells, 34 of them tie cells, 29 groups in the north strip) were placed into
-free sites, none of them moving a cell of release 1.0. Each group holds two
+the top (374 cells, 34 of them tie cells) were placed into free sites, none
+of them moving a cell of release 1.0. In run S2, 29 of the top's groups
+stood in the north strip and 5 in the south strip. Each group holds two
 INVx1, one BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1 and an
-SDFHx1, with every input on the group's tie-low cell. The spare flops' clock
-pins are joined to a clock leaf: with the clock pin open, the layout's
-checks stop on a register without a clock, and sign-off's constrained check
-fails one that no mode clocks. Each takes the nearest register's leaf. In
+SDFHx1, with every input but the flop's clock on the group's tie-low cell.
+The spare flops' clock pins are joined to a clock leaf. With the clock pin
+open, the layout's checks stop on a register without a clock, and sign-off's
+constrained check fails one that no mode clocks. Each takes the nearest register's leaf. In
 run S2 this failed the cluster's clock slew (section 6), because some of the
 top's groups stood far from any register. Since commit ``a5a7f19`` the
-top's groups are shared out over its registers (section 7).
+top's groups are shared out over its registers (section 7), and in run S3
+all 34 stand in the north strip.
 
 .. image:: macoma_ixe_eco.png
    :width: 100%
