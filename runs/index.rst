@@ -122,6 +122,13 @@ R3   cc70855    ``make release``            193 min 25 s,    both SIGNOFF PASS  
                                                              exit from the
                                                              cluster hand-off
                                                              rule
+R4   ec0ec2f    ``make release``            199 min 24 s     both SIGNOFF PASS   Release 1.1, Functional ECO
+                ``TOOL_THREADS=4``                           at the release
+                ``SIGNOFF_JOBS=6``                           bars, figures as
+                                                             S3, hand-off views
+                                                             read back, every
+                                                             project check
+                                                             passed, exit 0
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -448,3 +448,71 @@ setup at SS, +12.1 ps hold at FF), the SLVT share (2.4%), utilization, and
 power of 127.86 mW at full load, 6.24% idle and 17.94% partial load. R3
 took 193 min 25 s from its start to its exit, the pause included, and exited
 2 from the hand-off rule alone.
+
+11. Run R4
+==========
+
+R4 is the release run of release 1.1: one ``make release`` from a fresh
+clone of commit ``ec0ec2f``, which holds the Makefile's fix of the hand-off
+rule, with an empty build folder. One run of the landing checks and the short
+simulator, synthesis and placement runs of the review (Macoma-IXE Design
+Review, section 5) shared the machine with it, and no other sign-off ran.
+
+.. code-block:: text
+
+    make release TOOL_THREADS=4 SIGNOFF_JOBS=6
+
+It rebuilt release 1.0's layouts, ran both levels' ECO stages, wrote the
+hand-off views of both levels and read them back, checked that the
+committed frozen tables equal those of the new layouts, ran sign-off at the
+release bars at each level, then the project's checks and the power runs.
+It took 199 min 24 s and exited 0. The verdicts and the hand-off lines are
+from the run's log, the mutant lines from sign-off's report:
+
+.. code-block:: text
+
+    PASS abstract macoma_ixe.lef: BLOCK 1808.028 x 147.42 um, 4791 ports, 0 without a pin , 0 pins beyond the ports, pins by layer and side: {M5 south} 4592 {M5 north} 199
+    PASS model macoma_ixe_ss.lib: 4791 ports, 0 without a pin , 0 without their check or arc , 2 without a path in the netlist's timing either {cpl_data[56]} scan_en
+    PASS layout macoma_ixe.gds: top macoma_ixe, 1808.028 x 147.420 um, 187 cells below it
+    PASS frozen table of ixe_engine is current
+    PASS frozen table of macoma_ixe is current
+    SIGNOFF PASS ixe_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+    PASS  routing      6 of 6 items passed, 8340 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS macoma_ixe: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS idle/full 6.24% (at most 15%)
+    PASS partial/full 17.94% (at most 30%)
+
+Every figure equals run S3's, and the record check compared both levels
+with S3's recorded figures. Both levels' DEF and GDS equal S3's byte for
+byte, and the cluster's hand-off views (GDS, abstract, netlists, Liberty
+and SDC) equal those made from R3's build. The project's checks gave scan
+shift through the engine's 4 and the cluster's 32 chains with no wrong bit,
+the four-state checks with every control output known after reset, flat
+timing of +37.6 ps setup at SS and +12.1 ps hold at FF, the SLVT share of
+2.4% and both utilizations. The cluster's mutant draws caught 27 of 30
+(survivors 10, 26 and 28, section 8) and 18 of 20, the engine's 30 of 30
+and 17 of 20.
+
+The figures of both levels at the release are listed below.
+
+==============================  ==================  ==================
+Figure (sign-off's, run R4)     ixe_engine          macoma_ixe
+==============================  ==================  ==================
+Setup at SS                     +48.6 ps            +44.6 ps
+Hold at FF                      +14.7 ps            +12.0 ps
+Clock slew at TT                33.1 ps             33.6 ps
+Static IR, VDD and VSS          0.49%, 0.49%        1.55%, 1.55%
+Frozen: added, removed          4,972, 2,478        377, 0
+Frozen: resized, moved          1,470, 439          0, 0
+Nets rerouted                   14,144              225
+Mutants, all and control        30 of 30, 17 of 20  27 of 30, 18 of 20
+==============================  ==================  ==================
+
+The review of release 1.1's changes, made while R4 ran, found one fault of
+the design (Macoma-IXE Design Review, R14). Release 1.1 breaks the
+write-rate rule of the Macoma-IXE Interface Specification, section 9, for
+dense threads whose last row is padded, and R4's testbench does not reach
+that case. It is open in release 1.1.
