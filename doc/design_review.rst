@@ -18,8 +18,8 @@ Specification and the Macoma-IXE Interface Specification carry the fixes.
 This document keeps the result. Section 3 holds a second review pass of
 the plan. The faults of section 4 came from a read of release 1.0's RTL.
 Their fixes change the output queue and the compare pipeline, and section 5
-holds the review pass of those changes, which was made only after release
-1.1's sign-off runs.
+holds the review pass of those changes, which was made while the release
+run R4 ran.
 
 Each bench run is named by its ``test`` argument (bench run test=reset). Their
 results are kept in the run records.
@@ -241,11 +241,12 @@ both of its levels signed off with the fixes in run S3 (run record Release
 ========================
 
 Release 1.1's changes to the two specifications were reviewed in one pass
-that had only the requirements and the specifications, after release 1.1's
-sign-off runs. Each finding was then run against the RTL in the simulator,
-with directed cases in a scratch copy of the testbench. One finding is a
-fault of the design, and it is open in release 1.1. The others were faults
-of the text, now corrected, and one was unfounded (section 6).
+that had only the requirements and the specifications, while the release
+run R4 ran. Each finding was then run against the RTL in the simulator,
+with directed cases in a scratch copy of the testbench. One finding, R14,
+is a fault of the design, and it is open in release 1.1. R19 is a fault of
+the ECO's structure and stays. The others were faults of the text, now
+corrected, and one was unfounded (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +270,11 @@ of the text, now corrected, and one was unfounded (section 6).
      - moderate
      - Open in release 1.1. A third staging entry, or a compaction hold on
        a padded-row end as on an end marker, would keep the row out of the
-       macro. The interface specification states the fault.
-     - ``tests/cases/bench_stall_padded_end.patch`` with ``make bench``,
-       which fails on release 1.1's RTL
+       macro. The Macoma-IXE Interface Specification, section 9, states
+       the fault.
+     - ``tests/cases/bench_stall_padded_end.patch``, on which run
+       test=stall fails with release 1.1's RTL (``make bench
+       BENCH_CASE=...`` then passes)
    * - R15
      - The hold rule of the compare read as re-reading the compare that
        waits at the macro inputs, which would lose the compare whose data
@@ -289,7 +292,7 @@ of the text, now corrected, and one was unfounded (section 6).
      - minor
      - Text only. Compaction never writes a full FIFO, and a full queue
        gives the cycle to the read. The full-plus-full state cannot arise at
-       width 4 (section 2.4 of the design specification).
+       width 4 (Macoma-IXE Design Specification, section 2.4).
      - bench runs test=stall and test=queue_head
    * - R17
      - A head read from the queue but not yet taken was not stated to count
@@ -318,7 +321,7 @@ of the text, now corrected, and one was unfounded (section 6).
      - Not changed in release 1.1. The release 1.0 layouts rebuild
        byte-identical from the patch, and each level's configuration judges
        the ECO against them through its frozen table.
-     - ``make base_engine``, ``make base_cluster``, runs S3 and R3
+     - ``make base_engine``, ``make base_cluster``, runs S3, R3 and R4
    * - R20
      - The spare-cell text placed repeater chains in the channels, 5 of the
        top's groups in the south strip, and every input of a group on its
@@ -330,7 +333,7 @@ of the text, now corrected, and one was unfounded (section 6).
        north strip, the spare flop's clock is on a leaf, and spare flops are
        on no chain. Spare cells carry no logic function until a fix uses
        them.
-     - run S3's layout (``runs/``, Release 1.1, Functional ECO)
+     - run S3's layout (record Release 1.1, Functional ECO, section 5)
 
 6. Checked and Sound
 ====================
@@ -349,10 +352,10 @@ no register to another gate, and its new terms change the enables of the
 existing gates of C0, C1 and C2, which sign-off's equivalence check proves
 as enables.
 
-The passes of the plan also worked through the following and found them sound: the
-four-cycle thread loop against the six-cycle limit, the window slot mapping,
-the advance rule for strictly ascending lists, fetch depth against a 32-cycle
-latency, pin counts on both partition edges, the partition size at 53%, the
-die size, the C2 and C3 paths, the central-to-slice wire of about 760 um, the
-port budgets, the M6 bands against the bus count, and leakage at SS against
-the idle budget.
+The passes of the plan also worked through the following and found them
+sound: the four-cycle thread loop against the six-cycle limit, the window
+slot mapping, the advance rule for strictly ascending lists, fetch depth
+against a 32-cycle latency, pin counts on both partition edges, the
+partition size at 53%, the die size, the C2 and C3 paths, the
+central-to-slice wire of about 760 um, the port budgets, the M6 bands
+against the bus count, and leakage at SS against the idle budget.

@@ -298,13 +298,13 @@ compare rate of section 9.
 A THREAD_LIMIT field of 1 to 8 lets the engine use that many contexts at
 once. The values 0 and 9 to 15 are read by the engine as 8, and read back as
 written. ENGINE_ENABLE ignores written bits 31:8. A descriptor counts in
-QUEUE_LEVEL from when it enters the queue until its third beat leaves for the
-engine. A write to ENGINE_ENABLE or THREAD_LIMIT applies to every descriptor
-whose first beat is accepted after the write's beat. A descriptor accepted
-before a THREAD_LIMIT write may start under either limit. Neither write
-stops a thread that has started (section 8). COMPARE_COUNT lags the ``done_compare`` pulses by
-two cycles. A CFG_WRITE to a read-only or unassigned
-address, and a CFG_READ of an unassigned address, are rejected.
+QUEUE_LEVEL from when it enters the queue until its third beat leaves for
+the engine. A write to ENGINE_ENABLE or THREAD_LIMIT applies to every
+descriptor whose first beat is accepted after the write's beat. A descriptor
+accepted before a THREAD_LIMIT write may start under either limit. Neither
+write stops a thread that has started (section 8). COMPARE_COUNT lags the
+``done_compare`` pulses by two cycles. A CFG_WRITE to a read-only or
+unassigned address, and a CFG_READ of an unassigned address, are rejected.
 
 6. Bank Ports
 =============
@@ -436,4 +436,4 @@ completion waits for the thread's last row to be accepted. A backlog in the
 output queue's macro is written at one row every two cycles. Release 1.1
 breaks the rule for threads whose last row is padded, after which the queue
 keeps a backlog while the dense threads run (Macoma-IXE Design Review,
-R14).
+section 5, R14).

@@ -35,7 +35,7 @@ E7   unread dispatch bits allowed            sign-off, PASS      +138.8 ps  0   
 E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0      +9.9 ps    1         0      5,651 um2   ixe_engine Pin Access and Closed Abstract
 E9   sign-off's extraction, 12 ps ECO hold   sign-off PASS, S1   +101.3 ps  0      +13.2 ps   1         0      5,733 um2   macoma_ixe Closure
 E10  release 1.1 functional ECO on E9,       sign-off PASS, S2,  +48.6 ps   0      +14.7 ps   15        0      5,955 um2   Release 1.1, Functional ECO
-     spare cells, two repair rounds          S3 and R3
+          spare cells, two repair rounds          S3, R3 and R4
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -65,8 +65,8 @@ C15  port register on estimated wires,       sign-off PASS, S1   +42.3 ps   0   
      sign-off's extraction, 12 ps ECO
 C16  release 1.1: C15 with the partition's   sign-off FAIL, S2   +42.6 ps   0           +11.7 ps   \-        0      5,353 um2   Release 1.1, Functional ECO
      new views, spare cells, repair round
-C17  release 1.1: C16 with the top's spare   sign-off PASS, S3   +44.6 ps   0           +12.0 ps   \-        0      5,352 um2   Release 1.1, Functional ECO
-     groups over its registers               and R3
+C17  release 1.1: C16 with the top's spare   sign-off PASS, S3,  +44.6 ps   0           +12.0 ps   \-        0      5,352 um2   Release 1.1, Functional ECO
+          groups over its registers               R3 and R4
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -134,10 +134,10 @@ R4   ec0ec2f    ``make release``            199 min 24 s     both SIGNOFF PASS  
 2. RTL Freeze
 =============
 
-The RTL was frozen at commit ``5fd0d60``, once coverage reached 100% of lines
-and 99.8% of branches at the cluster and the engine had signed off on it.
-Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit message. Release 1.1 changes the engine's RTL for the
-faults R12 and R13 of the design review (commits ``9e03032`` and
-``2f30d5c``) and adds the assertion of the idle gating rule (``a18cc36``),
-which adds no logic.
+The RTL was frozen at commit ``5fd0d60``, once coverage reached 100% of
+lines and 99.8% of branches at the cluster and the engine had signed off on
+it. Later RTL changes need a reason from a report, a review or a failing
+test, written in the commit message. Release 1.1 changes the engine's RTL
+for the faults R12 and R13 (Macoma-IXE Design Review, section 4), in commits
+``9e03032`` and ``2f30d5c``, and adds the assertion of the idle gating rule
+(``a18cc36``), which adds no logic.

@@ -68,11 +68,11 @@ idle run none. Leakage is the largest part of the idle figure.
 3. Partition Wires
 ==================
 
-The first sessions read the technology and cell LEF files before the
+The first power runs read the technology and cell LEF files before the
 netlists. With a layout database behind the linked netlist, ``read_spef
 -path`` annotated none of the partition's nets, and the parasitic report
 showed 295,064 drivers without wires where it now shows 1,259. The power
-session now links from Liberty alone. The figures before and after the fix
+script now links from Liberty alone. The figures before and after the fix
 are compared below, on the same partition netlist and windows.
 
 ================  ===================  ===================
@@ -88,7 +88,7 @@ The wires add about 11 mW of switching at full load, so both ratios fell.
 4. Fault Case
 =============
 
-``make power_fault`` repeats the idle power session with
+``make power_fault`` repeats the idle power run with
 ``tests/cases/power_enables_stuck.tcl``, which holds every clock gate enable
 and every SRAM chip enable high after the activity is read. The target passes
 only when the idle budget then fails. The lines of its summary are given
@@ -300,9 +300,10 @@ all         25.213      22.654     20.786  59.211  127.864
 ==========  ==========  =========  ======  ======  =======
 
 In the partial and idle runs each idle engine draws 0.546 mW, and the top
-3.67 mW (partial) and 3.61 mW (idle), of which about 2.5 mW is its clock tree.
-The engines' logic draws about 0.25 mW more each than in run S1, from the
-ECO's new logic and its repair and hold buffers. The output queue's macro
-was again not enabled in any run, and the window macros' duties lie within
-0.01 of section 7's. The figures through the SRAMs rest on the macro's
-typical-only model and are estimates.
+3.67 mW (partial) and 3.61 mW (idle), of which about 2.5 mW is its clock
+tree. The engines' logic draws about 0.25 mW more each than in run S1, from
+the ECO's new logic and its repair and hold buffers. The output queue's
+macro was again not enabled in any run. The window macros' mean duties lie
+within 0.002 of section 7's, and the highest engine's within 0.02. The
+figures through the SRAMs rest on the macro's typical-only model and are
+estimates.

@@ -119,11 +119,11 @@ INVx1, one BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1 and an
 SDFHx1, with every input but the flop's clock on the group's tie-low cell.
 The spare flops' clock pins are joined to a clock leaf. With the clock pin
 open, the layout's checks stop on a register without a clock, and sign-off's
-constrained check fails one that no mode clocks. Each takes the nearest register's leaf. In
-run S2 this failed the cluster's clock slew (section 6), because some of the
-top's groups stood far from any register. Since commit ``a5a7f19`` the
-top's groups are shared out over its registers (section 7), and in run S3
-all 34 stand in the north strip.
+constrained check fails one that no mode clocks. Each takes the nearest
+register's leaf. In run S2 this failed the cluster's clock slew (section 6),
+because some of the top's groups stood far from any register. Since commit
+``a5a7f19`` the top's groups are shared out over its registers (section 7),
+and in run S3 all 34 stand in the north strip.
 
 .. image:: macoma_ixe_eco.png
    :width: 100%
@@ -144,9 +144,10 @@ with an empty build folder, on this machine:
 
 It rebuilt release 1.0's layouts, ran both levels' ECO stages, wrote and
 read back the views, ran sign-off with ``--record`` at each level, then the
-project's checks and the power runs. It took 162 min 50 s and ended with make's
-error status 2, because the cluster's sign-off failed and because the cluster's hand-off
-views were never built (section 9). The verdicts are below.
+project's checks and the power runs. It took 162 min 50 s and ended with
+make's error status 2, because the cluster's sign-off failed and because the
+cluster's hand-off views were never built (section 9). The verdicts are
+below.
 
 .. code-block:: text
 
@@ -177,8 +178,8 @@ Throughput (test=workload)      977.1               977.1
 ==============================  ==================  ==================
 
 The power runs gave 127.90 mW at full load, 6.26% idle and 17.97% partial
-load. The full-load window now starts at 400.4 ns, where the earlier
-testbench started it at 673.3 ns.
+load. The full-load window runs from 400.4 ns to 9,928.4 ns, where run S1's
+ended at 9,930.7 ns (record Macoma-IXE Power Runs, section 8).
 
 The engine's release bars were tried on S2's build folder with
 ``signoff run signoff/ixe_engine.toml --release`` after S2 had recorded its
@@ -208,7 +209,7 @@ clocks, which failed again:
             fail slew/func/TT: 97.847 ps (at most 60), spare_g23_flop_0/CLK; 29 of 7068 pins over
 
 So the leaf's choice alone is not the cause, and the change was taken back.
-A timing session at TT on S2's own layout and parasitics, which gave the
+A timing run at TT on S2's own layout and parasitics, which gave the
 same slews as sign-off within 0.1 ps, showed the cause. The 30 pins over the
 limit are those of the spare flops and of the registers on the same leaves,
 and those leaves carried 120 um to 180 um of wire out to a spare flop. The
@@ -218,7 +219,7 @@ hold long repeater chains, so several groups stood far from any register.
 Commit ``a5a7f19`` shares the top's groups out over its registers alone. The
 engine keeps its rule, and its DEFs and both frozen tables stay equal to
 S2's. The longest leaf wire that carries a spare flop is now 60 um, and the
-same TT session gave 33.6 ps for the worst register clock pin of the new
+same TT run gave 33.6 ps for the worst register clock pin of the new
 layout, on the flow's extraction. Sign-off in run S3 measured the same
 33.6 ps (section 9).
 
@@ -273,10 +274,10 @@ the timing of ``bank_rd_rsp_ready`` and of later compares (the workload
 figure falls to 976.1), which the Interface Specification leaves free.
 
 Survivor 10 holds the scatter clock enable open and costs power only. It
-breaks the clock-gating rule (Macoma-IXE Design Specification, section
-5.2), which no port shows. An assertion at the end of ``ixe_engine`` now checks the rule,
-and a copy of the RTL with this very fault fails all twelve runs on it
-(``tests/cases/bench_scatter_gate_open.patch``). Sign-off builds its
+breaks the clock-gating rule (Macoma-IXE Design Specification, section 5.2),
+which no port shows. An assertion at the end of ``ixe_engine`` now checks
+the rule, and a copy of the RTL with this very fault fails all twelve runs
+on it (``tests/cases/bench_scatter_gate_open.patch``). Sign-off builds its
 mutants without assertions, so the mutant still survives there. Control
 survivor 95 inverts ``done_valid`` in the scatter's busy term, a clock
 enable again. Control survivor 103 inverts bit 5 of the drain's quiet
@@ -300,18 +301,17 @@ Engine bench                    15 of 15            15 of 15
 Throughput (test=workload)      977.1               977.1
 ==============================  ==================  ==================
 
-At that commit the twelve runs also pass in the simulator outside
-sign-off, with the same figures. The draw "all" stays below its 28 of 30, because survivors 26 and
-28 change nothing that the Interface Specification constrains and survivor
-10 is seen only by the assertion, which mutant runs leave out. The
-release run R3, with both changes, drew the same 30 and 20 mutants as S3
-and caught survivor 6 (section 10). A comparison of mutated netlists made
-before R3 had shown the assertion moving the draw by one mutant (the
-message of commit ``c3023de`` says so). R3's draw shows that it does not.
-The engine's control
-survivors were examined after the release run had started, each applied as an
-edit to a copy of the RTL and run through all twelve runs in Verilator, with
-and without random initial values:
+At that commit the twelve runs also pass in the simulator outside sign-off,
+with the same figures. The draw "all" stays below its 28 of 30, because
+survivors 26 and 28 change nothing that the Interface Specification
+constrains and survivor 10 is seen only by the assertion, which mutant runs
+leave out. The release run R3, with both changes, drew the same 30 and 20
+mutants as S3 and caught survivor 6 (section 10). A comparison of mutated
+netlists made before R3 had shown the assertion moving the draw by one
+mutant (the message of commit ``c3023de`` says so). R3's draw shows that it
+does not. The engine's control survivors were examined after run R3 had
+started, each applied as an edit to a copy of the RTL and run through all
+twelve runs in Verilator, with and without random initial values:
 
 - Survivor 97 lets fetch's occupancy count move during reset. The count is
   read only together with a stream's request flag, which reset clears, and
@@ -485,16 +485,17 @@ from the run's log, the mutant lines from sign-off's report:
     PASS idle/full 6.24% (at most 15%)
     PASS partial/full 17.94% (at most 30%)
 
-Every figure equals run S3's, and the record check compared both levels
-with S3's recorded figures. Both levels' DEF and GDS equal S3's byte for
-byte, and the cluster's hand-off views (GDS, abstract, netlists, Liberty
-and SDC) equal those made from R3's build. The project's checks gave scan
-shift through the engine's 4 and the cluster's 32 chains with no wrong bit,
-the four-state checks with every control output known after reset, flat
-timing of +37.6 ps setup at SS and +12.1 ps hold at FF, the SLVT share of
-2.4% and both utilizations. The cluster's mutant draws caught 27 of 30
-(survivors 10, 26 and 28, section 8) and 18 of 20, the engine's 30 of 30
-and 17 of 20.
+Every figure but the cluster's mutant draw equals run S3's (S3's checkout
+held the older stall bound, and its draw caught 26 of 30), and the record
+check compared both levels with S3's recorded figures. Both levels' DEF and
+GDS equal S3's byte for byte, and the cluster's hand-off views (GDS,
+abstract, netlists, Liberty and SDC) equal those made from R3's build. The
+project's checks gave scan shift through the engine's 4 and the cluster's 32
+chains with no wrong bit, the four-state checks with every control output
+known after reset, flat timing of +37.6 ps setup at SS and +12.1 ps hold at
+FF, the SLVT share of 2.4% and both utilizations. The cluster's mutant draws
+caught 27 of 30 (survivors 10, 26 and 28, section 8) and 18 of 20, the
+engine's 30 of 30 and 17 of 20.
 
 The figures of both levels at the release are listed below.
 
@@ -512,7 +513,7 @@ Mutants, all and control        30 of 30, 17 of 20  27 of 30, 18 of 20
 ==============================  ==================  ==================
 
 The review of release 1.1's changes, made while R4 ran, found one fault of
-the design (Macoma-IXE Design Review, R14). Release 1.1 breaks the
-write-rate rule of the Macoma-IXE Interface Specification, section 9, for
-dense threads whose last row is padded, and R4's testbench does not reach
-that case. It is open in release 1.1.
+the design (Macoma-IXE Design Review, section 5, R14). Release 1.1 breaks
+the write-rate rule of the Macoma-IXE Interface Specification, section 9,
+for dense threads whose last row is padded, and R4's testbench does not
+reach that case. It is open in release 1.1.
