@@ -32,7 +32,9 @@ define content_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+# $(call design_value,design,keys): a value of the design's description, lists joined by spaces
+design_value = $(shell python3 -c 'import json; value = json.load(open("designs/$(1).json"))$(2); print(" ".join(value) if isinstance(value, list) else value)')
+design_files = $(call design_value,$(1),["files"])
 
 .PHONY: FORCE
 
@@ -1026,9 +1028,9 @@ xcheck_netlist: $(CHECK_MODELS)
 
 BENCH       := $(BUILD)/bench
 BENCH_ROOT  := $(if $(BENCH_CASE),$(BENCH)/case/,)
-BENCH_TOP   = $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["bench"]["top"])')
-BENCH_TB    = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/macoma_ixe.json"))["bench"]["files"]))')
-BENCH_CLK   = $(shell python3 -c 'import json; print(json.load(open("designs/macoma_ixe.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP   = $(call design_value,macoma_ixe,["bench"]["top"])
+BENCH_TB    = $(call design_value,macoma_ixe,["bench"]["files"])
+BENCH_CLK   = $(call design_value,macoma_ixe,["clocks"][0]["period_ns"])
 
 bench: $(CHECK_MODELS)
 	@rm -rf $(BENCH) && mkdir -p $(BENCH)
