@@ -1021,22 +1021,23 @@ xcheck_netlist: $(CHECK_MODELS)
 # ----------------------------------------------------------------------------
 # Every run that sign-off's bench makes, with the same arguments and the
 # clock period last. A run passes when its simulation ends without an error
-# and the last of its BENCH lines is BENCH PASS. BENCH_CASE names a patch from
-# tests/cases that is applied to a copy of the RTL and the testbench, and the
-# target then passes only when some run fails.
-.PHONY: bench
+# and the last of its BENCH lines is BENCH PASS. BENCH_PATCHES names patches,
+# such as a release's in eco/, that are applied in turn to a copy of the RTL
+# and the testbench. BENCH_CASE names one more from tests/cases or eco/, and
+# the target then passes only when some run fails.
+.PHONY: bench bench_eco
 
 BENCH       := $(BUILD)/bench
-BENCH_ROOT  := $(if $(BENCH_CASE),$(BENCH)/case/,)
+BENCH_ROOT  := $(if $(BENCH_CASE)$(BENCH_PATCHES),$(BENCH)/case/,)
 BENCH_TOP   = $(call design_value,macoma_ixe,["bench"]["top"])
 BENCH_TB    = $(call design_value,macoma_ixe,["bench"]["files"])
 BENCH_CLK   = $(call design_value,macoma_ixe,["clocks"][0]["period_ns"])
 
 bench: $(CHECK_MODELS)
 	@rm -rf $(BENCH) && mkdir -p $(BENCH)
-ifdef BENCH_CASE
+ifneq ($(BENCH_CASE)$(BENCH_PATCHES),)
 	mkdir -p $(BENCH)/case && cp -r rtl tb $(BENCH)/case/
-	patch -p1 -d $(BENCH)/case < $(BENCH_CASE)
+	for file in $(BENCH_PATCHES) $(BENCH_CASE); do patch -p1 -d $(BENCH)/case < $$file || exit 1; done
 endif
 	printf '%s\n' $(CHECK_MODELS) $(addprefix $(BENCH_ROOT),$(SRAM_MODEL) $(CLUSTER_RTL) $(BENCH_TB)) > $(BENCH)/sources.f
 	python3 -c 'import json; print("\n".join(json.load(open("designs/macoma_ixe.json"))["bench"]["plusargs"]))' > $(BENCH)/runs.txt
@@ -1057,6 +1058,10 @@ endif
 	else \
 	    [ $$failed -eq 0 ]; \
 	fi
+
+# Release 1.2's RTL and testbench
+bench_eco:
+	$(MAKE) bench BENCH_PATCHES="$(ECO_PATCHES)"
 
 # ----------------------------------------------------------------------------
 # Flat timing of the cluster with every partition inside
@@ -1162,3 +1167,93 @@ signoff:
 	$(MAKE) project_checks || status=1; \
 	$(MAKE) power || status=1; \
 	exit $$status
+
+# ============================================================================
+# Release 1.2: metal-only ECO on release 1.1's layouts
+# ============================================================================
+# Release 1.1 is the frozen design, rebuilt by the rules above. The change
+# stands in eco/ as patches to the RTL and the testbench, which are applied
+# to a copy here. The engine's patch is carried onto its spare cells in
+# metal, and the cluster takes the partition's new views on its unchanged
+# layout.
+RELEASE_1_2     := $(BUILD)/release_1_2
+ECO_SOURCE      := $(RELEASE_1_2)/source
+ECO_ENGINE      := $(RELEASE_1_2)/ixe_engine
+ECO_CLUSTER     := $(RELEASE_1_2)/macoma_ixe
+ECO_PATCHES     := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
+ECO_ENGINE_RTL  := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
+ECO_CLUSTER_RTL := $(addprefix $(ECO_SOURCE)/,$(CLUSTER_RTL))
+
+.PHONY: eco_source synth_eco
+
+# The copy is rewritten only when the patches or the files they apply to
+# change, so that its files keep their dates otherwise.
+eco_source: $(ECO_SOURCE)/key
+
+$(ECO_SOURCE)/key: FORCE
+	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/pending tb/models/*.sv))
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/key
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	@cp -r rtl tb $(ECO_SOURCE)/
+	@for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$file || exit 1; done
+	@echo "release 1.2 sources in $(ECO_SOURCE)"
+	@touch $@
+
+$(sort $(ECO_ENGINE_RTL) $(ECO_CLUSTER_RTL)): $(ECO_SOURCE)/applied ;
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL, the reference of the partition's ECO
+# ----------------------------------------------------------------------------
+synth_eco: $(ECO_ENGINE)/synth/ixe_engine.v
+
+$(ECO_ENGINE)/synth/key: $(ECO_SOURCE)/applied FORCE
+	$(call content_key,$(ECO_ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
+
+$(ECO_ENGINE)/synth/ixe_engine.v: $(ECO_ENGINE)/synth/key
+	@echo "synthesis of ixe_engine with release 1.2's RTL"
+	@time $(call synthesize,ixe_engine,constraints/ixe_engine.func.sdc,$(@D),$(ENGINE_PARAMETERS),$(ECO_ENGINE_RTL))
+	@cat $(@D)/vt_share.txt
+
+# ----------------------------------------------------------------------------
+# Engine: patch on the spare cells and routing of the touched nets
+# ----------------------------------------------------------------------------
+# The patch's nets are routed on M2 and M3 alone, so that M5, M6 and the
+# cuts V4 and V5 keep release 1.1's masks.
+RELEASE_1_1_ENGINE := $(ENGINE)/repair
+METAL_LAYERS       := M2-M3
+
+.PHONY: metal
+metal: $(ECO_ENGINE)/metal/ixe_engine.gds
+
+# $(call spare_patch,more arguments)
+spare_patch = python3 flow/eco/spare_patch.py $(addprefix --lef ,$(ENGINE_CELL_LEF)) $(addprefix --lib ,$(ENGINE_CELL_LIB)) \
+    --inserted 'scan_out*' --new $(ECO_ENGINE)/synth/ixe_engine.v --routed $(RELEASE_1_1_ENGINE)/ixe_engine.v \
+    --def $(RELEASE_1_1_ENGINE)/ixe_engine.def --layers $(METAL_LAYERS) $(1)
+
+$(ECO_ENGINE)/patch/patch.tcl: $(ECO_ENGINE)/synth/ixe_engine.v $(RELEASE_1_1_ENGINE)/ixe_engine.odb flow/eco/spare_patch.py flow/eco/netlist_patch.py
+	@mkdir -p $(@D)
+	$(call spare_patch,--tcl $@.new --report $(@D)/patch.txt) > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
+	@grep -v "^changed\|^cut candidate" $(@D)/patch.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_ENGINE)/metal/key: $(ECO_ENGINE)/patch/patch.tcl FORCE
+	$(call content_key,$< $(RELEASE_1_1_ENGINE)/ixe_engine.def $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/metal.tcl \
+	    flow/ixe_engine/metal_results.tcl flow/eco/edits.tcl flow/eco/splice_nets.py flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl),$(METAL_LAYERS))
+
+# The touched nets are routed in a session of their own and spliced into
+# release 1.1's DEF, which the database and reports are then made from.
+$(ECO_ENGINE)/metal/ixe_engine.odb: $(ECO_ENGINE)/metal/key
+	@echo "metal-only ECO of ixe_engine on release 1.1's layout"
+	@time BUILD_DIR=$(ENGINE) METAL_OUT=$(@D) METAL_BASE_DEF=$(RELEASE_1_1_ENGINE)/ixe_engine.def METAL_PATCH=$(<D)/../patch/patch.tcl \
+	    METAL_LAYERS=$(METAL_LAYERS) $(call layout,flow/ixe_engine/metal.tcl,$(@D)/metal.log) || { tail -5 $(@D)/metal.log; exit 1; }
+	python3 flow/eco/splice_nets.py --base $(RELEASE_1_1_ENGINE)/ixe_engine.def --routed $(@D)/touched.def \
+	    --nets $(@D)/touched.txt --out $(@D)/ixe_engine.def --report $(@D)/layers.txt
+	@time BUILD_DIR=$(ENGINE) METAL_OUT=$(@D) $(call layout,flow/ixe_engine/metal_results.tcl,$(@D)/results.log) || { tail -5 $(@D)/results.log; exit 1; }
+	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
+	@grep -h "^metal:" $(@D)/metal.log
+	@cat $(@D)/layers.txt $(@D)/report.txt
+
+$(ECO_ENGINE)/metal/ixe_engine.gds: $(ECO_ENGINE)/metal/ixe_engine.odb flow/gds.py
+	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
