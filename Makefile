@@ -22,6 +22,18 @@ CLUSTER_SIGNED ?= repair
 ENGINE  := $(BUILD)/ixe_engine
 CLUSTER := $(BUILD)/macoma_ixe
 
+# Release 1.2 is a metal-only ECO on release 1.1's layouts, built in a
+# folder of its own. RELEASE names the release that make signoff, make
+# release, the project checks and the power runs judge.
+RELEASE     ?= 1.2
+RELEASE_1_2 := $(BUILD)/release_1_2
+ECO_SOURCE  := $(RELEASE_1_2)/source
+ECO_ENGINE  := $(RELEASE_1_2)/ixe_engine
+ECO_CLUSTER := $(RELEASE_1_2)/macoma_ixe
+
+# The RTL and testbench that release 1.2's checks read: a patched copy
+SOURCE_ROOT := $(if $(filter 1.2,$(RELEASE)),$(ECO_SOURCE)/,)
+
 # A stage's key holds the hashes of its inputs and settings. It is rewritten
 # only when that content changes, so a stage reruns on new content alone and
 # never for a newer date.
@@ -35,6 +47,9 @@ endef
 # $(call design_value,design,keys): a value of the design's description, lists joined by spaces
 design_value = $(shell python3 -c 'import json; value = json.load(open("designs/$(1).json"))$(2); print(" ".join(value) if isinstance(value, list) else value)')
 design_files = $(call design_value,$(1),["files"])
+
+comma := ,
+space := $(subst ,, )
 
 .PHONY: FORCE
 
@@ -795,20 +810,32 @@ ci:
 # Power: full-load, partial and idle runs on the netlists
 # ============================================================================
 
-POWER      := $(BUILD)/power
+POWER      := $(if $(filter 1.2,$(RELEASE)),$(RELEASE_1_2),$(BUILD))/power
 POWER_RUNS := workload partial idle
-POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv
+POWER_BENCH = tb/models/fakeram7_64x256.sv $(addprefix $(SOURCE_ROOT),tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv)
 
 # The netlist of each level's latest finished stage, whose netlist and layout
 # both exist, with the parasitics of its routed layout (the ECO stage's, or
 # else the final stage's) or else estimated from the layout of the same stage
 power_stage = $(firstword $(foreach stage,repair eco final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
+# Release 1.2's runs read its metal stage at both levels.
+ifeq ($(RELEASE),1.2)
+ENGINE_STAGE   := metal
+CLUSTER_STAGE  := metal
+POWER_ENGINE   := $(ECO_ENGINE)
+POWER_CLUSTER  := $(ECO_CLUSTER)
+ENGINE_SPEF    := $(ECO_ENGINE)/metal/ixe_engine.spef
+CLUSTER_SPEF   := $(ECO_CLUSTER)/metal/macoma_ixe.spef
+else
 ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
 CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
+POWER_ENGINE   := $(ENGINE)
+POWER_CLUSTER  := $(CLUSTER)
 ENGINE_SPEF    := $(firstword $(wildcard $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef $(ENGINE)/eco/ixe_engine.spef $(ENGINE)/final/ixe_engine.spef))
 CLUSTER_SPEF   := $(firstword $(wildcard $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.spef $(CLUSTER)/eco/macoma_ixe.spef $(CLUSTER)/final/macoma_ixe.spef))
-ENGINE_LAYOUT  := $(wildcard $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
-CLUSTER_LAYOUT := $(wildcard $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
+endif
+ENGINE_LAYOUT  := $(wildcard $(POWER_ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
+CLUSTER_LAYOUT := $(wildcard $(POWER_CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
 
 .PHONY: power power_fault
 
@@ -827,21 +854,21 @@ power_wires = $(if $(2),cp $(2) $(POWER)/inputs/$(1).spef,$(if $(3),\
 power_wires_source = $(or $(2),$(if $(3),estimated from $(3),none (pin loads only)))
 
 $(POWER)/inputs/key: FORCE
-	$(call content_key,$(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v \
+	$(call content_key,$(POWER_ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(POWER_CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v \
 	    $(ENGINE_SPEF) $(CLUSTER_SPEF) $(ENGINE_LAYOUT) $(CLUSTER_LAYOUT))
 
 $(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.tcl flow/platform.tcl
 	rm -f $(@D)/*.spef
-	cp $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v $(@D)/
+	cp $(POWER_ENGINE)/$(ENGINE_STAGE)/ixe_engine.v $(POWER_CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v $(@D)/
 	$(call power_wires,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))
 	$(call power_wires,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))
 	tclsh signoff/scripts/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)/cells.v
-	{ echo "partition netlist   $(ENGINE)/$(ENGINE_STAGE)/ixe_engine.v"; \
-	  echo "cluster netlist     $(CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
+	{ echo "partition netlist   $(POWER_ENGINE)/$(ENGINE_STAGE)/ixe_engine.v"; \
+	  echo "cluster netlist     $(POWER_CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
 	  echo "partition wires     $(call power_wires_source,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))"; \
 	  echo "cluster wires       $(call power_wires_source,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))"; } > $(@D)/sources.txt
-	$(if $(filter repair eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
-	$(if $(filter repair eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter metal repair eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter metal repair eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
 	@cat $(@D)/sources.txt
 	echo "$(@D)/macoma_ixe.v $(@D)/ixe_engine.v $(POWER_BENCH) -v $(@D)/cells.v" > $@
 
@@ -909,7 +936,7 @@ power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases
 # Project checks: scan, reset, flat timing, SLVT share, utilization
 # ============================================================================
 
-CHECKS         := $(BUILD)/checks
+CHECKS         := $(if $(filter 1.2,$(RELEASE)),$(RELEASE_1_2),$(BUILD))/checks
 CHECK_MODELS   := $(CHECKS)/cells.v
 SRAM_MODEL     := tb/models/fakeram7_64x256.sv
 PARTITIONS     := u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_engine6 u_engine7
@@ -918,12 +945,20 @@ PARTITIONS     := u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_
 SLVT_LIMIT     := 32
 START_TARGET   := 53
 
-# The checks judge the signed-off layout of each level, the ECO stage's.
-# CHECK_STAGE=place runs them on the engine's placed database and the
-# cluster's latest netlist, with parasitics estimated from the placement, as
-# a preview that binds nothing.
+# The checks judge the signed-off layout of each level: release 1.2's metal
+# stage, or release 1.1's ECO stage with RELEASE=1.1. CHECK_STAGE=place runs
+# them on the engine's placed database and the cluster's latest netlist,
+# with parasitics estimated from the placement, as a preview that binds
+# nothing.
 CHECK_STAGE    ?= final
-ifeq ($(CHECK_STAGE),final)
+ifeq ($(CHECK_STAGE)$(RELEASE),final1.2)
+CHECK_ENGINE_NETLIST  := $(ECO_ENGINE)/metal/ixe_engine.v
+CHECK_ENGINE_DEF      := $(ECO_ENGINE)/metal/ixe_engine.def
+CHECK_ENGINE_SPEF     := $(ECO_ENGINE)/metal/ixe_engine.spef
+CHECK_CLUSTER_NETLIST := $(ECO_CLUSTER)/metal/macoma_ixe.v
+CHECK_CLUSTER_DEF     := $(ECO_CLUSTER)/metal/macoma_ixe.def
+CHECK_CLUSTER_SPEF    := $(ECO_CLUSTER)/metal/macoma_ixe.spef
+else ifeq ($(CHECK_STAGE),final)
 CHECK_ENGINE_NETLIST  := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.v
 CHECK_ENGINE_DEF      := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.def
 CHECK_ENGINE_SPEF     := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef
@@ -940,7 +975,7 @@ CHECK_CLUSTER_SPEF    :=
 endif
 CHECK_ENGINE_CHAINS   := $(if $(filter eco,$(ENGINE_SIGNED)),$(ENGINE)/place,$(ENGINE)/functional)/scan_chains.tsv
 CHECK_CLUSTER_CHAINS  := $(if $(filter eco,$(CLUSTER_SIGNED)),$(CLUSTER),$(CLUSTER_BASE))/place/scan_chains.tsv
-CHECK_ENGINE_LEF      := $(PARTITION_VIEWS)/ixe_engine.lef
+CHECK_ENGINE_LEF      := $(if $(filter 1.2,$(RELEASE)),$(ECO_ENGINE)/handoff,$(PARTITION_VIEWS))/ixe_engine.lef
 
 .PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist \
     flat_timing vt_share utilization
@@ -992,7 +1027,7 @@ scan_shift_cluster: $(CHECK_MODELS)
 # names a patch from tests/cases that is applied to a copy of the RTL.
 xcheck: xcheck_rtl xcheck_netlist
 
-XCHECK_RTL_ROOT := $(if $(XCHECK_CASE),$(CHECKS)/xcheck/case/,)
+XCHECK_RTL_ROOT := $(if $(XCHECK_CASE),$(CHECKS)/xcheck/case/,$(SOURCE_ROOT))
 
 # $(call known_after_reset,run,bench,sources)
 define known_after_reset
@@ -1003,10 +1038,10 @@ define known_after_reset
 	    || tail -5 $(CHECKS)/xcheck/$(1)/xcheck.log; exit $$status
 endef
 
-xcheck_rtl: $(CHECK_MODELS)
+xcheck_rtl: $(CHECK_MODELS) $(if $(SOURCE_ROOT),$(ECO_SOURCE)/applied)
 ifdef XCHECK_CASE
 	rm -rf $(CHECKS)/xcheck/case && mkdir -p $(CHECKS)/xcheck/case
-	cp -r rtl $(CHECKS)/xcheck/case/
+	cp -r $(SOURCE_ROOT)rtl $(CHECKS)/xcheck/case/
 	patch -p1 -d $(CHECKS)/xcheck/case < $(XCHECK_CASE)
 endif
 	$(call known_after_reset,engine_rtl,xcheck_engine_tb,$(addprefix $(XCHECK_RTL_ROOT),$(ENGINE_RTL)))
@@ -1143,7 +1178,8 @@ utilization:
 # the cluster's levels check needs its verdict on the same GDS. Each run is
 # recorded in the run table's figures. Every step runs even after a failure,
 # and the target fails unless each sign-off run ends in SIGNOFF PASS and every
-# project check passes.
+# project check passes. Release 1.2 is judged by its own configurations;
+# RELEASE=1.1 judges release 1.1, whose frozen tables must be current.
 #
 # make release is the same run at the release bars: each level is judged with
 # signoff run --release, which leaves nothing open, and its figures are
@@ -1151,16 +1187,22 @@ utilization:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUN  ?= --record
 
+ifeq ($(RELEASE),1.2)
+SIGNOFF_LEVELS := ixe_engine_eco macoma_ixe_eco
+SIGNOFF_BUILDS := $(ECO_ENGINE)/metal/ixe_engine.gds handoff_engine_eco, $(ECO_CLUSTER)/metal/macoma_ixe.gds handoff_cluster_eco
+else
+SIGNOFF_LEVELS := ixe_engine macoma_ixe
+SIGNOFF_BUILDS := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine, $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster, frozen_tables_current
+endif
+
 .PHONY: signoff release
 release:
 	$(MAKE) signoff SIGNOFF_RUN=--release
 
 signoff:
 	@status=0; \
-	$(MAKE) $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine || status=1; \
-	$(MAKE) $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster || status=1; \
-	$(MAKE) frozen_tables_current || status=1; \
-	for level in ixe_engine macoma_ixe; do \
+	$(foreach build,$(subst $(comma), ,$(subst $(space),+,$(SIGNOFF_BUILDS))),$(MAKE) $(subst +, ,$(build)) || status=1;) \
+	for level in $(SIGNOFF_LEVELS); do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN) --out $(BUILD)/signoff/$$level | tee $(BUILD)/signoff-$$level.log; \
 	    tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
@@ -1176,10 +1218,6 @@ signoff:
 # to a copy here. The engine's patch is carried onto its spare cells in
 # metal, and the cluster takes the partition's new views on its unchanged
 # layout.
-RELEASE_1_2     := $(BUILD)/release_1_2
-ECO_SOURCE      := $(RELEASE_1_2)/source
-ECO_ENGINE      := $(RELEASE_1_2)/ixe_engine
-ECO_CLUSTER     := $(RELEASE_1_2)/macoma_ixe
 ECO_PATCHES     := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
 ECO_ENGINE_RTL  := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
 ECO_CLUSTER_RTL := $(addprefix $(ECO_SOURCE)/,$(CLUSTER_RTL))
@@ -1191,16 +1229,25 @@ ECO_CLUSTER_RTL := $(addprefix $(ECO_SOURCE)/,$(CLUSTER_RTL))
 eco_source: $(ECO_SOURCE)/key
 
 $(ECO_SOURCE)/key: FORCE
-	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/pending tb/models/*.sv))
+	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/pending tb/models/*.sv designs/*.json))
 
+# The copy's design descriptions name its own RTL and testbench, for the
+# release's sign-off configurations.
 $(ECO_SOURCE)/applied: $(ECO_SOURCE)/key
-	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs
 	@cp -r rtl tb $(ECO_SOURCE)/
 	@for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$file || exit 1; done
+	@mkdir -p $(ECO_SOURCE)/designs
+	@for design in ixe_engine macoma_ixe; do \
+	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
+	        d["files"] = [p(f) for f in d["files"]]; d["model"] = p(d["model"]); \
+	        d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; print(json.dumps(d, indent=2))' \
+	        designs/$$design.json $(ECO_SOURCE) > $(ECO_SOURCE)/designs/$$design.json || exit 1; \
+	done
 	@echo "release 1.2 sources in $(ECO_SOURCE)"
 	@touch $@
 
-$(sort $(ECO_ENGINE_RTL) $(ECO_CLUSTER_RTL)): $(ECO_SOURCE)/applied ;
+$(sort $(ECO_ENGINE_RTL) $(ECO_CLUSTER_RTL)) $(addprefix $(ECO_SOURCE)/,$(wildcard tb/*.sv)): $(ECO_SOURCE)/applied ;
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL, the reference of the partition's ECO
@@ -1257,3 +1304,124 @@ $(ECO_ENGINE)/metal/ixe_engine.odb: $(ECO_ENGINE)/metal/key
 $(ECO_ENGINE)/metal/ixe_engine.gds: $(ECO_ENGINE)/metal/ixe_engine.odb flow/gds.py
 	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# Engine: hand-off views of the ECO layout
+# ----------------------------------------------------------------------------
+# Written by the scripts of release 1.1's views, each timing view in a
+# session of its own corner, into the release's own folders.
+ECO_HANDOFF         := $(ECO_ENGINE)/handoff
+ECO_CLUSTER_HANDOFF := $(ECO_CLUSTER)/handoff
+ECO_PARTITION       := $(ECO_CLUSTER)/views
+ECO_ENGINE_VIEWS    := $(ECO_HANDOFF)/ixe_engine.gds $(foreach mode,$(HANDOFF_MODES),$(ECO_HANDOFF)/ixe_engine.$(mode).sdc)
+ECO_CLUSTER_VIEWS   := $(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds $(foreach mode,$(HANDOFF_MODES),$(ECO_CLUSTER_HANDOFF)/macoma_ixe.$(mode).sdc)
+
+.PHONY: handoff_eco handoff_engine_eco handoff_cluster_eco metal_top
+
+handoff_eco: handoff_engine_eco handoff_cluster_eco
+handoff_engine_eco: $(ECO_HANDOFF)/read_back.txt
+handoff_cluster_eco: $(ECO_CLUSTER_HANDOFF)/read_back.txt $(ECO_CLUSTER_HANDOFF)/port_timing.txt
+
+$(ECO_HANDOFF)/ixe_engine.gds: $(ECO_ENGINE)/metal/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	    CORNERS=$$corner VIEW_STAGE=metal BUILD_DIR=$(ECO_ENGINE) \
+	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@rm -f $(@D)/ixe_engine.common.sdc
+	@cp $(<D)/ixe_engine.v $(@D)/
+	@for corner in ss tt ff; do cp $(<D)/ixe_engine.spef $(@D)/ixe_engine_$$corner.spef; done
+	@cp $< $@
+	@ls $(@D) | grep -v log
+
+$(addprefix $(ECO_HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(ECO_HANDOFF)/ixe_engine.gds ;
+
+$(ECO_HANDOFF)/ixe_engine.%.sdc: $(ECO_ENGINE)/metal/ixe_engine.gds flow/constraints_view.tcl flow/platform.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
+	@mkdir -p $(@D)
+	@$(call constraints_view,ixe_engine,$*,$(<D)/ixe_engine.v,$(<D)/ixe_engine.spef,)
+	@tail -1 $(@D)/constraints_$*.log
+
+$(ECO_HANDOFF)/read_back.txt: $(ECO_ENGINE_VIEWS) flow/check_views.tcl flow/platform.tcl flow/check_gds.py
+	$(call read_back,ixe_engine,$(ECO_HANDOFF),$(ECO_HANDOFF)/read_back,,,M6,fakeram7_64x256=5)
+	@cp $(ECO_HANDOFF)/read_back/read_back.txt $@
+
+# ----------------------------------------------------------------------------
+# Cluster: release 1.1's layout timed on the partition's new views
+# ----------------------------------------------------------------------------
+# The cluster's copy of the new abstract must hold release 1.1's pins and
+# obstructions, so that its layout stands unchanged, and release 1.1's copy
+# then serves. The new timing views replace the old.
+RELEASE_1_1_CLUSTER := $(CLUSTER)/repair
+
+$(ECO_PARTITION)/ixe_engine.lef: $(ECO_HANDOFF)/ixe_engine.lef $(CLUSTER_PARTITION)/ixe_engine.lef flow/macoma_ixe/partition_view.tcl flow/eco/compare_abstracts.py
+	@mkdir -p $(@D)
+	tclsh flow/macoma_ixe/partition_view.tcl $< $@.new
+	python3 flow/eco/compare_abstracts.py $(CLUSTER_PARTITION)/ixe_engine.lef $@.new | tee $(@D)/abstract.txt
+	@rm $@.new
+	@grep -q "^PASS" $(@D)/abstract.txt
+	cp $(CLUSTER_PARTITION)/ixe_engine.lef $@
+
+$(ECO_PARTITION)/ixe_engine_%.lib: $(ECO_HANDOFF)/ixe_engine_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_PARTITION_VIEWS := $(ECO_PARTITION)/ixe_engine.lef $(foreach corner,ss tt ff,$(ECO_PARTITION)/ixe_engine_$(corner).lib)
+ECO_CLUSTER_RUN      = BUILD_DIR=$(ECO_CLUSTER) PARTITION_VIEWS=$(ECO_PARTITION)
+
+metal_top: $(ECO_CLUSTER)/metal/macoma_ixe.gds
+
+$(ECO_CLUSTER)/metal/key: $(ECO_PARTITION_VIEWS) $(RELEASE_1_1_CLUSTER)/macoma_ixe.odb FORCE
+	$(call content_key,$(RELEASE_1_1_CLUSTER)/macoma_ixe.odb $(RELEASE_1_1_CLUSTER)/macoma_ixe.spef $(ECO_PARTITION_VIEWS) \
+	    $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/retime.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
+
+# The stage's layout files are release 1.1's, and its reports the timing on
+# the new views.
+$(ECO_CLUSTER)/metal/macoma_ixe.odb: $(ECO_CLUSTER)/metal/key
+	@echo "timing of macoma_ixe on the ECO partition's views"
+	@time $(ECO_CLUSTER_RUN) RETIME_OUT=$(@D) RETIME_DB=$(RELEASE_1_1_CLUSTER)/macoma_ixe.odb RETIME_SPEF=$(RELEASE_1_1_CLUSTER)/macoma_ixe.spef \
+	    $(call layout,flow/macoma_ixe/retime.tcl,$(@D)/retime.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/retime.log; exit 1; }
+	@for file in odb def v spef; do cp $(RELEASE_1_1_CLUSTER)/macoma_ixe.$$file $(@D)/; done
+	@grep "^retime:" $(@D)/retime.log
+	@cat $(@D)/report.txt
+
+# The GDS merges the ECO partition's GDS into release 1.1's top.
+$(ECO_CLUSTER)/metal/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.odb $(ECO_HANDOFF)/ixe_engine.gds flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(<D)/macoma_ixe.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(CELL_LEF) $(ECO_PARTITION)/ixe_engine.lef) \
+	    $(addprefix --cells ,$(ECO_HANDOFF)/ixe_engine.gds $(CELL_GDS)) --out $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
+# Cluster: hand-off views of the ECO
+# ----------------------------------------------------------------------------
+$(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.gds $(ECO_HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner VIEW_STAGE=metal $(ECO_CLUSTER_RUN) \
+	    $(call layout_session,flow/macoma_ixe/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+	@tail -1 $(@D)/views_SS.log
+	@cp $(<D)/macoma_ixe.v $(ECO_HANDOFF)/ixe_engine.v $(@D)/
+	@for corner in ss tt ff; do \
+	    cp $(<D)/macoma_ixe.spef $(@D)/macoma_ixe_$$corner.spef; \
+	    cp $(ECO_HANDOFF)/ixe_engine_$$corner.spef $(@D)/; \
+	done
+	@cp $< $@
+	@ls $(@D) | grep -v log
+
+$(addprefix $(ECO_CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
+    $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds ;
+
+$(ECO_CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(ECO_CLUSTER)/metal/macoma_ixe.gds flow/constraints_view.tcl flow/platform.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
+	@mkdir -p $(@D)
+	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(ECO_PARTITION)/ixe_engine)
+	@tail -1 $(@D)/constraints_$*.log
+
+$(ECO_CLUSTER_HANDOFF)/read_back.txt: $(ECO_CLUSTER_VIEWS) flow/check_views.tcl flow/platform.tcl flow/check_gds.py
+	$(call read_back,macoma_ixe,$(ECO_CLUSTER_HANDOFF),$(ECO_CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
+	@cp $(ECO_CLUSTER_HANDOFF)/read_back/read_back.txt $@
+
+$(ECO_CLUSTER_HANDOFF)/port_timing.txt: $(ECO_CLUSTER_VIEWS) flow/macoma_ixe/port_timing.tcl flow/platform.tcl
+	$(call port_timing,$(ECO_CLUSTER_HANDOFF),$(@D)/port_timing,SS FF)
+	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
+	@cat $@

@@ -127,7 +127,7 @@ diff -ruN a/rtl/engine/ixe_outq.sv b/rtl/engine/ixe_outq.sv
  
    output logic         busy
  );
-@@ -74,8 +75,12 @@
+@@ -74,8 +75,13 @@
    // not taken then is read again.
    assign reread     = macro_head_valid & ~macro_take;
    assign want_read  = reread | ((queue_count != 7'd0) & (~macro_head_valid | macro_take));
@@ -135,8 +135,9 @@ diff -ruN a/rtl/engine/ixe_outq.sv b/rtl/engine/ixe_outq.sv
 -  assign want_write = (stage_count != 2'd0) & ~bypass_take & (~queue_idle | (stage_count == 2'd2))
 +  // A head that waits keeps its row in the macro, so it counts as an entry.
 +  // A full FIFO waits rather than start a backlog in an empty queue while a
-+  // thread end holds the scatter writer. That hold ends within two cycles on
-+  // a ready port, and a backlog would last as long as dense threads run.
++  // thread end holds the scatter writer. The hold ends when the completion
++  // is sent, two cycles after the last row while both ports are ready, and
++  // a backlog would last as long as dense threads run.
 +  assign want_write = (stage_count != 2'd0) & ~bypass_take
 +                    & (~queue_idle | ((stage_count == 2'd2) & ~completion_pending))
                      & (queue_count + 7'(macro_head_valid) != 7'd64);

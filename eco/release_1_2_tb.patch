@@ -12,20 +12,18 @@ thread end is still covered. The second case adds about 1,200 cycles, and
 the run stays near one second.
 
 Both cases are held to the rule of the Macoma-IXE Interface Specification,
-section 9, with at most 16 idle write cycles from the first thread end to
-the fifth. The rule bounds each end at four cycles, so the idle cycles
-counted from the first end are now also checked at the second, third and
-fourth ends, against 4, 8 and 12. One slow end can then no longer hide
-behind faster ones. The bounds add up, so idle cycles that fall after the
-next end's last row do not fail the check on their own. On release 1.1's RTL
-the padded case fails on every engine with 69 idle cycles across the four
-ends, 27 of them after the first. Release 1.2's RTL gives 13, and both
-releases give 10 in the full-row case. The run prints the most idle cycles
-of any engine in either case as the figure thread_end_idle_cycles, which
-release 1.2's sign-off bounds.
+section 9: each of the four gaps from the first thread end to the fifth may
+leave the write port idle for at most four cycles. Idle cycles are counted
+between two ends' last rows and charged to the later end, so a slow end can
+no longer hide behind faster ones. On release 1.1's RTL the padded case
+fails on every engine with 27 idle cycles after the first end (69 across the
+four). Release 1.2's RTL gives 3, 4, 2 and 4, and both releases give 2, 3, 2
+and 3 in the full-row case. The run prints the most idle cycles of any
+engine between two ends, in either case, as the figure
+thread_end_idle_cycles, which release 1.2's sign-off bounds.
 
-The row of tb/pending that held this case is removed, and the file is kept
-empty, which sign-off reads as no open item of the testbench.
+The row of tb/pending that held this case is removed from the patched copy,
+whose testbench checks the case, and the file is kept empty there.
 
 diff -ruN a/tb/pending b/tb/pending
 --- a/tb/pending
@@ -53,14 +51,14 @@ diff -ruN a/tb/tb_macoma_ixe.sv b/tb/tb_macoma_ixe.sv
 -  // the first end to the fifth are bounded by four ends.
 -  localparam int DENSE_LENGTH = 400;
 +  // threads run and every compare but a thread's last gives a full row, so
-+  // the idle cycles from the first end to the fifth are bounded by four ends.
-+  // The bound is also applied at each end in between, so that one slow end
-+  // cannot hide behind fast ones.
++  // the idle cycles between one end and the next are bounded by one end's
++  // four. Each of the four gaps is held to it, so that a slow end cannot
++  // hide behind fast ones.
    localparam int END_IDLE_MAX = 4;
    localparam int DENSE_ENDS   = 4;
  
 -  task automatic check_dense_writes();
-+  // most idle cycles of any engine across its four ends, for the figure
++  // most idle cycles of any engine between two ends, for the figure
 +  longint end_idle_worst;
 +
 +  task automatic check_dense_writes(int length);
@@ -74,7 +72,7 @@ diff -ruN a/tb/tb_macoma_ixe.sv b/tb/tb_macoma_ixe.sv
      int     done;
      int     waited;
  
-@@ -1134,41 +1142,68 @@
+@@ -1134,41 +1142,66 @@
        base[e]         = scoreboard.threads_written[e];
        first_cycle[e]  = 0;
        first_writes[e] = 0;
@@ -127,25 +125,23 @@ diff -ruN a/tb/tb_macoma_ixe.sv b/tb/tb_macoma_ixe.sv
  
 +  // idle holds the idle cycles from the first end up to each later end
 +  function automatic void check_end_idle(int engine, int length, longint idle[DENSE_ENDS]);
-+    string each_end;
++    string  each_end;
++    longint gap[DENSE_ENDS];
 +
 +    each_end = "";
-+    for (int k = 0; k < DENSE_ENDS; k++)
-+      each_end = {each_end, $sformatf(" %0d", (k == 0) ? idle[0] : idle[k] - idle[k - 1])};
++    for (int k = 0; k < DENSE_ENDS; k++) begin
++      gap[k] = (k == 0) ? idle[0] : idle[k] - idle[k - 1];
++      each_end = {each_end, $sformatf(" %0d", gap[k])};
++      if (gap[k] > end_idle_worst)
++        end_idle_worst = gap[k];
++    end
 +    $display("INFO engine %0d: %0d idle write cycles across %0d thread ends of %0d entries, after each end%s",
 +             engine, idle[DENSE_ENDS - 1], DENSE_ENDS, length, each_end);
-+    if (idle[DENSE_ENDS - 1] > end_idle_worst)
-+      end_idle_worst = idle[DENSE_ENDS - 1];
 +
-+    if (idle[DENSE_ENDS - 1] > DENSE_ENDS * END_IDLE_MAX) begin
-+      scoreboard.fail($sformatf("engine %0d left its ready write port idle for %0d cycles across %0d thread ends of %0d entries, at most %0d",
-+                                engine, idle[DENSE_ENDS - 1], DENSE_ENDS, length, DENSE_ENDS * END_IDLE_MAX));
-+      return;
-+    end
-+    for (int k = 0; k < DENSE_ENDS - 1; k++) begin
-+      if (idle[k] > (k + 1) * END_IDLE_MAX) begin
-+        scoreboard.fail($sformatf("engine %0d left its ready write port idle for %0d cycles across %0d thread end%s of %0d entries, at most %0d",
-+                                  engine, idle[k], k + 1, (k == 0) ? "" : "s", length, (k + 1) * END_IDLE_MAX));
++    for (int k = 0; k < DENSE_ENDS; k++) begin
++      if (gap[k] > END_IDLE_MAX) begin
++        scoreboard.fail($sformatf("engine %0d left its ready write port idle for %0d cycles after thread end %0d of %0d entries, at most %0d",
++                                  engine, gap[k], k + 1, length, END_IDLE_MAX));
 +        return;
 +      end
 +    end

@@ -103,15 +103,15 @@ def covering_terms(pool, must_one, must_zero, mask, limit):
     return found
 
 
-def compress(inputs, target):
+def compress(inputs, target, care):
     """The inputs and the target as truth tables over the input patterns
-    that occur, or None where the target is no function of the inputs."""
+    that occur on the care bits, or None where the target is no function of
+    the inputs there."""
     names = list(inputs)
-    width = target.bit_length()
-    for value in inputs.values():
-        width = max(width, value.bit_length())
     columns = {}
-    for bit in range(width):
+    for bit in range(care.bit_length()):
+        if not (care >> bit) & 1:
+            continue
         pattern = tuple((inputs[n] >> bit) & 1 for n in names)
         value = (target >> bit) & 1
         if columns.setdefault(pattern, value) != value:
@@ -122,10 +122,11 @@ def compress(inputs, target):
     return small, small_target, (1 << len(patterns)) - 1
 
 
-def smallest_circuit(inputs, target, depth):
-    """The fewest spare gates over the inputs that give the target: a list
-    of (kind, input names, output name), the last gate giving the target."""
-    compressed = compress(inputs, target)
+def smallest_circuit(inputs, target, care, depth):
+    """The fewest spare gates over the inputs that give the target on the
+    care bits: a list of (kind, input names, output name), the last gate
+    giving the target."""
+    compressed = compress(inputs, target, care)
     if compressed is None:
         return None
     values, small_target, mask = compressed
@@ -328,55 +329,40 @@ def main():
             break
     if cut is None:
         fail('no single net carries the change to every endpoint; take a functional ECO')
-    root, old_value, target = cut
-    root_driver = routed.driver[root]
-    report.write(f'cut {root}, driven by {root_driver[1]}/{root_driver[2]}, {len(routed.loads[root])} loads\n')
+    root, _, target = cut
+    report.write(f'cut {root}, driven by {routed.driver[root][1]}/{routed.driver[root][2]}, {len(routed.loads[root])} loads\n')
 
     # ------------------------------------------------------------------------
-    # New value as the old one and a term of at most two nets
+    # Cuts to weigh: the net found, and each input of its driver that feeds
+    # nothing else, where the driver's function leaves a value to find
     # ------------------------------------------------------------------------
-    # A net in the cut's fanout would close a loop.
-    excluded = fanout_cone(routed, directions, root)
-    pool = []
-    for net, (value, _) in routed_keys.items():
-        if net in excluded or net not in routed.driver:
+    # Each cut carries the bits where its new value must be 1 and where it
+    # must be 0; on other bits the driver hides it.
+    cuts = [(root, routed_keys[root][0], target, ~target & mask)]
+    driver_cell = routed.driver[root][1]
+    driver_master, driver_pins = routed.cells[driver_cell]
+    function_text = functions[driver_master][routed.driver[root][2]]
+    evaluate = eval('lambda v: ' + function_text)
+    pin_values = {p: routed_keys[n][0] for p, n in driver_pins.items() if directions[driver_master][p] == 'INPUT'}
+    for pin, net in sorted(driver_pins.items()):
+        if directions[driver_master][pin] != 'INPUT' or len(routed.loads.get(net, [])) != 1 or net not in routed.driver:
             continue
-        if routed.driver[net][0] == 'cell' and base.is_tie(base.function_of(routed.cells[routed.driver[net][1]][0])):
+        low = evaluate({**pin_values, pin: 0}) & mask
+        high = evaluate({**pin_values, pin: mask}) & mask
+        give_one = ~(high ^ target) & mask
+        give_zero = ~(low ^ target) & mask
+        if (give_one | give_zero) != mask:
             continue
-        if value in (0, mask):
-            continue
-        pool.append((net, value))
+        cuts.append((net, routed_keys[net][0], give_one & ~give_zero & mask, give_zero & ~give_one & mask))
+    report.write(f'cuts weighed {" ".join(c[0] for c in cuts)}\n')
+
     sizes = read_sizes(args.lef)
     places = read_places(args.def_path, sizes)
-    origin = places[routed.driver[root][1]]
-
-    def distance(net):
-        source = routed.driver.get(net)
-        if source is None or source[0] != 'cell' or source[1] not in places:
-            return float('inf')
-        x, y = places[source[1]]
-        return abs(x - origin[0]) + abs(y - origin[1])
-
-    pool.sort(key=lambda item: (distance(item[0]), item[0]))
-    complements = {value: net for net, value in pool}
-    literal_pool = pool + [(f'~{net}', ~value & mask) for net, value in pool if (~value & mask) not in complements]
-    literal_pool.sort(key=lambda item: (distance(item[0].lstrip('~')), item[0]))
-
-    if target & ~old_value & mask == 0:
-        form = 'and'
-        must_one, must_zero = old_value & ~target & mask, target
-    elif old_value & ~target & mask == 0:
-        form = 'or'
-        must_one, must_zero = ~old_value & target & mask, ~target & mask
-    else:
-        fail('the new value of the cut is neither within nor above its old value')
-    terms = covering_terms(literal_pool, must_one, must_zero, mask, 200)
-    if not terms:
-        fail('no term of two nets gives the change')
-    report.write(f'form: new = old {form.upper()} a term; {len(terms)} terms of {len(terms[0][0])} literals found\n')
+    net_layers = read_layers(args.def_path)
+    drawn = routing_layers(args.layers)
 
     # ------------------------------------------------------------------------
-    # Spare groups and places
+    # Spare groups
     # ------------------------------------------------------------------------
     free = defaultdict(lambda: defaultdict(list))
     for cell, (master, connections) in routed.cells.items():
@@ -396,77 +382,119 @@ def main():
                 points.append(places[load[1]])
         return points
 
-    # ------------------------------------------------------------------------
-    # Circuits: each term, built from the fewest gates, placed in each group
-    # ------------------------------------------------------------------------
-    # Each literal is read from its own net or from a net that carries its
-    # complement. A choice costs the masks of the nets that it touches
-    # first, then gates, then wire.
-    net_layers = read_layers(args.def_path)
-    drawn = routing_layers(args.layers)
     old_name = f'{args.prefix}_old'
     best = None
-    for literals, _ in terms:
-        carriers = []
-        for literal in literals:
-            net = literal.lstrip('~')
-            value = routed_keys[net][0]
-            choice = [(net, value)]
-            complement = complements.get(~value & mask)
-            if complement is not None:
-                choice.append((complement, ~value & mask))
-            carriers.append(choice)
-        for chosen in itertools.product(*carriers):
-            inputs = {old_name: old_value}
-            inputs.update(dict(chosen))
-            circuit = smallest_circuit(inputs, target, args.gates)
-            if circuit is None:
+    for cut_net, old_value, must_one, must_zero in cuts:
+        # A net in the cut's fanout would close a loop.
+        excluded = fanout_cone(routed, directions, cut_net)
+        origin = places[routed.driver[cut_net][1]]
+
+        def distance(net):
+            source = routed.driver.get(net)
+            if source is None or source[0] != 'cell' or source[1] not in places:
+                return float('inf')
+            x, y = places[source[1]]
+            return abs(x - origin[0]) + abs(y - origin[1])
+
+        pool = []
+        for net, (value, _) in routed_keys.items():
+            if net in excluded or net not in routed.driver:
                 continue
-            needed = defaultdict(int)
-            for kind, _, _ in circuit:
-                needed[kind] += 1
-            read = {n for _, names, _ in circuit for n in names if n != old_name and n in inputs}
-            for group, kinds in free.items():
-                if any(len(kinds[kind]) < count for kind, count in needed.items()):
+            if routed.driver[net][0] == 'cell' and base.is_tie(base.function_of(routed.cells[routed.driver[net][1]][0])):
+                continue
+            if value in (0, mask):
+                continue
+            pool.append((net, value))
+        complements = {value: net for net, value in pool}
+        literal_pool = pool + [(f'~{net}', ~value & mask) for net, value in pool if (~value & mask) not in complements]
+        literal_pool.sort(key=lambda item: (distance(item[0].lstrip('~')), item[0]))
+
+        # The new value as the old one AND or OR a term of at most two nets
+        if old_value & must_zero == 0:
+            form = 'or'
+            terms = covering_terms(literal_pool, must_one & ~old_value & mask, must_zero, mask, 200)
+        elif ~old_value & must_one & mask == 0:
+            form = 'and'
+            terms = covering_terms(literal_pool, must_zero & old_value, must_one, mask, 200)
+        else:
+            report.write(f'cut {cut_net}: the new value is neither within nor above the old one\n')
+            continue
+        report.write(f'cut {cut_net}: new = old {form.upper()} a term; {len(terms)} terms found\n')
+
+        # Each literal is read from its own net or from a net that carries
+        # its complement. A choice costs the masks of the nets that it
+        # touches first, then gates, then wire.
+        for literals, _ in terms:
+            carriers = []
+            for literal in literals:
+                net = literal.lstrip('~')
+                value = routed_keys[net][0]
+                choice = [(net, value)]
+                complement = complements.get(~value & mask)
+                if complement is not None:
+                    choice.append((complement, ~value & mask))
+                carriers.append(choice)
+            for chosen in itertools.product(*carriers):
+                inputs = {old_name: old_value}
+                inputs.update(dict(chosen))
+                circuit = smallest_circuit(inputs, must_one, must_one | must_zero, args.gates)
+                if circuit is None:
                     continue
-                used = {kind: list(cells) for kind, cells in kinds.items()}
-                cells = [used[kind].pop(0) for kind, _, _ in circuit]
-                # Nets after the edit: each input gains the gates that read
-                # it, the cut's old driver moves to a new net, and the last
-                # gate drives the cut's loads.
-                nets = defaultdict(list)
-                for (kind, names, output), cell in zip(circuit, cells):
-                    for name in names:
-                        nets[name].append(places[cell])
-                    nets[output].append(places[cell])
-                nets[old_name].append(places[root_driver[1]])
-                loads = [places[l[1]] for l in routed.loads[root] if l[0] == 'cell' and l[1] in places]
-                nets[circuit[-1][2]].extend(loads)
-                added = 0.0
-                for name, points in nets.items():
-                    if name in read:
-                        added += span(net_points(name) + points) - span(net_points(name))
-                    else:
-                        added += span(points)
-                added -= span(net_points(root))
-                tie = routed.cells[cells[0]][1][KIND[circuit[0][0]][0][0]]
-                masks = set(drawn)
-                for net in read | {root, tie}:
-                    masks |= net_layers.get(net, set())
-                option = (len(masks), len(circuit), added, group, literals, circuit, cells, dict(nets), masks)
-                if best is None or option[:3] < best[:3]:
-                    best = option
+                needed = defaultdict(int)
+                for kind, _, _ in circuit:
+                    needed[kind] += 1
+                read = {n for _, names, _ in circuit for n in names if n != old_name and n in inputs}
+                for group, kinds in free.items():
+                    if any(len(kinds[kind]) < count for kind, count in needed.items()):
+                        continue
+                    used = {kind: list(cells) for kind, cells in kinds.items()}
+                    cells = [used[kind].pop(0) for kind, _, _ in circuit]
+                    # Nets after the edit: each input gains the gates that
+                    # read it, the cut's old driver moves to a new net, and
+                    # the last gate drives the cut's loads.
+                    nets = defaultdict(list)
+                    for (kind, names, output), cell in zip(circuit, cells):
+                        for name in names:
+                            nets[name].append(places[cell])
+                        nets[output].append(places[cell])
+                    nets[old_name].append(places[routed.driver[cut_net][1]])
+                    nets[circuit[-1][2]].extend(places[l[1]] for l in routed.loads[cut_net] if l[0] == 'cell' and l[1] in places)
+                    added = 0.0
+                    for name, points in nets.items():
+                        if name in read:
+                            added += span(net_points(name) + points) - span(net_points(name))
+                        else:
+                            added += span(points)
+                    added -= span(net_points(cut_net))
+                    tie = routed.cells[cells[0]][1][KIND[circuit[0][0]][0][0]]
+                    masks = set(drawn)
+                    for net in read | {cut_net, tie}:
+                        masks |= net_layers.get(net, set())
+                    option = (len(masks), len(circuit), added, cut_net, group, literals, circuit, cells, dict(nets), masks, inputs)
+                    if best is None or option[:3] < best[:3]:
+                        best = option
     if best is None:
-        fail(f'no term is built from {args.gates} spare gates in one group')
-    _, _, added, group, literals, circuit, cells, nets, masks = best
+        fail(f'no cut is built from {args.gates} spare gates in one group')
+    _, _, added, cut_net, group, literals, circuit, cells, nets, masks, inputs = best
+    cut_driver = routed.driver[cut_net]
+
+    # The chosen circuit on the cut must give every endpoint its new value
+    values = dict(inputs)
+    for kind, names, output in circuit:
+        values[output] = KIND[kind][1](mask, *(values[n] for n in names))
+    overrides = {cut_net: (values[circuit[-1][2]], routed_keys[cut_net][1] | new_keys[new_points[changed[0]]][1])}
+    patched = base.net_signatures(routed, leaves, directions, functions, overrides)
+    wrong = [p for p in new_points if patched[routed_points[p]][0] != new_keys[new_points[p]][0]]
+    if wrong:
+        fail(f'the chosen patch leaves {len(wrong)} endpoints wrong, such as {wrong[0]}')
 
     # ------------------------------------------------------------------------
     # Edits and report
     # ------------------------------------------------------------------------
-    net_of = {old_name: f'{args.prefix}_{root}_old'}
+    net_of = {old_name: f'{args.prefix}_{cut_net}_old'}
     for index, (_, _, output) in enumerate(circuit[:-1]):
         net_of[output] = f'{args.prefix}_net_{index}'
-    net_of[circuit[-1][2]] = root
+    net_of[circuit[-1][2]] = cut_net
     for kind, names, output in circuit:
         for name in names:
             net_of.setdefault(name, name)
@@ -476,13 +504,14 @@ def main():
         out.write(f'# new {args.new}\n# routed {args.routed}\n\n')
         for name in [net_of[old_name]] + [net_of[o] for _, _, o in circuit[:-1]]:
             out.write(f'eco_new_net {{{name}}}\n')
-        out.write(f'eco_move_pin {{{root_driver[1]}}} {root_driver[2]} {{{net_of[old_name]}}}\n')
+        out.write(f'eco_move_pin {{{cut_driver[1]}}} {cut_driver[2]} {{{net_of[old_name]}}}\n')
         for (kind, names, output), cell in zip(circuit, cells):
             pins = KIND[kind][0]
             for pin, name in zip(pins, names):
                 out.write(f'eco_move_pin {{{cell}}} {pin} {{{net_of[name]}}}\n')
             out.write(f'eco_move_pin {{{cell}}} Y {{{net_of[output]}}}\n')
 
+    report.write(f'chosen cut {cut_net}, driven by {cut_driver[1]}/{cut_driver[2]}, {len(routed.loads[cut_net])} loads\n')
     report.write(f'term literals {" ".join(literals)}\n')
     report.write(f'spare group {group}, {len(circuit)} gates, about {added:.1f} um of wire added (half-perimeter)\n')
     report.write(f'layers that the touched nets lie on or may be routed on: {" ".join(sorted(masks, key=layer_order))}\n')
