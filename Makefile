@@ -1226,7 +1226,7 @@ ECO_CLUSTER_RTL := $(addprefix $(ECO_SOURCE)/,$(CLUSTER_RTL))
 
 # The copy is rewritten only when the patches or the files they apply to
 # change, so that its files keep their dates otherwise.
-eco_source: $(ECO_SOURCE)/key
+eco_source: $(ECO_SOURCE)/applied
 
 $(ECO_SOURCE)/key: FORCE
 	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/pending tb/models/*.sv designs/*.json))
@@ -1278,11 +1278,23 @@ spare_patch = python3 flow/eco/spare_patch.py $(addprefix --lef ,$(ENGINE_CELL_L
     --inserted 'scan_out*' --new $(ECO_ENGINE)/synth/ixe_engine.v --routed $(RELEASE_1_1_ENGINE)/ixe_engine.v \
     --def $(RELEASE_1_1_ENGINE)/ixe_engine.def --layers $(METAL_LAYERS) $(1)
 
+# The signature screen of every endpoint against the patched synthesis,
+# which release 1.1's netlist must fail
+# $(call metal_check,netlist,report)
+metal_check = python3 flow/eco/netlist_patch.py $(addprefix --lef ,$(ENGINE_CELL_LEF)) $(addprefix --lib ,$(ENGINE_CELL_LIB)) \
+    --inserted 'scan_out*' --new $(ECO_ENGINE)/synth/ixe_engine.v --routed $(1) --check --report $(2)
+
+.PHONY: metal_check_fault
+metal_check_fault: $(ECO_ENGINE)/synth/ixe_engine.v $(RELEASE_1_1_ENGINE)/ixe_engine.odb
+	@! $(call metal_check,$(RELEASE_1_1_ENGINE)/ixe_engine.v,$(ECO_ENGINE)/check_release_1_1.txt) \
+	    && echo "PASS the netlist screen fails on release 1.1's layout" \
+	    || { echo "FAIL the netlist screen passed release 1.1's layout"; exit 1; }
+
 $(ECO_ENGINE)/patch/patch.tcl: $(ECO_ENGINE)/synth/ixe_engine.v $(RELEASE_1_1_ENGINE)/ixe_engine.odb flow/eco/spare_patch.py flow/eco/netlist_patch.py
 	@mkdir -p $(@D)
 	$(call spare_patch,--tcl $@.new --report $(@D)/patch.txt) > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
 	@grep -v "^changed\|^cut candidate" $(@D)/patch.txt
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 $(ECO_ENGINE)/metal/key: $(ECO_ENGINE)/patch/patch.tcl FORCE
 	$(call content_key,$< $(RELEASE_1_1_ENGINE)/ixe_engine.def $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/metal.tcl \
@@ -1298,6 +1310,7 @@ $(ECO_ENGINE)/metal/ixe_engine.odb: $(ECO_ENGINE)/metal/key
 	    --nets $(@D)/touched.txt --out $(@D)/ixe_engine.def --report $(@D)/layers.txt
 	@time BUILD_DIR=$(ENGINE) METAL_OUT=$(@D) $(call layout,flow/ixe_engine/metal_results.tcl,$(@D)/results.log) || { tail -5 $(@D)/results.log; exit 1; }
 	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
+	@$(call metal_check,$(@D)/ixe_engine.v,$(@D)/check.txt) || { rm -f $@; exit 1; }
 	@grep -h "^metal:" $(@D)/metal.log
 	@cat $(@D)/layers.txt $(@D)/report.txt
 
@@ -1425,3 +1438,13 @@ $(ECO_CLUSTER_HANDOFF)/port_timing.txt: $(ECO_CLUSTER_VIEWS) flow/macoma_ixe/por
 	$(call port_timing,$(ECO_CLUSTER_HANDOFF),$(@D)/port_timing,SS FF)
 	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Picture of the used spares and the nets routed again
+# ----------------------------------------------------------------------------
+.PHONY: picture_metal
+picture_metal: runs/ixe_engine_metal.png
+
+runs/ixe_engine_metal.png: $(ECO_ENGINE)/metal/ixe_engine.odb flow/eco/metal_picture.py
+	python3 flow/eco/metal_picture.py --start $(RELEASE_1_1_ENGINE)/ixe_engine.def --final $(ECO_ENGINE)/metal/ixe_engine.def \
+	    --nets $(ECO_ENGINE)/metal/touched.txt $(addprefix --lef ,$(ENGINE_CELL_LEF)) --png $@ --width 1200

@@ -51,13 +51,18 @@ signoff_verdict() {
     grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.full" && [ $status -eq 0 ]
 }
 
-# Function: specification's bench on the RTL, mutants
-step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe.toml \
+# Function of release 1.2: specification's bench on the patched RTL, mutants
+step eco_sources make eco_source
+step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe_eco.toml \
     --only lock,design,bench,coverage,mutants --out "$out/signoff/function_cluster"
 
-# The same runs in the simulator, where the RTL's assertions count too
+# The same runs in the simulator, where the RTL's assertions count too, on
+# release 1.1's RTL and on release 1.2's. Release 1.2's testbench must fail
+# on release 1.1's RTL.
 step bench_rtl make bench
 step bench_rtl_gate_open make bench BENCH_CASE=tests/cases/bench_scatter_gate_open.patch
+step bench_eco make bench_eco
+step bench_eco_on_release_1_1 make bench BENCH_CASE=eco/release_1_2_tb.patch
 
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place
