@@ -19,7 +19,8 @@ This document keeps the result. Section 3 holds a second review pass of
 the plan. The faults of section 4 came from a read of release 1.0's RTL.
 Their fixes change the output queue and the compare pipeline, and section 5
 holds the review pass of those changes, which was made while the release
-run R4 ran.
+run R4 ran. Release 1.2 fixes R14 of that pass in metal only, and section 7
+holds the review of release 1.2.
 
 Each bench run is named by its ``test`` argument (bench run test=reset). Their
 results are kept in the run records.
@@ -244,9 +245,10 @@ Release 1.1's changes to the two specifications were reviewed in one pass
 that had only the requirements and the specifications, while the release
 run R4 ran. Each finding was then run against the RTL in the simulator,
 with directed cases in a scratch copy of the testbench. One finding, R14,
-is a fault of the design, and it is open in release 1.1. R19 is a fault of
-the ECO's structure and stays. The others were faults of the text, now
-corrected, and one was unfounded (section 6).
+is a fault of the design. It is open in release 1.1 and fixed in release
+1.2. R19 is a fault of release 1.1's ECO structure, which release 1.2 does
+not repeat. The others were faults of the text, now corrected, and one was
+unfounded (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -263,18 +265,20 @@ corrected, and one was unfounded (section 6).
        flag. No compaction hold or re-read bubble follows such an end, so
        the two cycles in which the end blocks the scatter writer fill the
        staging FIFO and a row is written into the output queue's macro.
-       The queue then writes and reads the macro in turn, and the write
-       port idles 69 cycles across four thread ends on every engine,
-       against at most 16 (Macoma-IXE Interface Specification, section 9).
-       Results, counts and order stay exact.
+       The queue then writes and reads the macro in turn, and on every
+       engine the write port idles 27 cycles after the first thread end
+       and 69 across four, against at most four after each end
+       (Macoma-IXE Interface Specification, section 9). Results, counts
+       and order stay exact.
      - moderate
-     - Open in release 1.1. A third staging entry, or a compaction hold on
-       a padded-row end as on an end marker, would keep the row out of the
-       macro. The Macoma-IXE Interface Specification, section 9, states
-       the fault.
-     - ``tests/cases/bench_stall_padded_end.patch``, on which run
-       test=stall fails with release 1.1's RTL (``make bench
-       BENCH_CASE=...`` then passes)
+     - Open in release 1.1. Fixed in release 1.2 by a metal-only ECO on
+       release 1.1's spare cells. While the scatter writer has a
+       completion pending, the output queue writes no full staging FIFO
+       into an empty queue (section 7 and Macoma-IXE Design
+       Specification, section 12).
+     - release 1.2's run test=stall, which fails on release 1.1's RTL
+       with 27 idle cycles after the first end (``make bench
+       BENCH_CASE=eco/release_1_2_tb.patch`` then passes)
    * - R15
      - The hold rule of the compare read as re-reading the compare that
        waits at the macro inputs, which would lose the compare whose data
@@ -320,8 +324,16 @@ corrected, and one was unfounded (section 6).
      - moderate
      - Not changed in release 1.1. The release 1.0 layouts rebuild
        byte-identical from the patch, and each level's configuration judges
-       the ECO against them through its frozen table.
-     - ``make base_engine``, ``make base_cluster``, runs S3, R3 and R4
+       the ECO against them through its frozen table. Release 1.2 takes
+       the form that the requirements ask for. Release 1.1's RTL,
+       testbench, scripts and configurations stay unchanged, the patches
+       in ``eco/`` are applied by make to a copy, and each level has a
+       sign-off configuration of release 1.2's own with a ``[frozen]``
+       table and its own goals.
+     - ``make base_engine``, ``make base_cluster``, runs S3, R3 and R4.
+       For release 1.2, ``make bench_eco``, ``make metal``, ``make
+       metal_top`` and the configurations ``ixe_engine_eco`` and
+       ``macoma_ixe_eco``
    * - R20
      - The spare-cell text placed repeater chains in the channels, 5 of the
        top's groups in the south strip, and every input of a group on its
@@ -359,3 +371,170 @@ against a 32-cycle latency, pin counts on both partition edges, the
 partition size at 53%, the die size, the C2 and C3 paths, the
 central-to-slice wire of about 760 um, the port budgets, the M6 bands
 against the bus count, and leakage at SS against the idle budget.
+
+7. Review of Release 1.2
+========================
+
+Release 1.2 fixes R14 as a metal-only ECO on release 1.1's spare cells
+(Macoma-IXE Design Specification, section 12). Its patches, flow and
+sign-off configurations were reviewed in one independent pass by reading,
+made by an engineer who had no part in the change, and each finding was
+then run against the patched RTL in the simulator or checked by
+calculation. The findings are listed below. F2 and F4 stay open in both
+releases, and the others are fixed in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The bound of run test=stall summed the idle write cycles from the
+       first thread end and held them to 4, 8, 12 and 16 at the later
+       ends, so a slow end could hide behind faster ones. A mutant that
+       holds the completion of context 3 four cycles longer idles 6
+       cycles after the fourth end (7 with lists of 402 entries), and all
+       twelve runs passed.
+     - moderate
+     - The testbench patch bounds each gap between consecutive ends at
+       four cycles. The figure ``thread_end_idle_cycles`` is the largest
+       gap, with a sign-off goal of at most 4.
+     - run test=stall, which the context 3 mutant now fails
+   * - F2
+     - No check covers the idle write cycles before the first thread end.
+       A mutant that stops the scatter writer for five cycles at each
+       thread's 51st row idles 58 or 59 cycles there, and every run
+       passes. Both releases idle 8 or 9 cycles while the windows fill
+       and 2 in steady state before the first end, where the Macoma-IXE
+       Interface Specification, section 9, gave one row a cycle for as
+       long as four threads run.
+     - moderate
+     - Open, not fixed in release 1.2. The Macoma-IXE Interface
+       Specification, section 9, now states these idle cycles for both
+       releases. That section is still to state where the rule starts,
+       or the RTL is to change.
+     - none
+   * - F3
+     - The idle cycles after the fifth thread end are not measured. A
+       mutant that holds the completion of the context that ends fifth
+       for 20 more cycles idles 21 or 22 cycles there, and every run
+       passes. After the fifth end only three threads run, so the rule
+       does not apply, but section 9 read as if it did.
+     - minor
+     - Text only. Section 9 states that the bound applies to an end
+       after which four threads still run.
+     - run test=stall (the first four of eight ends)
+   * - F4
+     - With eight dense threads of 400 entries, ``bank_wr_ready`` low for
+       two cycles, five cycles after the first end, starts the backlog of
+       R14. The write port idles 24, 20, 8 and 7 cycles over the next
+       four ends, in release 1.1 as in release 1.2. A drop of one cycle
+       recovers. The wording of section 9 allows it.
+     - moderate
+     - Open, not in release 1.2. A trial change that writes the staging
+       FIFO into the macro only while the scatter writer's port is
+       stalled gives 7, 2, 2 and 5. It changes the backlog rule of the
+       Macoma-IXE Design Specification, section 2.4, and has had no
+       review and no check that it fits in metal. Section 9 states the
+       backlog for both releases.
+     - none
+   * - F5
+     - The patch's RTL comment held that the wait ends within two cycles
+       on a ready port, but a stalled completion port keeps the
+       completion pending. With ``cpl_ready`` low, ``bank_wr_ready``
+       high, and six short threads and then two dense ones on engine 0,
+       it stays pending 474 cycles, and
+       engine 0 completes 15 compares in 600 cycles, against 76 in
+       release 1.1. Nothing deadlocks. The Macoma-IXE Design
+       Specification, section 2.4, said that the queue is written while
+       it holds an entry or the staging FIFO is full, and that the path
+       fills to 64 or 65 entries, which release 1.2 no longer does while
+       a completion is pending.
+     - minor
+     - The comment is corrected in the patch. Section 2.4 of the Design
+       Specification states both rules for each release.
+     - the review's directed cases with the completion port and the
+       write port stalled
+   * - F6
+     - The first cut of the spare mapping was the output queue's
+       inverted write strobe ``eco_net_11_Y`` (17 loads), driven by the
+       new OAI21x1. Its M4 jog was removed, so V3 and M4 changed, the
+       17 loads saw a slew of 258 ps, and the metal stage's setup slack
+       at SS was +23.2 ps (router extraction).
+     - moderate
+     - The mapping script also weighs each single-load input of the
+       cut's driver and takes ``eco_net_10_Y``, one input of the
+       strobe's AO331 driver. V3 and M4 are held, the 17 loads keep their
+       x2 driver, and the setup slack at SS is +43.0 ps, release 1.1's
+       figure.
+     - ``make metal`` (layer list and timing of the metal stage)
+   * - F7
+     - R14 was covered by ``tests/cases/bench_stall_padded_end.patch``,
+       which no longer applies on top of release 1.2's testbench patch.
+     - minor
+     - R14 points at release 1.2's run test=stall.
+     - ``make bench BENCH_CASE=eco/release_1_2_tb.patch`` on release
+       1.1's RTL
+
+Three fixes of R14 were weighed, and their cost in spare gates and their
+results are listed below. A and B were each run through the testbench's
+twelve runs on a patched copy (``make bench_eco`` for B). The idle cycles
+are those of run test=stall with lists of 402 entries, and the rate is
+that of run test=workload in compares per thousand cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 26 32
+
+   * - Fix
+     - Change
+     - Spare gates
+     - Result
+   * - A
+     - A compare that ends its thread with a single row holds compaction
+       for one cycle, as an end marker behind a full row does (six lines
+       added and one removed in ``ixe_compact``).
+     - 3 (INV, NAND2, OAI21), an estimate neither proved nor timed. The
+       project's mapping script finds no patch, because the term needs
+       three nets.
+     - 12 of 12 runs, 2 idle cycles after each end, rate 975.0
+   * - B
+     - The scatter writer's pending completion is brought out as
+       ``completion_pending``, and the output queue writes no full
+       staging FIFO into an empty queue while it is set.
+     - 3 (2 INV, OAI21), mapped by the project's script
+     - 12 of 12 runs, 2 to 4 idle cycles after each end, rate 977.1 as
+       in release 1.1
+   * - C
+     - A third staging entry.
+     - about 263 flops, 261 two-input muxes and up to 33 clock gates,
+       against 23 spare flops and 207 spare gates
+     - counted only, since it needs a change of the base layers
+
+B was chosen. It takes as many spare gates as A, the project's own flow
+maps it, and it costs no throughput.
+
+The review found the following sound:
+
+- the substitution at the cut, in which ``eco_net_5_Y`` stands for the
+  queue not being idle, proved on every register state by a SAT miter of
+  the cut net
+- no deadlock or starvation with the completion port or the write port
+  stalled, with two ends three cycles apart, and with a reset in
+  mid-traffic
+- the other interface rules (order, the completion after the last row is
+  accepted, the 64-entry bound), which the change leaves as they were
+- layout changes confined to the seven nets of the patch, and the held
+  layers identical in a GDS XOR (made on the first cut's layout)
+
+The review did not check the following:
+
+- equivalence of the whole netlist, which rests on sign-off's
+  equivalence check
+- F4's trial change beyond the testbench and the review's cases
+- the cluster's flow and views
+- crosstalk

@@ -430,10 +430,18 @@ Macoma-IXE Design Specification, section 2.5.
 
 While ``bank_wr_ready`` and ``cpl_ready`` stay high and reads are answered
 without gaps, an engine whose threads each give one full row a compare
-writes one row a cycle for as long as four of its threads run. Each
-thread's end leaves the write port idle for at most four cycles, while the
-completion waits for the thread's last row to be accepted. A backlog in the
-output queue's macro is written at one row every two cycles. Release 1.1
-breaks the rule for threads whose last row is padded, after which the queue
-keeps a backlog while the dense threads run (Macoma-IXE Design Review,
-section 5, R14).
+writes one row a cycle while four of its threads run, apart from the idle
+cycles below. A thread end after which four threads still run leaves the
+write port idle for at most four cycles, while the completion waits for the
+thread's last row to be accepted. Release 1.2 meets this bound whether the
+thread's last row is full or padded. Release 1.1 meets it only after a full
+last row, and after a padded one the output queue keeps a backlog while the
+dense threads run (Macoma-IXE Design Review, section 5, R14). A backlog in
+the output queue's macro is written at one row every two cycles.
+
+Before the first thread end, both releases leave the write port idle for 8
+or 9 cycles while the windows fill and for 2 more cycles in steady state, as
+measured with eight dense threads on each engine (Macoma-IXE Design Review,
+section 7, F2). In both releases a drop of ``bank_wr_ready`` for two cycles
+or more after a thread end also starts a backlog, which lasts while dense
+threads run (Macoma-IXE Design Review, section 7, F4).

@@ -234,25 +234,42 @@ FIFO. Behind it the scatter writer holds two rows, one in the output register
 of the bank write port and one in a skid register. A compare reserves three
 entries when it starts (section 2.2) and returns those that its rows and
 marker do not fill when it reaches C5. An entry returns to the credit when
-the scatter writer takes it. The queue macro is written only while it holds
-an entry or the staging FIFO is full, so up to three entries waiting behind a
-stalled write port never enable it.
+the scatter writer takes it. In release 1.1 the queue macro is written only
+while it holds an entry or the staging FIFO is full. Release 1.2 writes a
+full staging FIFO into an empty queue only while the scatter writer has no
+completion pending (section 12). In both releases up to three entries
+waiting behind a stalled write port never enable the macro.
 
 While ``bank_wr_ready`` is low, compares start only while three entries are
-free. The path therefore fills to 64 or 65 entries at width 4, and to 66 at
-width 8, where one compare can give three entries. No compare starts again
-until a write is accepted. For two identical lists every compare gives
-one full row, so an engine whose write port is stalled from its first row
-completes 66 to 68 compares of them, counted by ``done_compare``. The
-testbench checks this figure through COMPARE_COUNT in its run ``test=stall``.
+free. With no completion pending, the path therefore fills to 64 or 65
+entries at width 4, and to 66 at width 8, where one compare can give three
+entries. No compare starts again until a write is accepted. For two
+identical lists every compare gives one full row, so an engine whose write
+port is stalled from its first row completes 66 to 68 compares of them in
+both releases, counted by ``done_compare``. The testbench checks this figure
+through COMPARE_COUNT in its run ``test=stall``.
+
+In release 1.2 a completion that is pending while the queue is empty stops
+the path at the two entries of the staging FIFO, and compaction then holds
+the compare until the completion is sent. This happens when the write port
+stalls with a thread's last row in its output register, and while a stalled
+completion port leaves no room for the completion, for as long as it
+stalls. Nothing is lost or reordered, and the path moves on once the
+completion is sent. Release 1.1 fills the path to 64 or 65 entries in these
+cases as well.
 
 While the write port takes a row every cycle, each entry bypasses the queue
 macro, so rows of dense threads leave at the compare rate. A thread's end
 holds the scatter writer until its last row is accepted, and the entries
-made meanwhile wait in the staging FIFO and still bypass the macro once the
-writer takes rows again. The idle cycles that this costs the write port are
-bounded in the Macoma-IXE Interface Specification, section 9, and the
-testbench checks the bound in its run ``test=stall``.
+made meanwhile wait in the staging FIFO. In release 1.2 they bypass the
+macro once the writer takes rows again, whether the thread's last row is
+full or padded. Release 1.1 does so only after a full last row. No
+compaction hold follows a padded last row there, so the staging FIFO fills
+and is written into the macro, and the queue then keeps a backlog while the
+dense threads run (Macoma-IXE Design Review, section 5, R14). The idle
+cycles that a thread end costs the write port are bounded in the Macoma-IXE
+Interface Specification, section 9. The testbench checks the bound in its
+run ``test=stall``, which release 1.2 extends to padded last rows.
 
 2.5 Throughput
 --------------
@@ -780,3 +797,103 @@ flop       SDFHx1_ASAP7_75t_R          1
 The engine has 23 groups (253 cells with their tie cells, about 1% of its
 cells) and the cluster top 34 groups (374 cells), all of them in the north
 strip, where the top's registers stand (run S3).
+
+12. Release 1.2 Metal-only ECO
+==============================
+
+Release 1.2 fixes the write-rate fault of release 1.1 at padded-row thread
+ends (Macoma-IXE Design Review, section 5, R14) in metal only, on release
+1.1's routed partition and its spare cells. In function, the scatter
+writer's pending completion (``pending_valid``) is brought out to the
+output queue as ``completion_pending``. While it is set, the queue writes no
+full staging FIFO into an empty queue. The FIFO waits instead, and its
+entries bypass the macro once the completion is sent, so a thread end no
+longer starts a backlog while the write port is ready. Results, counts and
+order are unchanged. In ``make bench_eco`` all twelve runs pass. With lists
+of 402 entries, run ``test=stall`` idles the write port 3, 4, 2 and 4 cycles
+after the first four thread ends on every engine, and 2, 3, 2 and 3 with
+lists of 400, so ``thread_end_idle_cycles`` reads 4. The full-load run
+gives 977.1 compares per thousand cycles, as release 1.1 does. The
+alternatives that were weighed are listed in the Macoma-IXE Design Review,
+section 7.
+
+Release 1.1's RTL, testbench, scripts and sign-off configurations are kept
+unchanged. Make applies the RTL and testbench patches of ``eco/`` to a copy
+and synthesizes the patched RTL, which is the reference of the ECO. Each
+level has a sign-off configuration of release 1.2's own (``ixe_engine_eco``
+and ``macoma_ixe_eco``) with a ``[frozen]`` table against release 1.1's
+layout and its own goals.
+
+The spare mapping (``make metal``) compares the routed netlist of release
+1.1 with the new synthesis by net signatures, as in section 11, and finds
+26 endpoints changed: the queue macro's chip enable, write enable and
+address, ``stage_count``, ``queue_count``, ``queue_write_address``, the
+enables of ``queue_tag``, ``last_was_write`` and ``stage_read_slot``. All
+of them follow the queue's write strobe. The first cut found is
+``eco_net_11_Y``, the inverted write strobe, which has 17 loads. The
+mapping also weighs each input of the cut's driver that has a single load,
+and takes ``eco_net_10_Y``, input C of the strobe's AO331 driver
+``eco_cell_11``, because the strobe's wires and its x2 driver then stay as
+they are (Macoma-IXE Design Review, section 7, F6). The cut's new value is
+its old value, or a pending completion while the queue is idle. The idle
+term is taken from ``eco_net_5_Y``, which reads "queue not idle" in every
+state with a completion pending, the only states in which the term counts.
+
+The term is built from three spare cells of group 17, listed below. They
+add about 34 um of wire (half-perimeter estimate).
+
+=====================  =======  ========================================  ============================
+Instance               Kind     Inputs                                    Output
+=====================  =======  ========================================  ============================
+``spare_g17_inv_0``    INVx1    A ``metal_eco_net_10_Y_old`` (the cut's   ``metal_net_0``
+                                old value, from ``eco_cell_10``)
+``spare_g17_inv_1``    INVx1    A ``_13100_`` (the pending completion)    ``metal_net_1``
+``spare_g17_oai21_0``  OAI21x1  A1 ``eco_net_5_Y``, A2 ``metal_net_1``,   ``eco_net_10_Y`` (input C of
+                                B ``metal_net_0``                         ``eco_cell_11``)
+=====================  =======  ========================================  ============================
+
+No flop is used, so the clock tree and the scan chains are unchanged. The
+spare cells that are left in the partition are listed below.
+
+=========  ====  ====
+Kind       Used  Left
+=========  ====  ====
+inv        2     44
+buf        0     23
+nand2      0     46
+nor2       0     46
+aoi21      0     23
+oai21      1     22
+flop       0     23
+tie-low    0     23
+=========  ====  ====
+
+No cell is added, removed, moved or resized. The seven nets below are
+routed again on M2 and M3 while every other wire is held. Their layers
+before and after are those of the metal stage.
+
+==========================  ==================================  ===============  ===============
+Net                         Function                            Before           After
+==========================  ==================================  ===============  ===============
+``eco_net_10_Y``            the cut, now driven by the OAI21    M1 V1 M2         M1 V1 M2 V2 M3
+``metal_eco_net_10_Y_old``  the cut's old value                 none             M1 V1 M2 V2 M3
+``metal_net_0``             old value inverted                  none             M1 V1 M2
+``metal_net_1``             pending completion inverted         none             M1 V1 M2 V2 M3
+``_13100_``                 pending completion, one more load   M1 V1 M2 V2 M3   M1 V1 M2 V2 M3
+``eco_net_5_Y``             queue not idle, one more load       M1 V1 M2 V2 M3   M1 V1 M2 V2 M3
+``spare_g17_tie``           group 17's tie net, five fewer      M1 V1 M2 V2 M3   M1 V1 M2 V2 M3
+                            loads
+==========================  ==================================  ===============  ===============
+
+The masks of M1, V1, M2, V2 and M3 change. V3, M4, V4, M5, V5 and M6 are
+held, as are the base layers. The metal stage reads +43.0 ps of setup slack
+at SS and +14.8 ps of hold slack at FF with the router's extraction, equal
+to the figures of release 1.1's repair stage, and the patch's path is not
+the worst.
+
+The cluster's netlist and layout are unchanged. Its copy of the new
+partition abstract holds the same macro, pins and obstructions as release
+1.1's (726 blocks, compared with ``flow/eco/compare_abstracts.py``), so
+release 1.1's copy serves. Timed on the partition's new views with release
+1.1's extracted parasitics (``make metal_top``, in a router session), the
+cluster reads +44.1 ps of setup slack and +12.1 ps of hold slack.
