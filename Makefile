@@ -1189,7 +1189,7 @@ SIGNOFF_RUN  ?= --record
 
 ifeq ($(RELEASE),1.2)
 SIGNOFF_LEVELS := ixe_engine_eco macoma_ixe_eco
-SIGNOFF_BUILDS := $(ECO_ENGINE)/metal/ixe_engine.gds handoff_engine_eco, $(ECO_CLUSTER)/metal/macoma_ixe.gds handoff_cluster_eco
+SIGNOFF_BUILDS := $(ECO_ENGINE)/metal/ixe_engine.gds handoff_engine_eco, $(ECO_CLUSTER)/metal/macoma_ixe.gds handoff_cluster_eco, frozen_cluster_eco
 else
 SIGNOFF_LEVELS := ixe_engine macoma_ixe
 SIGNOFF_BUILDS := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine, $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster, frozen_tables_current
@@ -1396,6 +1396,20 @@ $(ECO_CLUSTER)/metal/macoma_ixe.odb: $(ECO_CLUSTER)/metal/key
 	@for file in odb def v spef; do cp $(RELEASE_1_1_CLUSTER)/macoma_ixe.$$file $(@D)/; done
 	@grep "^retime:" $(@D)/retime.log
 	@cat $(@D)/report.txt
+
+# The cluster's layout and netlist must be release 1.1's, byte for byte,
+# which sign-off's frozen check cannot judge when its start equals the final
+# layout. FROZEN_START may name another stage to compare with, such as
+# release 1.1's functional stage, on which the check must fail.
+FROZEN_START ?= $(RELEASE_1_1_CLUSTER)
+
+.PHONY: frozen_cluster_eco
+frozen_cluster_eco: $(ECO_CLUSTER)/metal/macoma_ixe.odb
+	@for file in def v; do \
+	    cmp $(FROZEN_START)/macoma_ixe.$$file $(ECO_CLUSTER)/metal/macoma_ixe.$$file \
+	        && echo "PASS macoma_ixe.$$file of release 1.2 equals $(FROZEN_START)'s" \
+	        || { echo "FAIL macoma_ixe.$$file of release 1.2 differs from $(FROZEN_START)'s"; exit 1; }; \
+	done
 
 # The GDS merges the ECO partition's GDS into release 1.1's top.
 $(ECO_CLUSTER)/metal/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.odb $(ECO_HANDOFF)/ixe_engine.gds flow/gds.py
