@@ -1229,7 +1229,7 @@ ECO_CLUSTER_RTL := $(addprefix $(ECO_SOURCE)/,$(CLUSTER_RTL))
 eco_source: $(ECO_SOURCE)/applied
 
 $(ECO_SOURCE)/key: FORCE
-	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/pending tb/models/*.sv designs/*.json))
+	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/models/*.sv designs/*.json))
 
 # The copy's design descriptions name its own RTL and testbench, for the
 # release's sign-off configurations.

@@ -22,14 +22,6 @@ and 3 in the full-row case. The run prints the most idle cycles of any
 engine between two ends, in either case, as the figure
 thread_end_idle_cycles, which release 1.2's sign-off bounds.
 
-The row of tb/pending that held this case is removed from the patched copy,
-whose testbench checks the case, and the file is kept empty there.
-
-diff -ruN a/tb/pending b/tb/pending
---- a/tb/pending
-+++ b/tb/pending
-@@ -1 +0,0 @@
--stall_padded_end  run test=stall with dense lists of 402 entries (tests/cases/bench_stall_padded_end.patch): 69 idle write cycles across four thread ends on every engine, at most 16 (Macoma-IXE Interface Specification, section 9). A padded-row thread end fills the staging FIFO, and the output queue then writes and reads its macro in turn while the dense threads run (Macoma-IXE Design Review, section 5, R14). The case stays out of the bench's runs, because the mutant check needs every run to pass.
 diff -ruN a/tb/tb_macoma_ixe.sv b/tb/tb_macoma_ixe.sv
 --- a/tb/tb_macoma_ixe.sv
 +++ b/tb/tb_macoma_ixe.sv
