@@ -210,10 +210,11 @@ handoff: handoff_engine handoff_cluster
 handoff_engine: $(HANDOFF)/read_back.txt
 handoff_cluster: $(CLUSTER_HANDOFF)/read_back.txt $(CLUSTER_HANDOFF)/port_timing.txt
 
-$(HANDOFF)/ixe_engine.gds: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
+# $(call engine_views,level folder,stage), the GDS as the target
+define engine_views
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
-	    CORNERS=$$corner VIEW_STAGE=$(ENGINE_SIGNED) BUILD_DIR=$(ENGINE) \
+	    CORNERS=$$corner VIEW_STAGE=$(2) BUILD_DIR=$(1) \
 	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@rm -f $(@D)/ixe_engine.common.sdc
@@ -221,6 +222,10 @@ $(HANDOFF)/ixe_engine.gds: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds flow/ixe_en
 	@for corner in ss tt ff; do cp $(<D)/ixe_engine.spef $(@D)/ixe_engine_$$corner.spef; done
 	@cp $< $@
 	@ls $(@D) | grep -v log
+endef
+
+$(HANDOFF)/ixe_engine.gds: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
+	$(call engine_views,$(ENGINE),$(ENGINE_SIGNED))
 
 # The abstract, timing views and netlist come with the GDS
 $(addprefix $(HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(HANDOFF)/ixe_engine.gds ;
@@ -237,20 +242,26 @@ $(HANDOFF)/ixe_engine.%.sdc: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds flow/cons
 # ----------------------------------------------------------------------------
 # Cluster views, the partitions' netlist and parasitics beside its own
 # ----------------------------------------------------------------------------
-$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
+# $(call cluster_views,level variables,stage,partition's hand-off folder), the
+# GDS as the target
+define cluster_views
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_STAGE=$(CLUSTER_SIGNED) $(CLUSTER_RUN) \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(2) $(1) \
 	    $(call layout_session,flow/macoma_ixe/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	@tail -1 $(@D)/views_SS.log
-	@cp $(<D)/macoma_ixe.v $(HANDOFF)/ixe_engine.v $(@D)/
+	@cp $(<D)/macoma_ixe.v $(3)/ixe_engine.v $(@D)/
 	@for corner in ss tt ff; do \
 	    cp $(<D)/macoma_ixe.spef $(@D)/macoma_ixe_$$corner.spef; \
-	    cp $(HANDOFF)/ixe_engine_$$corner.spef $(@D)/; \
+	    cp $(3)/ixe_engine_$$corner.spef $(@D)/; \
 	done
 	@cp $< $@
 	@ls $(@D) | grep -v log
+endef
+
+$(CLUSTER_HANDOFF)/macoma_ixe.gds: $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds $(HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
+	$(call cluster_views,$(CLUSTER_RUN),$(CLUSTER_SIGNED),$(HANDOFF))
 
 $(addprefix $(CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
     $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(CLUSTER_HANDOFF)/macoma_ixe.gds ;
@@ -1336,16 +1347,7 @@ handoff_engine_eco: $(ECO_HANDOFF)/read_back.txt
 handoff_cluster_eco: $(ECO_CLUSTER_HANDOFF)/read_back.txt $(ECO_CLUSTER_HANDOFF)/port_timing.txt
 
 $(ECO_HANDOFF)/ixe_engine.gds: $(ECO_ENGINE)/metal/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
-	@mkdir -p $(@D)
-	@for corner in SS TT FF; do \
-	    CORNERS=$$corner VIEW_STAGE=metal BUILD_DIR=$(ECO_ENGINE) \
-	    $(call layout_session,flow/ixe_engine/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	@rm -f $(@D)/ixe_engine.common.sdc
-	@cp $(<D)/ixe_engine.v $(@D)/
-	@for corner in ss tt ff; do cp $(<D)/ixe_engine.spef $(@D)/ixe_engine_$$corner.spef; done
-	@cp $< $@
-	@ls $(@D) | grep -v log
+	$(call engine_views,$(ECO_ENGINE),metal)
 
 $(addprefix $(ECO_HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(ECO_HANDOFF)/ixe_engine.gds ;
 
@@ -1422,19 +1424,7 @@ $(ECO_CLUSTER)/metal/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.odb $(ECO_H
 # Cluster: hand-off views of the ECO
 # ----------------------------------------------------------------------------
 $(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.gds $(ECO_HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
-	@mkdir -p $(@D)
-	@for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner VIEW_STAGE=metal $(ECO_CLUSTER_RUN) \
-	    $(call layout_session,flow/macoma_ixe/views.tcl,$(@D)/views_$$corner.log) || { tail -3 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	@tail -1 $(@D)/views_SS.log
-	@cp $(<D)/macoma_ixe.v $(ECO_HANDOFF)/ixe_engine.v $(@D)/
-	@for corner in ss tt ff; do \
-	    cp $(<D)/macoma_ixe.spef $(@D)/macoma_ixe_$$corner.spef; \
-	    cp $(ECO_HANDOFF)/ixe_engine_$$corner.spef $(@D)/; \
-	done
-	@cp $< $@
-	@ls $(@D) | grep -v log
+	$(call cluster_views,$(ECO_CLUSTER_RUN),metal,$(ECO_HANDOFF))
 
 $(addprefix $(ECO_CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
     $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds ;

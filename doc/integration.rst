@@ -21,13 +21,19 @@ The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. Sizes
 and figures in this document are those of release 1.1, from run S3, whose
 LEF and Liberty views give the same. Release 1.1 keeps release 1.0's
-outline, pins and floorplan at both levels.
+outline, pins and floorplan at both levels. Release 1.2 changes only wires
+of M1 to M3 inside the partition (Macoma-IXE Design Specification, section
+12): its abstracts hold release 1.1's pins and obstructions, and the
+cluster's layout and netlist are release 1.1's.
 
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views of both levels from their signed-off
-layouts (the repair stage of each) into ``build/ixe_engine/handoff/`` and
+``make handoff_eco`` builds release 1.2's views of both levels from their
+signed-off layouts (the metal stage of each) into
+``build/release_1_2/ixe_engine/handoff/`` and
+``build/release_1_2/macoma_ixe/handoff/``, and ``make handoff`` release
+1.1's, from the repair stage of each, into ``build/ixe_engine/handoff/`` and
 ``build/macoma_ixe/handoff/``. The cluster's views are listed below. The
 partition's views have the same kinds and names with ``ixe_engine`` in
 place of ``macoma_ixe``.
@@ -61,7 +67,7 @@ abstract and the timer the three Liberty files, and KLayout reads the GDS.
 The read-back fails on a port without a pin or arc, a net with loads but no
 wires, or an unconstrained end. The cluster model's port timing is also
 compared with flat timing of the same ports at SS and FF
-(``build/macoma_ixe/handoff/port_timing.txt``).
+(``port_timing.txt`` in the cluster's hand-off folder).
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without a driving cell on the inputs, so the clock-to-output
