@@ -36,6 +36,8 @@ E8   pins 0.5 um deep, access bands          sign-off, PASS      +101.2 ps  0   
 E9   sign-off's extraction, 12 ps ECO hold   sign-off PASS, S1   +101.3 ps  0      +13.2 ps   1         0      5,733 um2   macoma_ixe Closure
 E10  release 1.1 functional ECO on E9,       sign-off PASS, S2,  +48.6 ps   0      +14.7 ps   15        0      5,955 um2   Release 1.1, Functional ECO
           spare cells, two repair rounds          S3, R3 and R4
+E11  release 1.2 metal-only ECO on E10,      sign-off PASS,      +48.6 ps   0      +14.7 ps   \-        0      5,955 um2   Release 1.2, Metal-only ECO
+     three spares, seven nets on M2 and M3   and in S4
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -67,6 +69,8 @@ C16  release 1.1: C15 with the partition's   sign-off FAIL, S2   +42.6 ps   0   
      new views, spare cells, repair round
 C17  release 1.1: C16 with the top's spare   sign-off PASS, S3,  +44.6 ps   0           +12.0 ps   \-        0      5,352 um2   Release 1.1, Functional ECO
           groups over its registers               R3 and R4
+C18  release 1.2: C17 unchanged, timed on    sign-off OPEN, S4   +44.6 ps   0           +12.0 ps   \-        0      5,352 um2   Release 1.2, Metal-only ECO
+     E11's views, E11's GDS merged           (frozen tool row)
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -129,6 +133,15 @@ R4   ec0ec2f    ``make release``            199 min 24 s     both SIGNOFF PASS  
                                                              read back, every
                                                              project check
                                                              passed, exit 0
+S4   e4904d1    ``make signoff``            183 min 29 s     release 1.2:        Release 1.2, Metal-only ECO
+                ``TOOL_THREADS=4``                           engine SIGNOFF
+                ``SIGNOFF_JOBS=6``                           PASS; cluster
+                                                             SIGNOFF OPEN on
+                                                             the frozen tool
+                                                             row; views read
+                                                             back, every
+                                                             project check
+                                                             passed; exit 1
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
@@ -141,3 +154,6 @@ test, written in the commit message. Release 1.1 changes the engine's RTL
 for the faults R12 and R13 (Macoma-IXE Design Review, section 4), in commits
 ``9e03032`` and ``2f30d5c``, and adds the assertion of the idle gating rule
 (``a18cc36``), which adds no logic.
+Release 1.2 leaves ``rtl/`` as it is and changes the engine's RTL by
+``eco/release_1_2_rtl.patch``, for fault R14 (Macoma-IXE Design Review,
+section 5), applied by make to a copy.

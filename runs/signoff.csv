@@ -15,6 +15,23 @@ ixe_engine,setup_slack_ns,0.048576
 ixe_engine,synth_cells,27887
 ixe_engine,timed_endpoints,38961
 ixe_engine,wire_length_um,339648
+ixe_engine_eco,bench_compares_per_kcycle,977.1
+ixe_engine_eco,bench_cycles,15722
+ixe_engine_eco,bench_thread_end_idle_cycles,4
+ixe_engine_eco,bench_window_end_ns,9928.38
+ixe_engine_eco,bench_window_start_ns,400.428
+ixe_engine_eco,cell_area_um2,5955.13
+ixe_engine_eco,core_area_um2,23210.9
+ixe_engine_eco,die_area_um2,23914.8
+ixe_engine_eco,excepted_endpoints,0
+ixe_engine_eco,exceptions,2
+ixe_engine_eco,hold_slack_ns,0.014714
+ixe_engine_eco,period_ns,1.176
+ixe_engine_eco,power_mw,35.4229
+ixe_engine_eco,setup_slack_ns,0.048576
+ixe_engine_eco,synth_cells,27953
+ixe_engine_eco,timed_endpoints,38961
+ixe_engine_eco,wire_length_um,339686
 macoma_ixe,bench_compares_per_kcycle,977.1
 macoma_ixe,bench_cycles,15722
 macoma_ixe,bench_window_end_ns,9928.38
@@ -32,3 +49,21 @@ macoma_ixe,setup_slack_ns,0.044584
 macoma_ixe,synth_cells,19269
 macoma_ixe,timed_endpoints,40238
 macoma_ixe,wire_length_um,823736
+macoma_ixe_eco,bench_compares_per_kcycle,977.1
+macoma_ixe_eco,bench_cycles,15722
+macoma_ixe_eco,bench_thread_end_idle_cycles,4
+macoma_ixe_eco,bench_window_end_ns,9928.38
+macoma_ixe_eco,bench_window_start_ns,400.428
+macoma_ixe_eco,cell_area_um2,5352.13
+macoma_ixe_eco,core_area_um2,262383
+macoma_ixe_eco,die_area_um2,266539
+macoma_ixe_eco,excepted_endpoints,4
+macoma_ixe_eco,exceptions,4
+macoma_ixe_eco,hold_slack_ns,0.012012
+macoma_ixe_eco,max_delays_ns,11.176
+macoma_ixe_eco,period_ns,1.176
+macoma_ixe_eco,power_mw,287.564
+macoma_ixe_eco,setup_slack_ns,0.044584
+macoma_ixe_eco,synth_cells,19269
+macoma_ixe_eco,timed_endpoints,40238
+macoma_ixe_eco,wire_length_um,823736
