@@ -548,10 +548,10 @@ $(CLUSTER)/route/macoma_ixe.odb: $(CLUSTER)/route/key
 # ----------------------------------------------------------------------------
 # Filler cells, final database and GDS with the partitions merged
 # ----------------------------------------------------------------------------
-# $(call stream_top,def,gds)
+# $(call stream_top,def,gds[,partition abstract folder,partition GDS folder])
 stream_top = $(PYTHON_EXE) flow/gds.py --def $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-    $(addprefix --lef ,$(CELL_LEF) $(CLUSTER_PARTITION)/ixe_engine.lef) \
-    $(addprefix --cells ,$(PARTITION_VIEWS)/ixe_engine.gds $(CELL_GDS)) --out $(2)
+    $(addprefix --lef ,$(CELL_LEF) $(or $(3),$(CLUSTER_PARTITION))/ixe_engine.lef) \
+    $(addprefix --cells ,$(or $(4),$(PARTITION_VIEWS))/ixe_engine.gds $(CELL_GDS)) --out $(2)
 
 $(CLUSTER)/final/key: $(CLUSTER)/route/macoma_ixe.odb FORCE
 	$(call content_key,$< $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/final.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
@@ -1415,9 +1415,7 @@ frozen_cluster_eco: $(ECO_CLUSTER)/metal/macoma_ixe.odb
 
 # The GDS merges the ECO partition's GDS into release 1.1's top.
 $(ECO_CLUSTER)/metal/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.odb $(ECO_HANDOFF)/ixe_engine.gds flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(<D)/macoma_ixe.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    $(addprefix --lef ,$(CELL_LEF) $(ECO_PARTITION)/ixe_engine.lef) \
-	    $(addprefix --cells ,$(ECO_HANDOFF)/ixe_engine.gds $(CELL_GDS)) --out $@ > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	$(call stream_top,$(<D)/macoma_ixe.def,$@,$(ECO_PARTITION),$(ECO_HANDOFF)) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
 	@tail -1 $(@D)/gds.log
 
 # ----------------------------------------------------------------------------
