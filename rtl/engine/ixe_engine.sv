@@ -161,6 +161,7 @@ module ixe_engine #(
   logic                         head_end;
   logic                         head_empty;
   logic                         head_take;
+  logic                         completion_pending;
 
   logic                         fetch_unit_busy;
   logic                         compare_unit_busy;
@@ -384,52 +385,54 @@ module ixe_engine #(
   );
 
   ixe_outq u_outq (
-    .compact_clock (compact_clock),
-    .scan_en       (scan_en),
-    .reset         (reset),
-    .stage_write   (stage_write),
-    .stage_row     (stage_row),
-    .stage_thread  (stage_thread),
-    .stage_end     (stage_end),
-    .stage_empty   (stage_empty),
-    .stage_count   (stage_count),
-    .stage_pop     (stage_pop),
-    .head_valid    (head_valid),
-    .head_row      (head_row),
-    .head_thread   (head_thread),
-    .head_end      (head_end),
-    .head_empty    (head_empty),
-    .head_take     (head_take),
-    .busy          (outq_busy)
+    .compact_clock      (compact_clock),
+    .scan_en            (scan_en),
+    .reset              (reset),
+    .stage_write        (stage_write),
+    .stage_row          (stage_row),
+    .stage_thread       (stage_thread),
+    .stage_end          (stage_end),
+    .stage_empty        (stage_empty),
+    .stage_count        (stage_count),
+    .stage_pop          (stage_pop),
+    .head_valid         (head_valid),
+    .head_row           (head_row),
+    .head_thread        (head_thread),
+    .head_end           (head_end),
+    .head_empty         (head_empty),
+    .head_take          (head_take),
+    .completion_pending (completion_pending),
+    .busy               (outq_busy)
   );
 
   ixe_scatter u_scatter (
-    .clock             (clk),
-    .scatter_clock     (scatter_clock),
-    .reset             (reset),
-    .port_clear        (port_clear),
-    .head_valid        (head_valid),
-    .head_row          (head_row),
-    .head_thread       (head_thread),
-    .head_end          (head_end),
-    .head_empty        (head_empty),
-    .head_take         (head_take),
-    .start_valid       (start_valid),
-    .start_thread      (start_thread),
-    .tag               (tag),
-    .result_base       (result_base),
-    .capacity          (capacity),
-    .match_count       (match_count),
-    .bank_wr_valid     (bank_wr_valid),
-    .bank_wr_ready     (bank_wr_ready),
-    .bank_wr_addr      (bank_wr_addr),
-    .bank_wr_data      (bank_wr_data),
-    .done_valid        (done_valid),
-    .done_ready        (done_ready),
-    .done_data         (done_data),
-    .done_taken        (done_taken),
-    .done_taken_thread (done_taken_thread),
-    .busy              (scatter_unit_busy)
+    .clock              (clk),
+    .scatter_clock      (scatter_clock),
+    .reset              (reset),
+    .port_clear         (port_clear),
+    .head_valid         (head_valid),
+    .head_row           (head_row),
+    .head_thread        (head_thread),
+    .head_end           (head_end),
+    .head_empty         (head_empty),
+    .head_take          (head_take),
+    .completion_pending (completion_pending),
+    .start_valid        (start_valid),
+    .start_thread       (start_thread),
+    .tag                (tag),
+    .result_base        (result_base),
+    .capacity           (capacity),
+    .match_count        (match_count),
+    .bank_wr_valid      (bank_wr_valid),
+    .bank_wr_ready      (bank_wr_ready),
+    .bank_wr_addr       (bank_wr_addr),
+    .bank_wr_data       (bank_wr_data),
+    .done_valid         (done_valid),
+    .done_ready         (done_ready),
+    .done_data          (done_data),
+    .done_taken         (done_taken),
+    .done_taken_thread  (done_taken_thread),
+    .busy               (scatter_unit_busy)
   );
 
   // ==========================================================================

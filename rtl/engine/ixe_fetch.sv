@@ -54,6 +54,15 @@ module ixe_fetch (
 
   // Streams are numbered {thread, list}, list 0 for A and 1 for B.
 
+  // The response buffer holds eight beats, so that beats which wait for a
+  // window macro that the compare reads do not stop the response stream:
+  // the engine must take one beat a cycle while dense threads compare.
+  localparam int ENTRIES    = 8;
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int WAIT_BITS  = 3;
+  localparam int WAIT_BLOCK = 7;
+  localparam int PRESSURE   = 7;
+
   // ==========================================================================
   // Stream state
   // ==========================================================================
@@ -235,18 +244,18 @@ module ixe_fetch (
   // ==========================================================================
   // Response buffer
   // ==========================================================================
-  logic [3:0]        entry_valid;
-  logic [3:0][255:0] entry_data;
-  logic [3:0][3:0]   entry_stream;
-  logic [3:0][3:0]   entry_slot;
-  logic [3:0][1:0]   entry_wait;
-  logic [3:0][3:0]   older;
-  logic [3:0]        entry_dead;
-  logic [1:0][3:0]   entry_candidate;
-  logic [1:0][3:0]   entry_select;
-  logic [3:0]        entry_removed;
-  logic [3:0]        free_entry;
-  logic [1:0]        free_index;
+  logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0][255:0] entry_data;
+  logic [ENTRIES-1:0][3:0]   entry_stream;
+  logic [ENTRIES-1:0][3:0]   entry_slot;
+  logic [ENTRIES-1:0][WAIT_BITS-1:0]   entry_wait;
+  logic [ENTRIES-1:0][ENTRIES-1:0]   older;
+  logic [ENTRIES-1:0]        entry_dead;
+  logic [1:0][ENTRIES-1:0]   entry_candidate;
+  logic [1:0][ENTRIES-1:0]   entry_select;
+  logic [ENTRIES-1:0]        entry_removed;
+  logic [ENTRIES-1:0]        free_entry;
+  logic [INDEX_BITS-1:0]        free_index;
   logic [1:0]        removal;
   logic [1:0]        write;
   logic [1:0]        write_from_buffer;
@@ -263,14 +272,14 @@ module ixe_fetch (
   logic              arrival_push;
   logic              arrival_retire;
   logic [3:0]        arrival_write_slot;
-  logic [2:0]        buffer_count;
-  logic [2:0]        buffer_count_next;
+  logic [INDEX_BITS:0]        buffer_count;
+  logic [INDEX_BITS:0]        buffer_count_next;
 
   // Each list has its own write path, so a cycle can fill one macro of each
   // window. A beat waits behind an older beat of its own stream, so every
   // window is filled in order, and behind a read of its target macro.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       logic macro_busy;
       logic behind;
 
@@ -278,7 +287,7 @@ module ixe_fetch (
       macro_busy = entry_stream[i][0] ? (read_b_enable & (read_b_macro == entry_slot[i][0]))
                                       : (read_a_enable & (read_a_macro == entry_slot[i][0]));
       behind = 1'b0;
-      for (int j = 0; j < 4; j++)
+      for (int j = 0; j < ENTRIES; j++)
         if (j != i && entry_valid[j] && older[j][i] && entry_stream[j] == entry_stream[i])
           behind = 1'b1;
       for (int list = 0; list < 2; list++)
@@ -290,9 +299,9 @@ module ixe_fetch (
   // oldest candidate of each list whose path the new beat leaves free
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         entry_select[list][i] = entry_candidate[list][i] & ~arrival_list[list];
-        for (int j = 0; j < 4; j++)
+        for (int j = 0; j < ENTRIES; j++)
           if (j != i && entry_candidate[list][j] && older[j][i])
             entry_select[list][i] = 1'b0;
       end
@@ -305,7 +314,7 @@ module ixe_fetch (
       removal_slot[list]   = '0;
       removal_data[list]   = '0;
       write_from_buffer[list] = 1'b0;
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (entry_select[list][i]) begin
           removal_stream[list]    = removal_stream[list] | entry_stream[i];
           removal_slot[list]      = removal_slot[list] | entry_slot[i];
@@ -324,7 +333,7 @@ module ixe_fetch (
   // of buffered beats, which belong to other streams and keep their order.
   always_comb begin
     arrival_behind = 1'b0;
-    for (int j = 0; j < 4; j++)
+    for (int j = 0; j < ENTRIES; j++)
       if (entry_valid[j] && entry_stream[j] == arrival_stream)
         arrival_behind = 1'b1;
   end
@@ -364,18 +373,18 @@ module ixe_fetch (
 
   always_comb begin
     free_index = '0;
-    for (int i = 3; i >= 0; i--)
+    for (int i = ENTRIES - 1; i >= 0; i--)
       if (!entry_valid[i])
-        free_index = 2'(i);
+        free_index = INDEX_BITS'(i);
   end
 
   always_comb begin
-    for (int i = 0; i < 4; i++)
-      free_entry[i] = arrival_push & (free_index == 2'(i));
+    for (int i = 0; i < ENTRIES; i++)
+      free_entry[i] = arrival_push & (free_index == INDEX_BITS'(i));
   end
 
   always_ff @(posedge fetch_clock) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < ENTRIES; i++) begin
       if (free_entry[i]) begin
         entry_data[i]       <= response_data;
         entry_stream[i]     <= arrival_stream;
@@ -388,25 +397,30 @@ module ixe_fetch (
       entry_wait  <= '0;
       older       <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (free_entry[i]) begin
           entry_valid[i] <= 1'b1;
           entry_wait[i]  <= '0;
-          for (int j = 0; j < 4; j++) begin
+          for (int j = 0; j < ENTRIES; j++) begin
             older[i][j] <= 1'b0;
             older[j][i] <= (j != i) & entry_valid[j] & ~entry_removed[j];
           end
         end else if (entry_removed[i]) begin
           entry_valid[i] <= 1'b0;
-        end else if (entry_valid[i] && entry_wait[i] != 2'd2) begin
-          entry_wait[i] <= entry_wait[i] + 2'd1;
+        end else if (entry_valid[i] && entry_wait[i] != WAIT_BITS'(WAIT_BLOCK)) begin
+          entry_wait[i] <= entry_wait[i] + 1'b1;
         end
       end
     end
   end
 
-  // A beat that has waited two cycles keeps new reads off its macro. The
-  // flags are registered from the waits of the next cycle.
+  // A beat that has waited WAIT_BLOCK cycles keeps new compare reads off its
+  // macro, and so does every waiting beat while the buffer holds PRESSURE
+  // entries or more, which ends a fall of bank_rd_rsp_ready within two
+  // cycles. The flags are registered, so they act from the next cycle.
+  logic pressure;
+  assign pressure = buffer_count_next >= (INDEX_BITS+1)'(PRESSURE);
+
   always_ff @(posedge fetch_clock) begin
     if (reset) begin
       blocked_a <= '0;
@@ -414,8 +428,9 @@ module ixe_fetch (
     end else begin
       blocked_a <= '0;
       blocked_b <= '0;
-      for (int i = 0; i < 4; i++) begin
-        if (entry_valid[i] && !entry_removed[i] && entry_wait[i] != 2'd0) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (entry_valid[i] && !entry_removed[i]
+            && (entry_wait[i] >= WAIT_BITS'(WAIT_BLOCK) || (pressure && entry_wait[i] != '0))) begin
           if (entry_stream[i][0])
             blocked_b[entry_slot[i][0]] <= 1'b1;
           else
@@ -431,8 +446,9 @@ module ixe_fetch (
   // The ready register assumes a beat in every cycle it was high, so the
   // buffer always has an entry for what the pin can still deliver.
   always_comb begin
-    buffer_count_next = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3])
-                      + 3'(arrival_push) - 3'(removal[0]) - 3'(removal[1]);
+    buffer_count_next = (INDEX_BITS+1)'(arrival_push) - (INDEX_BITS+1)'(removal[0]) - (INDEX_BITS+1)'(removal[1]);
+    for (int i = 0; i < ENTRIES; i++)
+      buffer_count_next = buffer_count_next + (INDEX_BITS+1)'(entry_valid[i]);
   end
 
   always_ff @(posedge clock) begin
@@ -441,10 +457,14 @@ module ixe_fetch (
     else if (drain)
       bank_rd_rsp_ready <= 1'b1;
     else
-      bank_rd_rsp_ready <= (buffer_count_next + 3'(bank_rd_rsp_ready)) <= 3'd3;
+      bank_rd_rsp_ready <= (buffer_count_next + (INDEX_BITS+1)'(bank_rd_rsp_ready)) <= (INDEX_BITS+1)'(ENTRIES - 1);
   end
 
-  assign buffer_count = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2]) + 3'(entry_valid[3]);
+  always_comb begin
+    buffer_count = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      buffer_count = buffer_count + (INDEX_BITS+1)'(entry_valid[i]);
+  end
 
   // ==========================================================================
   // Stream counters
@@ -507,6 +527,6 @@ module ixe_fetch (
     end
   end
 
-  assign busy = drain | (tag_count != 7'd0) | (buffer_count != 3'd0) | response_valid;
+  assign busy = drain | (tag_count != 7'd0) | (buffer_count != '0) | response_valid;
 
 endmodule

@@ -21,6 +21,7 @@ module ixe_outq (
   output logic         head_end,
   output logic         head_empty,
   input  logic         head_take,
+  input  logic         completion_pending,
 
   output logic         busy
 );
@@ -61,6 +62,8 @@ module ixe_outq (
   logic              macro_take;
   logic              reread;
   logic              want_read;
+  logic              read_next;
+  logic              last_leaves;
   logic              want_write;
   logic              do_read;
   logic              do_write;
@@ -73,14 +76,23 @@ module ixe_outq (
   // Read data is valid only in the cycle after the read, so a head that is
   // not taken then is read again.
   assign reread     = macro_head_valid & ~macro_take;
-  assign want_read  = reread | ((queue_count != 7'd0) & (~macro_head_valid | macro_take));
-  // A head that waits keeps its row in the macro, so it counts as an entry
-  assign want_write = (stage_count != 2'd0) & ~bypass_take & (~queue_idle | (stage_count == 2'd2))
+  assign read_next  = (queue_count != 7'd0) & (~macro_head_valid | macro_take);
+  assign want_read  = reread | read_next;
+  assign last_leaves = macro_take & (queue_count == 7'd0);
+  // A head that waits keeps its row in the macro, so it counts as an entry.
+  // A full FIFO waits rather than pass through an empty queue while a thread
+  // end holds the scatter writer for its completion. No row is written in
+  // the cycle in which the last entry leaves, so that the next row bypasses
+  // the macro.
+  assign want_write = (stage_count != 2'd0) & ~bypass_take & ~last_leaves
+                    & (~queue_idle | ((stage_count == 2'd2) & ~completion_pending))
                     & (queue_count + 7'(macro_head_valid) != 7'd64);
 
-  // Single port: reads and writes alternate under a backlog, and the write
-  // takes the cycle when the staging FIFO is full.
-  assign do_write = want_write & (~want_read | (stage_count == 2'd2) | ~last_was_write);
+  // Single port. While the scatter writer takes a row from the macro every
+  // cycle, the macro is read every cycle and new rows wait in the staging
+  // FIFO, so a backlog drains at one row a cycle. While the head waits, it
+  // is read again in turn with writes.
+  assign do_write = want_write & ~read_next & (~reread | ~last_was_write);
   assign do_read  = want_read & ~do_write;
 
   assign stage_pop = bypass_take | do_write;

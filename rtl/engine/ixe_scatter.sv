@@ -14,6 +14,7 @@ module ixe_scatter (
   input  logic             head_end,
   input  logic             head_empty,
   output logic             head_take,
+  output logic             completion_pending,
 
   input  logic             start_valid,
   input  logic [2:0]       start_thread,
@@ -155,6 +156,8 @@ module ixe_scatter (
 
     done_taken_thread <= done_thread;
   end
+
+  assign completion_pending = pending_valid;
 
   assign busy = pending_valid | write_skid_valid | bank_wr_valid | done_skid_valid | done_valid;
 
