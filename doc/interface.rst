@@ -90,8 +90,12 @@ Port                    Dir    Width        Function
 ``scan_out``            out    32           scan chain outputs
 ======================  =====  ===========  ==================================================
 
+The channel controller and the banks hold a valid beat and its data unchanged
+until it is accepted.
+
 An address counts 32-byte beats. Beat ``a`` holds bytes ``32a`` to
-``32a+31`` of the pseudo-channel's address space.
+``32a+31`` of the pseudo-channel's address space. Beat addresses wrap from
+0xFFFFFFF to 0, for list reads and result rows alike.
 
 4. Partition Ports
 ==================
@@ -121,6 +125,9 @@ Port                    Dir    Width  Function
 ``scan_in``             in     4      scan chain inputs
 ``scan_out``            out    4      scan chain outputs
 ======================  =====  =====  ==================================================
+
+A value on ``cfg_thread_limit`` governs every allocation from the second cycle
+after it first appears at the pin.
 
 The south edge carries 574 pins and the north edge 148.
 
@@ -196,10 +203,11 @@ others   unknown       any     rejected
 
 A packet with an unknown opcode, or a known opcode with another length, is
 consumed over its stated length (one beat plus the length field) and answered
-with a rejected completion that carries its tag. Every packet but SYNC
-receives exactly one completion. Beats after the first are taken by position
-whatever their value. The host must keep bits 63:60 of every such beat below
-0xF, so that a SYNC beat can never be confused with a packet beat.
+with a rejected completion that carries its tag. The completion of a rejected
+packet may leave before the packet's remaining beats are taken. Every packet
+but SYNC receives exactly one completion. Beats after the first are taken by
+position whatever their value. The host must keep bits 63:60 of every such
+beat below 0xF, so that a SYNC beat can never be confused with a packet beat.
 
 5.2 Descriptor
 --------------
@@ -229,12 +237,12 @@ the records and count are not specified.
 
 A descriptor for an engine whose ENGINE_ENABLE bit is 0 is consumed and
 answered with a rejected completion. Otherwise it enters that engine's
-descriptor queue (four entries for each engine). If that queue is full once
-the third beat is accepted, the decoder takes no further packet until the
-engine takes a descriptor, so every later packet waits behind it.
-``cmd_ready`` is driven from a register behind registered inputs, so it falls
-within three cycles, and the beats accepted before it falls are held in order
-and processed once the queue has room. No beat is lost or reordered.
+descriptor queue (four entries for each engine). A descriptor that finds its
+engine's queue full waits in the decoder, and every later packet waits behind
+it until the engine takes a descriptor. ``cmd_ready`` is driven from a
+register behind registered inputs, so it falls within three cycles, and the
+beats accepted before it falls are held in order and processed once the queue
+has room. No beat is lost or reordered.
 
 5.3 Completion
 --------------
@@ -259,10 +267,12 @@ completes with status 2 and data 0. A DESCRIPTOR carries its engine field
 (bits 39:32), even with a wrong length, and an unknown opcode 0 in both.
 
 Completions of different engines, and of threads of one engine, come in any
-order. The top arbitrates round-robin between the eight engines and the
-decoder's own completions, in the order engine 0 to 7 and then the decoder,
-starting after the last grant. From one engine the top passes at most one
-completion every two cycles.
+order. The decoder's own completions leave in the order of their packets. The
+top arbitrates round-robin between the eight engines and the decoder's own
+completions, in the order engine 0 to 7 and then the decoder, starting after
+the last grant. The top takes at most one completion of an engine every two
+cycles, so while ``cpl_ready`` stays high the completions of one engine leave
+at least two cycles apart.
 
 5.4 Reset and SYNC
 ------------------
@@ -278,7 +288,8 @@ no completion. The length field of a SYNC beat is ignored.
 -------------
 
 The registers are 32 bits wide, addressed by bits 39:32 of the first beat.
-CFG_WRITE takes its data from bits 31:0 of the first beat.
+CFG_WRITE takes its data from bits 31:0 of the first beat. CFG_READ ignores
+bits 31:0.
 
 =========  ================  ======  ============  ================================================
 Address    Name              Access  Reset         Function
@@ -299,7 +310,8 @@ A THREAD_LIMIT field of 1 to 8 lets the engine use that many contexts at
 once. The values 0 and 9 to 15 are read by the engine as 8, and read back as
 written. ENGINE_ENABLE ignores written bits 31:8. A descriptor counts in
 QUEUE_LEVEL from when it enters the queue until its third beat leaves for
-the engine. A write to ENGINE_ENABLE or THREAD_LIMIT applies to every
+the engine. A CFG_READ of QUEUE_LEVEL that directly follows a descriptor may
+not count it yet. A write to ENGINE_ENABLE or THREAD_LIMIT applies to every
 descriptor whose first beat is accepted after the write's beat. A descriptor
 accepted before a THREAD_LIMIT write may start under either limit. Neither
 write stops a thread that has started (section 8). COMPARE_COUNT lags the
@@ -312,13 +324,14 @@ unassigned address, and a CFG_READ of an unassigned address, are rejected.
 6.1 Reads
 ---------
 
-An engine reads each list beat by beat, from its beat address upward, with
-one request for each beat of the list. It reads only the beats that the list
-occupies and reads none twice. The bank returns one response beat for each
-accepted request, in request order. The latency is not bounded by this
-interface, but while ``bank_rd_rsp_ready`` is high and requests are
-outstanding, the next response must appear within 64 cycles. At most 64
-requests are outstanding for each engine.
+An engine reads each list beat by beat from its beat address upward, one
+request a beat, and stops when the thread ends. It reads only the beats that
+the list occupies and reads none twice. Up to two requests of a thread may
+still be presented after its completion, and their beats are discarded. The
+bank returns one response beat for each accepted request, in request order.
+The latency is not bounded by this interface, but while ``bank_rd_rsp_ready``
+is high and requests are outstanding, the next response must appear within 64
+cycles. At most 64 requests are outstanding for each engine.
 
 An engine has 16 read streams, list A and list B of each thread context, and
 serves them round robin. While both lists of a thread still have beats to
@@ -333,8 +346,9 @@ two consecutive cycles.
 ----------
 
 The engine writes the result rows of a thread to consecutive beats from the
-result region's address, row ``r`` at ``result + r``. Each row holds four
-match records, record ``k`` in bits ``64k+63:64k``.
+result region's address, row ``r`` at ``result + r``. A thread's rows are
+written in row order, each once. Each row holds four match records, record
+``k`` in bits ``64k+63:64k``.
 
 =========  ====================================================
 Bits       Record field
@@ -407,10 +421,13 @@ CFG_WRITE to THREAD_LIMIT while threads run        Threads that have started con
                                                    until its completion is accepted and its reads have returned, so a
                                                    thread that has finished comparing still counts.
 Full descriptor queue and a stalled completion     The engine frees a context only when its completion is accepted.
-stream                                             The top holds a few completions of each engine, so descriptors are
-                                                   still taken while contexts and queues have room. Once the queue
-                                                   is full, ``cmd_ready`` stays low until ``cpl_ready`` rises and the
-                                                   engine takes a descriptor. Nothing is lost or reordered.
+stream                                             The top holds a few completions of each engine, so descriptors
+                                                   are still taken while contexts and queues have room. A descriptor
+                                                   that finds its engine's queue full waits in the decoder, and
+                                                   every later packet waits behind it until the engine takes a
+                                                   descriptor. Once its contexts and buffers are all held, the
+                                                   engine takes one only after ``cpl_ready`` rises. Nothing is lost
+                                                   or reordered.
 Decoder completion and engine completions in the   Round-robin. The order between them is free.
 same cycle
 Two threads of one engine that need the same       One access a macro a cycle, reads first (Macoma-IXE Design

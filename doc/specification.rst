@@ -303,9 +303,10 @@ Unit                          Function
 ``ixe_reset_ctl``             reset synchronizer and registered reset distribution
 ============================  =====================================================
 
-A full queue for one engine holds ``cmd_ready`` low until that engine takes a
-descriptor. The host is expected to track credits from completions. The
-configuration path (decoder and registers) stays clocked in every state.
+A descriptor that finds its engine's queue full waits in the decoder, and
+every later packet waits behind it until the engine takes a descriptor. The
+host is expected to track credits from completions. The configuration path
+(decoder and registers) stays clocked in every state.
 
 4. Floorplan
 ============
