@@ -54,8 +54,8 @@
       "+test=edges,compare_hold",
       "+test=reuse",
       "+test=reset",
-      "+test=backpressure",
-      "+test=stall,queue_head",
+      "+test=backpressure,port_drop",
+      "+test=stall,queue_head,dense_ends",
       "+test=wake",
       "+test=errors,limit_lower",
       "+test=random +seed=1",

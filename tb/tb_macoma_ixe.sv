@@ -478,6 +478,11 @@ module tb_macoma_ixe;
     make_lists(length_a, length_b, shorter * rng.range(10, 30) / 100);
   endfunction
 
+  // Identical lists, one full row a compare
+  function automatic void make_dense_lists(int length);
+    make_lists(length, length, length, 3);
+  endfunction
+
   function automatic void push_run(ref bit [31:0] list[$], input bit [31:0] first, input int count);
     for (int i = 0; i < count; i++)
       list.push_back(first + 32'(i));
@@ -487,11 +492,16 @@ module tb_macoma_ixe;
   // Measurement window
   // ==========================================================================
 
+  // lengths of the dense threads that the feed sends
+  localparam int DENSE_SHORTEST = 1000;
+  localparam int DENSE_LONGEST  = 2000;
+
   // Eight running and three queued for each engine. A fourth queued
   // descriptor would fill the queue and stall the command stream, which
   // would delay the counter reads that bound the window.
   int        feed_credit       = 11;
   bit        feeding           = 1'b0;
+  bit        feed_dense        = 1'b0;
   int        feed_mask         = 0;
   longint    window_start      = 0;
   longint    window_end        = 0;
@@ -506,7 +516,10 @@ module tb_macoma_ixe;
   function automatic void feed();
     for (int e = 0; e < ENGINES; e++) begin
       if (feed_mask[e] && outstanding_of(e) < feed_credit) begin
-        make_workload_lists();
+        if (feed_dense)
+          make_dense_lists(rng.range(DENSE_SHORTEST, DENSE_LONGEST));
+        else
+          make_workload_lists();
         void'(send_descriptor(e));
       end
     end
@@ -1202,6 +1215,220 @@ module tb_macoma_ixe;
     end
   endfunction
 
+  // Dense threads fed as in the workload, eight running and three queued on
+  // every engine, reads answered after 32 cycles and bank_wr_ready low for
+  // exactly two cycles once. With the port ready, an engine of dense threads
+  // writes a row every cycle apart from four idle cycles at each thread end.
+  // A window after the drop may therefore lose four cycles for each end
+  // inside it and four more for an end just before it. These four also
+  // cover the few cycles that the output path needs to resume after the drop.
+  localparam int DROP_AFTER  = 3000;
+  localparam int RATE_WINDOW = 2000;
+  localparam int LATE_START  = 3000;
+
+  // samples of the port drop run: cycle, rows accepted and thread ends
+  longint port_cycle[6];
+  int     port_rows[6][ENGINES];
+  int     port_ends[6][ENGINES];
+  int     port_low[ENGINES];
+
+  function automatic void mark_port(int index);
+    port_cycle[index] = cycle;
+    for (int e = 0; e < ENGINES; e++) begin
+      port_rows[index][e] = bank[e].writes_taken;
+      port_ends[index][e] = scoreboard.threads_written[e];
+    end
+  endfunction
+
+  // The value seen at a falling edge is the one sampled at the next rising
+  // edge.
+  task automatic tick_watching_port(int count);
+    repeat (count) begin
+      tick(1);
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!bank_wr_ready[e])
+          port_low[e]++;
+      end
+    end
+  endtask
+
+  // rows a cycle of the worst engine between two samples
+  function automatic real port_rate(string span, int from, int to, bit bounded);
+    longint cycles;
+    int     rows;
+    int     ends;
+    real    rate;
+    real    limit;
+    real    worst;
+
+    cycles = port_cycle[to] - port_cycle[from];
+    worst  = 1.0;
+    for (int e = 0; e < ENGINES; e++) begin
+      rows  = port_rows[to][e] - port_rows[from][e];
+      ends  = port_ends[to][e] - port_ends[from][e];
+      rate  = real'(rows) / real'(cycles);
+      limit = 1.0 - 4.0 * real'(ends + 1) / real'(cycles);
+      if (rate < worst)
+        worst = rate;
+      $display("INFO engine %0d: %0.3f rows a cycle %s, %0d rows in %0d cycles with %0d thread ends, limit %0.3f",
+               e, rate, span, rows, cycles, ends, limit);
+      if (bounded && rate < limit)
+        scoreboard.fail($sformatf("engine %0d wrote %0.3f rows a cycle %s, below %0.3f with %0d thread ends",
+                                  e, rate, span, limit, ends));
+    end
+    return worst;
+  endfunction
+
+  task automatic test_port_drop();
+    real after;
+    real late;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].quiet();
+      bank[e].latency = 32;
+      port_low[e]     = 0;
+    end
+    feed_mask  = 8'hFF;
+    feed_dense = 1'b1;
+    feeding    = 1'b1;
+
+    // steady writing
+    tick_watching_port(DROP_AFTER - RATE_WINDOW);
+    mark_port(0);
+    tick_watching_port(RATE_WINDOW);
+    mark_port(1);
+
+    // bank_wr_ready falls after the next rising edge and rises two cycles later
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].write_hold = 1'b1;
+    tick_watching_port(2);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].write_hold = 1'b0;
+    tick_watching_port(1);
+    mark_port(2);
+
+    // two windows after the drop
+    tick_watching_port(RATE_WINDOW);
+    mark_port(3);
+    tick_watching_port(LATE_START - RATE_WINDOW);
+    mark_port(4);
+    tick_watching_port(RATE_WINDOW);
+    mark_port(5);
+    feeding    = 1'b0;
+    feed_dense = 1'b0;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      if (port_low[e] != 2)
+        scoreboard.fail($sformatf("bench held bank_wr_ready of engine %0d low for %0d cycles, not two",
+                                  e, port_low[e]));
+    end
+    void'(port_rate("before the drop", 0, 1, 1'b0));
+    after = port_rate("in the first window after the drop", 2, 3, 1'b1);
+    late  = port_rate("in the later window", 4, 5, 1'b1);
+    $display("FIGURE rate_after_port_drop %0.3f", after);
+    $display("FIGURE rate_late_after_port_drop %0.3f", late);
+    wait_quiet(8000);
+  endtask
+
+  // Dense threads of set lengths sent back to back to every engine, with
+  // every port ready and reads answered at a fixed latency. A thread ends in
+  // the cycle in which its last row is accepted. An interval runs from the
+  // cycle after one end up to and including the cycle of the next end, and
+  // its idle cycles are those in which bank_wr_valid and bank_wr_ready are
+  // not both high. An interval that starts with at least four of the
+  // engine's threads not yet ended may hold at most END_IDLE_MAX idle cycles.
+  // The span before the first end is not bounded.
+  localparam int THREADS_LEFT_MIN = 4;
+
+  // most idle cycles of any engine in one interval, for the figure
+  int ends_idle_worst;
+
+  task automatic test_dense_ends();
+    int lengths_a[] = '{590, 413, 629, 1293, 169, 130, 1332, 686};
+    int lengths_b[] = '{1477, 1332, 327, 857, 1283, 271, 1106, 1089, 1465, 411, 632, 1297};
+    int lengths_c[] = '{1311, 253, 951, 237, 1496, 1330, 1285, 324, 1219, 1310, 1084, 1224};
+
+    ends_idle_worst = 0;
+    check_ends_idle("a", lengths_a, 32);
+    check_ends_idle("b", lengths_b, 1);
+    check_ends_idle("c", lengths_c, 8);
+    $display("FIGURE idle_between_ends %0d", ends_idle_worst);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
+  endtask
+
+  task automatic check_ends_idle(string label, int lengths[], int latency);
+    int     base[ENGINES];
+    int     ends_seen[ENGINES];
+    longint end_cycle[ENGINES];
+    int     end_rows[ENGINES];
+    string  each_interval[ENGINES];
+    int     last_counted;
+    int     idle;
+    int     done;
+    int     waited;
+
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].quiet();
+      bank[e].latency  = latency;
+      base[e]          = scoreboard.threads_written[e];
+      ends_seen[e]     = 0;
+      end_cycle[e]     = 0;
+      end_rows[e]      = 0;
+      each_interval[e] = "";
+    end
+
+    // Eleven descriptors fit each engine's contexts and queue. A twelfth
+    // fills the queue and holds the command stream until the engine takes
+    // one, so the twelfth of every engine goes last.
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 0; i < lengths.size() && i < 11; i++) begin
+        make_dense_lists(lengths[i]);
+        void'(send_descriptor(e));
+      end
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int i = 11; i < lengths.size(); i++) begin
+        make_dense_lists(lengths[i]);
+        void'(send_descriptor(e));
+      end
+    end
+
+    // one end a cycle at most, since the port takes one row a cycle
+    last_counted = lengths.size() - THREADS_LEFT_MIN + 1;
+    done         = 0;
+    waited       = 0;
+    while (done < ENGINES && waited < 8000) begin
+      tick(1);
+      waited++;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (ends_seen[e] == last_counted || scoreboard.threads_written[e] == base[e] + ends_seen[e])
+          continue;
+        ends_seen[e]++;
+        if (ends_seen[e] > 1) begin
+          idle = int'(cycle - end_cycle[e]) - (bank[e].writes_taken - end_rows[e]);
+          each_interval[e] = {each_interval[e], $sformatf(" %0d", idle)};
+          if (idle > ends_idle_worst)
+            ends_idle_worst = idle;
+          if (idle > END_IDLE_MAX)
+            scoreboard.fail($sformatf("case (%s): engine %0d left its ready write port idle for %0d cycles between thread ends %0d and %0d, at most %0d",
+                                      label, e, idle, ends_seen[e] - 1, ends_seen[e], END_IDLE_MAX));
+        end
+        end_cycle[e] = cycle;
+        end_rows[e]  = bank[e].writes_taken;
+        if (ends_seen[e] == last_counted) begin
+          done++;
+          $display("INFO case (%s): engine %0d idle write cycles between thread ends 1 to %0d:%s",
+                   label, e, last_counted, each_interval[e]);
+        end
+      end
+    end
+    if (done < ENGINES)
+      scoreboard.fail($sformatf("case (%s): dense threads did not reach thread end %0d within 8000 cycles",
+                                label, last_counted));
+    wait_quiet(8000);
+  endtask
+
   // Output queue backlog on engine 0. Dense threads give about a row a
   // cycle, the write port drops for ten cycles at a time and short threads
   // end between them, so the queue head often waits after its macro read
@@ -1731,6 +1958,8 @@ module tb_macoma_ixe;
       "compare_hold": test_compare_hold();
       "limit_lower":  test_limit_lower();
       "random":       test_random();
+      "port_drop":    test_port_drop();
+      "dense_ends":   test_dense_ends();
       default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
