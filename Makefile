@@ -11,28 +11,14 @@ BUILD               := build
 
 include tools/tools.mk
 
-# The stage of each level that the views, checks and sign-off read. Release
-# 1.1 is a functional ECO on release 1.0's layouts, whose last stage is
-# repair; the tree that rebuilds release 1.0 sets both to eco.
-ENGINE_SIGNED  ?= repair
-CLUSTER_SIGNED ?= repair
+# The stage of each level that the views, checks and sign-off read
+ENGINE_SIGNED  ?= eco
+CLUSTER_SIGNED ?= eco
 
 # Each level's build folder. Rules name them in their prerequisites, which
 # make expands as it reads each rule, so they stand ahead of every rule.
 ENGINE  := $(BUILD)/ixe_engine
 CLUSTER := $(BUILD)/macoma_ixe
-
-# Release 1.2 is a metal-only ECO on release 1.1's layouts, built in a
-# folder of its own. RELEASE names the release that make signoff, make
-# release, the project checks and the power runs judge.
-RELEASE     ?= 1.2
-RELEASE_1_2 := $(BUILD)/release_1_2
-ECO_SOURCE  := $(RELEASE_1_2)/source
-ECO_ENGINE  := $(RELEASE_1_2)/ixe_engine
-ECO_CLUSTER := $(RELEASE_1_2)/macoma_ixe
-
-# The RTL and testbench that release 1.2's checks read: a patched copy
-SOURCE_ROOT := $(if $(filter 1.2,$(RELEASE)),$(ECO_SOURCE)/,)
 
 # A stage's key holds the hashes of its inputs and settings. It is rewritten
 # only when that content changes, so a stage reruns on new content alone and
@@ -395,36 +381,6 @@ $(EQUIVALENCE)/pass: $(EQUIVALENCE)/key
 	@tail -1 $(@D)/equivalence.log
 	@touch $@
 
-# The same proof on the ECO layout of release 1.1, against its RTL. Release
-# 1.0's layout must fail it.
-EQUIVALENCE_ECO := $(ENGINE)/repair/equivalence
-
-.PHONY: equivalence_eco equivalence_eco_fault
-equivalence_eco: $(EQUIVALENCE_ECO)/pass
-
-$(EQUIVALENCE_ECO)/key: $(ENGINE)/repair/ixe_engine.odb FORCE
-	$(call content_key,$< $(ENGINE_RTL) flow/ixe_engine/unscanned.tcl tools/equivalence_job.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
-
-$(EQUIVALENCE_ECO)/pass: $(EQUIVALENCE_ECO)/key
-	@rm -f $@
-	$(call equivalence_layout,$(ENGINE)/repair/ixe_engine.odb,$(@D))
-	@time $(call equivalence,$(@D)) || { tail -20 $(@D)/equivalence.log; exit 1; }
-	@tail -1 $(@D)/equivalence.log
-	@touch $@
-
-# The checker runs in its job's real folder, which must exist before make
-# expands the recipe.
-$(ENGINE)/repair/equivalence_fault/folder:
-	@mkdir -p $(@D) && touch $@
-
-equivalence_eco_fault: base_engine $(ENGINE)/repair/equivalence_fault/folder
-	$(call equivalence_layout,$(ENGINE_BASE)/eco/ixe_engine.odb,$(ENGINE)/repair/equivalence_fault)
-	-$(call equivalence,$(ENGINE)/repair/equivalence_fault)
-	@tail -1 $(ENGINE)/repair/equivalence_fault/equivalence.log | cut -c1-160
-	@$(call equivalence_differs,$(ENGINE)/repair/equivalence_fault) \
-	    && echo "PASS the equivalence fails on release 1.0's layout" \
-	    || { echo "FAIL the equivalence did not find release 1.0's layout different"; exit 1; }
-
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets, early sign-off, picture
 # ----------------------------------------------------------------------------
@@ -647,170 +603,6 @@ parasitics_agreement: $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.odb $(CLUSTER)/$(CLU
 	@grep -h "^agreement" $(ENGINE)/$(ENGINE_SIGNED)/agreement.log $(CLUSTER)/$(CLUSTER_SIGNED)/agreement.log
 
 # ============================================================================
-# Release 1.1: functional ECO on release 1.0's layouts
-# ============================================================================
-# Release 1.0's layouts are rebuilt in a tree of their own: this checkout's
-# files with the RTL patched back to release 1.0, laid out by the same
-# stages. The engine's changed logic is carried into its routed database,
-# and the cluster takes the partition's new views on its own routed one.
-# Files are copied with their dates, so that the tree's own rules rerun only
-# for what changed.
-BASE         := $(BUILD)/base
-BASE_TREE    := $(BASE)/tree
-BASE_FILES   := Makefile tools flow constraints designs rtl
-ENGINE_BASE  := $(BASE_TREE)/build/ixe_engine
-CLUSTER_BASE := $(BASE_TREE)/build/macoma_ixe
-BASE_RUN      = $(MAKE) -C $(BASE_TREE) ENGINE_SIGNED=eco CLUSTER_SIGNED=eco BUILD=build
-
-.PHONY: base_tree base_engine base_cluster functional functional_top repair repair_top
-
-base_tree:
-	@mkdir -p $(BASE_TREE)/build
-	@cd $(BASE_TREE) && rm -rf $(BASE_FILES)
-	@cp -rp $(BASE_FILES) $(BASE_TREE)/
-	@patch -p1 -s -d $(BASE_TREE) < flow/eco/release_1_0.patch
-	@echo "release 1.0 tree in $(BASE_TREE)"
-
-base_engine: base_tree
-	$(BASE_RUN) eco handoff_engine
-
-base_cluster: base_engine
-	$(BASE_RUN) gds_top
-
-$(ENGINE_BASE)/eco/ixe_engine.odb $(ENGINE_BASE)/synth/ixe_engine.v $(ENGINE_BASE)/place/scan_chains.tsv: base_engine ;
-$(CLUSTER_BASE)/eco/macoma_ixe.odb $(CLUSTER_BASE)/place/scan_chains.tsv: base_cluster ;
-
-functional: $(ENGINE)/functional/ixe_engine.odb
-repair:     $(ENGINE)/repair/ixe_engine.gds
-functional_top: $(CLUSTER)/functional/macoma_ixe.odb
-repair_top:     $(CLUSTER)/repair/macoma_ixe.gds
-
-# ----------------------------------------------------------------------------
-# Engine: patch, functional ECO and repair rounds
-# ----------------------------------------------------------------------------
-ENGINE_CELL_LEF := $(filter-out %tech_1x_201209.lef,$(CELL_LEF))
-ENGINE_CELL_LIB := $(filter-out %fakeram7_64x256.lib,$(SLOW_LIBERTY))
-
-# $(call netlist_patch,routed netlist,more arguments)
-netlist_patch = python3 flow/eco/netlist_patch.py $(addprefix --lef ,$(ENGINE_CELL_LEF)) $(addprefix --lib ,$(ENGINE_CELL_LIB)) \
-    --inserted 'scan_out*' --new $(ENGINE)/synth/ixe_engine.v --routed $(1) $(2)
-
-$(ENGINE)/functional/patch.tcl: $(ENGINE)/synth/ixe_engine.v $(ENGINE_BASE)/eco/ixe_engine.odb flow/eco/netlist_patch.py
-	@mkdir -p $(@D)
-	$(call netlist_patch,$(ENGINE_BASE)/eco/ixe_engine.v,--tcl $@.new --report $(@D)/patch.txt)
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# Every endpoint of the patched layout must read what the new synthesis
-# gives it; release 1.0's layout must fail the same check.
-.PHONY: netlist_check_fault
-netlist_check_fault: $(ENGINE)/functional/patch.tcl
-	@! $(call netlist_patch,$(ENGINE_BASE)/eco/ixe_engine.v,--check --report $(ENGINE)/functional/check_release_1_0.txt) \
-	    && echo "PASS the netlist check fails on release 1.0's layout" \
-	    || { echo "FAIL the netlist check passed release 1.0's layout"; exit 1; }
-
-$(ENGINE)/functional/key: $(ENGINE)/functional/patch.tcl FORCE
-	$(call content_key,$< $(ENGINE_BASE)/eco/ixe_engine.odb $(ENGINE_BASE)/place/scan_chains.tsv $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/functional.tcl flow/eco/edits.tcl flow/eco/spares.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
-
-$(ENGINE)/functional/ixe_engine.odb: $(ENGINE)/functional/key
-	@echo "functional ECO of ixe_engine on release 1.0's layout"
-	@time BUILD_DIR=$(ENGINE) ECO_BASE_DB=$(ENGINE_BASE)/eco/ixe_engine.odb ECO_BASE_CHAINS=$(ENGINE_BASE)/place/scan_chains.tsv \
-	    ECO_PATCH=$(@D)/patch.tcl $(call layout,flow/ixe_engine/functional.tcl,$(@D)/functional.log,$(ECO_ALLOWED)) || { tail -5 $(@D)/functional.log; exit 1; }
-	@$(call netlist_patch,$(@D)/ixe_engine.v,--check --report $(@D)/check.txt) || { rm -f $@; exit 1; }
-	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
-	@grep "^eco:" $(@D)/functional.log
-	@cat $(@D)/report.txt
-
-# Two repair rounds: the first mends the new logic's slew and setup, the
-# second what the first one's routing left.
-$(ENGINE)/repair/key: $(ENGINE)/functional/ixe_engine.odb FORCE
-	$(call content_key,$< $(<D)/ixe_engine.spef $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/eco.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
-
-$(ENGINE)/repair/ixe_engine.odb: $(ENGINE)/repair/key
-	@echo "repair rounds of ixe_engine"
-	@mkdir -p $(@D)/first
-	@time BUILD_DIR=$(ENGINE) ECO_DB=$(ENGINE)/functional/ixe_engine.odb ECO_SPEF=$(ENGINE)/functional/ixe_engine.spef ECO_OUT=$(@D)/first \
-	    $(call layout,flow/ixe_engine/eco.tcl,$(@D)/first/eco.log,$(ECO_ALLOWED)) || { tail -5 $(@D)/first/eco.log; exit 1; }
-	@$(call extract,$(@D)/first/ixe_engine.def,$(@D)/first/ixe_engine.spef,,$(@D)/first/extract.log)
-	@time BUILD_DIR=$(ENGINE) ECO_DB=$(@D)/first/ixe_engine.odb ECO_SPEF=$(@D)/first/ixe_engine.spef ECO_OUT=$(@D) \
-	    $(call layout,flow/ixe_engine/eco.tcl,$(@D)/eco.log,$(ECO_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
-	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
-	@$(call netlist_patch,$(@D)/ixe_engine.v,--check --report $(@D)/check.txt) || { rm -f $@; exit 1; }
-	@grep -h "^eco:" $(@D)/first/eco.log $(@D)/eco.log
-	@cat $(@D)/report.txt
-
-$(ENGINE)/repair/ixe_engine.gds: $(ENGINE)/repair/ixe_engine.odb flow/gds.py
-	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
-	@tail -1 $(@D)/gds.log
-
-# ----------------------------------------------------------------------------
-# Cluster: spare cells on release 1.0's layout, then a repair round on the
-# partition's new views
-# ----------------------------------------------------------------------------
-$(CLUSTER)/functional/key: $(CLUSTER_VIEWS) $(CLUSTER_BASE)/eco/macoma_ixe.odb FORCE
-	$(call content_key,$(CLUSTER_BASE)/eco/macoma_ixe.odb $(CLUSTER_VIEWS) $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/functional.tcl flow/eco/edits.tcl flow/eco/spares.tcl flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
-
-$(CLUSTER)/functional/macoma_ixe.odb: $(CLUSTER)/functional/key
-	@echo "spare cells of macoma_ixe on release 1.0's layout"
-	@time $(CLUSTER_RUN) ECO_BASE_DB=$(CLUSTER_BASE)/eco/macoma_ixe.odb \
-	    $(call layout,flow/macoma_ixe/functional.tcl,$(@D)/functional.log,$(CLUSTER_ALLOWED) $(ECO_ALLOWED)) || { tail -5 $(@D)/functional.log; exit 1; }
-	@$(call extract,$(@D)/macoma_ixe.def,$(@D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine.lef,$(@D)/extract.log)
-	@cat $(@D)/report.txt
-
-$(CLUSTER)/repair/key: $(CLUSTER)/functional/macoma_ixe.odb FORCE
-	$(call content_key,$< $(<D)/macoma_ixe.spef $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/eco.tcl flow/extract.tcl flow/platform.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
-
-$(CLUSTER)/repair/macoma_ixe.odb: $(CLUSTER)/repair/key
-	@echo "repair round of macoma_ixe on the partition's new views"
-	@time $(CLUSTER_RUN) ECO_DB=$(CLUSTER)/functional/macoma_ixe.odb ECO_SPEF=$(CLUSTER)/functional/macoma_ixe.spef ECO_OUT=$(@D) \
-	    $(call layout,flow/macoma_ixe/eco.tcl,$(@D)/eco.log,$(CLUSTER_ALLOWED) $(ECO_ALLOWED)) || { tail -5 $(@D)/eco.log; exit 1; }
-	@$(call extract,$(@D)/macoma_ixe.def,$(@D)/macoma_ixe.spef,$(CLUSTER_PARTITION)/ixe_engine.lef,$(@D)/extract.log)
-	@grep "^eco:" $(@D)/eco.log
-	@cat $(@D)/report.txt
-
-$(CLUSTER)/repair/macoma_ixe.gds: $(CLUSTER)/repair/macoma_ixe.odb $(PARTITION_VIEWS)/ixe_engine.gds flow/gds.py
-	$(call stream_top,$(<D)/macoma_ixe.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
-	@tail -1 $(@D)/gds.log
-
-# ----------------------------------------------------------------------------
-# Pictures of the ECO's cells
-# ----------------------------------------------------------------------------
-.PHONY: picture_eco
-picture_eco: runs/ixe_engine_eco.png runs/macoma_ixe_eco.png
-
-runs/ixe_engine_eco.png: $(ENGINE)/repair/ixe_engine.odb flow/eco/eco_picture.py
-	python3 flow/eco/eco_picture.py --start $(ENGINE_BASE)/eco/ixe_engine.def --final $(ENGINE)/repair/ixe_engine.def \
-	    $(addprefix --lef ,$(ENGINE_CELL_LEF)) --png $@ --width 1200
-
-runs/macoma_ixe_eco.png: $(CLUSTER)/repair/macoma_ixe.odb flow/eco/eco_picture.py
-	python3 flow/eco/eco_picture.py --start $(CLUSTER_BASE)/eco/macoma_ixe.def --final $(CLUSTER)/repair/macoma_ixe.def \
-	    $(addprefix --lef ,$(ENGINE_CELL_LEF) $(CLUSTER_PARTITION)/ixe_engine.lef) --png $@ --width 1800
-
-# ----------------------------------------------------------------------------
-# Frozen tables of the sign-off configurations
-# ----------------------------------------------------------------------------
-# The start cells that each level's ECO removed or moved are listed as
-# exceptions in signoff/LEVEL.frozen.toml. make frozen_tables writes them
-# from the layouts; make signoff writes them into the build folder and fails
-# if the committed ones differ.
-# $(call frozen_table,start DEF,ECO DEF,out)
-frozen_table = python3 flow/eco/frozen_exceptions.py --start $(1) --final $(2) --start-path $(1) --out $(3)
-
-.PHONY: frozen_tables frozen_tables_current
-frozen_tables: $(ENGINE)/repair/ixe_engine.odb $(CLUSTER)/repair/macoma_ixe.odb flow/eco/frozen_exceptions.py
-	$(call frozen_table,$(ENGINE_BASE)/eco/ixe_engine.def,$(ENGINE)/repair/ixe_engine.def,signoff/ixe_engine.frozen.toml)
-	$(call frozen_table,$(CLUSTER_BASE)/eco/macoma_ixe.def,$(CLUSTER)/repair/macoma_ixe.def,signoff/macoma_ixe.frozen.toml)
-
-frozen_tables_current: $(ENGINE)/repair/ixe_engine.odb $(CLUSTER)/repair/macoma_ixe.odb flow/eco/frozen_exceptions.py
-	@mkdir -p $(BUILD)/frozen
-	@$(call frozen_table,$(ENGINE_BASE)/eco/ixe_engine.def,$(ENGINE)/repair/ixe_engine.def,$(BUILD)/frozen/ixe_engine.frozen.toml)
-	@$(call frozen_table,$(CLUSTER_BASE)/eco/macoma_ixe.def,$(CLUSTER)/repair/macoma_ixe.def,$(BUILD)/frozen/macoma_ixe.frozen.toml)
-	@for level in ixe_engine macoma_ixe; do \
-	    cmp -s $(BUILD)/frozen/$$level.frozen.toml signoff/$$level.frozen.toml \
-	        && echo "PASS frozen table of $$level is current" \
-	        || { echo "FAIL frozen table of $$level differs from the layouts: run make frozen_tables"; exit 1; }; \
-	done
-
-# ============================================================================
 # Continuous integration
 # ============================================================================
 .PHONY: ci
@@ -821,30 +613,20 @@ ci:
 # Power: full-load, partial and idle runs on the netlists
 # ============================================================================
 
-POWER      := $(if $(filter 1.2,$(RELEASE)),$(RELEASE_1_2),$(BUILD))/power
+POWER      := $(BUILD)/power
 POWER_RUNS := workload partial idle
-POWER_BENCH = tb/models/fakeram7_64x256.sv $(addprefix $(SOURCE_ROOT),tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv)
+POWER_BENCH = tb/models/fakeram7_64x256.sv tb/ixe_model_pkg.sv tb/ixe_agent_pkg.sv tb/tb_macoma_ixe.sv
 
 # The netlist of each level's latest finished stage, whose netlist and layout
 # both exist, with the parasitics of its routed layout (the ECO stage's, or
 # else the final stage's) or else estimated from the layout of the same stage
-power_stage = $(firstword $(foreach stage,repair eco final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
-# Release 1.2's runs read its metal stage at both levels.
-ifeq ($(RELEASE),1.2)
-ENGINE_STAGE   := metal
-CLUSTER_STAGE  := metal
-POWER_ENGINE   := $(ECO_ENGINE)
-POWER_CLUSTER  := $(ECO_CLUSTER)
-ENGINE_SPEF    := $(ECO_ENGINE)/metal/ixe_engine.spef
-CLUSTER_SPEF   := $(ECO_CLUSTER)/metal/macoma_ixe.spef
-else
+power_stage = $(firstword $(foreach stage,eco final route clock place,$(if $(and $(wildcard $(1)/$(stage)/$(2).v),$(wildcard $(1)/$(stage)/$(2).odb)),$(stage))) synth)
 ENGINE_STAGE   := $(call power_stage,$(ENGINE),ixe_engine)
 CLUSTER_STAGE  := $(call power_stage,$(CLUSTER),macoma_ixe)
 POWER_ENGINE   := $(ENGINE)
 POWER_CLUSTER  := $(CLUSTER)
 ENGINE_SPEF    := $(firstword $(wildcard $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef $(ENGINE)/eco/ixe_engine.spef $(ENGINE)/final/ixe_engine.spef))
 CLUSTER_SPEF   := $(firstword $(wildcard $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.spef $(CLUSTER)/eco/macoma_ixe.spef $(CLUSTER)/final/macoma_ixe.spef))
-endif
 ENGINE_LAYOUT  := $(wildcard $(POWER_ENGINE)/$(ENGINE_STAGE)/ixe_engine.odb)
 CLUSTER_LAYOUT := $(wildcard $(POWER_CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.odb)
 
@@ -878,8 +660,8 @@ $(POWER)/inputs/sources.f: $(POWER)/inputs/key signoff/scripts/power_parasitics.
 	  echo "cluster netlist     $(POWER_CLUSTER)/$(CLUSTER_STAGE)/macoma_ixe.v"; \
 	  echo "partition wires     $(call power_wires_source,ixe_engine,$(ENGINE_SPEF),$(ENGINE_LAYOUT))"; \
 	  echo "cluster wires       $(call power_wires_source,macoma_ixe,$(CLUSTER_SPEF),$(CLUSTER_LAYOUT))"; } > $(@D)/sources.txt
-	$(if $(filter metal repair eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
-	$(if $(filter metal repair eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter eco final,$(ENGINE_STAGE)),,echo "NOTE the partition netlist is not the routed one" >> $(@D)/sources.txt)
+	$(if $(filter eco final,$(CLUSTER_STAGE)),,echo "NOTE the cluster netlist is not the routed one" >> $(@D)/sources.txt)
 	@cat $(@D)/sources.txt
 	echo "$(@D)/macoma_ixe.v $(@D)/ixe_engine.v $(POWER_BENCH) -v $(@D)/cells.v" > $@
 
@@ -947,7 +729,7 @@ power_fault: $(foreach run,$(POWER_RUNS),$(POWER)/$(run)/power.json) tests/cases
 # Project checks: scan, reset, flat timing, SLVT share, utilization
 # ============================================================================
 
-CHECKS         := $(if $(filter 1.2,$(RELEASE)),$(RELEASE_1_2),$(BUILD))/checks
+CHECKS         := $(BUILD)/checks
 CHECK_MODELS   := $(CHECKS)/cells.v
 SRAM_MODEL     := tb/models/fakeram7_64x256.sv
 PARTITIONS     := u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_engine6 u_engine7
@@ -956,20 +738,12 @@ PARTITIONS     := u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5 u_
 SLVT_LIMIT     := 32
 START_TARGET   := 53
 
-# The checks judge the signed-off layout of each level: release 1.2's metal
-# stage, or release 1.1's ECO stage with RELEASE=1.1. CHECK_STAGE=place runs
+# The checks judge the signed-off layout of each level. CHECK_STAGE=place runs
 # them on the engine's placed database and the cluster's latest netlist,
 # with parasitics estimated from the placement, as a preview that binds
 # nothing.
 CHECK_STAGE    ?= final
-ifeq ($(CHECK_STAGE)$(RELEASE),final1.2)
-CHECK_ENGINE_NETLIST  := $(ECO_ENGINE)/metal/ixe_engine.v
-CHECK_ENGINE_DEF      := $(ECO_ENGINE)/metal/ixe_engine.def
-CHECK_ENGINE_SPEF     := $(ECO_ENGINE)/metal/ixe_engine.spef
-CHECK_CLUSTER_NETLIST := $(ECO_CLUSTER)/metal/macoma_ixe.v
-CHECK_CLUSTER_DEF     := $(ECO_CLUSTER)/metal/macoma_ixe.def
-CHECK_CLUSTER_SPEF    := $(ECO_CLUSTER)/metal/macoma_ixe.spef
-else ifeq ($(CHECK_STAGE),final)
+ifeq ($(CHECK_STAGE),final)
 CHECK_ENGINE_NETLIST  := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.v
 CHECK_ENGINE_DEF      := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.def
 CHECK_ENGINE_SPEF     := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.spef
@@ -984,9 +758,9 @@ CHECK_CLUSTER_NETLIST := $(firstword $(wildcard $(CLUSTER)/place/macoma_ixe.v) $
 CHECK_CLUSTER_DEF     := $(CLUSTER)/place/macoma_ixe.def
 CHECK_CLUSTER_SPEF    :=
 endif
-CHECK_ENGINE_CHAINS   := $(if $(filter eco,$(ENGINE_SIGNED)),$(ENGINE)/place,$(ENGINE)/functional)/scan_chains.tsv
-CHECK_CLUSTER_CHAINS  := $(if $(filter eco,$(CLUSTER_SIGNED)),$(CLUSTER),$(CLUSTER_BASE))/place/scan_chains.tsv
-CHECK_ENGINE_LEF      := $(if $(filter 1.2,$(RELEASE)),$(ECO_ENGINE)/handoff,$(PARTITION_VIEWS))/ixe_engine.lef
+CHECK_ENGINE_CHAINS   := $(ENGINE)/place/scan_chains.tsv
+CHECK_CLUSTER_CHAINS  := $(CLUSTER)/place/scan_chains.tsv
+CHECK_ENGINE_LEF      := $(PARTITION_VIEWS)/ixe_engine.lef
 
 .PHONY: project_checks scan_shift scan_shift_engine scan_shift_cluster xcheck xcheck_rtl xcheck_netlist \
     flat_timing vt_share utilization
@@ -1038,7 +812,7 @@ scan_shift_cluster: $(CHECK_MODELS)
 # names a patch from tests/cases that is applied to a copy of the RTL.
 xcheck: xcheck_rtl xcheck_netlist
 
-XCHECK_RTL_ROOT := $(if $(XCHECK_CASE),$(CHECKS)/xcheck/case/,$(SOURCE_ROOT))
+XCHECK_RTL_ROOT := $(if $(XCHECK_CASE),$(CHECKS)/xcheck/case/,)
 
 # $(call known_after_reset,run,bench,sources)
 define known_after_reset
@@ -1049,10 +823,10 @@ define known_after_reset
 	    || tail -5 $(CHECKS)/xcheck/$(1)/xcheck.log; exit $$status
 endef
 
-xcheck_rtl: $(CHECK_MODELS) $(if $(SOURCE_ROOT),$(ECO_SOURCE)/applied)
+xcheck_rtl: $(CHECK_MODELS)
 ifdef XCHECK_CASE
 	rm -rf $(CHECKS)/xcheck/case && mkdir -p $(CHECKS)/xcheck/case
-	cp -r $(SOURCE_ROOT)rtl $(CHECKS)/xcheck/case/
+	cp -r rtl $(CHECKS)/xcheck/case/
 	patch -p1 -d $(CHECKS)/xcheck/case < $(XCHECK_CASE)
 endif
 	$(call known_after_reset,engine_rtl,xcheck_engine_tb,$(addprefix $(XCHECK_RTL_ROOT),$(ENGINE_RTL)))
@@ -1071,7 +845,7 @@ xcheck_netlist: $(CHECK_MODELS)
 # such as a release's in eco/, that are applied in turn to a copy of the RTL
 # and the testbench. BENCH_CASE names one more from tests/cases or eco/, and
 # the target then passes only when some run fails.
-.PHONY: bench bench_eco
+.PHONY: bench
 
 BENCH       := $(BUILD)/bench
 BENCH_ROOT  := $(if $(BENCH_CASE)$(BENCH_PATCHES),$(BENCH)/case/,)
@@ -1105,9 +879,25 @@ endif
 	    [ $$failed -eq 0 ]; \
 	fi
 
-# Release 1.2's RTL and testbench
-bench_eco:
-	$(MAKE) bench BENCH_PATCHES="$(ECO_PATCHES)"
+# ----------------------------------------------------------------------------
+# Engine write-rate runs
+# ----------------------------------------------------------------------------
+# Dense threads on one engine at fixed read latencies, a two-cycle drop of
+# bank_wr_ready, and random lists, at both block widths. Width 8 is reported
+# only. Not part of the bench or CI.
+RATE := $(BUILD)/rate
+
+.PHONY: rate_sweep
+rate_sweep: $(CHECK_MODELS)
+	@rm -rf $(RATE) && mkdir -p $(RATE)
+	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(ENGINE_RTL) tests/rate/tb_engine_rate.sv > $(RATE)/sources.f
+	python3 tests/rate/sweep.py runs > $(RATE)/runs.txt
+	@number=0; \
+	while read -r top arguments; do \
+	    number=$$((number + 1)); \
+	    $(call check_simulation,$(RATE)/sources.f,$$top,$$arguments,$(RATE)/run_$$number.log) < /dev/null || true; \
+	done < $(RATE)/runs.txt
+	python3 tests/rate/sweep.py judge $(RATE) | tee $(RATE)/summary.txt
 
 # ----------------------------------------------------------------------------
 # Flat timing of the cluster with every partition inside
@@ -1189,8 +979,7 @@ utilization:
 # the cluster's levels check needs its verdict on the same GDS. Each run is
 # recorded in the run table's figures. Every step runs even after a failure,
 # and the target fails unless each sign-off run ends in SIGNOFF PASS and every
-# project check passes. Release 1.2 is judged by its own configurations;
-# RELEASE=1.1 judges release 1.1, whose frozen tables must be current.
+# project check passes.
 #
 # make release is the same run at the release bars: each level is judged with
 # signoff run --release, which leaves nothing open, and its figures are
@@ -1198,13 +987,8 @@ utilization:
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RUN  ?= --record
 
-ifeq ($(RELEASE),1.2)
-SIGNOFF_LEVELS := ixe_engine_eco macoma_ixe_eco
-SIGNOFF_BUILDS := $(ECO_ENGINE)/metal/ixe_engine.gds handoff_engine_eco, $(ECO_CLUSTER)/metal/macoma_ixe.gds handoff_cluster_eco, frozen_cluster_eco
-else
 SIGNOFF_LEVELS := ixe_engine macoma_ixe
-SIGNOFF_BUILDS := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine, $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster, frozen_tables_current
-endif
+SIGNOFF_BUILDS := $(ENGINE)/$(ENGINE_SIGNED)/ixe_engine.gds handoff_engine, $(CLUSTER)/$(CLUSTER_SIGNED)/macoma_ixe.gds handoff_cluster
 
 .PHONY: signoff release
 release:
@@ -1220,233 +1004,3 @@ signoff:
 	$(MAKE) project_checks || status=1; \
 	$(MAKE) power || status=1; \
 	exit $$status
-
-# ============================================================================
-# Release 1.2: metal-only ECO on release 1.1's layouts
-# ============================================================================
-# Release 1.1 is the frozen design, rebuilt by the rules above. The change
-# stands in eco/ as patches to the RTL and the testbench, which are applied
-# to a copy here. The engine's patch is carried onto its spare cells in
-# metal, and the cluster takes the partition's new views on its unchanged
-# layout.
-ECO_PATCHES     := eco/release_1_2_rtl.patch eco/release_1_2_tb.patch
-ECO_ENGINE_RTL  := $(addprefix $(ECO_SOURCE)/,$(ENGINE_RTL))
-ECO_CLUSTER_RTL := $(addprefix $(ECO_SOURCE)/,$(CLUSTER_RTL))
-
-.PHONY: eco_source synth_eco
-
-# The copy is rewritten only when the patches or the files they apply to
-# change, so that its files keep their dates otherwise.
-eco_source: $(ECO_SOURCE)/applied
-
-$(ECO_SOURCE)/key: FORCE
-	$(call content_key,$(ECO_PATCHES) $(sort $(ENGINE_RTL) $(CLUSTER_RTL)) $(wildcard tb/*.sv tb/models/*.sv designs/*.json))
-
-# The copy's design descriptions name its own RTL and testbench, for the
-# release's sign-off configurations.
-$(ECO_SOURCE)/applied: $(ECO_SOURCE)/key
-	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/designs
-	@cp -r rtl tb $(ECO_SOURCE)/
-	@for file in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$file || exit 1; done
-	@mkdir -p $(ECO_SOURCE)/designs
-	@for design in ixe_engine macoma_ixe; do \
-	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[2] + "/" + f; \
-	        d["files"] = [p(f) for f in d["files"]]; d["model"] = p(d["model"]); \
-	        d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; print(json.dumps(d, indent=2))' \
-	        designs/$$design.json $(ECO_SOURCE) > $(ECO_SOURCE)/designs/$$design.json || exit 1; \
-	done
-	@echo "release 1.2 sources in $(ECO_SOURCE)"
-	@touch $@
-
-$(sort $(ECO_ENGINE_RTL) $(ECO_CLUSTER_RTL)) $(addprefix $(ECO_SOURCE)/,$(wildcard tb/*.sv)): $(ECO_SOURCE)/applied ;
-
-# ----------------------------------------------------------------------------
-# Synthesis of the patched RTL, the reference of the partition's ECO
-# ----------------------------------------------------------------------------
-synth_eco: $(ECO_ENGINE)/synth/ixe_engine.v
-
-$(ECO_ENGINE)/synth/key: $(ECO_SOURCE)/applied FORCE
-	$(call content_key,$(ECO_ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl tools/tools.mk,$(ENGINE_PARAMETERS))
-
-$(ECO_ENGINE)/synth/ixe_engine.v: $(ECO_ENGINE)/synth/key
-	@echo "synthesis of ixe_engine with release 1.2's RTL"
-	@time $(call synthesize,ixe_engine,constraints/ixe_engine.func.sdc,$(@D),$(ENGINE_PARAMETERS),$(ECO_ENGINE_RTL))
-	@cat $(@D)/vt_share.txt
-
-# ----------------------------------------------------------------------------
-# Engine: patch on the spare cells and routing of the touched nets
-# ----------------------------------------------------------------------------
-# The patch's nets are routed on M2 and M3 alone, so that M5, M6 and the
-# cuts V4 and V5 keep release 1.1's masks.
-RELEASE_1_1_ENGINE := $(ENGINE)/repair
-METAL_LAYERS       := M2-M3
-
-.PHONY: metal
-metal: $(ECO_ENGINE)/metal/ixe_engine.gds
-
-# $(call spare_patch,more arguments)
-spare_patch = python3 flow/eco/spare_patch.py $(addprefix --lef ,$(ENGINE_CELL_LEF)) $(addprefix --lib ,$(ENGINE_CELL_LIB)) \
-    --inserted 'scan_out*' --new $(ECO_ENGINE)/synth/ixe_engine.v --routed $(RELEASE_1_1_ENGINE)/ixe_engine.v \
-    --def $(RELEASE_1_1_ENGINE)/ixe_engine.def --layers $(METAL_LAYERS) $(1)
-
-# The signature screen of every endpoint against the patched synthesis,
-# which release 1.1's netlist must fail
-# $(call metal_check,netlist,report)
-metal_check = python3 flow/eco/netlist_patch.py $(addprefix --lef ,$(ENGINE_CELL_LEF)) $(addprefix --lib ,$(ENGINE_CELL_LIB)) \
-    --inserted 'scan_out*' --new $(ECO_ENGINE)/synth/ixe_engine.v --routed $(1) --check --report $(2)
-
-.PHONY: metal_check_fault
-metal_check_fault: $(ECO_ENGINE)/synth/ixe_engine.v $(RELEASE_1_1_ENGINE)/ixe_engine.odb
-	@! $(call metal_check,$(RELEASE_1_1_ENGINE)/ixe_engine.v,$(ECO_ENGINE)/check_release_1_1.txt) \
-	    && echo "PASS the netlist screen fails on release 1.1's layout" \
-	    || { echo "FAIL the netlist screen passed release 1.1's layout"; exit 1; }
-
-$(ECO_ENGINE)/patch/patch.tcl: $(ECO_ENGINE)/synth/ixe_engine.v $(RELEASE_1_1_ENGINE)/ixe_engine.odb flow/eco/spare_patch.py flow/eco/netlist_patch.py
-	@mkdir -p $(@D)
-	$(call spare_patch,--tcl $@.new --report $(@D)/patch.txt) > $(@D)/patch.log 2>&1 || { tail -5 $(@D)/patch.log; exit 1; }
-	@grep -v "^changed\|^cut candidate" $(@D)/patch.txt
-	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
-
-$(ECO_ENGINE)/metal/key: $(ECO_ENGINE)/patch/patch.tcl FORCE
-	$(call content_key,$< $(RELEASE_1_1_ENGINE)/ixe_engine.def $(ENGINE_SDC) $(ENGINE_FLOW) flow/ixe_engine/metal.tcl \
-	    flow/ixe_engine/metal_results.tcl flow/eco/edits.tcl flow/eco/splice_nets.py flow/extract.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl),$(METAL_LAYERS))
-
-# The touched nets are routed in a session of their own and spliced into
-# release 1.1's DEF, which the database and reports are then made from.
-$(ECO_ENGINE)/metal/ixe_engine.odb: $(ECO_ENGINE)/metal/key
-	@echo "metal-only ECO of ixe_engine on release 1.1's layout"
-	@time BUILD_DIR=$(ENGINE) METAL_OUT=$(@D) METAL_BASE_DEF=$(RELEASE_1_1_ENGINE)/ixe_engine.def METAL_PATCH=$(<D)/../patch/patch.tcl \
-	    METAL_LAYERS=$(METAL_LAYERS) $(call layout,flow/ixe_engine/metal.tcl,$(@D)/metal.log) || { tail -5 $(@D)/metal.log; exit 1; }
-	python3 flow/eco/splice_nets.py --base $(RELEASE_1_1_ENGINE)/ixe_engine.def --routed $(@D)/touched.def \
-	    --nets $(@D)/touched.txt --out $(@D)/ixe_engine.def --report $(@D)/layers.txt
-	@time BUILD_DIR=$(ENGINE) METAL_OUT=$(@D) $(call layout,flow/ixe_engine/metal_results.tcl,$(@D)/results.log) || { tail -5 $(@D)/results.log; exit 1; }
-	@$(call extract,$(@D)/ixe_engine.def,$(@D)/ixe_engine.spef,,$(@D)/extract.log)
-	@$(call metal_check,$(@D)/ixe_engine.v,$(@D)/check.txt) || { rm -f $@; exit 1; }
-	@grep -h "^metal:" $(@D)/metal.log
-	@cat $(@D)/layers.txt $(@D)/report.txt
-
-$(ECO_ENGINE)/metal/ixe_engine.gds: $(ECO_ENGINE)/metal/ixe_engine.odb flow/gds.py
-	$(call stream,$(<D)/ixe_engine.def,$@) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
-	@tail -1 $(@D)/gds.log
-
-# ----------------------------------------------------------------------------
-# Engine: hand-off views of the ECO layout
-# ----------------------------------------------------------------------------
-# Written by the scripts of release 1.1's views, each timing view in a
-# session of its own corner, into the release's own folders.
-ECO_HANDOFF         := $(ECO_ENGINE)/handoff
-ECO_CLUSTER_HANDOFF := $(ECO_CLUSTER)/handoff
-ECO_PARTITION       := $(ECO_CLUSTER)/views
-ECO_ENGINE_VIEWS    := $(ECO_HANDOFF)/ixe_engine.gds $(foreach mode,$(HANDOFF_MODES),$(ECO_HANDOFF)/ixe_engine.$(mode).sdc)
-ECO_CLUSTER_VIEWS   := $(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds $(foreach mode,$(HANDOFF_MODES),$(ECO_CLUSTER_HANDOFF)/macoma_ixe.$(mode).sdc)
-
-.PHONY: handoff_eco handoff_engine_eco handoff_cluster_eco metal_top
-
-handoff_eco: handoff_engine_eco handoff_cluster_eco
-handoff_engine_eco: $(ECO_HANDOFF)/read_back.txt
-handoff_cluster_eco: $(ECO_CLUSTER_HANDOFF)/read_back.txt $(ECO_CLUSTER_HANDOFF)/port_timing.txt
-
-$(ECO_HANDOFF)/ixe_engine.gds: $(ECO_ENGINE)/metal/ixe_engine.gds flow/ixe_engine/views.tcl constraints/ixe_engine.views.sdc
-	$(call engine_views,$(ECO_ENGINE),metal)
-
-$(addprefix $(ECO_HANDOFF)/,ixe_engine.lef ixe_engine.v $(foreach corner,ss tt ff,ixe_engine_$(corner).lib ixe_engine_$(corner).spef)): $(ECO_HANDOFF)/ixe_engine.gds ;
-
-$(ECO_HANDOFF)/ixe_engine.%.sdc: $(ECO_ENGINE)/metal/ixe_engine.gds flow/constraints_view.tcl flow/platform.tcl constraints/ixe_engine.%.sdc constraints/ixe_engine.common.sdc
-	@mkdir -p $(@D)
-	@$(call constraints_view,ixe_engine,$*,$(<D)/ixe_engine.v,$(<D)/ixe_engine.spef,)
-	@tail -1 $(@D)/constraints_$*.log
-
-$(ECO_HANDOFF)/read_back.txt: $(ECO_ENGINE_VIEWS) flow/check_views.tcl flow/platform.tcl flow/check_gds.py
-	$(call read_back,ixe_engine,$(ECO_HANDOFF),$(ECO_HANDOFF)/read_back,,,M6,fakeram7_64x256=5)
-	@cp $(ECO_HANDOFF)/read_back/read_back.txt $@
-
-# ----------------------------------------------------------------------------
-# Cluster: release 1.1's layout timed on the partition's new views
-# ----------------------------------------------------------------------------
-# The cluster's copy of the new abstract must hold release 1.1's pins and
-# obstructions, so that its layout stands unchanged, and release 1.1's copy
-# then serves. The new timing views replace the old.
-RELEASE_1_1_CLUSTER := $(CLUSTER)/repair
-
-$(ECO_PARTITION)/ixe_engine.lef: $(ECO_HANDOFF)/ixe_engine.lef $(CLUSTER_PARTITION)/ixe_engine.lef flow/macoma_ixe/partition_view.tcl flow/eco/compare_abstracts.py
-	@mkdir -p $(@D)
-	tclsh flow/macoma_ixe/partition_view.tcl $< $@.new
-	python3 flow/eco/compare_abstracts.py $(CLUSTER_PARTITION)/ixe_engine.lef $@.new | tee $(@D)/abstract.txt
-	@rm $@.new
-	@grep -q "^PASS" $(@D)/abstract.txt
-	cp $(CLUSTER_PARTITION)/ixe_engine.lef $@
-
-$(ECO_PARTITION)/ixe_engine_%.lib: $(ECO_HANDOFF)/ixe_engine_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-ECO_PARTITION_VIEWS := $(ECO_PARTITION)/ixe_engine.lef $(foreach corner,ss tt ff,$(ECO_PARTITION)/ixe_engine_$(corner).lib)
-ECO_CLUSTER_RUN      = BUILD_DIR=$(ECO_CLUSTER) PARTITION_VIEWS=$(ECO_PARTITION)
-
-metal_top: $(ECO_CLUSTER)/metal/macoma_ixe.gds
-
-$(ECO_CLUSTER)/metal/key: $(ECO_PARTITION_VIEWS) $(RELEASE_1_1_CLUSTER)/macoma_ixe.odb FORCE
-	$(call content_key,$(RELEASE_1_1_CLUSTER)/macoma_ixe.odb $(RELEASE_1_1_CLUSTER)/macoma_ixe.spef $(ECO_PARTITION_VIEWS) \
-	    $(CLUSTER_SDC) $(CLUSTER_FLOW) flow/macoma_ixe/retime.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl))
-
-# The stage's layout files are release 1.1's, and its reports the timing on
-# the new views.
-$(ECO_CLUSTER)/metal/macoma_ixe.odb: $(ECO_CLUSTER)/metal/key
-	@echo "timing of macoma_ixe on the ECO partition's views"
-	@time $(ECO_CLUSTER_RUN) RETIME_OUT=$(@D) RETIME_DB=$(RELEASE_1_1_CLUSTER)/macoma_ixe.odb RETIME_SPEF=$(RELEASE_1_1_CLUSTER)/macoma_ixe.spef \
-	    $(call layout,flow/macoma_ixe/retime.tcl,$(@D)/retime.log,$(CLUSTER_ALLOWED)) || { tail -5 $(@D)/retime.log; exit 1; }
-	@for file in odb def v spef; do cp $(RELEASE_1_1_CLUSTER)/macoma_ixe.$$file $(@D)/; done
-	@grep "^retime:" $(@D)/retime.log
-	@cat $(@D)/report.txt
-
-# The cluster's layout and netlist must be release 1.1's, byte for byte,
-# which sign-off's frozen check cannot judge when its start equals the final
-# layout. FROZEN_START may name another stage to compare with, such as
-# release 1.1's functional stage, on which the check must fail.
-FROZEN_START ?= $(RELEASE_1_1_CLUSTER)
-
-.PHONY: frozen_cluster_eco
-frozen_cluster_eco: $(ECO_CLUSTER)/metal/macoma_ixe.odb
-	@for file in def v; do \
-	    cmp $(FROZEN_START)/macoma_ixe.$$file $(ECO_CLUSTER)/metal/macoma_ixe.$$file \
-	        && echo "PASS macoma_ixe.$$file of release 1.2 equals $(FROZEN_START)'s" \
-	        || { echo "FAIL macoma_ixe.$$file of release 1.2 differs from $(FROZEN_START)'s"; exit 1; }; \
-	done
-
-# The GDS merges the ECO partition's GDS into release 1.1's top.
-$(ECO_CLUSTER)/metal/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.odb $(ECO_HANDOFF)/ixe_engine.gds flow/gds.py
-	$(call stream_top,$(<D)/macoma_ixe.def,$@,$(ECO_PARTITION),$(ECO_HANDOFF)) > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
-	@tail -1 $(@D)/gds.log
-
-# ----------------------------------------------------------------------------
-# Cluster: hand-off views of the ECO
-# ----------------------------------------------------------------------------
-$(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds: $(ECO_CLUSTER)/metal/macoma_ixe.gds $(ECO_HANDOFF)/ixe_engine.gds flow/macoma_ixe/views.tcl constraints/macoma_ixe.views.sdc flow/platform.tcl
-	$(call cluster_views,$(ECO_CLUSTER_RUN),metal,$(ECO_HANDOFF))
-
-$(addprefix $(ECO_CLUSTER_HANDOFF)/,macoma_ixe.lef macoma_ixe.v ixe_engine.v \
-    $(foreach corner,ss tt ff,macoma_ixe_$(corner).lib macoma_ixe_$(corner).spef ixe_engine_$(corner).spef)): $(ECO_CLUSTER_HANDOFF)/macoma_ixe.gds ;
-
-$(ECO_CLUSTER_HANDOFF)/macoma_ixe.%.sdc: $(ECO_CLUSTER)/metal/macoma_ixe.gds flow/constraints_view.tcl flow/platform.tcl constraints/macoma_ixe.%.sdc constraints/macoma_ixe.common.sdc
-	@mkdir -p $(@D)
-	@$(call constraints_view,macoma_ixe,$*,$(<D)/macoma_ixe.v,$(<D)/macoma_ixe.spef,$(ECO_PARTITION)/ixe_engine)
-	@tail -1 $(@D)/constraints_$*.log
-
-$(ECO_CLUSTER_HANDOFF)/read_back.txt: $(ECO_CLUSTER_VIEWS) flow/check_views.tcl flow/platform.tcl flow/check_gds.py
-	$(call read_back,macoma_ixe,$(ECO_CLUSTER_HANDOFF),$(ECO_CLUSTER_HANDOFF)/read_back,ixe_engine,$(PARTITIONS),M8 M9,ixe_engine=8)
-	@cp $(ECO_CLUSTER_HANDOFF)/read_back/read_back.txt $@
-
-$(ECO_CLUSTER_HANDOFF)/port_timing.txt: $(ECO_CLUSTER_VIEWS) flow/macoma_ixe/port_timing.tcl flow/platform.tcl
-	$(call port_timing,$(ECO_CLUSTER_HANDOFF),$(@D)/port_timing,SS FF)
-	@cat $(@D)/port_timing/SS.summary $(@D)/port_timing/FF.summary > $@
-	@cat $@
-
-# ----------------------------------------------------------------------------
-# Picture of the used spares and the nets routed again
-# ----------------------------------------------------------------------------
-.PHONY: picture_metal
-picture_metal: runs/ixe_engine_metal.png
-
-runs/ixe_engine_metal.png: $(ECO_ENGINE)/metal/ixe_engine.odb flow/eco/metal_picture.py
-	python3 flow/eco/metal_picture.py --start $(RELEASE_1_1_ENGINE)/ixe_engine.def --final $(ECO_ENGINE)/metal/ixe_engine.def \
-	    --nets $(ECO_ENGINE)/metal/touched.txt $(addprefix --lef ,$(ENGINE_CELL_LEF)) --png $@ --width 1200

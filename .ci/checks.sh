@@ -51,18 +51,17 @@ signoff_verdict() {
     grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.full" && [ $status -eq 0 ]
 }
 
-# Function of release 1.2: specification's bench on the patched RTL, mutants
-step eco_sources make eco_source
-step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe_eco.toml \
+# Function: specification's bench on the RTL, mutants
+step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe.toml \
     --only lock,design,bench,coverage,mutants --out "$out/signoff/function_cluster"
 
-# The same runs in the simulator, where the RTL's assertions count too, on
-# release 1.1's RTL and on release 1.2's. Release 1.2's testbench must fail
-# on release 1.1's RTL.
+# The same runs in the simulator, where the RTL's assertions count too. Each
+# fault case must make the bench fail: the scatter's clock gate held open,
+# and the output queue's and the response buffer's write-rate faults.
 step bench_rtl make bench
 step bench_rtl_gate_open make bench BENCH_CASE=tests/cases/bench_scatter_gate_open.patch
-step bench_eco make bench_eco
-step bench_eco_on_release_1_1 make bench BENCH_CASE=eco/release_1_2_tb.patch
+step bench_rtl_outq_alternate make bench BENCH_CASE=tests/cases/bench_outq_alternate.patch
+step bench_rtl_response_four make bench BENCH_CASE=tests/cases/bench_response_four.patch
 
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place

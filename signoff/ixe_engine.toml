@@ -2,16 +2,13 @@
 # ixe_engine.toml : sign-off configuration of the engine partition
 # ============================================================================
 
-# Release 1.1 is a functional ECO on release 1.0's layout. Its frozen table,
-# with the start cells that the ECO removed or moved, is written by
-# flow/eco/frozen_exceptions.py.
-include = ["signoff/ixe_engine.limits.toml", "signoff/ixe_engine.frozen.toml"]
+include = "signoff/ixe_engine.limits.toml"
 design  = "designs/ixe_engine.json"
 
 [files]
 synth = "build/ixe_engine/synth/ixe_engine.v"
-def   = "build/ixe_engine/repair/ixe_engine.def"
-gds   = "build/ixe_engine/repair/ixe_engine.gds"
+def   = "build/ixe_engine/eco/ixe_engine.def"
+gds   = "build/ixe_engine/eco/ixe_engine.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

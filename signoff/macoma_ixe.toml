@@ -2,18 +2,16 @@
 # macoma_ixe.toml : sign-off configuration of the cluster top
 # ============================================================================
 
-# Release 1.1 keeps release 1.0's cluster netlist and layout, with spare
-# cells and a repair round on the partition's new views. Its frozen table is
-# written by flow/eco/frozen_exceptions.py.
-include = ["signoff/macoma_ixe.limits.toml", "signoff/macoma_ixe.frozen.toml"]
+include = "signoff/macoma_ixe.limits.toml"
 design  = "designs/macoma_ixe.json"
 
-# The repair stage is signed off (-D stage=functional for the stage before)
+# The ECO stage is signed off; its round reads the extraction of the final
+# stage (-D stage=final)
 [vars]
-stage = "repair"
+stage = "eco"
 
 [files]
-synth = "build/base/tree/build/macoma_ixe/synth/macoma_ixe.v"
+synth = "build/macoma_ixe/synth/macoma_ixe.v"
 def   = "build/macoma_ixe/$stage/macoma_ixe.def"
 gds   = "build/macoma_ixe/$stage/macoma_ixe.gds"
 

@@ -1,0 +1,196 @@
+// ============================================================================
+// tb_engine_rate.sv : engine write-rate runs with dense threads
+// ============================================================================
+
+module tb_engine_rate #(
+  parameter int BW = 4
+);
+
+  // Clock, reset and ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         disp_valid;
+  logic         disp_ready;
+  logic [63:0]  disp_data;
+  logic         done_valid;
+  logic [63:0]  done_data;
+  logic         done_compare;
+  logic         request_valid;
+  logic [27:0]  request_address;
+  logic         response_valid;
+  logic         response_ready;
+  logic [255:0] response_data;
+  logic         write_valid;
+  logic         write_ready = 1'b1;
+  logic [27:0]  write_address;
+  logic [255:0] write_data;
+  logic [3:0]   scan_out;
+
+  always #0.5 clk = ~clk;
+
+  ixe_engine #(.BLOCK_WIDTH(BW)) dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .disp_valid        (disp_valid),
+    .disp_ready        (disp_ready),
+    .disp_data         (disp_data),
+    .done_valid        (done_valid),
+    .done_ready        (1'b1),
+    .done_data         (done_data),
+    .done_compare      (done_compare),
+    .cfg_thread_limit  (4'd0),
+    .bank_rd_req_valid (request_valid),
+    .bank_rd_req_ready (1'b1),
+    .bank_rd_req_addr  (request_address),
+    .bank_rd_rsp_valid (response_valid),
+    .bank_rd_rsp_ready (response_ready),
+    .bank_rd_rsp_data  (response_data),
+    .bank_wr_valid     (write_valid),
+    .bank_wr_ready     (write_ready),
+    .bank_wr_addr      (write_address),
+    .bank_wr_data      (write_data),
+    .scan_en           (1'b0),
+    .scan_in           (4'd0),
+    .scan_out          (scan_out)
+  );
+
+  // Run settings
+  string  mode;
+  int     latency    = 32;
+  int     seed       = 1;
+  longint drop_cycle = -1;
+  int     lengths[$];
+
+  // Bank: every read answered a fixed number of cycles after its request.
+  // Beat a holds the indices 8a to 8a+7, so lists at the same address are
+  // identical and every compare gives a full row.
+  longint      cycle = 0;
+  longint      due[$];
+  logic [27:0] address[$];
+
+  function automatic logic [255:0] beat(logic [27:0] at);
+    for (int i = 0; i < 8; i++)
+      beat[32 * i +: 32] = 32'(at) * 8 + 32'(i);
+  endfunction
+
+  assign response_valid = (due.size() > 0) && (due[0] <= cycle);
+  assign response_data  = (address.size() > 0) ? beat(address[0]) : '0;
+
+  // Descriptors, three beats each
+  logic [63:0] beats[$];
+  int          sent = 0;
+
+  task automatic send(int length);
+    logic [27:0] base;
+    base = 28'(sent % 64) * 28'h4000;
+    beats.push_back({4'h1, 4'h2, 16'(sent), 12'h0, 28'h8000000 + 28'(sent % 64) * 28'h10000});
+    beats.push_back({4'h0, base, 16'(length), 16'hffff});
+    beats.push_back({4'h0, base, 16'(length), 16'h0});
+    sent++;
+  endtask
+
+  assign disp_valid = beats.size() > 0;
+  assign disp_data  = (beats.size() > 0) ? beats[0] : '0;
+
+  // Counts. An interval runs from the cycle after one thread end up to and
+  // including the next, and its idle cycles are those without a write
+  // accepted. The figure of an end is the interval that follows it.
+  int     ends = 0;
+  longint writes = 0;
+  int     idle_in_interval = 0;
+  int     ready_low = 0;
+  int     ready_low_worst = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (disp_valid && disp_ready)
+      void'(beats.pop_front());
+    if (request_valid) begin
+      due.push_back(cycle + latency);
+      address.push_back(request_address);
+    end
+    if (response_valid && response_ready) begin
+      void'(due.pop_front());
+      void'(address.pop_front());
+    end
+
+    if (write_valid && write_ready)
+      writes++;
+    else if (writes > 0)
+      idle_in_interval++;
+
+    if (done_valid) begin
+      ends++;
+      $display("END %0d cycle %0d idle %0d running %0d", ends, cycle, idle_in_interval,
+               (mode == "sustained") ? 8 : ((lengths.size() - ends + 1 > 8) ? 8 : lengths.size() - ends + 1));
+      idle_in_interval = 0;
+      if (mode == "sustained")
+        send(1000 + (sent * 397) % 1000);
+    end
+
+    if (cycle > 300)
+      ready_low = response_ready ? 0 : ready_low + 1;
+    if (ready_low > ready_low_worst)
+      ready_low_worst = ready_low;
+
+    write_ready <= !(drop_cycle >= 0 && cycle + 1 >= drop_cycle && cycle + 1 < drop_cycle + 2);
+  end
+
+  // Runs
+  initial begin
+    longint writes_before;
+
+    if (!$value$plusargs("mode=%s", mode))
+      mode = "a";
+    void'($value$plusargs("latency=%d", latency));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("drop=%d", drop_cycle));
+
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    repeat (200) @(posedge clk);
+
+    case (mode)
+      "a":      lengths = '{590, 413, 629, 1293, 169, 130, 1332, 686};
+      "b":      lengths = '{1477, 1332, 327, 857, 1283, 271, 1106, 1089, 1465, 411, 632, 1297};
+      "c":      lengths = '{1311, 253, 951, 237, 1496, 1330, 1285, 324, 1219, 1310, 1084, 1224};
+      "dense":  lengths = '{402, 402, 402, 402, 402, 402, 402, 402};
+      "random": begin
+        void'($urandom(seed));
+        repeat ($urandom_range(6, 12))
+          lengths.push_back($urandom_range(100, 1500));
+      end
+      default:  lengths = {};
+    endcase
+
+    // Eight threads running and three queued, one more sent at every end
+    if (mode == "sustained") begin
+      repeat (11)
+        send(1000 + (sent * 397) % 1000);
+      for (int window = 0; window < 14; window++) begin
+        writes_before = writes;
+        repeat (1000) @(posedge clk);
+        $display("RATE %0d %0.3f", window, real'(writes - writes_before) / 1000.0);
+      end
+      $display("DONE cycles %0d ready_low %0d", cycle, ready_low_worst);
+      $finish;
+    end
+
+    foreach (lengths[i])
+      send(lengths[i]);
+    wait (ends == lengths.size());
+    $display("DONE cycles %0d ready_low %0d", cycle, ready_low_worst);
+    $finish;
+  end
+
+  initial begin
+    #400000;
+    $display("ERROR time-out");
+    $finish;
+  end
+
+endmodule
+
+module tb_engine_rate_width8;
+  tb_engine_rate #(.BW(8)) bench ();
+endmodule
