@@ -43,11 +43,6 @@ synthesis_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBERTY))
 # flops whose values the timer takes to be equal; the partition's timing model
 # holds no relation between its pins, and both pins are timed on their own.
 CLUSTER_ALLOWED = STA-3792
-# The release 1.1 stages let two more through. STA-9762 says that a
-# register's clock pin has no clock, which a spare flop may have before it is
-# placed. STA-9774 says that a routed layout is timed by estimates, which the
-# functional ECO's repair does on global routes before it routes again.
-ECO_ALLOWED = STA-9762 STA-9774
 # $(call layout,script,log,more message codes)
 layout = FLOW_HOOKS=tools/hooks laypnr --no-guess --allow STA-1122 --allow STA-1556 --allow DRT-9890 --allow ANT-9700 $(addprefix --allow ,$(3)) --run-record $(basename $(2)).json \
     -no_init -exit -threads $(TOOL_THREADS) $(1) > $(2) 2>&1
