@@ -20,7 +20,9 @@ the plan. The faults of section 4 came from a read of release 1.0's RTL.
 Their fixes change the output queue and the compare pipeline, and section 5
 holds the review pass of those changes, which was made while the release
 run R4 ran. Release 1.2 fixes R14 of that pass in metal only, and section 7
-holds the review of release 1.2.
+holds the review of release 1.2. Section 8 holds the two faults of the write
+rate under dense threads that section 7 left open as F2 and F4, and their
+fixes in the RTL, which is laid out again from synthesis.
 
 Each bench run is named by its ``test`` argument (bench run test=reset). Their
 results are kept in the run records.
@@ -110,7 +112,8 @@ The findings of the plan review are listed below.
        writer fall on the output queue macro in the same cycle.
      - minor
      - Writes and reads alternate while the queue holds a backlog. The write
-       takes the cycle when the staging FIFO is full.
+       takes the cycle when the staging FIFO is full. R21 in section 8
+       replaces this rule.
      - the output queue's assertion that the macro never sees a write and a
        read in one cycle, in every bench run
    * - R9
@@ -275,7 +278,7 @@ unfounded (section 6).
        release 1.1's spare cells. While the scatter writer has a
        completion pending, the output queue writes no full staging FIFO
        into an empty queue (section 7 and Macoma-IXE Design
-       Specification, section 12).
+       Specification, section 11).
      - release 1.2's run test=stall, which fails on release 1.1's RTL
        with 27 idle cycles after the first end (``make bench
        BENCH_CASE=eco/release_1_2_tb.patch`` then passes)
@@ -376,7 +379,7 @@ against the bus count, and leakage at SS against the idle budget.
 ========================
 
 Release 1.2 fixes R14 as a metal-only ECO on release 1.1's spare cells
-(Macoma-IXE Design Specification, section 12). Its patches, flow and
+(Macoma-IXE Design Specification, section 11). Its patches, flow and
 sign-off configurations were reviewed in one independent pass by reading,
 made by an engineer who had no part in the change, and each finding was
 then run against the patched RTL in the simulator or checked by
@@ -416,7 +419,9 @@ releases, and the others are fixed in release 1.2.
      - Open, not fixed in release 1.2. The Macoma-IXE Interface
        Specification, section 9, now states these idle cycles for both
        releases. That section is still to state where the rule starts,
-       or the RTL is to change.
+       or the RTL is to change. R22 in section 8 fixes the idle cycles in
+       steady state, and the fill of the windows at the start remains as
+       the Macoma-IXE Interface Specification, section 9, states it.
      - none
    * - F3
      - The idle cycles after the fifth thread end are not measured. A
@@ -440,7 +445,7 @@ releases, and the others are fixed in release 1.2.
        stalled gives 7, 2, 2 and 5. It changes the backlog rule of the
        Macoma-IXE Design Specification, section 2.4, and has had no
        review and no check that it fits in metal. Section 9 states the
-       backlog for both releases.
+       backlog for both releases. R21 in section 8 fixes it.
      - none
    * - F5
      - The patch's RTL comment held that the wait ends within two cycles
@@ -538,3 +543,94 @@ The review did not check the following:
 - F4's trial change beyond the testbench and the review's cases
 - the cluster's flow and views
 - crosstalk
+
+8. Write Rate under Dense Threads
+=================================
+
+Dense threads, whose two lists are identical, give one full row a compare,
+and the compare consumes one read beat a cycle in all. The engine must then
+take a read beat and write a row in every cycle while four or more threads
+run. Two faults kept it from doing so, and both are fixed in the RTL, which
+is laid out again from synthesis at both levels (Macoma-IXE Design
+Specification, section 11). The findings are listed below. Each fault is put
+back into a copy of the RTL by a fault case of ``make bench``, which CI
+requires to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - Eight dense threads on every engine at a read latency of 32 cycles,
+       and ``bank_wr_ready`` low for two cycles once. The staging FIFO
+       fills and a row is written into the output queue's macro. The queue
+       then gave its single port to writes and reads in turn, so the
+       backlog passed one row every two cycles while compaction added one
+       a cycle, and the engine wrote 0.499 rows a cycle for as long as
+       dense threads ran. Any pause of the scatter writer of two cycles or
+       more started it, the drop after a thread end of F4 included.
+     - moderate
+     - While the scatter writer takes a head from the macro, the macro is
+       read in every cycle and new rows wait in the staging FIFO, so a
+       backlog drains at one row a cycle while compaction holds the
+       compare. No row is written in the cycle in which the last entry
+       leaves, so the next row bypasses the macro. A head that waits is
+       read again in turn with writes and is offered at least every other
+       cycle (Macoma-IXE Design Specification, section 2.4).
+     - bench run test=port_drop, 0.991 and 0.989 rows a cycle in its two
+       windows (``make bench`` at commit 0dcd9bf), and 0.499 with the old
+       arbitration (``make bench
+       BENCH_CASE=tests/cases/bench_outq_alternate.patch``). ``make
+       rate_sweep`` at commit a4dc041 gives 0.988 to 1.000 rows a cycle
+       after a two-cycle drop in its sustained run.
+   * - R22
+     - Dense threads of mixed lengths at read latencies of 32, 1 and 8
+       cycles (the three mixes of bench run test=dense_ends). With a
+       four-beat response buffer, ``bank_rd_rsp_ready`` fell whenever two
+       beats waited for a macro that the compare read, the banks' queue
+       grew until all 64 tags were in flight, and the compare idled. A
+       beat that had waited one cycle also kept the compare's reads off
+       its macro, which idled the compare too. One interval between
+       thread ends held 22, 54 and 15 idle write cycles in the three
+       mixes, against at most 4. The same cause gave the idle cycles in
+       steady state of F2.
+     - moderate
+     - The response buffer holds eight beats. A buffered beat keeps the
+       compare's reads off its macro only after it has waited seven
+       cycles, or while the buffer holds seven beats or more.
+       ``bank_rd_rsp_ready`` is registered and stays high while the buffer
+       keeps an entry for the beat that the pin may still deliver
+       (Macoma-IXE Design Specification, section 2.4).
+     - bench run test=dense_ends, worst interval 3 (``make bench`` at
+       commit 0dcd9bf), and 22, 54 and 15 with the four-beat buffer
+       (``make bench BENCH_CASE=tests/cases/bench_response_four.patch``).
+       ``make rate_sweep`` at commit a4dc041 gives at most 4 in the three
+       mixes and in the third at a latency of 40 cycles, with
+       ``bank_rd_rsp_ready`` never low.
+
+In ``make bench`` at commit 0dcd9bf all twelve runs pass. Run test=stall
+reads 3 idle cycles in the worst interval after a thread end, and the
+full-load run 995.6 compares per thousand cycles, against 977.1 in release
+1.2. With eight threads of 402 entries at a read latency of 32 cycles,
+``make rate_sweep`` at commit a4dc041 counts 9 idle write cycles from the
+first row to the first thread end, 2 of them at that end. This fill at the
+start remains and is stated in the Macoma-IXE Interface Specification,
+section 9.
+
+Two misses remain open and stand in ``signoff/pending``. Under
+``rate_random_intervals``, three intervals in 200 random mixes of ``make
+rate_sweep`` (6 to 12 dense threads of 100 to 1,500 entries, read latencies
+of 1 to 60 cycles) hold 5 to 7 idle write cycles, above the bound of 4, each
+with exactly four threads running. Their cause has not been traced. Under
+``block_width_8_rate``, dense threads write 0.666 rows a cycle at block
+width 8, a legal value of the sizing parameter but not the product's, before
+and after these fixes, because compaction holds the compare for two cycles
+after each compare that gives two rows. It is not mended.
+
+No testbench run bounds the span before the first thread end, and the runs
+of ``make rate_sweep`` are not part of the bench or CI.

@@ -445,20 +445,76 @@ list, and the bank read port delivers at most one beat (two blocks) a cycle.
 The figure that the cluster is held to is the throughput goal of the
 Macoma-IXE Design Specification, section 2.5.
 
-While ``bank_wr_ready`` and ``cpl_ready`` stay high and reads are answered
-without gaps, an engine whose threads each give one full row a compare
-writes one row a cycle while four of its threads run, apart from the idle
-cycles below. A thread end after which four threads still run leaves the
-write port idle for at most four cycles, while the completion waits for the
-thread's last row to be accepted. Release 1.2 meets this bound whether the
-thread's last row is full or padded. Release 1.1 meets it only after a full
-last row, and after a padded one the output queue keeps a backlog while the
-dense threads run (Macoma-IXE Design Review, section 5, R14). A backlog in
-the output queue's macro is written at one row every two cycles.
+The figures of this section are those of block width 4. Each holds for
+dense threads, whose two lists are identical so that every compare but a
+thread's last gives one full row, while ``bank_wr_ready`` and ``cpl_ready``
+stay high and reads are answered without gaps, unless its case says
+otherwise. Because at most 64 requests are outstanding (section 6.1), the
+bank can answer without gaps only while its read latency stays below 64
+cycles.
 
-Before the first thread end, both releases leave the write port idle for 8
-or 9 cycles while the windows fill and for 2 more cycles in steady state, as
-measured with eight dense threads on each engine (Macoma-IXE Design Review,
-section 7, F2). In both releases a drop of ``bank_wr_ready`` for two cycles
-or more after a thread end also starts a backlog, which lasts while dense
-threads run (Macoma-IXE Design Review, section 7, F4).
+A cycle of the write port is idle when ``bank_wr_valid`` and
+``bank_wr_ready`` are not both high. A thread ends in the cycle in which its
+last row is accepted, since its completion waits for that row (section 7).
+An interval runs from the cycle after one thread end up to and including the
+cycle of the next end.
+
+An engine writes one row a cycle while four or more of its threads run,
+apart from the idle cycles at thread ends and before the first end. An
+interval that starts with at least four of the engine's threads still
+running holds at most 4 idle cycles, whether the last row of the thread that
+ended is full or padded. The testbench checks this bound in two runs. Run
+``test=stall`` gives every engine eight threads of 400 entries, whose last
+rows are full, and then eight of 402 entries, whose last rows are padded, at
+a read latency of 32 cycles, and bounds the intervals after the first four
+ends. Run ``test=dense_ends`` gives every engine the three mixes below and
+bounds every interval after which four threads still run. In ``make bench``
+at commit 0dcd9bf the worst interval held 3 idle cycles in both runs
+(figures ``thread_end_idle_cycles`` and ``idle_between_ends``).
+
+The mixes of run ``test=dense_ends`` are listed below. Each engine takes the
+threads of a mix in the order given.
+
+===  ========  ==========================================================================
+Mix  Latency   Thread lengths in entries
+===  ========  ==========================================================================
+a    32        590, 413, 629, 1,293, 169, 130, 1,332, 686
+b    1         1,477, 1,332, 327, 857, 1,283, 271, 1,106, 1,089, 1,465, 411, 632, 1,297
+c    8         1,311, 253, 951, 237, 1,496, 1,330, 1,285, 324, 1,219, 1,310, 1,084, 1,224
+===  ========  ==========================================================================
+
+The bound does not cover the span before the first thread end, in which the
+windows fill. For eight threads of 402 entries at a read latency of 32
+cycles, the write port is idle for at most 9 cycles from the first row to
+the first thread end, 2 of them at that end, and for at most 14 with a drop
+of ``bank_wr_ready`` for two cycles in that span. These figures were
+measured in ``make rate_sweep`` at commit a4dc041, and no testbench run
+checks this span.
+
+A drop of ``bank_wr_ready`` costs the write port about its own length,
+because the rows made meanwhile wait in the engine and are written at one
+row a cycle once the port is ready again. Run ``test=port_drop`` checks
+this. Every engine runs eight dense threads of 1,000 to 2,000 entries with
+three more queued, at a read latency of 32 cycles, and ``bank_wr_ready``
+falls for two cycles once. In the window of 2,000 cycles that starts when
+the port is ready again, and in the window of 2,000 cycles that starts
+3,000 cycles later, every engine writes at least 1 - 4(n+1)/2000 rows a
+cycle, where n is the number of thread ends in the window. The bound allows
+4 idle cycles for each end and 4 more for an end just before the window and
+the resume. In ``make bench`` at commit 0dcd9bf the worst engine wrote 0.991
+and 0.989 rows a cycle (figures ``rate_after_port_drop`` and
+``rate_late_after_port_drop``).
+
+The runs of ``make rate_sweep`` at commit a4dc041 drive one engine and are
+not part of the testbench. At width 4 they measured at most 4 idle cycles in
+every bounded interval of the three mixes and of mix c at a read latency of
+40 cycles. A sustained run with a drop of two cycles at cycle 4,000 wrote
+0.988 to 1.000 rows a cycle in each window of 1,000 cycles from the third
+on, and ``bank_rd_rsp_ready`` was never low in these runs. In 200 random
+mixes of 6 to 12 dense threads of 100 to 1,500 entries, at read latencies
+of 1 to 60 cycles, three intervals with exactly four threads running held 5
+to 7 idle cycles, above the bound. Their cause has not been traced, and the
+miss is open (Macoma-IXE Design Review, section 8). At block width 8, which
+is not the product's, dense threads write 0.666 rows a cycle, because
+compaction holds the compare for two cycles after each compare that gives
+two rows.

@@ -176,28 +176,35 @@ Case                        Rule
 Window read and write       Reads have priority. A compare reads one macro of
                             each stream, which leaves two of the four free for
                             writes in every cycle.
-Held response beat          Written into a macro that no read uses in that cycle,
-                            chosen from a four-beat response buffer.
-Beat held two cycles        Blocks the pick of any thread whose read needs that
-                            macro until the beat is written.
+Held response beat          Written into a macro that no read uses in that
+                            cycle, chosen from an eight-beat response buffer.
+Beat waits seven cycles     Blocks the pick of any thread whose read needs that
+                            macro until the beat is written. While the buffer
+                            is nearly full, every beat that has waited a cycle
+                            does so too.
 Response buffer full        The only case in which ``bank_rd_rsp_ready`` is low
                             outside reset.
 Output queue empty          The entry bypasses the macro to the scatter writer.
                             The queue is empty only when it holds no entry and
                             no head read from it.
-Output queue backlog        Writes and reads alternate. The write takes the cycle
-                            whenever the staging FIFO is full and the queue has
-                            room, and otherwise the read takes it. Compaction
-                            never writes a full staging FIFO, even in a cycle in
-                            which an entry leaves it, so a read follows every
-                            write that a full FIFO forces. The queue gives the
-                            scatter writer one row every two cycles.
+Output queue backlog        While the macro holds entries not yet read, the read
+                            takes the cycle whenever no head is read or the
+                            scatter writer takes the head, so a backlog drains
+                            at one row a cycle. New rows wait in the staging
+                            FIFO meanwhile, and a full queue also gives the
+                            cycle to the read. Compaction never writes a full
+                            staging FIFO, even in a cycle in which an entry
+                            leaves it, and a row that finds it full holds the
+                            compare. No row is written in the cycle in which
+                            the last entry leaves, so the next row bypasses
+                            the macro.
 Output queue head waits     A head that the scatter writer does not take in the
-                            cycle after its read is read again in the next cycle
-                            that the macro is free, and is offered only in the
-                            cycle after a read. The head keeps its entry, and
-                            counts toward the 64, until the scatter writer takes
-                            it.
+                            cycle after its read is read again, in turn with
+                            writes while rows wait to be written and otherwise
+                            in every cycle. It is offered only in the cycle
+                            after a read, so at least every other cycle. The
+                            head keeps its entry, and counts toward the 64,
+                            until the scatter writer takes it.
 Hold of the compare         The blocks of the compare registered at the end of C1
                             are read again in the first cycle after the hold
                             (section 2.2).
@@ -209,6 +216,30 @@ Fetch requests a beat only when a slot is free for it, counting beats in
 flight. At the full-load latency of 32 cycles an engine needs 32 reads in
 flight to receive one beat a cycle. The tag FIFO holds 64, which keeps the
 read port busy up to a latency of 64 cycles.
+
+With dense threads the compare consumes one beat a cycle in all, so fetch
+must take a response beat in every cycle while the engine compares. A beat
+that cannot be written in its arrival cycle, because the compare reads its
+macro or an older beat of its stream waits, enters the response buffer of
+eight beats. Each buffered beat counts the cycles it waits, from 0 in the
+cycle after it enters the buffer up to 7. A beat whose count is 7 blocks,
+from the next cycle until it is written, the pick of any thread whose read
+needs its macro. While the buffer holds seven beats or more at the end of a
+cycle, counting that cycle's arrival and writes, every beat whose count is
+not 0 blocks in the next cycle as well. The blocking flags are registered,
+and the thread controller reads them in C0. A beat therefore keeps the
+compare off its macro only when it has waited seven cycles or the buffer is
+nearly full, and the compare stays busy while the buffer absorbs the beats
+that meet a read.
+
+``bank_rd_rsp_ready`` is registered. Outside reset and the drain after it, it
+is high in a cycle only if the buffer at the end of the previous cycle,
+together with a beat that the pin may have delivered in that cycle, held at
+most seven beats, so that a beat delivered while it is high always finds an
+entry. Because a nearly full buffer keeps the compare off the macros of its
+waiting beats, ``bank_rd_rsp_ready`` is never low for more than two
+consecutive cycles outside reset (Macoma-IXE Interface Specification, section
+6.1). The testbench checks this limit in every run.
 
 Fetch keeps a count of reads in flight for each thread. A context is freed
 only when its completion has been accepted and its count is zero. Each tag
@@ -234,42 +265,42 @@ FIFO. Behind it the scatter writer holds two rows, one in the output register
 of the bank write port and one in a skid register. A compare reserves three
 entries when it starts (section 2.2) and returns those that its rows and
 marker do not fill when it reaches C5. An entry returns to the credit when
-the scatter writer takes it. In release 1.1 the queue macro is written only
-while it holds an entry or the staging FIFO is full. Release 1.2 writes a
-full staging FIFO into an empty queue only while the scatter writer has no
-completion pending (section 12). In both releases up to three entries
-waiting behind a stalled write port never enable the macro.
+the scatter writer takes it. The queue macro is written only while it holds
+an entry, or while the staging FIFO is full and the scatter writer does not
+take its head. A full staging FIFO is written into an empty queue only while
+the scatter writer has no completion pending. Up to three entries waiting
+behind a stalled write port therefore never enable the macro.
 
 While ``bank_wr_ready`` is low, compares start only while three entries are
 free. With no completion pending, the path therefore fills to 64 or 65
 entries at width 4, and to 66 at width 8, where one compare can give three
 entries. No compare starts again until a write is accepted. For two
 identical lists every compare gives one full row, so an engine whose write
-port is stalled from its first row completes 66 to 68 compares of them in
-both releases, counted by ``done_compare``. The testbench checks this figure
-through COMPARE_COUNT in its run ``test=stall``.
+port is stalled from its first row completes 66 to 68 compares of them,
+counted by ``done_compare``. The testbench checks this figure through
+COMPARE_COUNT in its run ``test=stall``.
 
-In release 1.2 a completion that is pending while the queue is empty stops
-the path at the two entries of the staging FIFO, and compaction then holds
-the compare until the completion is sent. This happens when the write port
-stalls with a thread's last row in its output register, and while a stalled
-completion port leaves no room for the completion, for as long as it
-stalls. Nothing is lost or reordered, and the path moves on once the
-completion is sent. Release 1.1 fills the path to 64 or 65 entries in these
-cases as well.
+A completion that is pending while the queue is empty stops the path at the
+two entries of the staging FIFO, and compaction then holds the compare until
+the completion is sent. This happens when the write port stalls with a
+thread's last row in its output register, and while a stalled completion
+port leaves no room for the completion, for as long as it stalls. Nothing is
+lost or reordered, and the path moves on once the completion is sent.
 
 While the write port takes a row every cycle, each entry bypasses the queue
 macro, so rows of dense threads leave at the compare rate. A thread's end
-holds the scatter writer until its last row is accepted, and the entries
-made meanwhile wait in the staging FIFO. In release 1.2 they bypass the
-macro once the writer takes rows again, whether the thread's last row is
-full or padded. Release 1.1 does so only after a full last row. No
-compaction hold follows a padded last row there, so the staging FIFO fills
-and is written into the macro, and the queue then keeps a backlog while the
-dense threads run (Macoma-IXE Design Review, section 5, R14). The idle
-cycles that a thread end costs the write port are bounded in the Macoma-IXE
-Interface Specification, section 9. The testbench checks the bound in its
-run ``test=stall``, which release 1.2 extends to padded last rows.
+holds the scatter writer until its last row is accepted. The entries made
+meanwhile wait in the staging FIFO, because the completion is pending, and
+bypass the macro once the writer takes rows again, whether the thread's last
+row is full or padded. A drop of ``bank_wr_ready`` for two cycles or more
+with no completion pending fills the staging FIFO, and rows are then written
+into the macro. Once the port is ready again, the backlog drains at one row
+a cycle while compaction holds the compare, and the row after the last entry
+bypasses the macro. A backlog therefore costs the write port nothing once
+``bank_wr_ready`` is high again. The idle cycles that a thread end or a drop
+of ``bank_wr_ready`` costs the write port are bounded in the Macoma-IXE
+Interface Specification, section 9. The testbench checks the bounds in its
+runs ``test=stall``, ``test=dense_ends`` and ``test=port_drop``.
 
 2.5 Throughput
 --------------
@@ -284,7 +315,8 @@ measurement window of the full-load run (section 7.1).
     FIGURE compares_per_kcycle = 1000 x (compares of all engines) / (8 x window cycles)
 
 The goal is at least 900 (sign-off goal ``bench_compares_per_kcycle``). The
-rate of the whole run is printed for information only.
+full-load run gave 995.6 in ``make bench`` at commit 0dcd9bf. The rate of the
+whole run is printed for information only.
 
 3. Top
 ======
@@ -612,9 +644,10 @@ The drop that the requirement bounds is the stacked drop of the partition
 and the cluster at 1.25 times full load. Sign-off measures each level at
 full load, and static drop scales with the current, so the stacked figure
 is derived as 1.25 times the sum of the two levels' drops. The figures of
-run S3 (release 1.1) are listed below. Sign-off's power counts every SRAM at 3 mW in
-every cycle on top of the SRAM model's own power, which is about twice the
-full load that the requirement counts, so the figures are pessimistic.
+run S3 (release 1.1), on an earlier layout (section 11), are listed below.
+Sign-off's power counts every SRAM at 3 mW in every cycle on top of the SRAM
+model's own power, which is about twice the full load that the requirement
+counts, so the figures are pessimistic.
 
 =========================  =======  =======
 Level                      VDD      VSS
@@ -709,6 +742,10 @@ Gate enables must reach the root early     Enable flop on the ungated branch bes
                                            global routing.
 Single-port SRAMs                          One access a macro a cycle, with the rules of
                                            section 2.4.
+One row a cycle under dense threads        Eight-beat response buffer and a queue that
+                                           drains a backlog at one row a cycle (section
+                                           2.4). The testbench checks the bounds of the
+                                           Macoma-IXE Interface Specification, section 9.
 Ready inputs act unregistered              Buffer tree from the pin, budgeted from the pin's
                                            arrival and checked in the partition's timing run.
 Typical-only macro model                   Figures through the macros are marked as
@@ -734,167 +771,20 @@ and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
 
-11. Release 1.1 Functional ECO
-==============================
+The engine's write-rate runs (``make rate_sweep``) are not part of the bench,
+CI or sign-off. Their misses stand in ``signoff/pending`` with their figures
+(Macoma-IXE Design Review, section 8).
 
-Release 1.1 fixes two faults of release 1.0 (Macoma-IXE Design Review,
-section 4) as a functional ECO on release 1.0's routed layouts, which keep
-their pins, outlines and the places of their unchanged cells. Release 1.0's
-layouts are rebuilt from this repository by the same stages, from the RTL
-patched back to release 1.0, and come out equal to the released ones.
+11. Earlier Layouts
+===================
 
-The engine's changed RTL is synthesized with the unchanged script. The
-engine's patch is then found on the routed netlist itself, because layout
-buffers, resizes and rebuilds logic there. Each net of the routed and the
-new netlist gets a signature, its values over random states of the
-registers, ports and macro outputs, with parts of the states weighted
-towards ones and zeros so that wide terms are exercised. An endpoint
-(register data, clock gate enable, macro input or output port) whose
-signature differs is changed. Both netlists are followed down from it
-together while their cells match, and the first pins that read a wrong value
-are moved to copies of the new netlist's cones. The copies reach down to
-nets whose signature the routed netlist already has. The routed netlist with
-all moves is simulated again, and a move that changes another endpoint is
-dropped for a copy of that endpoint's own cone. Logic that then drives
-nothing is removed, new cells are placed at the centre of their pins and
-legalized while every other cell is held, and the new registers join the
-scan chain behind a register of their own clock gate.
-
-The stage repairs the new cones on global routes and routes the touched nets
-again. Two repair rounds on the extracted layout follow, as in release 1.0.
-The signatures of every endpoint of the patched and the repaired netlist are
-compared with the new synthesis, and the stage fails on any difference. The
-sign-off equivalence check then proves the final netlist against the new
-synthesis.
-
-The cluster's logic is unchanged. Its routed layout takes the partition's
-new views, spare cells and a repair round on the new timing, which added
-three cells in run S3.
-
-The same stage places spare cells into free sites of both levels, so that a
-later fix can be made in metal only. Each group holds the cells below and one
-tie-low cell. The groups sit at the free
-sites nearest the centres of equal shares of the logic cells, so that they
-follow the logic rather than the core. In the top the shares are cut from
-the registers alone, because its strips also hold long repeater chains far
-from any clock leaf. Each spare flop's clock pin is joined to the clock leaf
-of the nearest register, so that a metal fix needs no clock route. Every
-other input of the group, the flop's scan enable included, is on the tie-low
-cell, and the spare flops are on no scan chain until a fix uses them. All spare instances and
-nets are named ``spare_*``.
-
-=========  ==========================  =====
-Kind       Cell                        Count
-=========  ==========================  =====
-inv        INVx1_ASAP7_75t_R           2
-buf        BUFx2_ASAP7_75t_R           1
-nand2      NAND2x1_ASAP7_75t_R         2
-nor2       NOR2x1_ASAP7_75t_R          2
-aoi21      AOI21x1_ASAP7_75t_R         1
-oai21      OAI21x1_ASAP7_75t_R         1
-flop       SDFHx1_ASAP7_75t_R          1
-=========  ==========================  =====
-
-The engine has 23 groups (253 cells with their tie cells, about 1% of its
-cells) and the cluster top 34 groups (374 cells), all of them in the north
-strip, where the top's registers stand (run S3).
-
-12. Release 1.2 Metal-only ECO
-==============================
-
-Release 1.2 fixes the write-rate fault of release 1.1 at padded-row thread
-ends (Macoma-IXE Design Review, section 5, R14) in metal only, on release
-1.1's routed partition and its spare cells. In function, the scatter
-writer's pending completion (``pending_valid``) is brought out to the
-output queue as ``completion_pending``. While it is set, the queue writes no
-full staging FIFO into an empty queue. The FIFO waits instead, and its
-entries bypass the macro once the completion is sent, so a thread end no
-longer starts a backlog while the write port is ready. Results, counts and
-order are unchanged. In ``make bench_eco`` all twelve runs pass. With lists
-of 402 entries, run ``test=stall`` idles the write port 3, 4, 2 and 4 cycles
-after the first four thread ends on every engine, and 2, 3, 2 and 3 with
-lists of 400, so ``thread_end_idle_cycles`` reads 4. The full-load run
-gives 977.1 compares per thousand cycles, as release 1.1 does. The
-alternatives that were weighed are listed in the Macoma-IXE Design Review,
-section 7.
-
-Release 1.1's RTL, testbench, scripts and sign-off configurations are kept
-unchanged. Make applies the RTL and testbench patches of ``eco/`` to a copy
-and synthesizes the patched RTL, which is the reference of the ECO. Each
-level has a sign-off configuration of release 1.2's own (``ixe_engine_eco``
-and ``macoma_ixe_eco``) with a ``[frozen]`` table against release 1.1's
-layout and its own goals.
-
-The spare mapping (``make metal``) compares the routed netlist of release
-1.1 with the new synthesis by net signatures, as in section 11, and finds
-26 endpoints changed: the queue macro's chip enable, write enable and
-address, ``stage_count``, ``queue_count``, ``queue_write_address``, the
-enables of ``queue_tag``, ``last_was_write`` and ``stage_read_slot``. All
-of them follow the queue's write strobe. The first cut found is
-``eco_net_11_Y``, the inverted write strobe, which has 17 loads. The
-mapping also weighs each input of the cut's driver that has a single load,
-and takes ``eco_net_10_Y``, input C of the strobe's AO331 driver
-``eco_cell_11``, because the strobe's wires and its x2 driver then stay as
-they are (Macoma-IXE Design Review, section 7, F6). The cut's new value is
-its old value, or a pending completion while the queue is idle. The idle
-term is taken from ``eco_net_5_Y``, which reads "queue not idle" in every
-state with a completion pending, the only states in which the term counts.
-
-The term is built from three spare cells of group 17, listed below. They
-add about 34 um of wire (half-perimeter estimate).
-
-=====================  =======  ========================================  ============================
-Instance               Kind     Inputs                                    Output
-=====================  =======  ========================================  ============================
-``spare_g17_inv_0``    INVx1    A ``metal_eco_net_10_Y_old`` (the cut's   ``metal_net_0``
-                                old value, from ``eco_cell_10``)
-``spare_g17_inv_1``    INVx1    A ``_13100_`` (the pending completion)    ``metal_net_1``
-``spare_g17_oai21_0``  OAI21x1  A1 ``eco_net_5_Y``, A2 ``metal_net_1``,   ``eco_net_10_Y`` (input C of
-                                B ``metal_net_0``                         ``eco_cell_11``)
-=====================  =======  ========================================  ============================
-
-No flop is used, so the clock tree and the scan chains are unchanged. The
-spare cells that are left in the partition are listed below.
-
-=========  ====  ====
-Kind       Used  Left
-=========  ====  ====
-inv        2     44
-buf        0     23
-nand2      0     46
-nor2       0     46
-aoi21      0     23
-oai21      1     22
-flop       0     23
-tie-low    0     23
-=========  ====  ====
-
-No cell is added, removed, moved or resized. The seven nets below are
-routed again on M2 and M3 while every other wire is held. Their layers
-before and after are those of the metal stage.
-
-==========================  ==================================  ===============  ===============
-Net                         Function                            Before           After
-==========================  ==================================  ===============  ===============
-``eco_net_10_Y``            the cut, now driven by the OAI21    M1 V1 M2         M1 V1 M2 V2 M3
-``metal_eco_net_10_Y_old``  the cut's old value                 none             M1 V1 M2 V2 M3
-``metal_net_0``             old value inverted                  none             M1 V1 M2
-``metal_net_1``             pending completion inverted         none             M1 V1 M2 V2 M3
-``_13100_``                 pending completion, one more load   M1 V1 M2 V2 M3   M1 V1 M2 V2 M3
-``eco_net_5_Y``             queue not idle, one more load       M1 V1 M2 V2 M3   M1 V1 M2 V2 M3
-``spare_g17_tie``           group 17's tie net, five fewer      M1 V1 M2 V2 M3   M1 V1 M2 V2 M3
-                            loads
-==========================  ==================================  ===============  ===============
-
-The masks of M1, V1, M2, V2 and M3 change. V3, M4, V4, M5, V5 and M6 are
-held, as are the base layers. The metal stage reads +43.0 ps of setup slack
-at SS and +14.8 ps of hold slack at FF with the router's extraction, equal
-to the figures of release 1.1's repair stage, and the patch's path is not
-the worst.
-
-The cluster's netlist and layout are unchanged. Its copy of the new
-partition abstract holds the same macro, pins and obstructions as release
-1.1's (726 blocks, compared with ``flow/eco/compare_abstracts.py``), so
-release 1.1's copy serves. Timed on the partition's new views with release
-1.1's extracted parasitics (``make metal_top``, in a router session), the
-cluster reads +44.1 ps of setup slack and +12.1 ps of hold slack.
+Releases 1.1 and 1.2 were laid out as ECOs on earlier layouts. Release 1.1
+was a functional ECO on release 1.0's routed layouts, which fixed R12 and R13
+(Macoma-IXE Design Review, section 4) and added spare cells. Release 1.2 was
+a metal-only ECO on release 1.1's routed partition, which fixed R14
+(Macoma-IXE Design Review, sections 5 and 7) with three of those spare cells.
+Both changes are part of the current RTL, and the current design is laid out
+again from synthesis at both levels. The scripts and patches of the two ECOs
+(``flow/eco``, ``eco/``, ``signoff/*_eco.toml`` and
+``signoff/*.frozen.toml``) run at commit d8c5835, and their runs are
+recorded in the run records of releases 1.1 and 1.2.
