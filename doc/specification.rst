@@ -611,15 +611,19 @@ cluster grid is listed below.
 Layer      Width        Pitch       Placement
 =========  ===========  ==========  ==============================================
 M1, M2     0.018 um     row         rails in the two strips
-M7         0.544 um     10.8 um     strips and channels, stacked vias to M2
-M7         0.544 um     1.8 um      over each partition, VDD 0.69 um west and VSS
-                                    0.21 um east of its centre line
+M7         0.544 um     10.08 um    strips and channels, stacked vias to M2
+M7         0.544 um     1.26 um     over each partition, VDD centre 0.42 um west
+                                    and VSS centre 0.20 um east of its centre line
 M8, M9     2.0 um       6.0 um      whole die, 1.0 um apart (the deck's spacing
                                     for long straps)
 =========  ===========  ==========  ==============================================
 
-The partition pitch of 226.8 um is 126 times 1.8 um, so one phase of the M7
-straps serves every partition.
+The partition pitch of 226.8 um is 180 times 1.26 um, so one phase of the M7
+straps serves every partition. A pair of straps at 0.076 um spacing fills
+1.26 um, the densest pitch that the LEF's spacing and a whole number of
+pitches for each partition allow. The VSS strap covers the centre line, and
+the VDD strap's near edge lies 0.15 um west of it. The M8 and M9 mesh is as
+dense as the deck allows, so M7 is where the grid can still be strengthened.
 
 7.4 IR drop
 -----------

@@ -12,16 +12,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Sign-off draws each partition's current at the middle of every M6 supply
 # pin, so the M7 straps of both nets stand next to each partition's centre
-# line. VDD lies 0.69 um west of it and VSS 0.21 um east, which balances the
-# two rails' drops. The partition pitch is a whole number of M7 pitches, so
+# line. The VSS strap's centre lies 0.20 um east of it, so that the strap
+# covers the line, and the VDD strap's 0.42 um west, 0.15 um from the line
+# at its near edge. The partition pitch is a whole number of M7 pitches, so
 # one phase serves all partitions. The floorplan lists the partitions from
-# the west, and a spacing of 0.356 um makes a VDD and VSS pair fill 1.8 um.
-set vdd_offset 0.69
+# the west. A spacing of 0.076 um, above the 0.072 um that the LEF asks of
+# wide M7, and a pitch of 1.26 um make the densest pair of 0.544 um straps.
+set vdd_offset 0.42
 
 set m7_width           0.544
-set m7_spacing         0.356
-set m7_pitch           10.8
-set m7_partition_pitch 1.8
+set m7_spacing         0.076
+set m7_pitch           10.08
+set m7_partition_pitch 1.26
 set first_x0           [expr {double([lindex [[lindex $engines 0] getOrigin] 0]) / $unit}]
 set m7_target          [expr {$first_x0 + $partition_width / 2 - $vdd_offset}]
 
@@ -35,7 +37,7 @@ proc strap_phase {distance pitch} { expr {$distance - $pitch * floor($distance /
 # Core grid
 # ----------------------------------------------------------------------------
 # Rails exist only in the two strips. The strips and channels keep M7 straps
-# at 10.8 um for their signals, and M8 and M9 form the mesh under the bumps.
+# at 10.08 um for their signals, eight partition pitches of M7, and M8 and M9 form the mesh under the bumps.
 # The deck wants 1.0 um between long M8 or M9 straps, and 2.0 um is their
 # widest, so the mesh is as dense as the rules allow.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -62,11 +64,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
-# Over the partitions M7 carries no signal, so its straps stand at 1.8 um,
-# in phase with the core straps, which they continue. A macro grid counts
-# its pattern from half a pitch inside the instance.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo $partition_halo
-set m7_partition_offset [strap_phase [expr {$m7_target - $first_x0 - $m7_partition_pitch / 2}] $m7_partition_pitch]
+# Over the partitions M7 carries no signal, so its straps stand at 1.26 um,
+# in phase with the core straps, which they continue. A macro grid places
+# its first strap's centre at the offset from the instance's origin, and
+# starts with VDD as the core grid does.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo $partition_halo -starts_with POWER
+set m7_partition_offset [strap_phase [expr {$m7_target - $first_x0}] $m7_partition_pitch]
 add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $m7_spacing \
     -pitch $m7_partition_pitch -offset $m7_partition_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
@@ -93,10 +96,15 @@ foreach inst $engines {
     set vdd_x  [expr {$centre - round($vdd_offset * $unit)}]
     foreach net {VDD VSS} want [list $vdd_x [expr {$vdd_x + round(($m7_width + $m7_spacing) * $unit)}]] {
         set found 0
+        set nearest {}
         foreach strap $straps($net) {
             lassign $strap x y0 y1
-            if {abs($x - $want) <= 1 && $y0 < $middle && $y1 > $middle} { set found 1; break }
+            if {$y0 >= $middle || $y1 <= $middle} continue
+            if {abs($x - $want) <= 1} { set found 1; break }
+            if {$nearest eq "" || abs($x - $want) < abs($nearest - $want)} { set nearest $x }
         }
-        if {!$found} { error "pdn: no $net M7 strap at [format %.3f [expr {double($want) / $unit}]] over [$inst getName]" }
+        if {!$found} {
+            error "pdn: no $net M7 strap at [format %.3f [expr {double($want) / $unit}]] over [$inst getName], nearest at [format %.3f [expr {double($nearest) / $unit}]]"
+        }
     }
 }
