@@ -467,10 +467,11 @@ ended is full or padded. The testbench checks this bound in two runs. Run
 ``test=stall`` gives every engine eight threads of 400 entries, whose last
 rows are full, and then eight of 402 entries, whose last rows are padded, at
 a read latency of 32 cycles, and bounds the intervals after the first four
-ends. Run ``test=dense_ends`` gives every engine the three mixes below and
+ends. Run ``test=dense_ends`` gives every engine the five mixes below and
 bounds every interval after which four threads still run. In ``make bench``
 at commit 0dcd9bf the worst interval held 3 idle cycles in both runs
-(figures ``thread_end_idle_cycles`` and ``idle_between_ends``).
+(figures ``thread_end_idle_cycles`` and ``idle_between_ends``), and it holds
+3 with mixes d and e as well.
 
 The mixes of run ``test=dense_ends`` are listed below. Each engine takes the
 threads of a mix in the order given.
@@ -481,6 +482,8 @@ Mix  Latency   Thread lengths in entries
 a    32        590, 413, 629, 1,293, 169, 130, 1,332, 686
 b    1         1,477, 1,332, 327, 857, 1,283, 271, 1,106, 1,089, 1,465, 411, 632, 1,297
 c    8         1,311, 253, 951, 237, 1,496, 1,330, 1,285, 324, 1,219, 1,310, 1,084, 1,224
+d    30        1,000, 1,210, 991, 186, 1,003, 1,219, 452, 656
+e    7         1,336, 605, 1,194, 270, 941, 989, 944, 436, 391, 994, 518
 ===  ========  ==========================================================================
 
 The bound does not cover the span before the first thread end, in which the

@@ -1337,7 +1337,9 @@ module tb_macoma_ixe;
   // its idle cycles are those in which bank_wr_valid and bank_wr_ready are
   // not both high. An interval that starts with at least four of the
   // engine's threads not yet ended may hold at most END_IDLE_MAX idle cycles.
-  // The span before the first end is not bounded.
+  // The span before the first end is not bounded. Mixes d and e place their
+  // thread ends where one cycle more in the output path or in the window
+  // fill exceeds the bound, which the other mixes do not.
   localparam int THREADS_LEFT_MIN = 4;
 
   // most idle cycles of any engine in one interval, for the figure
@@ -1347,11 +1349,15 @@ module tb_macoma_ixe;
     int lengths_a[] = '{590, 413, 629, 1293, 169, 130, 1332, 686};
     int lengths_b[] = '{1477, 1332, 327, 857, 1283, 271, 1106, 1089, 1465, 411, 632, 1297};
     int lengths_c[] = '{1311, 253, 951, 237, 1496, 1330, 1285, 324, 1219, 1310, 1084, 1224};
+    int lengths_d[] = '{1000, 1210, 991, 186, 1003, 1219, 452, 656};
+    int lengths_e[] = '{1336, 605, 1194, 270, 941, 989, 944, 436, 391, 994, 518};
 
     ends_idle_worst = 0;
     check_ends_idle("a", lengths_a, 32);
     check_ends_idle("b", lengths_b, 1);
     check_ends_idle("c", lengths_c, 8);
+    check_ends_idle("d", lengths_d, 30);
+    check_ends_idle("e", lengths_e, 7);
     $display("FIGURE idle_between_ends %0d", ends_idle_worst);
     for (int e = 0; e < ENGINES; e++)
       bank[e].quiet();
