@@ -18,22 +18,16 @@ the command and completion streams and to the banks of its eight
 pseudo-channels over one read port and one write port for each engine.
 
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
-Specification, and the design in the Macoma-IXE Design Specification. Sizes
-and figures in this document are those of release 1.1, from run S3, whose
-LEF and Liberty views give the same. Release 1.1 keeps release 1.0's
-outline, pins and floorplan at both levels. Release 1.2 changes only wires
-of M1 to M3 inside the partition (Macoma-IXE Design Specification, section
-12): its abstracts hold release 1.1's pins and obstructions, and the
-cluster's layout and netlist are release 1.1's.
+Specification, and the design in the Macoma-IXE Design Specification. This
+document describes release 1.3. Its sizes and figures are those of the
+layouts of runs E12 (partition) and C20 (cluster), which both passed
+sign-off, and the hand-off views are built from these layouts.
 
 2. Hand-off Views
 =================
 
-``make handoff_eco`` builds release 1.2's views of both levels from their
-signed-off layouts (the metal stage of each) into
-``build/release_1_2/ixe_engine/handoff/`` and
-``build/release_1_2/macoma_ixe/handoff/``, and ``make handoff`` release
-1.1's, from the repair stage of each, into ``build/ixe_engine/handoff/`` and
+``make handoff`` builds the views of both levels from their signed-off
+layouts (the ECO stage of each) into ``build/ixe_engine/handoff/`` and
 ``build/macoma_ixe/handoff/``. The cluster's views are listed below. The
 partition's views have the same kinds and names with ``ixe_engine`` in
 place of ``macoma_ixe``.
@@ -67,14 +61,14 @@ abstract and the timer the three Liberty files, and KLayout reads the GDS.
 The read-back fails on a port without a pin or arc, a net with loads but no
 wires, or an unconstrained end. The cluster model's port timing is also
 compared with flat timing of the same ports at SS and FF
-(``port_timing.txt`` in the cluster's hand-off folder).
+(``port_timing.txt`` in the cluster's hand-off folder). The model lies
+within 5.2 ps of flat timing at SS and within 4.4 ps at FF.
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without a driving cell on the inputs, so the clock-to-output
 arcs of the fast view are the fast corner's own. The arcs leave out the 5%
 OCV derate, while the setup and hold checks include it, so the chip must
-derate the models' arcs as it derates cells. Without that derate, outputs
-read about 44 ps apart from flat timing at SS. ASAP7 has one set of
+derate the models' arcs as it derates cells. ASAP7 has one set of
 extraction rules, so the three SPEF files of a level hold the same
 extraction. It is made from the DEF as sign-off makes its own.
 
@@ -130,20 +124,20 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
-skew at the ``clk`` pin. The clock tree's figures from sign-off on run S3
-are listed below. The mean arrival is taken midway between the early and
-late arrival at each register, and it is the point from which the port
-budgets count.
+skew at the ``clk`` pin. The clock tree's figures from the cluster's
+sign-off run (C20) are listed below. The mean arrival is taken midway
+between the early and late arrival at each register, and it is the point
+from which the port budgets count.
 
 =============================================  ==========
 Figure                                         Value
 =============================================  ==========
-Mean arrival at the registers, SS              593.0 ps
-Mean arrival at the registers, FF              381.1 ps
-Skew at the registers                          32.1 ps
-Port registers, largest distance from the      10.7 ps
+Mean arrival at the registers, SS              671.2 ps
+Mean arrival at the registers, FF              437.5 ps
+Skew at the registers                          46.8 ps
+Port registers, largest distance from the      17.0 ps
 mean arrival
-Clock slew at the registers' pins, worst       33.6 ps
+Clock slew at the registers' pins, worst, TT   42.5 ps
 =============================================  ==========
 
 The insertion delay of each level is also in its Liberty views.
@@ -180,19 +174,30 @@ supply nets (VDD and VSS) alternating in a checkerboard. Each bump lands on
 the M9 straps under its pad, and stacked vias take the supply down to the
 partitions' supply pins. These are M6 straps placed outside the three routing
 bands kept free over each partition. The cluster lands on them with its own
-M7 straps at a 1.8 um pitch over each partition, so a partition's abstract
-must keep M7 free of obstructions.
+M7 straps at a 1.26 um pitch over each partition, so a partition's abstract
+must keep M7 free of obstructions. Over the strips and channels the M7
+straps lie at a 10.08 um pitch.
 
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
-load. The chip's drop above the bumps is not part of this budget. Sign-off
-measured 0.49% on both rails in the partition, and 1.55% on both rails in
-the cluster, at full load (run S3). Static drop scales with the current, so
-the stacked drop at 1.25 times full load is derived as 1.25 times the sum of
-the two levels, 2.55% on both rails against 3%.
-Sign-off's power counts every SRAM at 3 mW in every cycle on top of its
-model's own power, about twice the load that the requirement counts, so
-these figures are pessimistic.
+load. The chip's drop above the bumps is not part of this budget. The drops
+that sign-off measured at full load in the sign-off runs of E12 and C20 are
+listed below. Static drop scales with the current, so the stacked drop at
+1.25 times full load is derived as 1.25 times the sum of the two levels,
+from sign-off's unrounded figures.
+
+=========================  =======  =======
+Level                      VDD      VSS
+=========================  =======  =======
+Partition, full load       0.48%    0.49%
+Cluster, full load         1.46%    1.46%
+Stacked, 1.25 x full load  2.42%    2.43%
+Limit                      3%       3%
+=========================  =======  =======
+
+Sign-off takes the current from its own power figure, which counts more
+SRAM power than the requirement does (section 9), so these drops are
+pessimistic.
 
 7. Scan
 =======
@@ -202,10 +207,10 @@ balanced within 5%. Every flop is a scan flop. To shift, ``scan_en`` is held
 at 1 and ``scan_clk`` is applied to ``clk``. Every clock gate is then open and
 every SRAM chip enable is held low. Capture uses ``core_clk`` with ``scan_en``
 at 0. Chain ``i`` runs through a segment of the top and then through chain
-``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,324
-to 2,327 flops, of which 2,105 or 2,107 are in the partition. Every scan flop has only
-an inverted output, so each chain inverts once per flop (``make scan_shift``
-shifts every chain and checks the bits).
+``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,604
+to 2,606 flops, of which 2,385 or 2,386 are in the partition. Every scan flop
+has only an inverted output, so each chain inverts once per flop
+(``make scan_shift`` shifts every chain and checks the bits).
 
 8. Port Budgets
 ===============
@@ -233,23 +238,25 @@ and every valid and data output is driven from a register.
 9. Power
 ========
 
-The cluster's power at SS (0.63 V, 100 C) over the testbench's runs is
-listed below, from the netlists and extracted parasitics of both levels.
-Each SRAM counts 3 mW in the cycles in which its chip enable is high and
-nothing otherwise. The SRAM figures rest on the macro's typical-only model
-and are estimates. The power record in ``runs/`` gives the split by level
-and by group.
+The cluster's power is measured at SS (0.63 V, 100 C) over the testbench's
+runs listed below, from the netlists and extracted parasitics of both
+levels. Each SRAM counts 3 mW in the cycles in which its chip enable is high
+and nothing otherwise. Figures through the SRAMs rest on the macro's
+typical-only model and are estimates.
 
 =========  ==================  ==========  =================
 Mode       Testbench run       Total       Share of full load
 =========  ==================  ==========  =================
-Full load  ``test=workload``   127.86 mW   100%
-Partial    ``test=partial``    22.94 mW    17.94%
-Idle       ``test=idle``       7.98 mW     6.24%
+Full load  ``test=workload``   138.52 mW   100%
+Partial    ``test=partial``    27.05 mW    19.53%
+Idle       ``test=idle``       11.09 mW    8.01%
 =========  ==================  ==========  =================
 
-The figures come from ``make power`` in run S3. In the full-load run the
-SRAMs draw 59.21 mW of the total, the partitions about 15.5 mW each and the
-top 4.06 mW. Sign-off's own power check counts every SRAM at 3 mW in every
-cycle on top of the macro model's power, and reads 287.56 mW for the
-cluster.
+The figures come from ``make power`` on the build of runs E12 and C20. In
+the full-load run the SRAMs draw 60.30 mW of the total, the partitions
+about 16.7 mW each and the top 4.69 mW.
+
+Sign-off's own power check counts every SRAM at 3 mW in every cycle on top
+of the macro model's power. In the sign-off runs of E12 and C20 it reads
+298.19 mW for the cluster at full load, of which 36.68 mW is each
+partition's.
