@@ -648,7 +648,7 @@ The drop that the requirement bounds is the stacked drop of the partition
 and the cluster at 1.25 times full load. Sign-off measures each level at
 full load, and static drop scales with the current, so the stacked figure
 is derived as 1.25 times the sum of the two levels' drops. The figures of
-run S3 (release 1.1), on an earlier layout (section 11), are listed below.
+sign-off's ir check on runs E12 and C20 (release 1.3) are listed below.
 Sign-off's power counts every SRAM at 3 mW in every cycle on top of the SRAM
 model's own power, which is about twice the full load that the requirement
 counts, so the figures are pessimistic.
@@ -656,10 +656,10 @@ counts, so the figures are pessimistic.
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.49%    0.49%
-Cluster, full load         1.55%    1.55%
-Sum, full load             2.04%    2.04%
-Stacked, 1.25 x full load  2.55%    2.55%
+Partition, full load       0.48%    0.49%
+Cluster, full load         1.46%    1.46%
+Sum, full load             1.94%    1.94%
+Stacked, 1.25 x full load  2.42%    2.43%
 Limit                      3%       3%
 =========================  =======  =======
 

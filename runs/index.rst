@@ -38,6 +38,8 @@ E10  release 1.1 functional ECO on E9,       sign-off PASS, S2,  +48.6 ps   0   
           spare cells, two repair rounds          S3, R3 and R4
 E11  release 1.2 metal-only ECO on E10,      sign-off PASS,      +48.6 ps   0      +14.7 ps   \-        0      5,955 um2   Release 1.2, Metal-only ECO
      three spares, seven nets on M2 and M3   and in S4
+E12  release 1.3: new synthesis of the       sign-off PASS,      +111.0 ps  0      +13.5 ps   8         0      6,483 um2   Release 1.3, Write-rate Repair
+     repaired RTL, full flow                 S5 and S6
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -71,6 +73,9 @@ C17  release 1.1: C16 with the top's spare   sign-off PASS, S3,  +44.6 ps   0   
           groups over its registers               R3 and R4
 C18  release 1.2: C17 unchanged, timed on    sign-off OPEN, S4   +44.6 ps   0           +12.0 ps   \-        0      5,352 um2   Release 1.2, Metal-only ECO
      E11's views, E11's GDS merged           (frozen tool row)
+C19  release 1.3: full flow on E12's views   sign-off FAIL (ir)  +34.2 ps   0           \-         \-        \-     \-          Release 1.3, Write-rate Repair
+C20  M7 over partitions at 1.26 um, VDD      sign-off PASS       +18.6 ps   0           \-         38        0      5,739 um2   Release 1.3, Write-rate Repair
+     strap 0.42 um west of the centre line
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -142,6 +147,16 @@ S4   e4904d1    ``make signoff``            183 min 29 s     release 1.2:       
                                                              back, every
                                                              project check
                                                              passed; exit 1
+S5   fc46b5c    ``make signoff``            47 min 56 s,     engine SIGNOFF      Release 1.3, Write-rate
+                ``TOOL_THREADS=8``          stopped          PASS; cluster       Repair
+                ``SIGNOFF_JOBS=4``                           sign-off stopped
+                                                             by hand; project
+                                                             checks and power
+                                                             passed
+S6   9963091    ``make signoff``            running          engine SIGNOFF      Release 1.3, Write-rate
+                ``TOOL_THREADS=8``                           PASS; layouts       Repair
+                ``SIGNOFF_JOBS=8``                           equal to E12 and
+                                                             C20
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
