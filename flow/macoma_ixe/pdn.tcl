@@ -37,7 +37,8 @@ proc strap_phase {distance pitch} { expr {$distance - $pitch * floor($distance /
 # Core grid
 # ----------------------------------------------------------------------------
 # Rails exist only in the two strips. The strips and channels keep M7 straps
-# at 10.08 um for their signals, eight partition pitches of M7, and M8 and M9 form the mesh under the bumps.
+# at 10.08 um (eight of the partitions' M7 pitches) for their signals, and
+# M8 and M9 form the mesh under the bumps.
 # The deck wants 1.0 um between long M8 or M9 straps, and 2.0 um is their
 # widest, so the mesh is as dense as the rules allow.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -104,7 +105,8 @@ foreach inst $engines {
             if {$nearest eq "" || abs($x - $want) < abs($nearest - $want)} { set nearest $x }
         }
         if {!$found} {
-            error "pdn: no $net M7 strap at [format %.3f [expr {double($want) / $unit}]] over [$inst getName], nearest at [format %.3f [expr {double($nearest) / $unit}]]"
+            set seen [expr {$nearest eq "" ? "none across its middle" : [format "nearest at %.3f" [expr {double($nearest) / $unit}]]}]
+            error "pdn: no $net M7 strap at [format %.3f [expr {double($want) / $unit}]] over [$inst getName], $seen"
         }
     }
 }
