@@ -153,10 +153,12 @@ S5   fc46b5c    ``make signoff``            47 min 56 s,     engine SIGNOFF     
                                                              by hand; project
                                                              checks and power
                                                              passed
-S6   9963091    ``make signoff``            running          engine SIGNOFF      Release 1.3, Write-rate
-                ``TOOL_THREADS=8``                           PASS; layouts       Repair
+S6   9963091    ``make signoff``            stopped at       engine SIGNOFF      Release 1.3, Write-rate
+                ``TOOL_THREADS=8``          landing          PASS; layouts       Repair
                 ``SIGNOFF_JOBS=8``                           equal to E12 and
-                                                             C20
+                                                             C20; cluster
+                                                             stopped after
+                                                             drc
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -187,8 +187,14 @@ so that the sign-off runs could take eight jobs, and ``make signoff
 TOOL_THREADS=8 SIGNOFF_JOBS=8`` went on in the same folder without building
 a stage again. Its DEF, GDS and netlists of both levels equal those of E12
 and C20 byte for byte. Its partition sign-off ended in SIGNOFF PASS (28
-checks). Its cluster sign-off was still running when this record was
-written.
+checks). Its cluster sign-off was stopped by hand at the landing, 96 min
+53 s into the second invocation, with these checks passed: lock, size,
+structure, design, equiv, bench, rtl, coverage, gatesim, mutants, placement,
+crossings, grid, parasitics, electrical, slack, corners, lvs and drc. Power,
+ir, the clock and constraint checks, routing and the project checks did not
+run in S6. The layout pictures in ``runs/`` (``ixe_engine_place.png``,
+``ixe_engine_route.png``, ``macoma_ixe_floorplan.png``,
+``macoma_ixe_route.png``) are of E12 and C20, which S6's layouts equal.
 
 5. Unchecked and Open
 =====================
