@@ -82,6 +82,8 @@ module ixe_engine #(
   logic [7:0]                   reads_idle;
   logic [1:0]                   blocked_a;
   logic [1:0]                   blocked_b;
+  logic [1:0]                   waiting_a;
+  logic [1:0]                   waiting_b;
   logic                         hold;
   logic                         refresh;
   logic                         issue_hold;
@@ -205,6 +207,8 @@ module ixe_engine #(
     .reads_idle        (reads_idle),
     .blocked_a         (blocked_a),
     .blocked_b         (blocked_b),
+    .waiting_a         (waiting_a),
+    .waiting_b         (waiting_b),
     .hold              (issue_hold),
     .update_valid      (update_valid),
     .update_thread     (update_thread),
@@ -279,6 +283,8 @@ module ixe_engine #(
     .reads_idle        (reads_idle),
     .blocked_a         (blocked_a),
     .blocked_b         (blocked_b),
+    .waiting_a         (waiting_a),
+    .waiting_b         (waiting_b),
     .drain             (drain),
     .busy              (fetch_unit_busy)
   );

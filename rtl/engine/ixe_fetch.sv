@@ -48,20 +48,22 @@ module ixe_fetch (
   output logic [7:0]       reads_idle,
   output logic [1:0]       blocked_a,
   output logic [1:0]       blocked_b,
+  output logic [1:0]       waiting_a,
+  output logic [1:0]       waiting_b,
   output logic             drain,
   output logic             busy
 );
 
   // Streams are numbered {thread, list}, list 0 for A and 1 for B.
 
-  // The response buffer holds eight beats, so that beats which wait for a
-  // window macro that the compare reads do not stop the response stream:
-  // the engine must take one beat a cycle while dense threads compare.
-  localparam int ENTRIES    = 8;
+  // The engine must take one beat a cycle while dense threads compare. Beats
+  // that wait for a window macro that the compare reads are held in five
+  // entries, and the scheduler steers reads away from their macros.
+  localparam int ENTRIES    = 5;
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int WAIT_BITS  = 3;
   localparam int WAIT_BLOCK = 7;
-  localparam int PRESSURE   = 7;
+  localparam int PRESSURE   = 5;
 
   // ==========================================================================
   // Stream state
@@ -154,9 +156,10 @@ module ixe_fetch (
   logic [4:0]       tag_new;
   logic [4:0]       tag_head;
   logic             arrival;
+  logic             arrival_pop;
 
   assign tag_new       = {pick, generation[pick[3:1]]};
-  assign tag_read_next = tag_read + 6'(arrival);
+  assign tag_read_next = tag_read + 6'(arrival_pop);
 
   // The head is read a cycle ahead into a register, which keeps the 64-way
   // read out of the arrival path. While the FIFO is empty after this cycle's
@@ -166,7 +169,7 @@ module ixe_fetch (
     if (request)
       tag_fifo[tag_write] <= tag_new;
 
-    if (tag_count == 7'(arrival))
+    if (tag_count == 7'(arrival_pop))
       tag_head <= tag_new;
     else
       tag_head <= tag_fifo[tag_read_next];
@@ -178,9 +181,9 @@ module ixe_fetch (
     end else begin
       if (request)
         tag_write <= tag_write + 6'd1;
-      if (arrival)
+      if (arrival_pop)
         tag_read <= tag_read + 6'd1;
-      tag_count <= tag_count + 7'(request) - 7'(arrival);
+      tag_count <= tag_count + 7'(request) - 7'(arrival_pop);
     end
   end
 
@@ -199,7 +202,7 @@ module ixe_fetch (
       response_valid <= 1'b0;
       response_seen  <= 1'b0;
     end else begin
-      response_valid <= bank_rd_rsp_valid & bank_rd_rsp_ready;
+      response_valid <= (bank_rd_rsp_valid & bank_rd_rsp_ready) | arrival_hold;
       response_seen  <= bank_rd_rsp_ready;
     end
   end
@@ -233,6 +236,7 @@ module ixe_fetch (
   logic [2:0] arrival_thread;
   logic       arrival_keep;
   logic       arrival_drop;
+  logic       arrival_hold;
 
   assign arrival        = response_valid & ~drain & (tag_count != 7'd0);
   assign arrival_stream = tag_head[4:1];
@@ -266,7 +270,6 @@ module ixe_fetch (
   logic [1:0][3:0]   removal_slot;
   logic [1:0][255:0] removal_data;
   logic              arrival_behind;
-  logic [1:0]        arrival_list;
   logic              arrival_macro_busy;
   logic              arrival_direct;
   logic              arrival_push;
@@ -296,11 +299,11 @@ module ixe_fetch (
     end
   end
 
-  // oldest candidate of each list whose path the new beat leaves free
+  // oldest candidate of each list
   always_comb begin
     for (int list = 0; list < 2; list++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        entry_select[list][i] = entry_candidate[list][i] & ~arrival_list[list];
+        entry_select[list][i] = entry_candidate[list][i];
         for (int j = 0; j < ENTRIES; j++)
           if (j != i && entry_candidate[list][j] && older[j][i])
             entry_select[list][i] = 1'b0;
@@ -328,9 +331,11 @@ module ixe_fetch (
 
   assign entry_removed = entry_select[0] | entry_select[1];
 
-  // A new beat goes straight to its window when its macro is not read and no
-  // older beat of its own stream waits. It takes its list's write path ahead
-  // of buffered beats, which belong to other streams and keep their order.
+  // A new beat goes straight to its window when its macro is not read, no
+  // older beat of its own stream waits and no buffered beat takes its list's
+  // write path. Buffered beats go first, so that none waits behind a run of
+  // new beats whose macro is free. While every entry is taken, the new beat
+  // stays in the input register and keeps its tag until an entry is free.
   always_comb begin
     arrival_behind = 1'b0;
     for (int j = 0; j < ENTRIES; j++)
@@ -341,10 +346,10 @@ module ixe_fetch (
   assign arrival_write_slot = arrival_slot[arrival_stream];
   assign arrival_macro_busy = arrival_stream[0] ? (read_b_enable & (read_b_macro == arrival_write_slot[0]))
                                                 : (read_a_enable & (read_a_macro == arrival_write_slot[0]));
-  assign arrival_direct     = arrival_keep & ~arrival_behind & ~arrival_macro_busy;
-  assign arrival_list[0]    = arrival_direct & ~arrival_stream[0];
-  assign arrival_list[1]    = arrival_direct & arrival_stream[0];
-  assign arrival_push       = arrival_keep & ~arrival_direct;
+  assign arrival_hold       = arrival_keep & (&entry_valid);
+  assign arrival_direct     = arrival_keep & ~arrival_hold & ~arrival_behind & ~arrival_macro_busy & ~removal[arrival_stream[0]];
+  assign arrival_pop        = arrival & ~arrival_hold;
+  assign arrival_push       = arrival_keep & ~arrival_direct & ~arrival_hold;
   assign arrival_retire     = arrival_drop | arrival_direct;
 
   always_comb begin
@@ -415,9 +420,9 @@ module ixe_fetch (
   end
 
   // A beat that has waited WAIT_BLOCK cycles keeps new compare reads off its
-  // macro, and so does every waiting beat while the buffer holds PRESSURE
-  // entries or more, which ends a fall of bank_rd_rsp_ready within two
-  // cycles. The flags are registered, so they act from the next cycle.
+  // macro, and so does every waiting beat while the buffer is full, which
+  // ends a fall of bank_rd_rsp_ready within two cycles. The flags are
+  // registered, so they act from the next cycle.
   logic pressure;
   assign pressure = buffer_count_next >= (INDEX_BITS+1)'(PRESSURE);
 
@@ -440,11 +445,26 @@ module ixe_fetch (
     end
   end
 
+  // The scheduler prefers threads whose next reads leave every buffered
+  // beat's macro free. The flags come from registers alone, so they stay
+  // off the buffer's selection path.
+  always_comb begin
+    waiting_a = '0;
+    waiting_b = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_valid[i] && entry_stream[i][0])
+        waiting_b[entry_slot[i][0]] = 1'b1;
+      if (entry_valid[i] && !entry_stream[i][0])
+        waiting_a[entry_slot[i][0]] = 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Response ready
   // ==========================================================================
-  // The ready register assumes a beat in every cycle it was high, so the
-  // buffer always has an entry for what the pin can still deliver.
+  // The ready register assumes a beat in every cycle it was high. It stays
+  // high while the input register is empty or its beat will find an entry,
+  // so a delivered beat never meets a held one.
   always_comb begin
     buffer_count_next = (INDEX_BITS+1)'(arrival_push) - (INDEX_BITS+1)'(removal[0]) - (INDEX_BITS+1)'(removal[1]);
     for (int i = 0; i < ENTRIES; i++)
@@ -457,7 +477,7 @@ module ixe_fetch (
     else if (drain)
       bank_rd_rsp_ready <= 1'b1;
     else
-      bank_rd_rsp_ready <= (buffer_count_next + (INDEX_BITS+1)'(bank_rd_rsp_ready)) <= (INDEX_BITS+1)'(ENTRIES - 1);
+      bank_rd_rsp_ready <= ~(bank_rd_rsp_ready | arrival_hold) | (buffer_count_next < (INDEX_BITS+1)'(ENTRIES));
   end
 
   always_comb begin
@@ -505,7 +525,7 @@ module ixe_fetch (
           end
           occupancy[c] <= occupancy[c] + 5'(requested) - 5'(consumed);
           present[c]   <= present[c] + 5'(written) - 5'(consumed);
-          if (arrival_keep && arrival_stream == 4'(c))
+          if (arrival_keep && !arrival_hold && arrival_stream == 4'(c))
             arrival_slot[c] <= arrival_slot[c] + 4'd1;
         end
       end

@@ -21,6 +21,8 @@ module ixe_thread_ctl #(
   input  logic [7:0]       reads_idle,
   input  logic [1:0]       blocked_a,
   input  logic [1:0]       blocked_b,
+  input  logic [1:0]       waiting_a,
+  input  logic [1:0]       waiting_b,
 
   input  logic             hold,
   input  logic             update_valid,
@@ -310,8 +312,12 @@ module ixe_thread_ctl #(
   // ==========================================================================
   logic [7:0] ready;
   logic [7:0] ready_upper;
+  logic [7:0] clear;
+  logic [7:0] clear_upper;
   logic [2:0] pick_upper;
   logic [2:0] pick_any;
+  logic [2:0] clear_pick_upper;
+  logic [2:0] clear_pick_any;
   logic [2:0] rr_pointer;
   logic [6:0] credits;
 
@@ -326,6 +332,8 @@ module ixe_thread_ctl #(
                      & ~blocked_a[pointer_a[t][HALF_BITS]]
                      & ~blocked_b[pointer_b[t][HALF_BITS]]));
       ready_upper[t] = ready[t] & (3'(t) >= rr_pointer);
+      clear[t]       = ready[t] & ~waiting_a[pointer_a[t][HALF_BITS]] & ~waiting_b[pointer_b[t][HALF_BITS]];
+      clear_upper[t] = clear[t] & (3'(t) >= rr_pointer);
     end
   end
 
@@ -338,10 +346,24 @@ module ixe_thread_ctl #(
       if (ready[t])
         pick_any = 3'(t);
     end
+
+    clear_pick_upper = '0;
+    clear_pick_any   = '0;
+    for (int t = 7; t >= 0; t--) begin
+      if (clear_upper[t])
+        clear_pick_upper = 3'(t);
+      if (clear[t])
+        clear_pick_any = 3'(t);
+    end
   end
 
   // Three entries of credit cover the worst final compare of a thread
-  assign pick  = (|ready_upper) ? pick_upper : pick_any;
+  // A thread whose reads would meet a buffered beat's macro goes only when
+  // no other thread is ready, so the beat can be written in the next cycle.
+  assign pick  = (|clear_upper) ? clear_pick_upper
+               : (|clear)       ? clear_pick_any
+               : (|ready_upper) ? pick_upper
+               : pick_any;
   assign issue = (|ready) & ~hold & (credits >= 7'd3) & ~reset;
 
   always_ff @(posedge engine_clock) begin
