@@ -412,15 +412,18 @@ module ixe_fetch (
           end
         end else if (entry_removed[i]) begin
           entry_valid[i] <= 1'b0;
-        end else if (entry_valid[i] && entry_wait[i] != WAIT_BITS'(WAIT_BLOCK)) begin
+        end else if (entry_valid[i] && entry_wait[i] == WAIT_BITS'(WAIT_BLOCK)) begin
+          entry_wait[i] <= WAIT_BITS'(WAIT_BLOCK - 1);
+        end else if (entry_valid[i]) begin
           entry_wait[i] <= entry_wait[i] + 1'b1;
         end
       end
     end
   end
 
-  // A beat that has waited WAIT_BLOCK cycles keeps new compare reads off its
-  // macro, and so does every waiting beat while the buffer is full, which
+  // A beat whose count reaches WAIT_BLOCK keeps the next pick off its macro,
+  // and its count steps back one, so that it blocks every other pick until
+  // it is written. Every waiting beat blocks while the buffer is full, which
   // ends a fall of bank_rd_rsp_ready within two cycles. The flags are
   // registered, so they act from the next cycle.
   logic pressure;
@@ -435,7 +438,7 @@ module ixe_fetch (
       blocked_b <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
         if (entry_valid[i] && !entry_removed[i]
-            && (entry_wait[i] >= WAIT_BITS'(WAIT_BLOCK) || (pressure && entry_wait[i] != '0))) begin
+            && (entry_wait[i] == WAIT_BITS'(WAIT_BLOCK) || (pressure && entry_wait[i] != '0))) begin
           if (entry_stream[i][0])
             blocked_b[entry_slot[i][0]] <= 1'b1;
           else
