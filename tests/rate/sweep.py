@@ -20,7 +20,7 @@ import sys
 END_IDLE_MAX = 4
 READY_LOW_MAX = 2
 RATE_MIN = 0.98
-SEEDS = 200
+SEEDS = 4000
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
 
