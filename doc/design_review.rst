@@ -22,7 +22,8 @@ holds the review pass of those changes, which was made while the release
 run R4 ran. Release 1.2 fixes R14 of that pass in metal only, and section 7
 holds the review of release 1.2. Section 8 holds the two faults of the write
 rate under dense threads that section 7 left open as F2 and F4, and their
-fixes in the RTL, which is laid out again from synthesis.
+fixes in the RTL, which is laid out again from synthesis. Section 9 holds
+the review pass of the five-beat response buffer of R23.
 
 Each bench run is named by its ``test`` argument (bench run test=reset). Their
 results are kept in the run records.
@@ -600,33 +601,54 @@ requires to fail.
        mixes, against at most 4. The same cause gave the idle cycles in
        steady state of F2.
      - moderate
-     - The response buffer holds eight beats. A buffered beat keeps the
-       compare's reads off its macro only after it has waited seven
-       cycles, or while the buffer holds seven beats or more.
-       ``bank_rd_rsp_ready`` is registered and stays high while the buffer
-       keeps an entry for the beat that the pin may still deliver
-       (Macoma-IXE Design Specification, section 2.4).
+     - The response buffer holds five beats, which take their list's
+       write path ahead of a new beat. The scheduler prefers threads whose
+       reads leave every buffered beat's macro free. A buffered beat
+       blocks reads of its macro only after it has waited seven cycles, or
+       while the buffer is full. A new beat that finds the buffer full
+       waits in the input register, and ``bank_rd_rsp_ready`` stays high
+       while that register will be free (Macoma-IXE Design Specification,
+       section 2.4). R23 gives the reason for five beats.
      - bench run test=dense_ends, worst interval 3 (``make bench`` at
-       commit 0dcd9bf), and 22, 54 and 15 with the four-beat buffer
+       commit 7c0a965), and 22 and 54 with release 1.2's buffer policy
        (``make bench BENCH_CASE=tests/cases/bench_response_four.patch``).
-       ``make rate_sweep`` at commit a4dc041 gives at most 4 in the three
-       mixes and in the third at a latency of 40 cycles, with
-       ``bank_rd_rsp_ready`` never low.
+       ``make rate_sweep`` at commit d1ee923 gives at most 4 in the three
+       mixes and in the third at a latency of 40 cycles.
+   * - R23
+     - The fix of R22 as first made: an eight-beat response buffer, with
+       the new beat ahead of buffered beats and no steering of the
+       scheduler. Synthesis of the partition gave 5,136.3 um2 of cells, a
+       start utilization of 55.65% of the fixed core against 53% and the
+       floorplan check's tolerance of one point. The die of 23,914.8 um2
+       against a limit of 24,000 um2, and the cluster's outline, left no
+       room for a larger core, and CI failed.
+     - serious
+     - Five beats, with the buffer's priority, the steering and the held
+       input beat of R22's fix. The steering keeps the buffer nearly
+       empty, so that five beats hold what eight held before. Start
+       utilization 53.71%. Smaller buffers without the steering failed
+       the rate sweep's fixed cases or many of its random mixes.
+     - ``make check_floorplan`` at commit 324d32b, and 53.75% at
+       7c0a965 (CI's floorplan check). ``make rate_sweep`` with 1,200 random mixes: 1 interval
+       above the bound (5 idle cycles), against 12 (up to 10) with the
+       eight-beat buffer.
 
-In ``make bench`` at commit 0dcd9bf all twelve runs pass. Run test=stall
-reads 3 idle cycles in the worst interval after a thread end, and the
-full-load run 995.6 compares per thousand cycles, against 977.1 in release
+In ``make bench`` at commit 7c0a965 all twelve runs pass. Run test=stall
+reads 4 idle cycles in the worst interval after a thread end, and the
+full-load run 998.3 compares per thousand cycles, against 977.1 in release
 1.2. With eight threads of 402 entries at a read latency of 32 cycles,
-``make rate_sweep`` at commit a4dc041 counts 9 idle write cycles from the
-first row to the first thread end, 2 of them at that end. This fill at the
+``make rate_sweep`` at commit d1ee923 counts 9 idle write cycles from the
+first row to the first thread end. This fill at the
 start remains and is stated in the Macoma-IXE Interface Specification,
 section 9.
 
 Two misses remain open and stand in ``signoff/pending``. Under
-``rate_random_intervals``, three intervals in 200 random mixes of ``make
-rate_sweep`` (6 to 12 dense threads of 100 to 1,500 entries, read latencies
-of 1 to 60 cycles) hold 5 to 7 idle write cycles, above the bound of 4, each
-with exactly four threads running. Their cause has not been traced. Under
+``rate_random_intervals``, two intervals in 4,000 random mixes of ``make
+rate_sweep`` at commit 7c0a965 (6 to 12 dense threads of 100 to 1,500
+entries, read latencies of 1 to 60 cycles) hold 5 and 6 idle write cycles,
+above the bound of 4. In one of them two threads end three cycles apart, and
+the interval after the second end holds the idle cycles of both. The other
+has not been traced. Under
 ``block_width_8_rate``, dense threads write 0.666 rows a cycle at block
 width 8, a legal value of the sizing parameter but not the product's, before
 and after these fixes, because compaction holds the compare for two cycles
@@ -634,3 +656,61 @@ after each compare that gives two rows. It is not mended.
 
 No testbench run bounds the span before the first thread end, and the runs
 of ``make rate_sweep`` are not part of the bench or CI.
+
+9. Review of the Five-beat Response Buffer
+==========================================
+
+R23 changes the engine's architecture, so the change was reviewed at commit
+324d32b by a pass that had no part in it and had the requirements, the
+specifications and the RTL. The pass simulated the project's bench and rate
+sweep, 3,000 more random mixes of the sweep, and a testbench of its own that
+checks every window write against the expected beat and slot, every match
+count, that no beat is delivered while one is held, and that
+``bank_rd_rsp_ready`` is never low for more than two cycles, over 420 runs
+with random latencies, response gaps, ``bank_wr_ready`` drops, short lists
+and resets with responses still owed. It found no fault of data, order or
+liveness. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - Rate sweep seed 698 (read latency 27 cycles). A beat of list B
+       waits for macro 1 while every ready thread's next read of list B
+       is on macro 1, so no thread is clear and the pick falls back to
+       round robin. At its seventh waiting cycle the beat blocked the
+       pick for two cycles, and the interval after a thread end held 5
+       idle write cycles with eight threads running.
+     - moderate
+     - One blocked pick leaves the macro free for the write, so a beat
+       whose count reaches 7 blocks one pick and its count steps back,
+       and it blocks every other pick until it is written (commit
+       7c0a965).
+     - ``make rate_sweep`` at commit 7c0a965, seed 698 within the bound.
+       Random mixes above the bound in 4,000: 3 before, 2 after.
+   * - R25
+     - The pick is no longer round robin. The longest run of picks that
+       pass over a ready thread grew from 6 to 13 in dense mixes and from
+       5 to 16 in the pass's sparse mixes.
+     - minor
+     - None. A passed-over thread's reads meet a buffered beat's macro,
+       and the beat is written or blocks a pick within seven cycles. The
+       Macoma-IXE Design Specification, section 2.4, states the
+       preference.
+     - The pass's runs. No run bounds the wait of one thread.
+   * - R26
+     - The Macoma-IXE Design Specification, section 2.4, still described
+       the eight-beat buffer.
+     - minor
+     - Rewritten for the five-beat buffer.
+     - Not applicable.
+
+The pass did not check timing, the gate-level netlists, the four-state
+simulation or the cluster beyond ``make bench``, which the sign-off runs
+cover, and made no formal proof.

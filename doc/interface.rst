@@ -469,9 +469,9 @@ rows are full, and then eight of 402 entries, whose last rows are padded, at
 a read latency of 32 cycles, and bounds the intervals after the first four
 ends. Run ``test=dense_ends`` gives every engine the five mixes below and
 bounds every interval after which four threads still run. In ``make bench``
-at commit 0dcd9bf the worst interval held 3 idle cycles in both runs
-(figures ``thread_end_idle_cycles`` and ``idle_between_ends``), and it holds
-3 with mixes d and e as well.
+at commit 7c0a965 the worst interval held 4 idle cycles in run
+``test=stall`` and 3 in run ``test=dense_ends`` (figures
+``thread_end_idle_cycles`` and ``idle_between_ends``).
 
 The mixes of run ``test=dense_ends`` are listed below. Each engine takes the
 threads of a mix in the order given.
@@ -489,10 +489,9 @@ e    7         1,336, 605, 1,194, 270, 941, 989, 944, 436, 391, 994, 518
 The bound does not cover the span before the first thread end, in which the
 windows fill. For eight threads of 402 entries at a read latency of 32
 cycles, the write port is idle for at most 9 cycles from the first row to
-the first thread end, 2 of them at that end, and for at most 14 with a drop
-of ``bank_wr_ready`` for two cycles in that span. These figures were
-measured in ``make rate_sweep`` at commit a4dc041, and no testbench run
-checks this span.
+the first thread end, and for at most 14 with a drop of ``bank_wr_ready``
+for two cycles in that span. These figures were measured in ``make
+rate_sweep`` at commit d1ee923, and no testbench run checks this span.
 
 A drop of ``bank_wr_ready`` costs the write port about its own length,
 because the rows made meanwhile wait in the engine and are written at one
@@ -504,20 +503,20 @@ the port is ready again, and in the window of 2,000 cycles that starts
 3,000 cycles later, every engine writes at least 1 - 4(n+1)/2000 rows a
 cycle, where n is the number of thread ends in the window. The bound allows
 4 idle cycles for each end and 4 more for an end just before the window and
-the resume. In ``make bench`` at commit 0dcd9bf the worst engine wrote 0.991
+the resume. In ``make bench`` at commit 7c0a965 the worst engine wrote 0.990
 and 0.989 rows a cycle (figures ``rate_after_port_drop`` and
 ``rate_late_after_port_drop``).
 
-The runs of ``make rate_sweep`` at commit a4dc041 drive one engine and are
+The runs of ``make rate_sweep`` at commit d1ee923 drive one engine and are
 not part of the testbench. At width 4 they measured at most 4 idle cycles in
 every bounded interval of the three mixes and of mix c at a read latency of
 40 cycles. A sustained run with a drop of two cycles at cycle 4,000 wrote
-0.988 to 1.000 rows a cycle in each window of 1,000 cycles from the third
-on, and ``bank_rd_rsp_ready`` was never low in these runs. In 200 random
-mixes of 6 to 12 dense threads of 100 to 1,500 entries, at read latencies
-of 1 to 60 cycles, three intervals with exactly four threads running held 5
-to 7 idle cycles, above the bound. Their cause has not been traced, and the
-miss is open (Macoma-IXE Design Review, section 8). At block width 8, which
+0.987 to 1.000 rows a cycle in each window of 1,000 cycles from the third
+on. In 1,200 random mixes of 6 to 12 dense threads of 100 to 1,500
+entries, at read latencies of 1 to 60 cycles, one interval held 5 idle
+cycles, above the bound. ``bank_rd_rsp_ready`` was never low for more than
+two consecutive cycles in any of these runs. Its cause has not been traced, and the miss is
+open (Macoma-IXE Design Review, section 8). At block width 8, which
 is not the product's, dense threads write 0.666 rows a cycle, because
 compaction holds the compare for two cycles after each compare that gives
 two rows.

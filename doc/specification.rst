@@ -62,7 +62,7 @@ The engine is built from the units listed below.
 ======================  ===========================================================
 Unit                    Function
 ======================  ===========================================================
-``ixe_thread_ctl``      eight thread contexts, descriptor intake, round-robin pick
+``ixe_thread_ctl``      eight thread contexts, descriptor intake, compare pick
 ``ixe_fetch``           read requests for each thread and stream, in-order tag FIFO,
                         response buffer, window writes
 ``ixe_window`` (x2)     stream A and stream B windows, two macros each
@@ -177,13 +177,18 @@ Window read and write       Reads have priority. A compare reads one macro of
                             each stream, which leaves two of the four free for
                             writes in every cycle.
 Held response beat          Written into a macro that no read uses in that
-                            cycle, chosen from an eight-beat response buffer.
-Beat waits seven cycles     Blocks the pick of any thread whose read needs that
-                            macro until the beat is written. While the buffer
-                            is nearly full, every beat that has waited a cycle
-                            does so too.
-Response buffer full        The only case in which ``bank_rd_rsp_ready`` is low
-                            outside reset.
+                            cycle, chosen from a five-beat response buffer.
+                            Buffered beats take their list's write path ahead
+                            of a new beat.
+Beat in the buffer          The scheduler prefers threads whose reads leave its
+                            macro free.
+Beat waits seven cycles     Blocks every other pick of a thread whose read needs
+                            that macro until the beat is written. While the
+                            buffer is full, every beat that has waited a cycle
+                            blocks every pick.
+Response buffer full        A new beat that cannot be written waits in the
+                            input register. The only case in which
+                            ``bank_rd_rsp_ready`` is low outside reset.
 Output queue empty          The entry bypasses the macro to the scatter writer.
                             The queue is empty only when it holds no entry and
                             no head read from it.
@@ -219,25 +224,42 @@ read port busy up to a latency of 64 cycles.
 
 With dense threads the compare consumes one beat a cycle in all, so fetch
 must take a response beat in every cycle while the engine compares. A beat
-that cannot be written in its arrival cycle, because the compare reads its
-macro or an older beat of its stream waits, enters the response buffer of
-eight beats. Each buffered beat counts the cycles it waits, from 0 in the
-cycle after it enters the buffer up to 7. A beat whose count is 7 blocks,
-from the next cycle until it is written, the pick of any thread whose read
-needs its macro. While the buffer holds seven beats or more at the end of a
-cycle, counting that cycle's arrival and writes, every beat whose count is
-not 0 blocks in the next cycle as well. The blocking flags are registered,
-and the thread controller reads them in C0. A beat therefore keeps the
-compare off its macro only when it has waited seven cycles or the buffer is
-nearly full, and the compare stays busy while the buffer absorbs the beats
-that meet a read.
+that cannot be written in its arrival cycle enters the response buffer of
+five beats. It cannot be written when the compare reads its macro, when an
+older beat of its stream waits, or when a buffered beat takes its list's
+write path, since buffered beats go first. Each list has its own write path,
+so one beat of each list can be written in a cycle.
+
+The buffer steers the scheduler. For each list and macro, fetch tells the
+thread controller whether a buffered beat waits for that macro. These flags
+come from registers alone. In C0 the controller picks, in round-robin order,
+a ready thread whose two reads leave every such macro free, and it picks a
+thread whose reads meet one only when no other thread is ready. A buffered
+beat is therefore written within a cycle or two while several threads are
+ready, and the compare loses no cycle to it. A ready thread can be passed
+over while its reads meet a buffered beat's macro, so the pick is round
+robin only among the threads of one preference.
+
+Each buffered beat counts the cycles it waits, from 0 in the cycle after it
+enters the buffer up to 7. A beat whose count is 7 blocks, in the next
+cycle, the pick of any thread whose read needs its macro, and its count
+steps back to 6. One blocked pick leaves the macro free for the write two
+cycles later, so a beat that is still not written blocks every other pick.
+While the buffer is full at the end of a cycle, counting that cycle's
+arrival and writes, every beat whose count is not 0 blocks in the next cycle
+as well. The blocking flags are registered, and the thread controller reads
+them in C0.
+
+A new beat that finds all five entries taken stays in the input register
+and keeps its tag, and it is handled again in the next cycle.
 
 ``bank_rd_rsp_ready`` is registered. Outside reset and the drain after it, it
-is high in a cycle only if the buffer at the end of the previous cycle,
-together with a beat that the pin may have delivered in that cycle, held at
-most seven beats, so that a beat delivered while it is high always finds an
-entry. Because a nearly full buffer keeps the compare off the macros of its
-waiting beats, ``bank_rd_rsp_ready`` is never low for more than two
+is high in a cycle only if the input register holds no beat in that cycle,
+counting one that the pin may have delivered in the previous cycle, or the
+buffer had a free entry at the end of the previous cycle. A beat delivered
+while it is high therefore never meets a held beat. Because
+a full buffer keeps the compare off the macros of its waiting beats,
+``bank_rd_rsp_ready`` is never low for more than two
 consecutive cycles outside reset (Macoma-IXE Interface Specification, section
 6.1). The testbench checks this limit in every run.
 
@@ -315,7 +337,7 @@ measurement window of the full-load run (section 7.1).
     FIGURE compares_per_kcycle = 1000 x (compares of all engines) / (8 x window cycles)
 
 The goal is at least 900 (sign-off goal ``bench_compares_per_kcycle``). The
-full-load run gave 995.6 in ``make bench`` at commit 0dcd9bf. The rate of the
+full-load run gave 998.3 in ``make bench`` at commit 7c0a965. The rate of the
 whole run is printed for information only.
 
 3. Top
@@ -370,7 +392,11 @@ Start utilization           12,328.4 / 23,210.9               53.11%
 
 The core width is twice the die height less the two margins, so the die is
 exactly 2:1. The row count is the one whose start utilization lies nearest
-53%. Scan flops, the clock tree and the hold buffers raise the utilization
+53%. The core stays fixed as the RTL changes, and the floorplan check holds
+the start utilization within one point of 53%. The RTL of release 1.3
+synthesizes to 28,453 cells with 4,695.2 um2 of LEF area, a start
+utilization of 53.75% (``make check_floorplan`` at commit 7c0a965). Scan
+flops, the clock tree and the hold buffers raise the utilization
 to about 58% in the routed partition.
 
 A column of two macros is 93.6 um high. Its macros stand against the south
@@ -746,9 +772,9 @@ Gate enables must reach the root early     Enable flop on the ungated branch bes
                                            global routing.
 Single-port SRAMs                          One access a macro a cycle, with the rules of
                                            section 2.4.
-One row a cycle under dense threads        Eight-beat response buffer and a queue that
-                                           drains a backlog at one row a cycle (section
-                                           2.4). The testbench checks the bounds of the
+One row a cycle under dense threads        Five-beat response buffer that steers the
+                                           scheduler, and a queue that drains a backlog
+                                           at one row a cycle (section 2.4). The testbench checks the bounds of the
                                            Macoma-IXE Interface Specification, section 9.
 Ready inputs act unregistered              Buffer tree from the pin, budgeted from the pin's
                                            arrival and checked in the partition's timing run.
