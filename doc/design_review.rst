@@ -647,8 +647,9 @@ Two misses remain open and stand in ``signoff/pending``. Under
 rate_sweep`` at commit 7c0a965 (6 to 12 dense threads of 100 to 1,500
 entries, read latencies of 1 to 60 cycles) hold 5 and 6 idle write cycles,
 above the bound of 4. In one of them two threads end three cycles apart, and
-the interval after the second end holds the idle cycles of both. The other
-has not been traced. Under
+four of the five idle cycles come within 21 cycles of the second end, so
+they likely include the cost of the first end. Neither has been traced
+further. Under
 ``block_width_8_rate``, dense threads write 0.666 rows a cycle at block
 width 8, a legal value of the sizing parameter but not the product's, before
 and after these fixes, because compaction holds the compare for two cycles
