@@ -143,6 +143,12 @@ for {set index 0} {$index < [llength $engines]} {incr index} {
     puts "place: slice $index has [llength $members] cells, [llength $seed] of them registers"
 }
 
+# A slice's cells stand on the x of their partition pins, where the pins'
+# wires turn from M5 to M4, so each keeps a free site on either side.
+set padded {}
+foreach inst $slice_cells { lappend padded [$inst getName] }
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+
 set flops   [scan_flops $block]
 set total   [llength $flops]
 
