@@ -56,7 +56,7 @@
       "+test=reset",
       "+test=backpressure,port_drop",
       "+test=stall,queue_head,dense_ends",
-      "+test=wake",
+      "+test=wake,end_mixes",
       "+test=errors,limit_lower",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -1363,6 +1363,26 @@ module tb_macoma_ixe;
       bank[e].quiet();
   endtask
 
+  // More dense mixes, bounded as in test_dense_ends and found by a random
+  // search. Mixes f and g end threads where two more cycles in the output
+  // queue at a thread end exceed the bound, and mixes h and i where a window
+  // beat that is written a cycle late holds the compare.
+  task automatic test_end_mixes();
+    int lengths_f[] = '{1474, 1470, 197, 1102, 1128, 1445, 765, 979, 137, 186, 484, 986};
+    int lengths_g[] = '{687, 708, 467, 1318, 351, 1053, 767, 736, 1471};
+    int lengths_h[] = '{1182, 505, 1279, 1035, 692, 990, 724, 376, 1036, 843, 1451, 1438};
+    int lengths_i[] = '{303, 102, 1494, 505, 1108, 583, 1498, 1429, 1163, 897, 1374};
+
+    ends_idle_worst = 0;
+    check_ends_idle("f", lengths_f, 13);
+    check_ends_idle("g", lengths_g, 10);
+    check_ends_idle("h", lengths_h, 9);
+    check_ends_idle("i", lengths_i, 52);
+    $display("FIGURE end_mixes_idle %0d", ends_idle_worst);
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
+  endtask
+
   task automatic check_ends_idle(string label, int lengths[], int latency);
     int     base[ENGINES];
     int     ends_seen[ENGINES];
@@ -1966,6 +1986,7 @@ module tb_macoma_ixe;
       "random":       test_random();
       "port_drop":    test_port_drop();
       "dense_ends":   test_dense_ends();
+      "end_mixes":    test_end_mixes();
       default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
