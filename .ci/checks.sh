@@ -61,7 +61,9 @@ step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe
 step bench_rtl make bench
 step bench_rtl_gate_open make bench BENCH_CASE=tests/cases/bench_scatter_gate_open.patch
 step bench_rtl_outq_alternate make bench BENCH_CASE=tests/cases/bench_outq_alternate.patch
+step bench_rtl_outq_end_write make bench BENCH_CASE=tests/cases/bench_outq_end_write.patch
 step bench_rtl_response_four make bench BENCH_CASE=tests/cases/bench_response_four.patch
+step bench_rtl_response_buffered make bench BENCH_CASE=tests/cases/bench_response_buffered_five.patch
 
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place
