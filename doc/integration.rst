@@ -20,8 +20,8 @@ pseudo-channels over one read port and one write port for each engine.
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. This
 document describes release 1.3. Its sizes and figures are those of the
-layouts of runs E12 (partition) and C20 (cluster), which both passed
-sign-off, and the hand-off views are built from these layouts.
+layouts of run S9, whose partition and cluster both passed sign-off, and the
+hand-off views are built from these layouts.
 
 2. Hand-off Views
 =================
@@ -125,19 +125,19 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
 skew at the ``clk`` pin. The clock tree's figures from the cluster's
-sign-off run (C20) are listed below. The mean arrival is taken midway
+sign-off in run S9 are listed below. The mean arrival is taken midway
 between the early and late arrival at each register, and it is the point
 from which the port budgets count.
 
 =============================================  ==========
 Figure                                         Value
 =============================================  ==========
-Mean arrival at the registers, SS              671.2 ps
-Mean arrival at the registers, FF              437.5 ps
-Skew at the registers                          46.8 ps
-Port registers, largest distance from the      17.0 ps
+Mean arrival at the registers, SS              616.0 ps
+Mean arrival at the registers, FF              406.0 ps
+Skew at the registers                          58.4 ps
+Port registers, largest distance from the      38.3 ps
 mean arrival
-Clock slew at the registers' pins, worst, TT   42.5 ps
+Clock slew at the registers' pins, worst, TT   37.3 ps
 =============================================  ==========
 
 The insertion delay of each level is also in its Liberty views.
@@ -181,7 +181,7 @@ straps lie at a 10.08 um pitch.
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. The drops
-that sign-off measured at full load in the sign-off runs of E12 and C20 are
+that sign-off measured at full load in run S9 are
 listed below. Static drop scales with the current, so the stacked drop at
 1.25 times full load is derived as 1.25 times the sum of the two levels,
 from sign-off's unrounded figures.
@@ -189,9 +189,9 @@ from sign-off's unrounded figures.
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.48%    0.49%
-Cluster, full load         1.46%    1.46%
-Stacked, 1.25 x full load  2.42%    2.43%
+Partition, full load       0.61%    0.63%
+Cluster, full load         1.45%    1.45%
+Stacked, 1.25 x full load  2.58%    2.60%
 Limit                      3%       3%
 =========================  =======  =======
 
@@ -247,16 +247,15 @@ typical-only model and are estimates.
 =========  ==================  ==========  =================
 Mode       Testbench run       Total       Share of full load
 =========  ==================  ==========  =================
-Full load  ``test=workload``   138.52 mW   100%
-Partial    ``test=partial``    27.05 mW    19.53%
-Idle       ``test=idle``       11.09 mW    8.01%
+Full load  ``test=workload``   137.71 mW   100%
+Partial    ``test=partial``    26.17 mW    19.01%
+Idle       ``test=idle``       10.17 mW    7.38%
 =========  ==================  ==========  =================
 
-The figures come from ``make power`` on the build of runs E12 and C20. In
-the full-load run the SRAMs draw 60.30 mW of the total, the partitions
-about 16.7 mW each and the top 4.69 mW.
+The figures come from ``make power`` in run S9. In the full-load run the
+SRAMs draw 60.46 mW of the total, the partitions about 16.7 mW each and the
+top 4.44 mW.
 
 Sign-off's own power check counts every SRAM at 3 mW in every cycle on top
-of the macro model's power. In the sign-off runs of E12 and C20 it reads
-298.19 mW for the cluster at full load, of which 36.68 mW is each
-partition's.
+of the macro model's power. In run S9 it reads 296.62 mW for the cluster
+at full load, of which 36.52 mW is each partition's.

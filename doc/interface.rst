@@ -463,18 +463,20 @@ An engine writes one row a cycle while four or more of its threads run,
 apart from the idle cycles at thread ends and before the first end. An
 interval that starts with at least four of the engine's threads still
 running holds at most 4 idle cycles, whether the last row of the thread that
-ended is full or padded. The testbench checks this bound in two runs. Run
+ended is full or padded. The testbench checks this bound in three runs. Run
 ``test=stall`` gives every engine eight threads of 400 entries, whose last
 rows are full, and then eight of 402 entries, whose last rows are padded, at
 a read latency of 32 cycles, and bounds the intervals after the first four
-ends. Run ``test=dense_ends`` gives every engine the five mixes below and
-bounds every interval after which four threads still run. In ``make bench``
-at commit 7c0a965 the worst interval held 4 idle cycles in run
-``test=stall`` and 3 in run ``test=dense_ends`` (figures
-``thread_end_idle_cycles`` and ``idle_between_ends``).
+ends. Run ``test=dense_ends`` gives every engine mixes a to e below, run
+``test=end_mixes`` mixes f to i, and both bound every interval after which
+four threads still run. In ``make bench`` at commit 7c0a965 the worst
+interval held 4 idle cycles in run ``test=stall`` and 3 in run
+``test=dense_ends`` (figures ``thread_end_idle_cycles`` and
+``idle_between_ends``). Run ``test=end_mixes`` held 3 in ``make bench``
+at commit 8db8a27 (figure ``end_mixes_idle``).
 
-The mixes of run ``test=dense_ends`` are listed below. Each engine takes the
-threads of a mix in the order given.
+The mixes of both runs are listed below. Each engine takes the threads of a
+mix in the order given.
 
 ===  ========  ==========================================================================
 Mix  Latency   Thread lengths in entries
@@ -484,6 +486,10 @@ b    1         1,477, 1,332, 327, 857, 1,283, 271, 1,106, 1,089, 1,465, 411, 632
 c    8         1,311, 253, 951, 237, 1,496, 1,330, 1,285, 324, 1,219, 1,310, 1,084, 1,224
 d    30        1,000, 1,210, 991, 186, 1,003, 1,219, 452, 656
 e    7         1,336, 605, 1,194, 270, 941, 989, 944, 436, 391, 994, 518
+f    13        1,474, 1,470, 197, 1,102, 1,128, 1,445, 765, 979, 137, 186, 484, 986
+g    10        687, 708, 467, 1,318, 351, 1,053, 767, 736, 1,471
+h    9         1,182, 505, 1,279, 1,035, 692, 990, 724, 376, 1,036, 843, 1,451, 1,438
+i    52        303, 102, 1,494, 505, 1,108, 583, 1,498, 1,429, 1,163, 897, 1,374
 ===  ========  ==========================================================================
 
 The bound does not cover the span before the first thread end, in which the

@@ -396,8 +396,8 @@ exactly 2:1. The row count is the one whose start utilization lies nearest
 the start utilization within one point of 53%. The RTL of release 1.3
 synthesizes to 28,453 cells with 4,695.2 um2 of LEF area, a start
 utilization of 53.75% (``make check_floorplan`` at commit 7c0a965). Scan
-flops, the clock tree and the hold buffers raise the utilization
-to about 58% in the routed partition.
+flops, the clock tree and the hold buffers raise the utilization to 59.65%
+in the routed partition of run E13.
 
 A column of two macros is 93.6 um high. Its macros stand against the south
 and north edges of the core and leave 13.5 um between them. At 53% and 2:1
@@ -674,7 +674,7 @@ The drop that the requirement bounds is the stacked drop of the partition
 and the cluster at 1.25 times full load. Sign-off measures each level at
 full load, and static drop scales with the current, so the stacked figure
 is derived as 1.25 times the sum of the two levels' drops. The figures of
-sign-off's ir check on runs E12 and C20 (release 1.3) are listed below.
+sign-off's ir check in run S9 (release 1.3) are listed below.
 Sign-off's power counts every SRAM at 3 mW in every cycle on top of the SRAM
 model's own power, which is about twice the full load that the requirement
 counts, so the figures are pessimistic.
@@ -682,10 +682,10 @@ counts, so the figures are pessimistic.
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.48%    0.49%
-Cluster, full load         1.46%    1.46%
-Sum, full load             1.94%    1.94%
-Stacked, 1.25 x full load  2.42%    2.43%
+Partition, full load       0.61%    0.63%
+Cluster, full load         1.45%    1.45%
+Sum, full load             2.06%    2.08%
+Stacked, 1.25 x full load  2.58%    2.60%
 Limit                      3%       3%
 =========================  =======  =======
 

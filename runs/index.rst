@@ -40,6 +40,8 @@ E11  release 1.2 metal-only ECO on E10,      sign-off PASS,      +48.6 ps   0   
      three spares, seven nets on M2 and M3   and in S4
 E12  release 1.3: new synthesis of the       sign-off PASS,      +111.0 ps  0      +13.5 ps   8         0      6,483 um2   Release 1.3, Write-rate Repair
      repaired RTL, full flow                 S5 and S6
+E13  five-beat response buffer (commit       sign-off PASS, S8   +105.2 ps  0      +13.7 ps   5         0      6,003 um2   Release 1.3, Five-beat Response
+     7c0a965), full flow                     and S9                                                                        Buffer
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -76,6 +78,10 @@ C18  release 1.2: C17 unchanged, timed on    sign-off OPEN, S4   +44.6 ps   0   
 C19  release 1.3: full flow on E12's views   sign-off FAIL (ir)  +34.2 ps   0           \-         \-        \-     \-          Release 1.3, Write-rate Repair
 C20  M7 over partitions at 1.26 um, VDD      sign-off PASS       +18.6 ps   0           \-         38        0      5,739 um2   Release 1.3, Write-rate Repair
      strap 0.42 um west of the centre line
+C21  full flow on E13's views (run S8)       route, FAIL         \-         \-          \-         146       2      \-          Release 1.3, Five-beat Response
+                                                                                                                                Buffer
+C22  slice cells padded by one site          sign-off PASS, S9   +14.0 ps   0           +11.0 ps   66        0      5,327 um2   Release 1.3, Five-beat Response
+                                                                                                                                Buffer
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -159,6 +165,18 @@ S6   9963091    ``make signoff``            stopped at       engine SIGNOFF     
                                                              C20; cluster
                                                              stopped after
                                                              drc
+S7   324d32b    ``make signoff``            stopped          17 engine checks    Release 1.3, Five-beat
+                ``TOOL_THREADS=8``                           passed when the     Response Buffer
+                ``SIGNOFF_JOBS=8``                           RTL changed
+S8   7c0a965    ``make signoff``            stopped          engine SIGNOFF      Release 1.3, Five-beat
+                ``TOOL_THREADS=8``                           PASS (E13);         Response Buffer
+                ``SIGNOFF_JOBS=8``                           cluster route
+                                                             left 2 shorts
+S9   5127ab0    ``make signoff``            170 min 18 s     both SIGNOFF PASS,  Release 1.3, Five-beat
+                ``TOOL_THREADS=8``                           every project       Response Buffer
+                ``SIGNOFF_JOBS=8``                           check and power
+                                                             ratio passed,
+                                                             exit 0
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

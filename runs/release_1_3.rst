@@ -194,7 +194,9 @@ crossings, grid, parasitics, electrical, slack, corners, lvs and drc. Power,
 ir, the clock and constraint checks, routing and the project checks did not
 run in S6. The layout pictures in ``runs/`` (``ixe_engine_place.png``,
 ``ixe_engine_route.png``, ``macoma_ixe_floorplan.png``,
-``macoma_ixe_route.png``) are of E12 and C20, which S6's layouts equal.
+``macoma_ixe_route.png``) showed E12 and C20 at commit ``fb5cc8d``. They
+now show the layouts of run S9 (record Release 1.3, Five-beat Response
+Buffer).
 
 5. Unchecked and Open
 =====================
@@ -206,3 +208,7 @@ run in S6. The layout pictures in ``runs/`` (``ixe_engine_place.png``,
   a cycle (section 2).
 - No ``make release`` of release 1.3 was run.
 - The current layouts have no spare cells.
+
+The record Release 1.3, Five-beat Response Buffer, takes this work on. Its
+five-beat buffer restores the start utilization, and its run S9 replaces E12
+and C20 as the layouts of release 1.3.

@@ -1,24 +1,24 @@
 name,figure,value
-ixe_engine,bench_compares_per_kcycle,995.6
-ixe_engine,bench_cycles,13925
+ixe_engine,bench_compares_per_kcycle,998.3
+ixe_engine,bench_cycles,15655
 ixe_engine,bench_idle_between_ends,3
-ixe_engine,bench_rate_after_port_drop,0.991
+ixe_engine,bench_rate_after_port_drop,0.99
 ixe_engine,bench_rate_late_after_port_drop,0.989
-ixe_engine,bench_thread_end_idle_cycles,3
+ixe_engine,bench_thread_end_idle_cycles,4
 ixe_engine,bench_window_end_ns,9928.38
 ixe_engine,bench_window_start_ns,400.428
-ixe_engine,cell_area_um2,6483.29
+ixe_engine,cell_area_um2,6003.02
 ixe_engine,core_area_um2,23210.9
 ixe_engine,die_area_um2,23914.8
 ixe_engine,excepted_endpoints,0
 ixe_engine,exceptions,2
-ixe_engine,hold_slack_ns,0.013501
+ixe_engine,hold_slack_ns,0.013691
 ixe_engine,period_ns,1.176
-ixe_engine,power_mw,36.6769
-ixe_engine,setup_slack_ns,0.110983
-ixe_engine,synth_cells,30906
-ixe_engine,timed_endpoints,43705
-ixe_engine,wire_length_um,337934
+ixe_engine,power_mw,36.5151
+ixe_engine,setup_slack_ns,0.105222
+ixe_engine,synth_cells,28448
+ixe_engine,timed_endpoints,40147
+ixe_engine,wire_length_um,325845
 ixe_engine_eco,bench_compares_per_kcycle,977.1
 ixe_engine_eco,bench_cycles,15722
 ixe_engine_eco,bench_thread_end_idle_cycles,4
@@ -36,27 +36,27 @@ ixe_engine_eco,setup_slack_ns,0.048576
 ixe_engine_eco,synth_cells,27953
 ixe_engine_eco,timed_endpoints,38961
 ixe_engine_eco,wire_length_um,339686
-macoma_ixe,bench_compares_per_kcycle,995.6
-macoma_ixe,bench_cycles,13925
+macoma_ixe,bench_compares_per_kcycle,998.3
+macoma_ixe,bench_cycles,15655
 macoma_ixe,bench_idle_between_ends,3
-macoma_ixe,bench_rate_after_port_drop,0.991
+macoma_ixe,bench_rate_after_port_drop,0.99
 macoma_ixe,bench_rate_late_after_port_drop,0.989
-macoma_ixe,bench_thread_end_idle_cycles,3
+macoma_ixe,bench_thread_end_idle_cycles,4
 macoma_ixe,bench_window_end_ns,9928.38
 macoma_ixe,bench_window_start_ns,400.428
-macoma_ixe,cell_area_um2,5738.62
+macoma_ixe,cell_area_um2,5327.18
 macoma_ixe,core_area_um2,262383
 macoma_ixe,die_area_um2,266539
 macoma_ixe,excepted_endpoints,4
 macoma_ixe,exceptions,4
-macoma_ixe,hold_slack_ns,0.012044
+macoma_ixe,hold_slack_ns,0.012048
 macoma_ixe,max_delays_ns,11.176
 macoma_ixe,period_ns,1.176
-macoma_ixe,power_mw,298.193
-macoma_ixe,setup_slack_ns,0.027098
-macoma_ixe,synth_cells,19506
+macoma_ixe,power_mw,296.624
+macoma_ixe,setup_slack_ns,0.019595
+macoma_ixe,synth_cells,19429
 macoma_ixe,timed_endpoints,40238
-macoma_ixe,wire_length_um,898053
+macoma_ixe,wire_length_um,878467
 macoma_ixe_eco,bench_compares_per_kcycle,977.1
 macoma_ixe_eco,bench_cycles,15722
 macoma_ixe_eco,bench_thread_end_idle_cycles,4
