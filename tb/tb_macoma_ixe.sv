@@ -1337,9 +1337,9 @@ module tb_macoma_ixe;
   // its idle cycles are those in which bank_wr_valid and bank_wr_ready are
   // not both high. An interval that starts with at least four of the
   // engine's threads not yet ended may hold at most END_IDLE_MAX idle cycles.
-  // The span before the first end is not bounded. Mixes d and e place their
+  // The span before the first end is not bounded. Mixes d to i place their
   // thread ends where one cycle more in the output path or in the window
-  // fill exceeds the bound, which the other mixes do not.
+  // fill exceeds the bound, which mixes a to c do not.
   localparam int THREADS_LEFT_MIN = 4;
 
   // most idle cycles of any engine in one interval, for the figure
@@ -1358,9 +1358,7 @@ module tb_macoma_ixe;
     check_ends_idle("c", lengths_c, 8);
     check_ends_idle("d", lengths_d, 30);
     check_ends_idle("e", lengths_e, 7);
-    $display("FIGURE idle_between_ends %0d", ends_idle_worst);
-    for (int e = 0; e < ENGINES; e++)
-      bank[e].quiet();
+    report_mixes("idle_between_ends");
   endtask
 
   // More dense mixes, bounded as in test_dense_ends and found by a random
@@ -1378,7 +1376,11 @@ module tb_macoma_ixe;
     check_ends_idle("g", lengths_g, 10);
     check_ends_idle("h", lengths_h, 9);
     check_ends_idle("i", lengths_i, 52);
-    $display("FIGURE end_mixes_idle %0d", ends_idle_worst);
+    report_mixes("end_mixes_idle");
+  endtask
+
+  task automatic report_mixes(string figure);
+    $display("FIGURE %s %0d", figure, ends_idle_worst);
     for (int e = 0; e < ENGINES; e++)
       bank[e].quiet();
   endtask
