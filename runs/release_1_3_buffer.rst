@@ -150,7 +150,11 @@ with an empty build folder (``TOOL_THREADS=8 SIGNOFF_JOBS=8``), rebuilt
 both levels, with layouts equal to E13 and C22, signed them off and ran
 the project's checks and the power runs. Both levels ended in SIGNOFF PASS
 (28 and 29 checks passed), every project check and both power ratios
-passed, and the run exited with status 0 after 170 min 18 s.
+passed, and the run exited with status 0 after 170 min 18 s. The picture
+below shows the routed cluster of S9 (``make picture_top``).
+
+.. image:: macoma_ixe_route.png
+   :width: 100%
 
 The figures of S9 are listed below, against those of E12 and C20.
 
