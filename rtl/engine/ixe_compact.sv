@@ -57,6 +57,7 @@ module ixe_compact #(
   logic [3:0]                      new_count;
   logic [1:0]                      new_full_rows;
   logic [1:0]                      new_rows;
+  logic                            new_spare;
 
   always_comb begin
     element_t [BLOCK_WIDTH-1:0] element;
@@ -109,10 +110,12 @@ module ixe_compact #(
       new_count = new_count + 4'(match_any[i]);
   end
 
-  // Rows this compare emits: every full row, plus the padded last row or an
-  // empty end marker when the thread ends.
+  // Rows this compare emits. At a thread end the last full row carries the
+  // end flag, and an extra row is added only for records left over (padded)
+  // or when the compare gives no row at all (an empty end marker).
   assign new_full_rows = 2'((new_count + {2'b00, partial_count[match_thread]}) >> 2);
-  assign new_rows      = new_full_rows + 2'(match_end);
+  assign new_spare     = (new_count[1:0] + partial_count[match_thread]) != 2'd0;
+  assign new_rows      = new_full_rows + 2'(match_end & (new_spare | (new_full_rows == 2'd0)));
 
   // ==========================================================================
   // C4 registers

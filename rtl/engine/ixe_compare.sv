@@ -69,9 +69,14 @@ module ixe_compare #(
   logic        read_last_b;
   logic        held;
 
-  // Read data is valid only in the cycle after the read. A block that waited
-  // in C1 through a hold is read again in the first cycle after it, while C0
-  // and C1 stay and C2 takes a bubble.
+  // Read data is valid only in the cycle after the read. At width 4 a block
+  // that waited in C1 through a hold is read again in the first cycle after
+  // it, while C0 and C1 stay and C2 takes a bubble. At width 8 a compare of
+  // dense lists gives two rows and holds the pipeline after each, so the
+  // read data is parked at the hold instead, and a hold costs one cycle.
+  logic [255:0] source_a;
+  logic [255:0] source_b;
+
   always_ff @(posedge clock) begin
     if (reset)
       held <= 1'b0;
@@ -79,7 +84,25 @@ module ixe_compare #(
       held <= hold;
   end
 
-  assign refresh = held & ~hold & read_valid & ~read_flush;
+  if (HALF_BITS == 0) begin : g_park
+    logic [255:0] parked_a;
+    logic [255:0] parked_b;
+
+    always_ff @(posedge compare_clock) begin
+      if (hold && !held) begin
+        parked_a <= read_data_a;
+        parked_b <= read_data_b;
+      end
+    end
+
+    assign source_a = held ? parked_a : read_data_a;
+    assign source_b = held ? parked_b : read_data_b;
+    assign refresh  = 1'b0;
+  end else begin : g_read_again
+    assign source_a = read_data_a;
+    assign source_b = read_data_b;
+    assign refresh  = held & ~hold & read_valid & ~read_flush;
+  end
 
   // Slot s of thread t is row 8t + s/2 of macro s mod 2, and the slot is the
   // beat number of the block modulo sixteen.
@@ -132,8 +155,8 @@ module ixe_compare #(
 
   always_comb begin
     for (int i = 0; i < BLOCK_WIDTH; i++) begin
-      row_block_a[i] = read_data_a[32 * (BLOCK_WIDTH * int'(half_a) + i) +: 32];
-      row_block_b[i] = read_data_b[32 * (BLOCK_WIDTH * int'(half_b) + i) +: 32];
+      row_block_a[i] = source_a[32 * (BLOCK_WIDTH * int'(half_a) + i) +: 32];
+      row_block_b[i] = source_b[32 * (BLOCK_WIDTH * int'(half_b) + i) +: 32];
       row_mask_a[i]  = 4'(i) < read_count_a;
       row_mask_b[i]  = 4'(i) < read_count_b;
     end

@@ -423,11 +423,24 @@ module ixe_fetch (
 
   // A beat whose count reaches WAIT_BLOCK keeps the next pick off its macro,
   // and its count steps back one, so that it blocks every other pick until
-  // it is written. Every waiting beat blocks while the buffer is full, which
-  // ends a fall of bank_rd_rsp_ready within two cycles. The flags are
-  // registered, so they act from the next cycle.
-  logic pressure;
+  // it is written. While the buffer is full, the oldest waiting beat of each
+  // list blocks too, which ends a fall of bank_rd_rsp_ready within two
+  // cycles. Blocking only one macro of a window lets threads that read the
+  // other macro go on, so threads that run in step are moved apart. The
+  // flags are registered, so they act from the next cycle.
+  logic               pressure;
+  logic [ENTRIES-1:0] entry_oldest;
+
   assign pressure = buffer_count_next >= (INDEX_BITS+1)'(PRESSURE);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_oldest[i] = entry_valid[i];
+      for (int j = 0; j < ENTRIES; j++)
+        if (j != i && entry_valid[j] && older[j][i] && entry_stream[j][0] == entry_stream[i][0])
+          entry_oldest[i] = 1'b0;
+    end
+  end
 
   always_ff @(posedge fetch_clock) begin
     if (reset) begin
@@ -438,7 +451,7 @@ module ixe_fetch (
       blocked_b <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
         if (entry_valid[i] && !entry_removed[i]
-            && (entry_wait[i] == WAIT_BITS'(WAIT_BLOCK) || (pressure && entry_wait[i] != '0))) begin
+            && (entry_wait[i] == WAIT_BITS'(WAIT_BLOCK) || (pressure && entry_wait[i] != '0 && entry_oldest[i]))) begin
           if (entry_stream[i][0])
             blocked_b[entry_slot[i][0]] <= 1'b1;
           else

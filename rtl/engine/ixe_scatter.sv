@@ -50,12 +50,17 @@ module ixe_scatter (
   logic             pending_valid;
   logic [2:0]       pending_thread;
   logic             done_push;
+  logic [1:0]       port_rows;
+  logic             port_accept;
+  logic [1:0]       rows_ahead;
 
   // Rows at or past the capacity are counted but never written. The range
   // check is kept per thread in a flag, so the head's thread only selects it.
   assign write_needed  = ~head_empty & in_range[head_thread];
   assign write_address = result_base[head_thread] + 28'(row_count[head_thread]);
-  assign head_take     = head_valid & ~pending_valid & (~write_needed | ~write_skid_valid);
+  // Rows of other threads pass a pending completion. A second thread end
+  // waits until the first completion has left.
+  assign head_take     = head_valid & ~(pending_valid & head_end) & (~write_needed | ~write_skid_valid);
   assign write_push    = head_take & write_needed;
 
   always_ff @(posedge scatter_clock) begin
@@ -81,6 +86,20 @@ module ixe_scatter (
 
     if (head_take && head_end)
       pending_thread <= head_thread;
+  end
+
+  // Rows in the write port up to the pending thread's last row. They leave
+  // in order, so the completion may go once they have all been accepted.
+  assign port_rows   = 2'(bank_wr_valid) + 2'(write_skid_valid);
+  assign port_accept = bank_wr_valid & bank_wr_ready;
+
+  always_ff @(posedge clock) begin
+    if (port_clear)
+      rows_ahead <= '0;
+    else if (head_take && head_end)
+      rows_ahead <= port_rows - 2'(port_accept) + 2'(write_push);
+    else if (rows_ahead != 2'd0)
+      rows_ahead <= rows_ahead - 2'(port_accept);
   end
 
   // ==========================================================================
@@ -118,8 +137,7 @@ module ixe_scatter (
   // ==========================================================================
   // Completion
   // ==========================================================================
-  // The end marker waits until every row before it has left the write port,
-  // so the completion follows the bank's acceptance of the last row.
+  // The completion follows the bank's acceptance of the thread's last row
   logic        done_skid_valid;
   logic        done_advance;
   logic [66:0] done_record;
@@ -133,7 +151,7 @@ module ixe_scatter (
                         8'd0,
                         14'd0,
                         match_count[pending_thread]};
-  assign done_push   = pending_valid & ~write_skid_valid & ~bank_wr_valid & ~done_skid_valid;
+  assign done_push   = pending_valid & (rows_ahead == 2'd0) & ~done_skid_valid;
   assign done_advance = ~done_valid | done_ready;
 
   always_ff @(posedge clock) begin
@@ -157,7 +175,7 @@ module ixe_scatter (
     done_taken_thread <= done_thread;
   end
 
-  assign completion_pending = pending_valid;
+  assign completion_pending = pending_valid & head_end;
 
   assign busy = pending_valid | write_skid_valid | bank_wr_valid | done_skid_valid | done_valid;
 
