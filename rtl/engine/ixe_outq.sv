@@ -167,6 +167,8 @@ module ixe_outq (
         else $error("output queue written while full");
       assert (!stage_write || stage_count != 2'd2)
         else $error("staging FIFO written while full");
+      assert (!do_write || !queue_idle || (stage_count == 2'd2 && !completion_pending))
+        else $error("row written into the empty output queue while the staging FIFO had room");
     end
   end
 
