@@ -883,21 +883,47 @@ endif
 # Engine write-rate runs
 # ----------------------------------------------------------------------------
 # Dense threads on one engine at fixed read latencies, a two-cycle drop of
-# bank_wr_ready, and random lists, at both block widths. Width 8 is reported
-# only. Not part of the bench or CI.
-RATE := $(BUILD)/rate
+# bank_wr_ready, and random lists. rate_sweep runs both block widths and
+# 4,000 random mixes (width 8 is reported only) and is not part of CI.
+# rate_cases runs the fixed runs at width 4 and three random mixes, in CI.
+# RATE_CASE names a patch from tests/cases that is applied to a copy of the
+# RTL, and rate_cases must then fail.
+RATE       := $(BUILD)/rate
+RATE_CASES := $(BUILD)/rate_cases
 
-.PHONY: rate_sweep
-rate_sweep: $(CHECK_MODELS)
-	@rm -rf $(RATE) && mkdir -p $(RATE)
-	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(ENGINE_RTL) tests/rate/tb_engine_rate.sv > $(RATE)/sources.f
-	python3 tests/rate/sweep.py runs > $(RATE)/runs.txt
+.PHONY: rate_sweep rate_cases
+
+# $(call rate_runs,folder,RTL files,kind)
+define rate_runs
+	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(2) tests/rate/tb_engine_rate.sv > $(1)/sources.f
+	python3 tests/rate/sweep.py runs $(3) > $(1)/runs.txt
 	@number=0; \
 	while read -r top arguments; do \
 	    number=$$((number + 1)); \
-	    $(call check_simulation,$(RATE)/sources.f,$$top,$$arguments,$(RATE)/run_$$number.log) < /dev/null || true; \
-	done < $(RATE)/runs.txt
-	python3 tests/rate/sweep.py judge $(RATE) | tee $(RATE)/summary.txt
+	    $(call check_simulation,$(1)/sources.f,$$top,$$arguments,$(1)/run_$$number.log) < /dev/null || true; \
+	done < $(1)/runs.txt
+endef
+
+rate_sweep: $(CHECK_MODELS)
+	@rm -rf $(RATE) && mkdir -p $(RATE)
+	$(call rate_runs,$(RATE),$(ENGINE_RTL))
+	@python3 tests/rate/sweep.py judge $(RATE) > $(RATE)/summary.txt; status=$$?; cat $(RATE)/summary.txt; exit $$status
+
+rate_cases: $(CHECK_MODELS)
+	@rm -rf $(RATE_CASES) && mkdir -p $(RATE_CASES)
+ifneq ($(RATE_CASE),)
+	mkdir -p $(RATE_CASES)/case && cp -r rtl $(RATE_CASES)/case/
+	patch -p1 -d $(RATE_CASES)/case < $(RATE_CASE)
+	$(call rate_runs,$(RATE_CASES),$(addprefix $(RATE_CASES)/case/,$(ENGINE_RTL)),cases)
+	@if python3 tests/rate/sweep.py judge $(RATE_CASES) cases > $(RATE_CASES)/summary.txt; then \
+	    cat $(RATE_CASES)/summary.txt; echo "FAIL the rate runs passed $(RATE_CASE)"; exit 1; \
+	else \
+	    grep -E "^FAIL|^random|^runs" $(RATE_CASES)/summary.txt; echo "PASS the rate runs fail on $(RATE_CASE)"; \
+	fi
+else
+	$(call rate_runs,$(RATE_CASES),$(ENGINE_RTL),cases)
+	@python3 tests/rate/sweep.py judge $(RATE_CASES) cases > $(RATE_CASES)/summary.txt; status=$$?; cat $(RATE_CASES)/summary.txt; exit $$status
+endif
 
 # ----------------------------------------------------------------------------
 # Flat timing of the cluster with every partition inside

@@ -92,16 +92,24 @@ module tb_engine_rate #(
   assign disp_valid = beats.size() > 0;
   assign disp_data  = (beats.size() > 0) ? beats[0] : '0;
 
-  // Counts. An interval runs from the cycle after one thread end up to and
+  // Counts. A thread ends in the cycle in which its last row is accepted
+  // (Macoma-IXE Interface Specification, section 9), which the bench learns
+  // from the thread's last write to its result region once its completion
+  // comes. An interval runs from the cycle after one thread end up to and
   // including the next, and its idle cycles are those without a write
-  // accepted. The figure of an end is the interval that follows it.
+  // accepted. The figure of an end is the interval that it closes.
   int     ends = 0;
   longint writes = 0;
-  int     idle_in_interval = 0;
+  longint last_end = 0;
+  longint idle_cycles[$];
+  longint last_write[64];
   int     ready_low = 0;
   int     ready_low_worst = 0;
 
   always @(posedge clk) begin
+    int     idle;
+    longint end_cycle;
+
     cycle <= cycle + 1;
     if (disp_valid && disp_ready)
       void'(beats.pop_front());
@@ -114,16 +122,27 @@ module tb_engine_rate #(
       void'(address.pop_front());
     end
 
-    if (write_valid && write_ready)
+    if (write_valid && write_ready) begin
       writes++;
-    else if (writes > 0)
-      idle_in_interval++;
+      last_write[write_address[21:16]] = cycle;
+    end else if (writes > 0) begin
+      idle_cycles.push_back(cycle);
+    end
 
     if (done_valid) begin
       ends++;
-      $display("END %0d cycle %0d idle %0d running %0d", ends, cycle, idle_in_interval,
+      end_cycle = last_write[done_data[45:40]];
+      if (end_cycle < last_end)
+        $display("ERROR end %0d at cycle %0d before the previous end at %0d", ends, end_cycle, last_end);
+      idle = 0;
+      while (idle_cycles.size() > 0 && idle_cycles[0] <= end_cycle) begin
+        if (idle_cycles[0] > last_end)
+          idle++;
+        void'(idle_cycles.pop_front());
+      end
+      $display("END %0d cycle %0d idle %0d running %0d", ends, end_cycle, idle,
                (mode == "sustained") ? 8 : ((lengths.size() - ends + 1 > 8) ? 8 : lengths.size() - ends + 1));
-      idle_in_interval = 0;
+      last_end = end_cycle;
       if (mode == "sustained")
         send(1000 + (sent * 397) % 1000);
     end
