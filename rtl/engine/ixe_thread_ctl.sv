@@ -311,13 +311,15 @@ module ixe_thread_ctl #(
   // Scheduler
   // ==========================================================================
   logic [7:0] ready;
+  logic [7:0] ready_upper;
   logic [7:0] clear;
-  logic [7:0] other;
-  logic [7:0] preferred;
+  logic [7:0] clear_upper;
+  logic [2:0] pick_upper;
+  logic [2:0] pick_any;
+  logic [2:0] clear_pick_upper;
+  logic [2:0] clear_pick_any;
   logic [2:0] rr_pointer;
   logic [6:0] credits;
-  logic       last_macro_a;
-  logic       last_macro_b;
   logic [6:0] fill_count;
   logic       filled;
 
@@ -348,63 +350,48 @@ module ixe_thread_ctl #(
                   | (filled & ~ended[t] & present_a[t] & present_b[t]
                      & ~blocked_a[pointer_a[t][HALF_BITS]]
                      & ~blocked_b[pointer_b[t][HALF_BITS]]));
-      clear[t] = ready[t] & ~waiting_a[pointer_a[t][HALF_BITS]] & ~waiting_b[pointer_b[t][HALF_BITS]];
-      other[t] = ready[t] & (pointer_a[t][HALF_BITS] != last_macro_a) & (pointer_b[t][HALF_BITS] != last_macro_b);
+      ready_upper[t] = ready[t] & (3'(t) >= rr_pointer);
+      clear[t]       = ready[t] & ~waiting_a[pointer_a[t][HALF_BITS]] & ~waiting_b[pointer_b[t][HALF_BITS]];
+      clear_upper[t] = clear[t] & (3'(t) >= rr_pointer);
     end
   end
 
-  // Round robin among the threads of a mask, from the pointer up
-  function automatic logic [2:0] rotate_pick(logic [7:0] mask, logic [2:0] pointer);
-    logic [2:0] pick_upper;
-    logic [2:0] pick_any;
-    logic       found_upper;
-
-    pick_upper  = '0;
-    pick_any    = '0;
-    found_upper = 1'b0;
+  always_comb begin
+    pick_upper = '0;
+    pick_any   = '0;
     for (int t = 7; t >= 0; t--) begin
-      if (mask[t] && 3'(t) >= pointer) begin
-        pick_upper  = 3'(t);
-        found_upper = 1'b1;
-      end
-      if (mask[t])
+      if (ready_upper[t])
+        pick_upper = 3'(t);
+      if (ready[t])
         pick_any = 3'(t);
     end
-    return found_upper ? pick_upper : pick_any;
-  endfunction
 
-  // Preference order. A thread whose reads would meet a buffered beat's
-  // macro goes last, so the beat can be written in the next cycle. Among the
-  // rest, a thread whose reads use the other macro of each window than the
-  // last compare's goes first, so that reads alternate between a window's
-  // two macros and an arriving beat finds its macro free.
-  always_comb begin
-    if (|(clear & other))
-      preferred = clear & other;
-    else if (|clear)
-      preferred = clear;
-    else if (|other)
-      preferred = other;
-    else
-      preferred = ready;
+    clear_pick_upper = '0;
+    clear_pick_any   = '0;
+    for (int t = 7; t >= 0; t--) begin
+      if (clear_upper[t])
+        clear_pick_upper = 3'(t);
+      if (clear[t])
+        clear_pick_any = 3'(t);
+    end
   end
 
   // Three entries of credit cover the worst final compare of a thread
-  assign pick  = rotate_pick(preferred, rr_pointer);
+  // A thread whose reads would meet a buffered beat's macro goes only when
+  // no other thread is ready, so the beat can be written in the next cycle.
+  assign pick  = (|clear_upper) ? clear_pick_upper
+               : (|clear)       ? clear_pick_any
+               : (|ready_upper) ? pick_upper
+               : pick_any;
   assign issue = (|ready) & ~hold & (credits >= 7'd3) & ~reset;
 
   always_ff @(posedge engine_clock) begin
     if (reset) begin
-      rr_pointer   <= '0;
-      credits      <= CREDIT_LIMIT;
-      last_macro_a <= 1'b0;
-      last_macro_b <= 1'b0;
+      rr_pointer <= '0;
+      credits    <= CREDIT_LIMIT;
     end else begin
-      if (issue) begin
-        rr_pointer   <= pick + 3'd1;
-        last_macro_a <= pointer_a[pick][HALF_BITS];
-        last_macro_b <= pointer_b[pick][HALF_BITS];
-      end
+      if (issue)
+        rr_pointer <= pick + 3'd1;
       credits <= credits - (issue ? 7'd3 : 7'd0) + 7'(credit_return) + 7'(entry_taken);
     end
   end
