@@ -52,7 +52,7 @@
       "+test=partial",
       "+test=idle",
       "+test=edges,compare_hold",
-      "+test=reuse",
+      "+test=reuse,end_stall",
       "+test=reset",
       "+test=backpressure,port_drop",
       "+test=stall,queue_head,dense_ends",

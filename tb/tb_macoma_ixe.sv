@@ -1457,6 +1457,95 @@ module tb_macoma_ixe;
     wait_quiet(8000);
   endtask
 
+  // Thread ends at a write port that drops bank_wr_ready for one to four
+  // cycles at most ready cycles. Every engine runs short dense threads,
+  // threads whose capacity cuts their rows and threads with no common entry,
+  // so that many end markers are taken while rows of the thread or of others
+  // still wait in the port. The scoreboard fails a completion that comes
+  // before the thread's last written row.
+  localparam int END_STALL_THREADS = 14;
+  localparam int DROP_PERCENT      = 75;
+  localparam int DROP_LONGEST      = 4;
+
+  int drop_left[ENGINES];
+
+  // At least one ready cycle follows every drop
+  task automatic tick_with_drops(int count);
+    repeat (count) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        if (drop_left[e] != 0) begin
+          bank[e].write_hold = 1'b1;
+          drop_left[e]--;
+        end else begin
+          bank[e].write_hold = 1'b0;
+          if (rng.chance(DROP_PERCENT))
+            drop_left[e] = rng.range(1, DROP_LONGEST);
+        end
+      end
+      tick(1);
+    end
+  endtask
+
+  function automatic void send_end_stall_thread(int engine);
+    int length;
+    int rows;
+    if (rng.chance(20)) begin
+      make_random_lists(4, 40, 0, 4);
+      void'(send_descriptor(engine));
+      return;
+    end
+    length = rng.range(5, 44);
+    rows   = (length + 3) / 4;
+    make_dense_lists(length);
+    if (rng.chance(35))
+      void'(send_descriptor(engine, 0, rng.range(0, rows - 1)));
+    else
+      void'(send_descriptor(engine, rng.range(0, 1)));
+  endfunction
+
+  // The last thread of each round is followed by no row, and the port is
+  // held from before its end until well after it. With a capacity of one
+  // row, the end marker is taken while the written row still waits in the
+  // port, and with two, while both rows wait. The hold lasts 200 cycles or
+  // more because a thread sent to an idle engine gives its first row about
+  // 115 cycles after its descriptor.
+  task automatic test_end_stall();
+    int waited;
+    int capacities[] = '{1, 2, 2, 3};
+
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].latency = rng.range(2, 12);
+      drop_left[e]    = 0;
+    end
+    for (int i = 0; i < END_STALL_THREADS; i++) begin
+      for (int e = 0; e < ENGINES; e++)
+        send_end_stall_thread(e);
+    end
+    waited = 0;
+    while (!quiet_now() && waited < 4000) begin
+      tick_with_drops(1);
+      waited++;
+    end
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].write_hold = 1'b0;
+    wait_quiet(2000);
+
+    // one thread a round on every engine, held at its end
+    foreach (capacities[round]) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        bank[e].write_hold = 1'b1;
+        make_dense_lists(rng.range(13, 24));
+        void'(send_descriptor(e, 0, capacities[round]));
+      end
+      tick(rng.range(200, 240));
+      for (int e = 0; e < ENGINES; e++)
+        bank[e].write_hold = 1'b0;
+      wait_quiet(2000);
+    end
+    for (int e = 0; e < ENGINES; e++)
+      bank[e].quiet();
+  endtask
+
   // Output queue backlog on engine 0. Dense threads give about a row a
   // cycle, the write port drops for ten cycles at a time and short threads
   // end between them, so the queue head often waits after its macro read
@@ -1989,6 +2078,7 @@ module tb_macoma_ixe;
       "port_drop":    test_port_drop();
       "dense_ends":   test_dense_ends();
       "end_mixes":    test_end_mixes();
+      "end_stall":    test_end_stall();
       default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
