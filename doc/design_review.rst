@@ -633,30 +633,12 @@ requires to fail.
        above the bound (5 idle cycles), against 12 (up to 10) with the
        eight-beat buffer.
 
-In ``make bench`` at commit 7c0a965 all twelve runs pass. Run test=stall
-reads 4 idle cycles in the worst interval after a thread end, and the
-full-load run 998.3 compares per thousand cycles, against 977.1 in release
-1.2. With eight threads of 402 entries at a read latency of 32 cycles,
-``make rate_sweep`` at commit d1ee923 counts 9 idle write cycles from the
-first row to the first thread end. This fill at the
-start remains and is stated in the Macoma-IXE Interface Specification,
-section 9.
-
-Two misses remain open and stand in ``signoff/pending``. Under
-``rate_random_intervals``, two intervals in 4,000 random mixes of ``make
-rate_sweep`` at commit 7c0a965 (6 to 12 dense threads of 100 to 1,500
-entries, read latencies of 1 to 60 cycles) hold 5 and 6 idle write cycles,
-above the bound of 4. In one of them two threads end three cycles apart, and
-four of the five idle cycles come within 21 cycles of the second end, so
-they likely include the cost of the first end. Neither has been traced
-further. Under
-``block_width_8_rate``, dense threads write 0.666 rows a cycle at block
-width 8, a legal value of the sizing parameter but not the product's, before
-and after these fixes, because compaction holds the compare for two cycles
-after each compare that gives two rows. It is not mended.
-
-No testbench run bounds the span before the first thread end, and the runs
-of ``make rate_sweep`` are not part of the bench or CI.
+In ``make bench`` at commit 7c0a965 all twelve runs passed, with 4 idle
+cycles in the worst interval of run test=stall and 998.3 compares per
+thousand cycles in the full-load run, against 977.1 in release 1.2. Two
+misses stayed open after these fixes: two random mixes of ``make
+rate_sweep`` at 5 and 6 idle write cycles in an interval, and 0.666 rows a
+cycle at block width 8. Section 10 gives their causes and fixes.
 
 9. Review of the Five-beat Response Buffer
 ==========================================
@@ -715,3 +697,138 @@ liveness. Its findings are listed below.
 The pass did not check timing, the gate-level netlists, the four-state
 simulation or the cluster beyond ``make bench``, which the sign-off runs
 cover, and made no formal proof.
+
+10. Release 1.4, Write Rate at Thread Ends
+==========================================
+
+Release 1.3 left two misses of the write-rate bound of the Macoma-IXE
+Interface Specification, section 9. In 4,000 random mixes of ``make
+rate_sweep`` at commit 7c0a965, two intervals after which four threads
+still ran held 5 and 6 idle write cycles (seeds 1872 and 3786), and at
+block width 8 dense threads wrote 0.666 rows a cycle. The causes were
+traced in single runs of one engine with a trace of every write-port,
+compare and response cycle, and the fixes are in the RTL of commits
+de2f3df and 2e5a546. Both levels are laid out again from synthesis (run
+R5) and signed off (run S10). The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - A thread end stopped the scatter writer: it took no row while a
+       completion was pending, and the completion waited until every row
+       in the write port had been accepted. Every end of a dense thread
+       cost two idle write cycles, and an end row with no records after a
+       full last row added a hold of compaction. Where a read beat was
+       lost near an end as well, an interval reached 5 or 6 idle cycles.
+     - moderate
+     - Rows of other threads pass a pending completion. The scatter writer
+       counts the rows in its write port up to the thread's last one and
+       sends the completion once they are accepted. A second thread end
+       waits until the first completion has left. The last full row of a
+       thread carries the end flag, and an extra row follows only for
+       records left over or when the compare gives no row (Macoma-IXE
+       Design Specification, sections 2.2 and 2.4).
+     - Bench run test=stall, 3 idle cycles at the worst end (4 before).
+       Bench run test=end_stall ends threads on a stalled write port, and
+       fails on ``tests/cases/bench_scatter_rows_ahead.patch`` (a
+       miscounted write port). The RTL's assertion in the output queue
+       fails on ``tests/cases/bench_outq_end_write.patch``. No fault case
+       restores release 1.3's scatter writer.
+   * - R28
+     - While the response buffer was full, every beat that had waited a
+       cycle blocked every pick of its macro. Threads that ran in step
+       then read the same macros and were blocked together, and the
+       compare idled for a cycle.
+     - moderate
+     - Under that pressure only the oldest waiting beat of each list
+       blocks its macro, so threads that read the other macro of a window
+       go on, and threads that run in step move apart. A beat that has
+       waited seven cycles still blocks every other pick.
+     - ``make rate_sweep``, random mixes. ``make rate_cases`` fails on
+       ``tests/cases/bench_response_buffered_five.patch`` (77, 53 and 54
+       idle cycles in the three random mixes). No fault case restores
+       release 1.3's blocking rule alone.
+   * - R29
+     - Dense threads consume one read beat a cycle, which is all that the
+       read port delivers, so the windows held no reserve. Each cycle in
+       which the port lost a beat (a thread's first beat, a beat that
+       waited in the buffer) became an idle compare and, three cycles
+       later, an idle write cycle.
+     - moderate
+     - Start-up fill: once the engine has had no thread, its compares wait
+       96 cycles from the first start, while fetch requests beats, so the
+       windows hold a reserve. A thread that only flushes does not wait.
+     - ``make rate_sweep``: 0 of 4,000 random mixes above the bound at
+       width 4 (worst 3), against 2 before.
+   * - R30
+     - At block width 8 a compare of two identical lists gives two full
+       rows and holds the pipeline after each. The hold read the C1
+       blocks again, which cost a third cycle, so the engine wrote 0.666
+       rows a cycle.
+     - minor
+     - At width 8 the read data is parked at the hold and selected while
+       it lasts, and a hold costs one cycle. The width-4 netlist is
+       unchanged.
+     - ``make rate_sweep`` at width 8: 0.997 to 1.000 rows a cycle in the
+       sustained run, worst interval 2 in 4,000 random mixes. The
+       testbench does not run width 8.
+
+A first version of the fix also made the scheduler prefer a thread whose
+reads use the other macro of each window than the last compare's. The
+review pass below found that it starves a thread (R31), and commit 2e5a546
+removed it. Without it the sweep's results were the same.
+
+The change was reviewed at commit de2f3df by a pass that had no part in it,
+with the requirements, the specifications and the RTL. The pass ran the
+project's bench and rate sweep and tests of its own at both widths: data,
+order and counts of every row and completion, starvation of one thread
+among dense threads, and the latency of a descriptor to an idle engine. It
+found no fault of data, order or completion. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - A thread whose lists sit on different window macros, so that only
+       list A advances, next to seven dense threads. The macro
+       preference passed it over for 2,965 picks in a row at width 4 and
+       1,746 at width 8, and its completion came at cycle 16,117 instead
+       of 7,117.
+     - serious
+     - The preference is removed, and the pick is that of release 1.3
+       (commit 2e5a546). The same case then passes the thread over for at
+       most 25 picks at width 4 and 11 at width 8 (scratch run at commit
+       2e5a546).
+     - The pass's run, repeated at commit 2e5a546. No run of the bench
+       bounds the wait of one thread (R25 stays open).
+   * - R32
+     - The start-up fill delays the first completion of an engine that
+       had no thread: one short descriptor took 114 cycles to its
+       completion, against 55 before.
+     - minor
+     - None. The Macoma-IXE Interface Specification, section 9, states
+       the added latency of up to 96 cycles.
+     - Not applicable.
+
+The pass found the width-8 bench figures that depend on the block width
+(COMPARE_COUNT of run test=stall, and the compare count of a stalled port)
+computed for width 4, since the testbench's model assumes the product's
+width. A testbench pass that had not written the RTL added run
+test=end_stall, and found that its scoreboard accepts a completion in the
+same cycle as the acceptance of the thread's last row, where the Interface
+Specification, section 7, asks for the completion after it. That weakness
+is open. The passes did not check timing, the netlists or the cluster
+beyond ``make bench``, and made no formal proof.

@@ -396,7 +396,8 @@ count 0 and reads nothing. For strictly ascending lists the records are
 exactly the common indices, each once.
 
 The completion is sent only after the bank write port has accepted the
-thread's last written row.
+thread's last written row. Rows of other threads may be accepted between
+that row and the completion.
 
 8. Where Requests Meet
 ======================
@@ -445,13 +446,14 @@ list, and the bank read port delivers at most one beat (two blocks) a cycle.
 The figure that the cluster is held to is the throughput goal of the
 Macoma-IXE Design Specification, section 2.5.
 
-The figures of this section are those of block width 4. Each holds for
-dense threads, whose two lists are identical so that every compare but a
-thread's last gives one full row, while ``bank_wr_ready`` and ``cpl_ready``
-stay high and reads are answered without gaps, unless its case says
-otherwise. Because at most 64 requests are outstanding (section 6.1), the
-bank can answer without gaps only while its read latency stays below 64
-cycles.
+The bounds of this section hold at both legal block widths, 4 and 8. The
+testbench runs the product's width, 4, and ``make rate_sweep`` runs both.
+Each bound holds for dense threads, whose two lists are identical so that
+every compare but a thread's last gives one full row, while
+``bank_wr_ready`` and ``cpl_ready`` stay high and reads are answered without
+gaps, unless its case says otherwise. Because at most 64 requests are
+outstanding (section 6.1), the bank can answer without gaps only while its
+read latency stays below 64 cycles.
 
 A cycle of the write port is idle when ``bank_wr_valid`` and
 ``bank_wr_ready`` are not both high. A thread ends in the cycle in which its
@@ -469,11 +471,10 @@ rows are full, and then eight of 402 entries, whose last rows are padded, at
 a read latency of 32 cycles, and bounds the intervals after the first four
 ends. Run ``test=dense_ends`` gives every engine mixes a to e below, run
 ``test=end_mixes`` mixes f to i, and both bound every interval after which
-four threads still run. In ``make bench`` at commit 7c0a965 the worst
-interval held 4 idle cycles in run ``test=stall`` and 3 in run
-``test=dense_ends`` (figures ``thread_end_idle_cycles`` and
-``idle_between_ends``). Run ``test=end_mixes`` held 3 in ``make bench``
-at commit 8db8a27 (figure ``end_mixes_idle``).
+four threads still run. In ``make bench`` at commit 713656a the worst
+interval held 3 idle cycles in run ``test=stall``, 1 in run
+``test=dense_ends`` and 0 in run ``test=end_mixes`` (figures
+``thread_end_idle_cycles``, ``idle_between_ends`` and ``end_mixes_idle``).
 
 The mixes of both runs are listed below. Each engine takes the threads of a
 mix in the order given.
@@ -492,12 +493,16 @@ h    9         1,182, 505, 1,279, 1,035, 692, 990, 724, 376, 1,036, 843, 1,451, 
 i    52        303, 102, 1,494, 505, 1,108, 583, 1,498, 1,429, 1,163, 897, 1,374
 ===  ========  ==========================================================================
 
-The bound does not cover the span before the first thread end, in which the
-windows fill. For eight threads of 402 entries at a read latency of 32
-cycles, the write port is idle for at most 9 cycles from the first row to
-the first thread end, and for at most 14 with a drop of ``bank_wr_ready``
-for two cycles in that span. These figures were measured in ``make
-rate_sweep`` at commit d1ee923, and no testbench run checks this span.
+The bound does not cover the span before the first thread end. An engine
+that has had no thread waits 96 cycles after its first descriptor before it
+compares, so that its windows hold a reserve of beats (Macoma-IXE Design
+Specification, section 2.4). A descriptor sent to an idle engine therefore
+completes up to 96 cycles later than its compares alone would take, and
+nothing is added while the engine has a thread. In ``make rate_sweep`` at
+commit 2e5a546, the write port was idle for at most 4 cycles from the first
+row to the first thread end in the fixed mixes, and for at most 7 with a
+drop of ``bank_wr_ready`` for two cycles in that span. No testbench run
+checks this span.
 
 A drop of ``bank_wr_ready`` costs the write port about its own length,
 because the rows made meanwhile wait in the engine and are written at one
@@ -509,20 +514,18 @@ the port is ready again, and in the window of 2,000 cycles that starts
 3,000 cycles later, every engine writes at least 1 - 4(n+1)/2000 rows a
 cycle, where n is the number of thread ends in the window. The bound allows
 4 idle cycles for each end and 4 more for an end just before the window and
-the resume. In ``make bench`` at commit 7c0a965 the worst engine wrote 0.990
-and 0.989 rows a cycle (figures ``rate_after_port_drop`` and
+the resume. In ``make bench`` at commit 713656a the worst engine wrote 0.999
+rows a cycle in both windows (figures ``rate_after_port_drop`` and
 ``rate_late_after_port_drop``).
 
-The runs of ``make rate_sweep`` at commit d1ee923 drive one engine and are
-not part of the testbench. At width 4 they measured at most 4 idle cycles in
-every bounded interval of the three mixes and of mix c at a read latency of
-40 cycles. A sustained run with a drop of two cycles at cycle 4,000 wrote
-0.987 to 1.000 rows a cycle in each window of 1,000 cycles from the third
-on. In 1,200 random mixes of 6 to 12 dense threads of 100 to 1,500
-entries, at read latencies of 1 to 60 cycles, one interval held 5 idle
-cycles, above the bound. ``bank_rd_rsp_ready`` was never low for more than
-two consecutive cycles in any of these runs. Its cause has not been traced, and the miss is
-open (Macoma-IXE Design Review, section 8). At block width 8, which
-is not the product's, dense threads write 0.666 rows a cycle, because
-compaction holds the compare for two cycles after each compare that gives
-two rows.
+The runs of ``make rate_sweep`` drive one engine and are not part of the
+testbench. At commit 2e5a546 they ran mixes a to c, mix c at a read latency
+of 40 cycles, and eight threads of 402 entries with and without a drop of
+two cycles, at each width: no bounded interval held more than 3 idle cycles.
+A sustained run with a drop of two cycles at cycle 4,000 wrote 0.995 to
+1.000 rows a cycle at width 4, and 0.997 to 1.000 at width 8, in each window
+of 1,000 cycles from the third on. In 4,000 random mixes at each width, of 6
+to 12 dense threads of 100 to 1,500 entries at read latencies of 1 to 60
+cycles, the worst bounded interval held 3 idle cycles at width 4 and 2 at
+width 8. ``bank_rd_rsp_ready`` was never low for more than two consecutive
+cycles in any of these 8,014 runs.

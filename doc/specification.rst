@@ -115,16 +115,25 @@ macro outputs when the hold ends, because read data is valid only in the
 cycle after the read (section 2.4). In the first cycle after a hold, its
 blocks are therefore read again from the addresses registered at the end of
 C1, while C0 and C1 keep their compares, and the registers at the end of C2
-take a bubble. The thread controller sees this cycle as a hold.
+take a bubble. The thread controller sees this cycle as a hold. This is
+the design at block width 4. At width 8 a compare of two identical lists
+gives two full rows and holds the pipeline after each, so a read again would
+cost a third cycle for every compare. There the read data is parked in
+registers when the hold begins and selected in place of the macro outputs
+while it lasts, and a hold costs one cycle. The width-4 netlist has no such
+registers.
 
 A thread is ready in C0 when both of its current blocks are in the windows,
 the output path has credit for three entries for every compare in flight, and
 it has no compare in C0 to C3. Each entry of block A matches at most one
 entry of block B, so a compare at width 4 gives at most four records. The
-worst last compare of a thread (three records in the partial row and four
-matches) gives one full row and a padded row that carries the end flag. The
-credit of three entries was sized for width 8, where three records and eight
-matches give two full rows and a padded row, and it is kept.
+compare that ends a thread puts the end flag on its last full row when no
+record is left over, and adds a padded row with the flag only for records
+left over, or an empty end marker when it gives no row at all. The worst
+last compare of a thread (three records in the partial row and four matches)
+therefore gives one full row and a padded row. The credit of three entries
+was sized for width 8, where three records and eight matches give two full
+rows and a padded row, and it is kept.
 
 2.3 Thread loop
 ---------------
@@ -184,8 +193,8 @@ Beat in the buffer          The scheduler prefers threads whose reads leave its
                             macro free.
 Beat waits seven cycles     Blocks every other pick of a thread whose read needs
                             that macro until the beat is written. While the
-                            buffer is full, every beat that has waited a cycle
-                            blocks every pick.
+                            buffer is full, the oldest beat of each list that
+                            has waited a cycle blocks every pick of its macro.
 Response buffer full        A new beat that cannot be written waits in the
                             input register. The only case in which
                             ``bank_rd_rsp_ready`` is low outside reset.
@@ -230,6 +239,17 @@ older beat of its stream waits, or when a buffered beat takes its list's
 write path, since buffered beats go first. Each list has its own write path,
 so one beat of each list can be written in a cycle.
 
+Dense threads consume a beat a cycle, which is all that the read port
+delivers, so the windows can gain a reserve of beats only while the compare
+waits. Once the engine has had no thread, its compares therefore wait 96
+cycles from the start of the first thread (the start-up fill), while fetch
+requests beats for every running thread. The reserve then covers the cycles
+in which the read port loses a beat, such as the cycle in which a thread's
+first beat arrives or a beat waits in the buffer. A thread that only flushes
+(one of its lists is empty) needs no data and does not wait. The fill adds
+up to 96 cycles to the latency of a descriptor sent to an idle engine, and
+nothing while the engine has a thread.
+
 The buffer steers the scheduler. For each list and macro, fetch tells the
 thread controller whether a buffered beat waits for that macro. These flags
 come from registers alone. In C0 the controller picks, in round-robin order,
@@ -246,8 +266,9 @@ cycle, the pick of any thread whose read needs its macro, and its count
 steps back to 6. One blocked pick leaves the macro free for the write two
 cycles later, so a beat that is still not written blocks every other pick.
 While the buffer is full at the end of a cycle, counting that cycle's
-arrival and writes, every beat whose count is not 0 blocks in the next cycle
-as well. The blocking flags are registered, and the thread controller reads
+arrival and writes, the oldest beat of each list whose count is not 0 blocks
+in the next cycle as well. Blocking one macro of a window lets threads that
+read the other macro go on, which moves threads that run in step apart. The blocking flags are registered, and the thread controller reads
 them in C0.
 
 A new beat that finds all five entries taken stays in the input register
@@ -275,12 +296,13 @@ Interface Specification, section 6.3).
 Partial rows are held in flops, three records for each thread, and the last
 row of a thread is padded. Each output queue entry carries a thread tag and an
 end flag in flops beside the macro. The compare that ends a thread always
-sends an end marker behind the thread's last row, through the staging FIFO and
-the queue. When the partial row is empty the marker is an entry with the end
-flag and no records. The scatter writer never writes a marker to the bank and
-never drops it for overflow, and it raises the completion when the marker
-reaches it. The count is therefore exact for any number of matches, zero
-included.
+sends the end flag through the staging FIFO and the queue: on the thread's
+last row, full or padded, or, when the compare gives no row, on an end marker,
+an entry with no records (section 2.2). The scatter writer never writes a
+marker to the bank and never drops an end flag for overflow. When the flag
+reaches it, it counts the rows in its write port up to and including the
+thread's last row, and raises the completion once the bank has accepted them
+all. The count is therefore exact for any number of matches, zero included.
 
 The output path holds 66 entries, 64 in the queue and two in the staging
 FIFO. Behind it the scatter writer holds two rows, one in the output register
@@ -290,11 +312,13 @@ marker do not fill when it reaches C5. An entry returns to the credit when
 the scatter writer takes it. The queue macro is written only while it holds
 an entry, or while the staging FIFO is full and the scatter writer does not
 take its head. A full staging FIFO is written into an empty queue only while
-the scatter writer has no completion pending. Up to three entries waiting
-behind a stalled write port therefore never enable the macro.
+no thread end waits at the head behind a pending completion. Up to three
+entries waiting behind a stalled write port therefore never enable the macro.
+An RTL assertion fails a row written into the empty queue in any other case.
 
 While ``bank_wr_ready`` is low, compares start only while three entries are
-free. With no completion pending, the path therefore fills to 64 or 65
+free. With no thread end waiting behind a pending completion, the path
+therefore fills to 64 or 65
 entries at width 4, and to 66 at width 8, where one compare can give three
 entries. No compare starts again until a write is accepted. For two
 identical lists every compare gives one full row, so an engine whose write
@@ -302,27 +326,28 @@ port is stalled from its first row completes 66 to 68 compares of them,
 counted by ``done_compare``. The testbench checks this figure through
 COMPARE_COUNT in its run ``test=stall``.
 
-A completion that is pending while the queue is empty stops the path at the
-two entries of the staging FIFO, and compaction then holds the compare until
-the completion is sent. This happens when the write port stalls with a
-thread's last row in its output register, and while a stalled completion
-port leaves no room for the completion, for as long as it stalls. Nothing is
-lost or reordered, and the path moves on once the completion is sent.
+Rows of other threads pass a pending completion, but a second thread end
+waits at the head until the first completion has left. While the queue is
+empty, such a wait stops the path at the two entries of the staging FIFO,
+and compaction then holds the compare until the completion is sent. This
+happens when the write port stalls with a thread's last row in it and
+another thread's end comes next, and while a stalled completion port leaves
+no room for the completion, for as long as it stalls. Nothing is lost or
+reordered, and the path moves on once the completion is sent.
 
 While the write port takes a row every cycle, each entry bypasses the queue
 macro, so rows of dense threads leave at the compare rate. A thread's end
-holds the scatter writer until its last row is accepted. The entries made
-meanwhile wait in the staging FIFO, because the completion is pending, and
-bypass the macro once the writer takes rows again, whether the thread's last
-row is full or padded. A drop of ``bank_wr_ready`` for two cycles or more
-with no completion pending fills the staging FIFO, and rows are then written
-into the macro. Once the port is ready again, the backlog drains at one row
+does not stop the scatter writer, and the rows behind it bypass the macro.
+A drop of ``bank_wr_ready`` for two cycles or more fills the staging FIFO,
+and rows are then written into the macro. Once the port is ready again, the backlog drains at one row
 a cycle while compaction holds the compare, and the row after the last entry
 bypasses the macro. A backlog therefore costs the write port nothing once
 ``bank_wr_ready`` is high again. The idle cycles that a thread end or a drop
 of ``bank_wr_ready`` costs the write port are bounded in the Macoma-IXE
 Interface Specification, section 9. The testbench checks the bounds in its
-runs ``test=stall``, ``test=dense_ends`` and ``test=port_drop``.
+runs ``test=stall``, ``test=dense_ends``, ``test=end_mixes`` and
+``test=port_drop``, and ``make rate_sweep`` checks them at both block widths
+in fixed and random mixes of dense threads.
 
 2.5 Throughput
 --------------
@@ -337,7 +362,7 @@ measurement window of the full-load run (section 7.1).
     FIGURE compares_per_kcycle = 1000 x (compares of all engines) / (8 x window cycles)
 
 The goal is at least 900 (sign-off goal ``bench_compares_per_kcycle``). The
-full-load run gave 998.3 in ``make bench`` at commit 7c0a965. The rate of the
+full-load run gave 998.7 in ``make bench`` at commit 713656a. The rate of the
 whole run is printed for information only.
 
 3. Top
@@ -393,11 +418,11 @@ Start utilization           12,328.4 / 23,210.9               53.11%
 The core width is twice the die height less the two margins, so the die is
 exactly 2:1. The row count is the one whose start utilization lies nearest
 53%. The core stays fixed as the RTL changes, and the floorplan check holds
-the start utilization within one point of 53%. The RTL of release 1.3
-synthesizes to 28,453 cells with 4,695.2 um2 of LEF area, a start
-utilization of 53.75% (``make check_floorplan`` at commit 7c0a965). Scan
-flops, the clock tree and the hold buffers raise the utilization to 59.65%
-in the routed partition of run E13.
+the start utilization within one point of 53%. The RTL of release 1.4
+synthesizes to 28,602 cells with 4,715.5 um2 of LEF area, a start
+utilization of 53.84% (run R5 at commit 2e5a546). Scan flops, the clock
+tree and the hold buffers raise the utilization to 59.36% in the routed
+partition of run E14.
 
 A column of two macros is 93.6 um high. Its macros stand against the south
 and north edges of the core and leave 13.5 um between them. At 53% and 2:1
@@ -674,7 +699,7 @@ The drop that the requirement bounds is the stacked drop of the partition
 and the cluster at 1.25 times full load. Sign-off measures each level at
 full load, and static drop scales with the current, so the stacked figure
 is derived as 1.25 times the sum of the two levels' drops. The figures of
-sign-off's ir check in run S9 (release 1.3) are listed below.
+sign-off's ir check in run S10 (release 1.4) are listed below.
 Sign-off's power counts every SRAM at 3 mW in every cycle on top of the SRAM
 model's own power, which is about twice the full load that the requirement
 counts, so the figures are pessimistic.
@@ -682,10 +707,10 @@ counts, so the figures are pessimistic.
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.61%    0.63%
-Cluster, full load         1.45%    1.45%
-Sum, full load             2.06%    2.08%
-Stacked, 1.25 x full load  2.58%    2.60%
+Partition, full load       0.60%    0.57%
+Cluster, full load         1.41%    1.41%
+Sum, full load             2.01%    1.98%
+Stacked, 1.25 x full load  2.51%    2.47%
 Limit                      3%       3%
 =========================  =======  =======
 
@@ -773,8 +798,11 @@ Gate enables must reach the root early     Enable flop on the ungated branch bes
 Single-port SRAMs                          One access a macro a cycle, with the rules of
                                            section 2.4.
 One row a cycle under dense threads        Five-beat response buffer that steers the
-                                           scheduler, and a queue that drains a backlog
-                                           at one row a cycle (section 2.4). The testbench checks the bounds of the
+                                           scheduler, a start-up fill of the windows, a
+                                           queue that drains a backlog at one row a
+                                           cycle, and rows that pass a pending
+                                           completion (section 2.4). The testbench and
+                                           the rate sweep check the bounds of the
                                            Macoma-IXE Interface Specification, section 9.
 Ready inputs act unregistered              Buffer tree from the pin, budgeted from the pin's
                                            arrival and checked in the partition's timing run.
@@ -801,9 +829,10 @@ and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
 
-The engine's write-rate runs (``make rate_sweep``) are not part of the bench,
-CI or sign-off. Their misses stand in ``signoff/pending`` with their figures
-(Macoma-IXE Design Review, section 8).
+The engine's write-rate sweep (``make rate_sweep``, about 8,000 runs) is
+not part of the bench, CI or sign-off. Its fixed runs and three random mixes
+run in CI as ``make rate_cases``, which must also fail on a faulted copy of
+the RTL (Macoma-IXE Design Review, section 10).
 
 11. Earlier Layouts
 ===================
@@ -814,7 +843,7 @@ was a functional ECO on release 1.0's routed layouts, which fixed R12 and R13
 a metal-only ECO on release 1.1's routed partition, which fixed R14
 (Macoma-IXE Design Review, sections 5 and 7) with three of those spare cells.
 Both changes are part of the current RTL, and the current design is laid out
-again from synthesis at both levels. The scripts and patches of the two ECOs
+again from synthesis at both levels, as were releases 1.3 and 1.4. The scripts and patches of the two ECOs
 (``flow/eco``, ``eco/``, ``signoff/*_eco.toml`` and
 ``signoff/*.frozen.toml``) run at commit d8c5835, and their runs are
 recorded in the run records of releases 1.1 and 1.2.
