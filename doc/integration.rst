@@ -19,9 +19,9 @@ pseudo-channels over one read port and one write port for each engine.
 
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. This
-document describes release 1.3. Its sizes and figures are those of the
-layouts of run S9, whose partition and cluster both passed sign-off, and the
-hand-off views are built from these layouts.
+document describes release 1.4. Its sizes and figures are those of the
+layouts of run R5, whose partition and cluster both passed sign-off in run
+S10, and the hand-off views are built from these layouts.
 
 2. Hand-off Views
 =================
@@ -61,8 +61,8 @@ abstract and the timer the three Liberty files, and KLayout reads the GDS.
 The read-back fails on a port without a pin or arc, a net with loads but no
 wires, or an unconstrained end. The cluster model's port timing is also
 compared with flat timing of the same ports at SS and FF
-(``port_timing.txt`` in the cluster's hand-off folder). The model lies
-within 5.2 ps of flat timing at SS and within 4.4 ps at FF.
+(``port_timing.txt`` in the cluster's hand-off folder). In run R5 the model
+lies within 3.5 ps of flat timing at SS and within 3.0 ps at FF.
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without a driving cell on the inputs, so the clock-to-output
@@ -125,19 +125,19 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
 skew at the ``clk`` pin. The clock tree's figures from the cluster's
-sign-off in run S9 are listed below. The mean arrival is taken midway
+sign-off in run S10 are listed below. The mean arrival is taken midway
 between the early and late arrival at each register, and it is the point
 from which the port budgets count.
 
 =============================================  ==========
 Figure                                         Value
 =============================================  ==========
-Mean arrival at the registers, SS              616.0 ps
-Mean arrival at the registers, FF              406.0 ps
-Skew at the registers                          58.4 ps
-Port registers, largest distance from the      38.3 ps
+Mean arrival at the registers, SS              623.7 ps
+Mean arrival at the registers, FF              405.1 ps
+Skew at the registers                          57.5 ps
+Port registers, largest distance from the      17.0 ps
 mean arrival
-Clock slew at the registers' pins, worst, TT   37.3 ps
+Clock slew at the registers' pins, worst, TT   34.8 ps
 =============================================  ==========
 
 The insertion delay of each level is also in its Liberty views.
@@ -181,7 +181,7 @@ straps lie at a 10.08 um pitch.
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. The drops
-that sign-off measured at full load in run S9 are
+that sign-off measured at full load in run S10 are
 listed below. Static drop scales with the current, so the stacked drop at
 1.25 times full load is derived as 1.25 times the sum of the two levels,
 from sign-off's unrounded figures.
@@ -189,9 +189,9 @@ from sign-off's unrounded figures.
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.61%    0.63%
-Cluster, full load         1.45%    1.45%
-Stacked, 1.25 x full load  2.58%    2.60%
+Partition, full load       0.60%    0.57%
+Cluster, full load         1.41%    1.41%
+Stacked, 1.25 x full load  2.51%    2.47%
 Limit                      3%       3%
 =========================  =======  =======
 
@@ -207,8 +207,8 @@ balanced within 5%. Every flop is a scan flop. To shift, ``scan_en`` is held
 at 1 and ``scan_clk`` is applied to ``clk``. Every clock gate is then open and
 every SRAM chip enable is held low. Capture uses ``core_clk`` with ``scan_en``
 at 0. Chain ``i`` runs through a segment of the top and then through chain
-``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,604
-to 2,606 flops, of which 2,385 or 2,386 are in the partition. Every scan flop
+``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,396
+to 2,398 flops, of which 2,177 or 2,178 are in the partition (run S10). Every scan flop
 has only an inverted output, so each chain inverts once per flop
 (``make scan_shift`` shifts every chain and checks the bits).
 
@@ -247,15 +247,15 @@ typical-only model and are estimates.
 =========  ==================  ==========  =================
 Mode       Testbench run       Total       Share of full load
 =========  ==================  ==========  =================
-Full load  ``test=workload``   137.71 mW   100%
-Partial    ``test=partial``    26.17 mW    19.01%
-Idle       ``test=idle``       10.17 mW    7.38%
+Full load  ``test=workload``   128.81 mW   100%
+Partial    ``test=partial``    23.22 mW    18.03%
+Idle       ``test=idle``       8.15 mW     6.32%
 =========  ==================  ==========  =================
 
-The figures come from ``make power`` in run S9. In the full-load run the
-SRAMs draw 60.46 mW of the total, the partitions about 16.7 mW each and the
-top 4.44 mW.
+The figures come from ``make power`` in run S10. In the full-load run the
+SRAMs draw 60.43 mW of the total, the partitions about 15.6 mW each and the
+top 3.88 mW.
 
 Sign-off's own power check counts every SRAM at 3 mW in every cycle on top
-of the macro model's power. In run S9 it reads 296.62 mW for the cluster
-at full load, of which 36.52 mW is each partition's.
+of the macro model's power. In run S10 it reads 288.04 mW for the cluster
+at full load, of which 35.51 mW is each partition's.

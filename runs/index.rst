@@ -42,6 +42,8 @@ E12  release 1.3: new synthesis of the       sign-off PASS,      +111.0 ps  0   
      repaired RTL, full flow                 S5 and S6
 E13  five-beat response buffer (commit       sign-off PASS, S8   +105.2 ps  0      +13.7 ps   5         0      6,003 um2   Release 1.3, Five-beat Response
      7c0a965), full flow                     and S9                                                                        Buffer
+E14  release 1.4 (commit 2e5a546), full      sign-off PASS, S10  +107.9 ps  0      +13.8 ps   8         0      5,935 um2   Release 1.4, Write Rate at
+     flow in run R5                                                                                                        Thread Ends
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -82,6 +84,8 @@ C21  full flow on E13's views (run S8)       route, FAIL         \-         \-  
                                                                                                                                 Buffer
 C22  slice cells padded by one site          sign-off PASS, S9   +14.0 ps   0           +11.0 ps   66        0      5,327 um2   Release 1.3, Five-beat Response
                                                                                                                                 Buffer
+C23  full flow on E14's views (run R5)       sign-off PASS, S10  +19.5 ps   0           +10.9 ps   197       0      5,402 um2   Release 1.4, Write Rate at
+                                                                                                                                Thread Ends
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -91,8 +95,9 @@ for that work and matched its row.
 1.3 Whole sign-off runs
 -----------------------
 
-Each run below is one ``make signoff`` or ``make release`` from a clean
-checkout with an empty build folder. It builds both levels, runs the
+Each run below but S10 is one ``make signoff`` or ``make release`` from a
+clean checkout with an empty build folder. S10 signed the layouts of R5 off
+in R5's build folder. Each builds both levels, runs the
 sign-off command at each level, with ``--record`` (``runs/signoff.csv``) or
 at the release bars, and then the project's own checks and the power runs.
 
@@ -177,6 +182,18 @@ S9   5127ab0    ``make signoff``            170 min 18 s     both SIGNOFF PASS, 
                 ``SIGNOFF_JOBS=8``                           check and power
                                                              ratio passed,
                                                              exit 0
+R5   2e5a546    ``make release``            stopped          both levels laid    Release 1.4, Write
+                ``TOOL_THREADS=8``                           out (E14, C23);     Rate at Thread Ends
+                ``SIGNOFF_JOBS=8``                           engine SIGNOFF
+                                                             FAIL on record
+                                                             alone; cluster
+                                                             sign-off stopped
+                                                             by hand
+S10  713656a    sign-off of R5's build      engine run       both SIGNOFF PASS   Release 1.4, Write
+                with ``--record``, the      apart; cluster   (27 and 28), every  Rate at Thread Ends
+                cluster by ``make           129 min 19 s     project check and
+                signoff`` with                               power ratio
+                ``SIGNOFF_LEVELS``                           passed, exit 0
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
@@ -192,3 +209,8 @@ for the faults R12 and R13 (Macoma-IXE Design Review, section 4), in commits
 Release 1.2 leaves ``rtl/`` as it is and changes the engine's RTL by
 ``eco/release_1_2_rtl.patch``, for fault R14 (Macoma-IXE Design Review,
 section 5), applied by make to a copy.
+Release 1.3 changes the engine's RTL for faults R21 to R24 (Macoma-IXE
+Design Review, sections 8 and 9), from commit ``a358a91`` to ``7c0a965``.
+Release 1.4 changes it for faults R27 to R31 (section 10 of the same
+document) in commits ``de2f3df`` and ``2e5a546``, and adds an assertion of
+the output queue in ``8f21216``, which adds no logic.
