@@ -176,7 +176,9 @@ Mutants caught, cluster         26/30, 17/20     26/30, 17/20
 ==============================  ===============  ===============
 
 Flat setup now meets the aim of +10 ps, and flat hold at FF falls below it
-(+7.3 ps, positive). The flat hold path has not been traced. The pictures
+(+7.3 ps, positive). Its worst paths run from the cluster's
+``bank_rd_rsp_data`` inputs into partition 4 to its fetch unit's response
+register, and they were not repaired. The pictures
 ``ixe_engine_place.png``, ``ixe_engine_route.png``,
 ``macoma_ixe_floorplan.png`` and ``macoma_ixe_route.png`` in this folder
 are drawn from R5's layouts.
@@ -198,5 +200,5 @@ are drawn from R5's layouts.
   (R25). The review's case passes a thread over for at most 25 picks.
 - The search of 520 random mixes on the cluster testbench, made for
   release 1.3's first buffer, was not repeated.
-- The larger global-route overflow of the cluster (197 tracks) and the
-  lower flat hold slack were not traced.
+- The larger global-route overflow of the cluster (197 tracks) was not
+  traced, and the flat hold paths were not repaired.
