@@ -827,8 +827,10 @@ The pass found the width-8 bench figures that depend on the block width
 (COMPARE_COUNT of run test=stall, and the compare count of a stalled port)
 computed for width 4, since the testbench's model assumes the product's
 width. A testbench pass that had not written the RTL added run
-test=end_stall, and found that its scoreboard accepts a completion in the
+test=end_stall, and found that its scoreboard accepted a completion in the
 same cycle as the acceptance of the thread's last row, where the Interface
-Specification, section 7, asks for the completion after it. That weakness
-is open. The passes did not check timing, the netlists or the cluster
+Specification, section 7, asks for the completion after it. The scoreboard
+now fails such a completion, and ``make bench`` fails on
+``tests/cases/bench_completion_early.patch`` (a completion that does not wait
+for the rows in the write port). The passes did not check timing, the netlists or the cluster
 beyond ``make bench``, and made no formal proof.

@@ -128,6 +128,7 @@ package ixe_model_pkg;
     longint last_read[2];
     int rows_seen;
     bit row_seen[$];
+    longint last_row_cycle;
 
     function new();
       serial        = 0;
@@ -147,6 +148,7 @@ package ixe_model_pkg;
       last_read[0]  = 0;
       last_read[1]  = 0;
       rows_seen     = 0;
+      last_row_cycle = 0;
     endfunction
 
     // Block walk of one thread
@@ -663,6 +665,11 @@ package ixe_model_pkg;
           if (thread.rows_seen != thread.rows_expected)
             fail($sformatf("thread %0d (engine %0d, tag %h) completed with %0d of %0d rows written",
                            thread.serial, engine, tag, thread.rows_seen, thread.rows_expected));
+          // The bank ports are sampled first, so a row taken in this cycle
+          // has already counted and only its cycle shows the fault.
+          else if (thread.rows_seen != 0 && thread.last_row_cycle >= cycle)
+            fail($sformatf("thread %0d (engine %0d, tag %h) completed in cycle %0d, in which its last row was accepted",
+                           thread.serial, engine, tag, cycle));
           thread.finished = 1'b1;
           outstanding[engine]--;
           completed_total[engine]++;
@@ -799,6 +806,7 @@ package ixe_model_pkg;
                        engine, thread.serial, row, data, thread.rows[row]));
       thread.row_seen[row] = 1'b1;
       thread.rows_seen++;
+      thread.last_row_cycle = cycle;
       rows_checked++;
       if (thread.rows_seen == thread.rows_expected)
         threads_written[engine]++;
