@@ -53,7 +53,7 @@
       "+test=idle",
       "+test=edges,compare_hold",
       "+test=reuse,end_stall",
-      "+test=reset",
+      "+test=reset,completion_stall",
       "+test=backpressure,port_drop",
       "+test=stall,queue_head,dense_ends",
       "+test=wake,end_mixes",

@@ -1546,6 +1546,56 @@ module tb_macoma_ixe;
       bank[e].quiet();
   endtask
 
+  // ==========================================================================
+  // Thread ends behind a stalled completion port
+  // ==========================================================================
+
+  localparam int COMPLETION_STALL_SHORT  = 7;
+  localparam int COMPLETION_STALL_CYCLES = 1200;
+
+  // One window of beats, and four more for the eight compares, two blocks
+  // a beat, that the pipeline and the staging FIFO can hold past the rows
+  // written
+  localparam int STALL_READ_AHEAD_MAX = WINDOW_BEATS + 4;
+
+  // With cpl_ready held low, every engine runs one long dense thread beside
+  // seven short ones. The top and the engine hold at most five completions
+  // of an engine and the scatter writer one more, so a later short thread's
+  // end waits at the head of the empty output queue. The path then stops at
+  // the staging FIFO and the compare holds, so the long thread compares no
+  // further and its reads stay within a window of its written rows.
+  task automatic test_completion_stall();
+    ixe_packet long_packet[ENGINES];
+    ixe_thread thread;
+    int        ahead[2];
+
+    cpl_hold = 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      make_dense_lists(1200);
+      long_packet[e] = send_descriptor(e);
+      for (int i = 0; i < COMPLETION_STALL_SHORT; i++) begin
+        make_dense_lists(16);
+        void'(send_descriptor(e));
+      end
+    end
+    tick(COMPLETION_STALL_CYCLES);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      thread = long_packet[e].thread;
+      for (int s = 0; s < 2; s++)
+        ahead[s] = thread.reads_seen[s] - thread.rows_seen / 2;
+      $display("INFO engine %0d: long thread read %0d and %0d beats ahead of its %0d written rows",
+               e, ahead[0], ahead[1], thread.rows_seen);
+      for (int s = 0; s < 2; s++) begin
+        if (ahead[s] > STALL_READ_AHEAD_MAX)
+          scoreboard.fail($sformatf("engine %0d read list %s of thread %0d %0d beats ahead of its %0d written rows while a thread end waited for the completion port, at most %0d",
+                                    e, s ? "B" : "A", thread.serial, ahead[s], thread.rows_seen, STALL_READ_AHEAD_MAX));
+      end
+    end
+    cpl_hold = 1'b0;
+    wait_quiet(6000);
+  endtask
+
   // Output queue backlog on engine 0. Dense threads give about a row a
   // cycle, the write port drops for ten cycles at a time and short threads
   // end between them, so the queue head often waits after its macro read
@@ -2079,6 +2129,7 @@ module tb_macoma_ixe;
       "dense_ends":   test_dense_ends();
       "end_mixes":    test_end_mixes();
       "end_stall":    test_end_stall();
+      "completion_stall": test_completion_stall();
       default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
