@@ -333,7 +333,11 @@ and compaction then holds the compare until the completion is sent. This
 happens when the write port stalls with a thread's last row in it and
 another thread's end comes next, and while a stalled completion port leaves
 no room for the completion, for as long as it stalls. Nothing is lost or
-reordered, and the path moves on once the completion is sent.
+reordered, and the path moves on once the completion is sent. The testbench
+checks the stop in its run ``test=completion_stall``. With ``cpl_ready``
+held low, a long dense thread runs beside seven short ones on every engine,
+and its reads must stay within one window and four beats of its written
+rows.
 
 While the write port takes a row every cycle, each entry bypasses the queue
 macro, so rows of dense threads leave at the compare rate. A thread's end
