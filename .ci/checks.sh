@@ -58,7 +58,8 @@ step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe
 # The same runs in the simulator, where the RTL's assertions count too. Each
 # fault case must make the bench fail: the scatter's clock gate held open,
 # its miscounted write port at a thread end, its completion sent before the
-# last row is taken, the output queue's write into its empty macro and its
+# last row is taken, the output queue's write into its empty macro, also
+# while a thread end waits for a stalled completion port, and its
 # alternation under a backlog, and release 1.2's four-beat response buffer.
 step bench_rtl make bench
 step bench_rtl_gate_open make bench BENCH_CASE=tests/cases/bench_scatter_gate_open.patch
@@ -66,6 +67,7 @@ step bench_rtl_rows_ahead make bench BENCH_CASE=tests/cases/bench_scatter_rows_a
 step bench_rtl_completion_early make bench BENCH_CASE=tests/cases/bench_completion_early.patch
 step bench_rtl_outq_alternate make bench BENCH_CASE=tests/cases/bench_outq_alternate.patch
 step bench_rtl_outq_end_write make bench BENCH_CASE=tests/cases/bench_outq_end_write.patch
+step bench_rtl_outq_pending_write make bench BENCH_CASE=tests/cases/bench_outq_pending_write.patch
 step bench_rtl_response_four make bench BENCH_CASE=tests/cases/bench_response_four.patch
 
 # One engine's write-rate runs. The response buffer's fault of routing every
