@@ -34,7 +34,7 @@ through the 12 runs of the testbench in the simulator. A hash of every
 output port in every cycle was compared with that of the RTL in all 12
 runs, with the change in every engine. The response buffer and output
 queue changes were also run through the engine's rate runs of
-``tests/rate``, the fixed runs and 300 or 4,000 random mixes.
+``tests/rate``, the fixed runs and 4,000 random mixes at block width 4.
 
 Run ``test=completion_stall`` was added to the reset run at both levels.
 With ``cpl_ready`` held low, a long dense thread runs beside seven short
@@ -63,11 +63,11 @@ bounds. They are listed below with the reason.
 Mutant       Change                          Reason
 ===========  ==============================  ==================================================
 cluster 27   output queue writes its empty   Rows enter the empty macro whenever the scatter
-             macro (``~queue_idle``          writer does not take them. This adds at most one
-             inverted)                       idle write cycle at some thread ends, and in 300
-                                             random rate mixes the worst interval held 3 idle
-                                             cycles, as on the RTL. The RTL's assertion fails
-                                             (``bench_outq_end_write.patch``).
+             macro (``~queue_idle``          writer does not take them. This adds an idle
+             inverted)                       write cycle at some thread ends, and in
+                                             4,000 random rate mixes the worst interval held 3
+                                             idle cycles, as on the RTL. The RTL's assertion
+                                             fails (``bench_outq_end_write.patch``).
 cluster 10   scatter gate held open          Clock power alone. The port hash is that of the
                                              RTL, and the RTL's idle gating assertion fails
                                              (``bench_scatter_gate_open.patch``).
