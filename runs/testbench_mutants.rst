@@ -27,7 +27,7 @@ in the same cycle as their last row and are found only by the new check.
 2. Mutant Survivors
 ===================
 
-Sign-off's mutant runs on the RTL of release 1.4 (run R5) left seven
+Sign-off's mutant runs on the RTL of release 1.4 (run S10) left seven
 survivors at the cluster and two at the partition. Each was repeated as a one-line change on
 a scratch copy of the RTL, in the engine that the draw named, and run
 through the 12 runs of the testbench in the simulator. A hash of every
@@ -48,7 +48,7 @@ beats of its written rows. The RTL gives 17 on every engine. Cluster mutant
 The counts of the mutant check are listed below.
 
 ==========  =======  ==========  ==================
-Level       Draw     Run R5      Commit ``0f7c47c``
+Level       Draw     Run S10     Commit ``a11d966``
 ==========  =======  ==========  ==================
 Cluster     all      26 of 30    27 of 30
 Cluster     control  17 of 20    17 of 20
