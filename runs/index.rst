@@ -194,6 +194,12 @@ S10  713656a    sign-off of R5's build      engine run       both SIGNOFF PASS  
                 cluster by ``make           129 min 19 s     project check and
                 signoff`` with                               power ratio
                 ``SIGNOFF_LEVELS``                           passed, exit 0
+R6   f939075    ``make release``            145 min 59 s     both SIGNOFF PASS   Release 1.4, Write
+                ``TOOL_THREADS=8``                           at the release      Rate at Thread Ends
+                ``SIGNOFF_JOBS=8``                           bars, figures as
+                                                             S10, every project
+                                                             check passed,
+                                                             exit 0
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

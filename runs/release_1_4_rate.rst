@@ -147,7 +147,22 @@ commit ``f939075``. The sign-off excerpt below is the cluster's.
     PASS partial/full 18.03% (at most 30%)
 
 Run R6, ``make release`` from a clean clone of commit ``f939075``, which
-records S10's figures, had not finished when this record was written.
+records S10's figures, with an empty build folder and ``TOOL_THREADS=8
+SIGNOFF_JOBS=8``, rebuilt both levels and signed them off at the release
+bars. Both levels ended in SIGNOFF PASS (28 and 29 checks passed), the
+record check matched all 23 and 24 recorded figures, so the layouts equal
+R5's, every project check and both power ratios passed, and the run exited
+with status 0 after 145 min 59 s.
+
+::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS ixe_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS macoma_ixe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS flat timing
+    PASS idle/full 6.32% (at most 15%)
+    PASS partial/full 18.03% (at most 30%)
 
 The figures of S10 are listed below, against those of S9 (release 1.3).
 
