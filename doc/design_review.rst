@@ -831,6 +831,6 @@ test=end_stall, and found that its scoreboard accepted a completion in the
 same cycle as the acceptance of the thread's last row, where the Interface
 Specification, section 7, asks for the completion after it. The scoreboard
 now fails such a completion, and ``make bench`` fails on
-``tests/cases/bench_completion_early.patch`` (a completion that does not wait
-for the rows in the write port). The passes did not check timing, the netlists or the cluster
-beyond ``make bench``, and made no formal proof.
+``tests/cases/bench_completion_early.patch`` (a completion that does not
+wait for the rows in the write port). The passes did not check timing, the
+netlists or the cluster beyond ``make bench``, and made no formal proof.

@@ -207,8 +207,10 @@ are drawn from R5's layouts.
 - The testbench runs block width 4 only. Width 8 is checked by the rate
   sweep alone, and the review pass's width-8 run of the bench failed only
   on figures that its model computes for width 4.
-- The testbench's scoreboard accepts a completion in the same cycle as the
-  acceptance of the thread's last row (Design Review, section 10).
+- The runs above read a scoreboard that accepted a completion in the same
+  cycle as the acceptance of the thread's last row. The check was made
+  strict after them, at commit ``0a8fb79`` (record Testbench, Completion
+  Order and Survivors).
 - No fault case restores release 1.3's scatter writer or blocking rule
   alone. The fault cases that CI runs reach R27 and R28 only in part.
 - No run of the bench bounds how long one ready thread is passed over
