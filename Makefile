@@ -884,7 +884,7 @@ endif
 # ----------------------------------------------------------------------------
 # Dense threads on one engine at fixed read latencies, a two-cycle drop of
 # bank_wr_ready, and random lists. rate_sweep runs both block widths and
-# 4,000 random mixes (width 8 is reported only) and is not part of CI.
+# 4,000 random mixes and is not part of CI.
 # rate_cases runs the fixed runs at width 4 and three random mixes, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.

@@ -465,7 +465,8 @@ An engine writes one row a cycle while four or more of its threads run,
 apart from the idle cycles at thread ends and before the first end. An
 interval that starts with at least four of the engine's threads still
 running holds at most 4 idle cycles, whether the last row of the thread that
-ended is full or padded. The testbench checks this bound in three runs. Run
+ended is full or padded. A thread counts as running from the cycle in which
+the first beat of both its lists has arrived. The testbench checks this bound in three runs. Run
 ``test=stall`` gives every engine eight threads of 400 entries, whose last
 rows are full, and then eight of 402 entries, whose last rows are padded, at
 a read latency of 32 cycles, and bounds the intervals after the first four
