@@ -84,6 +84,7 @@ module ixe_engine #(
   logic [1:0]                   blocked_b;
   logic [1:0]                   waiting_a;
   logic [1:0]                   waiting_b;
+  logic                         reserve_low;
   logic                         hold;
   logic                         refresh;
   logic                         issue_hold;
@@ -209,6 +210,7 @@ module ixe_engine #(
     .blocked_b         (blocked_b),
     .waiting_a         (waiting_a),
     .waiting_b         (waiting_b),
+    .reserve_low       (reserve_low),
     .hold              (issue_hold),
     .update_valid      (update_valid),
     .update_thread     (update_thread),
@@ -243,7 +245,9 @@ module ixe_engine #(
     .wake              (wake)
   );
 
-  ixe_fetch u_fetch (
+  ixe_fetch #(
+    .URGENT_BEATS (BLOCK_WIDTH == 4 ? 8 : 0)
+  ) u_fetch (
     .clock             (clk),
     .fetch_clock       (fetch_clock),
     .reset             (reset),
@@ -285,6 +289,7 @@ module ixe_engine #(
     .blocked_b         (blocked_b),
     .waiting_a         (waiting_a),
     .waiting_b         (waiting_b),
+    .reserve_low       (reserve_low),
     .drain             (drain),
     .busy              (fetch_unit_busy)
   );

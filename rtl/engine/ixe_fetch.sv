@@ -2,7 +2,9 @@
 // ixe_fetch.sv : list read requests, response buffer and window fill
 // ============================================================================
 
-module ixe_fetch (
+module ixe_fetch #(
+  parameter int URGENT_BEATS = 8
+) (
   input  logic             clock,
   input  logic             fetch_clock,
   input  logic             reset,
@@ -50,6 +52,7 @@ module ixe_fetch (
   output logic [1:0]       blocked_b,
   output logic [1:0]       waiting_a,
   output logic [1:0]       waiting_b,
+  output logic             reserve_low,
   output logic             drain,
   output logic             busy
 );
@@ -75,12 +78,18 @@ module ixe_fetch (
   logic [15:0][4:0]  present;
   logic [15:0][3:0]  arrival_slot;
   logic [7:0][6:0]   in_flight;
+  logic [15:0]       young;
+  logic [15:0][3:0]  request_count;
 
   // ==========================================================================
   // Request selection
   // ==========================================================================
   logic [15:0] eligible;
   logic [15:0] eligible_upper;
+  logic [15:0] urgent;
+  logic [15:0] urgent_upper;
+  logic [3:0]  urgent_pick_upper;
+  logic [3:0]  urgent_pick_any;
   logic [3:0]  pick_upper;
   logic [3:0]  pick_any;
   logic [3:0]  pick;
@@ -90,11 +99,17 @@ module ixe_fetch (
   logic        request_skid_valid;
 
   // A slot is reserved at request time, so a window never holds more than
-  // sixteen beats counting those still in flight.
+  // sixteen beats counting those still in flight. Streams with fewer than
+  // URGENT_BEATS beats go first, so that the reserve is spread over every
+  // thread and none runs dry while others hold full windows. A stream's
+  // first 16 requests are urgent too, so that they keep their round-robin
+  // turn. URGENT_BEATS of 0 leaves plain round robin.
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       eligible[c] = requesting[c] & active[c / 2] & ~ended[c / 2] & (occupancy[c] != 5'd16);
       eligible_upper[c] = eligible[c] & (4'(c) >= rr_pointer);
+      urgent[c] = (URGENT_BEATS > 0) & eligible[c] & (young[c] | (occupancy[c] < 5'(URGENT_BEATS)));
+      urgent_upper[c] = urgent[c] & (4'(c) >= rr_pointer);
     end
   end
 
@@ -109,7 +124,21 @@ module ixe_fetch (
     end
   end
 
-  assign pick    = (|eligible_upper) ? pick_upper : pick_any;
+  always_comb begin
+    urgent_pick_upper = '0;
+    urgent_pick_any   = '0;
+    for (int c = 15; c >= 0; c--) begin
+      if (urgent_upper[c])
+        urgent_pick_upper = 4'(c);
+      if (urgent[c])
+        urgent_pick_any = 4'(c);
+    end
+  end
+
+  assign pick    = (|urgent_upper)   ? urgent_pick_upper
+                 : (|urgent)         ? urgent_pick_any
+                 : (|eligible_upper) ? pick_upper
+                 : pick_any;
   assign request = (|eligible) & ~drain & ~request_skid_valid & (tag_count != 7'd64) & ~reset;
 
   always_ff @(posedge fetch_clock) begin
@@ -512,6 +541,7 @@ module ixe_fetch (
   always_ff @(posedge fetch_clock) begin
     if (reset) begin
       requesting <= '0;
+      young      <= '0;
       in_flight  <= '0;
       retired    <= '0;
     end else begin
@@ -525,19 +555,24 @@ module ixe_fetch (
         written   = write[c % 2] & (write_stream[c % 2] == 4'(c));
 
         if (start_valid && start_thread == 3'(c / 2)) begin
-          next_address[c] <= (c % 2 == 0) ? start_address_a : start_address_b;
-          remaining[c]    <= (c % 2 == 0) ? start_beats_a : start_beats_b;
-          requesting[c]   <= ((c % 2 == 0) ? start_beats_a : start_beats_b) != 14'd0;
-          occupancy[c]    <= '0;
-          present[c]      <= '0;
-          arrival_slot[c] <= '0;
+          next_address[c]  <= (c % 2 == 0) ? start_address_a : start_address_b;
+          remaining[c]     <= (c % 2 == 0) ? start_beats_a : start_beats_b;
+          requesting[c]    <= ((c % 2 == 0) ? start_beats_a : start_beats_b) != 14'd0;
+          young[c]         <= 1'b1;
+          request_count[c] <= '0;
+          occupancy[c]     <= '0;
+          present[c]       <= '0;
+          arrival_slot[c]  <= '0;
         end else if (ended[c / 2]) begin
           requesting[c] <= 1'b0;
         end else begin
           if (requested) begin
-            next_address[c] <= next_address[c] + 28'd1;
-            remaining[c]    <= remaining[c] - 14'd1;
-            requesting[c]   <= remaining[c] != 14'd1;
+            next_address[c]  <= next_address[c] + 28'd1;
+            remaining[c]     <= remaining[c] - 14'd1;
+            requesting[c]    <= remaining[c] != 14'd1;
+            request_count[c] <= request_count[c] + 4'd1;
+            if (request_count[c] == 4'd15)
+              young[c] <= 1'b0;
           end
           occupancy[c] <= occupancy[c] + 5'(requested) - 5'(consumed);
           present[c]   <= present[c] + 5'(written) - 5'(consumed);
@@ -561,6 +596,28 @@ module ixe_fetch (
       present_b[t]  = present[2 * t + 1] != 5'd0;
       reads_idle[t] = (in_flight[t] == 7'd0) & (retired[t] == 2'd0);
     end
+  end
+
+  // ==========================================================================
+  // Reserve
+  // ==========================================================================
+  // Beats held in the windows of running threads, against the level below
+  // which thread ends refill them
+  localparam int RESERVE_TARGET = 48;
+  logic [8:0] reserve;
+
+  always_comb begin
+    reserve = '0;
+    for (int c = 0; c < 16; c++)
+      if (active[c / 2] && !ended[c / 2])
+        reserve = reserve + 9'(present[c]);
+  end
+
+  always_ff @(posedge fetch_clock) begin
+    if (reset)
+      reserve_low <= 1'b0;
+    else
+      reserve_low <= reserve < 9'(RESERVE_TARGET);
   end
 
   assign busy = drain | (tag_count != 7'd0) | (buffer_count != '0) | response_valid;

@@ -23,6 +23,7 @@ module ixe_thread_ctl #(
   input  logic [1:0]       blocked_b,
   input  logic [1:0]       waiting_a,
   input  logic [1:0]       waiting_b,
+  input  logic             reserve_low,
 
   input  logic             hold,
   input  logic             update_valid,
@@ -318,7 +319,16 @@ module ixe_thread_ctl #(
   logic [2:0] pick_any;
   logic [2:0] clear_pick_upper;
   logic [2:0] clear_pick_any;
+  logic [7:0] alternate;
+  logic [7:0] alternate_upper;
+  logic [7:0] clear_alternate;
+  logic [7:0] clear_alternate_upper;
+  logic [2:0] alternate_pick_upper;
+  logic [2:0] alternate_pick_any;
+  logic [2:0] clear_alternate_pick_upper;
+  logic [2:0] clear_alternate_pick_any;
   logic [2:0] rr_pointer;
+  logic       last_macro;
   logic [6:0] credits;
   logic [6:0] fill_count;
   logic       filled;
@@ -327,8 +337,7 @@ module ixe_thread_ctl #(
   // Dense threads consume a beat a cycle, which is all that the read port
   // delivers, so the windows gain a reserve only while the compare waits.
   // Once the engine has had no thread, its compares wait FILL_CYCLES for the
-  // reserve, which then covers the cycles in which the read port loses a
-  // beat. Threads with an empty list need no data and do not wait.
+  // reserve. Threads with an empty list need no data and do not wait.
   localparam int FILL_CYCLES = 96;
 
   always_ff @(posedge clock) begin
@@ -339,6 +348,29 @@ module ixe_thread_ctl #(
   end
 
   assign filled = fill_count == 7'(FILL_CYCLES);
+
+  // Refill at thread ends
+  // A last beat with one block and a refused response each cost the reserve
+  // a beat, and nothing else restores it while threads keep running. At a
+  // thread end with the reserve low and at least five threads holding data,
+  // the compare waits one cycle, in which the read port adds a beat. At
+  // width 8 a dense compare takes a beat of each list, so the windows hold
+  // no reserve to restore.
+  logic [3:0] supplied;
+  logic       refill;
+
+  always_comb begin
+    supplied = '0;
+    for (int t = 0; t < 8; t++)
+      supplied = supplied + 4'(active[t] & ~ended[t] & present_a[t] & present_b[t]);
+  end
+
+  always_ff @(posedge engine_clock) begin
+    if (reset)
+      refill <= 1'b0;
+    else
+      refill <= (BLOCK_WIDTH == 4) & update_valid & update_end & reserve_low & (supplied >= 4'd5);
+  end
 
   // A thread waits while a held window beat needs the macro of its next read.
   // It also waits in its start cycle, when the window counts in fetch still
@@ -353,6 +385,10 @@ module ixe_thread_ctl #(
       ready_upper[t] = ready[t] & (3'(t) >= rr_pointer);
       clear[t]       = ready[t] & ~waiting_a[pointer_a[t][HALF_BITS]] & ~waiting_b[pointer_b[t][HALF_BITS]];
       clear_upper[t] = clear[t] & (3'(t) >= rr_pointer);
+      alternate[t]       = ready[t] & (pointer_a[t][HALF_BITS] != last_macro);
+      alternate_upper[t] = alternate[t] & (3'(t) >= rr_pointer);
+      clear_alternate[t]       = clear[t] & alternate[t];
+      clear_alternate_upper[t] = clear_alternate[t] & (3'(t) >= rr_pointer);
     end
   end
 
@@ -374,24 +410,53 @@ module ixe_thread_ctl #(
       if (clear[t])
         clear_pick_any = 3'(t);
     end
+
+    alternate_pick_upper = '0;
+    alternate_pick_any   = '0;
+    for (int t = 7; t >= 0; t--) begin
+      if (alternate_upper[t])
+        alternate_pick_upper = 3'(t);
+      if (alternate[t])
+        alternate_pick_any = 3'(t);
+    end
+
+    clear_alternate_pick_upper = '0;
+    clear_alternate_pick_any   = '0;
+    for (int t = 7; t >= 0; t--) begin
+      if (clear_alternate_upper[t])
+        clear_alternate_pick_upper = 3'(t);
+      if (clear_alternate[t])
+        clear_alternate_pick_any = 3'(t);
+    end
   end
 
   // Three entries of credit cover the worst final compare of a thread
   // A thread whose reads would meet a buffered beat's macro goes only when
   // no other thread is ready, so the beat can be written in the next cycle.
-  assign pick  = (|clear_upper) ? clear_pick_upper
-               : (|clear)       ? clear_pick_any
-               : (|ready_upper) ? pick_upper
+  // Among the rest, a thread whose next list A read is in the other macro
+  // than the last compare's goes first. Reads that alternate leave each
+  // macro free for writes every other cycle, and threads that run in step
+  // are moved apart.
+  assign pick  = (|clear_alternate_upper) ? clear_alternate_pick_upper
+               : (|clear_alternate)       ? clear_alternate_pick_any
+               : (|clear_upper)           ? clear_pick_upper
+               : (|clear)                 ? clear_pick_any
+               : (|alternate_upper)       ? alternate_pick_upper
+               : (|alternate)             ? alternate_pick_any
+               : (|ready_upper)           ? pick_upper
                : pick_any;
-  assign issue = (|ready) & ~hold & (credits >= 7'd3) & ~reset;
+  assign issue = (|ready) & ~hold & ~refill & (credits >= 7'd3) & ~reset;
 
   always_ff @(posedge engine_clock) begin
     if (reset) begin
       rr_pointer <= '0;
+      last_macro <= 1'b0;
       credits    <= CREDIT_LIMIT;
     end else begin
-      if (issue)
+      if (issue) begin
         rr_pointer <= pick + 3'd1;
+        last_macro <= pointer_a[pick][HALF_BITS];
+      end
       credits <= credits - (issue ? 7'd3 : 7'd0) + 7'(credit_return) + 7'(entry_taken);
     end
   end
