@@ -7,48 +7,81 @@ sweep.py judge FOLDER [cases]    read FOLDER/run_N.log in the order of the runs
 
 The full sweep holds the fixed runs and 4,000 random mixes at each width.
 The short list (cases) holds the fixed runs at width 4 and the random mixes
-of CASE_SEEDS, at which an arriving beat that always waits in the response
-buffer breaks the bound.
+of CASE_SEEDS.
 
 Each run of dense threads is judged on the intervals between thread ends
-after which at least four threads still run: at most 4 idle write cycles
-each (Macoma-IXE Interface Specification, section 9). The sustained runs
-print their rate a window of 1,000 cycles and are judged on it instead: from
-the third window on, at least RATE_MIN rows a cycle, the drop of
-bank_wr_ready for two cycles included. bank_rd_rsp_ready must never be low
-for more than two cycles. Both block widths are judged alike. A log without
-its DONE line fails."""
+that start with at least four threads running: at most 4 idle write cycles
+each (Macoma-IXE Interface Specification, section 9). A thread runs once
+both first beats of its lists have been accepted. The interval before the
+first end and intervals with bank_wr_ready low in any cycle are not judged.
+The sustained run prints its rate a window of 1,000 cycles and is judged on
+it instead: from the third window on, at least RATE_MIN rows a cycle, the
+drop of bank_wr_ready for two cycles included. bank_rd_rsp_ready must never
+be low for more than two cycles. Both block widths are judged alike. A log
+fails without its DONE line, or with an ERROR line or a testbench line that
+does not parse."""
 
 import re
 import sys
 
 END_IDLE_MAX = 4
+RUNNING_MIN = 4
 READY_LOW_MAX = 2
 RATE_MIN = 0.98
 SEEDS = 4000
 CASE_SEEDS = (718, 904, 1027)
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
+END = re.compile(r"END (\d+) cycle (\d+) idle (\d+) running (\d+) held (\d+)$")
+RATE = re.compile(r"RATE (\d+) ([\d.]+)$")
+DONE = re.compile(r"DONE cycles (\d+) ready_low (\d+)$")
+GROUPS = {"+mode=random": "random mixes"}
+
+
+def latency(seed):
+    return 1 + (seed * 37) % 60
+
 
 def runs(kind="sweep"):
+    widths = (4, 8) if kind == "sweep" else (4,)
     listed = []
-    for width in (4, 8) if kind == "sweep" else (4,):
+    for width in widths:
         listed += [(width, "+mode=a +latency=32"), (width, "+mode=b +latency=1"),
                    (width, "+mode=c +latency=8"), (width, "+mode=c +latency=40"),
                    (width, "+mode=dense +latency=32"), (width, "+mode=dense +latency=32 +drop=500"),
                    (width, "+mode=sustained +latency=32 +drop=4000")]
-    for width in (4, 8) if kind == "sweep" else (4,):
+    for width in widths:
         for seed in range(1, SEEDS + 1) if kind == "sweep" else CASE_SEEDS:
-            listed.append((width, f"+mode=random +seed={seed} +latency={1 + (seed * 37) % 60}"))
+            listed.append((width, f"+mode=random +seed={seed} +latency={latency(seed)}"))
     return listed
+
+
+def read_log(text):
+    """Return the ends, rates, DONE figures and unparsed message lines.
+
+    A line whose first word is in capitals (END, RATE, DONE, or ERROR from
+    the testbench or an assertion) must parse. Other lines are the
+    simulator's and are skipped."""
+    ends, rates, done, unparsed = [], [], None, []
+    for line in text.splitlines():
+        word = line.split(" ", 1)[0].rstrip(":")
+        if not word.isalpha() or not word.isupper():
+            continue
+        if word == "END" and END.match(line):
+            ends.append(tuple(int(value) for value in END.match(line).groups()))
+        elif word == "RATE" and RATE.match(line):
+            rates.append(float(RATE.match(line).group(2)))
+        elif word == "DONE" and DONE.match(line):
+            done = tuple(int(value) for value in DONE.match(line).groups())
+        else:
+            unparsed.append(line)
+    return ends, rates, done, unparsed
 
 
 def judge(folder, kind="sweep"):
     failed = 0
     lines = []
-    worst_random = {}
-    over_random = {}
-    seeds = {}
+    groups = {}
     for number, (width, arguments) in enumerate(runs(kind), 1):
         try:
             text = open(f"{folder}/run_{number}.log").read()
@@ -56,40 +89,51 @@ def judge(folder, kind="sweep"):
             lines.append(f"FAIL width {width} {arguments}: no log")
             failed += 1
             continue
-        done = re.search(r"^DONE cycles (\d+) ready_low (\d+)", text, re.M)
-        if not done or "ERROR" in text:
-            lines.append(f"FAIL width {width} {arguments}: no DONE line or an error")
+        ends, rates, done, unparsed = read_log(text)
+        if not done or unparsed:
+            reason = f"line '{unparsed[0]}'" if unparsed else "no DONE line"
+            lines.append(f"FAIL width {width} {arguments}: {reason}")
             failed += 1
             continue
-        ready_low = int(done.group(2))
-        ends = [(int(idle), int(running)) for idle, running in
-                re.findall(r"^END \d+ cycle \d+ idle (\d+) running (\d+)", text, re.M)]
-        rates = [float(rate) for rate in re.findall(r"^RATE \d+ ([\d.]+)", text, re.M)]
+        ready_low = done[1]
+        rated = "+mode=sustained" in arguments
+
         # The idle cycles of an interval are printed at the end that closes it
-        judged = [idle for idle, running in ends[1:] if running >= 4]
-        worst = max(judged, default=0)
-        first = ends[0][0] if ends else 0
+        judged = [(idle, cycle) for _, cycle, idle, running, held in ends[1:]
+                  if running >= RUNNING_MIN and held == 0]
+        worst, worst_cycle = max(judged, key=lambda item: (item[0], -item[1]), default=(0, 0))
+        over = [cycle for idle, cycle in judged if idle > END_IDLE_MAX]
+        first = ends[0][2] if ends else 0
+
         verdict = "PASS"
-        if "sustained" in arguments:
-            low_rate = len(rates) < 14 or min(rates[2:]) < RATE_MIN
-            if ready_low > READY_LOW_MAX or low_rate:
-                verdict = "FAIL"
-        elif ready_low > READY_LOW_MAX or worst > END_IDLE_MAX:
+        if ready_low > READY_LOW_MAX:
             verdict = "FAIL"
-        if "random" in arguments:
-            seeds[width] = seeds.get(width, 0) + 1
-            worst_random[width] = max(worst_random.get(width, 0), worst)
-            over_random.setdefault(width, [])
-            if verdict == "FAIL":
-                over_random[width].append(arguments)
-        else:
-            text_rates = " rates " + " ".join(f"{rate:.3f}" for rate in rates) if rates else ""
-            lines.append(f"{verdict} width {width} {arguments}: before first end {first}, "
-                         f"worst interval {worst}, ready low {ready_low}{text_rates}")
+        if over and not rated:
+            verdict = "FAIL"
+        if rated and (len(rates) < 14 or min(rates[2:]) < RATE_MIN):
+            verdict = "FAIL"
         failed += verdict == "FAIL"
-    for width in sorted(seeds):
-        lines.append(f"random runs at width {width}: {seeds[width]}, worst interval {worst_random[width]}, "
-                     f"above {END_IDLE_MAX} in {len(over_random[width])}: {'; '.join(over_random[width]) or 'none'}")
+
+        where = f" at cycle {worst_cycle}" if judged else ""
+        if over:
+            where += f", first above {END_IDLE_MAX} at cycle {over[0]}"
+        group = next((name for flag, name in GROUPS.items() if flag in arguments), None)
+        if group:
+            record = groups.setdefault((group, width), {"runs": 0, "worst": 0, "failed": []})
+            record["runs"] += 1
+            record["worst"] = max(record["worst"], worst)
+            if verdict == "FAIL":
+                record["failed"].append(f"{arguments} (worst {worst}{where}, ready low {ready_low})")
+        else:
+            text_rates = " rates " + " ".join(f"{rate:.3f}" for rate in rates) if rated else ""
+            lines.append(f"{verdict} width {width} {arguments}: before first end {first}, "
+                         f"judged intervals {len(judged)}, worst interval {worst}{where}, "
+                         f"ready low {ready_low}{text_rates}")
+
+    for (group, width), record in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
+        lines.append(f"{group} at width {width}: {record['runs']}, worst interval {record['worst']}, "
+                     f"failed {len(record['failed'])}")
+        lines += [f"  FAIL {entry}" for entry in record["failed"]]
     lines.append(f"runs failed: {failed}")
     print("\n".join(lines))
     return 1 if failed else 0

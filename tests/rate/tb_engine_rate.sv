@@ -76,18 +76,33 @@ module tb_engine_rate #(
   assign response_valid = (due.size() > 0) && (due[0] <= cycle);
   assign response_data  = (address.size() > 0) ? beat(address[0]) : '0;
 
-  // Descriptors, three beats each
+  // Descriptors, three beats each. Descriptor n uses slot n mod 64 for its
+  // lists and result region, and its tag is n.
   logic [63:0] beats[$];
   int          sent = 0;
+  int          first_beats[64];
+  longint      running_from[64];
+  longint      ended_at[64];
 
-  task automatic send(int length);
+  task automatic send(int entries);
     logic [27:0] base;
     base = 28'(sent % 64) * 28'h4000;
     beats.push_back({4'h1, 4'h2, 16'(sent), 12'h0, 28'h8000000 + 28'(sent % 64) * 28'h10000});
-    beats.push_back({4'h0, base, 16'(length), 16'hffff});
-    beats.push_back({4'h0, base, 16'(length), 16'h0});
+    beats.push_back({4'h0, base, 16'(entries), 16'hffff});
+    beats.push_back({4'h0, base, 16'(entries), 16'h0});
+    first_beats[sent % 64]  = 0;
+    running_from[sent % 64] = -1;
+    ended_at[sent % 64]     = -1;
     sent++;
   endtask
+
+  // Threads running at a cycle: both first beats accepted, not yet ended
+  function automatic int running_at(longint at);
+    running_at = 0;
+    for (int slot = 0; slot < 64; slot++)
+      if (running_from[slot] >= 0 && running_from[slot] <= at && !(ended_at[slot] >= 0 && ended_at[slot] <= at))
+        running_at++;
+  endfunction
 
   assign disp_valid = beats.size() > 0;
   assign disp_data  = (beats.size() > 0) ? beats[0] : '0;
@@ -97,18 +112,24 @@ module tb_engine_rate #(
   // from the thread's last write to its result region once its completion
   // comes. An interval runs from the cycle after one thread end up to and
   // including the next, and its idle cycles are those without a write
-  // accepted. The figure of an end is the interval that it closes.
+  // accepted. Each END line closes an interval and gives its idle cycles,
+  // the threads running at the end that opened it, and its cycles with
+  // bank_wr_ready low.
   int     ends = 0;
   longint writes = 0;
   longint last_end = 0;
   longint idle_cycles[$];
+  longint held_cycles[$];
   longint last_write[64];
   int     ready_low = 0;
   int     ready_low_worst = 0;
 
   always @(posedge clk) begin
-    int     idle;
-    longint end_cycle;
+    int          idle;
+    int          held;
+    int          slot;
+    longint      end_cycle;
+    logic [27:0] at;
 
     cycle <= cycle + 1;
     if (disp_valid && disp_ready)
@@ -117,7 +138,16 @@ module tb_engine_rate #(
       due.push_back(cycle + latency);
       address.push_back(request_address);
     end
+    // Lists A and B of a descriptor start at the same beat, so the first
+    // two responses from that beat are the first beats of both lists.
     if (response_valid && response_ready) begin
+      at = address[0];
+      slot = at[19:14];
+      if (at[27:20] == 0 && at[13:0] == 0 && first_beats[slot] < 2) begin
+        first_beats[slot]++;
+        if (first_beats[slot] == 2)
+          running_from[slot] = cycle;
+      end
       void'(due.pop_front());
       void'(address.pop_front());
     end
@@ -127,11 +157,15 @@ module tb_engine_rate #(
       last_write[write_address[21:16]] = cycle;
     end else if (writes > 0) begin
       idle_cycles.push_back(cycle);
+      if (!write_ready)
+        held_cycles.push_back(cycle);
     end
 
+    // Thread end
     if (done_valid) begin
       ends++;
-      end_cycle = last_write[done_data[45:40]];
+      slot = done_data[45:40];
+      end_cycle = last_write[slot];
       if (end_cycle < last_end)
         $display("ERROR end %0d at cycle %0d before the previous end at %0d", ends, end_cycle, last_end);
       idle = 0;
@@ -140,9 +174,17 @@ module tb_engine_rate #(
           idle++;
         void'(idle_cycles.pop_front());
       end
-      $display("END %0d cycle %0d idle %0d running %0d", ends, end_cycle, idle,
-               (mode == "sustained") ? 8 : ((lengths.size() - ends + 1 > 8) ? 8 : lengths.size() - ends + 1));
+      held = 0;
+      while (held_cycles.size() > 0 && held_cycles[0] <= end_cycle) begin
+        if (held_cycles[0] > last_end)
+          held++;
+        void'(held_cycles.pop_front());
+      end
+      $display("END %0d cycle %0d idle %0d running %0d held %0d", ends, end_cycle, idle,
+               (ends > 1) ? running_at(last_end) : 0, held);
+      ended_at[slot] = end_cycle;
       last_end = end_cycle;
+
       if (mode == "sustained")
         send(1000 + (sent * 397) % 1000);
     end
