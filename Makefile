@@ -883,9 +883,11 @@ endif
 # Engine write-rate runs
 # ----------------------------------------------------------------------------
 # Dense threads on one engine at fixed read latencies, a two-cycle drop of
-# bank_wr_ready, and random lists. rate_sweep runs both block widths and
-# 4,000 random mixes and is not part of CI.
-# rate_cases runs the fixed runs at width 4 and three random mixes, in CI.
+# bank_wr_ready, random lists, and sustained runs that send a descriptor at
+# every completion. rate_sweep runs both block widths, each with 4,000
+# random mixes and 64 sustained mixes, and is not part of CI.
+# rate_cases runs the fixed runs at width 4, three random mixes and four
+# sustained mixes, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.
 RATE       := $(BUILD)/rate

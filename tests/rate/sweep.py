@@ -5,21 +5,25 @@
 """sweep.py runs [cases]            print the runs, one a line: top and plusargs
 sweep.py judge FOLDER [cases]    read FOLDER/run_N.log in the order of the runs
 
-The full sweep holds the fixed runs and 4,000 random mixes at each width.
-The short list (cases) holds the fixed runs at width 4 and the random mixes
-of CASE_SEEDS.
+The full sweep holds, at both block widths, the fixed runs, 4,000 random
+mixes of 6 to 12 threads, and the sustained runs. A sustained run keeps
+eight threads running and three queued and sends a descriptor at every
+completion: lists of 1,001 entries at a read latency of 32 cycles for 60,000
+cycles, and SUSTAINED_SEEDS mixes of 30,000 cycles whose lengths are uniform
+in 100 to 1,500 entries or 1 to 4 more than a multiple of 8 (tail). The
+short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
+the random mixes of CASE_SEEDS, and the sustained mixes of SUSTAINED_CASES.
 
-Each run of dense threads is judged on the intervals between thread ends
-that start with at least four threads running: at most 4 idle write cycles
-each (Macoma-IXE Interface Specification, section 9). A thread runs once
-both first beats of its lists have been accepted. The interval before the
-first end and intervals with bank_wr_ready low in any cycle are not judged.
-The sustained run prints its rate a window of 1,000 cycles and is judged on
-it instead: from the third window on, at least RATE_MIN rows a cycle, the
-drop of bank_wr_ready for two cycles included. bank_rd_rsp_ready must never
-be low for more than two cycles. Both block widths are judged alike. A log
-fails without its DONE line, or with an ERROR line or a testbench line that
-does not parse."""
+Every interval between thread ends that starts with at least four threads
+running must hold at most 4 idle write cycles (Macoma-IXE Interface
+Specification, section 9). A thread runs once both first beats of its lists
+have been accepted. The interval before the first end and intervals with
+bank_wr_ready low in any cycle are not judged. The sustained run with a
+two-cycle drop of bank_wr_ready at cycle 4,000 is also judged on its rate a
+window of 1,000 cycles: from the third window on, at least RATE_MIN rows a
+cycle. bank_rd_rsp_ready must never be low for more than two cycles. A log
+fails without its DONE line, with an ERROR line or a testbench line that
+does not parse, and a sustained run fails without a judged interval."""
 
 import re
 import sys
@@ -30,12 +34,15 @@ READY_LOW_MAX = 2
 RATE_MIN = 0.98
 SEEDS = 4000
 CASE_SEEDS = (718, 904, 1027)
+SUSTAINED_SEEDS = 32
+SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("uniform", 17), ("uniform", 29))
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
 END = re.compile(r"END (\d+) cycle (\d+) idle (\d+) running (\d+) held (\d+)$")
 RATE = re.compile(r"RATE (\d+) ([\d.]+)$")
 DONE = re.compile(r"DONE cycles (\d+) ready_low (\d+)$")
-GROUPS = {"+mode=random": "random mixes"}
+GROUPS = {"+mode=random": "random mixes", "+mix=uniform": "sustained uniform mixes",
+          "+mix=tail": "sustained tail mixes"}
 
 
 def latency(seed):
@@ -49,10 +56,18 @@ def runs(kind="sweep"):
         listed += [(width, "+mode=a +latency=32"), (width, "+mode=b +latency=1"),
                    (width, "+mode=c +latency=8"), (width, "+mode=c +latency=40"),
                    (width, "+mode=dense +latency=32"), (width, "+mode=dense +latency=32 +drop=500"),
-                   (width, "+mode=sustained +latency=32 +drop=4000")]
+                   (width, "+mode=sustained +latency=32 +drop=4000 +cycles=14000"),
+                   (width, "+mode=sustained +mix=fixed +length=1001 +latency=32 +cycles=60000")]
     for width in widths:
         for seed in range(1, SEEDS + 1) if kind == "sweep" else CASE_SEEDS:
             listed.append((width, f"+mode=random +seed={seed} +latency={latency(seed)}"))
+    for width in widths:
+        if kind == "sweep":
+            mixes = [(mix, seed) for mix in ("uniform", "tail") for seed in range(1, SUSTAINED_SEEDS + 1)]
+        else:
+            mixes = SUSTAINED_CASES
+        for mix, seed in mixes:
+            listed.append((width, f"+mode=sustained +mix={mix} +seed={seed} +latency={latency(seed)}"))
     return listed
 
 
@@ -96,7 +111,8 @@ def judge(folder, kind="sweep"):
             failed += 1
             continue
         ready_low = done[1]
-        rated = "+mode=sustained" in arguments
+        sustained = "+mode=sustained" in arguments
+        rated = sustained and "+drop=" in arguments
 
         # The idle cycles of an interval are printed at the end that closes it
         judged = [(idle, cycle) for _, cycle, idle, running, held in ends[1:]
@@ -106,9 +122,9 @@ def judge(folder, kind="sweep"):
         first = ends[0][2] if ends else 0
 
         verdict = "PASS"
-        if ready_low > READY_LOW_MAX:
+        if ready_low > READY_LOW_MAX or over:
             verdict = "FAIL"
-        if over and not rated:
+        if sustained and not judged:
             verdict = "FAIL"
         if rated and (len(rates) < 14 or min(rates[2:]) < RATE_MIN):
             verdict = "FAIL"

@@ -56,8 +56,11 @@ module tb_engine_rate #(
 
   // Run settings
   string  mode;
+  string  mix;
   int     latency    = 32;
   int     seed       = 1;
+  int     length     = 1001;
+  longint run_cycles = 30000;
   longint drop_cycle = -1;
   int     lengths[$];
 
@@ -185,8 +188,12 @@ module tb_engine_rate #(
       ended_at[slot] = end_cycle;
       last_end = end_cycle;
 
-      if (mode == "sustained")
-        send(1000 + (sent * 397) % 1000);
+      if (mode == "sustained") begin
+        if (sent < lengths.size())
+          send(lengths[sent]);
+        else
+          $display("ERROR no length left for descriptor %0d", sent);
+      end
     end
 
     if (cycle > 300)
@@ -203,8 +210,12 @@ module tb_engine_rate #(
 
     if (!$value$plusargs("mode=%s", mode))
       mode = "a";
+    if (!$value$plusargs("mix=%s", mix))
+      mix = "spread";
     void'($value$plusargs("latency=%d", latency));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("length=%d", length));
+    void'($value$plusargs("cycles=%d", run_cycles));
     void'($value$plusargs("drop=%d", drop_cycle));
 
     repeat (5) @(posedge clk);
@@ -224,11 +235,29 @@ module tb_engine_rate #(
       default:  lengths = {};
     endcase
 
+    // Sustained lengths, drawn ahead in this process to keep them stable.
+    // A thread of 100 entries writes 25 rows, so a run ends fewer than one
+    // thread in 20 cycles.
+    if (mode == "sustained") begin
+      void'($urandom(seed));
+      for (int n = 0; n < run_cycles / 20 + 11; n++)
+        case (mix)
+          "spread":  lengths.push_back(1000 + (n * 397) % 1000);
+          "fixed":   lengths.push_back(length);
+          "uniform": lengths.push_back($urandom_range(100, 1500));
+          "tail":    lengths.push_back(8 * $urandom_range(13, 187) + $urandom_range(1, 4));
+          default: begin
+            $display("ERROR unknown mix %s", mix);
+            $finish;
+          end
+        endcase
+    end
+
     // Eight threads running and three queued, one more sent at every end
     if (mode == "sustained") begin
       repeat (11)
-        send(1000 + (sent * 397) % 1000);
-      for (int window = 0; window < 14; window++) begin
+        send(lengths[sent]);
+      for (longint window = 0; window < run_cycles / 1000; window++) begin
         writes_before = writes;
         repeat (1000) @(posedge clk);
         $display("RATE %0d %0.3f", window, real'(writes - writes_before) / 1000.0);
@@ -245,7 +274,8 @@ module tb_engine_rate #(
   end
 
   initial begin
-    #400000;
+    #1;
+    repeat (run_cycles + 400000) @(posedge clk);
     $display("ERROR time-out");
     $finish;
   end
