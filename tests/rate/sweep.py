@@ -35,7 +35,7 @@ RATE_MIN = 0.98
 SEEDS = 4000
 CASE_SEEDS = (718, 904, 1027)
 SUSTAINED_SEEDS = 32
-SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("uniform", 17), ("uniform", 29))
+SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("tail", 24), ("uniform", 17), ("uniform", 24), ("uniform", 29))
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
 END = re.compile(r"END (\d+) cycle (\d+) idle (\d+) running (\d+) held (\d+)$")
