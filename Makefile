@@ -886,12 +886,16 @@ endif
 # bank_wr_ready, random lists, and sustained runs that send a descriptor at
 # every completion. rate_sweep runs both block widths, each with 4,000
 # random mixes and 64 sustained mixes, and is not part of CI.
-# rate_cases runs the fixed runs at width 4, three random mixes and four
+# rate_cases runs the fixed runs at width 4, three random mixes and six
 # sustained mixes, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.
 RATE       := $(BUILD)/rate
 RATE_CASES := $(BUILD)/rate_cases
+
+# Runs side by side, one simulator thread each
+RATE_JOBS  ?= 8
+rate_sweep rate_cases: TOOL_THREADS = 1
 
 .PHONY: rate_sweep rate_cases
 
@@ -899,11 +903,9 @@ RATE_CASES := $(BUILD)/rate_cases
 define rate_runs
 	printf '%s\n' $(CHECK_MODELS) $(SRAM_MODEL) $(2) tests/rate/tb_engine_rate.sv > $(1)/sources.f
 	python3 tests/rate/sweep.py runs $(3) > $(1)/runs.txt
-	@number=0; \
-	while read -r top arguments; do \
-	    number=$$((number + 1)); \
-	    $(call check_simulation,$(1)/sources.f,$$top,$$arguments,$(1)/run_$$number.log) < /dev/null || true; \
-	done < $(1)/runs.txt
+	@awk '{ print NR, $$0 }' $(1)/runs.txt | xargs -P $(RATE_JOBS) -L 1 sh -c '\
+	    number=$$0; top=$$1; shift; arguments="$$*"; \
+	    $(call check_simulation,$(1)/sources.f,$$top,$$arguments,$(1)/run_$$number.log) < /dev/null || true'
 endef
 
 rate_sweep: $(CHECK_MODELS)
