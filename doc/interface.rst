@@ -466,15 +466,19 @@ apart from the idle cycles at thread ends and before the first end. An
 interval that starts with at least four of the engine's threads still
 running holds at most 4 idle cycles, whether the last row of the thread that
 ended is full or padded. A thread counts as running from the cycle in which
-the first beat of both its lists has arrived. The testbench checks this bound in three runs. Run
-``test=stall`` gives every engine eight threads of 400 entries, whose last
-rows are full, and then eight of 402 entries, whose last rows are padded, at
-a read latency of 32 cycles, and bounds the intervals after the first four
-ends. Run ``test=dense_ends`` gives every engine mixes a to e below, run
+the first beat of both its lists has arrived. The bound holds at every point
+of a run of any length, also under a load that never lets the engine go
+idle.
+
+The testbench checks this bound in three runs. Run ``test=stall`` gives
+every engine eight threads of 400 entries, whose last rows are full, and
+then eight of 402 entries, whose last rows are padded, at a read latency of
+32 cycles, and bounds the intervals after the first four ends. Run
+``test=dense_ends`` gives every engine mixes a to e below, run
 ``test=end_mixes`` mixes f to i, and both bound every interval after which
-four threads still run. In ``make bench`` at commit 713656a the worst
-interval held 3 idle cycles in run ``test=stall``, 1 in run
-``test=dense_ends`` and 0 in run ``test=end_mixes`` (figures
+four threads still run. In ``make bench`` at commit 398a2de the worst
+interval held 2 idle cycles in run ``test=stall``, 1 in run
+``test=dense_ends`` and 1 in run ``test=end_mixes`` (figures
 ``thread_end_idle_cycles``, ``idle_between_ends`` and ``end_mixes_idle``).
 
 The mixes of both runs are listed below. Each engine takes the threads of a
@@ -500,7 +504,7 @@ compares, so that its windows hold a reserve of beats (Macoma-IXE Design
 Specification, section 2.4). A descriptor sent to an idle engine therefore
 completes up to 96 cycles later than its compares alone would take, and
 nothing is added while the engine has a thread. In ``make rate_sweep`` at
-commit 2e5a546, the write port was idle for at most 4 cycles from the first
+commit be43017, the write port was idle for at most 4 cycles from the first
 row to the first thread end in the fixed mixes, and for at most 7 with a
 drop of ``bank_wr_ready`` for two cycles in that span. No testbench run
 checks this span.
@@ -515,18 +519,26 @@ the port is ready again, and in the window of 2,000 cycles that starts
 3,000 cycles later, every engine writes at least 1 - 4(n+1)/2000 rows a
 cycle, where n is the number of thread ends in the window. The bound allows
 4 idle cycles for each end and 4 more for an end just before the window and
-the resume. In ``make bench`` at commit 713656a the worst engine wrote 0.999
-rows a cycle in both windows (figures ``rate_after_port_drop`` and
-``rate_late_after_port_drop``).
+the resume. In ``make bench`` at commit 398a2de the worst engine wrote 0.999
+and 1.000 rows a cycle in the two windows (figures ``rate_after_port_drop``
+and ``rate_late_after_port_drop``).
 
 The runs of ``make rate_sweep`` drive one engine and are not part of the
-testbench. At commit 2e5a546 they ran mixes a to c, mix c at a read latency
-of 40 cycles, and eight threads of 402 entries with and without a drop of
-two cycles, at each width: no bounded interval held more than 3 idle cycles.
-A sustained run with a drop of two cycles at cycle 4,000 wrote 0.995 to
+testbench. At each width they run mixes a to c, mix c at a read latency of
+40 cycles, eight threads of 402 entries with and without a drop of two
+cycles, and 4,000 random mixes of 6 to 12 dense threads of 100 to 1,500
+entries at read latencies of 1 to 60 cycles. They also run sustained loads,
+which start with eight threads running and three queued and send a
+descriptor at every completion, so that the engine never goes idle: lists
+of 1,000 to 1,999 entries for 14,000 cycles with a drop of two cycles at
+cycle 4,000, lists of 1,001 entries for 60,000 cycles, and 32 mixes of
+30,000 cycles whose lengths are uniform in 100 to 1,500 entries and 32
+whose lengths are 1 to 4 more than a multiple of 8, at read latencies of 1
+to 60 cycles. Intervals with ``bank_wr_ready`` low in any cycle are not
+judged. At commit be43017 no judged interval of the 8,144 runs held more
+than 4 idle cycles. The worst was 4 in the random mixes at width 4 and in
+the sustained mixes at width 8, 3 in the sustained runs at width 4, and 2
+in the random mixes at width 8. The sustained run with a drop wrote 0.995 to
 1.000 rows a cycle at width 4, and 0.997 to 1.000 at width 8, in each window
-of 1,000 cycles from the third on. In 4,000 random mixes at each width, of 6
-to 12 dense threads of 100 to 1,500 entries at read latencies of 1 to 60
-cycles, the worst bounded interval held 3 idle cycles at width 4 and 2 at
-width 8. ``bank_rd_rsp_ready`` was never low for more than two consecutive
-cycles in any of these 8,014 runs.
+of 1,000 cycles from the third on. ``bank_rd_rsp_ready`` was never low for
+more than two consecutive cycles in any of these runs.

@@ -229,7 +229,12 @@ Idle cycle and shift        Chip enable low in every cycle without an access,
 Fetch requests a beat only when a slot is free for it, counting beats in
 flight. At the full-load latency of 32 cycles an engine needs 32 reads in
 flight to receive one beat a cycle. The tag FIFO holds 64, which keeps the
-read port busy up to a latency of 64 cycles.
+read port busy up to a latency of 64 cycles. At width 4, streams that hold
+fewer than 8 beats in their windows and in flight, and every stream within
+its first 16 requests, are requested first, in round-robin order among
+themselves. The reserve is thus spread over every running thread, and no
+thread runs dry while others hold full windows. At width 8 the streams are
+served in plain round robin.
 
 With dense threads the compare consumes one beat a cycle in all, so fetch
 must take a response beat in every cycle while the engine compares. A beat
@@ -243,22 +248,34 @@ Dense threads consume a beat a cycle, which is all that the read port
 delivers, so the windows can gain a reserve of beats only while the compare
 waits. Once the engine has had no thread, its compares therefore wait 96
 cycles from the start of the first thread (the start-up fill), while fetch
-requests beats for every running thread. The reserve then covers the cycles
-in which the read port loses a beat, such as the cycle in which a thread's
-first beat arrives or a beat waits in the buffer. A thread that only flushes
-(one of its lists is empty) needs no data and does not wait. The fill adds
-up to 96 cycles to the latency of a descriptor sent to an idle engine, and
-nothing while the engine has a thread.
+requests beats for every running thread. A thread that only flushes (one of
+its lists is empty) needs no data and does not wait. The fill adds up to 96
+cycles to the latency of a descriptor sent to an idle engine.
+
+The reserve shrinks while threads keep running. A list whose last beat
+holds one block costs a beat more than its thread's compares, and a beat
+that ``bank_rd_rsp_ready`` refuses is a beat that the read port does not
+deliver. Fetch therefore counts the beats present in the windows of running
+threads, and at width 4 the reserve is refilled at thread ends. When the
+compare that ends a thread reaches C3 with fewer than 48 beats present and
+at least five threads holding a beat of both lists, the next compare waits
+one cycle, in which the read port adds a beat. At width 8 a dense compare
+takes a beat of each list, so the compare waits for the read port and the
+windows hold no reserve to refill.
 
 The buffer steers the scheduler. For each list and macro, fetch tells the
 thread controller whether a buffered beat waits for that macro. These flags
 come from registers alone. In C0 the controller picks, in round-robin order,
 a ready thread whose two reads leave every such macro free, and it picks a
-thread whose reads meet one only when no other thread is ready. A buffered
-beat is therefore written within a cycle or two while several threads are
-ready, and the compare loses no cycle to it. A ready thread can be passed
-over while its reads meet a buffered beat's macro, so the pick is round
-robin only among the threads of one preference.
+thread whose reads meet one only when no other thread is ready. Within each
+of these two groups, a thread whose list A read is in the other macro than
+the previous compare's goes first. Reads that alternate leave each macro of
+a window free for writes every other cycle, and threads that run in step,
+with all their reads in one macro, are moved apart. A buffered beat is
+therefore written within a cycle or two while several threads are ready,
+and the compare loses no cycle to it. A ready thread can be passed over
+while its reads meet a buffered beat's macro or repeat the previous macro,
+so the pick is round robin only among the threads of one preference.
 
 Each buffered beat counts the cycles it waits, from 0 in the cycle after it
 enters the buffer up to 7. A beat whose count is 7 blocks, in the next
@@ -366,7 +383,7 @@ measurement window of the full-load run (section 7.1).
     FIGURE compares_per_kcycle = 1000 x (compares of all engines) / (8 x window cycles)
 
 The goal is at least 900 (sign-off goal ``bench_compares_per_kcycle``). The
-full-load run gave 998.7 in ``make bench`` at commit 713656a. The rate of the
+full-load run gave 999.1 in ``make bench`` at commit 398a2de. The rate of the
 whole run is printed for information only.
 
 3. Top
@@ -422,11 +439,11 @@ Start utilization           12,328.4 / 23,210.9               53.11%
 The core width is twice the die height less the two margins, so the die is
 exactly 2:1. The row count is the one whose start utilization lies nearest
 53%. The core stays fixed as the RTL changes, and the floorplan check holds
-the start utilization within one point of 53%. The RTL of release 1.4
-synthesizes to 28,602 cells with 4,715.5 um2 of LEF area, a start
-utilization of 53.84% (run R5 at commit 2e5a546). Scan flops, the clock
-tree and the hold buffers raise the utilization to 59.36% in the routed
-partition of run E14.
+the start utilization within one point of 53%. The RTL of release 1.5
+synthesizes to 29,519 cells with 4,812.3 um2 of LEF area, a start
+utilization of 54.25% (run S11 at commit 7320da9), which the check fails.
+Scan flops, the clock tree and the hold buffers raise the utilization to
+60.18% in the routed partition of run E15.
 
 A column of two macros is 93.6 um high. Its macros stand against the south
 and north edges of the core and leave 13.5 um between them. At 53% and 2:1
@@ -802,9 +819,11 @@ Gate enables must reach the root early     Enable flop on the ungated branch bes
 Single-port SRAMs                          One access a macro a cycle, with the rules of
                                            section 2.4.
 One row a cycle under dense threads        Five-beat response buffer that steers the
-                                           scheduler, a start-up fill of the windows, a
-                                           queue that drains a backlog at one row a
-                                           cycle, and rows that pass a pending
+                                           scheduler, reads that alternate between a
+                                           window's macros, a start-up fill of the
+                                           windows and its refill at thread ends, urgent
+                                           streams, a queue that drains a backlog at one
+                                           row a cycle, and rows that pass a pending
                                            completion (section 2.4). The testbench and
                                            the rate sweep check the bounds of the
                                            Macoma-IXE Interface Specification, section 9.
@@ -833,10 +852,11 @@ and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
 
-The engine's write-rate sweep (``make rate_sweep``, about 8,000 runs) is
-not part of the bench, CI or sign-off. Its fixed runs and three random mixes
-run in CI as ``make rate_cases``, which must also fail on a faulted copy of
-the RTL (Macoma-IXE Design Review, section 10).
+The engine's write-rate sweep (``make rate_sweep``, 8,144 runs) is not
+part of the bench, CI or sign-off. Its fixed runs at width 4, three random
+mixes and six sustained mixes run in CI as ``make rate_cases``, which must
+also fail on two faulted copies of the RTL (Macoma-IXE Design Review,
+sections 10 and 11).
 
 11. Earlier Layouts
 ===================
