@@ -886,7 +886,7 @@ endif
 # bank_wr_ready, random lists, and sustained runs that send a descriptor at
 # every completion. rate_sweep runs both block widths, each with 4,000
 # random mixes and 64 sustained mixes, and is not part of CI.
-# rate_cases runs the fixed runs at width 4, three random mixes and six
+# rate_cases runs the fixed runs at width 4, four random mixes and six
 # sustained mixes, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.

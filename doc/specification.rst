@@ -853,9 +853,9 @@ pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
 
 The engine's write-rate sweep (``make rate_sweep``, 8,144 runs) is not
-part of the bench, CI or sign-off. Its fixed runs at width 4, three random
+part of the bench, CI or sign-off. Its fixed runs at width 4, four random
 mixes and six sustained mixes run in CI as ``make rate_cases``, which must
-also fail on two faulted copies of the RTL (Macoma-IXE Design Review,
+also fail on three faulted copies of the RTL (Macoma-IXE Design Review,
 sections 10 and 11).
 
 11. Earlier Layouts
