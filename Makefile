@@ -885,7 +885,8 @@ endif
 # Dense threads on one engine at fixed read latencies, a two-cycle drop of
 # bank_wr_ready, random lists, and sustained runs that send a descriptor at
 # every completion. rate_sweep runs both block widths, each with 4,000
-# random mixes and 64 sustained mixes, and is not part of CI.
+# random mixes, 64 sustained mixes and 180 sustained mixes of short
+# threads, and is not part of CI.
 # rate_cases runs the fixed runs at width 4, four random mixes and six
 # sustained mixes, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the

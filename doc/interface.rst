@@ -534,11 +534,17 @@ of 1,000 to 1,999 entries for 14,000 cycles with a drop of two cycles at
 cycle 4,000, lists of 1,001 entries for 60,000 cycles, and 32 mixes of
 30,000 cycles whose lengths are uniform in 100 to 1,500 entries and 32
 whose lengths are 1 to 4 more than a multiple of 8, at read latencies of 1
-to 60 cycles. Intervals with ``bank_wr_ready`` low in any cycle are not
-judged. At commit be43017 no judged interval of the 8,144 runs held more
-than 4 idle cycles. The worst was 4 in the random mixes at width 4 and in
-the sustained mixes at width 8, 3 in the sustained runs at width 4, and 2
-in the random mixes at width 8. The sustained run with a drop wrote 0.995 to
-1.000 rows a cycle at width 4, and 0.997 to 1.000 at width 8, in each window
-of 1,000 cycles from the third on. ``bank_rd_rsp_ready`` was never low for
-more than two consecutive cycles in any of these runs.
+to 60 cycles. Three groups of 60 mixes of 20,000 cycles load the engine
+with short threads: 100 to 250 entries, one more than a multiple of 8 from
+97 to 241 entries, and 97 to 136 entries. Intervals with ``bank_wr_ready``
+low in any cycle are not judged. At commit be43017, without the short
+mixes, no judged interval of the 8,144 runs held more than 4 idle cycles.
+The worst was 4 in the random mixes at width 4 and in the sustained mixes
+at width 8, 3 in the sustained runs at width 4, and 2 in the random mixes
+at width 8. The sustained run with a drop wrote 0.995 to 1.000 rows a cycle
+at width 4, and 0.997 to 1.000 at width 8, in each window of 1,000 cycles
+from the third on. The short mixes break the bound in 14 of 180 runs at
+width 4, with up to 6 idle cycles in one interval, and in 12 of 180 at
+width 8, with up to 5 (Macoma-IXE Design Review, section 11, R37 and R38).
+``bank_rd_rsp_ready`` was never low for more than two consecutive cycles in
+any of these runs.

@@ -852,7 +852,7 @@ and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
 
-The engine's write-rate sweep (``make rate_sweep``, 8,144 runs) is not
+The engine's write-rate sweep (``make rate_sweep``, 8,504 runs) is not
 part of the bench, CI or sign-off. Its fixed runs at width 4, four random
 mixes and six sustained mixes run in CI as ``make rate_cases``, which must
 also fail on three faulted copies of the RTL (Macoma-IXE Design Review,

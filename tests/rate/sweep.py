@@ -10,8 +10,10 @@ mixes of 6 to 12 threads, and the sustained runs. A sustained run keeps
 eight threads running and three queued and sends a descriptor at every
 completion: lists of 1,001 entries at a read latency of 32 cycles for 60,000
 cycles, and SUSTAINED_SEEDS mixes of 30,000 cycles whose lengths are uniform
-in 100 to 1,500 entries or 1 to 4 more than a multiple of 8 (tail). The
-short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
+in 100 to 1,500 entries or 1 to 4 more than a multiple of 8 (tail), and
+the SHORT_SEEDS mixes of 20,000 cycles of short threads: 100 to 250 entries
+(short), one more than a multiple of 8 from 97 to 241 (shorttail), and 97
+to 136 (tiny). The short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
 the random mixes of CASE_SEEDS, and the sustained mixes of SUSTAINED_CASES.
 
 Every interval between thread ends that starts with at least four threads
@@ -36,13 +38,15 @@ SEEDS = 4000
 CASE_SEEDS = (718, 904, 1027, 2301)
 SUSTAINED_SEEDS = 32
 SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("tail", 24), ("uniform", 17), ("uniform", 24), ("uniform", 29))
+SHORT_SEEDS = range(7, 67)
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
 END = re.compile(r"END (\d+) cycle (\d+) idle (\d+) running (\d+) held (\d+)$")
 RATE = re.compile(r"RATE (\d+) ([\d.]+)$")
 DONE = re.compile(r"DONE cycles (\d+) ready_low (\d+)$")
 GROUPS = {"+mode=random": "random mixes", "+mix=uniform": "sustained uniform mixes",
-          "+mix=tail": "sustained tail mixes"}
+          "+mix=tail": "sustained tail mixes", "+mix=short ": "sustained short mixes",
+          "+mix=shorttail": "sustained short tail mixes", "+mix=tiny": "sustained tiny mixes"}
 
 
 def latency(seed):
@@ -68,6 +72,10 @@ def runs(kind="sweep"):
             mixes = SUSTAINED_CASES
         for mix, seed in mixes:
             listed.append((width, f"+mode=sustained +mix={mix} +seed={seed} +latency={latency(seed)}"))
+    for width in widths if kind == "sweep" else ():
+        for mix in ("short", "shorttail", "tiny"):
+            for seed in SHORT_SEEDS:
+                listed.append((width, f"+mode=sustained +mix={mix} +seed={seed} +latency={latency(seed)} +cycles=20000"))
     return listed
 
 

@@ -246,6 +246,9 @@ module tb_engine_rate #(
           "fixed":   lengths.push_back(length);
           "uniform": lengths.push_back($urandom_range(100, 1500));
           "tail":    lengths.push_back(8 * $urandom_range(13, 187) + $urandom_range(1, 4));
+          "short":   lengths.push_back($urandom_range(100, 250));
+          "shorttail": lengths.push_back(8 * $urandom_range(12, 30) + 1);
+          "tiny":    lengths.push_back(8 * $urandom_range(12, 16) + $urandom_range(1, 8));
           default: begin
             $display("ERROR unknown mix %s", mix);
             $finish;
