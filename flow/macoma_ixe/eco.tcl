@@ -35,14 +35,17 @@ stage_report before $out/before.txt
 # Repairs
 # ----------------------------------------------------------------------------
 # Unchanged cells are held in place and only new and resized ones are
-# legalized, so the routes of untouched nets stay as they are. The round
-# keeps 12 ps of setup and hold on the final layout's extraction, so that
-# its own edits, once routed and extracted again, leave 10 ps.
+# legalized, so the routes of untouched nets stay as they are. Slew and
+# capacitance are mended first, since the final extraction can take a long
+# net over its limit. The round keeps 12 ps of setup and hold on the final
+# layout's extraction, so that its own edits, once routed and extracted
+# again, leave 10 ps.
 set block [ord::get_db_block]
 set cells_before [eco_cell_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
