@@ -29,23 +29,49 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules_before.txt
+
+# Pins over their slew limit
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+            lappend pins $pin_name
+        }
+    }
+    return $pins
+}
+set strong_buffer BUFx12f_ASAP7_75t_R
 stage_report before $out/before.txt
 
 # ----------------------------------------------------------------------------
 # Repairs
 # ----------------------------------------------------------------------------
 # Unchanged cells are held in place and only new and resized ones are
-# legalized, so the routes of untouched nets stay as they are. Slew and
-# capacitance are mended first, since the final extraction can take a long
-# net over its limit. The round keeps 12 ps of setup and hold on the final
-# layout's extraction, so that its own edits, once routed and extracted
-# again, leave 10 ps.
+# legalized, so the routes of untouched nets stay as they are. A net that
+# the final extraction takes over the slew limit gets a strong driver
+# first. repair_design is not used here, since on the extracted layout it
+# buffers thousands of nets and costs 56 ps of setup. The round keeps 12 ps
+# of setup and hold on the final layout's extraction, so that its own
+# edits, once routed and extracted again, leave 10 ps.
 set block [ord::get_db_block]
 set cells_before [eco_cell_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
-repair_design
+foreach pin_name [slew_violators] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![string match BUF* $master]} {
+            error "eco: $pin_name is over its slew limit and its driver [get_full_name $inst] ($master) is no buffer"
+        }
+        replace_cell $inst $strong_buffer
+        puts "eco: [get_full_name $inst] $master to $strong_buffer for $pin_name"
+    }
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
