@@ -602,14 +602,15 @@ module ixe_fetch #(
   // Reserve
   // ==========================================================================
   // Beats held in the windows of running threads, against the level below
-  // which thread ends refill them
+  // which thread ends refill them. A context's beat counts are cleared in its
+  // start cycle and unknown before its first, so a starting thread is left out.
   localparam int RESERVE_TARGET = 48;
   logic [8:0] reserve;
 
   always_comb begin
     reserve = '0;
     for (int c = 0; c < 16; c++)
-      if (active[c / 2] && !ended[c / 2])
+      if (active[c / 2] && !ended[c / 2] && !(start_valid && start_thread == 3'(c / 2)))
         reserve = reserve + 9'(present[c]);
   end
 

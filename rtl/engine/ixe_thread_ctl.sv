@@ -355,14 +355,15 @@ module ixe_thread_ctl #(
   // thread end with the reserve low and at least five threads holding data,
   // the compare waits one cycle, in which the read port adds a beat. At
   // width 8 a dense compare takes a beat of each list, so the windows hold
-  // no reserve to restore.
+  // no reserve to restore. A starting thread is not counted, since its beat
+  // counts are cleared in that cycle.
   logic [3:0] supplied;
   logic       refill;
 
   always_comb begin
     supplied = '0;
     for (int t = 0; t < 8; t++)
-      supplied = supplied + 4'(active[t] & ~ended[t] & present_a[t] & present_b[t]);
+      supplied = supplied + 4'(active[t] & ~ended[t] & ~(start_valid & (start_thread == 3'(t))) & present_a[t] & present_b[t]);
   end
 
   always_ff @(posedge engine_clock) begin
