@@ -50,7 +50,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICG
 # ----------------------------------------------------------------------------
 set_thread_count $option(threads)
 set_register_policy keep
-set_keep_registers
+if {![info exists option(keep_registers)] || $option(keep_registers) ne "no"} { set_keep_registers }
 set_design_rules -same_polarity
 set gating [list -cells $option(clock_gate) -min_bits 8]
 if {[llength $ungated]} { lappend gating -except $ungated }
@@ -68,7 +68,9 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
-synthesize -stages $out/stages
+set effort medium
+if {[info exists option(effort)]} { set effort $option(effort) }
+synthesize -effort $effort -stages $out/stages
 write_hints $out/hints
 
 # ----------------------------------------------------------------------------

@@ -16,8 +16,13 @@ SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# The partition is built at high effort and lets constant and equal
+# registers go, which its fixed outline needs for 53% at the start. The
+# cluster keeps every register, since its copies for the partitions must stay.
+SYNTH_OPTIONS_ixe_engine := effort high keep_registers no
+
 # $(call synthesize,top,sdc,folder,parameters,sources,black boxes,box Liberty,ungated registers)
-synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) threads $(TOOL_THREADS) \
+synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) threads $(TOOL_THREADS) $(SYNTH_OPTIONS_$(1)) \
     $(addprefix param ,$(4)) $(addprefix file ,$(5)) $(addprefix blackbox ,$(6)) \
     $(addprefix boxlib ,$(7)) $(addprefix ungated ,$(8)) > $(3)/synth.log 2>&1
 
