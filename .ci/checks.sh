@@ -60,7 +60,8 @@ step function_cluster signoff_verdict "$out/function_cluster" signoff/macoma_ixe
 # its miscounted write port at a thread end, its completion sent before the
 # last row is taken, the output queue's write into its empty macro, also
 # while a thread end waits for a stalled completion port, and its
-# alternation under a backlog, and release 1.2's four-beat response buffer.
+# alternation under a backlog, release 1.2's four-beat response buffer, and
+# a starting context counted in the reserve and in the threads with data.
 step bench_rtl make bench
 step bench_rtl_gate_open make bench BENCH_CASE=tests/cases/bench_scatter_gate_open.patch
 step bench_rtl_rows_ahead make bench BENCH_CASE=tests/cases/bench_scatter_rows_ahead.patch
@@ -69,6 +70,7 @@ step bench_rtl_outq_alternate make bench BENCH_CASE=tests/cases/bench_outq_alter
 step bench_rtl_outq_end_write make bench BENCH_CASE=tests/cases/bench_outq_end_write.patch
 step bench_rtl_outq_pending_write make bench BENCH_CASE=tests/cases/bench_outq_pending_write.patch
 step bench_rtl_response_four make bench BENCH_CASE=tests/cases/bench_response_four.patch
+step bench_rtl_start_unreset make bench BENCH_CASE=tests/cases/bench_start_unreset.patch
 
 # One engine's write-rate runs. The response buffer's fault of routing every
 # beat through the buffer, a compare that never waits at a thread end to

@@ -1765,6 +1765,130 @@ module tb_macoma_ixe;
     end
   endtask
 
+  // ==========================================================================
+  // First start of a context at a thread end
+  // ==========================================================================
+
+  // The window beat counts of a context are not reset, and they stay unknown
+  // in four-state simulation until the context first starts. The test must
+  // therefore be the first of its run. Every engine gets seven dense threads
+  // whose lengths place three thread ends in consecutive cycles, with the
+  // reserve low and five or more threads holding data, and an eighth thread
+  // that goes into context 7. Engine 0 is the pilot, and its first
+  // completion dates the first end of the others, which get the same
+  // descriptors LATE_SPACING cycles apart. LATE_LEAD covers the dispatch of
+  // a descriptor and the path from a thread end to its completion. Engines
+  // 1 to 7 start their eighth thread from three cycles before that end to
+  // three after it.
+  localparam int LATE_THREADS = 7;
+  localparam int LATE_LENGTH  = 400;
+  localparam int LATE_SPACING = 64;
+  localparam int LATE_LEAD    = 24;
+  localparam int LATE_WAIT    = 3000;
+
+  task automatic test_late_context();
+    int        late_blocks[LATE_THREADS] = '{1, 0, 0, 0, -1, -1, -1};
+    ixe_packet threads[ENGINES][$];
+    int        offset[ENGINES];
+    longint    batch_start;
+    longint    pilot_end;
+    longint    send_cycle;
+    int        waited;
+    int        left;
+    bit        hung;
+
+    if (scoreboard.threads_checked != 0) begin
+      scoreboard.fail("late_context: threads ran before it, so no context is still unknown");
+      return;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      bank[e].quiet();
+      threads[e].delete();
+      offset[e] = e - 4;
+    end
+
+    // The read drain after reset would hold back the threads of the first
+    // engine alone, so it is waited out.
+    tick(DRAIN_IDLE + 40);
+
+    // same threads on every engine
+    batch_start = cycle;
+    for (int e = 0; e < ENGINES; e++) begin
+      while (cycle < batch_start + longint'(LATE_SPACING * e))
+        tick(1);
+      for (int k = 0; k < LATE_THREADS; k++) begin
+        make_dense_lists(LATE_LENGTH + BLOCK_WIDTH * late_blocks[k]);
+        threads[e].push_back(send_descriptor(e));
+      end
+    end
+
+    // first completion of the pilot
+    pilot_end = 0;
+    waited    = 0;
+    while (pilot_end == 0 && waited < LATE_WAIT) begin
+      tick(1);
+      waited++;
+      foreach (threads[0][i])
+        if (threads[0][i].completed && pilot_end == 0)
+          pilot_end = threads[0][i].completion_cycle;
+    end
+    if (pilot_end == 0) begin
+      scoreboard.fail($sformatf("late_context: engine 0 completed no thread within %0d cycles", LATE_WAIT));
+      return;
+    end
+    for (int e = 1; e < ENGINES; e++) begin
+      if (threads[e][0].first_cycle - threads[e - 1][0].first_cycle != longint'(LATE_SPACING))
+        scoreboard.fail($sformatf("late_context: engine %0d took its first descriptor at cycle %0d, not %0d cycles after engine %0d",
+                                  e, threads[e][0].first_cycle, LATE_SPACING, e - 1));
+    end
+    $display("INFO late_context: engine 0 completed its first thread at cycle %0d", pilot_end);
+
+    // eighth threads
+    for (int e = 1; e < ENGINES; e++) begin
+      send_cycle = pilot_end + longint'(LATE_SPACING * e - LATE_LEAD + offset[e]);
+      if (cycle >= send_cycle)
+        scoreboard.fail($sformatf("late_context: engine 0 completed too late to place the eighth thread of engine %0d", e));
+      while (cycle < send_cycle)
+        tick(1);
+      make_dense_lists(LATE_LENGTH);
+      threads[e].push_back(send_descriptor(e));
+      $display("INFO late_context: engine %0d sent its eighth thread at cycle %0d, offset %0d", e, cycle, offset[e]);
+    end
+
+    // every thread completes
+    waited = 0;
+    left   = 1;
+    while (left != 0 && waited < LATE_WAIT) begin
+      tick(1);
+      waited++;
+      left = 0;
+      for (int e = 0; e < ENGINES; e++)
+        foreach (threads[e][i])
+          left += !threads[e][i].completed;
+    end
+    hung = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      left = 0;
+      foreach (threads[e][i])
+        left += !threads[e][i].completed;
+      if (left != 0) begin
+        hung = 1'b1;
+        if (e == 0)
+          scoreboard.fail($sformatf("late_context: engine 0 left %0d of its seven threads uncompleted", left));
+        else
+          scoreboard.fail($sformatf("late_context: engine %0d left %0d of %0d threads uncompleted, its eighth sent at offset %0d",
+                                    e, left, threads[e].size(), offset[e]));
+      end
+    end
+
+    // A hung engine is reset, so that the tests after this one still run.
+    if (hung) begin
+      apply_reset(16);
+      wait_out_of_reset();
+    end
+    wait_quiet(6000);
+  endtask
+
   // Sleeping engines woken by back-to-back descriptors
   task automatic test_wake();
     int gaps[] = '{1, 2, 3, 5, 9, 40, 150};
@@ -2130,6 +2254,7 @@ module tb_macoma_ixe;
       "end_mixes":    test_end_mixes();
       "end_stall":    test_end_stall();
       "completion_stall": test_completion_stall();
+      "late_context": test_late_context();
       default:        scoreboard.fail($sformatf("unknown test %s", name));
     endcase
   endtask
