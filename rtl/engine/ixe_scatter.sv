@@ -30,7 +30,9 @@ module ixe_scatter (
 
   output logic             done_valid,
   input  logic             done_ready,
-  output logic [63:0]      done_data,
+  // Kept so that the completion's zero fields also leave from a register,
+  // which synthesis would otherwise replace by ties
+  (* keep *) output logic [63:0] done_data,
   output logic             done_taken,
   output logic [2:0]       done_taken_thread,
 
