@@ -386,7 +386,7 @@ module ixe_thread_ctl #(
       ready_upper[t] = ready[t] & (3'(t) >= rr_pointer);
       clear[t]       = ready[t] & ~waiting_a[pointer_a[t][HALF_BITS]] & ~waiting_b[pointer_b[t][HALF_BITS]];
       clear_upper[t] = clear[t] & (3'(t) >= rr_pointer);
-      alternate[t]       = ready[t] & (pointer_a[t][HALF_BITS] != last_macro);
+      alternate[t]       = (BLOCK_WIDTH == 4) & ready[t] & (pointer_a[t][HALF_BITS] != last_macro);
       alternate_upper[t] = alternate[t] & (3'(t) >= rr_pointer);
       clear_alternate[t]       = clear[t] & alternate[t];
       clear_alternate_upper[t] = clear_alternate[t] & (3'(t) >= rr_pointer);
@@ -437,7 +437,8 @@ module ixe_thread_ctl #(
   // Among the rest, a thread whose next list A read is in the other macro
   // than the last compare's goes first. Reads that alternate leave each
   // macro free for writes every other cycle, and threads that run in step
-  // are moved apart.
+  // are moved apart. At width 8 a dense compare takes a beat of each list,
+  // and alternation there kept short threads in step, so it is left out.
   assign pick  = (|clear_alternate_upper) ? clear_alternate_pick_upper
                : (|clear_alternate)       ? clear_alternate_pick_any
                : (|clear_upper)           ? clear_pick_upper
