@@ -69,8 +69,10 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # Build
 # ----------------------------------------------------------------------------
 set effort medium
+set seed   0
 if {[info exists option(effort)]} { set effort $option(effort) }
-synthesize -effort $effort -stages $out/stages
+if {[info exists option(seed)]}   { set seed $option(seed) }
+synthesize -effort $effort -seed $seed -stages $out/stages
 write_hints $out/hints
 
 # ----------------------------------------------------------------------------
