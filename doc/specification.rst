@@ -259,19 +259,22 @@ deliver. Fetch therefore counts the beats present in the windows of running
 threads, and at width 4 the reserve is refilled at thread ends. When the
 compare that ends a thread reaches C3 with fewer than 48 beats present and
 at least five threads holding a beat of both lists, the next compare waits
-one cycle, in which the read port adds a beat. At width 8 a dense compare
-takes a beat of each list, so the compare waits for the read port and the
-windows hold no reserve to refill.
+one cycle, in which the read port adds a beat. A thread in its start cycle
+is left out of both counts, because its beat counts are cleared in that
+cycle. At width 8 a dense compare takes a beat of each list, so the compare
+waits for the read port and the windows hold no reserve to refill.
 
 The buffer steers the scheduler. For each list and macro, fetch tells the
 thread controller whether a buffered beat waits for that macro. These flags
 come from registers alone. In C0 the controller picks, in round-robin order,
 a ready thread whose two reads leave every such macro free, and it picks a
 thread whose reads meet one only when no other thread is ready. Within each
-of these two groups, a thread whose list A read is in the other macro than
-the previous compare's goes first. Reads that alternate leave each macro of
-a window free for writes every other cycle, and threads that run in step,
-with all their reads in one macro, are moved apart. A buffered beat is
+of these two groups at width 4, a thread whose list A read is in the other
+macro than the previous compare's goes first. Reads that alternate leave
+each macro of a window free for writes every other cycle, and threads that
+run in step, with all their reads in one macro, are moved apart. At width 8
+the alternation kept threads of short lists in step, so it is left out
+there. A buffered beat is
 therefore written within a cycle or two while several threads are ready,
 and the compare loses no cycle to it. A ready thread can be passed over
 while its reads meet a buffered beat's macro or repeat the previous macro,
@@ -820,11 +823,12 @@ Single-port SRAMs                          One access a macro a cycle, with the 
                                            section 2.4.
 One row a cycle under dense threads        Five-beat response buffer that steers the
                                            scheduler, reads that alternate between a
-                                           window's macros, a start-up fill of the
-                                           windows and its refill at thread ends, urgent
-                                           streams, a queue that drains a backlog at one
-                                           row a cycle, and rows that pass a pending
-                                           completion (section 2.4). The testbench and
+                                           window's macros at width 4, a start-up
+                                           fill of the windows and its refill at
+                                           thread ends, urgent streams, a queue that
+                                           drains a backlog at one row a cycle, and
+                                           rows that pass a pending completion
+                                           (section 2.4). The testbench and
                                            the rate sweep check the bounds of the
                                            Macoma-IXE Interface Specification, section 9.
 Ready inputs act unregistered              Buffer tree from the pin, budgeted from the pin's
