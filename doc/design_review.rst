@@ -834,3 +834,151 @@ now fails such a completion, and ``make bench`` fails on
 ``tests/cases/bench_completion_early.patch`` (a completion that does not
 wait for the rows in the write port). The passes did not check timing, the
 netlists or the cluster beyond ``make bench``, and made no formal proof.
+
+11. Release 1.5, Sustained Write Rate
+=====================================
+
+Release 1.4 met the write-rate bound of the Macoma-IXE Interface
+Specification, section 9, only as long as the reserve of the start-up fill
+lasted. Under a load that keeps eight threads running and sends a descriptor
+at every completion, the engine broke the bound once the reserve was gone.
+The testbench of ``tests/rate`` ran the sustained runs on the RTL of commit
+39e5bb5: the run of 1,001-entry lists at a read latency of 32 cycles first
+broke it at cycle 30,353 and reached 68 idle write cycles in one interval,
+and 4 of 32 uniform and 20 of 32 tail mixes broke it at width 4. No run
+broke it at width 8. The causes were traced in single runs of one engine
+with a trace of every write-port, compare and response cycle, and the fixes
+are in the RTL of commit 7320da9. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - The reserve of the start-up fill shrank by a beat at every end of
+       a list whose last beat holds one block and at every refused
+       response, and nothing restored it while threads kept running. Once
+       it was gone the windows held about one beat a stream, beats for
+       the macro being read filled the response buffer, and the compare
+       idled for two cycles every 18 to 50 cycles.
+     - moderate
+     - At width 4, fetch counts the beats present in the windows of
+       running threads. At a thread end with fewer than 48 present and at
+       least five threads holding data, the compare waits one cycle, in
+       which the read port adds a beat.
+     - ``make rate_sweep`` and ``make rate_cases``, sustained runs.
+       ``make rate_cases`` fails on ``tests/cases/rate_refill_off.patch``
+       (the wait removed), in the sustained mixes of seed 24.
+   * - R34
+     - Threads that ran in step read the same macro of each window for
+       16 cycles at a time. Beats for that macro filled the response
+       buffer, every ready thread was blocked, and the compare idled for
+       two cycles every 18 cycles, with 50 beats present.
+     - moderate
+     - Within each preference group of the scheduler, a thread whose
+       next list A read is in the other macro than the last compare's
+       goes first, so reads alternate and threads in step move apart.
+     - ``make rate_sweep``, sustained runs. No fault case removes the
+       alternation alone.
+   * - R35
+     - Under plain round robin every stream receives a sixteenth of the
+       reads, so a thread whose windows had run dry could not catch up
+       while others held full windows. Its thread dropped out of the
+       ready set, and the rest ran in step (R34).
+     - minor
+     - At width 4, streams with fewer than 8 beats in their windows and
+       in flight, and every stream within its first 16 requests, are
+       requested first, in round robin among themselves. The first 16
+       requests keep the turn of 15 requests that section 6.1 of the
+       Interface Specification gives a young list.
+     - ``make rate_sweep``, sustained runs. The testbench's check of
+       section 6.1 failed a first version without the rule for the first
+       16 requests, in eight of its twelve runs.
+
+The alternation of R34 is close to the preference that commit 2e5a546
+removed for R31. It differs in that it looks at list A alone and acts only
+within the groups of the buffer's preference. The case of R31 was rebuilt
+on a scratch copy of the rate testbench (a thread whose list A lies wholly
+below list B among eleven descriptors of 2,000 entries, the others dense,
+eight of them running at a time, and the same with the lists swapped, at
+read latencies of 7 to 56 cycles). The new pick
+passed a ready thread over for at most 25 picks at width 4 and 15 at width
+8, against at most 47 and 22 with the pick of commit 39e5bb5. This case is
+not part of the bench or of the rate runs, and no run bounds the wait of
+one thread (R25 stays open).
+
+The three changes add 917 cells to the partition after synthesis (29,519
+against 28,602), which raised its start utilization to 54.25% in the fixed
+core, beyond the floorplan check's limit of one point from 53%. Synthesis
+now builds the partition at high effort and removes its constant
+registers, which brings the start to 53.94% (commit 3af289a).
+
+The change was reviewed at commit 7320da9 by a pass that had no part in
+it, with the requirements, the specifications and the RTL, while run S11
+signed the layouts off. The pass ran the project's bench and
+``make rate_cases``, and scratch testbenches of its own at both widths: a
+scoreboard of every row and completion in 100 random seeds at each width
+with empty, one-entry and long lists, overflowing capacities, read
+latencies of 1 to 63 cycles and random stalls of every ready input, thread
+limits of 1 to 8, the round-robin turn of section 6.1, the case of R31
+(48 runs), and sustained mixes of short threads. It found no fault of data,
+order, counts or completions, no hang in two-state terms and no
+starvation: a ready thread was passed over for at most 31 picks at width 4
+and 18 at width 8 in the case of R31 (51 and 19 with release 1.4's pick),
+and a young stream waited at most 15 requests. Its findings are listed
+below. R36 is fixed, and R37 in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - In the cycle in which a context starts, it counts as running, but
+       its beat counts still hold their old values, which are unknown when
+       the context is used for the first time after reset. The reserve
+       count and the count of threads with data are then unknown for a
+       cycle. When a thread end meets that cycle with five threads holding
+       data, the compare's issue goes unknown and the engine hangs in
+       four-state simulation (one engine, seven dense threads of 400
+       entries, the eighth descriptor started at cycle 904, in context 7).
+       In silicon only one refill decision is wrong.
+     - serious for verification
+     - Both counts leave out the context that starts in that cycle
+       (commit ec25d79).
+     - Run ``test=late_context`` starts context 7 of engines 1 to 7 from
+       three cycles before a thread end to three after it. ``make bench``
+       fails on ``tests/cases/bench_start_unreset.patch`` (the old
+       counts), with engines 3 to 6 hung.
+   * - R37
+     - At width 8, sustained mixes of threads whose lengths are one more
+       than a multiple of 8 (97 to 241 entries) break the bound in 12 of
+       60 seeds, with 5 idle cycles in one interval. The alternation of
+       R34 causes it: without it 1 of 60 fails, as with release 1.4.
+     - moderate
+     - The alternation acts at width 4 only (commit 039aab1). At width 8
+       2 of the 180 short mixes still break the bound, with 5 idle cycles
+       (seed 33 of the tail mixes and seed 11 of the 97 to 136 entry
+       mixes).
+     - ``make rate_sweep``, which fails in these two runs.
+   * - R38
+     - At width 4, sustained mixes of short threads still break the bound:
+       100 to 250 entries in 2 of 60 seeds, lengths one more than a
+       multiple of 8 (97 to 241) in 3 of 60, and 97 to 136 entries in 9
+       of 60, with up to 6 idle cycles in one interval and four to six
+       threads running. Release 1.4 broke it in 35, 55 and 28 of the
+       same seeds, with up to 12. With the fix of R36 the counts are 1, 2
+       and 13 of 60, with up to 7.
+     - moderate
+     - Open.
+     - ``make rate_sweep``, which fails in these 16 runs.
+

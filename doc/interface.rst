@@ -476,7 +476,7 @@ then eight of 402 entries, whose last rows are padded, at a read latency of
 32 cycles, and bounds the intervals after the first four ends. Run
 ``test=dense_ends`` gives every engine mixes a to e below, run
 ``test=end_mixes`` mixes f to i, and both bound every interval after which
-four threads still run. In ``make bench`` at commit 398a2de the worst
+four threads still run. In ``make bench`` at commit 3af289a the worst
 interval held 2 idle cycles in run ``test=stall``, 1 in run
 ``test=dense_ends`` and 1 in run ``test=end_mixes`` (figures
 ``thread_end_idle_cycles``, ``idle_between_ends`` and ``end_mixes_idle``).
@@ -519,7 +519,7 @@ the port is ready again, and in the window of 2,000 cycles that starts
 3,000 cycles later, every engine writes at least 1 - 4(n+1)/2000 rows a
 cycle, where n is the number of thread ends in the window. The bound allows
 4 idle cycles for each end and 4 more for an end just before the window and
-the resume. In ``make bench`` at commit 398a2de the worst engine wrote 0.999
+the resume. In ``make bench`` at commit 3af289a the worst engine wrote 0.999
 and 1.000 rows a cycle in the two windows (figures ``rate_after_port_drop``
 and ``rate_late_after_port_drop``).
 
@@ -537,14 +537,14 @@ whose lengths are 1 to 4 more than a multiple of 8, at read latencies of 1
 to 60 cycles. Three groups of 60 mixes of 20,000 cycles load the engine
 with short threads: 100 to 250 entries, one more than a multiple of 8 from
 97 to 241 entries, and 97 to 136 entries. Intervals with ``bank_wr_ready``
-low in any cycle are not judged. At commit be43017, without the short
-mixes, no judged interval of the 8,144 runs held more than 4 idle cycles.
-The worst was 4 in the random mixes at width 4 and in the sustained mixes
-at width 8, 3 in the sustained runs at width 4, and 2 in the random mixes
-at width 8. The sustained run with a drop wrote 0.995 to 1.000 rows a cycle
+low in any cycle are not judged. At commit 3af289a no judged interval of
+the 8,144 runs outside the short mixes held more than 4 idle cycles. The
+worst was 4 in the random mixes at width 4 and in the sustained mixes at
+width 8, 3 in the sustained runs at width 4, and 2 in the random mixes at
+width 8. The sustained run with a drop wrote 0.995 to 1.000 rows a cycle
 at width 4, and 0.997 to 1.000 at width 8, in each window of 1,000 cycles
-from the third on. The short mixes break the bound in 14 of 180 runs at
-width 4, with up to 6 idle cycles in one interval, and in 12 of 180 at
-width 8, with up to 5 (Macoma-IXE Design Review, section 11, R37 and R38).
+from the third on. The short mixes break the bound in 16 of 180 runs at
+width 4, with up to 7 idle cycles in one interval, and in 2 of 180 at
+width 8, with 5 (Macoma-IXE Design Review, section 11, R37 and R38).
 ``bank_rd_rsp_ready`` was never low for more than two consecutive cycles in
 any of these runs.

@@ -386,7 +386,7 @@ measurement window of the full-load run (section 7.1).
     FIGURE compares_per_kcycle = 1000 x (compares of all engines) / (8 x window cycles)
 
 The goal is at least 900 (sign-off goal ``bench_compares_per_kcycle``). The
-full-load run gave 999.1 in ``make bench`` at commit 398a2de. The rate of the
+full-load run gave 999.1 in ``make bench`` at commit 3af289a. The rate of the
 whole run is printed for information only.
 
 3. Top
