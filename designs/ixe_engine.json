@@ -57,7 +57,7 @@
       "+test=backpressure,port_drop",
       "+test=stall,queue_head,dense_ends",
       "+test=wake,end_mixes",
-      "+test=errors,limit_lower",
+      "+test=late_context,errors,limit_lower",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
