@@ -887,7 +887,7 @@ endif
 # every completion. rate_sweep runs both block widths, each with 4,000
 # random mixes, 64 sustained mixes and 180 sustained mixes of short
 # threads, and is not part of CI.
-# rate_cases runs the fixed runs at width 4, four random mixes and six
+# rate_cases runs the fixed runs at width 4, four random mixes and seven
 # sustained mixes, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.

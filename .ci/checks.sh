@@ -74,13 +74,15 @@ step bench_rtl_start_unreset make bench BENCH_CASE=tests/cases/bench_start_unres
 
 # One engine's write-rate runs. The response buffer's fault of routing every
 # beat through the buffer, a compare that never waits at a thread end to
-# refill the windows' reserve, requests served lowest first and a pick
-# without macro alternation must make them fail.
+# refill the windows' reserve, requests served lowest first, a pick without
+# macro alternation and plain round robin of the requests must make them
+# fail.
 step rate_cases make rate_cases
 step rate_cases_response_buffered make rate_cases RATE_CASE=tests/cases/bench_response_buffered_five.patch
 step rate_cases_refill_off make rate_cases RATE_CASE=tests/cases/rate_refill_off.patch
 step rate_cases_request_order make rate_cases RATE_CASE=tests/cases/rate_request_order.patch
 step rate_cases_alternation_off make rate_cases RATE_CASE=tests/cases/rate_alternation_off.patch
+step rate_cases_urgent_off make rate_cases RATE_CASE=tests/cases/rate_urgent_off.patch
 
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place

@@ -858,8 +858,8 @@ and section 6.
 
 The engine's write-rate sweep (``make rate_sweep``, 8,504 runs) is not
 part of the bench, CI or sign-off. Its fixed runs at width 4, four random
-mixes and six sustained mixes run in CI as ``make rate_cases``, which must
-also fail on three faulted copies of the RTL (Macoma-IXE Design Review,
+mixes and seven sustained mixes run in CI as ``make rate_cases``, which
+must also fail on five faulted copies of the RTL (Macoma-IXE Design Review,
 sections 10 and 11).
 
 11. Earlier Layouts

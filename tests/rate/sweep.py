@@ -37,7 +37,7 @@ RATE_MIN = 0.98
 SEEDS = 4000
 CASE_SEEDS = (718, 904, 1027, 2301)
 SUSTAINED_SEEDS = 32
-SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("tail", 24), ("uniform", 17), ("uniform", 24), ("uniform", 29))
+SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("tail", 24), ("tail", 48), ("uniform", 17), ("uniform", 24), ("uniform", 29))
 SHORT_SEEDS = range(7, 67)
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
