@@ -883,8 +883,9 @@ are in the RTL of commit 7320da9. The findings are listed below.
      - Within each preference group of the scheduler, a thread whose
        next list A read is in the other macro than the last compare's
        goes first, so reads alternate and threads in step move apart.
-     - ``make rate_sweep``, sustained runs. No fault case removes the
-       alternation alone.
+     - ``make rate_sweep``, sustained runs. ``make rate_cases`` fails on
+       ``tests/cases/rate_alternation_off.patch`` (the alternation
+       removed), in the sustained uniform mix of seed 24.
    * - R35
      - Under plain round robin every stream receives a sixteenth of the
        reads, so a thread whose windows had run dry could not catch up
@@ -896,9 +897,10 @@ are in the RTL of commit 7320da9. The findings are listed below.
        requested first, in round robin among themselves. The first 16
        requests keep the turn of 15 requests that section 6.1 of the
        Interface Specification gives a young list.
-     - ``make rate_sweep``, sustained runs. The testbench's check of
-       section 6.1 failed a first version without the rule for the first
-       16 requests, in eight of its twelve runs.
+     - ``make rate_cases`` fails on ``tests/cases/rate_urgent_off.patch``
+       (plain round robin), in the sustained tail mix of seed 48. The
+       testbench's check of section 6.1 failed a first version without
+       the rule for the first 16 requests, in eight of its twelve runs.
 
 The alternation of R34 is close to the preference that commit 2e5a546
 removed for R31. It differs in that it looks at list A alone and acts only
