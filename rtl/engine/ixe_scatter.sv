@@ -49,21 +49,28 @@ module ixe_scatter (
   logic             write_push;
   logic             write_skid_valid;
   logic [27:0]      write_address;
-  logic             pending_valid;
-  logic [2:0]       pending_thread;
+  logic [1:0]       pending_valid;
+  logic [1:0][2:0]  pending_thread;
+  logic             pending_full;
+  logic             end_take;
   logic             done_push;
   logic [1:0]       port_rows;
   logic             port_accept;
-  logic [1:0]       rows_ahead;
+  logic [1:0]       rows_new;
+  logic [1:0][1:0]  rows_ahead;
+  logic [1:0][1:0]  rows_left;
 
   // Rows at or past the capacity are counted but never written. The range
   // check is kept per thread in a flag, so the head's thread only selects it.
   assign write_needed  = ~head_empty & in_range[head_thread];
   assign write_address = result_base[head_thread] + 28'(row_count[head_thread]);
-  // Rows of other threads pass a pending completion. A second thread end
-  // waits until the first completion has left.
-  assign head_take     = head_valid & ~(pending_valid & head_end) & (~write_needed | ~write_skid_valid);
+  // Two thread ends can wait for their completions, so a thread end that
+  // follows another closely is written without a gap. A third waits until
+  // the older completion has left.
+  assign pending_full  = &pending_valid;
+  assign head_take     = head_valid & ~(pending_full & head_end) & (~write_needed | ~write_skid_valid);
   assign write_push    = head_take & write_needed;
+  assign end_take      = head_take & head_end;
 
   always_ff @(posedge scatter_clock) begin
     for (int t = 0; t < 8; t++) begin
@@ -78,30 +85,52 @@ module ixe_scatter (
           overflowed[t] <= 1'b1;
       end
     end
-
-    if (reset)
-      pending_valid <= 1'b0;
-    else if (head_take && head_end)
-      pending_valid <= 1'b1;
-    else if (done_push)
-      pending_valid <= 1'b0;
-
-    if (head_take && head_end)
-      pending_thread <= head_thread;
   end
 
-  // Rows in the write port up to the pending thread's last row. They leave
-  // in order, so the completion may go once they have all been accepted.
+  // Pending completions, oldest in entry 0
+  always_ff @(posedge scatter_clock) begin
+    if (reset) begin
+      pending_valid <= '0;
+    end else if (done_push) begin
+      pending_valid[0] <= pending_valid[1] | end_take;
+      pending_valid[1] <= 1'b0;
+    end else if (end_take) begin
+      pending_valid[0] <= 1'b1;
+      pending_valid[1] <= pending_valid[0];
+    end
+
+    if (done_push) begin
+      pending_thread[0] <= pending_valid[1] ? pending_thread[1] : head_thread;
+      pending_thread[1] <= head_thread;
+    end else if (end_take) begin
+      if (pending_valid[0])
+        pending_thread[1] <= head_thread;
+      else
+        pending_thread[0] <= head_thread;
+    end
+  end
+
+  // Rows in the write port up to each pending thread's last row. They leave
+  // in order, so a completion may go once they have all been accepted.
   assign port_rows   = 2'(bank_wr_valid) + 2'(write_skid_valid);
   assign port_accept = bank_wr_valid & bank_wr_ready;
+  assign rows_new    = port_rows - 2'(port_accept) + 2'(write_push);
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      rows_left[i] = rows_ahead[i] - 2'(port_accept & (rows_ahead[i] != 2'd0));
+  end
 
   always_ff @(posedge clock) begin
-    if (port_clear)
+    if (port_clear) begin
       rows_ahead <= '0;
-    else if (head_take && head_end)
-      rows_ahead <= port_rows - 2'(port_accept) + 2'(write_push);
-    else if (rows_ahead != 2'd0)
-      rows_ahead <= rows_ahead - 2'(port_accept);
+    end else if (done_push) begin
+      rows_ahead[0] <= pending_valid[1] ? rows_left[1] : rows_new;
+      rows_ahead[1] <= rows_new;
+    end else begin
+      rows_ahead[0] <= (end_take && !pending_valid[0]) ? rows_new : rows_left[0];
+      rows_ahead[1] <= (end_take && pending_valid[0]) ? rows_new : rows_left[1];
+    end
   end
 
   // ==========================================================================
@@ -146,14 +175,14 @@ module ixe_scatter (
   logic [66:0] done_skid_record;
   logic [2:0]  done_thread;
 
-  assign done_record = {pending_thread,
-                        overflowed[pending_thread] ? 4'd1 : 4'd0,
+  assign done_record = {pending_thread[0],
+                        overflowed[pending_thread[0]] ? 4'd1 : 4'd0,
                         4'd0,
-                        tag[pending_thread],
+                        tag[pending_thread[0]],
                         8'd0,
                         14'd0,
-                        match_count[pending_thread]};
-  assign done_push   = pending_valid & (rows_ahead == 2'd0) & ~done_skid_valid;
+                        match_count[pending_thread[0]]};
+  assign done_push   = pending_valid[0] & (rows_ahead[0] == 2'd0) & ~done_skid_valid;
   assign done_advance = ~done_valid | done_ready;
 
   always_ff @(posedge clock) begin
@@ -177,8 +206,8 @@ module ixe_scatter (
     done_taken_thread <= done_thread;
   end
 
-  assign completion_pending = pending_valid & head_end;
+  assign completion_pending = pending_full & head_end;
 
-  assign busy = pending_valid | write_skid_valid | bank_wr_valid | done_skid_valid | done_valid;
+  assign busy = (|pending_valid) | write_skid_valid | bank_wr_valid | done_skid_valid | done_valid;
 
 endmodule
