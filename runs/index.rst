@@ -44,6 +44,13 @@ E13  five-beat response buffer (commit       sign-off PASS, S8   +105.2 ps  0   
      7c0a965), full flow                     and S9                                                                        Buffer
 E14  release 1.4 (commit 2e5a546), full      sign-off PASS, S10  +107.9 ps  0      +13.8 ps   8         0      5,935 um2   Release 1.4, Write Rate at
      flow in run R5                                                                                                        Thread Ends
+E15  release 1.5 (commit 7320da9), full      sign-off PASS, S11  +50.6 ps   0      +14.7 ps   3         0      6,127 um2   Release 1.5, Sustained
+     flow in run S11                                                                                                       Write Rate
+E16  R36 fixed, high-effort synthesis        sign-off FAIL       +88.8 ps   0      +13.8 ps   17        0      5,981 um2   Release 1.5, Sustained
+     without kept registers (commit          (structure), S13                                                              Write Rate
+     cca6f43), full flow in run S13
+E17  completion register kept, seed 10       sign-off PASS, S14  +70.5 ps   0      +14.0 ps   3         0      6,034 um2   Release 1.5, Sustained
+     (commit 3af289a), full flow in run S14                                                                                Write Rate
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -86,6 +93,14 @@ C22  slice cells padded by one site          sign-off PASS, S9   +14.0 ps   0   
                                                                                                                                 Buffer
 C23  full flow on E14's views (run R5)       sign-off PASS, S10  +19.5 ps   0           +10.9 ps   197       0      5,402 um2   Release 1.4, Write Rate at
                                                                                                                                 Thread Ends
+C24  full flow on E15's views (run S11)      sign-off FAIL       +49.4 ps   0           \-         69        0      5,362 um2   Release 1.5, Sustained
+                                             (electrical), S11                                                                  Write Rate
+C25  C24 with the ECO round of commit        sign-off PASS, S12  +60.5 ps   0           +11.1 ps   69        0      5,362 um2   Release 1.5, Sustained
+     ef0126b (run S12)                                                                                                          Write Rate
+C26  full flow on E16's views (run S13)      floorplan, view     \-         \-          \-         \-        \-     \-          Release 1.5, Sustained
+                                             refused                                                                            Write Rate
+C27  full flow on E17's views (run S14)      sign-off PASS, S14  +18.9 ps   0           +10.9 ps  88        0      5,537 um2   Release 1.5, Sustained
+                                                                                                                                Write Rate
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -95,9 +110,11 @@ for that work and matched its row.
 1.3 Whole sign-off runs
 -----------------------
 
-Each run below but S10 is one ``make signoff`` or ``make release`` from a
-clean checkout with an empty build folder. S10 signed the layouts of R5 off
-in R5's build folder. Each builds both levels, runs the
+Each run below but S10 and S12 is one ``make signoff`` or ``make release``
+from a clean checkout with an empty build folder. S10 signed the layouts of
+R5 off in R5's build folder, and S12 signed the cluster of S11 off in S11's
+build folder after a new ECO round on it. S14 signed off the layouts of
+release 1.5. Each builds both levels, runs the
 sign-off command at each level, with ``--record`` (``runs/signoff.csv``) or
 at the release bars, and then the project's own checks and the power runs.
 
@@ -200,6 +217,27 @@ R6   f939075    ``make release``            145 min 59 s     both SIGNOFF PASS  
                                                              S10, every project
                                                              check passed,
                                                              exit 0
+S11  7320da9    ``make signoff``            stopped after    engine SIGNOFF      Release 1.5, Sustained
+                ``TOOL_THREADS=8``          94 min           PASS (27); cluster  Write Rate
+                ``SIGNOFF_JOBS=8``                           sign-off FAIL on
+                                                             the slew of one
+                                                             pin, stopped by
+                                                             hand
+S12  ef0126b    cluster sign-off of S11's   112 min 35 s     cluster SIGNOFF     Release 1.5, Sustained
+                build, ``make signoff``                      PASS (28), every    Write Rate
+                with ``SIGNOFF_LEVELS=``                     project check and
+                ``macoma_ixe``                               power ratio
+                                                             passed, exit 0
+S13  cca6f43    ``make signoff``            stopped          engine sign-off     Release 1.5, Sustained
+                ``TOOL_THREADS=8``                           FAIL (structure);   Write Rate
+                ``SIGNOFF_JOBS=8``                           cluster floorplan
+                                                             refused the
+                                                             partition's view
+S14  3af289a    ``make signoff``            165 min 53 s     both SIGNOFF PASS   Release 1.5, Sustained
+                ``TOOL_THREADS=8``                           (27, 28), flat      Write Rate
+                ``SIGNOFF_JOBS=8``                           timing FAIL (hold
+                                                             at FF -0.8 ps),
+                                                             exit 1
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
