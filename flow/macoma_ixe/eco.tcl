@@ -28,6 +28,13 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# Flat timing picks the ports' reference register among the partitions'
+# registers too, and in run S14 it read hold from the scan inputs 11.7 ps
+# worse than the cluster alone (-0.8 against +10.9 ps at FF). The round
+# repairs their hold as if they came 15 ps earlier than the constraints'
+# budget, against the same reference register.
+set_input_delay -min -15 {*}$outside [get_ports {scan_in[*]}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/design_rules_before.txt
 
 # Pins over their slew limit
