@@ -884,11 +884,12 @@ endif
 # ----------------------------------------------------------------------------
 # Dense threads on one engine at fixed read latencies, a two-cycle drop of
 # bank_wr_ready, random lists, and sustained runs that send a descriptor at
-# every completion. rate_sweep runs both block widths, each with 4,000
-# random mixes, 64 sustained mixes and 180 sustained mixes of short
-# threads, and is not part of CI.
-# rate_cases runs the fixed runs at width 4, four random mixes and seven
-# sustained mixes, in CI.
+# every completion or every 10 cycles up to eleven live. rate_sweep runs both
+# block widths, each with 4,000 random mixes, 64 sustained mixes and 180
+# sustained mixes of short threads under each feed, and is not part of CI.
+# rate_cases runs the fixed runs at width 4, two thread ends in consecutive
+# compares, four random mixes, seven sustained mixes and five timed mixes
+# of short threads, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.
 RATE       := $(BUILD)/rate

@@ -13,8 +13,14 @@ cycles, and SUSTAINED_SEEDS mixes of 30,000 cycles whose lengths are uniform
 in 100 to 1,500 entries or 1 to 4 more than a multiple of 8 (tail), and
 the SHORT_SEEDS mixes of 20,000 cycles of short threads: 100 to 250 entries
 (short), one more than a multiple of 8 from 97 to 241 (shorttail), and 97
-to 136 (tiny). The short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
-the random mixes of CASE_SEEDS, and the sustained mixes of SUSTAINED_CASES.
+to 136 (tiny). The short mixes also run for 30,000 cycles with a timed
+feed (+period), which sends descriptors every PERIOD cycles until eleven are
+live, so that several ends can pass before the engine is full again.
+The short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
+the random mixes of CASE_SEEDS, the sustained mixes of SUSTAINED_CASES, the
+timed mixes of TIMED_CASES for 20,000 cycles, and one directed load (pair)
+that sends PAIR_LENGTHS at PAIR_STARTS, in which the last compares of two
+threads complete in consecutive cycles.
 
 Every interval between thread ends that starts with at least four threads
 running must hold at most 4 idle write cycles (Macoma-IXE Interface
@@ -25,7 +31,9 @@ two-cycle drop of bank_wr_ready at cycle 4,000 is also judged on its rate a
 window of 1,000 cycles: from the third window on, at least RATE_MIN rows a
 cycle. bank_rd_rsp_ready must never be low for more than two cycles. A log
 fails without its DONE line, with an ERROR line or a testbench line that
-does not parse, and a sustained run fails without a judged interval."""
+does not parse, and a sustained run fails without a judged interval. The
+directed load fails without a pair of last compares in consecutive cycles
+whose two ends open judged intervals."""
 
 import re
 import sys
@@ -39,11 +47,16 @@ CASE_SEEDS = (718, 904, 1027, 2301)
 SUSTAINED_SEEDS = 32
 SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("tail", 24), ("tail", 48), ("uniform", 17), ("uniform", 24), ("uniform", 29))
 SHORT_SEEDS = range(7, 67)
+TIMED_CASES = (("tiny", 38, 18), ("tiny", 3, 38), ("tiny", 5, 43), ("short", 4, 56), ("shorttail", 3, 59))
+PERIOD = 10
+PAIR_LENGTHS = "122,116,127,134,121,124,100,131,127,129,118,129,103,136,133,112,129,98,112,109,132,116,102,99,104,125,98,117,128,124,110,118,126,115,115,136,106,116,110,104"
+PAIR_STARTS = "0,20,80,110,140,180,200,220,260,270,330,360,390,430,470,480,480,520,610,620,640,670,690,730,760,780,830,850,900,900,920,1000,1000,1010,1030,1040,1120,1140,1170,1230"
 TOPS = {4: "tb_engine_rate", 8: "tb_engine_rate_width8"}
 
 END = re.compile(r"END (\d+) cycle (\d+) idle (\d+) running (\d+) held (\d+)$")
 RATE = re.compile(r"RATE (\d+) ([\d.]+)$")
 DONE = re.compile(r"DONE cycles (\d+) ready_low (\d+)$")
+PAIR = re.compile(r"PAIR cycles (\d+) (\d+) tags (\d+) (\d+)$")
 GROUPS = {"+mode=random": "random mixes", "+mix=uniform": "sustained uniform mixes",
           "+mix=tail": "sustained tail mixes", "+mix=short ": "sustained short mixes",
           "+mix=shorttail": "sustained short tail mixes", "+mix=tiny": "sustained tiny mixes"}
@@ -62,6 +75,8 @@ def runs(kind="sweep"):
                    (width, "+mode=dense +latency=32"), (width, "+mode=dense +latency=32 +drop=500"),
                    (width, "+mode=sustained +latency=32 +drop=4000 +cycles=14000"),
                    (width, "+mode=sustained +mix=fixed +length=1001 +latency=32 +cycles=60000")]
+    if kind == "cases":
+        listed.append((4, f"+mode=pair +lengths={PAIR_LENGTHS} +starts={PAIR_STARTS} +latency=30"))
     for width in widths:
         for seed in range(1, SEEDS + 1) if kind == "sweep" else CASE_SEEDS:
             listed.append((width, f"+mode=random +seed={seed} +latency={latency(seed)}"))
@@ -76,16 +91,24 @@ def runs(kind="sweep"):
         for mix in ("short", "shorttail", "tiny"):
             for seed in SHORT_SEEDS:
                 listed.append((width, f"+mode=sustained +mix={mix} +seed={seed} +latency={latency(seed)} +cycles=20000"))
+    for width in widths:
+        if kind == "sweep":
+            mixes = [(mix, seed, latency(seed)) for mix in ("short", "shorttail", "tiny") for seed in SHORT_SEEDS]
+        else:
+            mixes = TIMED_CASES
+        for mix, seed, delay in mixes:
+            cycles = 30000 if kind == "sweep" else 20000
+            listed.append((width, f"+mode=sustained +period={PERIOD} +mix={mix} +seed={seed} +latency={delay} +cycles={cycles}"))
     return listed
 
 
 def read_log(text):
-    """Return the ends, rates, DONE figures and unparsed message lines.
+    """Return the ends, rates, DONE figures, pairs and unparsed message lines.
 
-    A line whose first word is in capitals (END, RATE, DONE, or ERROR from
-    the testbench or an assertion) must parse. Other lines are the
+    A line whose first word is in capitals (END, RATE, DONE, PAIR, or ERROR
+    from the testbench or an assertion) must parse. Other lines are the
     simulator's and are skipped."""
-    ends, rates, done, unparsed = [], [], None, []
+    ends, rates, done, pairs, unparsed = [], [], None, [], []
     for line in text.splitlines():
         word = line.split(" ", 1)[0].rstrip(":")
         if not word.isalpha() or not word.isupper():
@@ -96,9 +119,28 @@ def read_log(text):
             rates.append(float(RATE.match(line).group(2)))
         elif word == "DONE" and DONE.match(line):
             done = tuple(int(value) for value in DONE.match(line).groups())
+        elif word == "PAIR" and PAIR.match(line):
+            pairs.append(tuple(int(value) for value in PAIR.match(line).groups()))
         else:
             unparsed.append(line)
-    return ends, rates, done, unparsed
+    return ends, rates, done, pairs, unparsed
+
+
+def pair_ends(ends, pairs):
+    """Return the pair of last compares whose ends open the worst judged
+    interval, as the compare cycles, the two end cycles and the idle cycles
+    of the interval between the ends and of the one after, or None."""
+    found = []
+    for first, second, _, _ in pairs:
+        after = [number for number, end in enumerate(ends) if end[1] > first]
+        if len(after) < 3:
+            continue
+        closing, following = ends[after[1]], ends[after[2]]
+        if min(closing[3], following[3]) < RUNNING_MIN or closing[4] or following[4]:
+            continue
+        found.append((max(closing[2], following[2]), first, second, ends[after[0]][1], closing[1],
+                      closing[2], following[2]))
+    return max(found, default=None)
 
 
 def judge(folder, kind="sweep"):
@@ -112,7 +154,7 @@ def judge(folder, kind="sweep"):
             lines.append(f"FAIL width {width} {arguments}: no log")
             failed += 1
             continue
-        ends, rates, done, unparsed = read_log(text)
+        ends, rates, done, pairs, unparsed = read_log(text)
         if not done or unparsed:
             reason = f"line '{unparsed[0]}'" if unparsed else "no DONE line"
             lines.append(f"FAIL width {width} {arguments}: {reason}")
@@ -121,6 +163,7 @@ def judge(folder, kind="sweep"):
         ready_low = done[1]
         sustained = "+mode=sustained" in arguments
         rated = sustained and "+drop=" in arguments
+        paired = pair_ends(ends, pairs) if "+mode=pair" in arguments else None
 
         # The idle cycles of an interval are printed at the end that closes it
         judged = [(idle, cycle) for _, cycle, idle, running, held in ends[1:]
@@ -136,12 +179,16 @@ def judge(folder, kind="sweep"):
             verdict = "FAIL"
         if rated and (len(rates) < 14 or min(rates[2:]) < RATE_MIN):
             verdict = "FAIL"
+        if "+mode=pair" in arguments and not paired:
+            verdict = "FAIL"
         failed += verdict == "FAIL"
 
         where = f" at cycle {worst_cycle}" if judged else ""
         if over:
             where += f", first above {END_IDLE_MAX} at cycle {over[0]}"
         group = next((name for flag, name in GROUPS.items() if flag in arguments), None)
+        if group and "+period=" in arguments:
+            group = group.replace("sustained", "timed")
         if group:
             record = groups.setdefault((group, width), {"runs": 0, "worst": 0, "failed": []})
             record["runs"] += 1
@@ -150,9 +197,15 @@ def judge(folder, kind="sweep"):
                 record["failed"].append(f"{arguments} (worst {worst}{where}, ready low {ready_low})")
         else:
             text_rates = " rates " + " ".join(f"{rate:.3f}" for rate in rates) if rated else ""
+            text_pair = ""
+            if "+mode=pair" in arguments:
+                text_pair = ", no pair of last compares in consecutive cycles before two judged intervals"
+            if paired:
+                text_pair = (f", last compares in cycles {paired[1]} and {paired[2]}, ends in cycles "
+                             f"{paired[3]} and {paired[4]}, then {paired[5]} and {paired[6]} idle cycles")
             lines.append(f"{verdict} width {width} {arguments}: before first end {first}, "
                          f"judged intervals {len(judged)}, worst interval {worst}{where}, "
-                         f"ready low {ready_low}{text_rates}")
+                         f"ready low {ready_low}{text_rates}{text_pair}")
 
     for (group, width), record in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
         lines.append(f"{group} at width {width}: {record['runs']}, worst interval {record['worst']}, "

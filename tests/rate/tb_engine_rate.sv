@@ -62,7 +62,10 @@ module tb_engine_rate #(
   int     length     = 1001;
   longint run_cycles = 30000;
   longint drop_cycle = -1;
+  int     period     = 0;
+  string  listed;
   int     lengths[$];
+  int     starts[$];
 
   // Bank: every read answered a fixed number of cycles after its request.
   // Beat a holds the indices 8a to 8a+7, so lists at the same address are
@@ -99,6 +102,21 @@ module tb_engine_rate #(
     sent++;
   endtask
 
+  task automatic feed();
+    if (sent < lengths.size())
+      send(lengths[sent]);
+    else
+      $display("ERROR no length left for descriptor %0d", sent);
+  endtask
+
+  function automatic void numbers(string text, ref int values[$]);
+    for (int i = 0, from = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        values.push_back(text.substr(from, i - 1).atoi());
+        from = i + 1;
+      end
+  endfunction
+
   // Threads running at a cycle: both first beats accepted, not yet ended
   function automatic int running_at(longint at);
     running_at = 0;
@@ -126,6 +144,8 @@ module tb_engine_rate #(
   longint last_write[64];
   int     ready_low = 0;
   int     ready_low_worst = 0;
+  longint last_compare = -2;
+  int     last_tag;
 
   always @(posedge clk) begin
     int          idle;
@@ -188,12 +208,22 @@ module tb_engine_rate #(
       ended_at[slot] = end_cycle;
       last_end = end_cycle;
 
-      if (mode == "sustained") begin
-        if (sent < lengths.size())
-          send(lengths[sent]);
-        else
-          $display("ERROR no length left for descriptor %0d", sent);
-      end
+      if (mode == "sustained" && period == 0)
+        feed();
+    end
+
+    // Timed feed, which lets several ends pass before the engine is full
+    if (mode == "sustained" && period > 0 && sent > 0 && cycle % period == 0)
+      while (sent - ends < 11)
+        feed();
+
+    // Last compares of two threads in consecutive cycles
+    if (dut.u_compare.update_valid && dut.u_compare.update_end) begin
+      if (last_compare == cycle - 1)
+        $display("PAIR cycles %0d %0d tags %0d %0d", last_compare, cycle, last_tag,
+                 dut.tag[dut.u_compare.update_thread]);
+      last_compare = cycle;
+      last_tag     = dut.tag[dut.u_compare.update_thread];
     end
 
     if (cycle > 300)
@@ -217,6 +247,7 @@ module tb_engine_rate #(
     void'($value$plusargs("length=%d", length));
     void'($value$plusargs("cycles=%d", run_cycles));
     void'($value$plusargs("drop=%d", drop_cycle));
+    void'($value$plusargs("period=%d", period));
 
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
@@ -231,6 +262,12 @@ module tb_engine_rate #(
         void'($urandom(seed));
         repeat ($urandom_range(6, 12))
           lengths.push_back($urandom_range(100, 1500));
+      end
+      "pair": begin
+        void'($value$plusargs("lengths=%s", listed));
+        numbers(listed, lengths);
+        void'($value$plusargs("starts=%s", listed));
+        numbers(listed, starts);
       end
       default:  lengths = {};
     endcase
@@ -256,7 +293,8 @@ module tb_engine_rate #(
         endcase
     end
 
-    // Eight threads running and three queued, one more sent at every end
+    // Eight threads running and three queued. One more is sent at every
+    // end, or with +period every that many cycles up to eleven live.
     if (mode == "sustained") begin
       repeat (11)
         send(lengths[sent]);
@@ -269,8 +307,17 @@ module tb_engine_rate #(
       $finish;
     end
 
-    foreach (lengths[i])
-      send(lengths[i]);
+    // A directed load holds each descriptor until its start, given in
+    // cycles after the first send
+    begin
+      longint first = cycle;
+      foreach (lengths[i]) begin
+        if (i < starts.size())
+          while (cycle < first + starts[i])
+            @(posedge clk);
+        send(lengths[i]);
+      end
+    end
     wait (ends == lengths.size());
     $display("DONE cycles %0d ready_low %0d", cycle, ready_low_worst);
     $finish;
