@@ -80,6 +80,7 @@ module ixe_fetch #(
   logic [7:0][6:0]   in_flight;
   logic [15:0]       young;
   logic [15:0][3:0]  request_count;
+  logic [15:0]       ahead;
 
   // ==========================================================================
   // Request selection
@@ -284,6 +285,7 @@ module ixe_fetch #(
   logic [ENTRIES-1:0][WAIT_BITS-1:0]   entry_wait;
   logic [ENTRIES-1:0][ENTRIES-1:0]   older;
   logic [ENTRIES-1:0]        entry_dead;
+  logic [ENTRIES-1:0]        entry_skip;
   logic [1:0][ENTRIES-1:0]   entry_candidate;
   logic [1:0][ENTRIES-1:0]   entry_select;
   logic [ENTRIES-1:0]        entry_removed;
@@ -292,6 +294,8 @@ module ixe_fetch #(
   logic [1:0]        removal;
   logic [1:0]        write;
   logic [1:0]        write_from_buffer;
+  logic [1:0]        write_ahead;
+  logic [1:0]        removal_skip;
   logic [1:0][3:0]   write_stream;
   logic [1:0][3:0]   write_slot;
   logic [1:0][255:0] write_beat;
@@ -299,6 +303,7 @@ module ixe_fetch #(
   logic [1:0][3:0]   removal_slot;
   logic [1:0][255:0] removal_data;
   logic              arrival_behind;
+  logic              arrival_skip;
   logic              arrival_macro_busy;
   logic              arrival_direct;
   logic              arrival_push;
@@ -308,23 +313,28 @@ module ixe_fetch #(
   logic [INDEX_BITS:0]        buffer_count_next;
 
   // Each list has its own write path, so a cycle can fill one macro of each
-  // window. A beat waits behind an older beat of its own stream, so every
-  // window is filled in order, and behind a read of its target macro.
+  // window. A beat waits behind a read of its target macro. It may pass one
+  // waiting beat of its own stream, whose slot is in the other macro, and
+  // counts as present once that beat is written. Threads that compare in
+  // step read one macro for eight cycles, and without the pass a stream's
+  // later beats fill the buffer behind its first beat for that macro.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic macro_busy;
-      logic behind;
+      logic [1:0] behind;
 
       entry_dead[i] = ~active[entry_stream[i][3:1]] | ended[entry_stream[i][3:1]];
       macro_busy = entry_stream[i][0] ? (read_b_enable & (read_b_macro == entry_slot[i][0]))
                                       : (read_a_enable & (read_a_macro == entry_slot[i][0]));
-      behind = 1'b0;
+      behind = '0;
       for (int j = 0; j < ENTRIES; j++)
         if (j != i && entry_valid[j] && older[j][i] && entry_stream[j] == entry_stream[i])
-          behind = 1'b1;
+          behind = (behind == 2'd0) ? 2'd1 : 2'd2;
+      entry_skip[i] = behind == 2'd1;
       for (int list = 0; list < 2; list++)
         entry_candidate[list][i] = entry_valid[i] & (entry_stream[i][0] == list[0])
-                                 & (entry_dead[i] | (~macro_busy & ~behind));
+                                 & (entry_dead[i] | (~macro_busy & ((behind == 2'd0)
+                                                                    | (entry_skip[i] & ~ahead[entry_stream[i]]))));
     end
   end
 
@@ -346,12 +356,14 @@ module ixe_fetch #(
       removal_slot[list]   = '0;
       removal_data[list]   = '0;
       write_from_buffer[list] = 1'b0;
+      removal_skip[list]      = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
         if (entry_select[list][i]) begin
           removal_stream[list]    = removal_stream[list] | entry_stream[i];
           removal_slot[list]      = removal_slot[list] | entry_slot[i];
           removal_data[list]      = removal_data[list] | entry_data[i];
           write_from_buffer[list] = write_from_buffer[list] | ~entry_dead[i];
+          removal_skip[list]      = removal_skip[list] | entry_skip[i];
         end
       end
       removal[list] = |entry_select[list];
@@ -361,15 +373,19 @@ module ixe_fetch #(
   assign entry_removed = entry_select[0] | entry_select[1];
 
   // A new beat goes straight to its window when its macro is not read, no
-  // older beat of its own stream waits and no buffered beat takes its list's
-  // write path. Buffered beats go first, so that none waits behind a run of
+  // older beat of its own stream holds it back and no buffered beat takes its
+  // list's write path. Buffered beats go first, so that none waits behind a run of
   // new beats whose macro is free. While every entry is taken, the new beat
   // stays in the input register and keeps its tag until an entry is free.
   always_comb begin
-    arrival_behind = 1'b0;
+    logic [1:0] count;
+
+    count = '0;
     for (int j = 0; j < ENTRIES; j++)
       if (entry_valid[j] && entry_stream[j] == arrival_stream)
-        arrival_behind = 1'b1;
+        count = (count == 2'd0) ? 2'd1 : 2'd2;
+    arrival_skip   = (count == 2'd1) & ~ahead[arrival_stream];
+    arrival_behind = (count != 2'd0) & ~arrival_skip;
   end
 
   assign arrival_write_slot = arrival_slot[arrival_stream];
@@ -387,11 +403,13 @@ module ixe_fetch #(
       write_slot[list]   = removal_slot[list];
       write_beat[list]   = removal_data[list];
       write[list]        = write_from_buffer[list];
+      write_ahead[list]  = write_from_buffer[list] & removal_skip[list];
       if (arrival_direct && arrival_stream[0] == list[0]) begin
         write_stream[list] = arrival_stream;
         write_slot[list]   = arrival_write_slot;
         write_beat[list]   = response_data;
         write[list]        = 1'b1;
+        write_ahead[list]  = arrival_skip;
       end
     end
   end
@@ -542,6 +560,7 @@ module ixe_fetch #(
     if (reset) begin
       requesting <= '0;
       young      <= '0;
+      ahead      <= '0;
       in_flight  <= '0;
       retired    <= '0;
     end else begin
@@ -549,10 +568,12 @@ module ixe_fetch #(
         logic requested;
         logic consumed;
         logic written;
+        logic passed;
 
         requested = request & (pick == 4'(c));
         consumed  = (consume_thread == 3'(c / 2)) & ((c % 2 == 0) ? consume_a : consume_b);
         written   = write[c % 2] & (write_stream[c % 2] == 4'(c));
+        passed    = written & write_ahead[c % 2];
 
         if (start_valid && start_thread == 3'(c / 2)) begin
           next_address[c]  <= (c % 2 == 0) ? start_address_a : start_address_b;
@@ -563,6 +584,7 @@ module ixe_fetch #(
           occupancy[c]     <= '0;
           present[c]       <= '0;
           arrival_slot[c]  <= '0;
+          ahead[c]         <= 1'b0;
         end else if (ended[c / 2]) begin
           requesting[c] <= 1'b0;
         end else begin
@@ -575,7 +597,11 @@ module ixe_fetch #(
               young[c] <= 1'b0;
           end
           occupancy[c] <= occupancy[c] + 5'(requested) - 5'(consumed);
-          present[c]   <= present[c] + 5'(written) - 5'(consumed);
+          present[c]   <= present[c] + 5'(written & ~passed) + 5'(written & ahead[c]) - 5'(consumed);
+          if (passed)
+            ahead[c] <= 1'b1;
+          else if (written)
+            ahead[c] <= 1'b0;
           if (arrival_keep && !arrival_hold && arrival_stream == 4'(c))
             arrival_slot[c] <= arrival_slot[c] + 4'd1;
         end
