@@ -888,7 +888,7 @@ endif
 # block widths, each with 4,000 random mixes, 64 sustained mixes and 180
 # sustained mixes of short threads under each feed, and is not part of CI.
 # rate_cases runs the fixed runs at width 4, two thread ends in consecutive
-# compares, four random mixes, seven sustained mixes and five timed mixes
+# compares, four random mixes, seven sustained mixes and nine timed mixes
 # of short threads, in CI.
 # RATE_CASE names a patch from tests/cases that is applied to a copy of the
 # RTL, and rate_cases must then fail.

@@ -83,6 +83,8 @@ step rate_cases_refill_off make rate_cases RATE_CASE=tests/cases/rate_refill_off
 step rate_cases_request_order make rate_cases RATE_CASE=tests/cases/rate_request_order.patch
 step rate_cases_alternation_off make rate_cases RATE_CASE=tests/cases/rate_alternation_off.patch
 step rate_cases_urgent_off make rate_cases RATE_CASE=tests/cases/rate_urgent_off.patch
+step rate_cases_pending_one make rate_cases RATE_CASE=tests/cases/rate_pending_one.patch
+step rate_cases_stream_pass_off make rate_cases RATE_CASE=tests/cases/rate_stream_pass_off.patch
 
 # Engine partition through placement, equivalence, floorplan targets
 step engine_place make place
