@@ -52,7 +52,9 @@ set_thread_count $option(threads)
 set_register_policy keep
 if {![info exists option(keep_registers)] || $option(keep_registers) ne "no"} { set_keep_registers }
 set_design_rules -same_polarity
-set gating [list -cells $option(clock_gate) -min_bits 8]
+set min_bits 8
+if {[info exists option(min_bits)]} { set min_bits $option(min_bits) }
+set gating [list -cells $option(clock_gate) -min_bits $min_bits]
 if {[llength $ungated]} { lappend gating -except $ungated }
 set_clock_gating {*}$gating
 

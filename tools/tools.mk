@@ -19,11 +19,13 @@ SLOW_LIBERTY = $(foreach vt,LVT RVT SLVT,\
 # The partition is built at high effort and lets constant and equal
 # registers go, which its fixed outline needs for 53% at the start. The
 # cluster keeps every register, since its copies for the partitions must stay.
-# Seed 10 gave the smallest partition of seeds 0 to 14 at commit 039aab1
-# (12,326.7 um2 with the macros, against 12,361.4 at seed 0). A change of
-# the RTL draws the cells anew, so the floorplan check's start utilization
-# must be read again after one.
-SYNTH_OPTIONS_ixe_engine := effort high keep_registers no seed 10
+# Clock gates are put only on groups of 16 flops and more. At commit 7b7a460
+# and seed 10 the partition came out at 12,357.3 um2 with the macros with
+# gates from 8 flops (start utilization 54.06%, outside the floorplan
+# check), 12,297.6 from 12 and 12,267.8 from 16 (53.69%), with the better
+# slack before repair. A change of the RTL draws the cells anew, so the
+# floorplan check's start utilization must be read again after one.
+SYNTH_OPTIONS_ixe_engine := effort high keep_registers no seed 10 min_bits 16
 
 # $(call synthesize,top,sdc,folder,parameters,sources,black boxes,box Liberty,ungated registers)
 synthesize = gatesyn tools/synth.tcl top $(1) sdc $(2) out $(3) clock_gate $(CLOCK_GATE_CELL) threads $(TOOL_THREADS) $(SYNTH_OPTIONS_$(1)) \
