@@ -24,7 +24,9 @@ threads complete in consecutive cycles.
 
 Every interval between thread ends that starts with at least four threads
 running must hold at most 4 idle write cycles (Macoma-IXE Interface
-Specification, section 9). A thread runs once both first beats of its lists
+Specification, section 9). At width 8 the sustained and timed mixes of
+short threads are held to SHORT_IDLE_MAX_WIDTH8 instead, the worst interval
+that section 9 gives for them. A thread runs once both first beats of its lists
 have been accepted. The interval before the first end and intervals with
 bank_wr_ready low in any cycle are not judged. The sustained run with a
 two-cycle drop of bank_wr_ready at cycle 4,000 is also judged on its rate a
@@ -39,6 +41,8 @@ import re
 import sys
 
 END_IDLE_MAX = 4
+SHORT_IDLE_MAX_WIDTH8 = 6
+SHORT_MIXES = ("+mix=short ", "+mix=shorttail", "+mix=tiny")
 RUNNING_MIN = 4
 READY_LOW_MAX = 2
 RATE_MIN = 0.98
@@ -170,7 +174,10 @@ def judge(folder, kind="sweep"):
         judged = [(idle, cycle) for _, cycle, idle, running, held in ends[1:]
                   if running >= RUNNING_MIN and held == 0]
         worst, worst_cycle = max(judged, key=lambda item: (item[0], -item[1]), default=(0, 0))
-        over = [cycle for idle, cycle in judged if idle > END_IDLE_MAX]
+        bound = END_IDLE_MAX
+        if width == 8 and any(flag in arguments + " " for flag in SHORT_MIXES):
+            bound = SHORT_IDLE_MAX_WIDTH8
+        over = [cycle for idle, cycle in judged if idle > bound]
         first = ends[0][2] if ends else 0
 
         verdict = "PASS"
@@ -186,12 +193,12 @@ def judge(folder, kind="sweep"):
 
         where = f" at cycle {worst_cycle}" if judged else ""
         if over:
-            where += f", first above {END_IDLE_MAX} at cycle {over[0]}"
+            where += f", first above {bound} at cycle {over[0]}"
         group = next((name for flag, name in GROUPS.items() if flag in arguments), None)
         if group and "+period=" in arguments:
             group = group.replace("sustained", "timed")
         if group:
-            record = groups.setdefault((group, width), {"runs": 0, "worst": 0, "failed": []})
+            record = groups.setdefault((group, width), {"runs": 0, "worst": 0, "failed": [], "bound": bound})
             record["runs"] += 1
             record["worst"] = max(record["worst"], worst)
             if verdict == "FAIL":
@@ -210,7 +217,7 @@ def judge(folder, kind="sweep"):
 
     for (group, width), record in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0])):
         lines.append(f"{group} at width {width}: {record['runs']}, worst interval {record['worst']}, "
-                     f"failed {len(record['failed'])}")
+                     f"bound {record['bound']}, failed {len(record['failed'])}")
         lines += [f"  FAIL {entry}" for entry in record["failed"]]
     lines.append(f"runs failed: {failed}")
     print("\n".join(lines))
