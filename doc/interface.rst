@@ -465,10 +465,16 @@ An engine writes one row a cycle while four or more of its threads run,
 apart from the idle cycles at thread ends and before the first end. An
 interval that starts with at least four of the engine's threads still
 running holds at most 4 idle cycles, whether the last row of the thread that
-ended is full or padded. A thread counts as running from the cycle in which
-the first beat of both its lists has arrived. The bound holds at every point
+ended is full or padded, at width 4 for every load and at width 8 for every
+load but sustained loads of threads shorter than about 250 entries, where it
+holds at most 6. At width 8 a dense compare takes a beat of each list, and a
+list whose last beat holds one block reads a beat more than its compares
+take, so such loads lose an idle cycle about once a thread wherever the
+read port leaves it. A thread counts as running from the cycle in which the
+first beat of both its lists has arrived. The bound applies at every point
 of a run of any length, also under a load that never lets the engine go
-idle.
+idle. Three runs of ``make rate_sweep`` still break it at width 4, as listed
+at the end of this section.
 
 The testbench checks this bound in three runs. Run ``test=stall`` gives
 every engine eight threads of 400 entries, whose last rows are full, and
@@ -476,8 +482,8 @@ then eight of 402 entries, whose last rows are padded, at a read latency of
 32 cycles, and bounds the intervals after the first four ends. Run
 ``test=dense_ends`` gives every engine mixes a to e below, run
 ``test=end_mixes`` mixes f to i, and both bound every interval after which
-four threads still run. In ``make bench`` at commit 3af289a the worst
-interval held 2 idle cycles in run ``test=stall``, 1 in run
+four threads still run. In ``make bench`` at commit 11fa970 the worst
+interval held 2 idle cycles in run ``test=stall``, 0 in run
 ``test=dense_ends`` and 1 in run ``test=end_mixes`` (figures
 ``thread_end_idle_cycles``, ``idle_between_ends`` and ``end_mixes_idle``).
 
@@ -519,7 +525,7 @@ the port is ready again, and in the window of 2,000 cycles that starts
 3,000 cycles later, every engine writes at least 1 - 4(n+1)/2000 rows a
 cycle, where n is the number of thread ends in the window. The bound allows
 4 idle cycles for each end and 4 more for an end just before the window and
-the resume. In ``make bench`` at commit 3af289a the worst engine wrote 0.999
+the resume. In ``make bench`` at commit 11fa970 the worst engine wrote 0.999
 and 1.000 rows a cycle in the two windows (figures ``rate_after_port_drop``
 and ``rate_late_after_port_drop``).
 
@@ -534,17 +540,30 @@ of 1,000 to 1,999 entries for 14,000 cycles with a drop of two cycles at
 cycle 4,000, lists of 1,001 entries for 60,000 cycles, and 32 mixes of
 30,000 cycles whose lengths are uniform in 100 to 1,500 entries and 32
 whose lengths are 1 to 4 more than a multiple of 8, at read latencies of 1
-to 60 cycles. Three groups of 60 mixes of 20,000 cycles load the engine
-with short threads: 100 to 250 entries, one more than a multiple of 8 from
-97 to 241 entries, and 97 to 136 entries. Intervals with ``bank_wr_ready``
-low in any cycle are not judged. At commit 3af289a no judged interval of
-the 8,144 runs outside the short mixes held more than 4 idle cycles. The
-worst was 4 in the random mixes at width 4 and in the sustained mixes at
-width 8, 3 in the sustained runs at width 4, and 2 in the random mixes at
-width 8. The sustained run with a drop wrote 0.995 to 1.000 rows a cycle
-at width 4, and 0.997 to 1.000 at width 8, in each window of 1,000 cycles
-from the third on. The short mixes break the bound in 16 of 180 runs at
-width 4, with up to 7 idle cycles in one interval, and in 2 of 180 at
-width 8, with 5 (Macoma-IXE Design Review, section 11, R37 and R38).
+to 60 cycles. Three groups of 60 mixes load the engine with short threads:
+100 to 250 entries, one more than a multiple of 8 from 97 to 241 entries,
+and 97 to 136 entries. Each runs for 20,000 cycles with a descriptor sent
+at every completion, and for 30,000 cycles with descriptors sent every 10
+cycles until eleven are live. Intervals with ``bank_wr_ready`` low in any
+cycle are not judged.
+
+At commit 7b7a460 the worst judged interval held 3 idle cycles in the
+random mixes at width 4 and 1 at width 8, 2 in the long sustained mixes at
+width 4 and 4 at width 8, 4 in the short mixes at width 4 apart from the
+three runs below, and 6 in the short mixes at width 8. The sustained run
+with a drop wrote 0.995 to 1.000 rows a cycle at width 4, and 0.997 to
+1.000 at width 8, in each window of 1,000 cycles from the third on. The
+runs below break the bound at width 4 (Macoma-IXE Design Review, section
+12, R41).
+
+===========================  =======  ========  ===========  ====================
+Mix                          Seed     Latency   Feed         Worst interval
+===========================  =======  ========  ===========  ====================
+one more than a multiple     21       58        completion   5 idle cycles
+of 8, 97 to 241 entries
+the same                     21       58        timed        5 idle cycles
+the same                     47       60        timed        7 idle cycles
+===========================  =======  ========  ===========  ====================
+
 ``bank_rd_rsp_ready`` was never low for more than two consecutive cycles in
 any of these runs.

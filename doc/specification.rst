@@ -239,10 +239,17 @@ served in plain round robin.
 With dense threads the compare consumes one beat a cycle in all, so fetch
 must take a response beat in every cycle while the engine compares. A beat
 that cannot be written in its arrival cycle enters the response buffer of
-five beats. It cannot be written when the compare reads its macro, when an
-older beat of its stream waits, or when a buffered beat takes its list's
-write path, since buffered beats go first. Each list has its own write path,
-so one beat of each list can be written in a cycle.
+five beats. It cannot be written when the compare reads its macro, when a
+buffered beat takes its list's write path, since buffered beats go first,
+or when two older beats of its stream wait. A beat may pass one waiting
+beat of its own stream, whose slot is in the other macro, and is then
+written at once. A flag for each stream keeps the passed beat out of the
+stream's count of present beats until the older beat is written, so the
+compare still finds every window filled in order. Threads that compare in
+step read one macro of both windows for eight cycles, and without the pass
+every later beat of a stream whose first beat waits for that macro would
+wait too and fill the buffer. Each list has its own write path, so one beat
+of each list can be written in a cycle.
 
 Dense threads consume a beat a cycle, which is all that the read port
 delivers, so the windows can gain a reserve of beats only while the compare
@@ -332,12 +339,12 @@ marker do not fill when it reaches C5. An entry returns to the credit when
 the scatter writer takes it. The queue macro is written only while it holds
 an entry, or while the staging FIFO is full and the scatter writer does not
 take its head. A full staging FIFO is written into an empty queue only while
-no thread end waits at the head behind a pending completion. Up to three
+no thread end waits at the head behind two pending completions. Up to three
 entries waiting behind a stalled write port therefore never enable the macro.
 An RTL assertion fails a row written into the empty queue in any other case.
 
 While ``bank_wr_ready`` is low, compares start only while three entries are
-free. With no thread end waiting behind a pending completion, the path
+free. With no thread end waiting behind the pending completions, the path
 therefore fills to 64 or 65
 entries at width 4, and to 66 at width 8, where one compare can give three
 entries. No compare starts again until a write is accepted. For two
@@ -346,13 +353,16 @@ port is stalled from its first row completes 66 to 68 compares of them,
 counted by ``done_compare``. The testbench checks this figure through
 COMPARE_COUNT in its run ``test=stall``.
 
-Rows of other threads pass a pending completion, but a second thread end
-waits at the head until the first completion has left. While the queue is
-empty, such a wait stops the path at the two entries of the staging FIFO,
-and compaction then holds the compare until the completion is sent. This
-happens when the write port stalls with a thread's last row in it and
-another thread's end comes next, and while a stalled completion port leaves
-no room for the completion, for as long as it stalls. Nothing is lost or
+The scatter writer holds two pending completions, which leave in the order
+of their thread ends, each once the bank has accepted its thread's last
+row. Rows of other threads pass them, and a thread end that follows another
+in the next compare is written in the next cycle. A third thread end waits
+at the head until the older completion has left. While the queue is empty,
+such a wait stops the path at the two entries of the staging FIFO, and
+compaction then holds the compare until a completion is sent. This happens
+when the write port stalls with two threads' last rows in it and a third
+thread's end comes next, and while a stalled completion port leaves no room
+for the completions, for as long as it stalls. Nothing is lost or
 reordered, and the path moves on once the completion is sent. The testbench
 checks the stop in its run ``test=completion_stall``. With ``cpl_ready``
 held low, a long dense thread runs beside seven short ones on every engine,
@@ -442,11 +452,13 @@ Start utilization           12,328.4 / 23,210.9               53.11%
 The core width is twice the die height less the two margins, so the die is
 exactly 2:1. The row count is the one whose start utilization lies nearest
 53%. The core stays fixed as the RTL changes, and the floorplan check holds
-the start utilization within one point of 53%. The RTL of release 1.5
-synthesizes to 29,519 cells with 4,812.3 um2 of LEF area, a start
-utilization of 54.25% (run S11 at commit 7320da9), which the check fails.
+the start utilization within one point of 53%. The RTL of release 1.5 at
+commit 7b7a460 synthesizes to 28,204 cells with 4,487.3 um2 of LEF area
+(commit 5bb0cd9), a start utilization of 53.69%. Synthesis puts clock gates
+only on groups of 16 flops and more there, since with gates from eight
+flops the same RTL gave 4,576.8 um2 and 54.06%, which the check fails.
 Scan flops, the clock tree and the hold buffers raise the utilization to
-60.18% in the routed partition of run E15.
+@E18_UTIL@ in the routed partition of run S15.
 
 A column of two macros is 93.6 um high. Its macros stand against the south
 and north edges of the core and leave 13.5 um between them. At 53% and 2:1
@@ -826,9 +838,10 @@ One row a cycle under dense threads        Five-beat response buffer that steers
                                            window's macros at width 4, a start-up
                                            fill of the windows and its refill at
                                            thread ends, urgent streams, a queue that
-                                           drains a backlog at one row a cycle, and
-                                           rows that pass a pending completion
-                                           (section 2.4). The testbench and
+                                           drains a backlog at one row a cycle, read
+                                           beats that pass a waiting beat of their
+                                           stream, and two pending completions that
+                                           rows pass (section 2.4). The testbench and
                                            the rate sweep check the bounds of the
                                            Macoma-IXE Interface Specification, section 9.
 Ready inputs act unregistered              Buffer tree from the pin, budgeted from the pin's
@@ -856,11 +869,12 @@ and scan check script holds the placed design to the utilization, keep-outs,
 pin sides, macro orientations, chain balance and routing layers of section 4
 and section 6.
 
-The engine's write-rate sweep (``make rate_sweep``, 8,504 runs) is not
-part of the bench, CI or sign-off. Its fixed runs at width 4, four random
-mixes and seven sustained mixes run in CI as ``make rate_cases``, which
-must also fail on five faulted copies of the RTL (Macoma-IXE Design Review,
-sections 10 and 11).
+The engine's write-rate sweep (``make rate_sweep``, 8,864 runs) is not
+part of the bench, CI or sign-off. Its fixed runs at width 4, a directed
+load of two thread ends in consecutive compares, four random mixes, seven
+sustained mixes and nine timed mixes of short threads run in CI as ``make
+rate_cases``, which must also fail on seven faulted copies of the RTL
+(Macoma-IXE Design Review, sections 10 to 12).
 
 11. Earlier Layouts
 ===================
