@@ -1045,13 +1045,20 @@ read answered 18 to 60 cycles after its request.
      - At read latencies of 58 and 60 cycles, sustained loads of threads of
        97 to 241 entries still break the bound at width 4: one more than a
        multiple of 8, seed 21 with either feed (5 idle cycles), and seed 47
-       with the timed feed (7). In the first, four running threads hold one
-       or two beats each while four threads start, the read port serves the
-       starting threads' first requests, and the compare finds no ready
-       thread in scattered cycles. No idle cycle there comes from a full
-       response buffer.
+       with the timed feed (7 and 5 in two intervals). In each interval
+       above the bound, four threads start while the running ones hold one
+       or two beats, the starting threads' first requests take 58 of 74
+       reads (seed 21) or 71 of 86 (seed 47), and the compare finds no
+       ready thread in scattered cycles. A read made within the interval
+       arrives only after it, so its supply was fixed before it began. No
+       idle cycle of seed 21 comes from a full response buffer.
      - moderate
-     - Open.
+     - Open. Trials that served running streams with few beats ahead of
+       the starting threads' first requests, always or every other
+       request, mended the three runs but broke the bound in 12 to 51 of
+       the 360 short runs, up to 7 idle cycles. Without the first
+       requests' urgency the three pass, but shorttail seed 44 fails and
+       the idle cycles of all intervals grow by 2%. None was kept.
      - ``make rate_sweep``, which fails in these three runs.
 
 In ``make rate_sweep`` at commit 7b7a460 the short mixes at width 4 (360
