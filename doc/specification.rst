@@ -458,7 +458,7 @@ commit 7b7a460 synthesizes to 28,204 cells with 4,487.3 um2 of LEF area
 only on groups of 16 flops and more there, since with gates from eight
 flops the same RTL gave 4,576.8 um2 and 54.06%, which the check fails.
 Scan flops, the clock tree and the hold buffers raise the utilization to
-@E18_UTIL@ in the routed partition of run S15.
+59.61% in the routed partition of run S15.
 
 A column of two macros is 93.6 um high. Its macros stand against the south
 and north edges of the core and leave 13.5 um between them. At 53% and 2:1
