@@ -19,9 +19,10 @@ pseudo-channels over one read port and one write port for each engine.
 
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. This
-document describes release 1.4. Its sizes and figures are those of the
-layouts of run R5, whose partition and cluster both passed sign-off in run
-S10, and the hand-off views are built from these layouts.
+document describes release 1.5. Its sizes and figures are those of the
+layouts of run S15 (commit 5bb0cd9), whose partition and cluster both
+passed sign-off in that run, and the hand-off views are built from these
+layouts.
 
 2. Hand-off Views
 =================
@@ -61,8 +62,8 @@ abstract and the timer the three Liberty files, and KLayout reads the GDS.
 The read-back fails on a port without a pin or arc, a net with loads but no
 wires, or an unconstrained end. The cluster model's port timing is also
 compared with flat timing of the same ports at SS and FF
-(``port_timing.txt`` in the cluster's hand-off folder). In run R5 the model
-lies within 3.5 ps of flat timing at SS and within 3.0 ps at FF.
+(``port_timing.txt`` in the cluster's hand-off folder). In run S15 the model
+lies within 3.5 ps of flat timing at SS and within 2.8 ps at FF.
 
 Each Liberty view is written in a session that loads only its own corner,
 from constraints without a driving cell on the inputs, so the clock-to-output
@@ -125,19 +126,21 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
 skew at the ``clk`` pin. The clock tree's figures from the cluster's
-sign-off in run S10 are listed below. The mean arrival is taken midway
+sign-off in run S14 (commit 3af289a, the same cluster RTL and flow) are
+listed below, since the cluster's sign-off of run S15 had not ended when
+this was written. The mean arrival is taken midway
 between the early and late arrival at each register, and it is the point
 from which the port budgets count.
 
 =============================================  ==========
 Figure                                         Value
 =============================================  ==========
-Mean arrival at the registers, SS              623.7 ps
-Mean arrival at the registers, FF              405.1 ps
-Skew at the registers                          57.5 ps
-Port registers, largest distance from the      17.0 ps
+Mean arrival at the registers, SS              630.7 ps
+Mean arrival at the registers, FF              413.2 ps
+Skew at the registers                          55.0 ps
+Port registers, largest distance from the      22.4 ps
 mean arrival
-Clock slew at the registers' pins, worst, TT   34.8 ps
+Clock slew at the registers' pins, worst, TT   35.2 ps
 =============================================  ==========
 
 The insertion delay of each level is also in its Liberty views.
@@ -181,17 +184,18 @@ straps lie at a 10.08 um pitch.
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. The drops
-that sign-off measured at full load in run S10 are
-listed below. Static drop scales with the current, so the stacked drop at
+that sign-off measured at full load in run S14 are listed below, since
+the cluster's IR check of run S15 had not ended when this was written (the
+partition's drop in S15 was 0.55%). Static drop scales with the current, so the stacked drop at
 1.25 times full load is derived as 1.25 times the sum of the two levels,
 from sign-off's unrounded figures.
 
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.60%    0.57%
-Cluster, full load         1.41%    1.41%
-Stacked, 1.25 x full load  2.51%    2.47%
+Partition, full load       0.54%    0.55%
+Cluster, full load         1.45%    1.45%
+Stacked, 1.25 x full load  2.48%    2.50%
 Limit                      3%       3%
 =========================  =======  =======
 
@@ -207,8 +211,8 @@ balanced within 5%. Every flop is a scan flop. To shift, ``scan_en`` is held
 at 1 and ``scan_clk`` is applied to ``clk``. Every clock gate is then open and
 every SRAM chip enable is held low. Capture uses ``core_clk`` with ``scan_en``
 at 0. Chain ``i`` runs through a segment of the top and then through chain
-``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,396
-to 2,398 flops, of which 2,177 or 2,178 are in the partition (run S10). Every scan flop
+``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,410
+to 2,412 flops, of which 2,191 or 2,192 are in the partition (run S15). Every scan flop
 has only an inverted output, so each chain inverts once per flop
 (``make scan_shift`` shifts every chain and checks the bits).
 
@@ -247,15 +251,15 @@ typical-only model and are estimates.
 =========  ==================  ==========  =================
 Mode       Testbench run       Total       Share of full load
 =========  ==================  ==========  =================
-Full load  ``test=workload``   128.81 mW   100%
-Partial    ``test=partial``    23.22 mW    18.03%
-Idle       ``test=idle``       8.15 mW     6.32%
+Full load  ``test=workload``   123.98 mW   100%
+Partial    ``test=partial``    22.15 mW    17.87%
+Idle       ``test=idle``       7.63 mW     6.16%
 =========  ==================  ==========  =================
 
-The figures come from ``make power`` in run S10. In the full-load run the
-SRAMs draw 60.43 mW of the total, the partitions about 15.6 mW each and the
-top 3.88 mW.
+The figures come from ``make power`` on the layouts of run S15. In the
+full-load run the SRAMs draw 60.47 mW of the total, the partitions about
+15.0 mW each and the top 3.88 mW.
 
 Sign-off's own power check counts every SRAM at 3 mW in every cycle on top
-of the macro model's power. In run S10 it reads 288.04 mW for the cluster
-at full load, of which 35.51 mW is each partition's.
+of the macro model's power. In run S14 it read 295.6 mW for the cluster
+at full load, and in run S15 34.88 mW for each partition.

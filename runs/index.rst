@@ -51,6 +51,9 @@ E16  R36 fixed, high-effort synthesis        sign-off FAIL       +88.8 ps   0   
      cca6f43), full flow in run S13
 E17  completion register kept, seed 10       sign-off PASS, S14  +70.5 ps   0      +14.0 ps   3         0      6,034 um2   Release 1.5, Sustained
      (commit 3af289a), full flow in run S14                                                                                Write Rate
+E18  two pending completions and the read    sign-off PASS, S15  +53.3 ps   0      +13.0 ps   3         0      5,994 um2   Release 1.5, Short Threads
+     beat's pass, gates from 16 flops
+     (commit 5bb0cd9), full flow in run S15
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -101,6 +104,7 @@ C26  full flow on E16's views (run S13)      floorplan, view     \-         \-  
                                              refused                                                                            Write Rate
 C27  full flow on E17's views (run S14)      sign-off PASS, S14  +18.9 ps   0           +10.9 ps  88        0      5,537 um2   Release 1.5, Sustained
                                                                                                                                 Write Rate
+C28  full flow on E18's views (run S15)      sign-off not ended  +13.6 ps   0           +12.1 ps   302       0      5,361 um2   Release 1.5, Short Threads
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -238,6 +242,11 @@ S14  3af289a    ``make signoff``            165 min 53 s     both SIGNOFF PASS  
                 ``SIGNOFF_JOBS=8``                           timing FAIL (hold
                                                              at FF -0.8 ps),
                                                              exit 1
+S15  5bb0cd9    ``make signoff``            still running    engine SIGNOFF      Release 1.5, Short
+                ``TOOL_THREADS=8``          at landing       PASS (27); cluster  Threads
+                ``SIGNOFF_JOBS=8``                           sign-off not ended;
+                                                             project checks and
+                                                             power pass
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze
