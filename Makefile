@@ -885,8 +885,9 @@ endif
 # Dense threads on one engine at fixed read latencies, a two-cycle drop of
 # bank_wr_ready, random lists, and sustained runs that send a descriptor at
 # every completion or every 10 cycles up to eleven live. rate_sweep runs both
-# block widths, each with 4,000 random mixes, 64 sustained mixes and 180
-# sustained mixes of short threads under each feed, and is not part of CI.
+# block widths, each with 4,000 random mixes, 64 sustained mixes and, under
+# each feed, 3,000 sustained mixes of short threads at width 4 and 180 at
+# width 8, and is not part of CI.
 # rate_cases runs the fixed runs at width 4, two thread ends in consecutive
 # compares, four random mixes, seven sustained mixes and nine timed mixes
 # of short threads, in CI.

@@ -11,9 +11,10 @@ eight threads running and three queued and sends a descriptor at every
 completion: lists of 1,001 entries at a read latency of 32 cycles for 60,000
 cycles, and SUSTAINED_SEEDS mixes of 30,000 cycles whose lengths are uniform
 in 100 to 1,500 entries or 1 to 4 more than a multiple of 8 (tail), and
-the SHORT_SEEDS mixes of 20,000 cycles of short threads: 100 to 250 entries
-(short), one more than a multiple of 8 from 97 to 241 (shorttail), and 97
-to 136 (tiny). The short mixes also run for 30,000 cycles with a timed
+the mixes of 20,000 cycles of short threads: 100 to 250 entries (short), one
+more than a multiple of 8 from 97 to 241 (shorttail), and 97 to 136 (tiny),
+SHORT_SEEDS[width] seeds of each. At width 4 a thousand seeds a mix and
+feed show a loss that breaks the bound in one run of a few hundred. The short mixes also run for 30,000 cycles with a timed
 feed (+period), which sends descriptors every PERIOD cycles until eleven are
 live, so that several ends can pass before the engine is full again.
 The short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
@@ -50,7 +51,7 @@ SEEDS = 4000
 CASE_SEEDS = (718, 904, 1027, 2301)
 SUSTAINED_SEEDS = 32
 SUSTAINED_CASES = (("tail", 13), ("tail", 19), ("tail", 24), ("tail", 48), ("uniform", 17), ("uniform", 24), ("uniform", 29))
-SHORT_SEEDS = range(7, 67)
+SHORT_SEEDS = {4: range(7, 1007), 8: range(7, 67)}
 TIMED_CASES = (("tiny", 38, 18), ("tiny", 3, 38), ("tiny", 5, 43), ("short", 4, 56), ("shorttail", 3, 59),
                ("short", 24, 49), ("short", 71, 48), ("tiny", 100, 41), ("tiny", 47, 60))
 PERIOD = 10
@@ -94,11 +95,11 @@ def runs(kind="sweep"):
             listed.append((width, f"+mode=sustained +mix={mix} +seed={seed} +latency={latency(seed)}"))
     for width in widths if kind == "sweep" else ():
         for mix in ("short", "shorttail", "tiny"):
-            for seed in SHORT_SEEDS:
+            for seed in SHORT_SEEDS[width]:
                 listed.append((width, f"+mode=sustained +mix={mix} +seed={seed} +latency={latency(seed)} +cycles=20000"))
     for width in widths:
         if kind == "sweep":
-            mixes = [(mix, seed, latency(seed)) for mix in ("short", "shorttail", "tiny") for seed in SHORT_SEEDS]
+            mixes = [(mix, seed, latency(seed)) for mix in ("short", "shorttail", "tiny") for seed in SHORT_SEEDS[width]]
         else:
             mixes = TIMED_CASES
         for mix, seed, delay in mixes:
