@@ -983,8 +983,9 @@ below. R36 is fixed, and R37 in part.
        same seeds, with up to 12. With the fix of R36 the counts are 1, 2
        and 13 of 60, with up to 7.
      - moderate
-     - In part, by R39 and R40 (section 12). Three runs remain (R41).
-     - ``make rate_sweep``, which fails in the three runs of R41.
+     - In part, by R39 and R40 (section 12). 31 of 6,000 short runs
+       remain (R41).
+     - ``make rate_sweep``, which fails in the 31 runs of R41.
 
 12. Release 1.5, Short Threads
 ==============================
@@ -1042,34 +1043,44 @@ read answered 18 to 60 cycles after its request.
        mix of seed 100. It fails on
        ``tests/cases/rate_stream_pass_off.patch`` in all three.
    * - R41
-     - At read latencies of 58 and 60 cycles, sustained loads of threads of
-       97 to 241 entries still break the bound at width 4: one more than a
-       multiple of 8, seed 21 with either feed (5 idle cycles), and seed 47
-       with the timed feed (7 and 5 in two intervals). In each interval
-       above the bound, four threads start while the running ones hold one
-       or two beats, the starting threads' first requests take 58 of 74
-       reads (seed 21) or 71 of 86 (seed 47), and the compare finds no
-       ready thread in scattered cycles. A read made within the interval
-       arrives only after it, so its supply was fixed before it began. No
-       idle cycle of seed 21 comes from a full response buffer.
+     - Sustained loads of short threads at width 4 break the bound in 31
+       of the 6,000 short runs of ``make rate_sweep`` (1,000 seeds of each
+       mix under each feed), about one run in 190, at read latencies of 9
+       to 60 cycles, with 5 to 7 idle cycles in one interval. Three losses
+       add up there. Refill waits: each thread end with the reserve low
+       makes the compare wait a cycle, and when three ends fall within
+       four compares the three waits land in the interval after the third
+       end. Refusals: threads that compare in step read one macro of both
+       windows for several cycles, the read port's round robin delivers
+       one beat each for different streams, all due in that macro, the
+       five entries fill, ``bank_rd_rsp_ready`` falls for two cycles and
+       the pressure block stops the compare twice. Nothing moves the
+       threads' phase apart, so the pair can come back in the same
+       phase.
+       Supply: at read latencies of 55 to 60 cycles, several threads
+       start together, each starting stream's first 16 requests are
+       urgent, the running streams, whose reads in flight count as held,
+       are not, and the running threads run dry in scattered cycles. Of
+       the 32 intervals above the bound (31 runs), 12 begin with three
+       refill waits, 10 of them with a refusal pair later in the
+       interval (read latencies 9 to 60), and 20 lose their cycles to
+       supply at latencies of 55 to 60.
      - moderate
-     - Open. Trials that served running streams with few beats ahead of
-       the starting threads' first requests, always or every other
-       request, mended the three runs but broke the bound in 12 to 51 of
-       the 360 short runs, up to 7 idle cycles. Without the first
-       requests' urgency the three pass, but shorttail seed 44 fails and
-       the idle cycles of all intervals grow by 2%. None was kept.
-     - ``make rate_sweep``, which fails in these three runs.
+     - Open. Trials of the read port's order, of the first requests'
+       urgency and of the refill's timing are listed in the record
+       Release 1.5, Short-thread Sweep. None held the bound in every
+       run.
+     - ``make rate_sweep``, which fails in these 31 runs.
 
-In ``make rate_sweep`` at commit 7b7a460 the short mixes at width 4 (360
-runs under both feeds) break the bound only in the three runs of R41,
-where commit 3af289a broke it in 16 of the 180 runs of the first feed. A scratch sweep of 360 more seeds of the three short mixes, on
-the change of R40, broke it in one (seed 154 of the tail mix, 5 idle
-cycles), against 16 before. At width 8 the short mixes reach 6 idle cycles
-(17 of 360 runs above 4), which the losses forced by the read port explain
-(R37). The fault case ``tests/cases/rate_alternation_off.patch`` had
-stopped failing ``make rate_cases`` after R39, and the timed tiny mix of
-seed 47 at latency 60 now makes it fail.
+In ``make rate_sweep`` at commit 43c7e68 (the RTL of commit 7b7a460) the
+short mixes at width 4 break the bound in 31 of 6,000 runs, 4 and 4 of
+the 100 to 250 entry mixes, 8 and 12 of the one more than a multiple of
+8 mixes and 1 and 2 of the 97 to 136 entry mixes under the completion
+and the timed feed. At width 8 the short mixes reach 6 idle cycles, which
+the losses forced by the read port explain (R37). The fault case
+``tests/cases/rate_alternation_off.patch`` had stopped failing ``make
+rate_cases`` after R39, and the timed tiny mix of seed 47 at latency 60
+now makes it fail.
 
 The two mends add 22 flops. Synthesis then gave the partition 12,354.6 to
 12,368.2 um2 with the macros at seeds 0 to 14, against 12,326.7 at commit

@@ -473,8 +473,9 @@ take, so such loads lose an idle cycle about once a thread wherever the
 read port leaves it. A thread counts as running from the cycle in which the
 first beat of both its lists has arrived. The bound applies at every point
 of a run of any length, also under a load that never lets the engine go
-idle. Three runs of ``make rate_sweep`` still break it at width 4, as listed
-at the end of this section.
+idle. Sustained loads of short threads still break it at width 4 in about
+one run in 190 of ``make rate_sweep``, as given at the end of this
+section.
 
 The testbench checks this bound in three runs. Run ``test=stall`` gives
 every engine eight threads of 400 entries, whose last rows are full, and
@@ -540,30 +541,31 @@ of 1,000 to 1,999 entries for 14,000 cycles with a drop of two cycles at
 cycle 4,000, lists of 1,001 entries for 60,000 cycles, and 32 mixes of
 30,000 cycles whose lengths are uniform in 100 to 1,500 entries and 32
 whose lengths are 1 to 4 more than a multiple of 8, at read latencies of 1
-to 60 cycles. Three groups of 60 mixes load the engine with short threads:
+to 60 cycles. Three groups of mixes load the engine with short threads:
 100 to 250 entries, one more than a multiple of 8 from 97 to 241 entries,
-and 97 to 136 entries. Each runs for 20,000 cycles with a descriptor sent
-at every completion, and for 30,000 cycles with descriptors sent every 10
-cycles until eleven are live. Intervals with ``bank_wr_ready`` low in any
+and 97 to 136 entries, 1,000 mixes each at width 4 and 60 at width 8. Each
+runs for 20,000 cycles with a descriptor sent at every completion, and for
+30,000 cycles with descriptors sent every 10 cycles until eleven are live. Intervals with ``bank_wr_ready`` low in any
 cycle are not judged.
 
-At commit 7b7a460 the worst judged interval held 3 idle cycles in the
-random mixes at width 4 and 1 at width 8, 2 in the long sustained mixes at
-width 4 and 4 at width 8, 4 in the short mixes at width 4 apart from the
-three runs below, and 6 in the short mixes at width 8. The sustained run
-with a drop wrote 0.995 to 1.000 rows a cycle at width 4, and 0.997 to
-1.000 at width 8, in each window of 1,000 cycles from the third on. The
-runs below break the bound at width 4 (Macoma-IXE Design Review, section
-12, R41).
+At commit 43c7e68, whose RTL is that of commit 7b7a460, the worst judged
+interval held 3 idle cycles in the random mixes at width 4 and 1 at width
+8, 2 in the long sustained mixes at width 4 and 4 at width 8, and 6 in
+the short mixes at width 8. The sustained run with a drop wrote 0.995 to
+1.000 rows a cycle at width 4, and 0.997 to 1.000 at width 8, in each
+window of 1,000 cycles from the third on. The short mixes at width 4 break
+the bound in the runs counted below, with 5 idle cycles in one interval
+and 7 in one run (Macoma-IXE Design Review, section 12, R41).
 
-===========================  =======  ========  ===========  ====================
-Mix                          Seed     Latency   Feed         Worst interval
-===========================  =======  ========  ===========  ====================
-one more than a multiple     21       58        completion   5 idle cycles
-of 8, 97 to 241 entries
-the same                     21       58        timed        5 idle cycles
-the same                     47       60        timed        7 idle cycles
-===========================  =======  ========  ===========  ====================
+===================================  ===========  ===========  =================
+Mix                                  Completion   Timed        Read latencies
+                                     feed         feed         of the failures
+===================================  ===========  ===========  =================
+100 to 250 entries                   4 of 1,000   4 of 1,000   9, 25, 59, 60
+one more than a multiple of 8,       8 of 1,000   12 of 1,000  12 to 60
+97 to 241 entries
+97 to 136 entries                    1 of 1,000   2 of 1,000   20, 46
+===================================  ===========  ===========  =================
 
 ``bank_rd_rsp_ready`` was never low for more than two consecutive cycles in
 any of these runs.
