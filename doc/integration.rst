@@ -20,9 +20,11 @@ pseudo-channels over one read port and one write port for each engine.
 The ports, formats and transfer rules are given in the Macoma-IXE Interface
 Specification, and the design in the Macoma-IXE Design Specification. This
 document describes release 1.5. Its sizes and figures are those of the
-layouts of run S15 (commit 5bb0cd9), whose partition and cluster both
-passed sign-off in that run, and the hand-off views are built from these
-layouts.
+layouts of run S16 (commit 661343f, whose RTL and flow are those of commit
+5bb0cd9), and the hand-off views are built from these layouts. They are
+not signed off: the partition failed sign-off on its rtl check in S16,
+and the cluster's sign-off of S16 had not finished when this was
+written.
 
 2. Hand-off Views
 =================
@@ -62,7 +64,7 @@ abstract and the timer the three Liberty files, and KLayout reads the GDS.
 The read-back fails on a port without a pin or arc, a net with loads but no
 wires, or an unconstrained end. The cluster model's port timing is also
 compared with flat timing of the same ports at SS and FF
-(``port_timing.txt`` in the cluster's hand-off folder). In run S15 the model
+(``port_timing.txt`` in the cluster's hand-off folder). In run S16 the model
 lies within 3.5 ps of flat timing at SS and within 2.8 ps at FF.
 
 Each Liberty view is written in a session that loads only its own corner,
@@ -127,7 +129,7 @@ The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
 skew at the ``clk`` pin. The clock tree's figures from the cluster's
 sign-off in run S14 (commit 3af289a, the same cluster RTL and flow) are
-listed below, since the cluster's sign-off of run S15 had not ended when
+listed below, since the cluster's sign-off of run S16 had not ended when
 this was written. The mean arrival is taken midway
 between the early and late arrival at each register, and it is the point
 from which the port budgets count.
@@ -184,18 +186,18 @@ straps lie at a 10.08 um pitch.
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. The drops
-that sign-off measured at full load in run S14 are listed below, since
-the cluster's IR check of run S15 had not ended when this was written (the
-partition's drop in S15 was 0.55%). Static drop scales with the current, so the stacked drop at
+that sign-off measured at full load in run S16 are listed below. The
+cluster's IR check passed there, while its sign-off as a whole had not
+ended when this was written. Static drop scales with the current, so the stacked drop at
 1.25 times full load is derived as 1.25 times the sum of the two levels,
 from sign-off's unrounded figures.
 
 =========================  =======  =======
 Level                      VDD      VSS
 =========================  =======  =======
-Partition, full load       0.54%    0.55%
-Cluster, full load         1.45%    1.45%
-Stacked, 1.25 x full load  2.48%    2.50%
+Partition, full load       0.55%    0.55%
+Cluster, full load         1.39%    1.39%
+Stacked, 1.25 x full load  2.42%    2.42%
 Limit                      3%       3%
 =========================  =======  =======
 
@@ -212,7 +214,7 @@ at 1 and ``scan_clk`` is applied to ``clk``. Every clock gate is then open and
 every SRAM chip enable is held low. Capture uses ``core_clk`` with ``scan_en``
 at 0. Chain ``i`` runs through a segment of the top and then through chain
 ``i mod 4`` of partition ``u_engine(i/4)``. Each cluster chain holds 2,410
-to 2,412 flops, of which 2,191 or 2,192 are in the partition (run S15). Every scan flop
+to 2,412 flops, of which 2,191 or 2,192 are in the partition (run S16). Every scan flop
 has only an inverted output, so each chain inverts once per flop
 (``make scan_shift`` shifts every chain and checks the bits).
 
@@ -256,10 +258,10 @@ Partial    ``test=partial``    22.15 mW    17.87%
 Idle       ``test=idle``       7.63 mW     6.16%
 =========  ==================  ==========  =================
 
-The figures come from ``make power`` on the layouts of run S15. In the
+The figures come from ``make power`` on the layouts of run S16. In the
 full-load run the SRAMs draw 60.47 mW of the total, the partitions about
 15.0 mW each and the top 3.88 mW.
 
 Sign-off's own power check counts every SRAM at 3 mW in every cycle on top
 of the macro model's power. In run S14 it read 295.6 mW for the cluster
-at full load, and in run S15 34.88 mW for each partition.
+at full load, and in run S16 34.88 mW for each partition.

@@ -54,6 +54,8 @@ E17  completion register kept, seed 10       sign-off PASS, S14  +70.5 ps   0   
 E18  two pending completions and the read    sign-off PASS, S15  +53.3 ps   0      +13.0 ps   3         0      5,994 um2   Release 1.5, Short Threads
      beat's pass, gates from 16 flops
      (commit 5bb0cd9), full flow in run S15
+E19  E18's inputs again (commit 661343f),    sign-off FAIL       +53.3 ps   0      +13.0 ps   3         0      5,994 um2   Release 1.5, Short-thread
+     full flow in run S16, the same figures  (rtl), S16 and S17                                                            Sweep
 ===  ======================================  ==================  =========  =====  =========  ========  =====  ==========  ===========================
 
 1.2 Cluster top
@@ -102,9 +104,11 @@ C25  C24 with the ECO round of commit        sign-off PASS, S12  +60.5 ps   0   
      ef0126b (run S12)                                                                                                          Write Rate
 C26  full flow on E16's views (run S13)      floorplan, view     \-         \-          \-         \-        \-     \-          Release 1.5, Sustained
                                              refused                                                                            Write Rate
-C27  full flow on E17's views (run S14)      sign-off PASS, S14  +18.9 ps   0           +10.9 ps  88        0      5,537 um2   Release 1.5, Sustained
+C27  full flow on E17's views (run S14)      sign-off PASS, S14  +18.9 ps   0           +10.9 ps   88        0      5,537 um2   Release 1.5, Sustained
                                                                                                                                 Write Rate
 C28  full flow on E18's views (run S15)      sign-off not ended  +13.6 ps   0           +12.1 ps   302       0      5,361 um2   Release 1.5, Short Threads
+C29  full flow on E19's views (run S16)      sign-off not ended  +13.6 ps   0           +12.1 ps   302       0      5,361 um2   Release 1.5, Short-thread
+                                                                                                                                Sweep
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -114,11 +118,11 @@ for that work and matched its row.
 1.3 Whole sign-off runs
 -----------------------
 
-Each run below but S10 and S12 is one ``make signoff`` or ``make release``
-from a clean checkout with an empty build folder. S10 signed the layouts of
-R5 off in R5's build folder, and S12 signed the cluster of S11 off in S11's
-build folder after a new ECO round on it. S14 signed off the layouts of
-release 1.5. Each builds both levels, runs the
+Each run below but S10, S12 and S17 is one ``make signoff`` or ``make
+release`` from a clean checkout with an empty build folder. S10 signed the
+layouts of R5 off in R5's build folder, S12 signed the cluster of S11 off
+in S11's build folder after a new ECO round on it, and S17 ran the
+partition's sign-off again on S16's build. Each builds both levels, runs the
 sign-off command at each level, with ``--record`` (``runs/signoff.csv``) or
 at the release bars, and then the project's own checks and the power runs.
 
@@ -242,11 +246,22 @@ S14  3af289a    ``make signoff``            165 min 53 s     both SIGNOFF PASS  
                 ``SIGNOFF_JOBS=8``                           timing FAIL (hold
                                                              at FF -0.8 ps),
                                                              exit 1
-S15  5bb0cd9    ``make signoff``            still running    engine SIGNOFF      Release 1.5, Short
-                ``TOOL_THREADS=8``          at landing       PASS (27); cluster  Threads
-                ``SIGNOFF_JOBS=8``                           sign-off not ended;
-                                                             project checks and
-                                                             power pass
+S15  5bb0cd9    ``make signoff``            not ended, lost  engine SIGNOFF      Release 1.5, Short
+                ``TOOL_THREADS=8``          with the         PASS (27); cluster  Threads
+                ``SIGNOFF_JOBS=8``          machine          sign-off not
+                                                             ended; project
+                                                             checks and power
+                                                             pass
+S16  661343f    ``make signoff``            stopped by hand  engine SIGNOFF      Release 1.5,
+                ``TOOL_THREADS=8``          at landing, in   FAIL (rtl, 26       Short-thread Sweep
+                ``SIGNOFF_JOBS=8``          the cluster's    passed); cluster
+                                            sign-off         sign-off not
+                                                             ended; project
+                                                             checks and power
+                                                             pass on its build
+S17  661343f    partition sign-off of       70 min           engine SIGNOFF      Release 1.5,
+                S16's build, ``signoff                       FAIL (rtl, 26       Short-thread Sweep
+                run`` with four jobs                         passed)
 ===  =========  ==========================  ===============  ==================  ====================
 
 2. RTL Freeze

@@ -64,9 +64,8 @@ The issue that asked for this sweep reports, on the cluster with one engine
 loaded, refusal pairs that repeat every 18 cycles, with up to 16 idle
 cycles in one interval. Those cluster runs were not repeated here, and
 none of the 31 failing runs of the engine's sweep shows such a chain. One
-trial below
-(a refill debt) did, on the 100 to 250 entry mix of seed 15 at a read
-latency of 16 cycles with the timed feed.
+trial below (a refill debt) did, on the 100 to 250 entry mix of seed 15
+at a read latency of 16 cycles with the timed feed.
 
 3. Trials
 =========
@@ -95,9 +94,9 @@ First requests urgent only below 8 beats held               2                   
                                                                                   6.1
 Urgent picks alternate between starting and running         292                   not run
 streams
-The third, with refill waits owed and paid by any cycle     4                     not run
+The fifth, with refill waits owed and paid by any cycle     4                     not run
 without a compare, at most one forced in 16 cycles
-The third, with owed refill waits forced only at thread     31                    not run
+The fifth, with owed refill waits forced only at thread     31                    not run
 ends, at most one in 8 cycles
 A start phase for each thread (beat n in macro n plus       6                     29 of the first 3,431
 the phase, mod 2), set against the macro that most                                (21), stopped
@@ -111,7 +110,8 @@ Section 6.1 of the Macoma-IXE Interface Specification gives every list
 with fewer than 16 beats read its next request within 15 requests of other
 streams. The bench's twelve runs fail on the trials that keep a starting
 stream urgent only below 8 beats held (8 to 10 of 12 runs), so those
-trials break it. They pass on the start phase, with and without the refill
+trials break it, and so do the two built on the fifth, which were not run
+on the bench. They pass on the start phase, with and without the refill
 spacing and the higher urgency. At width 8 the start phase's 360 short
 runs gave no interval above 5 idle cycles (6 at the head).
 
@@ -124,3 +124,103 @@ streams in index order, and when the threads hold equal beat counts, four
 or five consecutive streams fill the macro that the compare reads. A start
 phase set at allocation changes only which streams coincide. No trial was
 synthesized or timed.
+
+4. Layout and Sign-off, Runs S16 and S17
+========================================
+
+The machine that ran S15 was replaced before the cluster's sign-off of S15
+had ended, so that run's build was lost. Run S16 was one ``make signoff
+TOOL_THREADS=8 SIGNOFF_JOBS=8`` from a clean clone of commit 661343f with
+an empty build folder, started at 06:30. Its RTL and flow are those of
+commit 5bb0cd9 and of the head. The partition's layout has the figures of
+run S15 to the last digit. The cluster's layout has run S15's figures too
+(37,119 cells and 75.02% after the ECO round, which changed 143 cells and
+41 nets, and +5.0 ps setup at the ECO stage), and sign-off's timing
+reports read +13.6 ps setup at SS and +12.1 ps hold at FF, on the same
+paths.
+
+The partition failed sign-off on one check, rtl (SIGNOFF FAIL, 26 checks
+passed). Sign-off proves 8,740 of the partition's 8,771 registers equal to
+the RTL and leaves 31 compare points to 64 random runs of 20,000 cycles
+(``u_fetch.reserve_low``, ``u_compact.row_new[3]`` and 29 bits of
+``u_scatter.done_data``, the completion register's fields that are only
+ever loaded with zero, bits 18 to 39, 56 to 59 and 61 to 63). In the
+whole run those random runs found 29 differences, all in the first cycle,
+on these ``done_data`` bits.
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 3158 s
+           fail random: 29 differences from the RTL in 64 random runs of 20000 cycles: done_data[18] in cycle 0, ...
+           note: not a full proof: 31 of 27954 compare points rest on 20000 random cycles
+   SIGNOFF FAIL ixe_engine (not signed off): 26 passed; failed: rtl
+
+A second whole sign-off of the partition on S16's build (run S17, four
+jobs) failed in the same way, with the same 27,954 compare points. The
+check run alone, with the logic group, and with the mutants, on the same
+build, passed each time, with 28,093 compare points:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 547 s
+           note: not a full proof: 31 of 28093 compare points rest on 20000 random cycles
+
+Run S15 had passed this check on a partition netlist with the same figures.
+What makes the whole run read 139 compare points fewer was not found. No
+configuration of the check was changed, so S16's partition stays
+unsigned.
+
+The cluster's sign-off had passed 24 checks after 3 h 30 min, among them
+timing at every corner, the constraint audit, clocks, IR drop, DRC, LVS,
+electrical rules, bench, gate-level simulation and mutants, and was still
+running its routing check when this record was written. Its IR check
+read 1.39% for both nets (8.73 mV), against 1.45% in run S14, which gives
+2.42% stacked at 1.25 times full load.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 10804 s
+   Net              : VDD
+   Total power      : 2.83e-01 W
+   Worstcase IR drop: 8.73e-03 V
+   Percentage drop  : 1.39 %
+
+The project's checks and ``make power`` were run on S16's build, in a
+second clone of the same commit, while the cluster's sign-off ran. Every
+figure equals run S15's.
+
+.. code-block:: text
+
+   FF  func       267.0      12.1     343.7      14.0  PASS
+   SS  func        13.4      23.1     113.0      38.3  PASS
+   PASS flat timing
+   PASS SLVT share 3.2% of the 321063 cells of macoma_ixe, limit 32%
+   SCAN SHIFT PASS
+   SCAN SHIFT PASS
+   XCHECK PASS
+   XCHECK PASS
+   XCHECK PASS
+   XCHECK PASS
+   PASS idle/full 6.16% (at most 15%)
+   PASS partial/full 17.87% (at most 30%)
+
+After these runs, probes of an equivalence target made in a scratch clone
+that shared S16's build folder rebuilt the partition's stages from altered
+copies of the RTL. The stages were built again from commit 661343f, and
+the ECO stage's netlist and GDS are byte-identical to the hand-off views
+that S16 wrote, which the cluster's sign-off reads. Every figure above was
+read before the probes.
+
+5. Unchecked and Open
+=====================
+
+- The write-rate miss of section 1 (R41) is not mended, and no failing
+  short run is in ``make rate_cases``.
+- No layout of release 1.5 is signed off. S14 passed sign-off at both
+  levels but failed flat hold at FF by 0.8 ps, S15's cluster sign-off did
+  not finish, and S16's partition failed its rtl check.
+- Why the partition's rtl check reads 139 compare points fewer in a whole
+  run than alone was not found.
+- No trial was synthesized, timed or run on the cluster testbench.
+- The cluster-level runs reported with the write-rate miss, with one
+  engine loaded, were not repeated.
