@@ -29,8 +29,8 @@ written.
 2. Hand-off Views
 =================
 
-``make handoff`` builds the views of both levels from their signed-off
-layouts (the ECO stage of each) into ``build/ixe_engine/handoff/`` and
+``make handoff`` builds the views of both levels from the layouts that
+sign-off judges (the ECO stage of each) into ``build/ixe_engine/handoff/`` and
 ``build/macoma_ixe/handoff/``. The cluster's views are listed below. The
 partition's views have the same kinds and names with ``ixe_engine`` in
 place of ``macoma_ixe``.
@@ -77,7 +77,7 @@ extraction. It is made from the DEF as sign-off makes its own.
 
 The SDC files count the port budgets from a named register of the cluster
 (``-reference_pin``), the one nearest the mean clock arrival in the
-signed-off layout. They source nothing.
+layout that sign-off judges. They source nothing.
 
 The SRAM macro has only a typical timing and power model. Figures through
 the macros in the Liberty views are therefore estimates.
