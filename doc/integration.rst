@@ -23,8 +23,8 @@ document describes release 1.5. Its sizes and figures are those of the
 layouts of run S16 (commit 661343f, whose RTL and flow are those of commit
 5bb0cd9), and the hand-off views are built from these layouts. They are
 not signed off: the partition failed sign-off on its rtl check in S16,
-and the cluster's sign-off of S16 had not finished when this was
-written.
+and the cluster's sign-off, whose own checks all passed, failed for that
+reason.
 
 2. Hand-off Views
 =================
@@ -128,21 +128,19 @@ shift    scan_clk    10.0 ns   100 MHz        1            all open
 The two clocks are never applied together. The cluster was timed with 35 ps
 setup and 8 ps hold uncertainty, which must cover the chip clock's jitter and
 skew at the ``clk`` pin. The clock tree's figures from the cluster's
-sign-off in run S14 (commit 3af289a, the same cluster RTL and flow) are
-listed below, since the cluster's sign-off of run S16 had not ended when
-this was written. The mean arrival is taken midway
+sign-off in run S16 are listed below. The mean arrival is taken midway
 between the early and late arrival at each register, and it is the point
 from which the port budgets count.
 
 =============================================  ==========
 Figure                                         Value
 =============================================  ==========
-Mean arrival at the registers, SS              630.7 ps
-Mean arrival at the registers, FF              413.2 ps
-Skew at the registers                          55.0 ps
-Port registers, largest distance from the      22.4 ps
+Mean arrival at the registers, SS              606.0 ps
+Mean arrival at the registers, FF              401.1 ps
+Skew at the registers                          51.6 ps
+Port registers, largest distance from the      28.4 ps
 mean arrival
-Clock slew at the registers' pins, worst, TT   35.2 ps
+Clock slew at the registers' pins, worst, TT   33.3 ps
 =============================================  ==========
 
 The insertion delay of each level is also in its Liberty views.
@@ -186,9 +184,7 @@ straps lie at a 10.08 um pitch.
 The static drop is budgeted from the bumps at 1.6% in the cluster grid and
 0.8% in each partition at full load, which is 3% together at 1.25 times full
 load. The chip's drop above the bumps is not part of this budget. The drops
-that sign-off measured at full load in run S16 are listed below. The
-cluster's IR check passed there, while its sign-off as a whole had not
-ended when this was written. Static drop scales with the current, so the stacked drop at
+that sign-off measured at full load in run S16 are listed below. Static drop scales with the current, so the stacked drop at
 1.25 times full load is derived as 1.25 times the sum of the two levels,
 from sign-off's unrounded figures.
 
@@ -263,5 +259,5 @@ full-load run the SRAMs draw 60.47 mW of the total, the partitions about
 15.0 mW each and the top 3.88 mW.
 
 Sign-off's own power check counts every SRAM at 3 mW in every cycle on top
-of the macro model's power. In run S14 it read 295.6 mW for the cluster
-at full load, and in run S16 34.88 mW for each partition.
+of the macro model's power. In run S16 it read 283.0 mW for the cluster
+at full load and 34.88 mW for each partition.

@@ -107,8 +107,8 @@ C26  full flow on E16's views (run S13)      floorplan, view     \-         \-  
 C27  full flow on E17's views (run S14)      sign-off PASS, S14  +18.9 ps   0           +10.9 ps   88        0      5,537 um2   Release 1.5, Sustained
                                                                                                                                 Write Rate
 C28  full flow on E18's views (run S15)      sign-off not ended  +13.6 ps   0           +12.1 ps   302       0      5,361 um2   Release 1.5, Short Threads
-C29  full flow on E19's views (run S16)      sign-off not ended  +13.6 ps   0           +12.1 ps   302       0      5,361 um2   Release 1.5, Short-thread
-                                                                                                                                Sweep
+C29  full flow on E19's views (run S16)      sign-off FAIL       +13.6 ps   0           +12.1 ps   302       0      5,361 um2   Release 1.5, Short-thread
+                                             (levels), S16                                                                      Sweep
 ===  ======================================  ==================  =========  ==========  =========  ========  =====  ==========  ===========================
 
 Trials T1 to T6 of the closure work were built in scratch folders and are
@@ -253,10 +253,11 @@ S15  5bb0cd9    ``make signoff``            not ended, lost  engine SIGNOFF     
                                                              checks and power
                                                              pass
 S16  661343f    ``make signoff``            stopped by hand  engine SIGNOFF      Release 1.5,
-                ``TOOL_THREADS=8``          at landing, in   FAIL (rtl, 26       Short-thread Sweep
-                ``SIGNOFF_JOBS=8``          the cluster's    passed); cluster
-                                            sign-off         sign-off not
-                                                             ended; project
+                ``TOOL_THREADS=8``          after the        FAIL (rtl, 26       Short-thread Sweep
+                ``SIGNOFF_JOBS=8``          cluster's        passed); cluster
+                                            sign-off, at     SIGNOFF FAIL
+                                            5 h 34 min       (levels, 27
+                                                             passed); project
                                                              checks and power
                                                              pass on its build
 S17  661343f    partition sign-off of       70 min           engine SIGNOFF      Release 1.5,

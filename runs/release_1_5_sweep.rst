@@ -170,20 +170,23 @@ What makes the whole run read 139 compare points fewer was not found. No
 configuration of the check was changed, so S16's partition stays
 unsigned.
 
-The cluster's sign-off had passed 24 checks after 3 h 30 min, among them
-timing at every corner, the constraint audit, clocks, IR drop, DRC, LVS,
-electrical rules, bench, gate-level simulation and mutants, and was still
-running its routing check when this record was written. Its IR check
-read 1.39% for both nets (8.73 mV), against 1.45% in run S14, which gives
-2.42% stacked at 1.25 times full load.
+The cluster's sign-off took 3 h 30 min. It passed all 27 of its own
+checks and failed the levels check, which reads the partition's report,
+so its verdict is SIGNOFF FAIL too. Its figures are setup +13.6 ps at SS,
+hold +12.1 ps at FF, clock slew 33.3 ps at TT, a static IR drop of 1.39%
+on both nets at full load (1.45% in run S14), 2.42% stacked at 1.25 times
+full load with the partition's 0.55%, 283.0 mW of sign-off power and
+19,632 cells after synthesis.
 
 .. code-block:: text
 
-   PASS  ir           2 of 2 items passed, 10804 s
-   Net              : VDD
-   Total power      : 2.83e-01 W
-   Worstcase IR drop: 8.73e-03 V
-   Percentage drop  : 1.39 %
+   PASS  routing      6 of 6 items passed, 12575 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail ixe_engine: build/signoff/ixe_engine/report.json says FAIL
+   SIGNOFF FAIL macoma_ixe (not signed off): 27 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+S16's ``make signoff`` was stopped by hand after the cluster's sign-off,
+in its second run of the project's checks, 5 h 34 min after its start.
 
 The project's checks and ``make power`` were run on S16's build, in a
 second clone of the same commit, while the cluster's sign-off ran. Every
@@ -218,7 +221,8 @@ read before the probes.
   short run is in ``make rate_cases``.
 - No layout of release 1.5 is signed off. S14 passed sign-off at both
   levels but failed flat hold at FF by 0.8 ps, S15's cluster sign-off did
-  not finish, and S16's partition failed its rtl check.
+  not finish, and S16's partition failed its rtl check, which also failed
+  the cluster's levels check.
 - Why the partition's rtl check reads 139 compare points fewer in a whole
   run than alone was not found.
 - No trial was synthesized, timed or run on the cluster testbench.
