@@ -1056,7 +1056,10 @@ read answered 18 to 60 cycles after its request.
        five entries fill, ``bank_rd_rsp_ready`` falls for two cycles and
        the pressure block stops the compare twice. Nothing moves the
        threads' phase apart, so the pair can come back in the same
-       phase.
+       phase. Runs on the cluster with one engine loaded have been
+       reported with such pairs every 18 cycles and up to 16 idle cycles
+       in one interval, about one run in 330, at read latencies of 7 to
+       51 cycles. They were not repeated on the engine's testbench.
        Supply: at read latencies of 55 to 60 cycles, several threads
        start together, each starting stream's first 16 requests are
        urgent, the running streams, whose reads in flight count as held,

@@ -555,7 +555,9 @@ the short mixes at width 8. The sustained run with a drop wrote 0.995 to
 1.000 rows a cycle at width 4, and 0.997 to 1.000 at width 8, in each
 window of 1,000 cycles from the third on. The short mixes at width 4 break
 the bound in the runs counted below, with 5 idle cycles in one interval
-and 7 in one run (Macoma-IXE Design Review, section 12, R41).
+and 7 in one run (Macoma-IXE Design Review, section 12, R41). Runs on the
+cluster with one engine loaded have been reported to break it in about one
+run in 330, with up to 16 idle cycles in one interval.
 
 ===================================  ===========  ===========  =================
 Mix                                  Completion   Timed        Read latencies
