@@ -14,9 +14,10 @@ in 100 to 1,500 entries or 1 to 4 more than a multiple of 8 (tail), and
 the mixes of 20,000 cycles of short threads: 100 to 250 entries (short), one
 more than a multiple of 8 from 97 to 241 (shorttail), and 97 to 136 (tiny),
 SHORT_SEEDS[width] seeds of each. At width 4 a thousand seeds a mix and
-feed show a loss that breaks the bound in one run of a few hundred. The short mixes also run for 30,000 cycles with a timed
-feed (+period), which sends descriptors every PERIOD cycles until eleven are
-live, so that several ends can pass before the engine is full again.
+feed show a loss that breaks the bound in about one run of two hundred.
+The short mixes also run for 30,000 cycles with a timed feed (+period),
+which sends descriptors every PERIOD cycles until eleven are live, so that
+several ends can pass before the engine is full again.
 The short list (cases) holds the fixed runs and the 1,001-entry run at width 4,
 the random mixes of CASE_SEEDS, the sustained mixes of SUSTAINED_CASES, the
 timed mixes of TIMED_CASES for 20,000 cycles, and one directed load (pair)
