@@ -139,6 +139,13 @@ run S15 to the last digit. The cluster's layout has run S15's figures too
 reports read +13.6 ps setup at SS and +12.1 ps hold at FF, on the same
 paths.
 
+.. image:: macoma_ixe_route.png
+   :width: 100%
+
+The routed cluster above was drawn from run S15's layout, whose cells,
+wires and figures S16 reproduced at both levels. No picture was drawn from
+S16's build.
+
 The partition failed sign-off on one check, rtl (SIGNOFF FAIL, 26 checks
 passed). Sign-off proves 8,740 of the partition's 8,771 registers equal to
 the RTL and leaves 31 compare points to 64 random runs of 20,000 cycles
